@@ -1,0 +1,134 @@
+=======================================
+Bainbridge-TCON Design Review Findings
+=======================================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode
+changes, and the timing, area and power budgets. Each finding below was shown with a failing case, and the plan was fixed
+before the RTL was written. A second reading of the plan gave the cases S1 to S5. No requirement was eased by any fix.
+
+2 Findings
+==========
+
+The table gives each failing case with its severity, the fix and the test or run that covers it. A run named ``bench:NAME`` is a
+run of the top-level testbench, and ``unit:NAME`` a unit testbench.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Credits came back word by word, so the receiver started line k+2 while line k was shown, and bursts ran at the panel's
+       pixel rate (about 1.3 million link cycles a frame against 144,000).
+     - serious
+     - Credits of a line are granted only when its line-buffer half is free, and a frame's first lines only at acceptance.
+     - ``bench:workload`` figure ``frame_link_cycles`` and its no-stall assertion; credit model
+   * - R2
+     - A two-word pop moved the Gray read pointer by two steps, so the link side could read a wrong occupancy and return credits
+       for unread words.
+     - serious
+     - Each FIFO entry holds two words, and each Gray pointer moves at most one step per cycle of its own clock.
+     - pointer assertions in ``link_fifo``; ``unit:link``; ``bench:workload`` at 87.5 MHz
+   * - R3
+     - A two-word pop could complete two pixels in one cycle, giving each single-port table two reads in one cycle.
+     - moderate
+     - The pixel path takes at most one pixel per cycle.
+     - assertion at the pixel path's input; ``bench:workload``
+   * - R4
+     - A reset of one domain with words in flight lost or duplicated credits and left the pointers inconsistent.
+     - serious
+     - A reset of either domain resets both FIFO sides and the credit logic, ``link_rclk`` stops during it, and the receiver
+       clears its count.
+     - credit model; ``bench:reset_link``, ``bench:reset_core``, ``bench:reset_pin``
+   * - R5
+     - The BIST address ran past 512 on the small macros, which aliased and failed good memories.
+     - serious
+     - Each macro's BIST stage disables its enable and compare at or above its own depth.
+     - ``bench:bist`` on RTL and netlist; ``unit:mbist`` with a planted fault
+   * - R6
+     - Pixels of one bin one and two cycles apart read a histogram word in the cycle of its write, and counts were lost.
+     - serious
+     - The read-modify-write forwards from every stage up to the write.
+     - ``unit:dimming`` flat and alternating images; ``bench:spi`` histogram readback against the model
+   * - R7
+     - Panel outputs launched on ``core_clk`` were timed over one core period against the 60 ns budget.
+     - serious
+     - ``pnl_clk`` is a generated clock on a buffer after the divider, and clocks the panel output registers.
+     - sign-off timing of ``func`` and ``bist`` with the panel budget
+   * - R8
+     - The ``bist`` mode defined no link or panel clock, so their budgets bound nothing.
+     - moderate
+     - ``bist`` defines every functional clock.
+     - early sign-off run in CI; full sign-off in ``bist``
+   * - R9
+     - With ``link_rclk`` tapped near the pad, the credit output missed by 0.66 ns at 87.5 MHz.
+     - moderate
+     - ``link_rclk`` comes from a clock gate at the leaf next to the credit register.
+     - sign-off timing of ``link_credit``; insertion-delay script
+   * - R10
+     - At two candidates per pass, four passes of 3 cycles took 12 cycles while groups can come every 8.
+     - moderate
+     - The encoder accepts a group every 8 cycles at 2, 4 and 8 candidates.
+     - ``unit:codec`` at 2, 4 and 8 candidates with groups every 8 cycles
+   * - R11
+     - A store frame after reset showed uninitialized memory, and after BIST the frame was overdriven from zero tables.
+     - moderate
+     - Store-valid gives black store frames, and overdrive stays off after reset and BIST until enabled.
+     - four-state reset simulation; ``bench:self_refresh``; ``bench:bist``
+   * - R12
+     - BIST could start while the panel read the line buffer, against the datasheet's idle cycle around the BIST enable.
+     - moderate
+     - Idle cycles around each BIST enable edge, and functional access blocked for the whole run.
+     - assertion in each SRAM wrapper; ``bench:bist``
+   * - R13
+     - Over SPI a histogram readback needs 1.64 ms, but a finished histogram lasted one or two line times.
+     - moderate
+     - Two 16-bit counts per word, with the halves alternating by link frame.
+     - ``bench:spi`` readback during consecutive link frames
+   * - R14
+     - A static pixel decoded a few levels off was overdriven in every frame.
+     - moderate
+     - Overdrive is bypassed where current and previous differ by no more than the group's error bound (see S5).
+     - ``bench:errors`` static image over three frames
+   * - R15
+     - Most ``VDD!`` stripes of an SRAM end near its pin edge, so a uniform Metal5 pitch could miss them at the hot spot.
+     - moderate
+     - One Metal5 VDD and VSS pair inside the band at every macro's pin edge.
+     - sign-off grid and drop checks; drop map at the macro pin edges
+   * - S1
+     - A receiver that spends every credit on frame 1 had none left to send frame 2's FRAME_START, whose acceptance released the
+       credits, so the link deadlocked. After reset a full credit return let the receiver start line 1 and stall inside it.
+     - serious
+     - FRAME_START needs no credit and one FIFO entry is kept free for it. Pixel credits are granted only after acceptance, line
+       by line.
+     - credit model; receiver model in the bench that never sends a data word without a credit
+   * - S2
+     - After an aborted frame, leftover words at the FIFO head could block every later FRAME_START.
+     - serious
+     - The abort causes are defined, and outside an accepted link frame every data entry at the head is popped and discarded,
+       with its credits returned without pacing.
+     - credit model; ``bench:errors`` framing error case
+   * - S3
+     - A synchronizer on the SPI reset swallowed the first clock edges of the first transfer after reset.
+     - serious
+     - The SPI domain is reset directly by ``rst_n`` and its bit counter by ``spi_cs_n`` high, with the clock idle at the release.
+     - ``unit:control`` first transfer after reset; ``bench:reset_pin``
+   * - S4
+     - The percentile scan or a readback could read a histogram word in the cycle of its increment's write, whose result the
+       macro does not define.
+     - serious
+     - Scan and readback reads are issued only in cycles in which port B is not writing the same word.
+     - ``unit:dimming`` readback during counting of a flat image
+   * - S5
+     - A single threshold equal to the codec's largest error (at least 20 levels for any 3:1 codec of this form) bypassed
+       overdrive for ordinary transitions.
+     - moderate
+     - The threshold is the error bound of each group's stored quantizer, which the decoder passes on.
+     - ``bench:errors`` flat area stepping 100 to 118 with overdrive on; ``unit:codec`` bound property

@@ -1,0 +1,282 @@
+===========================================
+Bainbridge-TCON Interface Specification
+===========================================
+
+1 Overview
+==========
+
+This document gives what is seen at the ports and registers of ``tcon_top``, fully enough to verify the chip from. The design
+and its derivations are in the Bainbridge-TCON Timing Controller specification. Where two requests can meet on one address or
+resource, the outcome is stated, or the order is stated to be free.
+
+2 Ports
+=======
+
+The chip has 57 signal ports. Every port passes through an I/O cell of the kit, and all levels are at the I/O supply.
+
+.. table:: Signal ports
+
+   ====================  =========  =====  ======  ===============================================================
+   Port                  Direction  Width  Clock   Function
+   ====================  =========  =====  ======  ===============================================================
+   ``core_clk``          in         1              85 MHz core clock; the scan clock in test mode
+   ``rst_n``             in         1      async   chip reset, active low
+   ``test_mode``         in         1      static  selects scan muxes and test clocks
+   ``scan_en``           in         1      static  scan shift enable
+   ``link_clk``          in         1              link clock forwarded by the receiver die, 80 MHz nominal, 87.5 MHz max
+   ``link_data``         in         16     link    link word; bits 7 to 0 are the scan inputs in test mode
+   ``link_valid``        in         1      link    word valid
+   ``link_ctrl``         in         1      link    control word (FRAME_START or CRC)
+   ``link_credit``       out        1      rclk    one credit per rising edge of ``link_rclk`` at which it is high
+   ``link_rclk``         out        1              returned link clock, held low while the link side is in reset
+   ``spi_sclk``          in         1              SPI clock, 10 MHz, low when idle
+   ``spi_cs_n``          in         1      SPI     chip select, active low
+   ``spi_mosi``          in         1      SPI     serial data in, sampled on the rising edge
+   ``spi_miso``          out        1      SPI     serial data out, changes after the rising edge
+   ``pnl_clk``           out        1              panel clock, ``core_clk`` / 12
+   ``pnl_data``          out        24     pnl     pixel {R, G, B}; bits 7 to 0 are the scan outputs in test mode
+   ``pnl_hs``            out        1      pnl     horizontal sync, active high
+   ``pnl_vs``            out        1      pnl     vertical sync, active high
+   ``pnl_de``            out        1      pnl     data enable, active high
+   ====================  =========  =====  ======  ===============================================================
+
+The timing budgets at the ports are those of the specification's limits. They bind in the ``func`` and ``bist`` modes.
+
+.. table:: Port budgets
+
+   ==========================================  =========  ==============  ==========  ==========
+   Ports                                       Clock      Edge            Min (ns)    Max (ns)
+   ==========================================  =========  ==============  ==========  ==========
+   ``link_data``, ``link_valid``, ``link_ctrl``  link_clk   rising, input   1.0         8.1
+   ``link_credit``                             link_rclk  rising, output  0.0         8.1
+   ``pnl_data``, ``pnl_hs``, ``pnl_vs``, ``pnl_de``  pnl_clk  rising, output  0.0         60.0
+   ``spi_cs_n``, ``spi_mosi``                  spi_sclk   rising, input   0.0         45.0
+   ``spi_miso``                                spi_sclk   rising, output  0.0         45.0
+   ==========================================  =========  ==============  ==========  ==========
+
+3 Link Interface
+================
+
+3.1 Words and frames
+--------------------
+
+A word is taken at a rising edge of ``link_clk`` at which ``link_valid`` is high. The word formats, the frame and the CRC are
+given in the specification, section 2.2. The receiver must meet the following rules.
+
+.. table:: Receiver rules
+
+   ====  ==========================================================================================================
+   Rule  Requirement
+   ====  ==========================================================================================================
+   L1    A data word is sent only with a credit in hand, and spends one credit.
+   L2    FRAME_START and CRC words need no credit.
+   L3    At most one word is sent each ``link_clk`` cycle.
+   L4    The next FRAME_START is sent only after the last CRC word of the previous frame.
+   L5    A credit is received at each rising edge of ``link_rclk`` at which ``link_credit`` is high.
+   L6    The credit count is cleared when ``link_rclk`` has had no rising edge for 4 ``link_clk`` periods.
+   L7    After its count is cleared, the receiver starts again with a FRAME_START.
+   L8    A data word follows its credit within 8 ``link_clk`` cycles once the receiver has data to send.
+   ====  ==========================================================================================================
+
+3.2 Credits
+-----------
+
+After reset the chip grants no data credit until a FRAME_START has been accepted at the start of vertical blanking. It then
+grants up to 62 credits at once, and 600 credits for each line in total, as line-buffer halves become free. Outside an accepted
+link frame, each discarded data word's credit is returned. The receiver therefore sees the credits of line L only once the panel
+has shown line L-2, and a burst that starts with the credits in hand runs at one word per cycle to its end.
+
+3.3 Errors
+----------
+
+The chip counts and reports the errors below and keeps running. Each count saturates at 65,535. Two errors closer than 4
+``link_clk`` cycles may count once.
+
+.. table:: Link errors
+
+   ======================================================  =====================  ==========================================
+   Condition                                               Counter                Action
+   ======================================================  =====================  ==========================================
+   CRC word differs from the line's CRC                    CRC_ERRORS             the line is shown as received
+   control word that is neither CRC nor FRAME_START         FRAMING_ERRORS         word dropped
+   control word inside a line (before the 600th word)      FRAMING_ERRORS         odd word dropped, its credit returned
+   FRAME_START or data word with the FIFO full             FRAMING_ERRORS         word dropped
+   FRAME_START at the FIFO head inside a link frame        ABORT_COUNT            frame aborted, the FRAME_START then waits
+   ======================================================  =====================  ==========================================
+
+4 Panel Interface
+=================
+
+The panel signals change after the rising edge of ``pnl_clk``. One panel line is 440 pixel clocks, of which the first 400 are
+active, and one frame is VTOTAL lines, of which the first VACTIVE are active. The table gives the signals for pixel h of line v.
+
+.. table:: Panel timing
+
+   ============  ====================================================
+   Signal        High when
+   ============  ====================================================
+   ``pnl_de``    h < 400 and v < VACTIVE
+   ``pnl_hs``    410 <= h < 430
+   ``pnl_vs``    VACTIVE + 2 <= v < VACTIVE + 4
+   ``pnl_data``  the pixel when ``pnl_de`` is high, otherwise 0
+   ============  ====================================================
+
+After reset, the first line shown is line VACTIVE (the first line of vertical blanking), pixel 0. The panel shows black (0 with
+``pnl_de`` as above) in a store frame while store-valid is clear, for the rest of a frame after an abort, and while BIST runs.
+VTOTAL and VACTIVE take effect at the next frame start (line 0). VACTIVE must be at least 1 and VTOTAL at least VACTIVE + 5.
+
+5 SPI Interface
+===============
+
+5.1 Framing
+-----------
+
+The SPI slave uses mode 0. A transfer starts when ``spi_cs_n`` falls and ends when it rises. ``spi_mosi`` is sampled on each
+rising edge of ``spi_sclk``, most significant bit first. A write is 32 clocks: a 0, a 15-bit address and 16 data bits. A read is
+40 clocks: a 1, a 15-bit address, 8 turnaround clocks and 16 clocks in which ``spi_miso`` carries the data.
+
+``spi_miso`` changes after a rising edge and is sampled by the master on the next rising edge. Data bit 15 is driven after rising
+edge 24 (counting from 1) and sampled by the master at rising edge 25, and data bit 0 is driven after rising edge 39 and sampled
+at rising edge 40. ``spi_miso`` is 0 at all other times. ``spi_cs_n`` must stay high for at least 200 ns between transfers.
+
+5.2 Reset
+---------
+
+The SPI logic is reset directly by ``rst_n``. ``spi_sclk`` must be low and ``spi_cs_n`` high from 100 ns before to 100 ns after
+``rst_n`` rises. The first transfer after that works with no dummy transfer.
+
+6 Registers
+===========
+
+6.1 Map
+-------
+
+Registers are 16 bits wide. Unmapped addresses read 0, and writes to them are ignored. The register file is reset by ``rst_n``
+only, so the soft resets keep the configuration.
+
+.. table:: Register map
+
+   ==============  ================  ======  ======  ==========================================================
+   Address         Name              Access  Reset   Content
+   ==============  ================  ======  ======  ==========================================================
+   0x0000          ID                RO      0x7C0D  identification
+   0x0001          CONTROL           RW      0x0002  [0] od_enable, [1] od_bypass
+   0x0002          COMMAND           WO      0       [0] od_swap, [1] link_reset, [2] core_reset, [3] bist_start
+   0x0003          STATUS            RO      note    see the STATUS table
+   0x0004          VTOTAL            RW      268     [8:0] lines per frame
+   0x0005          VACTIVE           RW      240     [7:0] active lines
+   0x0006          CRC_ERRORS        RO      0       lines with a CRC error
+   0x0007          FRAMING_ERRORS    RO      0       framing errors
+   0x0008          FRAME_COUNT       RO      0       accepted link frames
+   0x0009          ABORT_COUNT       RO      0       aborted link frames
+   0x000A          BIST_FAIL         RO      0       [10:0] failing macros of the last run
+   0x000B          HIST_INDEX        RW      0       [8:0] histogram word 32 x zone + bin
+   0x000C          HIST_DATA         RO      0       count of the finished half at HIST_INDEX
+   0x0010-0x001F   PERCENTILE        RO      0       [7:0] level of zone (address - 0x10)
+   0x1000-0x15FF   OD_TABLE          WO              table half-words, see 6.3
+   ==============  ================  ======  ======  ==========================================================
+
+The STATUS bits are listed below.
+
+.. table:: STATUS
+
+   =====  ================  =================================================================
+   Bit    Name              Meaning
+   =====  ================  =================================================================
+   0      store_valid       the frame store holds a complete link frame
+   1      link_frame        the current panel frame is a link frame
+   2      bist_busy         BIST is running
+   3      bist_done         a BIST run has finished since reset
+   4      bist_pass         the last BIST run found no fault
+   5      od_set            the active overdrive table set
+   6      hist_valid        the finished histogram half holds a complete link frame
+   7      hist_ready        HIST_DATA holds the count at HIST_INDEX
+   8      link_in_reset     the link side or the FIFO is in reset
+   9      core_in_reset     the core datapath is in reset
+   =====  ================  =================================================================
+
+BIST_FAIL bits 0 to 5 are the frame store banks, 6 to 8 the red, green and blue tables, 9 the histogram and 10 the line buffer.
+
+6.2 Commands
+------------
+
+Each COMMAND bit acts once when written as 1. od_swap changes the active table set at the next frame acceptance. link_reset and
+core_reset hold their reset for 16 core cycles from the write. bist_start starts a BIST run and clears od_enable. A bist_start
+during a run is ignored.
+
+6.3 Overdrive tables
+--------------------
+
+An OD_TABLE write at address 0x1000 + 0x200 c + 2 n + s writes half s (0 low, 1 high) of cell n (0 to 255) of colour c (0 red, 1
+green, 2 blue) in the inactive set. Cell n = 16i + j holds the four corners of the interpolation cell i, j in one 32-bit word.
+
+.. table:: Table cell
+
+   =======  ==============
+   Bits     Corner
+   =======  ==============
+   31:24    T[i+1][j+1]
+   23:16    T[i+1][j]
+   15:8     T[i][j+1]
+   7:0      T[i][j]
+   =======  ==============
+
+6.4 Histogram readback
+----------------------
+
+A write of HIST_INDEX starts a fetch of that word from the finished half. A read of HIST_DATA returns the fetched count, advances
+HIST_INDEX by one (512 wraps to 0) and starts the next fetch. A fetch completes within 2 us, which is shorter than one SPI
+transfer, so reading HIST_DATA repeatedly streams the histogram. A read of HIST_DATA before a fetch has completed returns the
+previous count, and hist_ready shows that case.
+
+7 Shared Resources
+==================
+
+The table states the outcome wherever two requests can meet on one address or resource.
+
+.. table:: Requests that meet
+
+   =====================================================  ===========================================================
+   Requests                                               Outcome
+   =====================================================  ===========================================================
+   SPI table write and pixel-path table read              The pixel path has priority. The write waits for a cycle with
+                                                          no table read, which comes within 3 cycles, and writes only
+                                                          the inactive set, so pixels never see a half-written cell.
+   od_swap and pixels of the current frame                The set changes only at acceptance, between frames.
+   Histogram readback or scan and counting                Reads use port A only in a cycle in which port B does not
+                                                          write the same word. Counts and readback are both exact.
+   Histogram clear and counting                           Lines 0 and 1 are granted only after the clear has finished.
+   Bank write of group g and read of group g+1            Never the same bank (interleave). If it happened, the write
+                                                          would complete and the read return the bank's previous data.
+   Link frame and store frame on the frame store          A frame is one or the other, so they never meet.
+   BIST and any functional access                         BIST wins. It aborts a link frame, blocks every functional
+                                                          access and shows black until it ends.
+   Two SPI transfers                                      Handled in order. A transfer started less than 200 ns after
+                                                          the last ended is not supported.
+   SPI access during a core or link soft reset            Register reads and writes complete. A table write to an
+                                                          overdrive unit in reset is dropped. HIST_DATA reads 0.
+   =====================================================  ===========================================================
+
+8 Resets Alone
+==============
+
+Each reset may come at any time, also in the middle of a burst. The table states what is seen during and after it, and the first
+access that is allowed once it ends.
+
+.. table:: Each reset alone
+
+   =================  ===================================================  ===================================================
+   Reset              During                                               After release
+   =================  ===================================================  ===================================================
+   ``rst_n``          all outputs low except as below; ``link_rclk`` low  first link clock edge: a FRAME_START is taken;
+                                                                           first SPI transfer works; the panel starts on
+                                                                           line VACTIVE
+   core soft reset    ``link_rclk`` low, credits 0, panel outputs low,    a FRAME_START in the first link cycle is taken;
+                      SPI registers kept                                   the panel starts on line VACTIVE; store-valid 0
+   link soft reset    ``link_rclk`` low, credits 0, link words dropped;    a FRAME_START in the first link cycle is taken;
+                      panel keeps its timing; the link frame is aborted   store-valid 0 after the aborted frame
+                      by underrun
+   =================  ===================================================  ===================================================
+
+No port accepts a transfer while the logic behind it is in reset: link words are dropped while the link side or the FIFO is in
+reset, and ``link_rclk`` is stopped so that the receiver sees it.

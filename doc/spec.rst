@@ -1,0 +1,441 @@
+==========================================
+Bainbridge-TCON Timing Controller
+==========================================
+
+1 Design
+========
+
+Bainbridge-TCON is a panel-side timing controller for 400x240 automotive cluster displays, built in IHP SG13G2 with the kit's
+standard cells, SRAM macros and I/O cells. It receives pixels from a separate link-receiver die, overdrives them against the
+previous frame, writes each frame compressed 3:1 into an on-chip frame store, counts a local-dimming histogram and drives the
+panel through a two-line buffer. When the link is idle, the panel is refreshed from the frame store.
+
+The chip is one hardened level, ``tcon_top``, implemented flat with its pad ring. Its core module is ``tcon_core``. It holds about
+31,000 standard cells, 11 SRAM macros and 75 pads. Ports and registers are specified in the Bainbridge-TCON Interface
+Specification, which is the document to verify from.
+
+The units below make up the core. The cell counts are those of the first synthesis and are recorded in the run table.
+
+.. table:: Units
+
+   ==================  ==========  ===================================================  =======================
+   Unit                Clock       Function                                             Macros
+   ==================  ==========  ===================================================  =======================
+   ``link_rx``         link        input capture, framing, CRC-16, FIFO write, credits
+   ``link_fifo``       link, core  32-entry flop FIFO, Gray pointers, grant crossing
+   ``pixel_unpack``    core        3 words to 2 pixels, positions, frame control
+   ``frame_encoder``   core        3:1 fixed-rate encoder
+   ``frame_decoder``   core        previous-frame decode and self-refresh decode (x2)
+   ``frame_store``     core        6 banks, capture registers, arbitration              6 x 1P 2048x64
+   ``overdrive``       core        three tables, bilinear interpolation                 3 x 1P 512x32
+   ``dimming``         core        16x32 histogram, 99th percentile at frame end        1 x 2P 512x32
+   ``panel``           core, pnl   line buffer, 440x268 timing at core/12               1 x 2P 1024x32
+   ``spi_slave``       SPI         serial framing, request and acknowledge toggles
+   ``reg_file``        core        registers, table load, histogram readback
+   ``mbist``           core        March C- on all 11 macros at once, at speed
+   ==================  ==========  ===================================================  =======================
+
+2 Normal Operation
+==================
+
+2.1 Data flow
+-------------
+
+A link word passes through intake, the FIFO and unpacking. Each pixel then goes through overdrive to the line buffer, and to the
+histogram. Every group of eight pixels also goes to the encoder, whose 64-bit word is written to the frame store. While a group
+arrives, the previous frame's word of the next group is read and decoded, so that its pixels and their error bound are ready when
+that group's first pixel reaches overdrive.
+
+The panel reads the line buffer at the pixel rate. Each panel frame is either a link frame, taken from the link, or a store frame,
+decoded from the frame store by the second decoder. The choice is made at the start of vertical blanking.
+
+2.2 Link format
+---------------
+
+Link words are 16 bits wide and arrive on ``link_clk`` with ``link_valid``. A word with ``link_ctrl`` high is a control word.
+Three data words carry two pixels in the order below, first byte in bits 15 to 8.
+
+.. table:: Pixel packing
+
+   ======  ===============
+   Word    Bytes
+   ======  ===============
+   w0      R0, G0
+   w1      B0, R1
+   w2      G1, B1
+   ======  ===============
+
+A frame is a FRAME_START control word (0xF5A0) followed by VACTIVE line bursts. A line burst is exactly 600 data words (400
+pixels) followed by one CRC control word, which holds the CRC-16 of the 600 data words (polynomial 0x1021, initial value 0xFFFF,
+no reflection, no final XOR, bit 15 of each word first). A control word is taken as the CRC word when it follows the 600th data
+word of a line, and otherwise must be FRAME_START.
+
+2.3 Credits and line pacing
+---------------------------
+
+One credit allows the receiver to send one data word. The chip returns a credit on each rising edge of ``link_rclk`` at which
+``link_credit`` is high. Control words need no credit. The receiver sends a data word only with a credit in hand, at most one word
+each ``link_clk`` cycle, and sends the next FRAME_START only after the whole previous frame.
+
+The FIFO holds 32 entries. A data entry holds two data words, and a marker entry holds one FRAME_START. The core grants data
+entries through a grant counter that crosses to the link domain in Gray code, and the link side returns two credits for each
+granted entry at one credit per cycle. The core never grants more than 31 entries beyond those it has popped, so one entry stays
+free for the single FRAME_START that may be outstanding without credit.
+
+Within an accepted link frame, the 300 entries of line L are granted only once the line-buffer half of line L is free, which is
+when the panel has shown line L-2. Lines 0 and 1 are granted at acceptance, once the histogram half for the new frame has been
+cleared. A burst therefore never starts without room for its whole line, and never stalls once started.
+
+The credit count must cover the round trip from a grant to the word's arrival at the FIFO head. The budget below uses the
+receiver latency of 8 link cycles stated in the interface specification.
+
+.. table:: Credit round trip
+
+   ==============================================  ==============
+   Step                                            Link cycles
+   ==============================================  ==============
+   grant counter register and Gray synchronizer     3
+   credit register and pad                          1
+   receiver latency, credit to word                 8
+   capture registers and pairing                    3
+   write pointer synchronizer into the core         3
+   FIFO read register and pop                       2
+   Total                                            20
+   ==============================================  ==============
+
+At one word per cycle, 20 cycles of round trip need 20 credits in flight. The 62 word credits of the 31 data entries give a
+margin of three times the round trip, so a burst runs at full rate.
+
+2.4 Frame acceptance
+--------------------
+
+At the start of vertical blanking (panel line VACTIVE, first pixel), a FRAME_START at the FIFO head is popped, and the next frame
+is a link frame. Otherwise the next frame is a store frame. Between frames, and after an aborted frame, every data entry that
+reaches the FIFO head is popped and discarded, and its credits are returned without line pacing. A FRAME_START found at the head
+then waits for the next vertical blanking. After reset the panel timing starts on the first line of vertical blanking, so a frame
+sent straight after reset is accepted at once.
+
+A link frame is complete when all VACTIVE lines have been written to the line buffer and every group to the frame store. The
+store-valid flag is then set. A link frame is aborted when any of the following occurs:
+
+- a line buffer underrun, which is the start of display of an active line whose half is not complete
+- a FRAME_START at the FIFO head before all VACTIVE x 300 entries of the frame were popped
+- a BIST start
+- a link or core reset during the frame
+
+An abort clears store-valid, counts in ABORT_COUNT, shows the rest of the frame black and returns frame control to discarding.
+
+2.5 Pixel path
+--------------
+
+The pixel path takes at most one pixel per cycle. The core pops a FIFO entry only when the line buffer has room for its pixels
+and for all pixels in flight, so nothing after the FIFO stalls. The path from the FIFO output to the line-buffer write takes 7
+core cycles, within the specification's limit of 10.
+
+.. table:: Pixel path
+
+   ======  ====================================================
+   Cycle   Step
+   ======  ====================================================
+   1       FIFO read register
+   2       unpack, pixel register with position
+   3       overdrive table address from current and previous pixel
+   4       table read data captured (6.4 ns access, slow corner)
+   5, 6    bilinear interpolation and rounding
+   7       line buffer write
+   ======  ====================================================
+
+The previous frame's word of group g+1 is read and decoded while group g arrives. Groups are interleaved over the six banks (bank =
+g mod 6, address = g / 6), so the write of group g and the read of group g+1 always meet different banks. The bank and address are
+kept as counters, with no divider.
+
+2.6 Codec
+---------
+
+A group is eight consecutive pixels of a line, so a line holds 50 groups and a frame 12,000. Group g = 50y + x/8 is stored as one
+64-bit word in the layout below.
+
+.. table:: Codec word
+
+   =========  ==========================================================================
+   Bits       Field
+   =========  ==========================================================================
+   63:61      quantizer q
+   60:55      pixel 0 red, bits 7 to 2
+   54:49      pixel 0 green, bits 7 to 2
+   48:43      pixel 0 blue, bits 7 to 2
+   42:1       2-bit codes of pixels 1 to 7, channel c of pixel p at bits 42-2k and 41-2k, k = 3(p-1)+c (R, G, B)
+   0          zero
+   =========  ==========================================================================
+
+Each channel is decoded by closed-loop DPCM. Pixel 0 is rebuilt as 4b+2 from its 6-bit field b. Pixel p is rebuilt as the clamp
+to 0..255 of pixel p-1's rebuilt value plus the level of its code. Codes 00, 01, 10 and 11 give levels -3D, -D, +D and +3D, where
+D is the step of quantizer q.
+
+.. table:: Quantizer candidates
+
+   ==============  ===  ===  ===  ===  ===  ===  ===  ===
+   q               0    1    2    3    4    5    6    7
+   ==============  ===  ===  ===  ===  ===  ===  ===  ===
+   step D          1    2    4    6    10   16   32   64
+   error bound E   2    2    4    6    10   16   32   64
+   ==============  ===  ===  ===  ===  ===  ===  ===  ===
+
+The encoder tries every candidate. For each, the 6-bit field is the pixel's value shifted right by 2, and each later sample takes
+the code by the difference d from the previous rebuilt value: 00 for d < -2D, 01 for -2D <= d < 0, 10 for 0 <= d < 2D and 11
+otherwise. The candidate's error is the largest absolute difference between input and rebuilt value over the 24 samples. A
+candidate is valid when its error is at most its bound E. The encoder picks the valid candidate with the smallest error, and the
+smaller q on a tie.
+
+Candidate 7 is always valid. Its outer levels of 192 plus the step of 64 reach any difference from -255 to 255 within 64, and
+pixel 0 is rebuilt within 2. Every stored sample is therefore within the bound E of its group's quantizer, and the decoder passes
+that bound on with the pixels.
+
+``CANDIDATES_PER_PASS`` in the design package sets how many candidates are tried at once (2, 4 or 8 accepted). The encoder must
+accept a group every 8 core cycles at every accepted value, because after a FIFO backlog groups follow each other that closely.
+With 8/CANDIDATES_PER_PASS passes, each pass takes at most 8/(8/CANDIDATES_PER_PASS) cycles. The value is set to the one whose
+synthesized design is nearest 31,000 cells, and the choice is recorded in the run table.
+
+2.7 Overdrive
+-------------
+
+Each colour has a 17x17-point table T, where T[a][b] is the output for a current value of 16a and a previous value of 16b. The
+table is stored in a 512x32 macro as 256 cells of four corners, so that one read gives all four corners of a cell. The word
+layout is given in the interface specification. For current value c and previous value p, with i = c/16, j = p/16, fx = c mod 16
+and fy = p mod 16, the output is
+
+   (c00 (16-fx)(16-fy) + c10 fx (16-fy) + c01 (16-fx) fy + c11 fx fy + 128) / 256, rounded down,
+
+where c00 = T[i][j], c01 = T[i][j+1], c10 = T[i+1][j] and c11 = T[i+1][j+1].
+
+The previous pixel comes from the lossy codec, so a static pixel can differ from its decoded copy by up to the group's error
+bound. Each channel therefore bypasses the table when the current and previous values differ by no more than the bound E of the
+previous frame's group, which shows a static image unchanged while ordinary transitions above the bound are overdriven. Overdrive
+is applied only when it is enabled by register and the previous frame was a complete link frame (store-valid set at acceptance).
+
+Each macro holds two table sets, in words 0 to 255 and 256 to 511. SPI writes only the inactive set, and a swap command changes
+the active set at the next frame acceptance.
+
+2.8 Local dimming
+-----------------
+
+The panel is divided into 16 zones of 100x60 pixels, zone z = 4(y/60) + x/100. The level of a pixel is the largest of its three
+channels, and its bin is the level divided by 8. Each histogram word, at address 32z + bin, holds two 16-bit counts, one for each
+of two alternating link frames, written through the bit mask.
+
+At acceptance, the half that is not the last finished one is cleared. Counting uses a read-modify-write with the read on port A
+and the write on port B two cycles later. Each increment is forwarded from every later stage up to the write, because the
+two-port macro does not resolve a read and a write of one address in the same cycle, and pixels of one bin arrive one and two
+cycles apart. When a link frame completes, its half becomes the finished half, and the percentile scan reads it. For each zone,
+the scan sums the 32 bins, and then finds the smallest bin b for which 100 times the count of bins 0 to b is at least 99 times
+the total. The zone's level is 8b + 7, or 0 for an empty zone.
+
+The percentile scan and SPI readback read only the finished half, and issue a read only in a cycle in which port B is not writing
+the same word. A readback is fetched ahead by the register file, so it waits for no such cycle on the SPI side.
+
+2.9 Panel
+---------
+
+The panel timing runs on ``core_clk`` with a pixel enable every 12 cycles, which gives 7.083 MHz. The horizontal timing is fixed
+at 440 pixels with 400 active, and the vertical total and active counts are registers that reset to 268 and 240, which gives 60 Hz.
+The line buffer holds two 400-pixel halves, one for even and one for odd lines. Sync positions, the black rules and the output
+timing are given in the interface specification.
+
+The panel clock is made by a divider register that toggles every 6 core cycles, and is buffered by a clock cell on whose output
+``pnl_clk`` is defined as a generated clock. It clocks the panel output registers and is forwarded to the ``pnl_clk`` pad, so that
+the panel port is timed against its own clock. The core registers that feed the output registers change 6 core cycles before each
+rising edge of the panel clock.
+
+2.10 Self-refresh
+-----------------
+
+When no FRAME_START is at the FIFO head at vertical blanking, the frame is a store frame. The second decoder reads the frame store
+group by group into the line buffer, paced by the panel like link lines. A store frame shows black while store-valid is clear.
+Store-valid is cleared by reset, by BIST and by an aborted link frame, and set when a link frame completes. Overdrive is not
+applied in a store frame.
+
+3 Clocks, Modes and Resets
+==========================
+
+3.1 Clocks
+----------
+
+Three asynchronous clocks come from pads. The clock names below are used in the constraints and the sign-off limits.
+
+.. table:: Clocks
+
+   =============  =================================================  =========  ===========  =================
+   Clock          Source                                             Frequency  Period (ns)  Setup margin (ns)
+   =============  =================================================  =========  ===========  =================
+   ``core_clk``   pad, board oscillator                              85 MHz     11.765       0.353
+   ``link_clk``   pad, forwarded by the receiver die                 87.5 MHz   11.429       0.343
+   ``link_rclk``  generated on port ``link_rclk`` from ``link_clk``  87.5 MHz   11.429       0.343
+   ``spi_sclk``   pad, SPI master                                    10 MHz     100.0        3.000
+   ``pnl_clk``    generated, ``core_clk`` / 12, on port ``pnl_clk``  7.083 MHz  141.18       4.235
+   ``scan_clk``   pad ``core_clk``, shift mode only                  25 MHz     40.0         1.200
+   =============  =================================================  =========  ===========  =================
+
+The link clock is 80 MHz nominal and is timed at 87.5 MHz with the absolute 8.1 ns budgets, which covers both rates. Hold
+uncertainty is 50 ps for every clock in every mode.
+
+The returned clock ``link_rclk`` is taken through a clock gate at a leaf of the link tree next to the credit register, so that the
+insertion delays of the credit and of its clock cancel at the pads. The gate holds ``link_rclk`` low while the link side of the
+FIFO is in reset. In test mode, the ``link_clk`` and ``spi_sclk`` trees and the panel output registers are fed from ``core_clk``
+through clock muxes, so scan shift has one clock.
+
+3.2 Modes
+---------
+
+Three modes are timed and signed off.
+
+.. table:: Modes
+
+   ========  ================================================  ================================================
+   Mode      Case analysis                                     Clocks
+   ========  ================================================  ================================================
+   ``func``  ``test_mode`` = 0, ``scan_en`` = 0, no BIST       all functional clocks
+   ``shift`` ``test_mode`` = 1, ``scan_en`` = 1                ``scan_clk`` on every register
+   ``bist``  ``test_mode`` = 0, ``scan_en`` = 0, BIST running  as ``func``, with the BIST run at 85 MHz
+   ========  ================================================  ================================================
+
+3.3 Resets
+----------
+
+The reset pad ``rst_n`` asserts asynchronously and is released through a reset synchronizer in the core and link domains. The
+SPI domain is reset directly by ``rst_n`` with no synchronizer, because ``spi_sclk`` runs only during a transfer and a
+synchronizer would swallow the first clock edges of the first transfer. ``spi_sclk`` must be low and ``spi_cs_n`` high for
+100 ns around the release of ``rst_n``.
+
+The core domain and the link domain can also be reset alone through SPI commands. A reset of either one also resets both FIFO
+pointers, the grant counter and the credit logic, because a FIFO reset on one side alone corrupts its occupancy. The table below
+states what each reset does.
+
+.. table:: Reset scope
+
+   ==================  =====  =====  ==========  ===========  ==============================
+   Reset               SPI    Regs   Link side   FIFO, grant  Core datapath, panel, BIST
+   ==================  =====  =====  ==========  ===========  ==============================
+   ``rst_n``           yes    yes    yes         yes          yes
+   core soft reset     no     no     no          yes          yes
+   link soft reset     no     no     yes         yes          no
+   ==================  =====  =====  ==========  ===========  ==============================
+
+While the FIFO is in reset, ``link_rclk`` is held low and ``link_credit`` is 0. The receiver clears its credit count when
+``link_rclk`` stops and starts again with a FRAME_START. A link frame in progress is aborted by the underrun that follows.
+
+4 Memories
+==========
+
+Each macro is instantiated in its own wrapper, which ties ``A_DLY`` and ``B_DLY`` to 1, captures the read data in a register at
+the pin edge, holds the functional enables off while ``scan_en`` is 1, and carries the macro's BIST stage.
+
+.. table:: Macros
+
+   =========================  =================================  =====  ===============  =====================
+   Use                        Macro                              Count  Size (um)        Read access, slow (ns)
+   =========================  =================================  =====  ===============  =====================
+   frame store banks          RM_IHPSG13_1P_2048x64_c2_bm_bist   6      784.48 x 626.70  9.0
+   overdrive tables           RM_IHPSG13_1P_512x32_c2_bm_bist    3      416.64 x 191.34  6.4
+   dimming histogram          RM_IHPSG13_2P_512x32_c2_bm_bist    1      685.49 x 219.77  6.6
+   line buffer                RM_IHPSG13_2P_1024x32_c2_bm_bist   1      685.49 x 385.37  7.4
+   =========================  =================================  =====  ===============  =====================
+
+The bank read is the tightest path in the design. Of the 11.765 ns period, the 9.0 ns access, a 5% derate on it (0.45 ns), the
+0.353 ns setup uncertainty and about 0.15 ns of register setup leave about 1.8 ns, which fits only a short wire into a register.
+Every bank's read data is therefore captured at the bank's pin edge, and bank select and transport to the decoders take the next
+cycle, which gives a read latency of 3 cycles.
+
+5 Test
+======
+
+5.1 Scan
+--------
+
+Every register except the synchronizer stages is a scan flop, on eight chains of about equal length, stitched by placement. The
+scan inputs are ``link_data[7:0]`` and the scan outputs ``pnl_data[7:0]``, selected by ``test_mode``. No chain ends on a
+synchronizer's first stage. A lockup latch is placed where a chain crosses from one clock tree to another. Clock gates have a test
+enable, and SRAM enables are held inactive while ``scan_en`` is 1.
+
+5.2 Memory BIST
+---------------
+
+The ``mbist`` unit runs March C- on all 11 macros at once at 85 MHz through the macros' BIST ports. The elements are ascending
+w0, ascending r0 w1, ascending r1 w0, descending r0 w1, descending r1 w0 and ascending r0, over 2,048 addresses with all-zero
+and all-one backgrounds. Operation, address and data are broadcast over one register stage and registered again beside each
+macro. Each macro's stage disables its enable and its compare at or above its own depth, so smaller macros never see an aliased
+address. The read data is compared in a register next to each macro.
+
+A run takes 10 x 2,048 operations plus the idle cycles, about 20,500 cycles. All functional access to the macros is blocked for
+the whole run, and no macro is accessed in the cycle before or after its BIST enable changes, as the macro datasheet requires.
+SPI starts the run and reads the pass flag and the failing macros.
+
+6 Floorplan
+===========
+
+The die is square and sized for 53% starting utilization, counted as synthesized standard-cell area plus macro area over core
+area. The macro area is 3.60 mm2, and the 11 macros fill most of the core.
+
+.. table:: Macro area
+
+   ==========================  =====  =============
+   Macro                       Count  Area (mm2)
+   ==========================  =====  =============
+   1P 2048x64                  6      2.950
+   1P 512x32                   3      0.239
+   2P 512x32                   1      0.151
+   2P 1024x32                  1      0.264
+   Total                       11     3.604
+   ==========================  =====  =============
+
+The frame store sits in the middle of the core, in two rows of three banks that face a horizontal codec channel of about 300 um.
+The upper row keeps the kit's orientation with pins down, and the lower row is mirrored with pins up. The bank capture registers
+sit along each pin edge, and link logic at the west end of the channel. The histogram sits at the top with its pins down. The
+overdrive tables and the line buffer sit in the south row with their pins facing north, in data-flow order toward the panel pads
+in the south-east. The current and previous pixels cross the lower bank row through the corridors between banks, which stay free
+of macros. Macros keep the kit's orientation or its mirror, never a rotation.
+
+The pad ring holds 57 signal pads, 10 core supply pads and 8 I/O supply pads. The I/O cells are 80 x 180 um. Link pads are on the
+west edge with ``link_clk`` at the centre of the group, and the link capture registers are placed as one cluster next to it. The
+panel bus is on the east edge and continues onto the south. SPI, oscillator, reset and test pads are on the north edge. The pad
+order is set in the floorplan scripts.
+
+7 Power
+=======
+
+Core supply enters at five VDD and five VSS pads, at least one pair on each edge. A core ring on TopMetal1 and TopMetal2 joins
+them. TopMetal1 straps run north-south and TopMetal2 straps east-west over the whole core, macros included. Standard cells use
+Metal1 rails, joined to TopMetal1 by via stacks. Each SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are crossed by
+Metal5 straps that join TopMetal1. Most ``VDD!`` stripes of a macro end within about 40 um of its pin edge (47 um on the two-port
+macros), so every macro gets one Metal5 VDD and VSS pair inside that band, placed from the pin shapes and mirrored with the macro.
+
+Static drop must stay within 2% of 1.2 V per rail at 1.25 times the power of the heavier workload. Drop scales with current, so
+the limit at the workload's own power is 2% / 1.25 = 1.6%, which is the specification's signed-off limit. The two workloads are
+full-rate link bursts with every pixel inverting each frame and every zone and bin hit, and at-speed BIST. A 2048x64 access costs
+about 155 pJ, so BIST with six banks busy every cycle is expected to be the heavier, at roughly 100 mW in total. The heavier of the
+two is named as the power workload after both are measured.
+
+8 Timing Budgets
+================
+
+8.1 Link
+--------
+
+The link inputs have 8.1 ns maximum and 1.0 ns minimum input delay against ``link_clk`` at its pin, and ``link_credit`` has
+8.1 ns output delay against ``link_rclk`` at its pin. At 87.5 MHz this leaves 11.429 - 8.1 - 0.343 = 2.99 ns for pad, tree and
+flop in each direction. The link capture registers are therefore the first flops after the pads, placed as one cluster by the
+``link_clk`` pad, and the credit register sits beside the clock gate that drives ``link_rclk``. The link clock insertion delay is
+held to 3.5 ns by the specification.
+
+8.2 Panel and SPI
+-----------------
+
+Panel outputs have 60 ns output delay against ``pnl_clk``, which leaves 141.18 - 60 - 4.235 = 76.9 ns. SPI ports have 45 ns each
+way against ``spi_sclk``. ``spi_miso`` is launched on the rising edge and sampled by the master on the next rising edge, which
+leaves 100 - 45 - 3 = 52 ns. Launching it on the falling edge would leave 2 ns for pad, tree and flop, which is too little.
+
+8.3 Core
+--------
+
+Core clock skew is held to 0.6 ns by the specification, SRAM clock pins included. Register stages are planned for about 7 ns of
+logic at the slow corner. Placed timing at the slow corner with scan flops, 5% OCV and uncertainty is held within 5% of each
+period before routing.
