@@ -116,7 +116,10 @@ read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 # Synthesis takes clocks as ideal, so it leaves out the returned clock's
 # own pad, which cancels the credit pad in layout. The credit register
 # drives its pad directly and gives synthesis nothing to build.
-set_false_path -to [get_ports link_credit]
+set credit [get_ports -quiet link_credit]
+if {[llength $credit]} {
+  set_false_path -to $credit
+}
 
 synthesize -stages $out/stages
 
