@@ -152,8 +152,8 @@ module reg_file (
           end
         end
         default: begin
+          tbl_wr_req <= 1'b0;
           if (tbl_wr_ack) begin
-            tbl_wr_req   <= 1'b0;
             ack_toggle   <= req_seen;
             access_state <= IDLE;
           end
@@ -162,7 +162,7 @@ module reg_file (
     end
   end
 
-  // Table write fields, held from the captured request until the ack
+  // Table write fields, held from the request pulse until the ack
   assign tbl_wr_color = cmd_addr[10:9];
   assign tbl_wr_cell  = cmd_addr[8:1];
   assign tbl_wr_high  = cmd_addr[0];

@@ -168,13 +168,14 @@ module spi_regs_tb;
   end
 
   // ==========================================================================
-  // Overdrive table stub: acks after 0 to 2 cycles and records each write
+  // Overdrive table stub: takes a one-cycle request, acks 2 to 4 cycles later
   // ==========================================================================
 
   logic [16:0] table_log [$];
   logic [14:0] table_log_addr [$];
   int          table_wait;
   logic        table_busy;
+  logic        ack_toggle_prev;
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -183,17 +184,21 @@ module spi_regs_tb;
       table_wait <= 0;
     end else begin
       tbl_wr_ack <= 1'b0;
-      if (tbl_wr_req && !tbl_wr_ack && !table_busy) begin
+      ack_toggle_prev <= ack_toggle;
+      if ((table_busy || tbl_wr_req) && ack_toggle != ack_toggle_prev) begin
+        fail_check("SPI acknowledged before the table write");
+      end
+      if (tbl_wr_req && table_busy) begin
+        fail_check("table request longer than one cycle or while one is pending");
+      end
+      if (tbl_wr_req) begin
         table_busy <= 1'b1;
-        table_wait <= $urandom_range(0, 2);
+        table_wait <= $urandom_range(1, 3);
+        table_log.push_back({1'b0, tbl_wr_data});
+        table_log_addr.push_back({4'b0010, tbl_wr_color, tbl_wr_cell, tbl_wr_high});
       end else if (table_busy && table_wait > 0) begin
         table_wait <= table_wait - 1;
       end else if (table_busy) begin
-        if (!tbl_wr_req) begin
-          fail_check("table request dropped before its ack");
-        end
-        table_log.push_back({1'b0, tbl_wr_data});
-        table_log_addr.push_back({4'b0010, tbl_wr_color, tbl_wr_cell, tbl_wr_high});
         tbl_wr_ack <= 1'b1;
         table_busy <= 1'b0;
       end
