@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl   Die, pad ring, macros and power grid
+# ----------------------------------------------------------------------------
+
+set flow_dir [file dirname [info script]]
+
+# ----------------------------------------------------------------------------
+# Views and netlist
+# ----------------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog $::env(SYNTH_NETLIST_FILES)
+link_design $::env(DESIGN_NAME)
+read_sdc $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Core and die
+# ----------------------------------------------------------------------------
+
+# Synthesized area
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isCore]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Core side and corner are whole numbers of 30.24 um steps, which hold whole
+# rows (3.78 um) and sites (0.48 um). Rows and the 0.48 um and 0.42 um tracks
+# then all start in step from the die origin.
+set core_step  30.24
+set core_side  [expr {$core_step * ceil(sqrt(($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)) / $core_step)}]
+set ring_depth [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH) + $::env(IO_CORE_SPACE)}]
+set core_low   [expr {$core_step * ceil($ring_depth / $core_step)}]
+set core_high  [expr {$core_low + $core_side}]
+
+# whole microns, so that the pad rows fill with 1 um fillers
+set die_side   [expr {ceil($core_high + $ring_depth)}]
+
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area  [list 0 0 $die_side $die_side] \
+  -core_area [list $core_low $core_low $core_high $core_high]
+
+puts [format "floorplan: die %.2f um, core %.2f um at %.2f um" $die_side $core_side $core_low]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_side * $core_side)}]]
+
+# ----------------------------------------------------------------------------
+# Routing tracks
+# ----------------------------------------------------------------------------
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $::env(TRACK_PITCH_X) -y_offset 0 -y_pitch $::env(TRACK_PITCH_Y)
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
+
+# ----------------------------------------------------------------------------
+# Pads, scan flops, macros and grid
+# ----------------------------------------------------------------------------
+
+source $flow_dir/pads.tcl
+
+# The scan swap goes ahead of the grid, which the flop swap can't follow.
+source $flow_dir/scan.tcl
+scan_swap_flops
+
+source $flow_dir/macros.tcl
+source $flow_dir/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Database
+# ----------------------------------------------------------------------------
+
+write_db  $::env(RESULTS_DIR)/floorplan.odb
+write_def $::env(RESULTS_DIR)/floorplan.def

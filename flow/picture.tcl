@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# picture.tcl   Picture of the placed layout
+# ----------------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/placed.def
+
+# Cells, macros and pads, with the grid and tracks left out
+save_image -width 900 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Tracks/Pref false} \
+  -display_option {{Tracks/Non Pref} false} \
+  -display_option {Misc/Instances/Pins false} \
+  $::env(RESULTS_DIR)/placed.png

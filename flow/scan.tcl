@@ -1,0 +1,251 @@
+# ----------------------------------------------------------------------------
+# scan.tcl   Scan flop swap and chain stitching by placement
+# ----------------------------------------------------------------------------
+
+# Scan twins of the synthesized flops
+array set ::scan_twin {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+# Synchronizer stages stay plain flops, so that no chain ends on one
+set ::scan_skip {\.(sync|release)_stage[0-9]}
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+# Net on the core side of a signal pad
+proc scan_pad_net {wrapper pin} {
+  set pad [[ord::get_db_block] findInst $wrapper.u_pad]
+  if {$pad eq "NULL"} {
+    error "scan: no pad cell $wrapper.u_pad"
+  }
+  return [[$pad findITerm $pin] getNet]
+}
+
+# Root of a register's clock tree: the net where the trace back through
+# buffers, inverters and clock gates stops, at a clock mux, a pad or a divider
+proc scan_clock_root {clock_net} {
+  set net $clock_net
+  while {true} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $cell]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^sg13g2_s?lgcp} $cell]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [$net getName]
+    }
+  }
+}
+
+# Output net of a pin, made if the pin drives nothing yet
+proc scan_output_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Flop swap, after the floorplan
+# ----------------------------------------------------------------------------
+
+proc scan_swap_flops {} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set scan_enable [scan_pad_net u_pad_scan_en p2c]
+
+  set swapped 0
+  set skipped 0
+  foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {![info exists ::scan_twin($cell)]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[regexp $::scan_skip $name]} {
+      incr skipped
+      continue
+    }
+
+    # Same name and nets on the scan twin
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend connections [[$iterm getMTerm] getName] $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [$db findMaster $::scan_twin($cell)] $name]
+    foreach {pin net} $connections {
+      [$flop findITerm $pin] connect $net
+    }
+    [$flop findITerm SCE] connect $scan_enable
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped to scan flops, $skipped synchronizer stages kept"
+}
+
+# ----------------------------------------------------------------------------
+# Chain stitching, after global placement
+# ----------------------------------------------------------------------------
+
+# Each clock tree's flops are cut into one band by height for every chain and
+# taken in a serpentine within the band. A chain runs from its scan input pad
+# through one band of each tree, west to east, to its scan-out mux.
+proc scan_stitch_chains {} {
+  set block  [ord::get_db_block]
+  set db     [ord::get_db]
+  set dbu    [$block getDbUnitsPerMicron]
+  set chains $::env(SCAN_CHAINS)
+
+  # Scan flops by clock tree. Placement may have buffered scan_en, so the
+  # flops are found by their cells.
+  set scan_cells [lmap {cell twin} [array get ::scan_twin] {set twin}]
+  array set tree_flops {}
+  foreach flop [$block getInsts] {
+    if {[lsearch -exact $scan_cells [[$flop getMaster] getName]] < 0} {
+      continue
+    }
+    set box  [$flop getBBox]
+    set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set root [scan_clock_root [[$flop findITerm CLK] getNet]]
+    lappend tree_flops($root) [list $flop $x $y]
+  }
+
+  # Trees from west to east, by mean x
+  set trees {}
+  foreach root [array names tree_flops] {
+    set sum 0.0
+    foreach item $tree_flops($root) {
+      set sum [expr {$sum + [lindex $item 1]}]
+    }
+    lappend trees [list $root [expr {$sum / [llength $tree_flops($root)]}]]
+  }
+  set trees [lmap tree [lsort -real -index 1 $trees] {lindex $tree 0}]
+
+  # Bands and serpentines
+  for {set band 0} {$band < $chains} {incr band} {
+    set band_order($band) {}
+  }
+  foreach root $trees {
+    set flops [lsort -real -index 2 $tree_flops($root)]
+    set count [llength $flops]
+    for {set band 0} {$band < $chains} {incr band} {
+      set members [lrange $flops [expr {$band * $count / $chains}] [expr {($band + 1) * $count / $chains - 1}]]
+      if {[llength $members] == 0} {
+        continue
+      }
+      set xs [lmap item $members {lindex $item 1}]
+      set ys [lmap item $members {lindex $item 2}]
+      set width  [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+      set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+      set bottom [tcl::mathfunc::min {*}$ys]
+      set sweeps [expr {max(1, round(sqrt([llength $members] * $height / $width)))}]
+      set keyed {}
+      foreach item $members {
+        lassign $item flop x y
+        set sweep [expr {min($sweeps - 1, int(($y - $bottom) / $height * $sweeps))}]
+        lappend keyed [list $flop $sweep [expr {$sweep % 2 ? -$x : $x}]]
+      }
+      foreach item [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {
+        lappend band_order($band) [list [lindex $item 0] $root]
+      }
+    }
+  }
+
+  # Chain n starts at link_data[n]; the lowest pad takes the lowest band
+  set starts {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set pad [$block findInst u_pad_link_data_$chain.u_pad]
+    lappend starts [list $chain [[$pad getBBox] yMin]]
+  }
+  set band 0
+  foreach start [lsort -integer -index 1 $starts] {
+    set chain_band([lindex $start 0]) $band
+    incr band
+  }
+
+  # Scan-out muxes
+  foreach inst [$block getInsts] {
+    if {[regexp {(^|\.)u_scan_out_mux_([0-9]+)\.} [$inst getName] -> _ chain]} {
+      set scan_out($chain) $inst
+    }
+  }
+
+  set tie_high [$db findMaster $::env(SCAN_TIE_HIGH_CELL)]
+  set lockup   [$db findMaster $::env(SCAN_LOCKUP_CELL)]
+  set lockups  0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    if {![info exists scan_out($chain)]} {
+      error "scan: no scan-out mux u_scan_out_mux_$chain"
+    }
+    set previous_net  [scan_pad_net u_pad_link_data_$chain p2c]
+    set previous_flop NULL
+    set previous_root ""
+    set length 0
+    foreach item $band_order($chain_band($chain)) {
+      lassign $item flop root
+
+      # A lockup latch, open while the launching clock is low, where the
+      # chain passes from one clock tree to another
+      if {$previous_flop ne "NULL" && $root ne $previous_root} {
+        set name  scan_lockup_${chain}_$lockups
+        set latch [odb::dbInst_create $block $lockup $name]
+        set tie   [odb::dbInst_create $block $tie_high ${name}_tie]
+        set tie_net [odb::dbNet_create $block ${name}_reset_n]
+        set latch_net [odb::dbNet_create $block ${name}_q]
+        [$tie   findITerm L_HI]    connect $tie_net
+        [$latch findITerm RESET_B] connect $tie_net
+        [$latch findITerm D]       connect $previous_net
+        [$latch findITerm GATE_N]  connect [[$previous_flop findITerm CLK] getNet]
+        [$latch findITerm Q]       connect $latch_net
+        lassign [$previous_flop getLocation] x y
+        foreach cell [list $latch $tie] {
+          $cell setLocation $x $y
+          $cell setPlacementStatus PLACED
+        }
+        set previous_net $latch_net
+        incr lockups
+      }
+
+      [$flop findITerm SCD] connect $previous_net
+      set previous_net  [scan_output_net [$flop findITerm Q] scan_${chain}_$length]
+      set previous_flop $flop
+      set previous_root $root
+      incr length
+    }
+
+    # Chain end on input 1 of the scan-out mux, in place of its tie
+    set end [$scan_out($chain) findITerm A1]
+    set tie_net [$end getNet]
+    $end disconnect
+    $end connect $previous_net
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+      set tie_cell [[lindex [$tie_net getITerms] 0] getInst]
+      odb::dbInst_destroy $tie_cell
+      odb::dbNet_destroy $tie_net
+    }
+    puts "scan: chain $chain, $length flops, from u_pad_link_data_$chain to [$scan_out($chain) getName]"
+  }
+  puts "scan: $lockups lockup latches"
+}
