@@ -187,6 +187,7 @@ module mbist_tb;
       $error("%s: bist_active %0b busy %0b done %0b after start", name, bist_active, busy, done);
       errors++;
     end
+    // A second start during the run must not restart it
     while (!done && cycles < 2 * RUN_CYCLES) begin
       if (cycles == 100) begin
         start = 1'b1;

@@ -95,8 +95,7 @@ module spi_regs_tb;
     .ack_rdata  (ack_rdata)
   );
 
-  // status_in: store_valid, link_frame, bist_busy, bist_done, bist_pass,
-  // od_set, hist_valid, unused, link_in_reset, unused (bits 0 to 9)
+  // Status inputs in STATUS bit order, core_in_reset modelled below
   reg_file u_regs (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
