@@ -71,6 +71,7 @@ export MACRO_PLACE_HALO   = 20 20
 export SCAN_CHAINS        = 8
 export SCAN_LOCKUP_CELL   = sg13g2_dllrq_1
 export SCAN_TIE_HIGH_CELL = sg13g2_tiehi
+export SCAN_BUFFER_CELL   = sg13g2_buf_2
 
 # ----------------------------------------------------------------------------
 # Placement

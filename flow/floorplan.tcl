@@ -41,25 +41,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core side and corner are whole numbers of 30.24 um steps, which hold whole
-# rows (3.78 um) and sites (0.48 um). Rows and the 0.48 um and 0.42 um tracks
-# then all start in step from the die origin.
-set core_step  30.24
-set core_side  [expr {$core_step * ceil(sqrt(($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)) / $core_step)}]
+# The core is as near square as whole rows (3.78 um) and sites (0.48 um)
+# allow, and its corner lies on both steps too, so rows and tracks start in
+# step from the die origin. The die is square and a whole number of microns,
+# so that the pad rows fill with 1 um fillers.
+set row_height 3.78
+set site_width 0.48
+set core_side  [expr {sqrt(($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION))}]
 set ring_depth [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH) + $::env(IO_CORE_SPACE)}]
-set core_low   [expr {$core_step * ceil($ring_depth / $core_step)}]
-set core_high  [expr {$core_low + $core_side}]
-
-# whole microns, so that the pad rows fill with 1 um fillers
-set die_side   [expr {ceil($core_high + $ring_depth)}]
+set core_left   [expr {$site_width * ceil($ring_depth / $site_width)}]
+set core_bottom [expr {$row_height * ceil($ring_depth / $row_height)}]
+set core_right  [expr {$core_left + $site_width * ceil($core_side / $site_width)}]
+set core_top    [expr {$core_bottom + $row_height * ceil($core_side / $row_height)}]
+set die_side    [expr {ceil(max($core_right, $core_top) + $ring_depth)}]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area  [list 0 0 $die_side $die_side] \
-  -core_area [list $core_low $core_low $core_high $core_high]
+  -core_area [list $core_left $core_bottom $core_right $core_top]
 
-puts [format "floorplan: die %.2f um, core %.2f um at %.2f um" $die_side $core_side $core_low]
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+puts [format "floorplan: die %.0f x %.0f um, core %.2f x %.2f um at (%.2f, %.2f) um" \
+  $die_side $die_side [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $core_left $core_bottom]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
-  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_side * $core_side)}]]
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # ----------------------------------------------------------------------------
 # Routing tracks

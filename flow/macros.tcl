@@ -57,11 +57,10 @@ if {[llength $banks] != 6 || [llength $tables] != 3 || [llength $histogram] != 1
 # Two rows of three face the codec channel in the middle of the core: banks
 # 3 to 5 above it with their pins down, banks 0 to 2 below it mirrored.
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
-set core_side      [expr {$core_right - $core_left}]
 set bank_row_width [expr {3 * $bank_width + 2 * $::env(BANK_CORRIDOR)}]
-set bank_row_left  [expr {$core_left + ($core_side - $bank_row_width) / 2}]
+set bank_row_left  [expr {($core_left + $core_right - $bank_row_width) / 2}]
 set bank_row_right [expr {$bank_row_left + $bank_row_width}]
-set channel_bottom [expr {$core_bottom + ($core_side - $::env(CODEC_CHANNEL)) / 2}]
+set channel_bottom [expr {($core_bottom + $core_top - $::env(CODEC_CHANNEL)) / 2}]
 set channel_top    [expr {$channel_bottom + $::env(CODEC_CHANNEL)}]
 
 for {set column 0} {$column < 3} {incr column} {

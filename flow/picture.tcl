@@ -10,10 +10,12 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(RESULTS_DIR)/placed.def
 
 # Cells, macros and pads, with the grid and tracks left out
-save_image -width 900 \
+save_image -width 700 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Tracks/Pref false} \
   -display_option {{Tracks/Non Pref} false} \
   -display_option {Misc/Instances/Pins false} \
+  -display_option {Misc/Instances/Names false} \
+  -display_option {{Misc/Detailed view} true} \
   $::env(RESULTS_DIR)/placed.png

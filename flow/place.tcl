@@ -44,24 +44,32 @@ scan_stitch_chains
 
 # Buffers scan_en, the chains' long hops and other high fanout nets
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 global_connect
 
 detailed_placement
 check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 
 # ----------------------------------------------------------------------------
 # Slack per clock, slow corner
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+# Worst path of each clock's group, as it captures
+proc worst_slack {clock delay} {
+  set paths [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return "-"
+  }
+  return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+
 puts [format "%-12s %10s %10s" clock "setup ns" "hold ns"]
 foreach clock [lsort [lmap clock [all_clocks] {get_property $clock full_name}]] {
-  set setup [find_timing_paths -path_group $clock -path_delay max -group_path_count 1]
-  set hold  [find_timing_paths -path_group $clock -path_delay min -group_path_count 1]
-  puts [format "%-12s %10s %10s" $clock \
-    [expr {[llength $setup] ? [format %.3f [get_property [lindex $setup 0] slack]] : "-"}] \
-    [expr {[llength $hold]  ? [format %.3f [get_property [lindex $hold 0] slack]]  : "-"}]]
+  puts [format "%-12s %10s %10s" $clock [worst_slack $clock max] [worst_slack $clock min]]
 }
 report_tns
 report_worst_slack -max

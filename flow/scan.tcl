@@ -108,9 +108,9 @@ proc scan_swap_flops {} {
 # Chain stitching, after global placement
 # ----------------------------------------------------------------------------
 
-# Each clock tree's flops are cut into one band by height for every chain and
-# taken in a serpentine within the band. A chain runs from its scan input pad
-# through one band of each tree, west to east, to its scan-out mux.
+# The flops are listed tree by tree, west to east, and each tree's flops by
+# bands of height, each band in a serpentine. The list is cut into chains of
+# equal length, so chains change clock tree only where the list does.
 proc scan_stitch_chains {} {
   set block  [ord::get_db_block]
   set db     [ord::get_db]
@@ -121,6 +121,7 @@ proc scan_stitch_chains {} {
   # flops are found by their cells.
   set scan_cells [lmap {cell twin} [array get ::scan_twin] {set twin}]
   array set tree_flops {}
+  set total 0
   foreach flop [$block getInsts] {
     if {[lsearch -exact $scan_cells [[$flop getMaster] getName]] < 0} {
       continue
@@ -130,6 +131,7 @@ proc scan_stitch_chains {} {
     set y    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set root [scan_clock_root [[$flop findITerm CLK] getNet]]
     lappend tree_flops($root) [list $flop $x $y]
+    incr total
   }
 
   # Trees from west to east, by mean x
@@ -144,17 +146,14 @@ proc scan_stitch_chains {} {
   set trees [lmap tree [lsort -real -index 1 $trees] {lindex $tree 0}]
 
   # Bands and serpentines
-  for {set band 0} {$band < $chains} {incr band} {
-    set band_order($band) {}
-  }
+  set order {}
   foreach root $trees {
     set flops [lsort -real -index 2 $tree_flops($root)]
     set count [llength $flops]
-    for {set band 0} {$band < $chains} {incr band} {
-      set members [lrange $flops [expr {$band * $count / $chains}] [expr {($band + 1) * $count / $chains - 1}]]
-      if {[llength $members] == 0} {
-        continue
-      }
+    set bands [expr {max(1, round(double($chains) * $count / $total))}]
+    puts "scan: clock tree $root, $count flops in $bands bands"
+    for {set band 0} {$band < $bands} {incr band} {
+      set members [lrange $flops [expr {$band * $count / $bands}] [expr {($band + 1) * $count / $bands - 1}]]
       set xs [lmap item $members {lindex $item 1}]
       set ys [lmap item $members {lindex $item 2}]
       set width  [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
@@ -165,24 +164,25 @@ proc scan_stitch_chains {} {
       foreach item $members {
         lassign $item flop x y
         set sweep [expr {min($sweeps - 1, int(($y - $bottom) / $height * $sweeps))}]
-        lappend keyed [list $flop $sweep [expr {$sweep % 2 ? -$x : $x}]]
+        lappend keyed [list $flop $sweep [expr {$sweep % 2 ? -$x : $x}] $y]
       }
       foreach item [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {
-        lappend band_order($band) [list [lindex $item 0] $root]
+        lappend order [list [lindex $item 0] $root [lindex $item 3]]
       }
     }
   }
 
-  # Chain n starts at link_data[n]; the lowest pad takes the lowest band
-  set starts {}
+  # Chain n starts at link_data[n]; the lowest pad takes the lowest start
+  set pads {}
+  set pieces {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set pad [$block findInst u_pad_link_data_$chain.u_pad]
-    lappend starts [list $chain [[$pad getBBox] yMin]]
+    lappend pads [list $chain [[$pad getBBox] yMin]]
+    set piece [lrange $order [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+    lappend pieces [list $piece [lindex $piece 0 2]]
   }
-  set band 0
-  foreach start [lsort -integer -index 1 $starts] {
-    set chain_band([lindex $start 0]) $band
-    incr band
+  foreach pad [lsort -integer -index 1 $pads] piece [lsort -real -index 1 $pieces] {
+    set chain_flops([lindex $pad 0]) [lindex $piece 0]
   }
 
   # Scan-out muxes
@@ -192,6 +192,8 @@ proc scan_stitch_chains {} {
     }
   }
 
+  set core     [$block getCoreArea]
+  set scan_buffer [$db findMaster $::env(SCAN_BUFFER_CELL)]
   set tie_high [$db findMaster $::env(SCAN_TIE_HIGH_CELL)]
   set lockup   [$db findMaster $::env(SCAN_LOCKUP_CELL)]
   set lockups  0
@@ -199,15 +201,30 @@ proc scan_stitch_chains {} {
     if {![info exists scan_out($chain)]} {
       error "scan: no scan-out mux u_scan_out_mux_$chain"
     }
-    set previous_net  [scan_pad_net u_pad_link_data_$chain p2c]
+    # A buffer at the pad takes the scan input, so that the chain's first hop
+    # loads the link capture path with one pin only
+    set pad    [$block findInst u_pad_link_data_$chain.u_pad]
+    set buffer [odb::dbInst_create $block $scan_buffer scan_in_$chain]
+    set scan_in_net [odb::dbNet_create $block scan_in_$chain]
+    [$buffer findITerm A] connect [scan_pad_net u_pad_link_data_$chain p2c]
+    [$buffer findITerm X] connect $scan_in_net
+    set pin [[$pad findITerm p2c] getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [$buffer getName]
+
+    set previous_net  $scan_in_net
     set previous_flop NULL
     set previous_root ""
     set length 0
-    foreach item $band_order($chain_band($chain)) {
+    foreach item $chain_flops($chain) {
       lassign $item flop root
 
       # A lockup latch, open while the launching clock is low, where the
-      # chain passes from one clock tree to another
+      # chain passes from one clock tree to another. It is placed at the
+      # capturing flop, so that the hop into the new tree is short.
       if {$previous_flop ne "NULL" && $root ne $previous_root} {
         set name  scan_lockup_${chain}_$lockups
         set latch [odb::dbInst_create $block $lockup $name]
@@ -219,7 +236,7 @@ proc scan_stitch_chains {} {
         [$latch findITerm D]       connect $previous_net
         [$latch findITerm GATE_N]  connect [[$previous_flop findITerm CLK] getNet]
         [$latch findITerm Q]       connect $latch_net
-        lassign [$previous_flop getLocation] x y
+        lassign [$flop getLocation] x y
         foreach cell [list $latch $tie] {
           $cell setLocation $x $y
           $cell setPlacementStatus PLACED

@@ -15,7 +15,7 @@ FLOORPLAN_SETTINGS := $(VIEW_SETTINGS) DESIGN_NAME CORE_UTILIZATION PLACE_SITE \
                       IO_SEALRING_OFFSET IO_BONDPAD_SIZE IO_BONDPAD_NAME IO_LENGTH IO_WIDTH \
                       IO_CORE_SPACE IO_CORNER_CELL IO_FILLER_CELLS TRACK_PITCH_X TRACK_PITCH_Y \
                       CODEC_CHANNEL BANK_CORRIDOR MACRO_PLACE_HALO
-PLACE_SETTINGS     := $(VIEW_SETTINGS) SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_TIE_HIGH_CELL \
+PLACE_SETTINGS     := $(VIEW_SETTINGS) SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_TIE_HIGH_CELL SCAN_BUFFER_CELL \
                       MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN \
                       GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
 PICTURE_SETTINGS   := TECH_LEF SC_LEF ADDITIONAL_LEFS
@@ -48,7 +48,12 @@ $(RESULTS_DIR)/picture.stamp: stage_inputs_changed $(RESULTS_DIR)/placed.def
 
 floorplan: $(RESULTS_DIR)/floorplan.odb
 place:     $(RESULTS_DIR)/placed.odb
-picture:   doc/images/placed.png
+picture:   $(RESULTS_DIR)/placed.png
+
+# The document's picture follows the main build only
+ifeq ($(RESULTS_DIR),build/flow)
+picture: doc/images/placed.png
+endif
 
 $(RESULTS_DIR)/floorplan.odb $(RESULTS_DIR)/floorplan.def &: $(RESULTS_DIR)/floorplan.stamp
 	$(PNR) -exit -no_splash -threads $(NUM_CORES) -log $(RESULTS_DIR)/floorplan.log flow/floorplan.tcl
