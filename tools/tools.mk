@@ -10,3 +10,26 @@ SIM_FLAGS  := --threads 2
 SYNTH      := gatesyn
 PNR        := laypnr
 EQUIV      := eqcheck
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_SCRIPT     := tools/synth.tcl
+SYNTH_THREADS    ?= 8
+
+# A constraint that fails or names nothing is only a warning to synthesis
+SYNTH_SDC_FAILED := \[SDC-002\]
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+PNR_BATCH  := $(PNR) -exit -no_splash
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_SCRIPT     := tools/eqcheck.sh
+EQUIV_WALL_S     ?= 1200
