@@ -16,13 +16,13 @@ set_clock_uncertainty -hold  0.050 [get_clocks core_clk]
 # and the clock is defined on the buffer's output because the tree builder
 # fails on a generated clock on the divider's own output.
 create_generated_clock -name pnl_clk -source [get_ports core_clk] -divide_by 12 \
-  [get_pins u_core.u_pnl_clk_buf.u_cell/X]
+  [get_pins u_core.u_clock_reset.u_pnl_clk_buf.u_cell/X]
 set_clock_uncertainty -setup 4.235 [get_clocks pnl_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks pnl_clk]
 
 # The panel clock forwarded on its pad. The panel budget counts from the
 # clock at this pin.
-create_generated_clock -name pnl_clk_pin -source [get_pins u_core.u_pnl_clk_buf.u_cell/X] \
+create_generated_clock -name pnl_clk_pin -source [get_pins u_core.u_clock_reset.u_pnl_clk_buf.u_cell/X] \
   -master_clock pnl_clk -divide_by 1 -combinational [get_ports pnl_clk]
 set_clock_uncertainty -setup 4.235 [get_clocks pnl_clk_pin]
 set_clock_uncertainty -hold  0.050 [get_clocks pnl_clk_pin]
@@ -125,9 +125,9 @@ set_output_delay -clock spi_sclk -min 0.0  [get_ports spi_miso]
 # ============================================================================
 
 # rst_n is asynchronous to every clock. It clears the reset synchronizers
-# of the core and link domains and, directly, the SPI registers, whose
-# clock is quiet for 100 ns around its release. Each bound is one core period.
-set_max_delay 11.765 -ignore_clock_latency -from [get_ports rst_n]
+# of the core and link domains and, directly, the SPI registers, which see
+# no clock for 100 ns around its release. Half of that bounds it.
+set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ============================================================================
