@@ -108,9 +108,12 @@ proc scan_swap_flops {} {
 # Chain stitching, after global placement
 # ----------------------------------------------------------------------------
 
-# The flops are listed tree by tree, west to east, and each tree's flops by
-# bands of height, each band in a serpentine. The list is cut into chains of
-# equal length, so chains change clock tree only where the list does.
+# The flops are listed by clock tree, and each tree's flops by bands of
+# height, each band in a serpentine. The list is cut into chains of equal
+# length, so chains change clock tree only where the list does. The largest
+# tree is split between the others, so that every change of tree is one
+# that the constraints bound (core to link, core to SPI) or a synchronous one
+# (core to panel).
 proc scan_stitch_chains {} {
   set block  [ord::get_db_block]
   set db     [ord::get_db]
@@ -146,11 +149,11 @@ proc scan_stitch_chains {} {
   set trees [lmap tree [lsort -real -index 1 $trees] {lindex $tree 0}]
 
   # Bands and serpentines
-  set order {}
   foreach root $trees {
     set flops [lsort -real -index 2 $tree_flops($root)]
     set count [llength $flops]
     set bands [expr {max(1, round(double($chains) * $count / $total))}]
+    set tree_bands($root) {}
     puts "scan: clock tree $root, $count flops in $bands bands"
     for {set band 0} {$band < $bands} {incr band} {
       set members [lrange $flops [expr {$band * $count / $bands}] [expr {($band + 1) * $count / $bands - 1}]]
@@ -166,10 +169,28 @@ proc scan_stitch_chains {} {
         set sweep [expr {min($sweeps - 1, int(($y - $bottom) / $height * $sweeps))}]
         lappend keyed [list $flop $sweep [expr {$sweep % 2 ? -$x : $x}] $y]
       }
-      foreach item [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {
-        lappend order [list [lindex $item 0] $root [lindex $item 3]]
-      }
+      lappend tree_bands($root) [lmap item [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {
+        list [lindex $item 0] $root [lindex $item 3]
+      }]
     }
+  }
+
+  # The largest tree between the others
+  set hub    [lindex [lsort -integer -decreasing -index 1 [lmap root $trees {list $root [llength $tree_flops($root)]}]] 0 0]
+  set others [lsearch -all -inline -not -exact $trees $hub]
+  set parts  [expr {max(1, [llength $others] - 1)}]
+  set order  {}
+  set hub_bands [llength $tree_bands($hub)]
+  for {set part 0} {$part < $parts} {incr part} {
+    if {$part < [llength $others]} {
+      set order [concat $order {*}$tree_bands([lindex $others $part])]
+    }
+    set first [expr {$part * $hub_bands / $parts}]
+    set last  [expr {($part + 1) * $hub_bands / $parts - 1}]
+    set order [concat $order {*}[lrange $tree_bands($hub) $first $last]]
+  }
+  foreach root [lrange $others $parts end] {
+    set order [concat $order {*}$tree_bands($root)]
   }
 
   # Chain n starts at link_data[n]; the lowest pad takes the lowest start

@@ -33,7 +33,7 @@ endef
 
 .PHONY: floorplan place picture stage_inputs_changed
 
-$(RESULTS_DIR)/floorplan.stamp: stage_inputs_changed
+$(RESULTS_DIR)/floorplan.stamp: stage_inputs_changed $(SYNTH_NETLIST_FILES)
 	$(call stage_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
 
 $(RESULTS_DIR)/place.stamp: stage_inputs_changed $(RESULTS_DIR)/floorplan.odb
