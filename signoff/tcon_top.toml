@@ -1,0 +1,117 @@
+# ------------------------------------------------------------------
+# tcon_top.toml   Sign-off configuration of Bainbridge-TCON
+# ------------------------------------------------------------------
+
+include  = "signoff/tcon_top.limits.toml"
+design   = "design.json"
+
+# 11 macros and a pad ring at some 31,000 cells
+patience = 4
+
+# ------------------------------------------------------------------
+# Implementation views
+# ------------------------------------------------------------------
+
+[files]
+synth = "build/synth/tcon_top.v"
+def   = "build/flow/6_final.def"
+gds   = "build/flow/6_final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tcon_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tcon_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/tcon_bist.sdc"]
+
+# ------------------------------------------------------------------
+# Corners: the pads' views beside the kit's cells
+# ------------------------------------------------------------------
+
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+# The kit's fast views of the SRAMs are at -55 C, its nearest to -40 C
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# ------------------------------------------------------------------
+# Board and tester
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name   = "*"
+driver = "sg13g2_buf_4"
+
+# The receiver die sits beside the chip, the panel behind a flex
+[[timing.port]]
+name    = ["link_credit", "link_rclk"]
+load_ff = 5000
+
+[[timing.port]]
+name    = ["pnl_*", "spi_miso"]
+load_ff = 10000
+
+# The tester drives and strobes within a quarter of the shift period,
+# against the mean arrival of the scan clock
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [1.0, 10.0]
+output_ns = [0.0, 10.0]
+against   = "mean"
+
+[[timing.macro_pin]]
+name   = ["u_pad_link_credit.u_pad/pad", "u_pad_link_rclk.u_pad/pad", "u_pad_pnl_*.u_pad/pad", "u_pad_spi_miso.u_pad/pad"]
+reason = "Board loads of 5 and 10 pF lie above the output pads' Liberty limit of 2.1 pF and inside their delay tables, which reach 15 pF."
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "layout"
+reason = "Scan flops and chains are inserted and stitched in layout. Functional mode holds scan_en low, and test_mode low keeps the stitched chain ends off the shared scan outputs."
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+[power]
+workload = "test=workload"

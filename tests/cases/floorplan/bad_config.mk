@@ -1,0 +1,3 @@
+export MACRO_PLACE_HALO  = 20 20
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = TopMetal1
