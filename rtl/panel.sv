@@ -52,8 +52,7 @@ module panel
   logic [8:0] v;
   logic [8:0] vtotal_frame;
   logic [7:0] vactive_frame;
-  logic [8:0] vtotal_next;
-  logic [7:0] vactive_next;
+  logic       blanking;
   logic       slot_start;
   logic       slot_end;
   logic       line_last;
@@ -64,13 +63,15 @@ module panel
   assign slot_end   = timing_loaded & (pixel_phase == 4'd11);
   assign line_last  = (h == 9'(H_TOTAL - 1));
   assign frame_last = (v + 9'd1 >= vtotal_frame);
-  assign active     = (h < 9'(H_ACTIVE)) & (v < {1'b0, vactive_frame});
+  assign blanking   = (v >= {1'b0, vactive_frame});
+  assign active     = (h < 9'(H_ACTIVE)) & ~blanking;
 
-  assign vblank_start  = slot_start & (h == '0) & (v == {1'b0, vactive_frame});
-  assign frame_vactive = vactive_next;
+  assign vblank_start = slot_start & (h == '0) & (v == {1'b0, vactive_frame});
 
-  // VTOTAL and VACTIVE are taken at vertical blanking and applied at line 0,
-  // so frame control and the panel agree on the frame that follows.
+  // VTOTAL and VACTIVE take effect at line 0. In blanking, frame control
+  // sees the register that line 0 will take.
+  assign frame_vactive = blanking ? vactive : vactive_frame;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timing_loaded <= 1'b0;
@@ -78,31 +79,21 @@ module panel
       v             <= '0;
       vtotal_frame  <= 9'(V_TOTAL_RESET);
       vactive_frame <= 8'(V_ACTIVE_RESET);
-      vtotal_next   <= 9'(V_TOTAL_RESET);
-      vactive_next  <= 8'(V_ACTIVE_RESET);
     end else begin
       if (!timing_loaded) begin
         timing_loaded <= 1'b1;
         v             <= {1'b0, vactive};
         vtotal_frame  <= vtotal;
         vactive_frame <= vactive;
-        vtotal_next   <= vtotal;
-        vactive_next  <= vactive;
-      end else begin
-        if (vblank_start) begin
-          vtotal_next  <= vtotal;
-          vactive_next <= vactive;
-        end
-        if (slot_end) begin
-          h <= line_last ? 9'd0 : h + 9'd1;
-          if (line_last) begin
-            if (frame_last) begin
-              v             <= '0;
-              vtotal_frame  <= vtotal_next;
-              vactive_frame <= vactive_next;
-            end else begin
-              v <= v + 9'd1;
-            end
+      end else if (slot_end) begin
+        h <= line_last ? 9'd0 : h + 9'd1;
+        if (line_last) begin
+          if (frame_last) begin
+            v             <= '0;
+            vtotal_frame  <= vtotal;
+            vactive_frame <= vactive;
+          end else begin
+            v <= v + 9'd1;
           end
         end
       end

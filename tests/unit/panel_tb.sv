@@ -247,8 +247,8 @@ module panel_tb;
         lines_seen++;
         if (v == total_lines - 1) begin
           v            = 0;
-          total_lines  = int'(vtotal_applied);
-          active_lines = int'(vactive_applied);
+          total_lines  = int'(vtotal);
+          active_lines = int'(vactive);
           black_line   = 1'b0;
         end else begin
           v++;
@@ -256,17 +256,6 @@ module panel_tb;
       end else begin
         h++;
       end
-    end
-  end
-
-  // VTOTAL and VACTIVE are taken at blanking and applied at line 0
-  logic [8:0] vtotal_applied;
-  logic [7:0] vactive_applied;
-
-  always @(posedge core_clk) begin
-    if (vblank_start) begin
-      vtotal_applied  <= vtotal;
-      vactive_applied <= vactive;
     end
   end
 
@@ -337,14 +326,14 @@ module panel_tb;
     // Full-size timing: the first line is the first blanking line
     wait_vblank();
     expect_black = 1'b0;
-    vtotal       = 9'(SHORT_TOTAL);
-    vactive      = 8'(SHORT_ACTIVE);
     wait_vblank();
     if (frame_cycles != V_TOTAL_RESET * H_TOTAL * PIXEL_DIVIDE) begin
       fail($sformatf("full frame took %0d core cycles", frame_cycles));
     end
     if (lines_written != V_ACTIVE_RESET) fail($sformatf("%0d lines written", lines_written));
     $display("full frame: %0d core cycles, %0d sync samples, %0d pixels", frame_cycles, sync_checks, pixels_checked);
+    vtotal  = 9'(SHORT_TOTAL);
+    vactive = 8'(SHORT_ACTIVE);
 
     // Short frames, through both write ports; the first period still holds
     // the blanking lines of the full-size frame
