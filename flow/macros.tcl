@@ -42,9 +42,9 @@ proc place_sram {inst x pin_edge orientation} {
   return [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
 }
 
-set banks     [macros_of RM_IHPSG13_1P_2048x64_c2_bm_bist]
-set tables    [macros_of RM_IHPSG13_1P_512x32_c2_bm_bist]
-set histogram [macros_of RM_IHPSG13_2P_512x32_c2_bm_bist]
+set banks       [macros_of RM_IHPSG13_1P_2048x64_c2_bm_bist]
+set tables      [macros_of RM_IHPSG13_1P_512x32_c2_bm_bist]
+set histogram   [macros_of RM_IHPSG13_2P_512x32_c2_bm_bist]
 set line_buffer [macros_of RM_IHPSG13_2P_1024x32_c2_bm_bist]
 if {[llength $banks] != 6 || [llength $tables] != 3 || [llength $histogram] != 1 || [llength $line_buffer] != 1} {
   error "macros: expected 6 banks, 3 tables, 1 histogram and 1 line buffer"
@@ -65,7 +65,7 @@ set channel_top    [expr {$channel_bottom + $::env(CODEC_CHANNEL)}]
 
 for {set column 0} {$column < 3} {incr column} {
   set x [expr {$bank_row_left + $column * ($bank_width + $::env(BANK_CORRIDOR))}]
-  set lower_box($column) [place_sram [lindex $banks $column]       $x $channel_bottom MX]
+  set lower_box($column) [place_sram [lindex $banks $column] $x $channel_bottom MX]
   set upper_box($column) [place_sram [lindex $banks [expr {$column + 3}]] $x $channel_top R0]
 }
 
@@ -73,7 +73,7 @@ for {set column 0} {$column < 3} {incr column} {
 # Histogram
 # ----------------------------------------------------------------------------
 
-# At the top edge above banks 4 and 5, pins down toward the dimming logic
+# At the top edge over bank 5, pins down toward the dimming logic
 lassign [macro_size $histogram] histogram_width histogram_height
 place_sram $histogram [expr {[lindex $upper_box(2) 2] - $histogram_width}] \
   [expr {$core_top - $histogram_height - $row_height / 2}] R0

@@ -193,7 +193,8 @@ proc scan_stitch_chains {} {
     set order [concat $order {*}$tree_bands($root)]
   }
 
-  # Chain n starts at link_data[n]; the lowest pad takes the lowest start
+  # Chain n starts at link_data[n], and lower pads take the pieces that
+  # start lower
   set pads {}
   set pieces {}
   for {set chain 0} {$chain < $chains} {incr chain} {
@@ -213,15 +214,16 @@ proc scan_stitch_chains {} {
     }
   }
 
-  set core     [$block getCoreArea]
+  set core        [$block getCoreArea]
   set scan_buffer [$db findMaster $::env(SCAN_BUFFER_CELL)]
-  set tie_high [$db findMaster $::env(SCAN_TIE_HIGH_CELL)]
-  set lockup   [$db findMaster $::env(SCAN_LOCKUP_CELL)]
-  set lockups  0
+  set tie_high    [$db findMaster $::env(SCAN_TIE_HIGH_CELL)]
+  set lockup      [$db findMaster $::env(SCAN_LOCKUP_CELL)]
+  set lockups     0
   for {set chain 0} {$chain < $chains} {incr chain} {
     if {![info exists scan_out($chain)]} {
       error "scan: no scan-out mux u_scan_out_mux_$chain"
     }
+
     # A buffer at the pad takes the scan input, so that the chain's first hop
     # loads the link capture path with one pin only
     set pad    [$block findInst u_pad_link_data_$chain.u_pad]
@@ -247,10 +249,10 @@ proc scan_stitch_chains {} {
       # chain passes from one clock tree to another. It is placed at the
       # capturing flop, so that the hop into the new tree is short.
       if {$previous_flop ne "NULL" && $root ne $previous_root} {
-        set name  scan_lockup_${chain}_$lockups
-        set latch [odb::dbInst_create $block $lockup $name]
-        set tie   [odb::dbInst_create $block $tie_high ${name}_tie]
-        set tie_net [odb::dbNet_create $block ${name}_reset_n]
+        set name      scan_lockup_${chain}_$lockups
+        set latch     [odb::dbInst_create $block $lockup $name]
+        set tie       [odb::dbInst_create $block $tie_high ${name}_tie]
+        set tie_net   [odb::dbNet_create $block ${name}_reset_n]
         set latch_net [odb::dbNet_create $block ${name}_q]
         [$tie   findITerm L_HI]    connect $tie_net
         [$latch findITerm RESET_B] connect $tie_net
