@@ -51,6 +51,7 @@ module clock_reset (
   // mode, where the synchronizers pass their input straight through.
   logic core_reset_in_n;
   logic fifo_reset_in_n;
+  logic link_sync_n;
 
   assign core_reset_in_n = rst_n & ~(core_reset_req & ~test_mode);
   assign fifo_reset_in_n = rst_n & ~((core_reset_req | link_reset_req) & ~test_mode);
@@ -80,7 +81,33 @@ module clock_reset (
     .clk       (link_clk),
     .rst_in_n  (fifo_reset_in_n),
     .test_mode (test_mode),
-    .rst_out_n (link_rst_n)
+    .rst_out_n (link_sync_n)
+  );
+
+  // The link side stays in reset, with link_rclk low, for 16 more link
+  // cycles. The receiver then has seen the clock stop and cleared its count,
+  // even after the shortest reset, and no word it sent before the reset is
+  // taken after it.
+  logic [4:0] link_hold;
+  logic       link_release;
+
+  always_ff @(posedge link_clk or negedge link_sync_n) begin
+    if (!link_sync_n) begin
+      link_hold    <= '0;
+      link_release <= 1'b0;
+    end else begin
+      if (!link_hold[4]) begin
+        link_hold <= link_hold + 5'd1;
+      end
+      link_release <= link_hold[4];
+    end
+  end
+
+  tcon_clock_mux u_link_reset_bypass (
+    .in0    (link_release),
+    .in1    (fifo_reset_in_n),
+    .select (test_mode),
+    .out    (link_rst_n)
   );
 
   // --------------------------------------------------------------------------

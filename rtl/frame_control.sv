@@ -150,10 +150,10 @@ module frame_control
     end
   end
 
-  // Aborts: underrun, FRAME_START inside the frame, BIST start
+  // Aborts: underrun, FRAME_START inside the frame, BIST start, FIFO reset
   assign in_progress  = link_frame & ~aborted & ~completed;
   assign abort_marker = (rx_state == RX_LINK) & head_frame_start & ~received & ~fifo_clear;
-  assign abort        = in_progress & (underrun | abort_marker | bist_active);
+  assign abort        = in_progress & (underrun | abort_marker | bist_active | (fifo_clear & (rx_state == RX_LINK)));
 
   assign frame_start = accept;
   assign path_clear  = accept | abort | fifo_clear;

@@ -420,6 +420,8 @@ module link_tb;
   int           stalls [MAX_FRAMES];
   bit           sending;
   bit           stopped;
+  int           quiet_length;
+  int           rclk_stops;
   bit           direct_start;
   int           corrupt_crc_frame;
   int           cut_line_frame;
@@ -493,10 +495,15 @@ module link_tb;
     if (rclk_edges == 0) begin
       rclk_quiet++;
     end else begin
-      rclk_quiet = 0;
+      quiet_length = rclk_quiet;
+      rclk_quiet   = 0;
     end
     rclk_edges = 0;
     if (rclk_quiet == 0) begin
+      if (stopped) begin
+        rclk_stops++;
+        if (quiet_length < 16) fail($sformatf("link_rclk held low for only %0d link cycles", quiet_length));
+      end
       stopped = 1'b0;
     end else if (rclk_quiet >= 4 && !stopped) begin
       stopped = 1'b1;
@@ -781,16 +788,20 @@ module link_tb;
   task automatic reset_in_burst(input reset_kind_t kind, input int at_word);
     @(posedge link_clk iff (link_valid && !link_ctrl && delay_line[LATENCY-1].word == at_word));
     @(posedge core_clk);
-    case (kind)
-      LINK_RESET: link_reset_req <= 1'b1;
-      CORE_RESET: core_reset_req <= 1'b1;
-      default:    rst_n <= 1'b0;
-    endcase
     marker_frames.delete();
-    wait_core(16);
-    link_reset_req <= 1'b0;
-    core_reset_req <= 1'b0;
-    rst_n          <= 1'b1;
+    if (kind == PAD_RESET) begin
+      // The shortest pad reset, while the receiver holds credits
+      #2;
+      rst_n = 1'b0;
+      #3;
+      rst_n = 1'b1;
+    end else begin
+      if (kind == LINK_RESET) link_reset_req <= 1'b1;
+      else                    core_reset_req <= 1'b1;
+      wait_core(16);
+      link_reset_req <= 1'b0;
+      core_reset_req <= 1'b0;
+    end
     @(posedge link_rst_n);
     build_frame();
     direct_start = 1'b1;
@@ -811,6 +822,7 @@ module link_tb;
     corrupt_crc_frame = -1;
     cut_line_frame    = -1;
     pause_frame       = -1;
+    rclk_stops        = 0;
     sending           = 1'b0;
     stopped           = 1'b0;
     link_valid        = 1'b0;
@@ -918,6 +930,7 @@ module link_tb;
 
     $display("link: %0d pixels, %0d previous pixels, %0d Gray steps checked, FIFO peak %0d, credit peak %0d of %0d",
              pixels_checked, prev_checked, gray_checks, occupancy_peak, credit_peak, RESERVE);
+    if (rclk_stops != 4) fail($sformatf("link_rclk stopped %0d times", rclk_stops));
     $display("FIGURE pixel_path_cycles %0d", latency_max);
     if (latency_max > 10) fail("pixel path longer than 10 cycles");
     if (errors == 0 && pixels_checked > 0) begin
