@@ -97,7 +97,8 @@ module frame_control
   hist_state_t hist_state;
   logic [16:0] entries_popped;
   logic [16:0] entries_granted;
-  logic [16:0] entries_allowed;
+  logic [16:0] entries_open;
+  logic [17:0] grants_open;
   logic [7:0]  lines_allowed;
   logic [7:0]  lines_shown;
   logic        head_data;
@@ -118,7 +119,7 @@ module frame_control
   assign head_data        = head_valid & ~head_marker;
   assign head_frame_start = head_valid & head_marker;
   assign received         = (entries_popped == frame_entries);
-  assign room             = (entries_popped < entries_allowed);
+  assign room             = (entries_open != '0);
 
   assign accept = vblank_start & head_frame_start & (rx_state != RX_LINK)
                 & ~bist_active & ~hist_busy & ~fifo_clear;
@@ -143,7 +144,7 @@ module frame_control
     grant = 1'b0;
     if (!fifo_clear && grant_room) begin
       case (rx_state)
-        RX_LINK:  grant = (entries_granted < entries_allowed);
+        RX_LINK:  grant = ~grants_open[17] & (grants_open != '0);
         RX_DRAIN: grant = (entries_granted < frame_entries) & ~head_frame_start;
         default:  grant = 1'b0;
       endcase
@@ -168,8 +169,12 @@ module frame_control
         entries_popped  <= '0;
         entries_granted <= grant_outstanding[6] ? 17'd0 : 17'(grant_outstanding);
       end else begin
-        entries_popped  <= entries_popped + {16'b0, pop & head_data & (rx_state != RX_IDLE)};
-        entries_granted <= entries_granted + 17'(grant);
+        if (pop && head_data && rx_state != RX_IDLE) begin
+          entries_popped <= entries_popped + 17'd1;
+        end
+        if (grant) begin
+          entries_granted <= entries_granted + 17'd1;
+        end
       end
 
       if (fifo_clear) begin
@@ -208,23 +213,48 @@ module frame_control
   assign lines_open = link_frame ? (hist_state == HIST_READY) : scan_active;
   assign line_step  = lines_open & (lines_allowed < frame_vactive) & (9'(lines_allowed) < line_limit);
 
+  // Entries still open to pops and to grants in the lines allowed so far,
+  // kept as counters so that the late pop and grant only select a sum
+  logic [16:0] open_line;
+  logic [16:0] open_line_pop;
+  logic [16:0] grants_at_accept;
+
+  assign open_line        = 17'(ENTRIES_PER_LINE);
+  assign open_line_pop    = 17'(ENTRIES_PER_LINE - 1);
+  assign grants_at_accept = grant_outstanding[6] ? 17'd0 : 17'(grant_outstanding);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lines_shown     <= '0;
       lines_allowed   <= '0;
-      entries_allowed <= '0;
+      entries_open    <= '0;
+      grants_open     <= '0;
       hist_state      <= HIST_READY;
     end else begin
       if (vblank_start) begin
         lines_shown     <= '0;
         lines_allowed   <= '0;
-        entries_allowed <= '0;
+          entries_open    <= '0;
+        grants_open     <= accept ? 18'd0 - 18'(grants_at_accept) : 18'd0;
       end else begin
-        lines_shown <= lines_shown + 8'(line_read_done);
+        if (line_read_done) begin
+          lines_shown <= lines_shown + 8'd1;
+        end
         if (line_step) begin
           lines_allowed   <= lines_allowed + 8'd1;
-          entries_allowed <= entries_allowed + 17'(ENTRIES_PER_LINE);
         end
+        case ({line_step, load})
+          2'b10:   entries_open <= entries_open + open_line;
+          2'b11:   entries_open <= entries_open + open_line_pop;
+          2'b01:   entries_open <= entries_open - 17'd1;
+          default: ;
+        endcase
+        case ({line_step, grant})
+          2'b10:   grants_open <= grants_open + 18'(open_line);
+          2'b11:   grants_open <= grants_open + 18'(open_line_pop);
+          2'b01:   grants_open <= grants_open - 18'd1;
+          default: ;
+        endcase
       end
 
       case (hist_state)

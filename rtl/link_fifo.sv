@@ -118,27 +118,60 @@ module link_fifo
   logic [PTR_BITS-1:0] write_gray_core;
   logic [PTR_BITS-1:0] write_pointer_core;
   logic [6:0]          grant_value;
-  logic [6:0]          grant_value_next;
+  logic [6:0]          grant_value_step;
   logic [6:0]          grant_gray;
   logic [6:0]          grant_gray_next;
-  logic [6:0]          data_popped;
+  logic [6:0]          outstanding;
+  logic                pop_data;
   logic                crc_toggle_core;
   logic                framing_toggle_core;
   logic                crc_toggle_seen;
   logic                framing_toggle_seen;
 
-  assign read_pointer_next = read_pointer + PTR_BITS'(pop);
+  // Increments come from registers, and the late pop and grant only select
+  assign read_pointer_next = pop ? read_pointer + PTR_BITS'(1) : read_pointer;
   assign read_gray_next    = PTR_BITS'(to_gray(7'(read_pointer_next)));
-  assign grant_value_next  = grant_value + 7'(grant);
-  assign grant_gray_next   = to_gray(grant_value_next);
+  assign grant_value_step  = grant_value + 7'd1;
+  assign grant_gray_next   = grant ? to_gray(grant_value_step) : grant_gray;
+  assign pop_data          = pop & ~head_entry.marker;
 
-  assign head_valid = (write_pointer_core != read_pointer);
-  assign head_entry = storage[read_pointer[PTR_BITS-2:0]];
+  // Head valid is kept as a register equal to the pointer compare, with
+  // both outcomes of the pop computed ahead
+  logic [PTR_BITS-1:0] write_pointer_core_next;
+
+  assign write_pointer_core_next = PTR_BITS'(from_gray(7'(write_gray_core)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (pop) begin
+      head_valid <= (write_pointer_core_next != read_pointer + PTR_BITS'(1));
+    end else begin
+      head_valid <= (write_pointer_core_next != read_pointer);
+    end
+  end
+
+  // Head register. It follows the head slot while the FIFO is empty and
+  // takes the next slot at a pop, so the pop decision starts from a register
+  // and every load follows from the synchronized write pointer.
+  logic [PTR_BITS-2:0] head_slot_next;
+
+  assign head_slot_next = read_pointer[PTR_BITS-2:0] + (PTR_BITS-1)'(1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_entry <= '0;
+    end else if (pop) begin
+      head_entry <= storage[head_slot_next];
+    end else if (!head_valid) begin
+      head_entry <= storage[read_pointer[PTR_BITS-2:0]];
+    end
+  end
 
   // Grants are counted against popped data entries only, because the one
   // marker entry that may wait in the FIFO is sent without credit.
-  assign grant_outstanding = grant_value - data_popped;
-  assign grant_room        = grant_outstanding[6] | (grant_outstanding < 7'(FIFO_DATA_ENTRIES));
+  assign grant_outstanding = outstanding;
+  assign grant_room        = outstanding[6] | (outstanding < 7'(FIFO_DATA_ENTRIES));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -147,7 +180,7 @@ module link_fifo
       write_pointer_core  <= '0;
       grant_value         <= '0;
       grant_gray          <= '0;
-      data_popped         <= '0;
+      outstanding         <= '0;
       crc_toggle_seen     <= 1'b0;
       framing_toggle_seen <= 1'b0;
       crc_error_pulse     <= 1'b0;
@@ -155,10 +188,16 @@ module link_fifo
     end else begin
       read_pointer        <= read_pointer_next;
       read_gray           <= read_gray_next;
-      write_pointer_core  <= PTR_BITS'(from_gray(7'(write_gray_core)));
-      grant_value         <= grant_value_next;
+      write_pointer_core  <= write_pointer_core_next;
       grant_gray          <= grant_gray_next;
-      data_popped         <= data_popped + {6'b0, pop & ~head_entry.marker};
+      if (grant) begin
+        grant_value <= grant_value_step;
+      end
+      if (grant && !pop_data) begin
+        outstanding <= outstanding + 7'd1;
+      end else if (pop_data && !grant) begin
+        outstanding <= outstanding - 7'd1;
+      end
       crc_toggle_seen     <= crc_toggle_core;
       framing_toggle_seen <= framing_toggle_core;
       crc_error_pulse     <= crc_toggle_core ^ crc_toggle_seen;

@@ -68,9 +68,16 @@ module panel
 
   assign vblank_start = slot_start & (h == '0) & (v == {1'b0, vactive_frame});
 
+
   // VTOTAL and VACTIVE take effect at line 0. In blanking, frame control
   // sees the register that line 0 will take.
-  assign frame_vactive = blanking ? vactive : vactive_frame;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_vactive <= 8'(V_ACTIVE_RESET);
+    end else begin
+      frame_vactive <= blanking ? vactive : vactive_frame;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
