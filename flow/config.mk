@@ -80,6 +80,9 @@ export SCAN_BUFFER_CELL   = sg13g2_buf_2
 export MIN_ROUTING_LAYER      = Metal1
 export MAX_ROUTING_LAYER      = Metal5
 export PLACE_DENSITY          = 0.60
+
+# Timing-driven placement stays on with scan, since the flops are swapped
+# before placement and the chains stitched after it
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1

@@ -42,7 +42,8 @@ scan_stitch_chains
 # Repair and detailed placement
 # ----------------------------------------------------------------------------
 
-# Buffers scan_en, the chains' long hops and other high fanout nets
+# Repair also buffers scan_en, which the functional constraints hold at 0
+# by case analysis and which repair would else leave with all its loads
 estimate_parasitics -placement
 repair_design -case_ports
 global_connect
@@ -58,6 +59,7 @@ foreach net {VDD VSS} {
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+
 # Worst path of each clock's group, as it captures
 proc worst_slack {clock delay} {
   set paths [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 1]

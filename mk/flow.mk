@@ -56,10 +56,10 @@ picture: doc/images/placed.png
 endif
 
 $(RESULTS_DIR)/floorplan.odb $(RESULTS_DIR)/floorplan.def &: $(RESULTS_DIR)/floorplan.stamp
-	$(PNR) -exit -no_splash -threads $(NUM_CORES) -log $(RESULTS_DIR)/floorplan.log flow/floorplan.tcl
+	$(PNR_BATCH) -threads $(NUM_CORES) -log $(RESULTS_DIR)/floorplan.log flow/floorplan.tcl
 
 $(RESULTS_DIR)/placed.odb $(RESULTS_DIR)/placed.def &: $(RESULTS_DIR)/place.stamp
-	$(PNR) -exit -no_splash -threads $(NUM_CORES) -log $(RESULTS_DIR)/place.log flow/place.tcl
+	$(PNR_BATCH) -threads $(NUM_CORES) -log $(RESULTS_DIR)/place.log flow/place.tcl
 
 # The picture is drawn by OpenROAD from the DEF, because the layout tool
 # draws none and its database is of another schema.
