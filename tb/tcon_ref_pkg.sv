@@ -25,6 +25,21 @@ package tcon_ref_pkg;
   localparam int FLAT  = 1;
   localparam int BIN_RUNS = 2;
 
+  // A frame as the link receiver sends it
+  typedef struct {
+    int          id;
+    int          kind;
+    logic [31:0] seed;
+    logic [23:0] flip;
+    int          lines;
+    int          crc_error_line;
+    bit          after_stop;
+    int          lead_control;
+    bit          aborted;
+    longint      link_cycles;
+    int          stalls;
+  } link_frame_t;
+
   // --------------------------------------------------------------------------
   // Codec
   // --------------------------------------------------------------------------
@@ -331,6 +346,7 @@ package tcon_ref_pkg;
     bit          store_valid;
     bit          od_enable;
     bit          od_bypass;
+    bit          frame_bypass;
     int          od_set;
     bit          swap_pending;
     logic [31:0] tables [2][3][256];
@@ -365,6 +381,7 @@ package tcon_ref_pkg;
       store_valid   = 0;
       od_enable     = 0;
       od_bypass     = 1;
+      frame_bypass  = 1;
       od_set        = 0;
       swap_pending  = 0;
       frame_od      = 0;
@@ -399,6 +416,7 @@ package tcon_ref_pkg;
         od_set = 1 - od_set;
       swap_pending = 0;
       frame_od     = od_enable && store_valid;
+      frame_bypass = od_bypass;
       frame_set    = od_set;
       for (int i = 0; i < HIST_WORDS; i++)
         counts[i] = 0;
@@ -413,7 +431,7 @@ package tcon_ref_pkg;
         cur  = int'(current[16 - 8 * c +: 8]);
         prev = int'(previous[16 - 8 * c +: 8]);
         cell_number = od_cell_index(cur, prev);
-        if (od_bypassed(cur, prev, bound, od_bypass))
+        if (od_bypassed(cur, prev, bound, frame_bypass))
           result[16 - 8 * c +: 8] = 8'(cur);
         else begin
           if (table_known[frame_set][c][cell_number] != 2'b11)

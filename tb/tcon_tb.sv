@@ -1,0 +1,955 @@
+// ----------------------------------------------------------------------------
+// tcon_tb.sv   Self-checking testbench of the padded chip
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module tcon_tb;
+  import tcon_ref_pkg::*;
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  localparam logic [14:0] REG_ID             = 15'h0000;
+  localparam logic [14:0] REG_CONTROL        = 15'h0001;
+  localparam logic [14:0] REG_COMMAND        = 15'h0002;
+  localparam logic [14:0] REG_STATUS         = 15'h0003;
+  localparam logic [14:0] REG_VTOTAL         = 15'h0004;
+  localparam logic [14:0] REG_VACTIVE        = 15'h0005;
+  localparam logic [14:0] REG_CRC_ERRORS     = 15'h0006;
+  localparam logic [14:0] REG_FRAMING_ERRORS = 15'h0007;
+  localparam logic [14:0] REG_FRAME_COUNT    = 15'h0008;
+  localparam logic [14:0] REG_ABORT_COUNT    = 15'h0009;
+  localparam logic [14:0] REG_BIST_FAIL      = 15'h000A;
+  localparam logic [14:0] REG_HIST_INDEX     = 15'h000B;
+  localparam logic [14:0] REG_HIST_DATA      = 15'h000C;
+  localparam logic [14:0] REG_PERCENTILE     = 15'h0010;
+  localparam logic [14:0] REG_OD_TABLE       = 15'h1000;
+
+  localparam logic [15:0] CMD_OD_SWAP    = 16'h0001;
+  localparam logic [15:0] CMD_LINK_RESET = 16'h0002;
+  localparam logic [15:0] CMD_CORE_RESET = 16'h0004;
+  localparam logic [15:0] CMD_BIST_START = 16'h0008;
+
+  localparam int ST_STORE_VALID = 0;
+  localparam int ST_LINK_FRAME  = 1;
+  localparam int ST_BIST_BUSY   = 2;
+  localparam int ST_BIST_DONE   = 3;
+  localparam int ST_BIST_PASS   = 4;
+  localparam int ST_OD_SET      = 5;
+  localparam int ST_HIST_VALID  = 6;
+
+  // Workload figures from the specification
+  localparam longint FRAME_LINK_CYCLES_LIMIT = 144000;
+
+  // ==========================================================================
+  // Chip and bench models
+  // ==========================================================================
+
+  logic        core_clk = 1'b0;
+  logic        link_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [15:0] link_data;
+  logic        link_valid;
+  logic        link_ctrl;
+  logic        link_credit;
+  logic        link_rclk;
+  logic        spi_sclk;
+  logic        spi_cs_n;
+  logic        spi_mosi;
+  logic        spi_miso;
+  logic        pnl_clk;
+  logic [23:0] pnl_data;
+  logic        pnl_hs;
+  logic        pnl_vs;
+  logic        pnl_de;
+
+  tcon_top dut (
+    .core_clk    (core_clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .link_clk    (link_clk),
+    .link_data   (link_data),
+    .link_valid  (link_valid),
+    .link_ctrl   (link_ctrl),
+    .spi_sclk    (spi_sclk),
+    .spi_cs_n    (spi_cs_n),
+    .spi_mosi    (spi_mosi),
+    .link_credit (link_credit),
+    .link_rclk   (link_rclk),
+    .spi_miso    (spi_miso),
+    .pnl_clk     (pnl_clk),
+    .pnl_data    (pnl_data),
+    .pnl_hs      (pnl_hs),
+    .pnl_vs      (pnl_vs),
+    .pnl_de      (pnl_de)
+  );
+
+  tcon_link_model u_link (
+    .link_clk    (link_clk),
+    .link_rclk   (link_rclk),
+    .link_credit (link_credit),
+    .link_data   (link_data),
+    .link_valid  (link_valid),
+    .link_ctrl   (link_ctrl)
+  );
+
+  tcon_spi_master u_spi (
+    .spi_sclk (spi_sclk),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso)
+  );
+
+  tcon_panel_monitor u_panel (
+    .pnl_clk  (pnl_clk),
+    .pnl_data (pnl_data),
+    .pnl_hs   (pnl_hs),
+    .pnl_vs   (pnl_vs),
+    .pnl_de   (pnl_de)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real    core_period = 11.765;
+  real    link_period = 11.429;
+  longint core_cycles = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("link_period_ns=%f", link_period));
+    u_panel.clock_period = core_period;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // The link clock starts off the core clock's edges
+  initial begin
+    #3.1;
+    forever begin
+      #(link_period / 2.0);
+      link_clk = ~link_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Results and watchdog
+  // ==========================================================================
+
+  string test_name = "workload";
+  int    errors = 0;
+  string first_error = "";
+  real   deadline_ns = 1.0e9;
+  string waiting_for = "start";
+
+  task automatic finish_run();
+    int problems;
+    problems = errors + u_panel.timing_errors + u_spi.miso_violations + u_link.credit_overflows;
+    core_cycles = longint'($realtime / core_period);
+    $display("SUMMARY %s: %0d core cycles, %0d frames checked (%0d link, %0d store), %0d lines, %0d errors",
+             test_name, core_cycles, frames_checked, link_frames_shown, store_frames_shown, lines_checked, problems);
+    $display("FIGURE cycles %0d", core_cycles);
+    if (problems == 0)
+      $display("BENCH PASS");
+    else begin
+      if (first_error == "")
+        first_error = $sformatf("%0d panel timing, %0d miso, %0d credit errors", u_panel.timing_errors,
+                                u_spi.miso_violations, u_link.credit_overflows);
+      $display("BENCH FAIL %s", first_error);
+    end
+    $finish;
+  endtask
+
+  function automatic void error(string message);
+    errors++;
+    if (first_error == "")
+      first_error = message;
+    if (errors <= 20)
+      $display("ERROR %0t %s", $time, message);
+  endfunction
+
+  task automatic fatal(string message);
+    error(message);
+    finish_run();
+  endtask
+
+  function automatic void expect_within(real microseconds, string what);
+    deadline_ns = $realtime + microseconds * 1000.0;
+    waiting_for = what;
+  endfunction
+
+  always begin
+    #1000;
+    if ($realtime > deadline_ns)
+      fatal($sformatf("watchdog: no %s by %0.1f us", waiting_for, deadline_ns / 1000.0));
+    if (errors > 50)
+      fatal(first_error);
+  end
+
+  // ==========================================================================
+  // Display checker
+  // ==========================================================================
+
+  typedef enum int {NO_FRAME, LINK_FRAME, STORE_FRAME} shown_t;
+
+  tcon_model   model;
+  shown_t      shown = NO_FRAME;
+  link_frame_t shown_frame;
+  int          last_shown_id = -1;
+  int          last_completed_id = -1;
+  int          shown_done_id = -1;
+  int          first_link_frame = 0;
+  int          tolerated_below_id = 0;
+  int          tolerant_frames = 0;
+  bit          frame_tolerant = 0;
+  bit          frame_blacked = 0;
+  int          frames_checked = 0;
+  int          link_frames_shown = 0;
+  int          store_frames_shown = 0;
+  int          blacked_frames = 0;
+  int          lines_checked = 0;
+  int          checked_line = -1;
+  bit          expect_input_shown = 0;
+  bit          verbose = 0;
+
+  function automatic void classify_frame();
+    int newest;
+    newest = -1;
+    foreach (u_link.started[i])
+      if (u_link.started[i].id > last_shown_id)
+        newest = i;
+
+    // A link frame is shown after the one whose data started last; earlier ones must have been abandoned
+    foreach (u_link.started[i])
+      if (u_link.started[i].id > last_shown_id && i != newest && !u_link.started[i].aborted
+          && u_link.started[i].id >= tolerated_below_id)
+        error($sformatf("link frame %0d was sent but never shown", u_link.started[i].id));
+
+    frames_checked++;
+    frame_tolerant = tolerant_frames > 0;
+    if (tolerant_frames > 0)
+      tolerant_frames--;
+    frame_blacked = 0;
+    if (newest >= 0) begin
+      shown         = LINK_FRAME;
+      shown_frame   = u_link.started[newest];
+      last_shown_id = shown_frame.id;
+      link_frames_shown++;
+      if (first_link_frame == 0)
+        first_link_frame = frames_checked;
+      model.accept_link_frame();
+      if (shown_frame.lines != u_panel.vactive)
+        error($sformatf("link frame %0d has %0d lines but the panel shows %0d", shown_frame.id, shown_frame.lines,
+                        u_panel.vactive));
+    end else begin
+      shown = STORE_FRAME;
+      store_frames_shown++;
+    end
+    if (verbose)
+      $display("NOTE %0t frame %0d: %s %0d", $time, frames_checked, shown == LINK_FRAME ? "link frame" : "store frame",
+               shown == LINK_FRAME ? shown_frame.id : store_frames_shown);
+  endfunction
+
+  function automatic void check_line();
+    int  y;
+    int  mismatches;
+    y = u_panel.line_number;
+    if (y == 0)
+      classify_frame();
+    if (y != checked_line + 1 && y != 0)
+      error($sformatf("panel line %0d follows line %0d", y, checked_line));
+    checked_line = y;
+    lines_checked++;
+
+    if (shown == LINK_FRAME) begin
+      for (int x = 0; x < WIDTH; x++)
+        model.line_in[x] = image_pixel(shown_frame.kind, shown_frame.seed, x, y) ^ shown_frame.flip;
+      model.link_line(y);
+      if (expect_input_shown)
+        for (int x = 0; x < WIDTH; x++)
+          if (model.line_out[x] !== model.line_in[x])
+            error($sformatf("model overdrives static pixel %0d of line %0d", x, y));
+    end else
+      model.store_line(y);
+
+    // A tolerated frame may turn black once and stay black (abort)
+    mismatches = 0;
+    for (int x = 0; x < WIDTH; x++) begin
+      logic [23:0] got;
+      logic [23:0] expected;
+      got      = u_panel.line_pixels[x];
+      expected = model.line_out[x];
+      if (frame_tolerant && frame_blacked) begin
+        if (got !== 24'h0) begin
+          mismatches++;
+          if (mismatches == 1)
+            error($sformatf("frame %0d line %0d pixel %0d: %h after the frame turned black", frames_checked, y, x,
+                            got));
+        end
+      end else if (got !== expected) begin
+        if (frame_tolerant && got === 24'h0)
+          frame_blacked = 1;
+        else begin
+          mismatches++;
+          if (mismatches <= 3)
+            error($sformatf("%s frame %0d (link id %0d) line %0d pixel %0d: got %h expected %h",
+                            shown == LINK_FRAME ? "link" : "store", frames_checked, shown_frame.id, y, x, got,
+                            expected));
+        end
+      end
+    end
+
+    if (y == u_panel.vactive - 1) begin
+      if (frame_blacked)
+        blacked_frames++;
+      if (shown == LINK_FRAME) begin
+        shown_done_id = shown_frame.id;
+        if (frame_blacked)
+          model.abort_link_frame();
+        else begin
+          model.complete_link_frame();
+          last_completed_id = shown_frame.id;
+        end
+        if (model.unknown_cells != 0)
+          error($sformatf("bench used %0d table cells that were never loaded", model.unknown_cells));
+        model.unknown_cells = 0;
+      end
+    end
+  endfunction
+
+  always @(u_panel.line_done)
+    check_line();
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  int vactive_setting = 240;
+  int vtotal_setting = 268;
+
+  task automatic reg_write(logic [14:0] address, logic [15:0] data);
+    u_spi.write(address, data);
+    case (address)
+      REG_CONTROL: begin
+        model.od_enable = data[0];
+        model.od_bypass = data[1];
+      end
+      REG_COMMAND: begin
+        if (data[0])
+          model.swap_pending = 1;
+        if (data[3])
+          model.od_enable = 0;
+      end
+      REG_VTOTAL: begin
+        vtotal_setting      = int'(data[8:0]);
+        u_panel.vtotal_next = vtotal_setting;
+      end
+      REG_VACTIVE: begin
+        vactive_setting      = int'(data[7:0]);
+        u_panel.vactive_next = vactive_setting;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic reg_read(logic [14:0] address, output logic [15:0] data);
+    u_spi.read(address, data);
+  endtask
+
+  task automatic reg_expect(logic [14:0] address, logic [15:0] expected, string what, logic [15:0] mask = 16'hFFFF);
+    logic [15:0] data;
+    u_spi.read(address, data);
+    if ((data & mask) !== (expected & mask))
+      error($sformatf("%s: register 0x%04h reads 0x%04h, expected 0x%04h (mask 0x%04h)", what, address, data,
+                      expected, mask));
+  endtask
+
+  task automatic table_write(int color, int cell_number, logic [31:0] cell_word);
+    for (int half = 0; half < 2; half++) begin
+      u_spi.write(REG_OD_TABLE + 15'(color * 512 + cell_number * 2 + half), cell_word[16 * half +: 16]);
+      model.write_table(color, cell_number, half, cell_word[16 * half +: 16]);
+    end
+  endtask
+
+  task automatic load_tables(logic [31:0] seed);
+    for (int color = 0; color < 3; color++)
+      for (int n = 0; n < 256; n++)
+        table_write(color, n, table_cell(seed, color, n));
+  endtask
+
+  // Loads the cells that a frame will read over the decoded copy of the frame before it
+  task automatic load_cells_for(int kind, logic [31:0] seed, bit invert, int previous_kind, logic [31:0] previous_seed,
+                                bit previous_invert, int lines, logic [31:0] table_seed);
+    bit needed [3][256];
+    int count;
+    foreach (needed[c, n])
+      needed[c][n] = 0;
+    for (int y = 0; y < lines; y++)
+      for (int g = 0; g < GROUPS_PER_LINE; g++) begin
+        logic [191:0] group;
+        logic [191:0] previous;
+        int           bound;
+        int           error;
+        for (int p = 0; p < 8; p++)
+          group[24 * p +: 24] = image_pixel(previous_kind, previous_seed, 8 * g + p, y)
+                                ^ (previous_invert ? 24'hFFFFFF : 24'h0);
+        previous = codec_decode(codec_encode(group, error), bound);
+        for (int p = 0; p < 8; p++) begin
+          logic [23:0] current;
+          current = image_pixel(kind, seed, 8 * g + p, y) ^ (invert ? 24'hFFFFFF : 24'h0);
+          for (int c = 0; c < 3; c++) begin
+            int cur;
+            int prev;
+            cur  = int'(current[16 - 8 * c +: 8]);
+            prev = int'(previous[24 * p + 16 - 8 * c +: 8]);
+            if (!od_bypassed(cur, prev, bound, model.od_bypass))
+              needed[c][od_cell_index(cur, prev)] = 1;
+          end
+        end
+      end
+
+    // Writes go out during bursts, so that they meet the pixel path's table reads
+    count = 0;
+    for (int c = 0; c < 3; c++)
+      for (int n = 0; n < 256; n++)
+        if (needed[c][n]) begin
+          if (count % 16 == 0 && u_link.state == 2)
+            wait_mid_burst(0);
+          table_write(c, n, table_cell(table_seed, c, n));
+          count++;
+        end
+    $display("NOTE loaded %0d table cells", count);
+  endtask
+
+  task automatic check_histogram(string what, int words = HIST_WORDS);
+    logic [15:0] data;
+    int          wrong;
+    wrong = 0;
+    u_spi.write(REG_HIST_INDEX, 16'h0);
+    for (int i = 0; i < words; i++) begin
+      u_spi.read(REG_HIST_DATA, data);
+      if (data !== 16'(model.finished[i])) begin
+        wrong++;
+        if (wrong <= 3)
+          error($sformatf("%s histogram word %0d (zone %0d bin %0d) reads %0d, expected %0d", what, i, i / 32, i % 32,
+                          data, model.finished[i]));
+      end
+    end
+    check_levels(what);
+  endtask
+
+  task automatic check_levels(string what);
+    for (int z = 0; z < ZONES; z++)
+      reg_expect(REG_PERCENTILE + 15'(z), 16'(model.levels[z]), $sformatf("%s percentile of zone %0d", what, z));
+  endtask
+
+  // ==========================================================================
+  // Sequencing
+  // ==========================================================================
+
+  task automatic chip_reset();
+    rst_n = 1'b0;
+    u_panel.stop();
+    #200;
+    model.reset();
+    vactive_setting      = 240;
+    vtotal_setting       = 268;
+    u_panel.vactive_next = 240;
+    u_panel.vtotal_next  = 268;
+    checked_line         = -1;
+    u_panel.start();
+    @(posedge core_clk);
+    #2;
+    rst_n = 1'b1;
+    #100;
+  endtask
+
+  // After rst_n the panel starts on the first line of vertical blanking of the reset geometry
+  task automatic check_first_frame_after_reset();
+    expect_within(3000.0, "first active line after reset");
+    while (u_panel.first_de_clock < 0)
+      #1000;
+    if (u_panel.first_de_clock < 28 * 440 - 2 || u_panel.first_de_clock > 28 * 440 + 3)
+      error($sformatf("first active pixel %0d pixel clocks after reset, expected %0d", u_panel.first_de_clock,
+                      28 * 440));
+  endtask
+
+  task automatic set_geometry(int vactive, int vtotal);
+    reg_write(REG_VACTIVE, 16'(vactive));
+    reg_write(REG_VTOTAL, 16'(vtotal));
+  endtask
+
+  // A core reset restarts the panel on line VACTIVE of the registers, which skips the reset frame's blanking
+  task automatic start_small(int vactive, int vtotal);
+    int clears;
+    set_geometry(vactive, vtotal);
+    clears = u_link.clears;
+    u_panel.stop();
+    u_spi.write(REG_COMMAND, CMD_CORE_RESET);
+    expect_within(20.0, "link_rclk to stop and restart");
+    while (u_link.clears <= clears || u_link.stopped)
+      @(posedge link_clk);
+    checked_line   = -1;
+    u_panel.start();
+  endtask
+
+  task automatic wait_line(int y, real microseconds = 20000.0);
+    expect_within(microseconds, $sformatf("panel line %0d", y));
+    do
+      @(u_panel.line_done);
+    while (u_panel.line_number != y);
+  endtask
+
+  task automatic wait_frames(int count, real microseconds = 40000.0);
+    int target;
+    target = frames_checked + count;
+    expect_within(microseconds, $sformatf("%0d more panel frames", count));
+    while (frames_checked < target)
+      #1000;
+  endtask
+
+  // Until the frame's last line has been shown
+  task automatic wait_shown(int id, real microseconds = 40000.0);
+    expect_within(microseconds, $sformatf("display of link frame %0d", id));
+    while (shown_done_id < id)
+      #1000;
+  endtask
+
+  // Register changes are made while lines 1 to VACTIVE-3 are shown, away from frame acceptance
+  task automatic wait_safe_window();
+    expect_within(40000.0, "a line away from vertical blanking");
+    do
+      @(u_panel.line_done);
+    while (u_panel.line_number < 1 || u_panel.line_number > u_panel.vactive - 3);
+  endtask
+
+  // The frame on the panel, and the given number after it, may turn black for good
+  function automatic void tolerate(int frames);
+    frame_tolerant  = 1;
+    tolerant_frames = frames - 1;
+  endfunction
+
+  task automatic wait_link_idle(real microseconds = 40000.0);
+    expect_within(microseconds, "the receiver to send every frame");
+    while (u_link.busy())
+      #1000;
+  endtask
+
+  // Waits until the receiver is inside a burst of a line of at least the given number
+  task automatic wait_mid_burst(int min_line);
+    expect_within(20000.0, "a burst in progress");
+    do
+      @(posedge link_clk);
+    while (!(u_link.state == 2 && u_link.line >= min_line && u_link.word == 1));
+  endtask
+
+  task automatic check_outputs_low(string when, bit include_spi);
+    if (pnl_de !== 1'b0 || pnl_hs !== 1'b0 || pnl_vs !== 1'b0 || pnl_data !== 24'h0)
+      error($sformatf("%s: panel outputs not low (de %b hs %b vs %b data %h)", when, pnl_de, pnl_hs, pnl_vs, pnl_data));
+    if (link_credit !== 1'b0 || link_rclk !== 1'b0)
+      error($sformatf("%s: link_credit %b link_rclk %b not low", when, link_credit, link_rclk));
+    if (include_spi && (spi_miso !== 1'b0 || pnl_clk !== 1'b0))
+      error($sformatf("%s: spi_miso %b pnl_clk %b not low", when, spi_miso, pnl_clk));
+  endtask
+
+  task automatic end_checks();
+    wait_link_idle();
+    foreach (u_link.started[i])
+      if (u_link.started[i].id > last_shown_id && !u_link.started[i].aborted
+          && u_link.started[i].id >= tolerated_below_id)
+        error($sformatf("link frame %0d was sent but never shown", u_link.started[i].id));
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Two full frames at full burst rate, the second the inverse of the first, with overdrive
+  task automatic run_workload();
+    int     first;
+    int     second;
+    longint worst;
+    chip_reset();
+    first  = u_link.send_frame(MIXED, 32'd1, 0, 240);
+    second = u_link.send_frame(MIXED, 32'd1, 1, 240);
+
+    // Tables into the inactive set, swapped in at the next acceptance
+    load_tables(32'd101);
+    reg_write(REG_COMMAND, CMD_OD_SWAP);
+    reg_write(REG_CONTROL, 16'h0003);
+    check_first_frame_after_reset();
+
+    wait_shown(first);
+    check_histogram("first workload frame");
+    if (first_link_frame != 1)
+      error($sformatf("the frame sent straight after reset was shown as panel frame %0d, not at once",
+                      first_link_frame));
+    wait_shown(second);
+    if (last_completed_id != second)
+      error("the second workload frame did not complete");
+    reg_expect(REG_STATUS, 16'h0061, "status after the workload", 16'h0061);
+
+    worst = 0;
+    foreach (u_link.finished[i]) begin
+      $display("NOTE frame %0d: %0d link cycles over its bursts, %0d stall cycles", u_link.finished[i].id,
+               u_link.finished[i].link_cycles, u_link.finished[i].stalls);
+      if (u_link.finished[i].link_cycles > worst)
+        worst = u_link.finished[i].link_cycles;
+      if (u_link.finished[i].stalls != 0)
+        error($sformatf("frame %0d: a burst stalled for %0d cycles", u_link.finished[i].id, u_link.finished[i].stalls));
+    end
+    $display("FIGURE frame_link_cycles %0d", worst);
+    if (u_link.finished.size() != 2)
+      error($sformatf("%0d frames sent, expected 2", u_link.finished.size()));
+    if (worst > FRAME_LINK_CYCLES_LIMIT)
+      error($sformatf("frame_link_cycles %0d above the limit of %0d", worst, FRAME_LINK_CYCLES_LIMIT));
+
+    for (int i = 0; i < HIST_WORDS; i++)
+      if (model.finished[i] == 0)
+        error($sformatf("workload misses histogram zone %0d bin %0d", i / 32, i % 32));
+    check_levels("second workload frame");
+    end_checks();
+  endtask
+
+  // March C- started during display, then the display after it
+  task automatic run_bist();
+    int          frame [5];
+    logic [15:0] status;
+    chip_reset();
+    start_small(4, 9);
+    frame[0] = u_link.send_frame(MIXED, 32'd2, 0, 4);
+    frame[1] = u_link.send_frame(MIXED, 32'd3, 0, 4);
+    wait_shown(frame[0]);
+
+    // Overdrive enabled after the frame's acceptance, so BIST must clear it
+    wait_line(0);
+    reg_write(REG_CONTROL, 16'h0003);
+    tolerate(1);
+    reg_write(REG_COMMAND, CMD_BIST_START);
+    model.bist();
+    reg_expect(REG_STATUS, 16'h0004, "status while BIST runs", 16'h001C);
+
+    expect_within(2000.0, "end of BIST");
+    do begin
+      #10000;
+      reg_read(REG_STATUS, status);
+    end while (!status[ST_BIST_DONE]);
+    if (!status[ST_BIST_PASS] || status[ST_BIST_BUSY] || status[ST_STORE_VALID])
+      error($sformatf("status 0x%04h after BIST: expected pass, not busy, store not valid", status));
+    reg_expect(REG_BIST_FAIL, 16'h0000, "failing macros");
+    reg_expect(REG_CONTROL, 16'h0002, "overdrive enable cleared by BIST");
+
+    // Black store frames until a link frame
+    wait_link_idle();
+    wait_frames(2);
+    if (blacked_frames != 1)
+      error($sformatf("%0d frames turned black, expected the frame that BIST aborted", blacked_frames));
+
+    // Without a complete frame, then with overdrive off, pixels pass unchanged
+    frame[2] = u_link.send_frame(MIXED, 32'd4, 0, 4);
+    frame[3] = u_link.send_frame(FLAT, 32'h405060, 0, 4);
+    wait_shown(frame[2]);
+
+    // Re-enabled, with cells loaded over the zeros that BIST left
+    wait_line(1);
+    load_cells_for(MIXED, 32'd5, 0, FLAT, 32'h405060, 0, 4, 32'd102);
+    reg_write(REG_COMMAND, CMD_OD_SWAP);
+    reg_write(REG_CONTROL, 16'h0003);
+    frame[4] = u_link.send_frame(MIXED, 32'd5, 0, 4);
+    wait_shown(frame[4]);
+    reg_expect(REG_STATUS, 16'h0021, "status after overdrive frame", 16'h0021);
+    reg_expect(REG_ABORT_COUNT, 16'd1, "aborted frames");
+    end_checks();
+  endtask
+
+  // A reset of one domain in the middle of a burst, a FRAME_START in the first cycle after it, and recovery
+  task automatic run_reset(string which);
+    int frame [3];
+    int clears;
+    chip_reset();
+    start_small(4, 9);
+    reg_write(REG_CONTROL, 16'h0000);
+    frame[0] = u_link.send_frame(MIXED, 32'd6, 0, 4);
+    frame[1] = u_link.send_frame(MIXED, 32'd7, 0, 4);
+    wait_shown(frame[0]);
+    wait_line(0);
+
+    tolerated_below_id = u_link.next_id;
+    frame[2] = u_link.send_frame(MIXED, 32'd8, 1, 4, -1, 1);
+    clears = u_link.clears;
+    wait_mid_burst(2);
+    $display("NOTE %s reset requested at line %0d word %0d of frame %0d", which, u_link.line, u_link.word,
+             u_link.current.id);
+
+    if (which == "link") begin
+      // The panel keeps its timing, and the frame in progress turns black at the underrun
+      tolerate(1);
+      fork
+        u_spi.write(REG_COMMAND, CMD_LINK_RESET);
+        begin
+          expect_within(10.0, "link_rclk to stop");
+          while (u_link.clears <= clears)
+            @(posedge link_clk);
+          if (link_credit !== 1'b0 || link_rclk !== 1'b0)
+            error("link_credit or link_rclk not low during the link reset");
+        end
+      join
+    end else if (which == "core") begin
+      // The panel restarts its timing, so the monitor takes it up again at the next frame
+      u_panel.stop();
+      fork
+        u_spi.write(REG_COMMAND, CMD_CORE_RESET);
+        begin
+          expect_within(10.0, "link_rclk to stop");
+          while (u_link.clears <= clears)
+            @(posedge link_clk);
+          check_outputs_low("core reset", 0);
+        end
+      join
+      checked_line = -1;
+      model.abort_link_frame();
+      u_panel.start();
+    end else begin
+      u_panel.stop();
+      rst_n = 1'b0;
+      #300;
+      check_outputs_low("chip reset", 1);
+      model.reset();
+      vactive_setting      = 240;
+      vtotal_setting       = 268;
+      u_panel.vactive_next = 240;
+      u_panel.vtotal_next  = 268;
+      checked_line         = -1;
+      u_panel.start();
+      rst_n = 1'b1;
+
+      // First SPI transfer at the earliest time the interface allows; the geometry applies from line 0
+      #100;
+      set_geometry(4, 9);
+      reg_expect(REG_CONTROL, 16'h0002, "CONTROL after chip reset");
+      check_first_frame_after_reset();
+    end
+
+    // The restarted frame is shown, then the store shows it
+    wait_shown(frame[2]);
+    wait_frames(1);
+    if (shown != STORE_FRAME)
+      error("no store frame after the restarted link frame");
+
+    if (which == "link") begin
+      if (blacked_frames == 0)
+        error("the link frame in progress was not aborted by the link reset");
+      reg_expect(REG_ABORT_COUNT, 16'd1, "aborted frames");
+      reg_expect(REG_FRAME_COUNT, 16'd3, "accepted frames");
+      reg_expect(REG_CONTROL, 16'h0000, "CONTROL kept through link reset");
+    end else if (which == "core") begin
+      reg_expect(REG_FRAME_COUNT, 16'd3, "accepted frames");
+      reg_expect(REG_VTOTAL, 16'd9, "VTOTAL kept through core reset");
+      reg_expect(REG_CONTROL, 16'h0000, "CONTROL kept through core reset");
+    end else
+      reg_expect(REG_FRAME_COUNT, 16'd1, "accepted frames since reset");
+    reg_expect(REG_STATUS, 16'h0001, "status after recovery", 16'h0305);
+    end_checks();
+  endtask
+
+  // Black store frame after reset, link frames, store frames of the decoded frame, then link again
+  task automatic run_self_refresh();
+    int frame [3];
+    chip_reset();
+    start_small(4, 9);
+    wait_frames(1);
+    if (store_frames_shown != 1)
+      error("the first frame after reset was not a store frame");
+    reg_expect(REG_STATUS, 16'h0000, "status before any link frame", 16'h0003);
+
+    frame[0] = u_link.send_frame(MIXED, 32'd9, 0, 4);
+    frame[1] = u_link.send_frame(MIXED, 32'd10, 0, 4);
+    wait_shown(frame[1]);
+    wait_frames(3);
+    if (shown != STORE_FRAME || store_frames_shown < 4)
+      error("the store did not refresh the panel after the link stopped");
+    reg_expect(REG_STATUS, 16'h0001, "status in self-refresh", 16'h0003);
+
+    frame[2] = u_link.send_frame(MIXED, 32'd10, 1, 4);
+    wait_shown(frame[2]);
+    wait_frames(1);
+    reg_expect(REG_FRAME_COUNT, 16'd3, "accepted frames");
+    end_checks();
+  endtask
+
+  // Registers, table loads while pixels flow, the swap, and histogram readback between link frames
+  task automatic run_spi();
+    int frame [4];
+    chip_reset();
+
+    // Reset values
+    reg_expect(REG_ID, 16'h7C0D, "ID");
+    reg_expect(REG_CONTROL, 16'h0002, "CONTROL reset");
+    reg_expect(REG_COMMAND, 16'h0000, "COMMAND reset");
+    reg_expect(REG_STATUS, 16'h0000, "STATUS reset", 16'h037F);
+    reg_expect(REG_VTOTAL, 16'd268, "VTOTAL reset");
+    reg_expect(REG_VACTIVE, 16'd240, "VACTIVE reset");
+    reg_expect(REG_CRC_ERRORS, 16'd0, "CRC_ERRORS reset");
+    reg_expect(REG_FRAMING_ERRORS, 16'd0, "FRAMING_ERRORS reset");
+    reg_expect(REG_FRAME_COUNT, 16'd0, "FRAME_COUNT reset");
+    reg_expect(REG_ABORT_COUNT, 16'd0, "ABORT_COUNT reset");
+    reg_expect(REG_BIST_FAIL, 16'd0, "BIST_FAIL reset");
+    reg_expect(REG_HIST_INDEX, 16'd0, "HIST_INDEX reset");
+    reg_expect(REG_HIST_DATA, 16'd0, "HIST_DATA reset");
+    for (int z = 0; z < ZONES; z++)
+      reg_expect(REG_PERCENTILE + 15'(z), 16'd0, "PERCENTILE reset");
+    reg_expect(15'h000D, 16'd0, "unmapped");
+    reg_expect(15'h0020, 16'd0, "unmapped");
+    reg_expect(15'h7FFF, 16'd0, "unmapped");
+
+    // Read and write, with the unused bits
+    u_spi.write(REG_CONTROL, 16'hFFFF);
+    reg_expect(REG_CONTROL, 16'h0003, "CONTROL written");
+    u_spi.write(REG_CONTROL, 16'h0000);
+    reg_expect(REG_CONTROL, 16'h0000, "CONTROL cleared");
+    reg_write(REG_CONTROL, 16'h0002);
+    u_spi.write(REG_VTOTAL, 16'hFFFF);
+    reg_expect(REG_VTOTAL, 16'h01FF, "VTOTAL written");
+    u_spi.write(REG_VACTIVE, 16'hFFFF);
+    reg_expect(REG_VACTIVE, 16'h00FF, "VACTIVE written");
+    u_spi.write(REG_HIST_INDEX, 16'hFFFF);
+    reg_expect(REG_HIST_INDEX, 16'h01FF, "HIST_INDEX written");
+    u_spi.write(REG_HIST_INDEX, 16'h0000);
+    u_spi.write(REG_ID, 16'h1234);
+    u_spi.write(REG_STATUS, 16'hFFFF);
+    u_spi.write(REG_FRAME_COUNT, 16'hFFFF);
+    u_spi.write(15'h000D, 16'hFFFF);
+    reg_expect(REG_ID, 16'h7C0D, "ID after a write");
+    reg_expect(REG_STATUS, 16'h0000, "STATUS after a write", 16'h037F);
+    reg_expect(REG_FRAME_COUNT, 16'h0000, "FRAME_COUNT after a write");
+    reg_expect(15'h000D, 16'd0, "unmapped after a write");
+    start_small(4, 9);
+    reg_expect(REG_VTOTAL, 16'd9, "VTOTAL");
+    reg_expect(REG_VACTIVE, 16'd4, "VACTIVE");
+
+    // A flat step through the first loaded set
+    frame[0] = u_link.send_frame(FLAT, 32'h304050, 0, 4);
+    while (last_shown_id != frame[0])
+      wait_line(0);
+    reg_write(REG_CONTROL, 16'h0003);
+    load_cells_for(FLAT, 32'h8090A0, 0, FLAT, 32'h304050, 0, 4, 32'd103);
+    reg_write(REG_COMMAND, CMD_OD_SWAP);
+    reg_expect(REG_STATUS, 16'h0000, "od_set before the swap", 16'h0020);
+    frame[1] = u_link.send_frame(FLAT, 32'h8090A0, 0, 4);
+
+    // The other set is written while the pixel path reads the active one, and the next frame is larger
+    while (last_shown_id != frame[1])
+      wait_line(0);
+    set_geometry(32, 44);
+    reg_expect(REG_STATUS, 16'h0020, "od_set after the swap", 16'h0020);
+    load_cells_for(BIN_RUNS, 32'd5, 0, FLAT, 32'h8090A0, 0, 32, 32'd104);
+    reg_write(REG_COMMAND, CMD_OD_SWAP);
+    reg_write(REG_CONTROL, 16'h0001);
+    frame[2] = u_link.send_frame(BIN_RUNS, 32'd5, 0, 32);
+
+    // Cells for the last frame while the histogram frame is shown
+    while (last_shown_id != frame[2])
+      wait_line(0);
+    load_cells_for(MIXED, 32'd22, 0, BIN_RUNS, 32'd5, 0, 32, 32'd105);
+    reg_write(REG_COMMAND, CMD_OD_SWAP);
+    frame[3] = u_link.send_frame(MIXED, 32'd22, 0, 32);
+
+    // The finished histogram while the next link frame counts
+    wait_shown(frame[2]);
+    check_histogram("bin runs");
+    wait_shown(frame[3]);
+    check_levels("last frame");
+    reg_expect(REG_FRAME_COUNT, 16'd4, "accepted frames");
+    reg_expect(REG_ABORT_COUNT, 16'd0, "aborted frames");
+    reg_expect(REG_CRC_ERRORS, 16'd0, "CRC errors");
+    reg_expect(REG_FRAMING_ERRORS, 16'd0, "framing errors");
+    end_checks();
+  endtask
+
+  // Link errors, flat images, and a static image through overdrive
+  task automatic run_errors();
+    int frame [7];
+    chip_reset();
+    start_small(4, 9);
+
+    // CRC error on one line, shown as received; a stray control word between frames
+    frame[0] = u_link.send_frame(MIXED, 32'd31, 0, 4, 2);
+    frame[1] = u_link.send_frame(FLAT, 32'h646464, 0, 4, -1, 0, 16'h1234);
+
+    // A flat step from 100 to 118 is larger than the flat group's bound, so it is overdriven
+    wait_shown(frame[0]);
+    wait_line(1);
+    reg_write(REG_CONTROL, 16'h0003);
+    load_cells_for(FLAT, 32'h767676, 0, FLAT, 32'h646464, 0, 4, 32'd106);
+    reg_write(REG_COMMAND, CMD_OD_SWAP);
+    frame[2] = u_link.send_frame(FLAT, 32'h767676, 0, 4);
+    wait_shown(frame[1]);
+    reg_expect(REG_CRC_ERRORS, 16'd1, "CRC errors");
+    reg_expect(REG_FRAMING_ERRORS, 16'd1, "framing errors");
+
+    // Static image over three frames: the second and third show the input
+    wait_line(1);
+    load_cells_for(MIXED, 32'd33, 0, FLAT, 32'h767676, 0, 4, 32'd107);
+    reg_write(REG_COMMAND, CMD_OD_SWAP);
+    frame[3] = u_link.send_frame(MIXED, 32'd33, 0, 4);
+    frame[4] = u_link.send_frame(MIXED, 32'd33, 0, 4);
+    frame[5] = u_link.send_frame(MIXED, 32'd33, 0, 4);
+    wait_shown(frame[2]);
+    if (model.line_out[0] === 24'h767676)
+      error("the model does not overdrive the flat step");
+    wait_shown(frame[3]);
+    expect_input_shown = 1;
+    wait_shown(frame[5]);
+    expect_input_shown = 0;
+
+    // Flat histogram, read back over store frames for the zones that a 4-line frame reaches
+    wait_line(1);
+    reg_write(REG_CONTROL, 16'h0002);
+    frame[6] = u_link.send_frame(FLAT, 32'h202020, 0, 4);
+    wait_shown(frame[6]);
+    check_histogram("flat image", 4 * BINS);
+    reg_expect(REG_CRC_ERRORS, 16'd1, "CRC errors");
+    reg_expect(REG_FRAMING_ERRORS, 16'd1, "framing errors");
+    reg_expect(REG_ABORT_COUNT, 16'd0, "aborted frames");
+    end_checks();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    real limit_us;
+    int  latency;
+    model = new();
+    void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("credit_latency=%d", latency))
+      u_link.latency = latency;
+    limit_us = 100000.0;
+    expect_within(limit_us, "end of run");
+    $display("RUN %s: core period %0.3f ns, link period %0.3f ns", test_name, core_period, link_period);
+
+    case (test_name)
+      "workload":     run_workload();
+      "bist":         run_bist();
+      "reset_link":   run_reset("link");
+      "reset_core":   run_reset("core");
+      "reset_pin":    run_reset("pin");
+      "self_refresh": run_self_refresh();
+      "spi":          run_spi();
+      "errors":       run_errors();
+      default:        error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
