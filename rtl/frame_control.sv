@@ -54,7 +54,7 @@ module frame_control
 
   output logic         store_valid,
   output logic         od_set,
-  output logic         od_on,
+  output logic [7:0]   od_lines,
   output logic         abort_pulse
 );
 
@@ -272,6 +272,7 @@ module frame_control
   logic [7:0]  lines_written;
   logic [13:0] groups_written;
   logic        swap_pending;
+  logic [7:0]  store_lines;
   logic        complete_now;
 
   assign complete_now = in_progress & ~abort & (lines_written == frame_vactive)
@@ -285,7 +286,8 @@ module frame_control
       scan_active    <= 1'b0;
       store_valid    <= 1'b0;
       od_set         <= 1'b0;
-      od_on          <= 1'b0;
+      od_lines       <= '0;
+      store_lines    <= '0;
       swap_pending   <= 1'b0;
       lines_written  <= '0;
       groups_written <= '0;
@@ -320,10 +322,12 @@ module frame_control
         store_valid <= 1'b0;
       end else if (complete_now) begin
         store_valid <= 1'b1;
+        store_lines <= frame_vactive;
       end
 
+      // Overdrive only where the previous frame has a stored line
       if (accept) begin
-        od_on <= od_enable & store_valid;
+        od_lines <= (od_enable && store_valid) ? store_lines : 8'd0;
       end
 
       if (accept && swap_pending) begin
@@ -350,9 +354,27 @@ module frame_control
   logic [8:0]   scan_x;
   logic         scan_half;
 
-  // One group read every 8 cycles keeps the decoded group register free
+  // One group read every 8 cycles keeps the decoded group register free.
+  // Lines beyond the stored frame are not read but written black, through
+  // a delay equal to the read and decode latency.
+  localparam int SCAN_LATENCY = RD_LATENCY + DEC_LATENCY;
+
+  logic                    scan_zero;
+  logic [SCAN_LATENCY-1:0] zero_pipe;
+  logic                    scan_load;
+
   assign scan_issue = scan_active & (scan_pace == '0) & (scan_line < lines_allowed)
                     & ~vblank_start;
+  assign scan_zero  = (scan_line >= store_lines);
+  assign scan_load  = scan_dec_valid | zero_pipe[SCAN_LATENCY-1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_pipe <= '0;
+    end else begin
+      zero_pipe <= {zero_pipe[SCAN_LATENCY-2:0], scan_issue & scan_zero};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -420,12 +442,12 @@ module frame_control
             scan_x <= scan_x + 9'd1;
           end
         end
-        if (scan_dec_valid) begin
-          scan_pixels <= scan_dec_pixels;
+        if (scan_load) begin
+          scan_pixels <= scan_dec_valid ? scan_dec_pixels : 192'd0;
           scan_left   <= 4'd8;
         end
       end
-      assert (!(scan_dec_valid && scan_left > 4'd1));
+      assert (!(scan_load && scan_left > 4'd1));
     end
   end
 
@@ -442,10 +464,10 @@ module frame_control
       rd_addr      <= '0;
       read_is_scan <= '0;
     end else begin
-      rd_en        <= (prefetch_request | scan_issue) & ~bist_active;
+      rd_en        <= (prefetch_request | (scan_issue & ~scan_zero)) & ~bist_active;
       rd_bank      <= prefetch_request ? prefetch_bank : scan_bank;
       rd_addr      <= prefetch_request ? prefetch_addr : scan_addr;
-      read_is_scan <= {read_is_scan[RD_LATENCY-1:0], scan_issue & ~prefetch_request};
+      read_is_scan <= {read_is_scan[RD_LATENCY-1:0], scan_issue & ~scan_zero & ~prefetch_request};
       assert (!(prefetch_request && scan_issue));
     end
   end

@@ -116,7 +116,6 @@ module link_fifo
   logic [PTR_BITS-1:0] read_gray;
   logic [PTR_BITS-1:0] read_gray_next;
   logic [PTR_BITS-1:0] write_gray_core;
-  logic [PTR_BITS-1:0] write_pointer_core;
   logic [6:0]          grant_value;
   logic [6:0]          grant_value_step;
   logic [6:0]          grant_gray;
@@ -177,7 +176,6 @@ module link_fifo
     if (!rst_n) begin
       read_pointer        <= '0;
       read_gray           <= '0;
-      write_pointer_core  <= '0;
       grant_value         <= '0;
       grant_gray          <= '0;
       outstanding         <= '0;
@@ -188,7 +186,6 @@ module link_fifo
     end else begin
       read_pointer        <= read_pointer_next;
       read_gray           <= read_gray_next;
-      write_pointer_core  <= write_pointer_core_next;
       grant_gray          <= grant_gray_next;
       if (grant) begin
         grant_value <= grant_value_step;

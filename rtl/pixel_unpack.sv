@@ -13,6 +13,7 @@ module pixel_unpack
   output logic         path_ready,
   input  logic         path_clear,
   input  logic         frame_start,
+  input  logic [7:0]   od_lines,
 
   output logic         prefetch_request,
   output logic [2:0]   prefetch_bank,
@@ -25,6 +26,7 @@ module pixel_unpack
   output logic [23:0]  pix_data,
   output logic [23:0]  pix_prev,
   output logic [6:0]   pix_bound,
+  output logic         pix_od_on,
   output logic [8:0]   pix_x,
   output logic [7:0]   pix_y,
   output logic [2:0]   pix_index,
@@ -199,6 +201,7 @@ module pixel_unpack
       pix_data    <= '0;
       pix_prev    <= '0;
       pix_bound   <= '0;
+      pix_od_on   <= 1'b0;
       pix_x       <= '0;
       pix_y       <= '0;
       pix_index   <= '0;
@@ -209,6 +212,7 @@ module pixel_unpack
       pix_valid <= entry_valid & ~path_clear;
       if (entry_valid) begin
         pix_data    <= unpacked;
+        pix_od_on   <= (next_y < od_lines);
         pix_x       <= next_x;
         pix_y       <= next_y;
         pix_index   <= next_x[2:0];

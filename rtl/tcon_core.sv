@@ -261,7 +261,8 @@ module tcon_core
   logic         display_black;
   logic         hist_busy;
   logic         frame_done;
-  logic         od_on;
+  logic [7:0]   od_lines;
+  logic         pix_od_on;
   logic         enc_valid;
   logic [63:0]  enc_word;
   logic [2:0]   enc_bank;
@@ -339,7 +340,7 @@ module tcon_core
     .scan_wr_data      (scan_wr_data),
     .store_valid       (store_valid),
     .od_set            (od_set),
-    .od_on             (od_on),
+    .od_lines          (od_lines),
     .abort_pulse       (abort_pulse)
   );
 
@@ -351,6 +352,7 @@ module tcon_core
     .path_ready       (path_ready),
     .path_clear       (path_clear),
     .frame_start      (frame_start),
+    .od_lines         (od_lines),
     .prefetch_request (prefetch_request),
     .prefetch_bank    (prefetch_bank),
     .prefetch_addr    (prefetch_addr),
@@ -361,6 +363,7 @@ module tcon_core
     .pix_data         (pix_data),
     .pix_prev         (pix_prev),
     .pix_bound        (pix_bound),
+    .pix_od_on        (pix_od_on),
     .pix_x            (pix_x),
     .pix_y            (pix_y),
     .pix_index        (pix_index),
@@ -439,7 +442,7 @@ module tcon_core
     .px_cur       (pix_data),
     .px_prev      (pix_prev),
     .px_bound     (pix_bound),
-    .px_od_on     (od_on),
+    .px_od_on     (pix_od_on),
     .px_bypass_en (od_bypass),
     .px_tag       ({2'b00, pix_lb_addr}),
     .od_set       (od_set),

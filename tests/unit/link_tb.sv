@@ -22,6 +22,7 @@ module link_tb;
   logic rst_n;
   logic link_reset_req;
   logic core_reset_req;
+  logic [7:0] vactive_reg;
   int   errors;
   int   core_cycle;
   int   link_cycle;
@@ -170,7 +171,8 @@ module link_tb;
   logic [23:0]  scan_wr_data;
   logic         store_valid;
   logic         od_set;
-  logic         od_on;
+  logic [7:0]   od_lines;
+  logic         pix_od_on;
   logic         abort_pulse;
   logic         pix_valid;
   logic [23:0]  pix_data;
@@ -195,7 +197,7 @@ module link_tb;
     .rst_n             (core_rst_n),
     .fifo_clear        (~fifo_rst_n),
     .bist_active       (1'b0),
-    .od_enable         (1'b0),
+    .od_enable         (1'b1),
     .od_swap           (1'b0),
     .frame_vactive     (frame_vactive),
     .head_valid        (head_valid),
@@ -234,7 +236,7 @@ module link_tb;
     .scan_wr_data      (scan_wr_data),
     .store_valid       (store_valid),
     .od_set            (od_set),
-    .od_on             (od_on),
+    .od_lines          (od_lines),
     .abort_pulse       (abort_pulse)
   );
 
@@ -246,6 +248,7 @@ module link_tb;
     .path_ready       (path_ready),
     .path_clear       (path_clear),
     .frame_start      (frame_start),
+    .od_lines         (od_lines),
     .prefetch_request (prefetch_request),
     .prefetch_bank    (prefetch_bank),
     .prefetch_addr    (prefetch_addr),
@@ -256,6 +259,7 @@ module link_tb;
     .pix_data         (pix_data),
     .pix_prev         (pix_prev),
     .pix_bound        (pix_bound),
+    .pix_od_on        (pix_od_on),
     .pix_x            (pix_x),
     .pix_y            (pix_y),
     .pix_index        (pix_index),
@@ -272,7 +276,7 @@ module link_tb;
     .pnl_out_clk    (pnl_out_clk),
     .pixel_phase    (pixel_phase),
     .vtotal         (9'(VTOTAL)),
-    .vactive        (8'(VACTIVE)),
+    .vactive        (vactive_reg),
     .frame_vactive  (frame_vactive),
     .link_frame     (link_frame),
     .display_black  (display_black),
@@ -648,8 +652,11 @@ module link_tb;
   int prev_checked;
 
   // Each acceptance takes the frame whose FRAME_START is oldest in the FIFO
+  bit od_expected;
+
   always @(posedge core_clk) begin
     if (core_rst_n && frame_start) begin
+      od_expected = store_valid;
       current_frame = (marker_frames.size() != 0) ? marker_frames.pop_front() : -1;
       pixel_count   = 0;
       pop_cycle.delete();
@@ -694,6 +701,8 @@ module link_tb;
         fail($sformatf("previous pixel of group %0d index %0d is %h", group, pix_index, pix_prev));
       end
       if (int'(pix_addr) * BANKS + int'(pix_bank) != group) fail("bank and address of the group");
+      if (pix_od_on != od_expected) fail($sformatf("overdrive %b for a frame accepted with store-valid %b", pix_od_on,
+                                                   od_expected));
       prev_checked++;
     end
   end
@@ -704,6 +713,7 @@ module link_tb;
 
   int shown_link_pixels;
   int shown_store_pixels;
+  int shown_blank_pixels;
   int shown_x;
   int shown_y;
   int shown_frame;
@@ -743,6 +753,9 @@ module link_tb;
           end
           shown_link_pixels++;
         end
+      end else if (shown_y >= VACTIVE) begin
+        if (pnl_data != 24'h0) fail($sformatf("store frame shows %h beyond the stored lines", pnl_data));
+        shown_blank_pixels++;
       end else begin
         if (pnl_data != stored_pixel(shown_y * GROUPS_PER_LINE + shown_x / 8, shown_x % 8)) begin
           fail($sformatf("store frame shows %h at %0d,%0d", pnl_data, shown_x, shown_y));
@@ -831,6 +844,7 @@ module link_tb;
     link_reset_req    = 1'b0;
     core_reset_req    = 1'b0;
     rst_n             = 1'b0;
+    vactive_reg       = 8'(VACTIVE);
     for (int i = 0; i < LATENCY; i++) delay_valid[i] = 1'b0;
     #100;
     rst_n = 1'b1;
@@ -927,6 +941,14 @@ module link_tb;
     if (current_frame != pause_frame + 1) fail("frame after the paused one not accepted");
     wait_frames(2);
     check_bursts(pause_frame + 1, "after underrun");
+
+    // A store frame taller than the stored frame shows its extra lines black
+    vactive_reg = 8'(VACTIVE + 2);
+    shown_store_pixels = 0;
+    wait_frames(3);
+    if (shown_blank_pixels == 0 || shown_blank_pixels * VACTIVE != 2 * shown_store_pixels) begin
+      fail($sformatf("tall store frame: %0d stored and %0d black pixels", shown_store_pixels, shown_blank_pixels));
+    end
 
     $display("link: %0d pixels, %0d previous pixels, %0d Gray steps checked, FIFO peak %0d, credit peak %0d of %0d",
              pixels_checked, prev_checked, gray_checks, occupancy_peak, credit_peak, RESERVE);
