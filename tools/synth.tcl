@@ -121,7 +121,7 @@ if {[llength $credit]} {
   set_false_path -to $credit
 }
 
-synthesize -stages $out/stages
+synthesize -stages $out/stages -removed $out/removed.txt
 
 # ----------------------------------------------------------------------------
 # Results
@@ -135,7 +135,8 @@ report_estimate > $out/estimate.txt
 report_checks -path_count 20 -group_path_count 5 > $out/paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 
-# Cells and registers by unit, from the instance paths of the flat netlist
+# Cells and registers by unit, from the instance paths of the flat netlist.
+# Gates of flat units and of the core's own cells count as core glue.
 set netlist [open $out/$top.v]
 set cells {}
 set registers {}
@@ -144,10 +145,10 @@ foreach line [split [read $netlist] \n] {
   set path [split $name .]
   if {[string match "u_pad_*" [lindex $path 0]]} {
     set unit "(pads)"
-  } elseif {[lindex $path 0] eq "u_core" && [llength $path] > 2} {
+  } elseif {[lindex $path 0] eq "u_core" && [llength $path] > 2 && [lindex $path 2] ne "u_cell"} {
     set unit [lindex $path 1]
   } else {
-    set unit "(top)"
+    set unit "(core glue)"
   }
   dict incr cells $unit
   if {[regexp {^sg13g2_(dfrbp|sdf)} $cell]} { dict incr registers $unit }
