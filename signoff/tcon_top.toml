@@ -18,6 +18,21 @@ def   = "build/flow/6_final.def"
 gds   = "build/flow/6_final.gds"
 
 # ------------------------------------------------------------------
+# Platform: the kit's cells with its pads and bond pads
+# ------------------------------------------------------------------
+
+[platform]
+lef     = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds     = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+           "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+           "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
+           "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 
@@ -99,6 +114,67 @@ against   = "mean"
 [[timing.macro_pin]]
 name   = ["u_pad_link_credit.u_pad/pad", "u_pad_link_rclk.u_pad/pad", "u_pad_pnl_*.u_pad/pad", "u_pad_spi_miso.u_pad/pad"]
 reason = "Board loads of 5 and 10 pF lie above the output pads' Liberty limit of 2.1 pF and inside their delay tables, which reach 15 pF."
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+# The SPI registers take the reset pad without a synchronizer. spi_sclk
+# runs only during a transfer, so a synchronizer would swallow the first
+# edges of the first transfer, and spi_sclk is held low with spi_cs_n
+# high for 100 ns around the release of rst_n.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi_slave.*"]
+modes  = ["func", "bist"]
+reason = "The SPI domain is reset by the pad directly, because its clock runs only in transfers and is quiet for 100 ns around the release."
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "bist"]
+reason = "The reset pad asserts the core and link reset synchronizers, which release on their own clocks."
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_reg_file.u_link_reset.request*", "u_core.u_reg_file.u_core_reset.request*"]
+modes  = ["func", "bist"]
+reason = "The soft reset requests assert the link reset synchronizer, which releases on the link clock."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_link_fifo.write_gray*", "u_core.u_link_fifo.read_gray*", "u_core.u_link_fifo.grant_gray*"]
+reason = "Gray write and read pointers and the Gray grant count, each of which changes by at most one bit in a cycle of its own clock."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_link_rx.u_crc_event.toggle*", "u_core.u_link_rx.u_framing_event.toggle*"]
+reason = "Error event toggles, held between changes for longer than the core takes to see them."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi_slave.req_toggle*", "u_core.u_reg_file.ack_toggle*"]
+reason = "Request and acknowledge toggles of the SPI handshake."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_link_fifo.storage*"]
+reason = "FIFO entries, written a link cycle before the write pointer that covers them and read only behind its synchronized copy."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_slave.req_write*", "u_core.u_spi_slave.req_addr*", "u_core.u_spi_slave.req_wdata*", "u_core.u_reg_file.ack_rdata*"]
+reason = "Request words held from their toggle until the next transfer, and read data held from the acknowledge, each read only behind its synchronized toggle."
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain passes from one clock tree to another."
 
 # ------------------------------------------------------------------
 # Scan
