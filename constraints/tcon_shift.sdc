@@ -2,8 +2,6 @@
 # tcon_shift.sdc   Scan shift mode constraints
 # ----------------------------------------------------------------------------
 
-source /opt/signoff/sdc.tcl
-
 # ============================================================================
 # Scan clock
 # ============================================================================
@@ -58,12 +56,11 @@ set_max_fanout 8 [current_design]
 # Tester interface
 # ============================================================================
 
-# The tester drives and strobes within a quarter of the shift period.
-set tester [at_mean_arrival scan_clk]
-
+# The tester drives and strobes within a quarter of the shift period,
+# against the scan clock at its pin.
 set tester_inputs [get_ports {link_data[*] link_valid link_ctrl spi_cs_n spi_mosi}]
-set_input_delay {*}$tester -max 10.0 $tester_inputs
-set_input_delay {*}$tester -min 1.0  $tester_inputs
+set_input_delay -clock scan_clk -max 10.0 $tester_inputs
+set_input_delay -clock scan_clk -min 1.0  $tester_inputs
 
-set_output_delay {*}$tester -max 10.0 [all_outputs]
-set_output_delay {*}$tester -min 0.0  [all_outputs]
+set_output_delay -clock scan_clk -max 10.0 [all_outputs]
+set_output_delay -clock scan_clk -min 0.0  [all_outputs]

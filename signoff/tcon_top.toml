@@ -102,14 +102,12 @@ load_ff = 5000
 name    = ["pnl_*", "spi_miso"]
 load_ff = 10000
 
-# The tester drives and strobes within a quarter of the shift period,
-# against the mean arrival of the scan clock
+# The tester drives and strobes within a quarter of the shift period
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
 input_ns  = [1.0, 10.0]
 output_ns = [0.0, 10.0]
-against   = "mean"
 
 [[timing.macro_pin]]
 name   = ["u_pad_link_credit.u_pad/pad", "u_pad_link_rclk.u_pad/pad", "u_pad_pnl_*.u_pad/pad", "u_pad_spi_miso.u_pad/pad"]
