@@ -70,7 +70,8 @@ done
 cp -r "$stages" in/stages
 
 # eqcheck takes pad cells as boxes, so that the constants below would stop
-# at the pads. Both designs get the pads as plain wires instead.
+# at the pads. Both designs and the synthesis stages get the pads as plain
+# wires instead.
 cat > in/pads.v <<'PADS'
 module sg13g2_IOPadIn (input pad, output p2c);
   assign p2c = pad;
@@ -87,6 +88,9 @@ endmodule
 module sg13g2_IOPadIOVss ();
 endmodule
 PADS
+for stage in in/stages/*.v; do
+  cat in/pads.v >> "$stage"
+done
 
 # Where the RTL leaves a value open (a read past the end of an array, an
 # undriven net, a full or parallel case), the netlist may take any value.
