@@ -29,6 +29,7 @@ module frame_control
   input  logic [10:0]  prefetch_addr,
 
   input  logic         vblank_start,
+  input  logic         vblank_line,
   input  logic         line_read_done,
   input  logic         line_written,
   input  logic         underrun,
@@ -121,7 +122,29 @@ module frame_control
   assign received         = (entries_popped == frame_entries);
   assign room             = (entries_open != '0);
 
-  assign accept = vblank_start & head_frame_start & (rx_state != RX_LINK)
+  // After a reset the panel starts on the first blanking line, before any
+  // receiver can have sent FRAME_START. That line stays open to acceptance,
+  // so that a frame sent straight after reset is shown at once; the black
+  // store frame it replaces has written nothing.
+  logic reset_frame;
+  logic vblank_line_last;
+  logic late_window;
+
+  assign late_window = reset_frame & vblank_line & ~link_frame;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_frame      <= 1'b1;
+      vblank_line_last <= 1'b0;
+    end else begin
+      vblank_line_last <= vblank_line;
+      if (vblank_line_last && !vblank_line) begin
+        reset_frame <= 1'b0;
+      end
+    end
+  end
+
+  assign accept = (vblank_start | late_window) & head_frame_start & (rx_state != RX_LINK)
                 & ~bist_active & ~hist_busy & ~fifo_clear;
 
   always_comb begin
@@ -151,8 +174,9 @@ module frame_control
     end
   end
 
-  // Aborts: underrun, FRAME_START inside the frame, BIST start, FIFO reset
-  assign in_progress  = link_frame & ~aborted & ~completed;
+  // Aborts: underrun, FRAME_START inside the frame, BIST start, FIFO reset.
+  // A BIST start aborts a link frame until its display ends.
+  assign in_progress  = link_frame & ~aborted;
   assign abort_marker = (rx_state == RX_LINK) & head_frame_start & ~received & ~fifo_clear;
   assign abort        = in_progress & (underrun | abort_marker | bist_active | (fifo_clear & (rx_state == RX_LINK)));
 
@@ -231,11 +255,23 @@ module frame_control
       grants_open     <= '0;
       hist_state      <= HIST_READY;
     end else begin
+      if (accept) begin
+        grants_open <= 18'd0 - 18'(grants_at_accept);
+      end else if (vblank_start) begin
+        grants_open <= '0;
+      end else begin
+        case ({line_step, grant})
+          2'b10:   grants_open <= grants_open + 18'(open_line);
+          2'b11:   grants_open <= grants_open + 18'(open_line_pop);
+          2'b01:   grants_open <= grants_open - 18'd1;
+          default: ;
+        endcase
+      end
+
       if (vblank_start) begin
         lines_shown     <= '0;
         lines_allowed   <= '0;
-          entries_open    <= '0;
-        grants_open     <= accept ? 18'd0 - 18'(grants_at_accept) : 18'd0;
+        entries_open    <= '0;
       end else begin
         if (line_read_done) begin
           lines_shown <= lines_shown + 8'd1;
@@ -247,12 +283,6 @@ module frame_control
           2'b10:   entries_open <= entries_open + open_line;
           2'b11:   entries_open <= entries_open + open_line_pop;
           2'b01:   entries_open <= entries_open - 17'd1;
-          default: ;
-        endcase
-        case ({line_step, grant})
-          2'b10:   grants_open <= grants_open + 18'(open_line);
-          2'b11:   grants_open <= grants_open + 18'(open_line_pop);
-          2'b01:   grants_open <= grants_open - 18'd1;
           default: ;
         endcase
       end
@@ -275,7 +305,7 @@ module frame_control
   logic [7:0]  store_lines;
   logic        complete_now;
 
-  assign complete_now = in_progress & ~abort & (lines_written == frame_vactive)
+  assign complete_now = in_progress & ~completed & ~abort & (lines_written == frame_vactive)
                       & (groups_written == frame_groups);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -306,6 +336,9 @@ module frame_control
         scan_active    <= ~accept & store_valid & ~bist_active;
         lines_written  <= '0;
         groups_written <= '0;
+      end else if (accept) begin
+        link_frame  <= 1'b1;
+        scan_active <= 1'b0;
       end else begin
         scan_active    <= scan_active & store_valid & ~bist_active;
         lines_written  <= lines_written + 8'(line_written & link_frame);

@@ -27,6 +27,7 @@ module panel
   input  logic [23:0] scan_wr_data,
 
   output logic        vblank_start,
+  output logic        vblank_line,
   output logic        line_read_done,
   output logic        line_written,
   output logic        underrun,
@@ -67,6 +68,7 @@ module panel
   assign active     = (h < 9'(H_ACTIVE)) & ~blanking;
 
   assign vblank_start = slot_start & (h == '0) & (v == {1'b0, vactive_frame});
+  assign vblank_line  = timing_loaded & (v == {1'b0, vactive_frame});
 
 
   // VTOTAL and VACTIVE take effect at line 0. In blanking, frame control

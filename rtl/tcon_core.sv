@@ -255,6 +255,7 @@ module tcon_core
   logic [10:0]  prefetch_addr;
   logic [7:0]   frame_vactive;
   logic         vblank_start;
+  logic         vblank_line;
   logic         line_read_done;
   logic         line_written;
   logic         underrun;
@@ -318,6 +319,7 @@ module tcon_core
     .prefetch_bank     (prefetch_bank),
     .prefetch_addr     (prefetch_addr),
     .vblank_start      (vblank_start),
+    .vblank_line       (vblank_line),
     .line_read_done    (line_read_done),
     .line_written      (line_written),
     .underrun          (underrun),
@@ -506,6 +508,7 @@ module tcon_core
     .scan_wr_addr   (scan_wr_addr),
     .scan_wr_data   (scan_wr_data),
     .vblank_start   (vblank_start),
+    .vblank_line    (vblank_line),
     .line_read_done (line_read_done),
     .line_written   (line_written),
     .underrun       (underrun),

@@ -146,6 +146,7 @@ module link_tb;
   logic [10:0]  prefetch_addr;
   logic [7:0]   frame_vactive;
   logic         vblank_start;
+  logic         vblank_line;
   logic         line_read_done;
   logic         line_written;
   logic         underrun;
@@ -214,6 +215,7 @@ module link_tb;
     .prefetch_bank     (prefetch_bank),
     .prefetch_addr     (prefetch_addr),
     .vblank_start      (vblank_start),
+    .vblank_line       (vblank_line),
     .line_read_done    (line_read_done),
     .line_written      (line_written),
     .underrun          (underrun),
@@ -287,6 +289,7 @@ module link_tb;
     .scan_wr_addr   (scan_wr_addr),
     .scan_wr_data   (scan_wr_data),
     .vblank_start   (vblank_start),
+    .vblank_line    (vblank_line),
     .line_read_done (line_read_done),
     .line_written   (line_written),
     .underrun       (underrun),
@@ -629,6 +632,20 @@ module link_tb;
     core_run_last   <= fifo_rst_n;
   end
 
+  // A frame sent straight after a core or pad reset is accepted in the
+  // first blanking line, before a second start of blanking
+  int vblanks_since_reset;
+  int late_accepts;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      vblanks_since_reset = 0;
+    end else begin
+      if (vblank_start) vblanks_since_reset++;
+      if (frame_accept && vblanks_since_reset == 1 && !vblank_start) late_accepts++;
+    end
+  end
+
   always @(posedge core_clk) begin
     if (crc_error_pulse) crc_errors++;
     if (framing_error_pulse) framing_errors++;
@@ -836,6 +853,7 @@ module link_tb;
     cut_line_frame    = -1;
     pause_frame       = -1;
     rclk_stops        = 0;
+    late_accepts      = 0;
     sending           = 1'b0;
     stopped           = 1'b0;
     link_valid        = 1'b0;
@@ -953,6 +971,7 @@ module link_tb;
     $display("link: %0d pixels, %0d previous pixels, %0d Gray steps checked, FIFO peak %0d, credit peak %0d of %0d",
              pixels_checked, prev_checked, gray_checks, occupancy_peak, credit_peak, RESERVE);
     if (rclk_stops != 4) fail($sformatf("link_rclk stopped %0d times", rclk_stops));
+    if (late_accepts != 3) fail($sformatf("%0d frames accepted at once after a core or pad reset", late_accepts));
     $display("FIGURE pixel_path_cycles %0d", latency_max);
     if (latency_max > 10) fail("pixel path longer than 10 cycles");
     if (errors == 0 && pixels_checked > 0) begin

@@ -95,6 +95,7 @@ module panel_tb;
     .scan_wr_addr   (scan_wr_addr),
     .scan_wr_data   (scan_wr_data),
     .vblank_start   (vblank_start),
+    .vblank_line    (),
     .line_read_done (line_read_done),
     .line_written   (line_written),
     .underrun       (underrun),
