@@ -22,7 +22,7 @@ BENCH_TOP   = tcon_tb
 BENCH_CLOCK = +period_ns=11.765
 
 # A run passes only if the simulator succeeds and its last line is BENCH PASS
-BENCH_VERDICT = tail -n 1 $(1) | grep -q '^BENCH PASS$$' && ! grep -q 'BENCH FAIL' $(1)
+BENCH_VERDICT = grep -v '^- ' $(1) | tail -n 1 | grep -q '^BENCH PASS$$' && ! grep -q 'BENCH FAIL' $(1)
 
 VERILATOR_FLAGS := --binary --timing -j 4 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
                    -Wno-ZERODLY -Wno-ASSIGNIN

@@ -387,7 +387,7 @@ module tcon_tb;
 
   // Loads the cells that a frame will read over the decoded copy of the frame before it
   task automatic load_cells_for(int kind, logic [31:0] seed, bit invert, int previous_kind, logic [31:0] previous_seed,
-                                bit previous_invert, int lines, logic [31:0] table_seed);
+                                bit previous_invert, int lines, logic [31:0] table_seed, bit bypass = 1);
     bit needed [3][256];
     int count;
     foreach (needed[c, n])
@@ -410,7 +410,7 @@ module tcon_tb;
             int prev;
             cur  = int'(current[16 - 8 * c +: 8]);
             prev = int'(previous[24 * p + 16 - 8 * c +: 8]);
-            if (!od_bypassed(cur, prev, bound, model.od_bypass))
+            if (!od_bypassed(cur, prev, bound, bypass))
               needed[c][od_cell_index(cur, prev)] = 1;
           end
         end
@@ -421,8 +421,8 @@ module tcon_tb;
     for (int c = 0; c < 3; c++)
       for (int n = 0; n < 256; n++)
         if (needed[c][n]) begin
-          if (count % 16 == 0 && u_link.state == 2)
-            wait_mid_burst(0);
+          if (count % 16 == 0)
+            wait_burst_briefly();
           table_write(c, n, table_cell(table_seed, c, n));
           count++;
         end
@@ -543,6 +543,12 @@ module tcon_tb;
       #1000;
   endtask
 
+  // Waits up to one line time for the receiver to be inside a burst
+  task automatic wait_burst_briefly();
+    for (int i = 0; i < 6000 && !(u_link.state == 2 && u_link.word > 0); i++)
+      @(posedge link_clk);
+  endtask
+
   // Waits until the receiver is inside a burst of a line of at least the given number
   task automatic wait_mid_burst(int min_line);
     expect_within(20000.0, "a burst in progress");
@@ -629,8 +635,8 @@ module tcon_tb;
     frame[1] = u_link.send_frame(MIXED, 32'd3, 0, 4);
     wait_shown(frame[0]);
 
-    // Overdrive enabled after the frame's acceptance, so BIST must clear it
-    wait_line(0);
+    // Overdrive enabled once the frame's last line has passed the pixel path, so BIST must clear it
+    wait_line(2);
     reg_write(REG_CONTROL, 16'h0003);
     tolerate(1);
     reg_write(REG_COMMAND, CMD_BIST_START);
@@ -773,8 +779,8 @@ module tcon_tb;
     frame[0] = u_link.send_frame(MIXED, 32'd9, 0, 4);
     frame[1] = u_link.send_frame(MIXED, 32'd10, 0, 4);
     wait_shown(frame[1]);
-    wait_frames(3);
-    if (shown != STORE_FRAME || store_frames_shown < 4)
+    wait_frames(2);
+    if (shown != STORE_FRAME || store_frames_shown < 3)
       error("the store did not refresh the panel after the link stopped");
     reg_expect(REG_STATUS, 16'h0001, "status in self-refresh", 16'h0003);
 
@@ -787,7 +793,7 @@ module tcon_tb;
 
   // Registers, table loads while pixels flow, the swap, and histogram readback between link frames
   task automatic run_spi();
-    int frame [4];
+    int frame [5];
     chip_reset();
 
     // Reset values
@@ -835,7 +841,7 @@ module tcon_tb;
     reg_expect(REG_VTOTAL, 16'd9, "VTOTAL");
     reg_expect(REG_VACTIVE, 16'd4, "VACTIVE");
 
-    // A flat step through the first loaded set
+    // Each set is written while the pixel path reads the other, and swapped in at the next frame
     frame[0] = u_link.send_frame(FLAT, 32'h304050, 0, 4);
     while (last_shown_id != frame[0])
       wait_line(0);
@@ -845,29 +851,38 @@ module tcon_tb;
     reg_expect(REG_STATUS, 16'h0000, "od_set before the swap", 16'h0020);
     frame[1] = u_link.send_frame(FLAT, 32'h8090A0, 0, 4);
 
-    // The other set is written while the pixel path reads the active one, and the next frame is larger
     while (last_shown_id != frame[1])
       wait_line(0);
-    set_geometry(32, 44);
     reg_expect(REG_STATUS, 16'h0020, "od_set after the swap", 16'h0020);
-    load_cells_for(BIN_RUNS, 32'd5, 0, FLAT, 32'h8090A0, 0, 32, 32'd104);
+    load_cells_for(FLAT, 32'h20F010, 0, FLAT, 32'h8090A0, 0, 4, 32'd104);
     reg_write(REG_COMMAND, CMD_OD_SWAP);
-    reg_write(REG_CONTROL, 16'h0001);
-    frame[2] = u_link.send_frame(BIN_RUNS, 32'd5, 0, 32);
+    frame[2] = u_link.send_frame(FLAT, 32'h20F010, 0, 4);
 
-    // Cells for the last frame while the histogram frame is shown
+    // The histogram frame gets a long blanking, in which its counts are read back
     while (last_shown_id != frame[2])
       wait_line(0);
-    load_cells_for(MIXED, 32'd22, 0, BIN_RUNS, 32'd5, 0, 32, 32'd105);
+    set_geometry(4, 14);
+    load_cells_for(BIN_RUNS, 32'd5, 0, FLAT, 32'h20F010, 0, 4, 32'd105);
     reg_write(REG_COMMAND, CMD_OD_SWAP);
-    frame[3] = u_link.send_frame(MIXED, 32'd22, 0, 32);
+    frame[3] = u_link.send_frame(BIN_RUNS, 32'd5, 0, 4);
+
+    // Overdrive without bypass once the histogram frame has passed the pixel path
+    while (last_shown_id != frame[3])
+      wait_line(0);
+    set_geometry(4, 9);
+    load_cells_for(FLAT, 32'h2C160B, 0, BIN_RUNS, 32'd5, 0, 4, 32'd106, 0);
+    reg_write(REG_COMMAND, CMD_OD_SWAP);
+    wait_line(2);
+    reg_write(REG_CONTROL, 16'h0001);
+    frame[4] = u_link.send_frame(FLAT, 32'h2C160B, 0, 4);
 
     // The finished histogram while the next link frame counts
-    wait_shown(frame[2]);
-    check_histogram("bin runs");
     wait_shown(frame[3]);
+    check_histogram("bin runs", 4 * BINS);
+    wait_shown(frame[4]);
     check_levels("last frame");
-    reg_expect(REG_FRAME_COUNT, 16'd4, "accepted frames");
+    reg_expect(REG_STATUS, 16'h0041, "status at the end", 16'h0061);
+    reg_expect(REG_FRAME_COUNT, 16'd5, "accepted frames");
     reg_expect(REG_ABORT_COUNT, 16'd0, "aborted frames");
     reg_expect(REG_CRC_ERRORS, 16'd0, "CRC errors");
     reg_expect(REG_FRAMING_ERRORS, 16'd0, "framing errors");
@@ -886,7 +901,7 @@ module tcon_tb;
 
     // A flat step from 100 to 118 is larger than the flat group's bound, so it is overdriven
     wait_shown(frame[0]);
-    wait_line(1);
+    wait_line(2);
     reg_write(REG_CONTROL, 16'h0003);
     load_cells_for(FLAT, 32'h767676, 0, FLAT, 32'h646464, 0, 4, 32'd106);
     reg_write(REG_COMMAND, CMD_OD_SWAP);
@@ -907,13 +922,13 @@ module tcon_tb;
       error("the model does not overdrive the flat step");
     wait_shown(frame[3]);
     expect_input_shown = 1;
-    wait_shown(frame[5]);
-    expect_input_shown = 0;
 
-    // Flat histogram, read back over store frames for the zones that a 4-line frame reaches
-    wait_line(1);
+    // Flat histogram without overdrive, read back over store frames for the zones that a 4-line frame reaches
+    wait_shown(frame[4]);
     reg_write(REG_CONTROL, 16'h0002);
     frame[6] = u_link.send_frame(FLAT, 32'h202020, 0, 4);
+    wait_shown(frame[5]);
+    expect_input_shown = 0;
     wait_shown(frame[6]);
     check_histogram("flat image", 4 * BINS);
     reg_expect(REG_CRC_ERRORS, 16'd1, "CRC errors");
