@@ -5,7 +5,7 @@
 package tcon_pkg;
 
   // Sizing
-  parameter int CANDIDATES_PER_PASS = 4;
+  parameter int CANDIDATES_PER_PASS = 8;
 
   // Frame geometry
   parameter int H_ACTIVE        = 400;
