@@ -74,7 +74,7 @@ given in the specification, section 2.2. The receiver must meet the following ru
    L4    The next FRAME_START is sent only after the last CRC word of the previous frame.
    L5    A credit is received at each rising edge of ``link_rclk`` at which ``link_credit`` is high.
    L6    The credit count is cleared when ``link_rclk`` has had no rising edge for 4 ``link_clk`` periods.
-   L7    After its count is cleared, the receiver starts again with a FRAME_START.
+   L7    After its count is cleared, the receiver sends a FRAME_START once ``link_rclk`` runs again.
    L8    A data word follows its credit within 8 ``link_clk`` cycles once the receiver has data to send.
    ====  ==========================================================================================================
 
@@ -135,7 +135,9 @@ The SPI slave uses mode 0. A transfer starts when ``spi_cs_n`` falls and ends wh
 rising edge of ``spi_sclk``, most significant bit first. A write is 32 clocks: a 0, a 15-bit address and 16 data bits. A read is
 40 clocks: a 1, a 15-bit address, 8 turnaround clocks and 16 clocks in which ``spi_miso`` carries the data.
 
-``spi_miso`` changes after a rising edge and is sampled by the master on the next rising edge. Data bit 15 is driven after rising
+``spi_miso`` changes after a rising edge and is sampled by the master on the next rising edge. A read is issued to the core
+at rising edge 16 and its data is loaded at rising edge 24, so a read that the core has not answered by then returns 0 (this
+happens only while the core clock is stopped). Clocks after the 32nd of a write or the 40th of a read are ignored. Data bit 15 is driven after rising
 edge 24 (counting from 1) and sampled by the master at rising edge 25, and data bit 0 is driven after rising edge 39 and sampled
 at rising edge 40. ``spi_miso`` is 0 at all other times. ``spi_cs_n`` must stay high for at least 200 ns between transfers.
 
@@ -186,7 +188,7 @@ The STATUS bits are listed below.
    0      store_valid       the frame store holds a complete link frame
    1      link_frame        the current panel frame is a link frame
    2      bist_busy         BIST is running
-   3      bist_done         a BIST run has finished since reset
+   3      bist_done         the last BIST run has finished (cleared at each start)
    4      bist_pass         the last BIST run found no fault
    5      od_set            the active overdrive table set
    6      hist_valid        the finished histogram half holds a complete link frame
@@ -202,7 +204,8 @@ BIST_FAIL bits 0 to 5 are the frame store banks, 6 to 8 the red, green and blue 
 
 Each COMMAND bit acts once when written as 1. od_swap changes the active table set at the next frame acceptance. link_reset and
 core_reset hold their reset for 16 core cycles from the write. bist_start starts a BIST run and clears od_enable. A bist_start
-during a run is ignored.
+during a run is ignored and leaves od_enable as it is. od_swap and bist_start are ignored when they are written together with
+core_reset or while a core reset is under way.
 
 6.3 Overdrive tables
 --------------------
@@ -225,9 +228,11 @@ green, 2 blue) in the inactive set. Cell n = 16i + j holds the four corners of t
 ----------------------
 
 A write of HIST_INDEX starts a fetch of that word from the finished half. A read of HIST_DATA returns the fetched count, advances
-HIST_INDEX by one (512 wraps to 0) and starts the next fetch. A fetch completes within 2 us, which is shorter than one SPI
-transfer, so reading HIST_DATA repeatedly streams the histogram. A read of HIST_DATA before a fetch has completed returns the
-previous count, and hist_ready shows that case.
+HIST_INDEX by one (512 wraps to 0) and starts the next fetch. A fetch waits only for a cycle in which the histogram's read port
+is free, so it completes within 2 us outside the percentile scan, which can hold it for up to 13 us at the end of a link frame.
+Reading HIST_DATA repeatedly therefore streams the histogram. A read of HIST_DATA before a fetch has completed returns the
+previous count and does not advance HIST_INDEX, and hist_ready shows that case. A write of HIST_INDEX during a fetch replaces it,
+and a fetch cut by a core reset is repeated after it. While BIST runs, a fetch returns 0 and hist_valid is cleared.
 
 7 Shared Resources
 ==================
@@ -240,8 +245,9 @@ The table states the outcome wherever two requests can meet on one address or re
    Requests                                               Outcome
    =====================================================  ===========================================================
    SPI table write and pixel-path table read              The pixel path has priority. The write waits for a cycle with
-                                                          no table read, which comes within 3 cycles, and writes only
-                                                          the inactive set, so pixels never see a half-written cell.
+                                                          no table read and writes only the inactive set, so pixels
+                                                          never see a half-written cell. A write during BIST or a core
+                                                          reset is dropped.
    od_swap and pixels of the current frame                The set changes only at acceptance, between frames.
    Histogram readback or scan and counting                Reads use port A only in a cycle in which port B does not
                                                           write the same word. Counts and readback are both exact.
@@ -268,14 +274,14 @@ access that is allowed once it ends.
    =================  ===================================================  ===================================================
    Reset              During                                               After release
    =================  ===================================================  ===================================================
-   ``rst_n``          all outputs low except as below; ``link_rclk`` low  first link clock edge: a FRAME_START is taken;
+   ``rst_n``          all outputs low, ``link_rclk`` low                   a FRAME_START sent once ``link_rclk`` runs is taken;
                                                                            first SPI transfer works; the panel starts on
                                                                            line VACTIVE
-   core soft reset    ``link_rclk`` low, credits 0, panel outputs low,    a FRAME_START in the first link cycle is taken;
+   core soft reset    ``link_rclk`` low, credits 0, panel outputs low,    a FRAME_START sent once ``link_rclk`` runs is taken;
                       SPI registers kept                                   the panel starts on line VACTIVE; store-valid 0
-   link soft reset    ``link_rclk`` low, credits 0, link words dropped;    a FRAME_START in the first link cycle is taken;
-                      panel keeps its timing; the link frame is aborted   store-valid 0 after the aborted frame
-                      by underrun
+   link soft reset    ``link_rclk`` low, credits 0, link words dropped;    a FRAME_START sent once ``link_rclk`` runs is
+                      panel keeps its timing; a link frame is aborted     taken; store-valid 0 after the aborted frame
+                      at once
    =================  ===================================================  ===================================================
 
 No port accepts a transfer while the logic behind it is in reset: link words are dropped while the link side or the FIFO is in

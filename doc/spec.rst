@@ -111,9 +111,15 @@ margin of three times the round trip, so a burst runs at full rate.
 
 At the start of vertical blanking (panel line VACTIVE, first pixel), a FRAME_START at the FIFO head is popped, and the next frame
 is a link frame. Otherwise the next frame is a store frame. Between frames, and after an aborted frame, every data entry that
-reaches the FIFO head is popped and discarded, and its credits are returned without line pacing. A FRAME_START found at the head
+reaches the FIFO head is popped and discarded. After an aborted frame, the credits of the discarded entries are returned without
+line pacing. A FRAME_START found at the head
 then waits for the next vertical blanking. After reset the panel timing starts on the first line of vertical blanking, so a frame
 sent straight after reset is accepted at once.
+
+No entry is granted after a complete link frame or a reset until the next frame is accepted, and none while a FRAME_START waits
+at the head. Entries are granted without pacing only while the rest of an aborted frame is discarded. At acceptance, entries that
+are already granted count toward the frame's line allowance. These rules and those of section 3.3 were found necessary by the
+model check of the credit protocol (Bainbridge-TCON Protocol Models, section 2.4).
 
 A link frame is complete when all VACTIVE lines have been written to the line buffer and every group to the frame store. The
 store-valid flag is then set. A link frame is aborted when any of the following occurs:
@@ -145,8 +151,11 @@ core cycles, within the specification's limit of 10.
    7       line buffer write
    ======  ====================================================
 
-The previous frame's word of group g+1 is read and decoded while group g arrives. Groups are interleaved over the six banks (bank =
-g mod 6, address = g / 6), so the write of group g and the read of group g+1 always meet different banks. The bank and address are
+The previous frame's word of group g+1 is read and decoded while group g arrives. The decoded word of g+1 is ready 5 cycles
+after the first pixel of g, while pixels of g still arrive, so the decoded previous group is held in two registers, one for the
+group in the pixel path and one for the next. Groups are interleaved over the six banks (bank =
+g mod 6, address = g / 6), so the write of group g and the read of group g+1 always meet different banks. The intake model shows that the
+interleave keeps them apart for encoder latencies up to 32 cycles, against the encoder's 11. The bank and address are
 kept as counters, with no divider.
 
 2.6 Codec
@@ -320,8 +329,11 @@ states what each reset does.
    link soft reset     no     no     yes         yes          no
    ==================  =====  =====  ==========  ===========  ==============================
 
-While the FIFO is in reset, ``link_rclk`` is held low and ``link_credit`` is 0. The receiver clears its credit count when
-``link_rclk`` stops and starts again with a FRAME_START. A link frame in progress is aborted by the underrun that follows.
+While the FIFO is in reset, ``link_rclk`` is held low and ``link_credit`` is 0. After any FIFO reset, ``link_rclk`` stays low for at least 16 link
+cycles, which covers the receiver's detection time of 4 cycles and its latency of 8, so that no word sent before the reset reaches
+``link_rx`` after it. The receiver clears its credit count when ``link_rclk`` stops, and sends a FRAME_START once ``link_rclk``
+runs again. A FIFO reset also clears the half-filled entry and the line word count of ``link_rx``. A link frame in progress is
+aborted at once by a FIFO reset.
 
 4 Memories
 ==========
