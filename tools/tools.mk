@@ -6,6 +6,9 @@
 SIM        := poppy sim
 SIM_FLAGS  := --threads 2
 
+# Netlists run from X with zero delay: the kit's specify blocks are off
+SIM_NETLIST_FLAGS := -nospecify
+
 # Synthesis, layout, equivalence
 SYNTH      := gatesyn
 PNR        := laypnr
