@@ -1,0 +1,138 @@
+# ----------------------------------------------------------------------------
+# checks.mk   The project's own checks and their planted faults
+# ----------------------------------------------------------------------------
+
+CHECKS_BUILD  := $(BUILD)/checks
+CHECK_LIMITS  ?= scripts/check_limits.txt
+CHECK_CASES   := tests/cases/checks
+CHECK_TIMEOUT := timeout 1800
+
+CHECK_KIT := -DFUNCTIONAL \
+             $(IHP)/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
+             $(IHP)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+             $(IHP)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+             $(IHP)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+             $(IHP)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(IHP)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+             $(IHP)/sg13g2_io/verilog/sg13g2_io.v \
+             $(IHP)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             $(IHP)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The newest layout database, from routing back to placement
+CHECK_DATABASE = $(firstword $(wildcard $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/routed.odb \
+                                        $(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/placed.odb))
+
+# A limit by name from a limits file, or an empty word if it has none
+check_limit = $(shell awk '$$1 == "$(1)" { print $$2 }' $(2))
+
+# A simulation passes only if the simulator succeeds and the log holds the
+# check's PASS line
+check_verdict = grep -q '^$(1): PASS' $(2)
+
+# Each check and each planted fault, for the summary of make checks
+CHECK_TARGETS := check-reset-sim check-reset-sim-bad check-scan-shift check-scan-shift-bad
+
+.PHONY: checks $(CHECK_TARGETS)
+
+checks:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; rm -f $(CHECKS_BUILD)/summary.txt; \
+	for target in $(CHECK_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target > $(CHECKS_BUILD)/$$target.log 2>&1; then verdict=PASS; \
+	  else verdict=FAIL; status=1; fi; \
+	  printf '%-24s %s\n' $$target $$verdict | tee -a $(CHECKS_BUILD)/summary.txt; \
+	  grep -E '^(reset_check|scan_check|scan_chains|latency_check|clock_tree|ir_workloads|check):' \
+	    $(CHECKS_BUILD)/$$target.log | grep -E 'PASS|FAIL|figure' | sed 's/^/    /'; \
+	done; \
+	echo "checks: commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl tb flow constraints || echo ' with local changes')" \
+	  | tee -a $(CHECKS_BUILD)/summary.txt; \
+	exit $$status
+
+# ============================================================================
+# Four-state reset simulation
+# ============================================================================
+
+RESET_BUILD   := $(CHECKS_BUILD)/reset
+RESET_NETLIST ?= $(BUILD)/synth/tcon_top.v
+RESET_TB      := tests/checks/reset_check_tb.sv
+
+# $(1) run name, $(2) design files, $(3) simulator flags
+define reset_sim
+	@mkdir -p $(RESET_BUILD)
+	@for file in $(filter-out -D%,$(2)) $(RESET_TB); do \
+	  [ -f $$file ] || { echo "reset_check: FAIL no file $$file"; exit 1; }; done
+	$(CHECK_TIMEOUT) $(SIM) $(SIM_FLAGS) $(3) --top reset_check_tb $(CHECK_KIT) $(2) $(RESET_TB) \
+	  > $(RESET_BUILD)/$(1).log 2>&1; status=$$?; \
+	echo "reset_check: $(1)"; grep -E '^reset_check:|ERROR' $(RESET_BUILD)/$(1).log; \
+	[ $$status -eq 0 ] && $(call check_verdict,reset_check,$(RESET_BUILD)/$(1).log)
+endef
+
+check-reset-sim:
+	$(call reset_sim,rtl,$(CHECK_RTL),)
+	$(call reset_sim,netlist,$(RESET_NETLIST),$(SIM_NETLIST_FLAGS))
+	@echo "check: PASS reset-sim on the RTL and on $(RESET_NETLIST)"
+
+# The synthesized netlist with the panel clock divider's reset removed
+check-reset-sim-bad:
+	@mkdir -p $(RESET_BUILD)
+	tclsh $(CHECK_CASES)/generate.tcl reset_removed $(RESET_NETLIST) $(RESET_BUILD)/bad_netlist.v
+	@if $(MAKE) --no-print-directory reset-sim-bad-run; then \
+	  echo "check: FAIL reset-sim passed the netlist without a reset"; exit 1; fi
+	@grep -q '^reset_check: pnl_clk unknown' $(RESET_BUILD)/bad.log || \
+	  { echo "check: FAIL reset-sim failed on the planted netlist, but not on pnl_clk"; exit 1; }
+	@echo "check: PASS reset-sim fails on the netlist without the divider's reset"
+
+.PHONY: reset-sim-bad-run
+reset-sim-bad-run:
+	$(call reset_sim,bad,$(RESET_BUILD)/bad_netlist.v,$(SIM_NETLIST_FLAGS))
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+
+SCAN_BUILD   := $(CHECKS_BUILD)/scan
+SCAN_NETLIST := $(SCAN_BUILD)/tcon_top.v
+SCAN_TB      := tests/checks/scan_check_tb.sv
+
+# The netlist is written afresh from the newest database at every run
+.PHONY: scan-netlist
+scan-netlist:
+	@mkdir -p $(SCAN_BUILD)
+	@[ -n "$(CHECK_DATABASE)" ] || { echo "scan_check: FAIL no layout database in $(RESULTS_DIR)"; exit 1; }
+	NETLIST_DATABASE=$(CHECK_DATABASE) NETLIST_OUT=$(SCAN_NETLIST) NETLIST_REMOVE_CELLS="$(IO_BONDPAD_NAME)" \
+	  $(CHECK_TIMEOUT) $(PNR_BATCH) -log $(SCAN_BUILD)/write_netlist.log scripts/write_netlist.tcl > /dev/null || \
+	  { tail -n 5 $(SCAN_BUILD)/write_netlist.log; exit 1; }
+
+# $(1) run name, $(2) netlist, traced for the chain lengths that it is then
+# shifted with
+define scan_sim
+	$(CHECK_TIMEOUT) tclsh scripts/scan_chains.tcl $(2) $(SCAN_CHAINS) $(SCAN_BUILD)/$(1).chains
+	@[ $$(wc -l < $(SCAN_BUILD)/$(1).chains) -eq $(SCAN_CHAINS) ] || \
+	  { echo "scan_check: FAIL the trace gave no length for some chain"; exit 1; }
+	$(CHECK_TIMEOUT) $(SIM) $(SIM_FLAGS) $(SIM_NETLIST_FLAGS) --top scan_check_tb $(CHECK_KIT) $(2) $(SCAN_TB) \
+	  $$(awk '{ printf "+chain%d=%d +inverted%d=%d ", $$2, $$4, $$2, $$8 }' $(SCAN_BUILD)/$(1).chains) \
+	  > $(SCAN_BUILD)/$(1).log 2>&1; status=$$?; \
+	grep -E '^scan_check:|ERROR' $(SCAN_BUILD)/$(1).log; \
+	[ $$status -eq 0 ] && $(call check_verdict,scan_check,$(SCAN_BUILD)/$(1).log)
+endef
+
+check-scan-shift: scan-netlist
+	$(call scan_sim,shift,$(SCAN_NETLIST))
+	@echo "check: PASS scan-shift on $(CHECK_DATABASE)"
+
+# One flop of chain 2 with its scan enable tied low
+check-scan-shift-bad: scan-netlist
+	$(CHECK_TIMEOUT) tclsh scripts/scan_chains.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BUILD)/good.chains
+	tclsh $(CHECK_CASES)/generate.tcl chain_broken $(SCAN_NETLIST) $(SCAN_BUILD)/good.chains.elements \
+	  $(SCAN_BUILD)/bad_netlist.v
+	@if $(MAKE) --no-print-directory scan-shift-bad-run; then \
+	  echo "check: FAIL scan-shift passed a broken chain"; exit 1; fi
+	@grep -q '^scan_check: chain 2 .* wrong' $(SCAN_BUILD)/bad.log || \
+	  { echo "check: FAIL scan-shift failed on the planted netlist, but not on chain 2"; exit 1; }
+	@echo "check: PASS scan-shift fails on the netlist with chain 2 broken"
+
+.PHONY: scan-shift-bad-run
+scan-shift-bad-run:
+	$(call scan_sim,bad,$(SCAN_BUILD)/bad_netlist.v)
