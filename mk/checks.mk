@@ -24,15 +24,13 @@ CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 CHECK_DATABASE = $(firstword $(wildcard $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/routed.odb \
                                         $(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/placed.odb))
 
-# A limit by name from a limits file, or an empty word if it has none
-check_limit = $(shell awk '$$1 == "$(1)" { print $$2 }' $(2))
-
 # A simulation passes only if the simulator succeeds and the log holds the
 # check's PASS line
 check_verdict = grep -q '^$(1): PASS' $(2)
 
 # Each check and each planted fault, for the summary of make checks
-CHECK_TARGETS := check-reset-sim check-reset-sim-bad check-scan-shift check-scan-shift-bad
+CHECK_TARGETS := check-reset-sim check-reset-sim-bad check-scan-shift check-scan-shift-bad \
+                 check-latency check-latency-bad
 
 .PHONY: checks $(CHECK_TARGETS)
 
@@ -136,3 +134,39 @@ check-scan-shift-bad: scan-netlist
 .PHONY: scan-shift-bad-run
 scan-shift-bad-run:
 	$(call scan_sim,bad,$(SCAN_BUILD)/bad_netlist.v)
+
+# ============================================================================
+# Pixel latency from FIFO read to line buffer write
+# ============================================================================
+
+LATENCY_BUILD := $(CHECKS_BUILD)/latency
+LATENCY_TB    := tests/checks/latency_check_tb.sv
+
+# $(1) run name, $(2) limits file
+define latency_sim
+	@mkdir -p $(LATENCY_BUILD)
+	@[ -f $(2) ] || { echo "latency_check: FAIL no limits file $(2)"; exit 1; }
+	@limit=$$(awk '$$1 == "pixel_latency_cycles" { print $$2 }' $(2)); \
+	[ -n "$$limit" ] || { echo "latency_check: FAIL $(2) holds no pixel_latency_cycles"; exit 1; }; \
+	echo "$(CHECK_TIMEOUT) $(SIM) $(SIM_FLAGS) --top latency_check_tb ... +limit=$$limit"; \
+	$(CHECK_TIMEOUT) $(SIM) $(SIM_FLAGS) --top latency_check_tb $(CHECK_KIT) $(CHECK_RTL) $(LATENCY_TB) +limit=$$limit \
+	  > $(LATENCY_BUILD)/$(1).log 2>&1; status=$$?; \
+	grep -E '^latency_check:|ERROR' $(LATENCY_BUILD)/$(1).log; \
+	[ $$status -eq 0 ] && $(call check_verdict,latency_check,$(LATENCY_BUILD)/$(1).log)
+endef
+
+check-latency:
+	$(call latency_sim,frame,$(CHECK_LIMITS))
+	@echo "check: PASS latency over one link frame"
+
+# The same frame against a limit below the measured figure
+check-latency-bad:
+	@if $(MAKE) --no-print-directory latency-bad-run; then \
+	  echo "check: FAIL latency passed a limit below its figure"; exit 1; fi
+	@grep -q '^latency_check: figure pixel_latency_cycles' $(LATENCY_BUILD)/tight.log || \
+	  { echo "check: FAIL latency failed on the tight limit without a figure"; exit 1; }
+	@echo "check: PASS latency fails against the tight limit"
+
+.PHONY: latency-bad-run
+latency-bad-run:
+	$(call latency_sim,tight,$(CHECK_CASES)/tight.limits)
