@@ -137,33 +137,32 @@ module link_fifo
   // Head valid is kept as a register equal to the pointer compare, with
   // both outcomes of the pop computed ahead
   logic [PTR_BITS-1:0] write_pointer_core_next;
-
-  assign write_pointer_core_next = PTR_BITS'(from_gray(7'(write_gray_core)));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-    end else if (pop) begin
-      head_valid <= (write_pointer_core_next != read_pointer + PTR_BITS'(1));
-    end else begin
-      head_valid <= (write_pointer_core_next != read_pointer);
-    end
-  end
-
-  // Head register. It follows the head slot while the FIFO is empty and
-  // takes the next slot at a pop, so the pop decision starts from a register
-  // and every load follows from the synchronized write pointer.
+  logic                head_valid_next;
   logic [PTR_BITS-2:0] head_slot_next;
 
-  assign head_slot_next = read_pointer[PTR_BITS-2:0] + (PTR_BITS-1)'(1);
+  assign write_pointer_core_next = PTR_BITS'(from_gray(7'(write_gray_core)));
+  assign head_valid_next         = pop ? (write_pointer_core_next != read_pointer + PTR_BITS'(1))
+                                       : (write_pointer_core_next != read_pointer);
 
+  // Head register. A slot is loaded only once the synchronized write pointer
+  // shows it written, so the register never samples a slot being written,
+  // and the pop decision starts from a register. The slot after the head is
+  // kept as a register of its own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_entry <= '0;
-    end else if (pop) begin
-      head_entry <= storage[head_slot_next];
-    end else if (!head_valid) begin
-      head_entry <= storage[read_pointer[PTR_BITS-2:0]];
+      head_valid     <= 1'b0;
+      head_slot_next <= (PTR_BITS-1)'(1);
+      head_entry     <= '0;
+    end else begin
+      head_valid <= head_valid_next;
+      if (pop) begin
+        head_slot_next <= head_slot_next + (PTR_BITS-1)'(1);
+      end
+      if (head_valid_next && pop) begin
+        head_entry <= storage[head_slot_next];
+      end else if (head_valid_next && !head_valid) begin
+        head_entry <= storage[read_pointer[PTR_BITS-2:0]];
+      end
     end
   end
 
