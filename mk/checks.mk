@@ -30,7 +30,7 @@ check_verdict = grep -q '^$(1): PASS' $(2)
 
 # Each check and each planted fault, for the summary of make checks
 CHECK_TARGETS := check-reset-sim check-reset-sim-bad check-scan-shift check-scan-shift-bad \
-                 check-latency check-latency-bad
+                 check-latency check-latency-bad check-clock-tree check-clock-tree-bad
 
 .PHONY: checks $(CHECK_TARGETS)
 
@@ -170,3 +170,39 @@ check-latency-bad:
 .PHONY: latency-bad-run
 latency-bad-run:
 	$(call latency_sim,tight,$(CHECK_CASES)/tight.limits)
+
+# ============================================================================
+# Core clock skew and link clock insertion delay
+# ============================================================================
+
+CLOCK_BUILD := $(CHECKS_BUILD)/clock_tree
+
+# The newest database with a clock tree, and its extracted parasitics if any
+CLOCK_DATABASE = $(firstword $(wildcard $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/routed.odb $(RESULTS_DIR)/cts.odb))
+CLOCK_SPEF     = $(firstword $(wildcard $(RESULTS_DIR)/6_final.spef $(RESULTS_DIR)/routed.spef))
+
+# $(1) run name, $(2) limits file
+define clock_tree_check
+	@mkdir -p $(CLOCK_BUILD)
+	CHECK_DATABASE="$(CLOCK_DATABASE)" CHECK_SPEF="$(CLOCK_SPEF)" CHECK_SDC=constraints/tcon_func.sdc \
+	  CHECK_LIMITS=$(2) $(CHECK_TIMEOUT) $(PNR_BATCH) -threads 4 -log $(CLOCK_BUILD)/$(1).log \
+	  scripts/check_clock_tree.tcl > /dev/null; status=$$?; \
+	grep '^clock_tree:' $(CLOCK_BUILD)/$(1).log; \
+	[ $$status -eq 0 ] && $(call check_verdict,clock_tree,$(CLOCK_BUILD)/$(1).log)
+endef
+
+check-clock-tree:
+	$(call clock_tree_check,slow,$(CHECK_LIMITS))
+	@echo "check: PASS clock-tree on $(CLOCK_DATABASE)"
+
+# The same database against limits below its figures
+check-clock-tree-bad:
+	@if $(MAKE) --no-print-directory clock-tree-bad-run; then \
+	  echo "check: FAIL clock-tree passed limits below its figures"; exit 1; fi
+	@grep -q 'FAIL core_clk skew' $(CLOCK_BUILD)/tight.log && grep -q 'FAIL link_clk insertion' $(CLOCK_BUILD)/tight.log || \
+	  { echo "check: FAIL clock-tree failed on the tight limits, but not on both figures"; exit 1; }
+	@echo "check: PASS clock-tree fails against the tight limits"
+
+.PHONY: clock-tree-bad-run
+clock-tree-bad-run:
+	$(call clock_tree_check,tight,$(CHECK_CASES)/tight.limits)
