@@ -218,6 +218,7 @@ module tcon_tb;
   int          lines_checked = 0;
   int          checked_line = -1;
   bit          expect_input_shown = 0;
+  int          overdriven [int];
   bit          verbose = 0;
 
   function automatic void classify_frame();
@@ -273,6 +274,11 @@ module tcon_tb;
       for (int x = 0; x < WIDTH; x++)
         model.line_in[x] = image_pixel(shown_frame.kind, shown_frame.seed, x, y) ^ shown_frame.flip;
       model.link_line(y);
+      if (y == 0)
+        overdriven[shown_frame.id] = 0;
+      for (int x = 0; x < WIDTH; x++)
+        if (model.line_out[x] !== model.line_in[x])
+          overdriven[shown_frame.id]++;
       if (expect_input_shown)
         for (int x = 0; x < WIDTH; x++)
           if (model.line_out[x] !== model.line_in[x])
@@ -343,8 +349,11 @@ module tcon_tb;
         model.od_bypass = data[1];
       end
       REG_COMMAND: begin
-        if (data[0])
+        if (data[0]) begin
+          if (model.swap_pending)
+            error("bench fault: a second od_swap before the first took effect");
           model.swap_pending = 1;
+        end
         if (data[3])
           model.od_enable = 0;
       end
@@ -910,16 +919,17 @@ module tcon_tb;
     reg_expect(REG_CRC_ERRORS, 16'd1, "CRC errors");
     reg_expect(REG_FRAMING_ERRORS, 16'd1, "framing errors");
 
-    // Static image over three frames: the second and third show the input
-    wait_line(1);
+    // Static image over three frames: the second and third show the input. One swap is pending at a time.
+    while (last_shown_id != frame[2])
+      wait_line(0);
     load_cells_for(MIXED, 32'd33, 0, FLAT, 32'h767676, 0, 4, 32'd107);
     reg_write(REG_COMMAND, CMD_OD_SWAP);
     frame[3] = u_link.send_frame(MIXED, 32'd33, 0, 4);
     frame[4] = u_link.send_frame(MIXED, 32'd33, 0, 4);
     frame[5] = u_link.send_frame(MIXED, 32'd33, 0, 4);
     wait_shown(frame[2]);
-    if (model.line_out[0] === 24'h767676)
-      error("the model does not overdrive the flat step");
+    if (overdriven[frame[2]] != 4 * WIDTH)
+      error($sformatf("the model overdrives %0d pixels of the flat step, not all", overdriven[frame[2]]));
     wait_shown(frame[3]);
     expect_input_shown = 1;
 
