@@ -91,12 +91,13 @@ module overdrive
 
   assign table_wmask = table_high ? 32'hFFFF_0000 : 32'h0000_FFFF;
 
+  // Table c serves channel bits [8c+7:8c], so it holds colour 2-c (red is colour 0 on SPI and in the fail map)
   for (genvar c = 0; c < 3; c++) begin : g_table
     logic       write;
     logic       enable;
     logic [8:0] addr;
 
-    assign write  = table_write & (table_color == 2'(c));
+    assign write  = table_write & (table_color == 2'(2 - c));
     assign enable = pixel_read | write;
     assign addr   = pixel_read ? {od_set, px_cur[8*c+7 -: 4], px_prev[8*c+7 -: 4]} : {~od_set, table_cell};
 
@@ -115,7 +116,7 @@ module overdrive
       .wmask     (table_wmask),
       .rdata     (table_rdata[c]),
       .bist_bus  (bist_bus),
-      .bist_fail (bist_fail[c])
+      .bist_fail (bist_fail[2 - c])
     );
   end
 

@@ -88,8 +88,9 @@ module overdrive_tb;
       if (!od_on || (bypass_en && distance <= bound)) begin
         result[8*c +: 8] = 8'(cur_value);
       end else begin
-        result[8*c +: 8] = 8'(interpolate(table_byte[c][word][0], table_byte[c][word][2], table_byte[c][word][1],
-                                          table_byte[c][word][3], cur_value & 15, prev_value & 15));
+        // Channel bits [8c+7:8c] hold colour 2-c (red in the top byte)
+        result[8*c +: 8] = 8'(interpolate(table_byte[2-c][word][0], table_byte[2-c][word][2], table_byte[2-c][word][1],
+                                          table_byte[2-c][word][3], cur_value & 15, prev_value & 15));
       end
     end
     return result;
