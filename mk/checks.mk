@@ -30,7 +30,8 @@ check_verdict = grep -q '^$(1): PASS' $(2)
 
 # Each check and each planted fault, for the summary of make checks
 CHECK_TARGETS := check-reset-sim check-reset-sim-bad check-scan-shift check-scan-shift-bad \
-                 check-latency check-latency-bad check-clock-tree check-clock-tree-bad
+                 check-latency check-latency-bad check-clock-tree check-clock-tree-bad \
+                 check-ir-workloads check-ir-workloads-bad
 
 .PHONY: checks $(CHECK_TARGETS)
 
@@ -206,3 +207,71 @@ check-clock-tree-bad:
 .PHONY: clock-tree-bad-run
 clock-tree-bad-run:
 	$(call clock_tree_check,tight,$(CHECK_CASES)/tight.limits)
+
+# ============================================================================
+# Heavier power workload
+# ============================================================================
+
+POWER_BUILD    := $(CHECKS_BUILD)/power
+POWER_TB       := tests/checks/power_window_tb.sv
+POWER_WINDOWS  := workload bist
+POWER_CONFIG   := signoff/tcon_top.toml
+POWER_SCOPE    := power_window_tb/bench/dut
+
+# The workload reaches its window after some 1.6 million core cycles, which
+# take about 16 minutes on the netlist
+POWER_TIMEOUT  := timeout 3600
+
+# Power is judged on the routed database with its extracted parasitics. Until
+# they exist the newest database stands in, and the check fails.
+POWER_DATABASE = $(firstword $(wildcard $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/routed.odb) $(CHECK_DATABASE))
+POWER_SPEF     = $(firstword $(wildcard $(RESULTS_DIR)/6_final.spef $(RESULTS_DIR)/routed.spef))
+
+# Typical corner, where sign-off takes power
+POWER_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+$(POWER_BUILD)/tcon_top.v: $(POWER_DATABASE) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	@[ -n "$(POWER_DATABASE)" ] || { echo "ir_workloads: FAIL no layout database in $(RESULTS_DIR)"; exit 1; }
+	NETLIST_DATABASE=$(POWER_DATABASE) NETLIST_OUT=$@ NETLIST_REMOVE_CELLS="$(IO_BONDPAD_NAME)" \
+	  $(CHECK_TIMEOUT) $(PNR_BATCH) -log $(POWER_BUILD)/write_netlist.log scripts/write_netlist.tcl > /dev/null || \
+	  { rm -f $@; tail -n 5 $(POWER_BUILD)/write_netlist.log; exit 1; }
+
+# Each bench run on the netlist, dumping its activity window; both run at once
+$(POWER_BUILD)/%.vcd: $(POWER_BUILD)/tcon_top.v $(POWER_TB) $(BENCH_FILES)
+	$(POWER_TIMEOUT) $(SIM) $(SIM_FLAGS) $(SIM_NETLIST_FLAGS) --top power_window_tb $(CHECK_KIT) $< $(BENCH_FILES) \
+	  $(POWER_TB) +test=$* +power_window=$* +power_dump=$@.part +period_ns=11.765 > $(POWER_BUILD)/$*.log 2>&1; \
+	status=$$?; grep '^power_window:' $(POWER_BUILD)/$*.log; \
+	[ $$status -eq 0 ] && grep -q '^power_window: PASS' $(POWER_BUILD)/$*.log && mv $@.part $@
+
+# $(1) run name, $(2) sign-off configuration
+define power_analysis
+	POWER_CONFIG=$(2) POWER_DATABASE="$(POWER_DATABASE)" POWER_SPEF="$(POWER_SPEF)" POWER_SDC=constraints/tcon_func.sdc \
+	  POWER_LIB_FILES="$(POWER_LIB_FILES)" POWER_SCOPE=$(POWER_SCOPE) \
+	  POWER_RUNS="$(foreach run,$(POWER_WINDOWS),test=$(run) $(POWER_BUILD)/$(run).vcd)" \
+	  $(CHECK_TIMEOUT) $(PNR_BATCH) -threads 4 -log $(POWER_BUILD)/$(1).log scripts/ir_workloads.tcl > /dev/null; \
+	grep '^ir_workloads:' $(POWER_BUILD)/$(1).log
+endef
+
+# The analysis log is kept whatever its verdict, for the planted case
+$(POWER_BUILD)/signoff.log: $(foreach run,$(POWER_WINDOWS),$(POWER_BUILD)/$(run).vcd) $(POWER_CONFIG) \
+                            scripts/ir_workloads.tcl
+	$(call power_analysis,signoff,$(POWER_CONFIG))
+
+check-ir-workloads: $(POWER_BUILD)/signoff.log
+	@grep '^ir_workloads:' $<
+	@$(call check_verdict,ir_workloads,$<)
+
+# The configuration with [power] naming the lighter run
+check-ir-workloads-bad: $(POWER_BUILD)/signoff.log
+	tclsh $(CHECK_CASES)/generate.tcl power_lighter $(POWER_CONFIG) $< $(POWER_BUILD)/lighter.toml
+	$(call power_analysis,lighter,$(POWER_BUILD)/lighter.toml)
+	@if $(call check_verdict,ir_workloads,$(POWER_BUILD)/lighter.log); then \
+	  echo "check: FAIL ir-workloads passed a configuration that names the lighter run"; exit 1; fi
+	@grep -q "^ir_workloads: FAIL .* names .* but the heavier" $(POWER_BUILD)/lighter.log || \
+	  { echo "check: FAIL ir-workloads failed on the planted configuration, but not on its run"; exit 1; }
+	@echo "check: PASS ir-workloads fails on the configuration that names the lighter run"

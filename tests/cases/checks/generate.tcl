@@ -87,8 +87,29 @@ switch -- $fault {
     write_text $out [tie_pin [read_text $netlist] $instance SCE "1'b0"]
     puts "generate: $out has $instance of chain $chain with its scan enable tied low"
   }
+  power_lighter {
+    # The sign-off configuration with [power] naming the lighter workload
+    lassign $argv - config log out
+    set runs {}
+    foreach line [split [read_text $log] "\n"] {
+      if {[regexp {^ir_workloads: figure power_mw (\S+) ([0-9.]+) core} $line -> run power]} {
+        lappend runs [list $run $power]
+      }
+    }
+    if {[llength $runs] < 2} {
+      fail "fewer than two workload figures in $log"
+    }
+    set lighter [lindex [lsort -real -index 1 $runs] 0 0]
+    set text [read_text $config]
+    if {![regsub {(\[power\][^\[]*?workload\s*=\s*)"[^"]*"} $text "\\1\"$lighter\"" planted]} {
+      fail "$config has no workload under \[power\]"
+    }
+    write_text $out $planted
+    puts "generate: $out names $lighter under \[power\]"
+  }
   default {
-    puts stderr "usage: generate.tcl reset_removed NETLIST OUT | chain_broken NETLIST ELEMENTS OUT"
+    puts stderr "usage: generate.tcl reset_removed NETLIST OUT | chain_broken NETLIST ELEMENTS OUT |"
+    puts stderr "       power_lighter CONFIG LOG OUT"
     exit 2
   }
 }
