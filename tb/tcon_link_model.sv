@@ -150,6 +150,8 @@ module tcon_link_model (
       stopped       = 1;
       restart_ready = 1;
       clears++;
+      if (verbose)
+        $display("NOTE %0t link: link_rclk stopped, credits cleared", $time);
       credits   = 0;
       in_flight = 0;
       foreach (pipeline[i])

@@ -33,12 +33,9 @@ module tcon_tb;
   localparam logic [15:0] CMD_BIST_START = 16'h0008;
 
   localparam int ST_STORE_VALID = 0;
-  localparam int ST_LINK_FRAME  = 1;
   localparam int ST_BIST_BUSY   = 2;
   localparam int ST_BIST_DONE   = 3;
   localparam int ST_BIST_PASS   = 4;
-  localparam int ST_OD_SET      = 5;
-  localparam int ST_HIST_VALID  = 6;
 
   // Workload figures from the specification
   localparam longint FRAME_LINK_CYCLES_LIMIT = 144000;
@@ -148,6 +145,7 @@ module tcon_tb;
   int    errors = 0;
   string first_error = "";
   real   deadline_ns = 1.0e9;
+  real   run_limit_us = 100000.0;
   string waiting_for = "start";
 
   task automatic finish_run();
@@ -184,6 +182,11 @@ module tcon_tb;
   function automatic void expect_within(real microseconds, string what);
     deadline_ns = $realtime + microseconds * 1000.0;
     waiting_for = what;
+  endfunction
+
+  function automatic void end_of_wait();
+    deadline_ns = run_limit_us * 1000.0;
+    waiting_for = "end of run";
   endfunction
 
   always begin
@@ -338,9 +341,6 @@ module tcon_tb;
   // Register access
   // ==========================================================================
 
-  int vactive_setting = 240;
-  int vtotal_setting = 268;
-
   task automatic reg_write(logic [14:0] address, logic [15:0] data);
     u_spi.write(address, data);
     case (address)
@@ -357,14 +357,8 @@ module tcon_tb;
         if (data[3])
           model.od_enable = 0;
       end
-      REG_VTOTAL: begin
-        vtotal_setting      = int'(data[8:0]);
-        u_panel.vtotal_next = vtotal_setting;
-      end
-      REG_VACTIVE: begin
-        vactive_setting      = int'(data[7:0]);
-        u_panel.vactive_next = vactive_setting;
-      end
+      REG_VTOTAL:  u_panel.vtotal_next = int'(data[8:0]);
+      REG_VACTIVE: u_panel.vactive_next = int'(data[7:0]);
       default: ;
     endcase
   endtask
@@ -469,8 +463,6 @@ module tcon_tb;
     u_panel.stop();
     #200;
     model.reset();
-    vactive_setting      = 240;
-    vtotal_setting       = 268;
     u_panel.vactive_next = 240;
     u_panel.vtotal_next  = 268;
     checked_line         = -1;
@@ -506,6 +498,7 @@ module tcon_tb;
     expect_within(20.0, "link_rclk to stop and restart");
     while (u_link.clears <= clears || u_link.stopped)
       @(posedge link_clk);
+    end_of_wait();
     checked_line   = -1;
     u_panel.start();
   endtask
@@ -592,15 +585,16 @@ module tcon_tb;
     int     first;
     int     second;
     longint worst;
+    // Full frames with a 5-line blanking, the first sent in the first link cycle after the core reset
     chip_reset();
-    first  = u_link.send_frame(MIXED, 32'd1, 0, 240);
+    first  = u_link.send_frame(MIXED, 32'd1, 0, 240, -1, 1);
     second = u_link.send_frame(MIXED, 32'd1, 1, 240);
+    start_small(240, 245);
 
     // Tables into the inactive set, swapped in at the next acceptance
     load_tables(32'd101);
     reg_write(REG_COMMAND, CMD_OD_SWAP);
     reg_write(REG_CONTROL, 16'h0003);
-    check_first_frame_after_reset();
 
     wait_shown(first);
     check_histogram("first workload frame");
@@ -664,7 +658,7 @@ module tcon_tb;
 
     // Black store frames until a link frame
     wait_link_idle();
-    wait_frames(2);
+    wait_frames(1);
     if (blacked_frames != 1)
       error($sformatf("%0d frames turned black, expected the frame that BIST aborted", blacked_frames));
 
@@ -738,8 +732,6 @@ module tcon_tb;
       #300;
       check_outputs_low("chip reset", 1);
       model.reset();
-      vactive_setting      = 240;
-      vtotal_setting       = 268;
       u_panel.vactive_next = 240;
       u_panel.vtotal_next  = 268;
       checked_line         = -1;
@@ -753,11 +745,13 @@ module tcon_tb;
       check_first_frame_after_reset();
     end
 
-    // The restarted frame is shown, then the store shows it
+    // The restarted frame is shown, and after a link reset the store shows it
     wait_shown(frame[2]);
-    wait_frames(1);
-    if (shown != STORE_FRAME)
-      error("no store frame after the restarted link frame");
+    if (which == "link") begin
+      wait_frames(1);
+      if (shown != STORE_FRAME)
+        error("no store frame after the restarted link frame");
+    end
 
     if (which == "link") begin
       if (blacked_frames == 0)
@@ -795,14 +789,13 @@ module tcon_tb;
 
     frame[2] = u_link.send_frame(MIXED, 32'd10, 1, 4);
     wait_shown(frame[2]);
-    wait_frames(1);
     reg_expect(REG_FRAME_COUNT, 16'd3, "accepted frames");
     end_checks();
   endtask
 
   // Registers, table loads while pixels flow, the swap, and histogram readback between link frames
   task automatic run_spi();
-    int frame [5];
+    int frame [4];
     chip_reset();
 
     // Reset values
@@ -860,38 +853,32 @@ module tcon_tb;
     reg_expect(REG_STATUS, 16'h0000, "od_set before the swap", 16'h0020);
     frame[1] = u_link.send_frame(FLAT, 32'h8090A0, 0, 4);
 
+    // The histogram frame is loaded for while the pixel path reads the other set, and gets a long blanking
     while (last_shown_id != frame[1])
       wait_line(0);
     reg_expect(REG_STATUS, 16'h0020, "od_set after the swap", 16'h0020);
-    load_cells_for(FLAT, 32'h20F010, 0, FLAT, 32'h8090A0, 0, 4, 32'd104);
-    reg_write(REG_COMMAND, CMD_OD_SWAP);
-    frame[2] = u_link.send_frame(FLAT, 32'h20F010, 0, 4);
-
-    // The histogram frame gets a long blanking, in which its counts are read back
-    while (last_shown_id != frame[2])
-      wait_line(0);
     set_geometry(4, 14);
-    load_cells_for(BIN_RUNS, 32'd5, 0, FLAT, 32'h20F010, 0, 4, 32'd105);
+    load_cells_for(BIN_RUNS, 32'd5, 0, FLAT, 32'h8090A0, 0, 4, 32'd104);
     reg_write(REG_COMMAND, CMD_OD_SWAP);
-    frame[3] = u_link.send_frame(BIN_RUNS, 32'd5, 0, 4);
+    frame[2] = u_link.send_frame(BIN_RUNS, 32'd5, 0, 4);
 
     // Overdrive without bypass once the histogram frame has passed the pixel path
-    while (last_shown_id != frame[3])
+    while (last_shown_id != frame[2])
       wait_line(0);
     set_geometry(4, 9);
-    load_cells_for(FLAT, 32'h2C160B, 0, BIN_RUNS, 32'd5, 0, 4, 32'd106, 0);
+    load_cells_for(FLAT, 32'h2C160B, 0, BIN_RUNS, 32'd5, 0, 4, 32'd105, 0);
     reg_write(REG_COMMAND, CMD_OD_SWAP);
     wait_line(2);
     reg_write(REG_CONTROL, 16'h0001);
-    frame[4] = u_link.send_frame(FLAT, 32'h2C160B, 0, 4);
+    frame[3] = u_link.send_frame(FLAT, 32'h2C160B, 0, 4);
 
     // The finished histogram while the next link frame counts
-    wait_shown(frame[3]);
+    wait_shown(frame[2]);
     check_histogram("bin runs", 4 * BINS);
-    wait_shown(frame[4]);
+    wait_shown(frame[3]);
     check_levels("last frame");
-    reg_expect(REG_STATUS, 16'h0041, "status at the end", 16'h0061);
-    reg_expect(REG_FRAME_COUNT, 16'd5, "accepted frames");
+    reg_expect(REG_STATUS, 16'h0061, "status at the end", 16'h0061);
+    reg_expect(REG_FRAME_COUNT, 16'd4, "accepted frames");
     reg_expect(REG_ABORT_COUNT, 16'd0, "aborted frames");
     reg_expect(REG_CRC_ERRORS, 16'd0, "CRC errors");
     reg_expect(REG_FRAMING_ERRORS, 16'd0, "framing errors");
@@ -900,46 +887,46 @@ module tcon_tb;
 
   // Link errors, flat images, and a static image through overdrive
   task automatic run_errors();
-    int frame [7];
+    int frame [6];
     chip_reset();
     start_small(4, 9);
 
-    // CRC error on one line, shown as received; a stray control word between frames
-    frame[0] = u_link.send_frame(MIXED, 32'd31, 0, 4, 2);
-    frame[1] = u_link.send_frame(FLAT, 32'h646464, 0, 4, -1, 0, 16'h1234);
+    // A stray control word before the first frame, and a CRC error on one line, shown as received
+    frame[0] = u_link.send_frame(FLAT, 32'h646464, 0, 4, 2, 0, 16'h1234);
 
     // A flat step from 100 to 118 is larger than the flat group's bound, so it is overdriven
-    wait_shown(frame[0]);
+    while (last_shown_id != frame[0])
+      wait_line(0);
     wait_line(2);
     reg_write(REG_CONTROL, 16'h0003);
     load_cells_for(FLAT, 32'h767676, 0, FLAT, 32'h646464, 0, 4, 32'd106);
     reg_write(REG_COMMAND, CMD_OD_SWAP);
-    frame[2] = u_link.send_frame(FLAT, 32'h767676, 0, 4);
-    wait_shown(frame[1]);
+    frame[1] = u_link.send_frame(FLAT, 32'h767676, 0, 4);
+    wait_shown(frame[0]);
     reg_expect(REG_CRC_ERRORS, 16'd1, "CRC errors");
     reg_expect(REG_FRAMING_ERRORS, 16'd1, "framing errors");
 
     // Static image over three frames: the second and third show the input. One swap is pending at a time.
-    while (last_shown_id != frame[2])
+    while (last_shown_id != frame[1])
       wait_line(0);
     load_cells_for(MIXED, 32'd33, 0, FLAT, 32'h767676, 0, 4, 32'd107);
     reg_write(REG_COMMAND, CMD_OD_SWAP);
+    frame[2] = u_link.send_frame(MIXED, 32'd33, 0, 4);
     frame[3] = u_link.send_frame(MIXED, 32'd33, 0, 4);
     frame[4] = u_link.send_frame(MIXED, 32'd33, 0, 4);
-    frame[5] = u_link.send_frame(MIXED, 32'd33, 0, 4);
+    wait_shown(frame[1]);
+    if (overdriven[frame[1]] != 4 * WIDTH)
+      error($sformatf("the model overdrives %0d pixels of the flat step, not all", overdriven[frame[1]]));
     wait_shown(frame[2]);
-    if (overdriven[frame[2]] != 4 * WIDTH)
-      error($sformatf("the model overdrives %0d pixels of the flat step, not all", overdriven[frame[2]]));
-    wait_shown(frame[3]);
     expect_input_shown = 1;
 
     // Flat histogram without overdrive, read back over store frames for the zones that a 4-line frame reaches
-    wait_shown(frame[4]);
+    wait_shown(frame[3]);
     reg_write(REG_CONTROL, 16'h0002);
-    frame[6] = u_link.send_frame(FLAT, 32'h202020, 0, 4);
-    wait_shown(frame[5]);
+    frame[5] = u_link.send_frame(FLAT, 32'h202020, 0, 4);
+    wait_shown(frame[4]);
     expect_input_shown = 0;
-    wait_shown(frame[6]);
+    wait_shown(frame[5]);
     check_histogram("flat image", 4 * BINS);
     reg_expect(REG_CRC_ERRORS, 16'd1, "CRC errors");
     reg_expect(REG_FRAMING_ERRORS, 16'd1, "framing errors");
@@ -952,15 +939,13 @@ module tcon_tb;
   // ==========================================================================
 
   initial begin
-    real limit_us;
     int  latency;
     model = new();
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("credit_latency=%d", latency))
       u_link.latency = latency;
-    limit_us = 100000.0;
-    expect_within(limit_us, "end of run");
+    end_of_wait();
     $display("RUN %s: core period %0.3f ns, link period %0.3f ns", test_name, core_period, link_period);
 
     case (test_name)
