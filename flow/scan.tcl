@@ -63,6 +63,28 @@ proc scan_output_net {iterm name} {
   return $net
 }
 
+# Register whose data input the pad's core-side net reaches through buffers
+proc scan_capture_flop {wrapper scan_cells} {
+  set queue [list [scan_pad_net $wrapper p2c]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {$cell in $scan_cells && [[$iterm getMTerm] getName] eq "D"} {
+        return $inst
+      }
+      if {[regexp {^sg13g2_(buf|dlygate)} $cell] && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return NULL
+}
+
 # ----------------------------------------------------------------------------
 # Flop swap, after the floorplan
 # ----------------------------------------------------------------------------
@@ -207,6 +229,22 @@ proc scan_stitch_chains {} {
     set chain_flops([lindex $pad 0]) [lindex $piece 0]
   }
 
+  # Each chain starts on the register that captures its pad. Its scan-data
+  # path then has the clock and the length of the functional one, and keeps
+  # to the link input budget in the functional mode, where a register of
+  # another clock tree could not.
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set head [scan_capture_flop u_pad_link_data_$chain $scan_cells]
+    if {$head eq "NULL"} {
+      error "scan: no register captures link_data\[$chain\]"
+    }
+    for {set other 0} {$other < $chains} {incr other} {
+      set chain_flops($other) [lsearch -all -inline -not -index 0 $chain_flops($other) $head]
+    }
+    set root [scan_clock_root [[$head findITerm CLK] getNet]]
+    set chain_flops($chain) [linsert $chain_flops($chain) 0 [list $head $root 0]]
+  }
+
   # Scan-out muxes
   foreach inst [$block getInsts] {
     if {[regexp {(^|\.)u_scan_out_mux_([0-9]+)\.} [$inst getName] -> _ chain]} {
@@ -225,10 +263,11 @@ proc scan_stitch_chains {} {
     }
 
     # A buffer at the pad takes the scan input, so that the chain's first hop
-    # loads the link capture path with one pin only
+    # loads the link capture path with one pin only. Its net takes another
+    # name than the buffer, because a netlist may not give both one name.
     set pad    [$block findInst u_pad_link_data_$chain.u_pad]
     set buffer [odb::dbInst_create $block $scan_buffer scan_in_$chain]
-    set scan_in_net [odb::dbNet_create $block scan_in_$chain]
+    set scan_in_net [odb::dbNet_create $block scan_in_${chain}_net]
     [$buffer findITerm A] connect [scan_pad_net u_pad_link_data_$chain p2c]
     [$buffer findITerm X] connect $scan_in_net
     set pin [[$pad findITerm p2c] getBBox]
