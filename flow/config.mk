@@ -30,6 +30,11 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                         $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 
+# fast corner, 1.32 V and -40 C; the kit's SRAM views nearest to it are at -55 C
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
 # pads are placed by hand, and the rest are kept out of repair
 export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner \
                         sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
@@ -84,5 +89,47 @@ export PLACE_DENSITY          = 0.60
 # Timing-driven placement stays on with scan, since the flops are swapped
 # before placement and the chains stitched after it
 export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 0
+
+# Routability-driven placement spreads the link FIFO out of the corner where
+# the codec channel meets the strip west of bank 3. Placed by density alone,
+# it overflowed the strip's vertical tracks at global route.
+export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+
+# ----------------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets too
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 60
+export CTS_BUF_DISTANCE       = 100
+export CTS_MAX_SKEW           = 0.3
+
+# The SRAMs' hold time of about 1 ns at the slow corner needs the margin
+export SETUP_SLACK_MARGIN     = 0.0
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing leaves to the detailed
+# router: Metal1 holds the rails and pins, Metal2 the pin access
+export GRT_LAYER_ADJUSTMENTS        = Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ANTENNA_DIODE_CELL           = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN         = 30
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Plain fill cells only, because the decap cells break Metal1 spacing
+export FILL_CELLS                   = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/sg13g2.lyt
+export GDS_FILES         = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                           $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+                           $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+                           $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)

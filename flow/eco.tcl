@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# eco.tcl   Timing repair on the routed and extracted database
+# ----------------------------------------------------------------------------
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/corners.tcl
+
+# ----------------------------------------------------------------------------
+# Routed design
+# ----------------------------------------------------------------------------
+
+read_corner_libraries
+read_db $::env(RESULTS_DIR)/routed.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+report_corner_slack routed
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The fillers give their rows back to the repair and return after it
+remove_fillers
+global_route -start_incremental
+
+repair_design -case_ports
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
+
+# The link ports' windows are set on extracted wires, because the bond pad
+# and pad metal on each port net load its board driver far more than the
+# estimates before routing show.
+set link_ports [concat [lmap port [get_ports {link_data[*] link_valid link_ctrl}] {get_full_name $port}] link_credit]
+foreach port $link_ports {
+  balance_port_window $port
+}
+
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Route the changes
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+  -output_drc           $::env(RESULTS_DIR)/eco_drc.rpt \
+  -droute_end_iter      $::env(DETAILED_ROUTE_END_ITERATION)
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+check_antennas
+
+# ----------------------------------------------------------------------------
+# Database and report
+# ----------------------------------------------------------------------------
+
+write_db  $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+
+extract_parasitics -for_timing -ext_model_file $rules
+report_corner_slack final
+foreach port $link_ports {
+  puts [format "window: %-16s setup %7.3f, hold %7.3f" $port [port_slack $port max] [port_slack $port min]]
+}
+report_design_area
