@@ -23,7 +23,7 @@ module power_window_tb;
   string   window       = "";
   string   dump_file    = "activity.vcd";
   int      skip_lines   = 3;
-  int      window_lines = 4;
+  int      window_lines = 2;
   int      bist_delay   = 2000;
   int      bist_cycles  = 8000;
   realtime opened       = 0;
