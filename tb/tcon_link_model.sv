@@ -172,7 +172,8 @@ module tcon_link_model (
 
     case (state)
       IDLE: begin
-        if (rclk_seen && frame_queue.size() != 0 && frame_queue[0].lead_control >= 0) begin
+        if (rclk_seen && frame_queue.size() != 0 && (!frame_queue[0].after_stop || restart_ready)
+            && frame_queue[0].lead_control >= 0) begin
           valid = 1'b1;
           ctrl  = 1'b1;
           data  = 16'(frame_queue[0].lead_control);

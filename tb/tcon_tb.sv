@@ -390,7 +390,8 @@ module tcon_tb;
 
   // Loads the cells that a frame will read over the decoded copy of the frame before it
   task automatic load_cells_for(int kind, logic [31:0] seed, bit invert, int previous_kind, logic [31:0] previous_seed,
-                                bit previous_invert, int lines, logic [31:0] table_seed, bit bypass = 1);
+                                bit previous_invert, int lines, logic [31:0] table_seed, bit bypass = 1,
+                                bit during_burst = 0);
     bit needed [3][256];
     int count;
     foreach (needed[c, n])
@@ -419,13 +420,13 @@ module tcon_tb;
         end
       end
 
-    // Writes go out during bursts, so that they meet the pixel path's table reads
+    // The first writes can be made to meet a burst, and so the pixel path's table reads
     count = 0;
+    if (during_burst)
+      wait_burst_briefly();
     for (int c = 0; c < 3; c++)
       for (int n = 0; n < 256; n++)
         if (needed[c][n]) begin
-          if (count % 16 == 0)
-            wait_burst_briefly();
           table_write(c, n, table_cell(table_seed, c, n));
           count++;
         end
@@ -633,9 +634,9 @@ module tcon_tb;
     int          frame [5];
     logic [15:0] status;
     chip_reset();
-    start_small(4, 9);
-    frame[0] = u_link.send_frame(MIXED, 32'd2, 0, 4);
+    frame[0] = u_link.send_frame(MIXED, 32'd2, 0, 4, -1, 1);
     frame[1] = u_link.send_frame(MIXED, 32'd3, 0, 4);
+    start_small(4, 9);
     wait_shown(frame[0]);
 
     // Overdrive enabled once the frame's last line has passed the pixel path, so BIST must clear it
@@ -656,6 +657,10 @@ module tcon_tb;
     reg_expect(REG_BIST_FAIL, 16'h0000, "failing macros");
     reg_expect(REG_CONTROL, 16'h0002, "overdrive enable cleared by BIST");
 
+    // Cells over the zeros that BIST left, in the set that the next frames take up
+    load_cells_for(MIXED, 32'd5, 0, FLAT, 32'h405060, 0, 4, 32'd102);
+    reg_write(REG_COMMAND, CMD_OD_SWAP);
+
     // Black store frames until a link frame
     wait_link_idle();
     wait_frames(1);
@@ -665,12 +670,11 @@ module tcon_tb;
     // Without a complete frame, then with overdrive off, pixels pass unchanged
     frame[2] = u_link.send_frame(MIXED, 32'd4, 0, 4);
     frame[3] = u_link.send_frame(FLAT, 32'h405060, 0, 4);
-    wait_shown(frame[2]);
 
-    // Re-enabled, with cells loaded over the zeros that BIST left
-    wait_line(1);
-    load_cells_for(MIXED, 32'd5, 0, FLAT, 32'h405060, 0, 4, 32'd102);
-    reg_write(REG_COMMAND, CMD_OD_SWAP);
+    // Re-enabled once the flat frame has passed the pixel path
+    while (last_shown_id != frame[3])
+      wait_line(0);
+    wait_line(2);
     reg_write(REG_CONTROL, 16'h0003);
     frame[4] = u_link.send_frame(MIXED, 32'd5, 0, 4);
     wait_shown(frame[4]);
@@ -684,10 +688,10 @@ module tcon_tb;
     int frame [3];
     int clears;
     chip_reset();
+    frame[0] = u_link.send_frame(MIXED, 32'd6, 0, 4, -1, 1);
+    frame[1] = u_link.send_frame(MIXED, 32'd7, 0, 4);
     start_small(4, 9);
     reg_write(REG_CONTROL, 16'h0000);
-    frame[0] = u_link.send_frame(MIXED, 32'd6, 0, 4);
-    frame[1] = u_link.send_frame(MIXED, 32'd7, 0, 4);
     wait_shown(frame[0]);
     wait_line(0);
 
@@ -839,12 +843,12 @@ module tcon_tb;
     reg_expect(REG_STATUS, 16'h0000, "STATUS after a write", 16'h037F);
     reg_expect(REG_FRAME_COUNT, 16'h0000, "FRAME_COUNT after a write");
     reg_expect(15'h000D, 16'd0, "unmapped after a write");
+    frame[0] = u_link.send_frame(FLAT, 32'h304050, 0, 4, -1, 1);
     start_small(4, 9);
     reg_expect(REG_VTOTAL, 16'd9, "VTOTAL");
     reg_expect(REG_VACTIVE, 16'd4, "VACTIVE");
 
     // Each set is written while the pixel path reads the other, and swapped in at the next frame
-    frame[0] = u_link.send_frame(FLAT, 32'h304050, 0, 4);
     while (last_shown_id != frame[0])
       wait_line(0);
     reg_write(REG_CONTROL, 16'h0003);
@@ -858,7 +862,7 @@ module tcon_tb;
       wait_line(0);
     reg_expect(REG_STATUS, 16'h0020, "od_set after the swap", 16'h0020);
     set_geometry(4, 14);
-    load_cells_for(BIN_RUNS, 32'd5, 0, FLAT, 32'h8090A0, 0, 4, 32'd104);
+    load_cells_for(BIN_RUNS, 32'd5, 0, FLAT, 32'h8090A0, 0, 4, 32'd104, 1, 1);
     reg_write(REG_COMMAND, CMD_OD_SWAP);
     frame[2] = u_link.send_frame(BIN_RUNS, 32'd5, 0, 4);
 
@@ -889,31 +893,29 @@ module tcon_tb;
   task automatic run_errors();
     int frame [6];
     chip_reset();
-    start_small(4, 9);
 
     // A stray control word before the first frame, and a CRC error on one line, shown as received
-    frame[0] = u_link.send_frame(FLAT, 32'h646464, 0, 4, 2, 0, 16'h1234);
+    frame[0] = u_link.send_frame(FLAT, 32'h646464, 0, 4, 2, 1, 16'h1234);
+    start_small(4, 9);
 
-    // A flat step from 100 to 118 is larger than the flat group's bound, so it is overdriven
+    // Cells for a flat step from 100 to 118, which is larger than the flat group's bound, and for a static
+    // image after it, both in the set that the step takes up
+    load_cells_for(FLAT, 32'h767676, 0, FLAT, 32'h646464, 0, 4, 32'd106);
+    load_cells_for(MIXED, 32'd33, 0, FLAT, 32'h767676, 0, 4, 32'd106);
     while (last_shown_id != frame[0])
       wait_line(0);
     wait_line(2);
     reg_write(REG_CONTROL, 16'h0003);
-    load_cells_for(FLAT, 32'h767676, 0, FLAT, 32'h646464, 0, 4, 32'd106);
     reg_write(REG_COMMAND, CMD_OD_SWAP);
     frame[1] = u_link.send_frame(FLAT, 32'h767676, 0, 4);
+    frame[2] = u_link.send_frame(MIXED, 32'd33, 0, 4);
+    frame[3] = u_link.send_frame(MIXED, 32'd33, 0, 4);
+    frame[4] = u_link.send_frame(MIXED, 32'd33, 0, 4);
     wait_shown(frame[0]);
     reg_expect(REG_CRC_ERRORS, 16'd1, "CRC errors");
     reg_expect(REG_FRAMING_ERRORS, 16'd1, "framing errors");
 
-    // Static image over three frames: the second and third show the input. One swap is pending at a time.
-    while (last_shown_id != frame[1])
-      wait_line(0);
-    load_cells_for(MIXED, 32'd33, 0, FLAT, 32'h767676, 0, 4, 32'd107);
-    reg_write(REG_COMMAND, CMD_OD_SWAP);
-    frame[2] = u_link.send_frame(MIXED, 32'd33, 0, 4);
-    frame[3] = u_link.send_frame(MIXED, 32'd33, 0, 4);
-    frame[4] = u_link.send_frame(MIXED, 32'd33, 0, 4);
+    // Static image over three frames: the second and third show the input
     wait_shown(frame[1]);
     if (overdriven[frame[1]] != 4 * WIDTH)
       error($sformatf("the model overdrives %0d pixels of the flat step, not all", overdriven[frame[1]]));
@@ -931,6 +933,7 @@ module tcon_tb;
     reg_expect(REG_CRC_ERRORS, 16'd1, "CRC errors");
     reg_expect(REG_FRAMING_ERRORS, 16'd1, "framing errors");
     reg_expect(REG_ABORT_COUNT, 16'd0, "aborted frames");
+    reg_expect(REG_FRAME_COUNT, 16'd6, "accepted frames");
     end_checks();
   endtask
 
