@@ -49,11 +49,22 @@ read_db $database
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
-# Extracted parasitics where routing left them, else the placement estimate
+# Parasitics from a SPEF, else extracted from the routed wires, else
+# estimated from placement
 source $::env(PLATFORM_DIR)/setRC.tcl
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
   read_spef $::env(CHECK_SPEF)
   puts "clock_tree: parasitics from $::env(CHECK_SPEF)"
+} elseif {$routed} {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  puts "clock_tree: parasitics extracted from the routed wires"
 } else {
   estimate_parasitics -placement
   puts "clock_tree: parasitics estimated from placement"
@@ -154,11 +165,24 @@ if {$skew > $limit(core_clk_skew_ns)} {
 # ----------------------------------------------------------------------------
 
 # From the link_clk pad's input to every link register, the pad included
+# Scan lockup latches on the link tree are left out, because they are
+# transparent outside shift, where core_clk clocks them
 set link_sinks {}
+set lockups    {}
 foreach pin [all_registers -clock link_clk -clock_pins] {
-  if {[clocked_by $pin link_clk]} {
+  if {![clocked_by $pin link_clk]} {
+    continue
+  }
+  if {[string match scan_lockup_* [get_full_name $pin]]} {
+    lappend lockups $pin
+  } else {
     lappend link_sinks $pin
   }
+}
+if {[llength $lockups]} {
+  lassign [clock_spread $lockups] early_least early_pin late_most late_pin
+  puts [format "clock_tree: link_clk reaches %d scan lockup latches, latest %.3f ns at %s" [llength $lockups] \
+    $late_most $late_pin]
 }
 if {[llength $link_sinks] == 0} {
   fail "no link_clk registers found"

@@ -50,14 +50,27 @@ read_db $database
 read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
 
+# Parasitics from a SPEF, else extracted from the routed wires, else
+# estimated from placement
 source $::env(PLATFORM_DIR)/setRC.tcl
-set final [expr {[info exists ::env(POWER_SPEF)] && [file exists $::env(POWER_SPEF)]}]
-if {$final} {
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set final 1
+if {[info exists ::env(POWER_SPEF)] && [file exists $::env(POWER_SPEF)]} {
   read_spef $::env(POWER_SPEF)
   puts "ir_workloads: $database with parasitics from $::env(POWER_SPEF)"
+} elseif {$routed} {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  puts "ir_workloads: $database with parasitics extracted from its wires"
 } else {
   estimate_parasitics -placement
   puts "ir_workloads: $database with parasitics estimated from placement"
+  set final 0
 }
 
 # ----------------------------------------------------------------------------
@@ -105,7 +118,7 @@ if {$measured == [llength $::env(POWER_RUNS)] / 2} {
   }
 }
 if {!$final} {
-  fail "no routed database with extracted parasitics yet, so the figures above are estimates from [file tail $database]"
+  fail "no routed database yet, so the figures above are estimates from [file tail $database]"
 }
 
 if {$failures} {
