@@ -21,8 +21,8 @@ BENCH_RUNS  = $(shell $(BENCH_JSON) '[p.replace("+test=", "") for p in d["bench"
 BENCH_TOP   = tcon_tb
 BENCH_CLOCK = +period_ns=11.765
 
-# A run passes only if the simulator succeeds and its last line is BENCH PASS
-BENCH_VERDICT = grep -v '^- ' $(1) | tail -n 1 | grep -q '^BENCH PASS$$' && ! grep -q 'BENCH FAIL' $(1)
+# A run passes when its last line, apart from the simulator's own reports, is BENCH PASS
+BENCH_VERDICT = grep -v -e '^- ' -e '^poppy: ' $(1) | tail -n 1 | grep -q '^BENCH PASS$$' && ! grep -q 'BENCH FAIL' $(1)
 
 VERILATOR_FLAGS := --binary --timing -j 4 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
                    -Wno-ZERODLY -Wno-ASSIGNIN

@@ -138,6 +138,33 @@ module tcon_tb;
   end
 
   // ==========================================================================
+  // Display state
+  // ==========================================================================
+
+  typedef enum int {NO_FRAME, LINK_FRAME, STORE_FRAME} shown_t;
+
+  tcon_model   model;
+  shown_t      shown = NO_FRAME;
+  link_frame_t shown_frame;
+  int          last_shown_id = -1;
+  int          last_completed_id = -1;
+  int          shown_done_id = -1;
+  int          first_link_frame = 0;
+  int          tolerated_below_id = 0;
+  int          tolerant_frames = 0;
+  bit          frame_tolerant = 0;
+  bit          frame_blacked = 0;
+  int          frames_checked = 0;
+  int          link_frames_shown = 0;
+  int          store_frames_shown = 0;
+  int          blacked_frames = 0;
+  int          lines_checked = 0;
+  int          checked_line = -1;
+  bit          expect_input_shown = 0;
+  int          overdriven [int];
+  bit          verbose = 0;
+
+  // ==========================================================================
   // Results and watchdog
   // ==========================================================================
 
@@ -200,29 +227,6 @@ module tcon_tb;
   // ==========================================================================
   // Display checker
   // ==========================================================================
-
-  typedef enum int {NO_FRAME, LINK_FRAME, STORE_FRAME} shown_t;
-
-  tcon_model   model;
-  shown_t      shown = NO_FRAME;
-  link_frame_t shown_frame;
-  int          last_shown_id = -1;
-  int          last_completed_id = -1;
-  int          shown_done_id = -1;
-  int          first_link_frame = 0;
-  int          tolerated_below_id = 0;
-  int          tolerant_frames = 0;
-  bit          frame_tolerant = 0;
-  bit          frame_blacked = 0;
-  int          frames_checked = 0;
-  int          link_frames_shown = 0;
-  int          store_frames_shown = 0;
-  int          blacked_frames = 0;
-  int          lines_checked = 0;
-  int          checked_line = -1;
-  bit          expect_input_shown = 0;
-  int          overdriven [int];
-  bit          verbose = 0;
 
   function automatic void classify_frame();
     int newest;
