@@ -122,7 +122,7 @@ module tcon_panel_monitor (
           end
         end
 
-        // Advance; the geometry registers take effect at line 0
+        // Advance, with the geometry registers taken at line 0
         h++;
         if (h == H_TOTAL) begin
           h = 0;

@@ -198,7 +198,7 @@ package tcon_ref_pkg;
     return int'(level >> 3);
   endfunction
 
-  // counts: bin b in bits [16b+15:16b]
+  // Bin b of the counts in bits 16b+15 to 16b
   function automatic int percentile_level(input logic [511:0] counts);
     int total;
     int running;
@@ -261,14 +261,14 @@ package tcon_ref_pkg;
     case (region[1:0])
       2'd0: return noise[23:0];
 
-      // gray ramp with a slight tint
+      // Gray ramp with a slight tint
       2'd1: begin
         logic [7:0] value;
         value = 8'(x * 3 + y * 7 + int'(seed) * 13);
         return {value, value ^ 8'(y & 3), value ^ 8'(x & 1)};
       end
 
-      // flat group colour with noise of its own amplitude
+      // Flat group colour with noise of its own amplitude
       2'd2: begin
         logic [31:0] colour;
         logic [23:0] spread;
@@ -279,7 +279,7 @@ package tcon_ref_pkg;
         return (colour[23:0] & ~spread) | (noise[23:0] & spread);
       end
 
-      // hard edges every four pixels
+      // Hard edges every four pixels
       default: begin
         logic [31:0] first;
         first = mix32(seed ^ 32'h5A5A5A5A ^ 32'(y >> 3));
@@ -376,7 +376,7 @@ package tcon_ref_pkg;
       hist_valid = 0;
     endfunction
 
-    // chip reset: the registers and flags, but not the memories
+    // Chip reset clears the registers and flags, but not the memories
     function void reset();
       store_valid   = 0;
       od_enable     = 0;
@@ -442,7 +442,7 @@ package tcon_ref_pkg;
       return result;
     endfunction
 
-    // line_in holds the link line; line_out gets what the panel shows
+    // Takes line_in from the link and gives line_out as the panel shows it
     function void link_line(int y);
       for (int g = 0; g < GROUPS_PER_LINE; g++) begin
         logic [191:0] group;

@@ -11,7 +11,7 @@ module tcon_spi_master (
   input  logic spi_miso
 );
 
-  // Bus timing in ns: MOSI changes 20 ns after a rising edge, inside the 45 ns budget
+  // Bus timing in ns, with MOSI changed 20 ns after a rising edge, inside the 45 ns budget
   localparam real HALF_PERIOD = 50.0;
   localparam real MOSI_DELAY  = 20.0;
   localparam real CS_GAP      = 200.0;
@@ -51,7 +51,7 @@ module tcon_spi_master (
     spi_mosi = bits[39];
     #(HALF_PERIOD);
     for (int i = 1; i <= clocks; i++) begin
-      // sample just before rising edge i
+      // Sample just before rising edge i
       if (read && i >= 25)
         read_data = {read_data[14:0], spi_miso};
       else

@@ -424,7 +424,7 @@ module tcon_tb;
         end
       end
 
-    // The first writes can be made to meet a burst, and so the pixel path's table reads
+    // Started in a burst on request, so that the first writes meet the pixel path's table reads
     count = 0;
     if (during_burst)
       wait_burst_briefly();
@@ -746,7 +746,7 @@ module tcon_tb;
       u_panel.start();
       rst_n = 1'b1;
 
-      // First SPI transfer at the earliest time the interface allows; the geometry applies from line 0
+      // First SPI transfer at the earliest time the interface allows, with the geometry for line 0
       #100;
       set_geometry(4, 9);
       reg_expect(REG_CONTROL, 16'h0002, "CONTROL after chip reset");
@@ -861,7 +861,7 @@ module tcon_tb;
     reg_expect(REG_STATUS, 16'h0000, "od_set before the swap", 16'h0020);
     frame[1] = u_link.send_frame(FLAT, 32'h8090A0, 0, 4);
 
-    // The histogram frame is loaded for while the pixel path reads the other set, and gets a long blanking
+    // Cells for the histogram frame, written while the pixel path reads the other set, and a long blanking
     while (last_shown_id != frame[1])
       wait_line(0);
     reg_expect(REG_STATUS, 16'h0020, "od_set after the swap", 16'h0020);
