@@ -82,6 +82,66 @@ if {[$gate_clock getNet] ne $credit_leaf} {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Test clock taps
+# ----------------------------------------------------------------------------
+
+# Mean arrival at the clock pins of a clock's registers
+proc mean_clock_arrival {clock} {
+  set sum 0.0
+  set pins [all_registers -clock $clock -clock_pins]
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# The tree builder hangs each mux's test input on a leaf of the core tree,
+# so in test mode the link, SPI and panel trees came a whole tree late, and
+# shift paths between trees missed hold by up to 1.8 ns. Each test input is
+# moved up the core tree to the net whose arrival, with the mux and the
+# tree behind it, meets the core registers. The functional inputs are
+# untouched.
+proc tap_test_clock {mux clock} {
+  set block  [ord::get_db_block]
+  set target [expr {[mean_clock_arrival core_clk] - [mean_clock_arrival $clock]
+                    + [get_property [get_pins $mux/A0] arrival_max_rise]}]
+  lassign [[$block findInst $mux] getLocation] mux_x mux_y
+
+  set best ""
+  set best_cost 1e9
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE)} continue
+    set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+    if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_property $clock full_name}]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $mux_x) + abs($y - $mux_y)) / 1000.0}]
+    set cost [expr {abs([get_property $pin arrival_max_rise] - $target) + 0.0005 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $net
+    }
+  }
+  set test_input [[$block findInst $mux] findITerm A1]
+  set old [$test_input getNet]
+  $test_input disconnect
+  $test_input connect $best
+  puts [format "cts: %s test input from %s to %s, aiming at %.3f ns" $mux [$old getName] [$best getName] $target]
+}
+
+tap_test_clock u_core.u_clock_reset.u_link_clk_mux.u_cell link_clk
+tap_test_clock u_core.u_clock_reset.u_spi_clk_mux.u_cell  spi_sclk
+tap_test_clock u_core.u_clock_reset.u_pnl_clk_mux.u_cell  pnl_clk
+estimate_parasitics -placement
 report_clock_skew
 
 # ----------------------------------------------------------------------------

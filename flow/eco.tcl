@@ -42,6 +42,20 @@ foreach port $link_ports {
   balance_port_window $port
 }
 
+# In shift, every tree runs on the scan clock and the synchronizers' first
+# stages capture from registers on other trees, with up to 0.3 ns of skew
+# between them. One delay cell ahead of each keeps their hold in shift. In
+# the functional modes these are crossings bounded by a maximum delay of a
+# whole period, so the cell costs nothing there.
+set sync_delays {}
+foreach pin [get_pins {*.sync_stage1*/D}] {
+  set name sync_delay_[llength $sync_delays]
+  lappend sync_delays [insert_buffer -buffer_cell $::env(SYNC_DELAY_CELL) -load_pins $pin \
+    -buffer_name $name -net_name ${name}_net]
+}
+set_dont_touch $sync_delays
+puts "eco: [llength $sync_delays] delay cells ahead of synchronizer first stages"
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

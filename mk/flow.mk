@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk   Floorplan, placement and layout picture targets
+# flow.mk   Layout stages from floorplan to GDS and sign-off
 # ----------------------------------------------------------------------------
 
 include flow/config.mk
@@ -18,12 +18,24 @@ FLOORPLAN_SETTINGS := $(VIEW_SETTINGS) DESIGN_NAME CORE_UTILIZATION PLACE_SITE \
 PLACE_SETTINGS     := $(VIEW_SETTINGS) SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_TIE_HIGH_CELL SCAN_BUFFER_CELL \
                       MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN \
                       GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
+CTS_SETTINGS       := $(VIEW_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                      CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MAX_SKEW \
+                      SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+ROUTE_SETTINGS     := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS ANTENNA_DIODE_CELL ANTENNA_RATIO_MARGIN \
+                      DETAILED_ROUTE_END_ITERATION FILL_CELLS
+ECO_SETTINGS       := $(ROUTE_SETTINGS) SYNC_DELAY_CELL
+GDS_SETTINGS       := TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES KLAYOUT_TECH_FILE
 PICTURE_SETTINGS   := TECH_LEF SC_LEF ADDITIONAL_LEFS
 
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pads.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl \
                     $(SYNTH_NETLIST_FILES) $(SDC_FILE)
 PLACE_INPUTS     := flow/place.tcl flow/scan.tcl $(SDC_FILE) $(RESULTS_DIR)/floorplan.odb
+CTS_INPUTS       := flow/cts.tcl flow/corners.tcl $(SDC_FILE) $(RESULTS_DIR)/placed.odb
+ROUTE_INPUTS     := flow/route.tcl flow/corners.tcl $(SDC_FILE) $(RESULTS_DIR)/cts.odb
+ECO_INPUTS       := flow/eco.tcl flow/corners.tcl $(SDC_FILE) $(RESULTS_DIR)/routed.odb
+GDS_INPUTS       := flow/gds.py flow/fill.py $(RESULTS_DIR)/6_final.def
 PICTURE_INPUTS   := flow/picture.tcl $(RESULTS_DIR)/placed.def
+ROUTED_PICTURE_INPUTS := flow/picture.tcl $(RESULTS_DIR)/6_final.def
 
 define stage_stamp
 	@mkdir -p $(@D)
@@ -31,7 +43,7 @@ define stage_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: floorplan place picture stage_inputs_changed
+.PHONY: floorplan place cts route eco gds signoff picture routed-picture stage_inputs_changed
 
 $(RESULTS_DIR)/floorplan.stamp: stage_inputs_changed $(SYNTH_NETLIST_FILES)
 	$(call stage_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
@@ -39,20 +51,41 @@ $(RESULTS_DIR)/floorplan.stamp: stage_inputs_changed $(SYNTH_NETLIST_FILES)
 $(RESULTS_DIR)/place.stamp: stage_inputs_changed $(RESULTS_DIR)/floorplan.odb
 	$(call stage_stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS))
 
+$(RESULTS_DIR)/cts.stamp: stage_inputs_changed $(RESULTS_DIR)/placed.odb
+	$(call stage_stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(RESULTS_DIR)/route.stamp: stage_inputs_changed $(RESULTS_DIR)/cts.odb
+	$(call stage_stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
+
+$(RESULTS_DIR)/eco.stamp: stage_inputs_changed $(RESULTS_DIR)/routed.odb
+	$(call stage_stamp,$(ECO_INPUTS),$(ECO_SETTINGS))
+
+$(RESULTS_DIR)/gds.stamp: stage_inputs_changed $(RESULTS_DIR)/6_final.def
+	$(call stage_stamp,$(GDS_INPUTS),$(GDS_SETTINGS))
+
 $(RESULTS_DIR)/picture.stamp: stage_inputs_changed $(RESULTS_DIR)/placed.def
 	$(call stage_stamp,$(PICTURE_INPUTS),$(PICTURE_SETTINGS))
+
+$(RESULTS_DIR)/routed_picture.stamp: stage_inputs_changed $(RESULTS_DIR)/6_final.def
+	$(call stage_stamp,$(ROUTED_PICTURE_INPUTS),$(PICTURE_SETTINGS))
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
-floorplan: $(RESULTS_DIR)/floorplan.odb
-place:     $(RESULTS_DIR)/placed.odb
-picture:   $(RESULTS_DIR)/placed.png
+floorplan:      $(RESULTS_DIR)/floorplan.odb
+place:          $(RESULTS_DIR)/placed.odb
+cts:            $(RESULTS_DIR)/cts.odb
+route:          $(RESULTS_DIR)/routed.odb
+eco:            $(RESULTS_DIR)/6_final.odb
+gds:            $(RESULTS_DIR)/6_final.gds
+picture:        $(RESULTS_DIR)/placed.png
+routed-picture: $(RESULTS_DIR)/routed.png
 
-# The document's picture follows the main build only
+# The document's pictures follow the main build only
 ifeq ($(RESULTS_DIR),build/flow)
 picture: doc/images/placed.png
+routed-picture: doc/images/routed.png
 endif
 
 $(RESULTS_DIR)/floorplan.odb $(RESULTS_DIR)/floorplan.def &: $(RESULTS_DIR)/floorplan.stamp
@@ -61,12 +94,46 @@ $(RESULTS_DIR)/floorplan.odb $(RESULTS_DIR)/floorplan.def &: $(RESULTS_DIR)/floo
 $(RESULTS_DIR)/placed.odb $(RESULTS_DIR)/placed.def &: $(RESULTS_DIR)/place.stamp
 	$(PNR_BATCH) -threads $(NUM_CORES) -log $(RESULTS_DIR)/place.log flow/place.tcl
 
-# The picture is drawn by OpenROAD from the DEF, because the layout tool
+# Routing runs on ROUTE_THREADS, so that two runs fit beside the
+# simulations of the machine.
+ROUTE_THREADS ?= 8
+
+$(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/cts.def &: $(RESULTS_DIR)/cts.stamp
+	$(PNR_BATCH) -threads $(NUM_CORES) -log $(RESULTS_DIR)/cts.log flow/cts.tcl
+
+$(RESULTS_DIR)/routed.odb $(RESULTS_DIR)/routed.def &: $(RESULTS_DIR)/route.stamp
+	$(PNR_BATCH) -threads $(ROUTE_THREADS) -log $(RESULTS_DIR)/route.log flow/route.tcl
+
+$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def &: $(RESULTS_DIR)/eco.stamp
+	$(PNR_BATCH) -threads $(ROUTE_THREADS) -log $(RESULTS_DIR)/eco.log flow/eco.tcl
+
+# Fill and the seal ring go into the GDS alone, in the top cell. The seal
+# ring is the kit's cell, which needs its technology and device library.
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/gds.stamp
+	GDS_DEF=$(RESULTS_DIR)/6_final.def GDS_OUT=$@ PDK=ihp-sg13g2 \
+	  KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  klayout -n sg13g2 -zz -r flow/gds.py > $(RESULTS_DIR)/gds.log 2>&1 || { tail -n 20 $(RESULTS_DIR)/gds.log; exit 1; }
+	@grep -q '^gds: wrote' $(RESULTS_DIR)/gds.log || { tail -n 20 $(RESULTS_DIR)/gds.log; exit 1; }
+
+signoff: $(RESULTS_DIR)/6_final.gds
+	signoff run signoff/tcon_top.toml --out $(BUILD)/signoff_full
+
+# The pictures are drawn by OpenROAD from the DEF, because the layout tool
 # draws none and its database is of another schema.
 $(RESULTS_DIR)/placed.png: $(RESULTS_DIR)/picture.stamp
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(NUM_CORES) \
+	PICTURE_DEF=$(RESULTS_DIR)/placed.def PICTURE_PNG=$@ PICTURE_WIRES=0 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(NUM_CORES) \
 	  -log $(RESULTS_DIR)/picture.log flow/picture.tcl
 
+$(RESULTS_DIR)/routed.png: $(RESULTS_DIR)/routed_picture.stamp
+	PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(NUM_CORES) \
+	  -log $(RESULTS_DIR)/routed_picture.log flow/picture.tcl
+
 doc/images/placed.png: $(RESULTS_DIR)/placed.png
+	@mkdir -p $(@D)
+	cp $< $@
+
+doc/images/routed.png: $(RESULTS_DIR)/routed.png
 	@mkdir -p $(@D)
 	cp $< $@

@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------------
+# fill.py   Activ, metal and top metal fill of the top cell
+# ----------------------------------------------------------------------------
+
+import re
+
+import pya
+
+# ----------------------------------------------------------------------------
+# Fill rules
+# ----------------------------------------------------------------------------
+
+# Layer, its number, square edge and space, and space to drawn shapes, in
+# um. Metal5 is drawn sparser, because it is free over the SRAMs and would
+# pass the global limit of 60% there.
+METALS = [
+    ("Metal1",    8,   4.0, 0.8, 0.6),
+    ("Metal2",    10,  4.0, 0.8, 0.6),
+    ("Metal3",    30,  4.0, 0.8, 0.6),
+    ("Metal4",    50,  4.0, 0.8, 0.6),
+    ("Metal5",    67,  4.0, 1.6, 0.6),
+    ("TopMetal1", 126, 5.0, 3.05, 3.05),
+    ("TopMetal2", 134, 5.0, 3.05, 3.05),
+]
+
+# Small squares take the gaps that the large ones leave
+SMALL_EDGE  = 1.0
+SMALL_SPACE = 0.6
+
+FILLER_DATATYPE = 22
+ACTIV           = 1
+ACTIV_EDGE      = 3.4
+ACTIV_SPACE     = 1.0
+ACTIV_KEEPOUT   = 1.2
+EDGE_SEAL       = (39, 0)
+SEAL_MARGIN     = 2.0
+
+# Masters whose drawn view holds each layer. SRAMs use Metal1 to Metal4,
+# pads every layer, standard cells Metal1 and a few Metal2 shapes.
+MACRO_NAME = re.compile(r"^RM_IHPSG13_")
+PAD_NAME   = re.compile(r"^(sg13g2_IOPad|sg13g2_Filler|sg13g2_Corner|bondpad)")
+
+
+def um(layout, value):
+    return int(round(value / layout.dbu))
+
+
+def master_layers(layout, cell):
+    """Drawing layers with shapes anywhere in a master."""
+    found = set()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.datatype != 0:
+            continue
+        iterator = cell.begin_shapes_rec(index)
+        if not iterator.at_end():
+            found.add(info.layer)
+    return found
+
+
+def outlines(layout, top, select):
+    """Outlines of the top cell's instances whose master passes select."""
+    region = pya.Region()
+    for instance in top.each_inst():
+        if select(instance.cell):
+            region.insert(instance.bbox())
+    return region
+
+
+def own_shapes(layout, top, layer, masters):
+    """Shapes of a layer in the top cell and its via cells, without masters."""
+    index = layout.find_layer(layer, 0)
+    if index is None:
+        return pya.Region()
+    iterator = top.begin_shapes_rec(index)
+    iterator.unselect_cells(list(masters))
+    return pya.Region(iterator)
+
+
+def fill_squares(layout, top, region, layer, edge, space, name):
+    """Squares on a regular grid inside region, flattened into the top cell."""
+    target = layout.layer(layer, FILLER_DATATYPE)
+    holder = layout.create_cell(f"fill_{name}")
+    square = layout.create_cell(f"fill_{name}_square")
+    square.shapes(target).insert(pya.Box(0, 0, um(layout, edge), um(layout, edge)))
+    box = pya.Box(0, 0, um(layout, edge + space), um(layout, edge + space))
+    remaining = pya.Region()
+    margin = pya.Vector(um(layout, space), um(layout, space))
+    holder.fill_region(region, square.cell_index(), box, None, remaining, margin, None)
+    # Flattening prunes the square cell, which no other cell uses
+    holder.flatten(True)
+    count = holder.shapes(target).size()
+    top.shapes(target).insert(holder.shapes(target))
+    layout.delete_cell(holder.cell_index())
+    return count, remaining
+
+
+def fill_layout(layout, top, seal_ring):
+    dbu = layout.dbu
+
+    # Inside of the seal ring
+    seal_index = layout.find_layer(*EDGE_SEAL)
+    seal = pya.Region(layout.cell(seal_ring).begin_shapes_rec(seal_index)).merged()
+    inside = seal.holes().sized(-um(layout, SEAL_MARGIN))
+    if inside.is_empty():
+        inside = pya.Region(top.bbox()).sized(-um(layout, 60.0))
+    inside_area = inside.area() * dbu * dbu
+    print(f"fill: inside of the seal ring {inside.bbox()}, {inside_area / 1e6:.2f} mm2")
+
+    # Masters and what they hold
+    masters = {instance.cell_index for instance in top.each_inst()} - {seal_ring}
+    holds = {index: master_layers(layout, layout.cell(index)) for index in masters}
+    holds[seal_ring] = set()
+    every = outlines(layout, top, lambda cell: cell.cell_index() != seal_ring)
+
+    # Metal and top metal
+    for name, layer, edge, space, keepout in METALS:
+        blocked = outlines(layout, top, lambda cell: layer in holds[cell.cell_index()])
+        blocked += own_shapes(layout, top, layer, masters)
+        blocked = blocked.sized(um(layout, keepout))
+        region = inside - blocked
+        count, remaining = fill_squares(layout, top, region, layer, edge, space, name)
+        small = 0
+        if name.startswith("Metal"):
+            small, _ = fill_squares(layout, top, remaining, layer, SMALL_EDGE, SMALL_SPACE, f"{name}_small")
+        print(f"fill: {name:<9} {count} squares of {edge} um, {small} of {SMALL_EDGE} um")
+
+    # Activ goes only where no cell stands, clear of its wells and devices
+    region = inside - every.sized(um(layout, ACTIV_KEEPOUT))
+    count, _ = fill_squares(layout, top, region, ACTIV, ACTIV_EDGE, ACTIV_SPACE, "Activ")
+    print(f"fill: Activ     {count} squares of {ACTIV_EDGE} um")
