@@ -28,8 +28,8 @@ module tcon_link_model (
   int     next_id = 0;
 
   // Position in the frame
-  int          line;
-  int          word;
+  int          line = 0;
+  int          word = 0;
   logic [15:0] crc;
   logic [23:0] first_pixel;
   logic [23:0] second_pixel;
@@ -45,7 +45,7 @@ module tcon_link_model (
   int     credits = 0;
   int     arrivals = 0;
   int     in_flight = 0;
-  int     pipeline [16];
+  int     pipeline [16] = '{default: 0};
   int     idle_periods = 0;
   bit     rclk_seen = 0;
   bit     stopped = 1;
