@@ -437,10 +437,13 @@ module tcon_tb;
     $display("NOTE loaded %0d table cells", count);
   endtask
 
+  // The next link frame must not complete before the readback ends, or the finished half changes under it
   task automatic check_histogram(string what, int words = HIST_WORDS);
     logic [15:0] data;
     int          wrong;
-    wrong = 0;
+    int          frames_sent;
+    wrong       = 0;
+    frames_sent = u_link.finished.size();
     u_spi.write(REG_HIST_INDEX, 16'h0);
     for (int i = 0; i < words; i++) begin
       u_spi.read(REG_HIST_DATA, data);
@@ -452,6 +455,8 @@ module tcon_tb;
       end
     end
     check_levels(what);
+    if (u_link.finished.size() != frames_sent)
+      error($sformatf("bench fault: the %s readback overlapped the end of the next link frame", what));
   endtask
 
   task automatic check_levels(string what);
@@ -528,6 +533,13 @@ module tcon_tb;
     expect_within(microseconds, $sformatf("display of link frame %0d", id));
     while (shown_done_id < id)
       #1000;
+  endtask
+
+  // Until the given line of a link frame has been shown, or at once if it has
+  task automatic wait_past_line(int id, int y);
+    expect_within(20000.0, $sformatf("line %0d of link frame %0d", y, id));
+    while (!(shown_done_id >= id || (last_shown_id == id && checked_line >= y)))
+      @(u_panel.line_done);
   endtask
 
   // Register changes are made while lines 1 to VACTIVE-3 are shown, away from frame acceptance
@@ -676,9 +688,7 @@ module tcon_tb;
     frame[3] = u_link.send_frame(FLAT, 32'h405060, 0, 4);
 
     // Re-enabled once the flat frame has passed the pixel path
-    while (last_shown_id != frame[3])
-      wait_line(0);
-    wait_line(2);
+    wait_past_line(frame[3], 2);
     reg_write(REG_CONTROL, 16'h0003);
     frame[4] = u_link.send_frame(MIXED, 32'd5, 0, 4);
     wait_shown(frame[4]);
@@ -876,7 +886,7 @@ module tcon_tb;
     set_geometry(4, 9);
     load_cells_for(FLAT, 32'h2C160B, 0, BIN_RUNS, 32'd5, 0, 4, 32'd105, 0);
     reg_write(REG_COMMAND, CMD_OD_SWAP);
-    wait_line(2);
+    wait_past_line(frame[2], 2);
     reg_write(REG_CONTROL, 16'h0001);
     frame[3] = u_link.send_frame(FLAT, 32'h2C160B, 0, 4);
 
@@ -906,9 +916,7 @@ module tcon_tb;
     // image after it, both in the set that the step takes up
     load_cells_for(FLAT, 32'h767676, 0, FLAT, 32'h646464, 0, 4, 32'd106);
     load_cells_for(MIXED, 32'd33, 0, FLAT, 32'h767676, 0, 4, 32'd106);
-    while (last_shown_id != frame[0])
-      wait_line(0);
-    wait_line(2);
+    wait_past_line(frame[0], 2);
     reg_write(REG_CONTROL, 16'h0003);
     reg_write(REG_COMMAND, CMD_OD_SWAP);
     frame[1] = u_link.send_frame(FLAT, 32'h767676, 0, 4);
