@@ -162,6 +162,7 @@ module tcon_tb;
   int          checked_line = -1;
   bit          expect_input_shown = 0;
   int          overdriven [int];
+  event        line_checked;
   bit          verbose = 0;
 
   // ==========================================================================
@@ -338,8 +339,11 @@ module tcon_tb;
     end
   endfunction
 
-  always @(u_panel.line_done)
+  // Waits in the runs follow the checker, so that they see the line it has just taken
+  always @(u_panel.line_done) begin
     check_line();
+    -> line_checked;
+  end
 
   // ==========================================================================
   // Register access
@@ -516,8 +520,8 @@ module tcon_tb;
   task automatic wait_line(int y, real microseconds = 20000.0);
     expect_within(microseconds, $sformatf("panel line %0d", y));
     do
-      @(u_panel.line_done);
-    while (u_panel.line_number != y);
+      @(line_checked);
+    while (checked_line != y);
   endtask
 
   task automatic wait_frames(int count, real microseconds = 40000.0);
@@ -539,15 +543,15 @@ module tcon_tb;
   task automatic wait_past_line(int id, int y);
     expect_within(20000.0, $sformatf("line %0d of link frame %0d", y, id));
     while (!(shown_done_id >= id || (last_shown_id == id && checked_line >= y)))
-      @(u_panel.line_done);
+      @(line_checked);
   endtask
 
   // Register changes are made while lines 1 to VACTIVE-3 are shown, away from frame acceptance
   task automatic wait_safe_window();
     expect_within(40000.0, "a line away from vertical blanking");
     do
-      @(u_panel.line_done);
-    while (u_panel.line_number < 1 || u_panel.line_number > u_panel.vactive - 3);
+      @(line_checked);
+    while (checked_line < 1 || checked_line > u_panel.vactive - 3);
   endtask
 
   // The frame on the panel, and the given number after it, may turn black for good
