@@ -38,15 +38,15 @@ CHECK_TARGETS := check-reset-sim check-reset-sim-bad check-scan-shift check-scan
 checks:
 	@mkdir -p $(CHECKS_BUILD)
 	@status=0; rm -f $(CHECKS_BUILD)/summary.txt; \
+	echo "checks: commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl tb flow constraints || echo ' with local changes')" \
+	  | tee $(CHECKS_BUILD)/summary.txt; \
 	for target in $(CHECK_TARGETS); do \
 	  if $(MAKE) --no-print-directory $$target > $(CHECKS_BUILD)/$$target.log 2>&1; then verdict=PASS; \
 	  else verdict=FAIL; status=1; fi; \
 	  printf '%-24s %s\n' $$target $$verdict | tee -a $(CHECKS_BUILD)/summary.txt; \
-	  grep -E '^(reset_check|scan_check|scan_chains|latency_check|clock_tree|ir_workloads|check):' \
-	    $(CHECKS_BUILD)/$$target.log | grep -E 'PASS|FAIL|figure' | sed 's/^/    /'; \
+	  grep -E '(reset_check|scan_check|latency_check|clock_tree|ir_workloads|power_window|check): ' \
+	    $(CHECKS_BUILD)/$$target.log | grep -E 'PASS|FAIL|figure|wrong' | sed 's/^/    /'; \
 	done; \
-	echo "checks: commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl tb flow constraints || echo ' with local changes')" \
-	  | tee -a $(CHECKS_BUILD)/summary.txt; \
 	exit $$status
 
 # ============================================================================
