@@ -93,12 +93,14 @@ A pixel that spans two entries counts from the later one.
 --------------
 
 The check reads the database after clock tree synthesis, or the routed one with its parasitics, and fails if neither exists.
-It reads the slow-corner Liberty of cells, pads and SRAMs and the functional constraints, and propagates every clock. Without
-extracted parasitics it estimates them from placement. Skew is the spread of the late arrival of the rising ``core_clk`` edge
+It reads the slow-corner Liberty of cells, pads and SRAMs and the functional constraints, and propagates every clock.
+Parasitics come from a SPEF where one is given, else they are extracted from the routed wires with the platform's extraction
+rules, as the flow does, and only a database without wires takes the placement estimate. Skew is the spread of the late arrival of the rising ``core_clk`` edge
 over every pin that the clock reaches, the SRAMs' functional and BIST clock pins included. The late derate scales every branch
 alike, so the spread holds no pessimism from the shared trunk. The latest late arrival less the earliest early one is printed
 beside it as an upper bound. The insertion delay is the latest late arrival of ``link_clk`` at a link register, counted from
-the port, so it includes the pad.
+the port, so it includes the pad. Scan lockup latches on the link tree are left out, because they are transparent outside
+shift.
 
 3.5 Power workload
 ------------------
@@ -107,8 +109,8 @@ Both bench runs are simulated on the netlist of the database, each with a window
 line periods of its second frame, which inverts every pixel of the first, from the end of its third line burst. BIST's window
 covers 8,000 core cycles, starting 2,000 core cycles after the SPI write that starts it, inside its March. Power is taken at
 the typical corner with propagated clocks, and the pads are left out of the comparison, because their current comes from the
-I/O supply. The check fails until a routed database and its extracted parasitics exist, and then it prints figures from the
-newest database as estimates.
+I/O supply. Parasitics are found as for the clock tree. The check fails while no routed database exists, and then it prints
+figures from the newest database as estimates.
 
 4 Planted Faults
 ================
