@@ -5,6 +5,7 @@
 module spi_slave (
   input  logic        spi_sclk,
   input  logic        spi_rst_n,
+  input  logic        test_mode,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
@@ -23,6 +24,7 @@ module spi_slave (
   localparam int READ_LOAD_CLOCK = ADDRESS_CLOCK + TURNAROUND;
 
   logic        transfer_rst_n;
+  logic        frame_rst_n;
   logic [5:0]  clocks_seen;
   logic [5:0]  clock_now;
   logic [30:0] mosi_shift;
@@ -34,7 +36,16 @@ module spi_slave (
 
   // Transfer state is held clear while spi_cs_n is high, because
   // spi_sclk does not run between transfers.
-  assign transfer_rst_n = spi_rst_n & ~spi_cs_n;
+  assign frame_rst_n = spi_rst_n & ~spi_cs_n;
+
+  // Test mode takes the transfer reset from rst_n alone, so that scan
+  // shift and capture do not depend on spi_cs_n.
+  tcon_clock_mux u_transfer_reset_bypass (
+    .in0    (frame_rst_n),
+    .in1    (spi_rst_n),
+    .select (test_mode),
+    .out    (transfer_rst_n)
+  );
 
   // Clock count
   assign clock_now = clocks_seen + 6'd1;

@@ -164,6 +164,7 @@ module tcon_core
   spi_slave u_spi_slave (
     .spi_sclk   (spi_clk_tree),
     .spi_rst_n  (rst_n),
+    .test_mode  (test_mode),
     .spi_cs_n   (spi_cs_n),
     .spi_mosi   (spi_mosi),
     .spi_miso   (spi_miso),

@@ -84,6 +84,7 @@ module spi_regs_tb;
   spi_slave u_spi (
     .spi_sclk   (spi_sclk),
     .spi_rst_n  (rst_n),
+    .test_mode  (1'b0),
     .spi_cs_n   (spi_cs_n),
     .spi_mosi   (spi_mosi),
     .spi_miso   (spi_miso),
