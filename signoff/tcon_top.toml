@@ -187,5 +187,10 @@ reason = "Scan flops and chains are inserted and stitched in layout. Functional 
 # Power
 # ------------------------------------------------------------------
 
+# BIST draws about 83 mW of core power against 25 mW for the link workload
+# (own check ir-workloads, typical corner), so it is the power workload. The
+# window lies inside the March, which the bench marks once BIST is running.
 [power]
-workload = "test=workload"
+workload = "test=bist"
+from_ns  = "bist_window_start_ns"
+to_ns    = "bist_window_end_ns"

@@ -667,6 +667,10 @@ module tcon_tb;
     model.bist();
     reg_expect(REG_STATUS, 16'h0004, "status while BIST runs", 16'h001C);
 
+    // Power window inside the March, which runs 20,489 core cycles (241 us) from its start
+    $display("FIGURE bist_window_start_ns %0d", longint'($realtime));
+    $display("FIGURE bist_window_end_ns %0d", longint'($realtime) + 150000);
+
     expect_within(2000.0, "end of BIST");
     do begin
       #10000;
