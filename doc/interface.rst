@@ -124,6 +124,7 @@ active, and one frame is VTOTAL lines, of which the first VACTIVE are active. Th
 After reset, the first line shown is line VACTIVE (the first line of vertical blanking), pixel 0. The panel shows black (0 with
 ``pnl_de`` as above) in a store frame while store-valid is clear, for the rest of a frame after an abort, and while BIST runs.
 VTOTAL and VACTIVE take effect at the next frame start (line 0). VACTIVE must be at least 1 and VTOTAL at least VACTIVE + 5.
+A store frame shows black on every line beyond the last link frame's VACTIVE, because the store holds nothing for them.
 
 5 SPI Interface
 ===============
@@ -204,7 +205,11 @@ BIST_FAIL bits 0 to 5 are the frame store banks, 6 to 8 the red, green and blue 
 
 Each COMMAND bit acts once when written as 1. od_swap changes the active table set at the next frame acceptance. link_reset and
 core_reset hold their reset for 16 core cycles from the write. bist_start starts a BIST run and clears od_enable. A bist_start
-during a run is ignored and leaves od_enable as it is. od_swap and bist_start are ignored when they are written together with
+during a run is ignored and leaves od_enable as it is. Two od_swap commands before one acceptance change the set once.
+
+od_enable is sampled at each frame acceptance and holds for that frame, while od_bypass acts on every pixel from the cycle after
+its write. Overdrive applies only to lines that the previous link frame held, so after VACTIVE is raised the added lines pass
+unchanged for one frame. od_swap and bist_start are ignored when they are written together with
 core_reset or while a core reset is under way.
 
 6.3 Overdrive tables
