@@ -136,7 +136,8 @@ An abort clears store-valid, counts in ABORT_COUNT, shows the rest of the frame 
 
 The pixel path takes at most one pixel per cycle. The core pops a FIFO entry only when the line buffer has room for its pixels
 and for all pixels in flight, so nothing after the FIFO stalls. The path from the FIFO output to the line-buffer write takes 7
-core cycles, within the specification's limit of 10.
+core cycles, and 8 for the last pixel of every three entries, which waits one cycle behind the pixel before it. This is within
+the specification's limit of 10.
 
 .. table:: Pixel path
 
