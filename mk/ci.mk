@@ -13,11 +13,11 @@ ci: ci-bench synth place check-flow check-flow-faults eqcheck early \
 	@echo "ci: PASS"
 
 # ============================================================================
-# Bench on the RTL
+# Bench, coverage and mutants on the RTL
 # ============================================================================
 
 ci-bench:
-	signoff run $(SIGNOFF_TOP) --only lock,design,bench --out $(CI_BUILD)/bench
+	signoff run $(SIGNOFF_TOP) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/bench
 
 # ============================================================================
 # Synthesis
