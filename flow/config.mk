@@ -110,8 +110,10 @@ export CTS_MAX_SKEW           = 0.3
 export SETUP_SLACK_MARGIN     = 0.0
 export HOLD_SLACK_MARGIN      = 0.1
 
-# Ahead of each synchronizer's first stage, for hold in scan shift
-export SYNC_DELAY_CELL        = sg13g2_dlygate4sd3_1
+# Ahead of each register that captures across clock domains, for hold in
+# scan shift, where the crossing has this much setup slack (ns) to give
+export CROSSING_DELAY_CELL    = sg13g2_dlygate4sd3_1
+export CROSSING_DELAY_SLACK   = 3.0
 
 # ----------------------------------------------------------------------------
 # Routing

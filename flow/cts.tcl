@@ -87,14 +87,19 @@ estimate_parasitics -placement
 # Test clock taps
 # ----------------------------------------------------------------------------
 
-# Mean arrival at the clock pins of a clock's registers
+# Mean arrival at the clock pins of the registers that this clock alone
+# reaches. The registers behind a clock mux also count for core_clk, through
+# its test input, and are left out of its mean.
 proc mean_clock_arrival {clock} {
   set sum 0.0
-  set pins [all_registers -clock $clock -clock_pins]
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[lmap other [get_property $pin clocks] {get_property $other full_name}] eq [list $clock]} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
   }
-  return [expr {$sum / [llength $pins]}]
+  return [expr {$sum / $count}]
 }
 
 # The tree builder hangs each mux's test input on a leaf of the core tree,

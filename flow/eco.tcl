@@ -42,19 +42,28 @@ foreach port $link_ports {
   balance_port_window $port
 }
 
-# In shift, every tree runs on the scan clock and the synchronizers' first
-# stages capture from registers on other trees, with up to 0.3 ns of skew
-# between them. One delay cell ahead of each keeps their hold in shift. In
-# the functional modes these are crossings bounded by a maximum delay of a
-# whole period, so the cell costs nothing there.
-set sync_delays {}
-foreach pin [get_pins {*.sync_stage1*/D}] {
-  set name sync_delay_[llength $sync_delays]
-  lappend sync_delays [insert_buffer -buffer_cell $::env(SYNC_DELAY_CELL) -load_pins $pin \
+# In shift, every tree runs on the scan clock, and the registers that
+# capture across clock domains in the functional modes capture from another
+# tree, with up to 0.3 ns of skew. One delay cell ahead of each keeps their
+# hold in shift. Functionally these paths are crossings bounded by a whole
+# period, and only those with 3 ns to spare get a cell.
+set crossing_pins {}
+foreach {from to} {core_clk link_clk link_clk core_clk core_clk spi_sclk spi_sclk core_clk} {
+  foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1 -corner slow] {
+    if {[get_property $path slack] > $::env(CROSSING_DELAY_SLACK)} {
+      lappend crossing_pins [get_full_name [get_property $path endpoint]]
+    }
+  }
+}
+set crossing_delays {}
+foreach pin [lsort -unique $crossing_pins] {
+  set name crossing_delay_[llength $crossing_delays]
+  lappend crossing_delays [insert_buffer -buffer_cell $::env(CROSSING_DELAY_CELL) -load_pins [get_pins $pin] \
     -buffer_name $name -net_name ${name}_net]
 }
-set_dont_touch $sync_delays
-puts "eco: [llength $sync_delays] delay cells ahead of synchronizer first stages"
+set_dont_touch $crossing_delays
+puts "eco: [llength $crossing_delays] delay cells ahead of registers that capture across clock domains"
 
 detailed_placement
 check_placement -verbose

@@ -27,6 +27,13 @@ METALS = [
 SMALL_EDGE  = 1.0
 SMALL_SPACE = 0.6
 
+# Between the rails of a row of fill cells, Metal1 gets one bar a site
+# pitch apart, centred in the row. A grid of squares fits only rows that
+# happen to lie in its phase.
+ROW_HEIGHT   = 3.78
+ROW_BAR      = (1.0, 1.6)
+ROW_BAR_STEP = 1.6
+
 FILLER_DATATYPE = 22
 ACTIV           = 1
 ACTIV_EDGE      = 3.4
@@ -37,8 +44,10 @@ SEAL_MARGIN     = 2.0
 
 # Masters whose drawn view holds each layer. SRAMs use Metal1 to Metal4,
 # pads every layer, standard cells Metal1 and a few Metal2 shapes.
-MACRO_NAME = re.compile(r"^RM_IHPSG13_")
-PAD_NAME   = re.compile(r"^(sg13g2_IOPad|sg13g2_Filler|sg13g2_Corner|bondpad)")
+# Row fill cells hold only the rails on Metal1, so Metal1 fill goes between
+# their rails. Rows of fill cells alone stayed under the local Metal1
+# density of 25% where their outlines kept fill out.
+ROW_FILL_NAME = re.compile(r"^sg13g2_fill_")
 
 
 def um(layout, value):
@@ -77,6 +86,19 @@ def own_shapes(layout, top, layer, masters):
     return pya.Region(iterator)
 
 
+def master_shapes(layout, top, layer, masters):
+    """Shapes of a layer inside the given masters, where they stand."""
+    index = layout.find_layer(layer, 0)
+    region = pya.Region()
+    if index is None:
+        return region
+    own = {master: pya.Region(layout.cell(master).begin_shapes_rec(index)) for master in masters}
+    for instance in top.each_inst():
+        if instance.cell_index in own:
+            region.insert(own[instance.cell_index].transformed(instance.cplx_trans))
+    return region
+
+
 def fill_squares(layout, top, region, layer, edge, space, name):
     """Squares on a regular grid inside region, flattened into the top cell."""
     target = layout.layer(layer, FILLER_DATATYPE)
@@ -88,6 +110,26 @@ def fill_squares(layout, top, region, layer, edge, space, name):
     margin = pya.Vector(um(layout, space), um(layout, space))
     holder.fill_region(region, square.cell_index(), box, None, remaining, margin, None)
     # Flattening prunes the square cell, which no other cell uses
+    holder.flatten(True)
+    count = holder.shapes(target).size()
+    top.shapes(target).insert(holder.shapes(target))
+    layout.delete_cell(holder.cell_index())
+    return count, remaining
+
+
+def fill_rows(layout, top, region, layer, row_bottom):
+    """Bars centred in every row that region leaves free between the rails."""
+    target = layout.layer(layer, FILLER_DATATYPE)
+    holder = layout.create_cell("fill_rows")
+    bar = layout.create_cell("fill_rows_bar")
+    width, height = ROW_BAR
+    box = pya.Box(0, 0, um(layout, width), um(layout, height))
+    bar.shapes(target).insert(box)
+    origin = pya.Point(0, row_bottom + um(layout, (ROW_HEIGHT - height) / 2))
+    remaining = pya.Region()
+    margin = pya.Vector(um(layout, SMALL_SPACE), um(layout, SMALL_SPACE))
+    holder.fill_region(region, bar.cell_index(), box, pya.Vector(um(layout, ROW_BAR_STEP), 0),
+                       pya.Vector(0, um(layout, ROW_HEIGHT)), origin, remaining, margin, None)
     holder.flatten(True)
     count = holder.shapes(target).size()
     top.shapes(target).insert(holder.shapes(target))
@@ -114,16 +156,24 @@ def fill_layout(layout, top, seal_ring):
     every = outlines(layout, top, lambda cell: cell.cell_index() != seal_ring)
 
     # Metal and top metal
+    row_fill = {index for index in masters if ROW_FILL_NAME.match(layout.cell(index).name)}
+    row_bottom = min((instance.bbox().bottom for instance in top.each_inst()
+                      if instance.cell_index in row_fill), default=0)
     for name, layer, edge, space, keepout in METALS:
-        blocked = outlines(layout, top, lambda cell: layer in holds[cell.cell_index()])
+        blocked = outlines(layout, top, lambda cell: layer in holds[cell.cell_index()]
+                           and cell.cell_index() not in row_fill)
         blocked += own_shapes(layout, top, layer, masters)
+        blocked += master_shapes(layout, top, layer, row_fill)
         blocked = blocked.sized(um(layout, keepout))
         region = inside - blocked
         count, remaining = fill_squares(layout, top, region, layer, edge, space, name)
+        bars = 0
+        if layer == METALS[0][1] and row_fill:
+            bars, remaining = fill_rows(layout, top, remaining, layer, row_bottom)
         small = 0
         if name.startswith("Metal"):
             small, _ = fill_squares(layout, top, remaining, layer, SMALL_EDGE, SMALL_SPACE, f"{name}_small")
-        print(f"fill: {name:<9} {count} squares of {edge} um, {small} of {SMALL_EDGE} um")
+        print(f"fill: {name:<9} {count} squares of {edge} um, {bars} bars in rows, {small} squares of {SMALL_EDGE} um")
 
     # Activ goes only where no cell stands, clear of its wells and devices
     region = inside - every.sized(um(layout, ACTIV_KEEPOUT))

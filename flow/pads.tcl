@@ -152,3 +152,27 @@ place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 -$::env(IO_BONDPAD
   [lmap wrapper [array names pad_cell] {set pad_cell($wrapper)}]
 
 remove_io_rows
+
+# ----------------------------------------------------------------------------
+# Signal ports
+# ----------------------------------------------------------------------------
+
+# The ports sit on the bond pads, whose stack holds every metal from Metal2
+# to TopMetal2. A signal port's pin is drawn on the top signal layer, so
+# that no signal net has a shape on the layers of the grid.
+set port_layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $pin $port_layer {*}$box
+    }
+    $pin setPlacementStatus $status
+  }
+}
