@@ -61,6 +61,7 @@ module tcon_link_model (
   int     credit_overflows = 0;
   bit     verbose = 0;
   int     max_credits = 0;
+  bit     holding = 0;
   event   rclk_stopped;
 
   always @(posedge link_rclk) begin
@@ -74,7 +75,7 @@ module tcon_link_model (
   // ==========================================================================
 
   function automatic int send_frame(int kind, logic [31:0] seed, bit invert, int lines, int crc_error_line = -1,
-                                    bit after_stop = 0, int lead_control = -1);
+                                    bit after_stop = 0, int lead_control = -1, int hold_line = -1);
     link_frame_t frame;
     frame.id             = next_id;
     frame.kind           = kind;
@@ -84,12 +85,19 @@ module tcon_link_model (
     frame.crc_error_line = crc_error_line;
     frame.after_stop     = after_stop;
     frame.lead_control   = lead_control;
+    frame.hold_line      = hold_line;
     frame.aborted        = 0;
     frame.link_cycles    = 0;
     frame.stalls         = 0;
     next_id++;
     frame_queue.push_back(frame);
     return frame.id;
+  endfunction
+
+  // The receiver waits before the first data word of its hold line until the bench lets it go on
+  function automatic void release_hold();
+    current.hold_line = -1;
+    holding           = 0;
   endfunction
 
   function automatic bit busy();
@@ -154,6 +162,7 @@ module tcon_link_model (
         $display("NOTE %0t link: link_rclk stopped, credits cleared", $time);
       credits   = 0;
       in_flight = 0;
+      holding   = 0;
       foreach (pipeline[i])
         pipeline[i] = 0;
       if (state != IDLE) begin
@@ -194,7 +203,12 @@ module tcon_link_model (
       end
 
       DATA: begin
-        if (credits > 0) begin
+        if (word == 0 && line == current.hold_line) begin
+          if (!holding && verbose)
+            $display("NOTE %0t link: frame %0d held before line %0d with %0d credits", $time, current.id, line,
+                     credits);
+          holding = 1;
+        end else if (credits > 0) begin
           int x;
           credits--;
           x = 2 * (word / 3);

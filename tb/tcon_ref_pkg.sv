@@ -35,6 +35,7 @@ package tcon_ref_pkg;
     int          crc_error_line;
     bit          after_stop;
     int          lead_control;
+    int          hold_line;
     bit          aborted;
     longint      link_cycles;
     int          stalls;
