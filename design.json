@@ -79,7 +79,8 @@
       "+test=reset_pin",
       "+test=self_refresh",
       "+test=spi",
-      "+test=errors"
+      "+test=errors",
+      "+test=abort"
     ]
   },
   "spec": "doc/spec.rst",

@@ -158,6 +158,7 @@ module tcon_tb;
   int          link_frames_shown = 0;
   int          store_frames_shown = 0;
   int          blacked_frames = 0;
+  int          blacked_line = -1;
   int          lines_checked = 0;
   int          checked_line = -1;
   bit          expect_input_shown = 0;
@@ -247,6 +248,7 @@ module tcon_tb;
     if (tolerant_frames > 0)
       tolerant_frames--;
     frame_blacked = 0;
+    blacked_line  = -1;
     if (newest >= 0) begin
       shown         = LINK_FRAME;
       shown_frame   = u_link.started[newest];
@@ -255,7 +257,11 @@ module tcon_tb;
       if (first_link_frame == 0)
         first_link_frame = frames_checked;
       model.accept_link_frame();
-      if (shown_frame.lines != u_panel.vactive)
+
+      // A frame with fewer lines than VACTIVE is aborted by the next FRAME_START or by underrun
+      if (shown_frame.lines < u_panel.vactive)
+        frame_tolerant = 1;
+      else if (shown_frame.lines != u_panel.vactive)
         error($sformatf("link frame %0d has %0d lines but the panel shows %0d", shown_frame.id, shown_frame.lines,
                         u_panel.vactive));
     end else begin
@@ -309,8 +315,11 @@ module tcon_tb;
                             got));
         end
       end else if (got !== expected) begin
-        if (frame_tolerant && got === 24'h0)
+        if (frame_tolerant && got === 24'h0) begin
+          if (!frame_blacked)
+            blacked_line = y;
           frame_blacked = 1;
+        end
         else begin
           mismatches++;
           if (mismatches <= 3)
@@ -344,6 +353,39 @@ module tcon_tb;
     check_line();
     -> line_checked;
   end
+
+  // ==========================================================================
+  // Returned clock stops
+  // ==========================================================================
+
+  real rclk_last_fall = 0.0;
+  real rclk_low_time = 0.0;
+  int  rclk_stops = 0;
+
+  always @(negedge link_rclk)
+    rclk_last_fall = $realtime;
+
+  // A low time of more than 4 link periods is a stop, which the receiver sees
+  always @(posedge link_rclk)
+    if (rclk_last_fall > 0.0 && $realtime - rclk_last_fall > 4.0 * link_period) begin
+      rclk_low_time = $realtime - rclk_last_fall;
+      rclk_stops++;
+    end
+
+  // After a FIFO reset of the given length, link_rclk stays low for 16 more link cycles
+  task automatic check_rclk_stop(string what, int stops_before, real reset_ns);
+    real minimum;
+    minimum = reset_ns + 16.0 * link_period;
+    expect_within(20.0, $sformatf("link_rclk to run again after the %s", what));
+    while (rclk_stops <= stops_before)
+      @(posedge link_clk);
+    end_of_wait();
+    if (rclk_stops != stops_before + 1)
+      error($sformatf("link_rclk stopped %0d times for one %s", rclk_stops - stops_before, what));
+    if (rclk_low_time < minimum)
+      error($sformatf("link_rclk low for %0.1f ns after the %s, at least %0.1f ns expected", rclk_low_time, what,
+                      minimum));
+  endtask
 
   // ==========================================================================
   // Register access
@@ -463,6 +505,15 @@ module tcon_tb;
       error($sformatf("bench fault: the %s readback overlapped the end of the next link frame", what));
   endtask
 
+  // Histogram of a whole link frame as the receiver sends it
+  function automatic void frame_histogram(int kind, logic [31:0] seed, int lines, output int counts [HIST_WORDS]);
+    foreach (counts[i])
+      counts[i] = 0;
+    for (int y = 0; y < lines; y++)
+      for (int x = 0; x < WIDTH; x++)
+        counts[zone_of(x, y) * BINS + bin_of(image_pixel(kind, seed, x, y))]++;
+  endfunction
+
   task automatic check_levels(string what);
     for (int z = 0; z < ZONES; z++)
       reg_expect(REG_PERCENTILE + 15'(z), 16'(model.levels[z]), $sformatf("%s percentile of zone %0d", what, z));
@@ -505,14 +556,16 @@ module tcon_tb;
   // A core reset restarts the panel on line VACTIVE of the registers, which skips the reset frame's blanking
   task automatic start_small(int vactive, int vtotal);
     int clears;
+    int stops;
     set_geometry(vactive, vtotal);
     clears = u_link.clears;
+    stops  = rclk_stops;
     u_panel.stop();
     u_spi.write(REG_COMMAND, CMD_CORE_RESET);
     expect_within(20.0, "link_rclk to stop and restart");
     while (u_link.clears <= clears || u_link.stopped)
       @(posedge link_clk);
-    end_of_wait();
+    check_rclk_stop("core reset", stops, 16.0 * core_period);
     checked_line   = -1;
     u_panel.start();
   endtask
@@ -653,19 +706,37 @@ module tcon_tb;
   task automatic run_bist();
     int          frame [5];
     logic [15:0] status;
+    int          counts [HIST_WORDS];
+    int          word;
     chip_reset();
     frame[0] = u_link.send_frame(MIXED, 32'd2, 0, 4, -1, 1);
     frame[1] = u_link.send_frame(MIXED, 32'd3, 0, 4);
     start_small(4, 9);
     wait_shown(frame[0]);
 
-    // Overdrive enabled once the frame's last line has passed the pixel path, so BIST must clear it
+    // Frame 1 has been written in full by its line 2, so its histogram is the finished half. A word is read
+    // with the next one also non-zero, which HIST_DATA then holds.
     wait_line(2);
+    frame_histogram(MIXED, 32'd3, 4, counts);
+    word = 0;
+    for (int i = 1; i < HIST_WORDS - 1; i++)
+      if ((counts[i] < counts[i + 1] ? counts[i] : counts[i + 1])
+          > (counts[word] < counts[word + 1] ? counts[word] : counts[word + 1]))
+        word = i;
+    u_spi.write(REG_HIST_INDEX, 16'(word));
+    reg_expect(REG_HIST_DATA, 16'(counts[word]), "histogram word before BIST");
+
+    // Overdrive enabled once the frame's last line has passed the pixel path, so BIST must clear it
     reg_write(REG_CONTROL, 16'h0003);
     tolerate(1);
     reg_write(REG_COMMAND, CMD_BIST_START);
     model.bist();
     reg_expect(REG_STATUS, 16'h0004, "status while BIST runs", 16'h001C);
+
+    // A fetch during BIST returns 0, with hist_valid clear
+    u_spi.write(REG_HIST_INDEX, 16'(word + 1));
+    reg_expect(REG_STATUS, 16'h0084, "histogram fetch during BIST", 16'h00C0);
+    reg_expect(REG_HIST_DATA, 16'h0000, "histogram word during BIST");
 
     // Power window inside the March, which runs 20,489 core cycles (241 us) from its start
     $display("FIGURE bist_window_start_ns %0d", longint'($realtime));
@@ -709,6 +780,7 @@ module tcon_tb;
   task automatic run_reset(string which);
     int frame [3];
     int clears;
+    int stops;
     chip_reset();
     frame[0] = u_link.send_frame(MIXED, 32'd6, 0, 4, -1, 1);
     frame[1] = u_link.send_frame(MIXED, 32'd7, 0, 4);
@@ -721,6 +793,7 @@ module tcon_tb;
     frame[2] = u_link.send_frame(MIXED, 32'd8, 1, 4, -1, 1);
     clears = u_link.clears;
     wait_mid_burst(2);
+    stops = rclk_stops;
     $display("NOTE %s reset requested at line %0d word %0d of frame %0d", which, u_link.line, u_link.word,
              u_link.current.id);
 
@@ -737,6 +810,7 @@ module tcon_tb;
             error("link_credit or link_rclk not low during the link reset");
         end
       join
+      check_rclk_stop("link reset", stops, 16.0 * core_period);
     end else if (which == "core") begin
       // The panel restarts its timing, so the monitor takes it up again at the next frame
       u_panel.stop();
@@ -749,6 +823,7 @@ module tcon_tb;
           check_outputs_low("core reset", 0);
         end
       join
+      check_rclk_stop("core reset", stops, 16.0 * core_period);
       checked_line = -1;
       model.abort_link_frame();
       u_panel.start();
@@ -769,6 +844,7 @@ module tcon_tb;
       set_geometry(4, 9);
       reg_expect(REG_CONTROL, 16'h0002, "CONTROL after chip reset");
       check_first_frame_after_reset();
+      check_rclk_stop("chip reset", stops, 300.0);
     end
 
     // The restarted frame is shown, and after a link reset the store shows it
@@ -792,6 +868,65 @@ module tcon_tb;
     end else
       reg_expect(REG_FRAME_COUNT, 16'd1, "accepted frames since reset");
     reg_expect(REG_STATUS, 16'h0001, "status after recovery", 16'h0305);
+    end_checks();
+  endtask
+
+  // Underrun while the receiver pauses in a frame, whose rest is then discarded, and a short frame cut off by the
+  // next FRAME_START with words of that frame waiting behind it
+  task automatic run_abort();
+    int frame [4];
+    chip_reset();
+    frame[0] = u_link.send_frame(MIXED, 32'd11, 0, 4, -1, 1, -1, 1);
+    start_small(4, 9);
+
+    // The receiver holds before line 1 with its credits, so line 1 underruns and the frame turns black there
+    while (last_shown_id != frame[0])
+      wait_line(0, 2000.0);
+    tolerate(1);
+    wait_line(1, 200.0);
+    if (!u_link.holding)
+      error("bench fault: the receiver was not held before line 1");
+    if (blacked_line != 1)
+      error($sformatf("the held frame turned black at line %0d, not at the underrun in line 1", blacked_line));
+    reg_expect(REG_ABORT_COUNT, 16'd1, "aborts after the underrun");
+    reg_expect(REG_FRAME_COUNT, 16'd1, "accepted frames after the underrun");
+
+    // The rest of the frame is discarded with its credits returned. The next FRAME_START comes only after the
+    // last discarded word has left the FIFO, and the frame it starts is accepted.
+    u_link.release_hold();
+    wait_link_idle(200.0);
+    frame[1] = u_link.send_frame(MIXED, 32'd12, 0, 4);
+    frame[2] = u_link.send_frame(MIXED, 32'd13, 0, 2);
+    wait_shown(frame[1], 2000.0);
+    if (last_completed_id != frame[1])
+      error("the frame after the discarded one did not complete");
+    if (blacked_frames != 1)
+      error($sformatf("%0d frames turned black, expected the held one", blacked_frames));
+    reg_expect(REG_ABORT_COUNT, 16'd1, "aborts after the discarded frame");
+
+    // Two lines of four. Once line 0 is shown the receiver holds the credits of line 2 and spends them on
+    // the next frame behind its FRAME_START, which cuts this frame off and is then popped in a burst.
+    while (last_shown_id != frame[2])
+      wait_line(0, 2000.0);
+    expect_within(20.0, "credits of line 2 at the receiver");
+    while (u_link.credits < 2 * 31)
+      @(posedge link_clk);
+    end_of_wait();
+    frame[3] = u_link.send_frame(MIXED, 32'd14, 0, 4);
+    wait_shown(frame[3], 2000.0);
+    if (last_completed_id != frame[3])
+      error("the frame sent behind the cut-off frame did not complete");
+    if (blacked_frames != 2)
+      error($sformatf("%0d frames turned black, expected the held and the cut-off frames", blacked_frames));
+
+    // The store shows the last frame
+    wait_frames(1, 2000.0);
+    if (shown != STORE_FRAME)
+      error("no store frame after the last link frame");
+    reg_expect(REG_ABORT_COUNT, 16'd2, "aborted frames");
+    reg_expect(REG_FRAME_COUNT, 16'd4, "accepted frames");
+    reg_expect(REG_FRAMING_ERRORS, 16'd0, "framing errors");
+    reg_expect(REG_STATUS, 16'h0001, "status in self-refresh", 16'h0003);
     end_checks();
   endtask
 
@@ -892,11 +1027,16 @@ module tcon_tb;
     while (last_shown_id != frame[2])
       wait_line(0);
     set_geometry(4, 9);
-    load_cells_for(FLAT, 32'h2C160B, 0, BIN_RUNS, 32'd5, 0, 4, 32'd105, 0);
+    load_cells_for(FLAT, 32'h0B2C16, 0, BIN_RUNS, 32'd5, 0, 4, 32'd105, 0);
     reg_write(REG_COMMAND, CMD_OD_SWAP);
+
+    // Red below 16 reads the table's first row of cells, whose SPI addresses differ from the registers' only in
+    // the page bits, so register accesses after the load must leave the cells alone
+    reg_expect(REG_VTOTAL, 16'd9, "VTOTAL after the table load");
+    reg_expect(REG_VACTIVE, 16'd4, "VACTIVE after the table load");
     wait_past_line(frame[2], 2);
     reg_write(REG_CONTROL, 16'h0001);
-    frame[3] = u_link.send_frame(FLAT, 32'h2C160B, 0, 4);
+    frame[3] = u_link.send_frame(FLAT, 32'h0B2C16, 0, 4);
 
     // The finished histogram while the next link frame counts
     wait_shown(frame[2]);
@@ -978,6 +1118,7 @@ module tcon_tb;
       "reset_core":   run_reset("core");
       "reset_pin":    run_reset("pin");
       "self_refresh": run_self_refresh();
+      "abort":        run_abort();
       "spi":          run_spi();
       "errors":       run_errors();
       default:        error($sformatf("unknown test %s", test_name));
