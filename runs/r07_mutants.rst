@@ -1,0 +1,124 @@
+=====================================================
+R07 Mutant Survivors
+=====================================================
+
+1 Run
+=====
+
+``signoff run signoff/tcon_top.toml --only mutants`` caught 24 of 30 mutants drawn over all modules, below the bar of 26, and
+15 of 20 in control logic (bar 14). Eleven survived:
+
+.. code-block:: text
+
+   survivor 7 (all): rtl/reg_file_reset_timer.sv:21: the value after 'end else if (request) begin' stuck at 0
+   survivor 8 (all): rtl/frame_control.sv:171: 'entries_granted < frame_entries' inverted
+   survivor 9 (all): rtl/link_fifo.sv:144: bit 0 of a constant inverted in 'read_pointer + PTR_BITS'(1)'
+   survivor 16 (all): rtl/spi_slave.sv:74: u_core.u_spi_slave.req_write is never reset
+   survivor 23 (all): rtl/cells/tcon_reset_sync.sv:15: u_core.u_clock_reset.u_reg_reset_sync.release_stage2 is never reset
+   survivor 28 (all): rtl/reg_file_counter.sv:15: bit 1 of a constant inverted in 'count != '1'
+   survivor 93 (control): rtl/frame_control.sv:447: u_core.u_frame_control.scan_left is never reset
+   survivor 94 (control): rtl/dimming.sv:253: 'readback_pending && bist_active' inverted
+   survivor 95 (control): rtl/frame_encoder.sv:252: 'step_run && step_phase == 3'd7' stuck at 1
+   survivor 99 (control): rtl/mbist.sv:86: the case match for 'if (start) begin' stuck at 0
+   survivor 103 (control): rtl/reg_file.sv:142: bit 0 of a constant inverted in 'EXECUTE: begin'
+
+2 Diagnosis
+===========
+
+The bench never measured how long ``link_rclk`` stays stopped, so a soft reset of 2 cycles instead of 16 (7) passed. No run
+let the receiver pause inside a frame, so the discard state after an underrun never returned a credit (8) and never emptied the
+FIFO just before a FRAME_START (9). No run popped a backlog, which is the only case in which groups reach the encoder 8 cycles
+apart, so a tag and base taken from the next group (95) were never seen. Mutant 103 keeps the table write request asserted
+after the first table write, so that every later register access writes its own data into the inactive table set. The
+addresses of the registers fall on the table's first row of cells (current red below 16), which no overdriven frame used.
+
+3 Tests Added
+=============
+
+The tests below were added to the testbench, each derived from the interface specification or the protocol models.
+
+.. table:: Added tests
+
+   ==================  ============================================================================  ===========
+   Run                 Test                                                                          Mutants
+   ==================  ============================================================================  ===========
+   every run           ``link_rclk`` low for at least 16 core plus 16 link cycles after each core     7
+                       soft reset, also after each link soft reset and, with the pad's low time,
+                       after ``rst_n``
+   ``abort`` (new)     models test (b): the receiver holds before line 1, line 1 underruns and the    8, 9
+                       frame turns black there, ABORT_COUNT and FRAME_COUNT rise by one, the rest
+                       of the frame is discarded with its credits returned, and a FRAME_START sent
+                       after the FIFO has emptied starts a frame that is shown
+   ``abort`` (new)     a frame of 2 of 4 lines, cut off by the next FRAME_START, which the receiver   95
+                       sends with 62 credits in hand, so 31 entries wait behind it and are popped
+                       in a burst after acceptance; the store frame after it is checked
+   ``bist``            a histogram word read before BIST, then a fetch during BIST, which returns     (94)
+                       0 with hist_valid clear and hist_ready set
+   ``spi``             the overdriven frame without bypass uses red below 16, and the geometry is     103
+                       read back between the table load and the swap
+   ==================  ============================================================================  ===========
+
+The link receiver model takes a hold line for each frame, before whose first data word it waits until the bench releases it.
+A frame with fewer lines than VACTIVE is now expected to turn black once, instead of failing the check of its line count.
+Every added check passes on the RTL, in the simulator and in Verilator, so no RTL failure was found.
+
+4 Result
+========
+
+The same command, run again with the new bench, gave the following report lines.
+
+.. code-block:: text
+
+   all pass 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control pass 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+   pending/* fail nothing fails under the pending row tcon_top:mutants: remove the row
+
+Mutants 7, 8, 9, 95 and 103 are caught, by the runs ``reset_link``, ``abort`` (8, 9, 95) and ``spi``. In a first version of
+the run the next frame was queued at once, so its FRAME_START followed the discarded words closely and mutant 9 passed. The
+mutant shows only when the FIFO runs empty in the discard state and the next entry is a FRAME_START, which the extra pop then
+skips, so the run queues that frame once the receiver has sent the whole discarded frame.
+
+The pending row ``tcon_top:mutants`` in ``signoff/pending`` now fails because nothing fails under it, and must be removed.
+
+.. table:: Mutant check before and after
+
+   ===========================  ==============  ==============
+   Figure                       Before          After
+   ===========================  ==============  ==============
+   All modules (bar 26 of 30)   24 of 30        27 of 30
+   Control logic (bar 14)       15 of 20        17 of 20
+   Bench runs                   8               9
+   Verilator, all runs          28.7 s          35.8 s
+   Verilator, workload run      16.1 s          20.5 s
+   Verilator, other runs        12.6 s          15.3 s
+   ===========================  ==============  ==============
+
+The Verilator times are those of ``make bench-verilator`` on a shared machine, whose load moved the unchanged workload run by
+4 s between the two measurements. The ``abort`` run takes 1.7 s. In the simulator the nine runs take 99 s in all, 6.2 s of it
+for ``abort``.
+
+5 Not Shown
+============
+
+Six survivors cannot be shown at the ports by a bench run within its budget.
+
+.. table:: Survivors left
+
+   ======  ===============================================================================================================
+   Mutant  Reason
+   ======  ===============================================================================================================
+   16      ``req_write`` is read by the register file only together with a request toggle, and every transfer that
+           toggles the request also loads it. After ``rst_n`` both toggles are 0, so the stale value is never taken.
+   23      The register file takes ``rst_n`` one core cycle late. Every unit that reads its outputs, and the SPI slave,
+           is held in reset by the pad directly over that cycle, and the release is unchanged.
+   28      ABORT_COUNT saturates at 65,533 instead of 65,535. Reaching it needs 65,533 aborted frames, at least
+           24 s of simulated time.
+   93      After a core reset the leftover self-refresh writes put black into the first pixels of half 0 of the line
+           buffer. Store frames are black until a link frame completes, and every line is written in full before it
+           is shown, so these pixels are never displayed.
+   94      The inverted branch only keeps ``rd_data`` during a fetch that meets BIST, but the register file issues a
+           fetch at least two cycles after the previous answer, and the mutant clears ``rd_data`` in every idle
+           cycle, so the answer is 0 in both designs. The specification's test of that case was added anyway.
+   99      The fail map is then cleared only by ``rst_n``, not at each start, which shows only after a failing BIST
+           run. The kit's SRAM models never fail, and the bench may not plant a fault inside the design.
+   ======  ===============================================================================================================
