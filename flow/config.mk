@@ -69,6 +69,9 @@ export CODEC_CHANNEL      = 300
 export BANK_CORRIDOR      = 120
 export MACRO_PLACE_HALO   = 20 20
 
+# Highest cell density (%) in the strips beside the bank rows
+export BANK_STRIP_DENSITY = 40
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

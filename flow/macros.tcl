@@ -112,6 +112,15 @@ foreach row {lower_box upper_box} {
   }
 }
 
+# The strips between the core edge and the bank rows carry the only
+# vertical tracks from the codec channel to the north and south regions
+# there. Logic may fill them only partly, because the link FIFO beside the
+# channel's west end overflowed the strip's Metal2 at bank 3's corner.
+foreach {left right} [list $core_left $bank_row_left $bank_row_right $core_right] {
+  create_blockage -region [list $left [lindex $lower_box(0) 1] $right [lindex $upper_box(0) 3]] \
+    -max_density $::env(BANK_STRIP_DENSITY)
+}
+
 foreach inst [concat $banks $tables $histogram $line_buffer] {
   set box [$inst getBBox]
   puts [format "macros: %-60s %-3s %9.2f %9.2f" [$inst getName] [$inst getOrient] \
