@@ -108,13 +108,13 @@ run of the top-level testbench, and ``unit:NAME`` a unit testbench.
      - serious
      - FRAME_START needs no credit and one FIFO entry is kept free for it. Pixel credits are granted only after acceptance, line
        by line.
-     - credit model; receiver model in the bench that never sends a data word without a credit
+     - credit model; receiver model in the bench that never sends a data word without a credit; ``bench:abort``
    * - S2
      - After an aborted frame, leftover words at the FIFO head could block every later FRAME_START.
      - serious
      - The abort causes are defined, and outside an accepted link frame every data entry at the head is popped and discarded,
        with its credits returned without pacing.
-     - credit model; ``bench:errors`` framing error case
+     - credit model; ``bench:abort`` underrun with the receiver paused, the rest of the frame discarded
    * - S3
      - A synchronizer on the SPI reset swallowed the first clock edges of the first transfer after reset.
      - serious

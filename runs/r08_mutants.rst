@@ -1,5 +1,5 @@
 =====================================================
-R07 Mutant Survivors
+R08 Mutant Survivors
 =====================================================
 
 1 Run
