@@ -1,0 +1,46 @@
+====
+Runs
+====
+
+Each run that decided something is listed below, with its record. Slack is at the slow corner in the functional mode, and hold
+is the worse of the slow and fast corners. Up to placement the clocks are ideal, from the clock tree on they are propagated, and
+from routing on the wires are extracted with the platform's rules. Cell area is the standard cells' area with repair buffers,
+without macros, pads and fill. Runs marked with a commit and a tilde were made from the work tree just ahead of that commit.
+
+.. table:: Runs
+
+   ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
+   Run     Commit      Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow    DRC        Cell (um2)
+   ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
+   R01     7a9164b     synthesis           -4.85      -365.29    -          -           -          543,298
+   R02     82a071a     placement           -1.45      -1.81      -0.57      -           -          675,372
+   R03a    1243ee2~    clock tree          +0.01      0          -1.23      -           -          710,430
+   R03b    1243ee2~    clock tree          +0.04      0          +0.10      -           -          709,552
+   R04a    1243ee2~    global route        +0.24      0          +0.10      75          -          -
+   R04b    1243ee2~    detailed route      -1.91      -23.84     +0.06      0           0          716,011
+   R05a    1243ee2~    ECO                 -1.93      -10.50     +0.11      0           0          729,055
+   R05b    1243ee2     ECO                 +0.05      0          +0.11      0           0          726,224
+   R06     8ecc806     ECO, GDS            +0.15      0          +0.11      0           0          730,171
+   R07     8ecc806     sign-off            met        0          met        0           see R07    730,171
+   R08     e448c1d     ECO, GDS            +0.05      0          +0.11      0           0          730,232
+   ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
+
+R01 is the synthesis estimate with ideal clocks and wires by fan-out. R03a traced the core tree through the test clock muxes,
+and R04a was placed without the routability option. R07 gives sign-off's own figures for the functional and BIST modes at all
+three corners, and R08 is the layout rebuilt from the RTL of commit d11968f with the fixes that followed R07. The DRC column counts the router's own violations. The deck's count is in
+the sign-off record.
+
+.. table:: Records
+
+   ======  ============================================
+   Run     Record
+   ======  ============================================
+   R01     ``r01_sizing.rst``
+   R02     ``r02_first_placement.rst``
+   R03     ``r03_clock_trees.rst``
+   R04     ``r04_global_route.rst``
+   R05     ``r05_routed_timing.rst``
+   R06     ``r06_shift_mode.rst``
+   R07     ``r07_first_signoff.rst``
+   R08     ``r07_first_signoff.rst``, section 4
+   ======  ============================================
