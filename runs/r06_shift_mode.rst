@@ -38,27 +38,29 @@ no functional slack.
 .. table:: Shift mode in the flow's own timing, extracted
 
    ========================================  ==============  ==============  ==============
-   Figure                                    R05 layout      Taps, 23 cells  Final
+   Figure                                    R05 layout      R07 layout      R07b layout
    ========================================  ==============  ==============  ==============
-   Clock skew over all trees                 5.44 ns         3.55 ns         3.68 ns
-   Hold endpoints missing, slow              56              26              26
-   Hold endpoints missing, fast              56              0               25
-   Worst hold, link input (slow)             -2.96 ns        -1.03 ns        -1.76 ns
+   Clock skew over all trees                 5.44 ns         3.55 ns         3.71 ns
+   Hold endpoints missing, slow              56              26              0
+   Hold endpoints missing, fast              56              0               0
+   Worst hold, link input (slow)             -2.96 ns        -1.03 ns        +0.01 ns
    Worst hold, other crossing                -0.85 ns        met             met
-   link_rclk output setup (slow)             -4.58 ns        -2.71 ns        -3.41 ns
-   Functional setup, hold                    +0.05, +0.11    +0.15, +0.11    +0.09, +0.11
+   link_rclk output setup (slow)             -4.58 ns        -2.71 ns        -2.59 ns
+   Functional setup, hold                    +0.05, +0.11    +0.15, +0.11    +0.05, +0.11
    ========================================  ==============  ==============  ==============
 
-The middle column is the layout of the full sign-off run (R07). The last column is rebuilt from the RTL of commit d11968f with
-the corrected mean, which places the link tree later in shift and moves the link inputs further from hold there.
+The R07 layout was checked in the full sign-off run, with the first version of the taps and delay cells ahead of the
+synchronizers alone. R07b is rebuilt from the RTL of commit d11968f with the corrected mean, the delay cells ahead of every
+crossing and the density cap of R07, section 4. On the same script without that cap, the link tree came later in shift and the
+link inputs missed hold there by up to 1.76 ns, so their margin in shift depends on where the tap lands.
 
 4 Open
 ======
 
-The 26 remaining hold misses are the data inputs of the 18 link capture registers and the scan-data inputs of the 8 chain heads,
-all fed from the link pads. They need 1 to 2 ns more delay at the slow corner, while the functional link window leaves about
-0.5 ns of setup slack. The register's scan-data input is timed against the 8.1 ns link budget in the functional mode and
-against the tester's 1.0 ns hold in shift, and its data input is timed in shift although it takes nothing there, so no delay
-meets both modes. The constraints need an exception for each of these, which lies outside the layout. The falling edge of
-``link_rclk`` in shift is timed against the 10 ns tester budget on the next rising edge, and misses by the pad's delay. Sign-off
-passed that output on the R07 layout, with its own extraction.
+The link inputs are timed against the 8.1 ns link budget in the functional mode and against the tester's 1.0 ns hold in shift,
+which differ by about 3 ns at the clock pins. The register's scan-data input from the pad is a real shift path, but its data
+input takes nothing in shift and is timed there all the same. On R07b both meet by 0.01 ns and more, a margin that a move of the
+test clock tap can take away (up to 1.76 ns short on a neighbouring build), and no delay meets both modes with margin. The
+constraints need an exception for the data inputs of the link capture registers in shift, which lies outside the layout. The
+falling edge of ``link_rclk`` in shift is timed against the 10 ns tester budget on the next rising edge and misses in the flow's
+timing by the pad's delay. Sign-off passed that output on the R07 layout, with its own extraction.
