@@ -167,11 +167,11 @@ working tree and not to a committed flow.
      - RTL, synthesized netlist
      - ``44e52e2``
    * - Scan shift
-     - chains of 772 to 777 flops, chain 3 wrong in 102 of 201 bits
+     - chains of 771 to 777 flops, every bit right, 977 shifts
      - all right
-     - fail
+     - pass
      - ``6_final.odb``
-     - ``50fe9ad``
+     - ``6916d08``
    * - Latency
      - 8 cycles (least 7, mean 7.25) over 96,000 pixels
      - 10 cycles
@@ -179,17 +179,17 @@ working tree and not to a committed flow.
      - RTL
      - ``44e52e2``
    * - Clock tree
-     - ``core_clk`` skew 0.315 ns
+     - ``core_clk`` skew 0.542 ns
      - 0.6 ns
      - pass
      - ``6_final.odb``, extracted
-     - ``50fe9ad``
+     - ``6916d08``
    * - Clock tree
-     - ``link_clk`` insertion 4.407 ns
+     - ``link_clk`` insertion 5.469 ns
      - 3.5 ns
      - fail
      - ``6_final.odb``, extracted
-     - ``50fe9ad``
+     - ``6916d08``
    * - Power workload
      - workload 25.10 mW, BIST 82.98 mW (core, typical corner)
      - named run heavier
@@ -199,15 +199,15 @@ working tree and not to a committed flow.
 
 Every planted fault failed its check as the table in section 4 states, at the same commits.
 
-Chain 3 fails because it passes through the SPI slave's transfer registers (``clocks_seen``, ``miso_shift``), whose
-asynchronous reset is ``spi_cs_n`` high. Test mode does not bypass that reset, so with ``spi_cs_n`` idle the 22 registers are
-held at 0 during shift. With ``spi_cs_n`` held low every chain shifts. Either the reset is bypassed in test mode, as the reset
-synchronizers are, or the tester must hold ``spi_cs_n`` low in shift and the interface specification must say so.
+At commit 50fe9ad chain 3 failed in 102 of 201 bits, because it passes through the SPI slave's transfer registers, whose
+asynchronous reset is ``spi_cs_n`` high and was not bypassed in test mode. The reset is now bypassed in test mode (commit
+d11968f), and every chain of the layout rebuilt from that RTL shifts.
 
-The link clock insertion delay runs from 3.72 ns to 4.41 ns at the link registers with parasitics extracted from the routed
-wires, against 2.57 ns with the placement estimate on the same database. The core clock reaches its sinks between 5.98 ns and
-6.30 ns, and 0.94 ns apart if the early derate is applied to the shared trunk as well.
+The link clock insertion delay is 4.71 ns at the earliest link register and 5.47 ns at the latest, with parasitics extracted
+from the routed wires, on the layout of run R08 in the run table. At commit 50fe9ad it was 3.72 to 4.41 ns. The miss is open.
+The core clock skew of 0.542 ns rose from 0.315 ns on the same rebuild, and is 1.10 ns if the early derate is applied to the
+shared trunk as well.
 
-BIST takes 3.3 times the core power of the workload, as the specification expects, but the sign-off configuration names the
-workload run under ``[power]``. Each run ends with its window, so the bench's own verdict on this netlist is not part of the
+BIST takes 3.3 times the core power of the workload, as the specification expects. The power workload in ``[power]`` is now
+the BIST run (commit 1f2afd1), and the check has not been run again since. Each run ends with its window, so the bench's own verdict on this netlist is not part of the
 figures.
