@@ -1,6 +1,6 @@
-=====================================================
-R08 Mutant Survivors
-=====================================================
+================
+Mutant Survivors
+================
 
 1 Run
 =====
