@@ -204,7 +204,7 @@ asynchronous reset is ``spi_cs_n`` high and was not bypassed in test mode. The r
 d11968f), and every chain of the layout rebuilt from that RTL shifts.
 
 The link clock insertion delay is 4.71 ns at the earliest link register and 5.47 ns at the latest, with parasitics extracted
-from the routed wires, on the layout of run R08 in the run table. At commit 50fe9ad it was 3.72 to 4.41 ns. The miss is open.
+from the routed wires, on the layout of run R07b in the run table. At commit 50fe9ad it was 3.72 to 4.41 ns. The miss is open.
 The core clock skew of 0.542 ns rose from 0.315 ns on the same rebuild, and is 1.10 ns if the early derate is applied to the
 shared trunk as well.
 

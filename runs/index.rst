@@ -43,5 +43,5 @@ counts the router's own violations. The deck's count is in the sign-off record.
    R06     ``r06_shift_mode.rst``
    R07     ``r07_first_signoff.rst``
    R07b    ``r07_first_signoff.rst``, section 4
-   R08     ``r08_mutants.rst``
+   bench   ``mutants.rst``
    ======  ============================================
