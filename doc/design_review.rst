@@ -40,7 +40,8 @@ run of the top-level testbench, and ``unit:NAME`` a unit testbench.
      - A two-word pop could complete two pixels in one cycle, giving each single-port table two reads in one cycle.
      - moderate
      - The pixel path takes at most one pixel per cycle.
-     - assertion at the pixel path's input; ``bench:workload``
+     - one pixel register at the path's input, and an assertion that no entry is loaded while it is busy (``pixel_unpack``);
+       ``bench:workload``
    * - R4
      - A reset of one domain with words in flight lost or duplicated credits and left the pointers inconsistent.
      - serious
