@@ -6,8 +6,10 @@ R07 First Full Sign-off Run
 =====
 
 The layout of R06 (middle column), from commit 8ecc806 and the RTL of commit e506675, was streamed with fill and the seal ring
-(``make gds``) and checked by ``signoff run signoff/tcon_top.toml --out build/signoff_full``, every check, in about 95
-minutes. The verdict was SIGNOFF FAIL.
+(``make gds``) and checked by ``signoff run signoff/tcon_top.toml --out build/signoff_full``, every check. Every check but drc
+had printed its result after about 60 minutes, LVS last at 3,514 s. The drc check, with the kit's extra rules, was still running
+its first part of the extra rules two and a half hours after the start, so the run has no verdict line yet. The failures below
+already make it a fail.
 
 2 Results
 =========
@@ -49,7 +51,8 @@ rows in ``signoff/pending``, which are now removed. The main figures were the fo
 3 Layout decks
 ==============
 
-The extra rules of the kit's deck found nothing. A density run of the kit's deck on an earlier GDS of the same fill found only
+Parts 1 to 5 of the kit's extra rules found nothing, and part 0 had not finished. The back-end rules gave 918 Pad.fR markers
+where the kit's bond pads meet their I/O cells, which the sign-off command notes and does not count. A density run of the kit's deck on an earlier GDS of the same fill found only
 M1Fil.h: five windows of 800 um over the rows north of the banks, which hold fill cells alone, read 19 to 20% Metal1 against
 25%, because the fill kept out of every cell's outline and fill cells carry only their rails. Activ, GatPoly, Metal2 to
 Metal5 and both top metals passed their global and local limits.
