@@ -51,11 +51,12 @@ rows in ``signoff/pending``, which are now removed. The main figures were the fo
 3 Layout decks
 ==============
 
-Parts 1 to 5 of the kit's extra rules found nothing, and part 0 had not finished. The back-end rules gave 918 Pad.fR markers
-where the kit's bond pads meet their I/O cells, which the sign-off command notes and does not count. A density run of the kit's deck on an earlier GDS of the same fill found only
-M1Fil.h: five windows of 800 um over the rows north of the banks, which hold fill cells alone, read 19 to 20% Metal1 against
-25%, because the fill kept out of every cell's outline and fill cells carry only their rails. Activ, GatPoly, Metal2 to
-Metal5 and both top metals passed their global and local limits.
+Parts 1 to 5 of the kit's extra rules found nothing, and part 0 (the NWell and latch-up rules, single-threaded) had not
+finished after two hours. The back-end rules gave 918 Pad.fR markers where the kit's bond pads meet their I/O cells, which the
+sign-off command notes and does not count. The density rules found only M1Fil.h, as a run of the kit's deck on an earlier GDS
+of the same fill had: five windows of 800 um over the rows north of the banks, which hold fill cells alone, read 19 to 20%
+Metal1 against 25%, because the fill kept out of every cell's outline and fill cells carry only their rails. Activ, GatPoly,
+Metal2 to Metal5 and both top metals passed their global and local limits.
 
 4 Fixes after the run
 =====================
