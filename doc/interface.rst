@@ -44,15 +44,15 @@ The timing budgets at the ports are those of the specification's limits. They bi
 
 .. table:: Port budgets
 
-   ==========================================  =========  ==============  ==========  ==========
-   Ports                                       Clock      Edge            Min (ns)    Max (ns)
-   ==========================================  =========  ==============  ==========  ==========
-   ``link_data``, ``link_valid``, ``link_ctrl``  link_clk   rising, input   1.0         8.1
-   ``link_credit``                             link_rclk  rising, output  0.0         8.1
-   ``pnl_data``, ``pnl_hs``, ``pnl_vs``, ``pnl_de``  pnl_clk  rising, output  0.0         60.0
-   ``spi_cs_n``, ``spi_mosi``                  spi_sclk   rising, input   0.0         45.0
-   ``spi_miso``                                spi_sclk   rising, output  0.0         45.0
-   ==========================================  =========  ==============  ==========  ==========
+   ================================================  =========  ==============  ==========  ==========
+   Ports                                             Clock      Edge            Min (ns)    Max (ns)
+   ================================================  =========  ==============  ==========  ==========
+   ``link_data``, ``link_valid``, ``link_ctrl``      link_clk   rising, input   1.0         8.1
+   ``link_credit``                                   link_rclk  rising, output  0.0         8.1
+   ``pnl_data``, ``pnl_hs``, ``pnl_vs``, ``pnl_de``  pnl_clk    rising, output  0.0         60.0
+   ``spi_cs_n``, ``spi_mosi``                        spi_sclk   rising, input   0.0         45.0
+   ``spi_miso``                                      spi_sclk   rising, output  0.0         45.0
+   ================================================  =========  ==============  ==========  ==========
 
 3 Link Interface
 ================
@@ -276,18 +276,18 @@ access that is allowed once it ends.
 
 .. table:: Each reset alone
 
-   =================  ===================================================  ===================================================
-   Reset              During                                               After release
-   =================  ===================================================  ===================================================
-   ``rst_n``          all outputs low, ``link_rclk`` low                   a FRAME_START sent once ``link_rclk`` runs is taken;
-                                                                           first SPI transfer works; the panel starts on
-                                                                           line VACTIVE
-   core soft reset    ``link_rclk`` low, credits 0, panel outputs low,    a FRAME_START sent once ``link_rclk`` runs is taken;
-                      SPI registers kept                                   the panel starts on line VACTIVE; store-valid 0
-   link soft reset    ``link_rclk`` low, credits 0, link words dropped;    a FRAME_START sent once ``link_rclk`` runs is
-                      panel keeps its timing; a link frame is aborted     taken; store-valid 0 after the aborted frame
-                      at once
-   =================  ===================================================  ===================================================
+   =================  ====================================================  ====================================================
+   Reset              During                                                After release
+   =================  ====================================================  ====================================================
+   ``rst_n``          all outputs low, ``link_rclk`` low                    a FRAME_START sent once ``link_rclk`` runs is taken;
+                                                                            the first SPI transfer works; the panel starts on
+                                                                            line VACTIVE
+   core soft reset    ``link_rclk`` low, credits 0, panel outputs low,      a FRAME_START sent once ``link_rclk`` runs is taken;
+                      SPI registers kept                                    the panel starts on line VACTIVE; store-valid 0
+   link soft reset    ``link_rclk`` low, credits 0, link words dropped;     a FRAME_START sent once ``link_rclk`` runs is taken;
+                      panel keeps its timing; a link frame is aborted at    store-valid 0 after the aborted frame
+                      once
+   =================  ====================================================  ====================================================
 
 No port accepts a transfer while the logic behind it is in reset: link words are dropped while the link side or the FIFO is in
 reset, and ``link_rclk`` is stopped so that the receiver sees it.

@@ -300,13 +300,13 @@ Three modes are timed and signed off.
 
 .. table:: Modes
 
-   ========  ================================================  ================================================
-   Mode      Case analysis                                     Clocks
-   ========  ================================================  ================================================
-   ``func``  ``test_mode`` = 0, ``scan_en`` = 0, no BIST       all functional clocks
-   ``shift`` ``test_mode`` = 1, ``scan_en`` = 1                ``scan_clk`` on every register
-   ``bist``  ``test_mode`` = 0, ``scan_en`` = 0, BIST running  as ``func``, with the BIST run at 85 MHz
-   ========  ================================================  ================================================
+   =========  ================================================  ================================================
+   Mode       Case analysis                                     Clocks
+   =========  ================================================  ================================================
+   ``func``   ``test_mode`` = 0, ``scan_en`` = 0, no BIST       all functional clocks
+   ``shift``  ``test_mode`` = 1, ``scan_en`` = 1                ``scan_clk`` on every register
+   ``bist``   ``test_mode`` = 0, ``scan_en`` = 0, BIST running  as ``func``, with the BIST run at 85 MHz
+   =========  ================================================  ================================================
 
 3.3 Resets
 ----------
