@@ -6,6 +6,9 @@
 SIM        := poppy sim
 SIM_FLAGS  := --threads 2
 
+# Lines that the simulator adds after a run's own last line
+SIM_REPORT_PREFIX := poppy: 
+
 # Netlists run from X with zero delay: the kit's specify blocks are off
 SIM_NETLIST_FLAGS := -nospecify
 
