@@ -22,7 +22,7 @@ BENCH_TOP   = tcon_tb
 BENCH_CLOCK = +period_ns=11.765
 
 # A run passes when its last line, apart from the simulator's own reports, is BENCH PASS
-BENCH_VERDICT = grep -v -e '^- ' -e '^poppy: ' $(1) | tail -n 1 | grep -q '^BENCH PASS$$' && ! grep -q 'BENCH FAIL' $(1)
+BENCH_VERDICT = grep -v -e '^- ' -e '^$(SIM_REPORT_PREFIX)' $(1) | tail -n 1 | grep -q '^BENCH PASS$$' && ! grep -q 'BENCH FAIL' $(1)
 
 VERILATOR_FLAGS := --binary --timing -j 4 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
                    -Wno-ZERODLY -Wno-ASSIGNIN

@@ -5,10 +5,10 @@
 CI_BUILD     := $(BUILD)/ci
 SIGNOFF_TOP  := signoff/tcon_top.toml
 
-.PHONY: ci ci-bench synth eqcheck early check-flow check-flow-faults \
+.PHONY: ci ci-bench synth equiv early check-flow check-flow-faults \
         check-floorplan check-floorplan-bad
 
-ci: ci-bench synth place check-flow check-flow-faults eqcheck early \
+ci: ci-bench synth place check-flow check-flow-faults equiv early \
     check-floorplan check-floorplan-bad
 	@echo "ci: PASS"
 
@@ -88,9 +88,9 @@ check-flow-faults:
 # Equivalence of the placed netlist with the RTL
 # ============================================================================
 
-eqcheck: $(SYNTH_BUILD)/tcon_top.v
+equiv: $(SYNTH_BUILD)/tcon_top.v
 	EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT) tcon_top $(SYNTH_BUILD)/files.f $(PLACED_DB) \
-	  $(SYNTH_BUILD)/stages $(BUILD)/eqcheck
+	  $(SYNTH_BUILD)/stages $(BUILD)/equiv
 
 # ============================================================================
 # Early sign-off of the placed design
