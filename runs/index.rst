@@ -23,12 +23,14 @@ without macros, pads and fill. Runs marked with a commit and a tilde were made f
    R06     8ecc806     ECO, GDS            +0.15      0          +0.11      0           0          730,171
    R07     8ecc806     sign-off            met        0          met        0           see R07    730,171
    R07b    e448c1d     ECO, GDS            +0.05      0          +0.11      0           0          730,232
+   R08     b24c4b0     sign-off, partial   +0.39      0          +0.015     0           0          730,232
    ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
 
 R01 is the synthesis estimate with ideal clocks and wires by fan-out. R03a traced the core tree through the test clock muxes,
 and R04a was placed without the routability option. R07 gives sign-off's own figures for the functional and BIST modes at all
 three corners, and R07b is the layout rebuilt from the RTL of commit d11968f with the fixes that followed R07. The DRC column
-counts the router's own violations. The deck's count is in the sign-off record.
+counts the router's own violations. R08 is sign-off's slack, electrical and routing checks on the layout of R07b, every mode
+and corner. The deck's count is in the sign-off record.
 
 .. table:: Records
 
@@ -43,5 +45,6 @@ counts the router's own violations. The deck's count is in the sign-off record.
    R06     ``r06_shift_mode.rst``
    R07     ``r07_first_signoff.rst``
    R07b    ``r07_first_signoff.rst``, section 4
+   R08     ``r08_rebuilt_timing.rst``
    bench   ``mutants.rst``
    ======  ============================================
