@@ -194,3 +194,13 @@ reason = "Scan flops and chains are inserted and stitched in layout. Functional 
 workload = "test=bist"
 from_ns  = "bist_window_start_ns"
 to_ns    = "bist_window_end_ns"
+
+# ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+
+# The kit's main rules and density, without its extra rules, as at a
+# release of over 10,000 cells: with them, part 0 of the extra rules had
+# not ended after 2.5 hours on this 3.5 mm die (R07).
+[decks]
+extra_rules = false
