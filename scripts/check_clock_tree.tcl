@@ -164,9 +164,23 @@ if {$skew > $limit(core_clk_skew_ns)} {
 # Link clock insertion delay
 # ----------------------------------------------------------------------------
 
-# From the link_clk pad's input to every link register, the pad included
-# Scan lockup latches on the link tree are left out, because they are
-# transparent outside shift, where core_clk clocks them
+# From the link_clk pad's input to every link register, the pad included.
+# The arrival at the pad's input is the SDC's board driver into the bond
+# pad and pad metal (about 2.1 ns at the slow corner on extracted wires),
+# which lies off the chip, so it is taken off every arrival. Scan lockup
+# latches on the link tree are left out, because they are transparent
+# outside shift, where core_clk clocks them.
+set link_pad_pin [get_pins -quiet u_pad_link_clk.u_pad/pad]
+if {[llength $link_pad_pin] != 1} {
+  puts "clock_tree: FAIL no link_clk pad input u_pad_link_clk.u_pad/pad"
+  exit 1
+}
+set pad_arrival [get_property $link_pad_pin arrival_max_rise]
+if {![string is double -strict $pad_arrival]} {
+  puts "clock_tree: FAIL no link_clk arrival at the pad input"
+  exit 1
+}
+puts [format "clock_tree: link_clk arrives at the pad input at %.3f ns (board driver), taken off below" $pad_arrival]
 set link_sinks {}
 set lockups    {}
 foreach pin [all_registers -clock link_clk -clock_pins] {
@@ -190,10 +204,12 @@ if {[llength $link_sinks] == 0} {
   lassign [clock_spread $link_sinks] early_least early_pin late_most late_pin
   puts [format "clock_tree: link_clk drives %d clock pins, earliest %.3f ns at %s" [llength $link_sinks] \
     $early_least $early_pin]
-  puts [format "clock_tree: figure link_clk_insertion_ns %.3f at %s (limit %s)" $late_most $late_pin \
+  puts [format "clock_tree: link_clk latest arrival from the port %.3f ns" $late_most]
+  set insertion [expr {$late_most - $pad_arrival}]
+  puts [format "clock_tree: figure link_clk_insertion_ns %.3f at %s (limit %s)" $insertion $late_pin \
     $limit(link_clk_insertion_ns)]
-  if {$late_most > $limit(link_clk_insertion_ns)} {
-    fail [format "link_clk insertion %.3f ns above %s ns" $late_most $limit(link_clk_insertion_ns)]
+  if {$insertion > $limit(link_clk_insertion_ns)} {
+    fail [format "link_clk insertion %.3f ns above %s ns" $insertion $limit(link_clk_insertion_ns)]
   }
 }
 

@@ -8,14 +8,18 @@ design   = "design.json"
 # 11 macros and a pad ring at some 31,000 cells
 patience = 4
 
+# The layout's build folder; a trial layout is judged with -D layout=FOLDER
+[vars]
+layout = "build/flow"
+
 # ------------------------------------------------------------------
 # Implementation views
 # ------------------------------------------------------------------
 
 [files]
 synth = "build/synth/tcon_top.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
 
 # ------------------------------------------------------------------
 # Platform: the kit's cells with its pads and bond pads
