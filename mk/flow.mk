@@ -138,3 +138,37 @@ doc/images/placed.png: $(RESULTS_DIR)/placed.png
 doc/images/routed.png: $(RESULTS_DIR)/routed.png
 	@mkdir -p $(@D)
 	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, abstract LEF, Liberty at each corner, netlists, SPEF and the SDC of
+# each mode, from the final layout. Each corner's timing model is written in
+# a session of its own; the typical session also writes the LEF, the
+# netlists and the SPEF.
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_VIEWS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tcon_top_$(corner).lib) \
+                   $(HANDOFF_DIR)/tcon_top.gds \
+                   $(foreach mode,func shift bist,$(HANDOFF_DIR)/tcon_$(mode).sdc)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	@for view in tcon_top.lef tcon_top.v tcon_top_pg.v tcon_top.spef; do \
+	  [ -s $(HANDOFF_DIR)/$$view ] || { echo "handoff: FAIL no $$view"; exit 1; }; done
+	@ls -l $(HANDOFF_DIR)
+
+$(HANDOFF_DIR)/tcon_top_%.lib: $(RESULTS_DIR)/6_final.odb flow/handoff.tcl
+	@mkdir -p $(@D)
+	HANDOFF_CORNER=$* HANDOFF_DIR=$(@D) $(PNR_BATCH) -threads $(NUM_CORES) -log $(@D)/$*.log flow/handoff.tcl > /dev/null || \
+	  { tail -n 20 $(@D)/$*.log; exit 1; }
+	@grep -q "^handoff: wrote $@" $(@D)/$*.log
+
+$(HANDOFF_DIR)/tcon_top.gds: $(RESULTS_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/tcon_%.sdc: constraints/tcon_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
