@@ -408,7 +408,9 @@ in the south-east. The current and previous pixels cross the lower bank row thro
 of macros. Macros keep the kit's orientation or its mirror, never a rotation.
 
 The pad ring holds 57 signal pads, 10 core supply pads and 8 I/O supply pads. The I/O cells are 80 x 180 um. Link pads are on the
-west edge with ``link_clk`` at the centre of the group, and the link capture registers are placed as one cluster next to it. The
+west edge with ``link_clk`` at the centre of the group. The plan places the link capture registers as one cluster next to it;
+the layout leaves them to the placer, which puts them in groups at the west core edge between y = 975 and 2,763 um (R07b), and
+the flow's delay cells set each input's window (section 8.1). The
 panel bus is on the east edge and continues onto the south. SPI, oscillator, reset and test pads are on the north edge. The pad
 order is set in the floorplan scripts.
 
@@ -435,9 +437,15 @@ two is named as the power workload after both are measured.
 
 The link inputs have 8.1 ns maximum and 1.0 ns minimum input delay against ``link_clk`` at its pin, and ``link_credit`` has
 8.1 ns output delay against ``link_rclk`` at its pin. At 87.5 MHz this leaves 11.429 - 8.1 - 0.343 = 2.99 ns for pad, tree and
-flop in each direction. The link capture registers are therefore the first flops after the pads, placed as one cluster by the
-``link_clk`` pad, and the credit register sits beside the clock gate that drives ``link_rclk``. The link clock insertion delay is
-held to 3.5 ns by the specification.
+flop in each direction. The link capture registers are therefore the first flops after the pads, and the credit register sits
+beside the clock gate that drives ``link_rclk``. The link clock insertion delay is held to 3.5 ns by the specification, from the
+pad's input to the link registers.
+
+The same registers are timed in shift against the tester's 1.0 ns hold, with the scan clock reaching them through the core tree
+and the test clock mux at the core registers' mean arrival. The functional link tree can therefore be only so much shallower
+than the core tree before no delay from the pad meets both the functional 8.1 ns budget and the shift hold: a trial with a
+1.4 ns link tree missed shift hold by 1.33 ns on these inputs (R10). The layout keeps a link tree of 3.32 ns, close to the core
+tree, and the flow's ECO stage sizes the delay cells on each input to the middle of the functional window.
 
 8.2 Panel and SPI
 -----------------
