@@ -24,13 +24,18 @@ without macros, pads and fill. Runs marked with a commit and a tilde were made f
    R07     8ecc806     sign-off            met        0          met        0           see R07    730,171
    R07b    e448c1d     ECO, GDS            +0.05      0          +0.11      0           0          730,232
    R08     b24c4b0     sign-off, partial   +0.39      0          +0.015     0           0          730,232
+   R09     593c7e3     sign-off            +0.39      0          +0.015     0           0          730,232
+   R10a    9dde05b~    ECO, sign-off part  +0.27      0          -1.759     0           0          -
+   R10b    9dde05b~    ECO, sign-off part  +0.28      0          -1.326     0           0          -
    ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
 
 R01 is the synthesis estimate with ideal clocks and wires by fan-out. R03a traced the core tree through the test clock muxes,
 and R04a was placed without the routability option. R07 gives sign-off's own figures for the functional and BIST modes at all
 three corners, and R07b is the layout rebuilt from the RTL of commit d11968f with the fixes that followed R07. The DRC column
 counts the router's own violations. R08 is sign-off's slack, electrical and routing checks on the layout of R07b, every mode
-and corner. The deck's count is in the sign-off record.
+and corner. The deck's count is in the sign-off record. R09 is the whole sign-off run on the layout of R07b, with the kit's main
+DRC rules and density, which found no marker. R10a and R10b are trial layouts with a shallower link clock tree, not taken; their
+WNS is the flow's own after the ECO stage and their hold is sign-off's, in the shift mode.
 
 .. table:: Records
 
@@ -46,5 +51,7 @@ and corner. The deck's count is in the sign-off record.
    R07     ``r07_first_signoff.rst``
    R07b    ``r07_first_signoff.rst``, section 4
    R08     ``r08_rebuilt_timing.rst``
+   R09     ``r09_whole_signoff.rst``
+   R10     ``r10_link_tree_trial.rst``
    bench   ``mutants.rst``
    ======  ============================================
