@@ -27,6 +27,7 @@ without macros, pads and fill. Runs marked with a commit and a tilde were made f
    R09     593c7e3     sign-off            +0.39      0          +0.015     0           0          730,232
    R10a    9dde05b~    ECO, sign-off part  +0.27      0          -1.759     0           0          -
    R10b    9dde05b~    ECO, sign-off part  +0.28      0          -1.326     0           0          -
+   R11     8da98ec     sign-off, PASS      +0.39      0          +0.015     0           0          730,232
    ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
 
 R01 is the synthesis estimate with ideal clocks and wires by fan-out. R03a traced the core tree through the test clock muxes,
@@ -35,7 +36,8 @@ three corners, and R07b is the layout rebuilt from the RTL of commit d11968f wit
 counts the router's own violations. R08 is sign-off's slack, electrical and routing checks on the layout of R07b, every mode
 and corner. The deck's count is in the sign-off record. R09 is the whole sign-off run on the layout of R07b, with the kit's main
 DRC rules and density, which found no marker. R10a and R10b are trial layouts with a shallower link clock tree, not taken; their
-WNS is the flow's own after the ECO stage and their hold is sign-off's, in the shift mode.
+WNS is the flow's own after the ECO stage and their hold is sign-off's, in the shift mode. R11 is the whole run on the same
+layout that wrote ``signoff.csv``, with the verdict SIGNOFF PASS.
 
 .. table:: Records
 
@@ -53,5 +55,6 @@ WNS is the flow's own after the ECO stage and their hold is sign-off's, in the s
    R08     ``r08_rebuilt_timing.rst``
    R09     ``r09_whole_signoff.rst``
    R10     ``r10_link_tree_trial.rst``
+   R11     ``r11_signoff_pass.rst``
    bench   ``mutants.rst``
    ======  ============================================
