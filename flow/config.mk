@@ -48,7 +48,12 @@ export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export CORE_UTILIZATION   = 53
+# The outline is fixed since RTL freeze (Outline in the limits): 53%
+# utilization of the frozen synthesis gave a core of 2,798.88 x 2,800.98 um
+# on whole rows and sites, inside a 356 um pad ring, and a 3,517 um die.
+# Utilization stays the floorplan check's own figure (53% within a point).
+export DIE_AREA           = 0 0 3517 3517
+export CORE_AREA          = 356.16 359.10 3155.04 3160.08
 export PLACE_SITE         = CoreSite
 
 # pad ring, from the die edge inwards

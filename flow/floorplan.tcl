@@ -41,23 +41,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The core is as near square as whole rows (3.78 um) and sites (0.48 um)
-# allow, and its corner lies on both steps too, so rows and tracks start in
-# step from the die origin. The die is square and a whole number of microns,
-# so that the pad rows fill with 1 um fillers.
-set row_height 3.78
-set site_width 0.48
-set core_side  [expr {sqrt(($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION))}]
+# The outline is fixed since RTL freeze: the die and core of config.mk came
+# from 53% utilization of the frozen synthesis, on whole rows (3.78 um) and
+# sites (0.48 um) from the die origin, in a square die of whole microns so
+# that the pad rows fill with 1 um fillers. Utilization is reported here and
+# checked by the floorplan check, against the same 53%.
+lassign $::env(DIE_AREA)  die_left die_bottom die_right die_top
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+set die_side [expr {$die_right - $die_left}]
+if {$die_left != 0 || $die_bottom != 0 || $die_top - $die_bottom != $die_side} {
+  error "floorplan: DIE_AREA must be a square from the origin: $::env(DIE_AREA)"
+}
 set ring_depth [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH) + $::env(IO_CORE_SPACE)}]
-set core_left   [expr {$site_width * ceil($ring_depth / $site_width)}]
-set core_bottom [expr {$row_height * ceil($ring_depth / $row_height)}]
-set core_right  [expr {$core_left + $site_width * ceil($core_side / $site_width)}]
-set core_top    [expr {$core_bottom + $row_height * ceil($core_side / $row_height)}]
-set die_side    [expr {ceil(max($core_right, $core_top) + $ring_depth)}]
+if {$core_left < $ring_depth || $core_bottom < $ring_depth ||
+    $core_right > $die_side - $ring_depth || $core_top > $die_side - $ring_depth} {
+  error "floorplan: CORE_AREA reaches into the pad ring of depth $ring_depth um"
+}
 
 initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area  [list 0 0 $die_side $die_side] \
-  -core_area [list $core_left $core_bottom $core_right $core_top]
+  -die_area  $::env(DIE_AREA) \
+  -core_area $::env(CORE_AREA)
 
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 puts [format "floorplan: die %.0f x %.0f um, core %.2f x %.2f um at (%.2f, %.2f) um" \
