@@ -5,7 +5,7 @@
 CI_BUILD     := $(BUILD)/ci
 SIGNOFF_TOP  := signoff/tcon_top.toml
 
-.PHONY: ci ci-bench synth equiv early check-flow check-flow-faults \
+.PHONY: ci ci-bench synth equiv equiv-final early check-flow check-flow-faults \
         check-floorplan check-floorplan-bad
 
 ci: ci-bench synth place check-flow check-flow-faults equiv early \
@@ -91,6 +91,20 @@ check-flow-faults:
 equiv: $(SYNTH_BUILD)/tcon_top.v
 	EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT) tcon_top $(SYNTH_BUILD)/files.f $(PLACED_DB) \
 	  $(SYNTH_BUILD)/stages $(BUILD)/equiv
+
+# ============================================================================
+# Equivalence of the final netlist with the RTL
+# ============================================================================
+
+# The routed database after its ECO stage, fill and antenna diodes dropped
+# as cells without logic; only a proof of every compare point passes
+EQUIV_FINAL_DB := $(RESULTS_DIR)/6_final.odb
+
+equiv-final: $(SYNTH_BUILD)/tcon_top.v
+	@[ -f $(EQUIV_FINAL_DB) ] || { echo "equiv-final: FAIL no database $(EQUIV_FINAL_DB)"; exit 1; }
+	EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT) tcon_top $(SYNTH_BUILD)/files.f $(EQUIV_FINAL_DB) \
+	  $(SYNTH_BUILD)/stages $(BUILD)/equiv_final && echo "equiv-final: PASS $(EQUIV_FINAL_DB)" || \
+	  { echo "equiv-final: FAIL $(EQUIV_FINAL_DB)"; exit 1; }
 
 # ============================================================================
 # Early sign-off of the placed design

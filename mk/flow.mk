@@ -44,7 +44,7 @@ define stage_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: floorplan place cts route eco gds signoff picture routed-picture stage_inputs_changed
+.PHONY: floorplan place cts route eco gds signoff release picture routed-picture stage_inputs_changed
 
 $(RESULTS_DIR)/floorplan.stamp: stage_inputs_changed $(SYNTH_NETLIST_FILES)
 	$(call stage_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
@@ -116,8 +116,32 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/gds.stamp
 	  klayout -n sg13g2 -zz -r flow/gds.py > $(RESULTS_DIR)/gds.log 2>&1 || { tail -n 20 $(RESULTS_DIR)/gds.log; exit 1; }
 	@grep -q '^gds: wrote' $(RESULTS_DIR)/gds.log || { tail -n 20 $(RESULTS_DIR)/gds.log; exit 1; }
 
-signoff: $(RESULTS_DIR)/6_final.gds
-	signoff run signoff/tcon_top.toml --out $(BUILD)/signoff_full
+# The whole sign-off of the layout in RESULTS_DIR, beside the equivalence of
+# its final netlist and the project's own checks, which run alongside it.
+# Every step runs, and the target fails if any one does. The whole run
+# writes its main figures to runs/signoff.csv (--record). Thread counts are
+# pinned, so that a run repeats: 4 for placement and the tree, 8 for
+# routing, synthesis and the sign-off run.
+SIGNOFF_JOBS := 8
+SIGNOFF_OUT  := $(BUILD)/signoff_full
+
+signoff: $(RESULTS_DIR)/6_final.gds routed-picture
+	@mkdir -p $(BUILD)/logs
+	@echo "signoff: commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'), layout $(RESULTS_DIR)"
+	@status=0; \
+	$(MAKE) --no-print-directory equiv-final > $(BUILD)/logs/equiv_final.log 2>&1 & equiv=$$!; \
+	$(MAKE) --no-print-directory checks > $(BUILD)/logs/checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/tcon_top.toml -j $(SIGNOFF_JOBS) --record -D layout=$(RESULTS_DIR) --out $(SIGNOFF_OUT) \
+	  > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
+	wait $$equiv || status=1; wait $$checks || status=1; \
+	sed -n '/^  *\(PASS\|FAIL\|N\/A\|OPEN\) /p; /^SIGNOFF /p' $(BUILD)/logs/signoff.log; \
+	grep -E '^equiv-final:' $(BUILD)/logs/equiv_final.log; \
+	cat $(BUILD)/checks/summary.txt; \
+	exit $$status
+
+# Release: the same layout against the release bars, with nothing open
+release: $(RESULTS_DIR)/6_final.gds
+	signoff run signoff/tcon_top.toml -j $(SIGNOFF_JOBS) --release -D layout=$(RESULTS_DIR) --out $(BUILD)/signoff_release
 
 # The pictures are drawn by OpenROAD from the DEF, because the layout tool
 # draws none and its database is of another schema.
