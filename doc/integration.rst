@@ -107,3 +107,32 @@ specification, section 6).
 * Sign-off does not check antennas on the inputs of the bond pads and of the kit's 16 mA output pads, whose LEF has no gate
   area.
 * Scan test patterns and fault coverage are not part of this repository: only chain shifting is checked.
+
+7 Pad Order
+===========
+
+The pads are numbered counter-clockwise as seen from above, from the north-west corner. Pad 1 is the northmost pad of the west
+side, and the numbers run south along the west side, east along the south side, north along the east side and west along the
+north side. Bond pad centres are given in um from the lower-left corner of the die, which is the origin of the layout.
+
+The table below lists the 75 pads in that order. It is written from the final layout of run R07b, which run R11 signed off.
+
+.. include:: pad_order.rst
+
+The table and the hand-off file ``tcon_top_pads.csv`` are written by ``scripts/pad_order.py`` from the layout's DEF, and the
+file's first line names the script and the DEF. ``make pad-order`` writes the file into ``build/handoff`` and this table from the
+final layout, and ``make handoff`` includes the file. The script writes nothing and fails when the order of any side differs from
+``flow/pads.tcl``, or when one of these pad rules of the Bainbridge-TCON Timing Controller specification (sections 6 and 7) is
+broken:
+
+* 75 I/O cells, each with exactly one bond pad, of which 57 are on signal ports, 5 on VDD, 5 on VSS and 8 on the I/O supply
+* the link pads on the west side, with ``link_clk`` at the centre of the group
+* the panel bus on the east side, continuing onto the south across the south-east corner
+* the SPI, ``core_clk``, ``rst_n``, ``test_mode`` and ``scan_en`` pads on the north side
+* a VDD and a VSS pad on every side
+
+Pads are placed in the floorplan and do not move after it, so CI runs the same check on the placed layout
+(``make check-pad-order``). ``make check-pad-order-bad`` derives five faulty layouts from it and requires each to fail under its
+own rule: two link pads swapped, a link pad swapped with an SPI pad, a panel pad swapped with ``spi_miso``, the north VSS pad
+swapped with the south IOVSS pad, and a bond pad moved onto its neighbour's place. Where pads are swapped to break a rule, a copy
+of the pad order is swapped as well, so that only the rule can catch the fault.
