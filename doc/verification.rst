@@ -201,3 +201,89 @@ skew is 1.10 ns if the early derate is applied to the shared trunk as well.
 
 BIST takes 3.2 times the core power of the workload, as the specification expects, and is the power workload in ``[power]``.
 Each run ends with its window, so the bench's own verdict on this netlist is not part of the figures.
+
+6 Unit Testbenches
+==================
+
+6.1 Memory BIST with injected faults
+------------------------------------
+
+``make unit-bist-faults`` runs BIST in ``tcon_core`` as a user does, over SPI: a COMMAND write with bist_start, STATUS reads
+until bist_busy falls, and a read of BIST_FAIL, with the addresses and bits of the interface specification, section 6.1. The
+controller, the SRAM wrappers, their broadcast stages, the compare logic and the register file are the RTL. Only the four macro
+models are replaced, by behavioural models of the same names and ports in ``tests/unit/bist_fault_sram.sv``, each of which
+holds one cell fault that the testbench sets through a task. The faults are listed below.
+
+.. list-table:: Injected faults
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Fault
+     - Behaviour
+   * - Stuck-at-0, stuck-at-1
+     - The cell holds its value through every write.
+   * - Transition
+     - The cell can't rise from 0 to 1 (placed at address 0) or can't fall from 1 to 0 (placed at the last address).
+   * - Coupling
+     - Each write that takes the aggressor cell from 0 to 1 inverts the victim (victim at address 0, aggressor at the last
+       address) or forces it to 0 (victim at the last address, aggressor at address 0). The aggressor is bit 32 of a
+       64-bit word and bit 16 of a 32-bit word.
+
+Each fault is placed at address 0 (bit 0) and at the last address (top bit) of each of the four macro kinds, which gives 32
+cases. The cases of one kind rotate over its instances, so every one of the 11 macros is hit at least once. ``rst_n`` is
+pulsed before each case. A case passes when bist_pass is clear, BIST_FAIL holds exactly the bit of its macro, and the model
+saw its fault act at least once. The BIST_FAIL bit of each overdrive table is taken from an OD_TABLE write of each colour
+beforehand, because the instances ``g_table[0..2]`` hold blue, green and red in that order. Three more runs complete the bench.
+The first, with no fault, must pass. The last two form one case: a run with a stuck-at-1 cell in bank 3, then a run after the
+fault is removed, with no ``rst_n`` in between, which must read BIST_FAIL 0 with bist_pass set.
+
+The results below are those of commit a58ec08, where the 35 runs take 12.8 s on a shared machine.
+
+.. list-table:: BIST with injected faults
+   :header-rows: 1
+   :widths: 16 34 14 16 20
+
+   * - Macro kind
+     - Instances (BIST_FAIL bits)
+     - Cases
+     - Caught, right bit
+     - Result
+   * - 1P 2048x64
+     - frame store banks 0 to 5 (0 to 5)
+     - 8
+     - 8
+     - pass
+   * - 1P 512x32
+     - red, green and blue tables (6, 7, 8)
+     - 8
+     - 8
+     - pass
+   * - 2P 512x32
+     - histogram (9)
+     - 8
+     - 8
+     - pass
+   * - 2P 1024x32
+     - line buffer (10)
+     - 8
+     - 8
+     - pass
+   * - none
+     - every macro
+     - 1
+     - BIST_FAIL 000
+     - pass
+   * - two runs
+     - bank 3, then no fault
+     - 1
+     - 008, then 000
+     - pass
+
+No fault was missed and no wrong bit was set. ``make unit-bist-faults-inert`` runs the same bench with the models told to drop
+every fault (``+bist_fault_inert``). All 33 runs that expect a fault are then misses, the two that expect none pass, and the
+target passes only because the bench fails. Mutant 99 of the Mutant Survivors record (section 5), whose fail map is not
+cleared at a start, fails the second run of the last case alone. Both targets run in CI.
+
+The models hold cell faults only. Faults in the macros' decoders and sense paths, in port B of the two-port macros (which BIST
+does not use), in the compare logic itself, and several faults at once were not injected. The bench has not been run in
+Verilator or on a netlist.

@@ -120,5 +120,27 @@ Six survivors cannot be shown at the ports by a bench run within its budget.
            fetch at least two cycles after the previous answer, and the mutant clears ``rd_data`` in every idle
            cycle, so the answer is 0 in both designs. The specification's test of that case was added anyway.
    99      The fail map is then cleared only by ``rst_n``, not at each start, which shows only after a failing BIST
-           run. The kit's SRAM models never fail, and the bench may not plant a fault inside the design.
+           run. The kit's SRAM models never fail, and the bench may not plant a fault inside the design. The BIST
+           unit testbench with injected faults kills it, as below.
    ======  ===============================================================================================================
+
+The unit testbench of the BIST path (``make unit-bist-faults``) runs ``tcon_core`` with SRAM models of its own that hold injected
+cell faults, and reads the result over SPI. Its last case runs BIST with a stuck-at-1 cell in bank 3, removes the fault and
+runs BIST again with no ``rst_n`` in between. Mutant 99 was applied by hand to a copy of ``rtl/mbist.sv`` outside the
+repository, by deleting the clear of ``fail_map`` in the start branch (line 95), which is the change the mutant makes to the
+logic of ``u_core.u_mbist.fail_map``. Against that copy the bench fails on the second run alone, because every other case
+starts after ``rst_n``. On the unchanged RTL at commit a58ec08 all 35 runs pass.
+
+.. code-block:: text
+
+   make unit-bist-faults BIST_FAULTS_MBIST=build/bist_faults/mutant99/mbist.sv \
+        BIST_FAULTS_LOG=build/bist_faults/mutant99/bist_faults.log
+
+   ERROR two runs: 1P 2048x64 bank 3: stuck-at-1 1000 bit 17, then fault removed: bist_pass 0, expected 1
+   ERROR two runs: 1P 2048x64 bank 3: stuck-at-1 1000 bit 17, then fault removed: BIST_FAIL 008, expected 000
+   35 runs, 1 cases missed, 0 other errors
+   BENCH FAIL
+
+The sign-off command judges mutants with the benches of ``tcon_top`` only, so 99 still counts as a survivor there. The
+controller's own unit bench (``tests/unit/mbist_tb.sv``), which forces cells of the kit's models, also fails when run by hand on
+this copy, from its second faulty run on (``fail_map 480 pass 0, expected 400``).
