@@ -166,11 +166,12 @@ module bist_faults_tb;
   // last address. A coupling pair joins address 0 and the last address,
   // with the victim at the address under test.
   task automatic add_macro_kind(input string kind_name, input int depth, input int width, input int instances [$]);
-    int     count;
-    int     address;
-    int     bit_index;
-    fault_t fault;
-    string  where;
+    int         count;
+    int         address;
+    int         bit_index;
+    fault_t     fault;
+    string      where;
+    bist_case_t entry;
 
     count = 0;
     for (int kind = 0; kind < 4; kind++) begin
@@ -201,11 +202,11 @@ module bist_faults_tb;
                               fault.aggressor_address, fault.aggressor_bit, where);
           end
         endcase
-        cases.push_back('{name: $sformatf("%s %s: %s", kind_name, instance_name[instances[count % instances.size()]],
-                                          where),
-                          index: instances[count % instances.size()],
-                          fault: fault,
-                          second_clean: 1'b0});
+        entry.index        = instances[count % instances.size()];
+        entry.name         = $sformatf("%s %s: %s", kind_name, instance_name[entry.index], where);
+        entry.fault        = fault;
+        entry.second_clean = 1'b0;
+        cases.push_back(entry);
         count++;
       end
     end
