@@ -237,7 +237,7 @@ beforehand, because the instances ``g_table[0..2]`` hold blue, green and red in 
 The first, with no fault, must pass. The last two form one case: a run with a stuck-at-1 cell in bank 3, then a run after the
 fault is removed, with no ``rst_n`` in between, which must read BIST_FAIL 0 with bist_pass set.
 
-The results below are those of commit a58ec08, where the 35 runs take 12.8 s on a shared machine.
+The results below are those of commit 6efff06, where the 35 runs take 15.2 s in the simulator on a shared machine.
 
 .. list-table:: BIST with injected faults
    :header-rows: 1
@@ -285,5 +285,6 @@ target passes only because the bench fails. Mutant 99 of the Mutant Survivors re
 cleared at a start, fails the second run of the last case alone. Both targets run in CI.
 
 The models hold cell faults only. Faults in the macros' decoders and sense paths, in port B of the two-port macros (which BIST
-does not use), in the compare logic itself, and several faults at once were not injected. The bench has not been run in
-Verilator or on a netlist.
+does not use), in the compare logic itself, and several faults at once were not injected. Built by hand in Verilator at the
+same commit, the bench passes its 35 runs in 3.8 s and fails 33 of them with the inert models. It has not been run on a
+netlist.

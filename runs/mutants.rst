@@ -129,7 +129,7 @@ cell faults, and reads the result over SPI. Its last case runs BIST with a stuck
 runs BIST again with no ``rst_n`` in between. Mutant 99 was applied by hand to a copy of ``rtl/mbist.sv`` outside the
 repository, by deleting the clear of ``fail_map`` in the start branch (line 95), which is the change the mutant makes to the
 logic of ``u_core.u_mbist.fail_map``. Against that copy the bench fails on the second run alone, because every other case
-starts after ``rst_n``. On the unchanged RTL at commit a58ec08 all 35 runs pass.
+starts after ``rst_n``. On the unchanged RTL at commit 6efff06 all 35 runs pass.
 
 .. code-block:: text
 
