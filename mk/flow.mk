@@ -174,7 +174,7 @@ doc/images/routed.png: $(RESULTS_DIR)/routed.png
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_VIEWS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tcon_top_$(corner).lib) \
-                   $(HANDOFF_DIR)/tcon_top.gds \
+                   $(HANDOFF_DIR)/tcon_top.gds $(HANDOFF_DIR)/tcon_top_pads.csv \
                    $(foreach mode,func shift bist,$(HANDOFF_DIR)/tcon_$(mode).sdc)
 
 .PHONY: handoff
