@@ -178,7 +178,7 @@ HANDOFF_VIEWS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tcon_top_$
                    $(foreach mode,func shift bist,$(HANDOFF_DIR)/tcon_$(mode).sdc)
 
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) handoff-activity
 	@for view in tcon_top.lef tcon_top.v tcon_top_pg.v tcon_top.spef; do \
 	  [ -s $(HANDOFF_DIR)/$$view ] || { echo "handoff: FAIL no $$view"; exit 1; }; done
 	@ls -l $(HANDOFF_DIR)
