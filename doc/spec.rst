@@ -118,7 +118,7 @@ sent straight after reset is accepted at once.
 
 No entry is granted after a complete link frame or a reset until the next frame is accepted, and none while a FRAME_START waits
 at the head. Entries are granted without pacing only while the rest of an aborted frame is discarded. At acceptance, entries that
-are already granted count toward the frame's line allowance. These rules and those of section 3.3 were found necessary by the
+are already granted count toward the frame's line allowance. These rules and those of section 3.4 were found necessary by the
 model check of the credit protocol (Bainbridge-TCON Protocol Models, section 2.4).
 
 A link frame is complete when all VACTIVE lines have been written to the line buffer and every group to the frame store. The
@@ -293,7 +293,42 @@ insertion delays of the credit and of its clock cancel at the pads. The gate hol
 FIFO is in reset. In test mode, the ``link_clk`` and ``spi_sclk`` trees and the panel output registers are fed from ``core_clk``
 through clock muxes, so scan shift has one clock.
 
-3.2 Modes
+3.2 Clock Trees
+---------------
+
+The ``core_clk`` pad is on the north edge at x = 1,870 um, and the 4,941 core clock sinks lie in three bands: the codec channel
+between the bank rows, the region north of the upper banks and the region south of the lower banks. The tree is built in two
+parts.
+
+* A planned trunk starts at a root buffer at the core edge in front of the pad. The sinks are split into 33 taps of about 150 by
+  k-means on their places, and the trunk is a binary tree over the taps, halved along the longer side at each level, with each
+  node placed where the wire lengths to its two halves are equal. Nodes and repeaters are ``sg13g2_buf_16`` at most 1,000 um apart,
+  each tap is an ``sg13g2_buf_8``, and the trunk nets are routed on Metal4 and Metal5 at twice the spacing. Trunk cells are kept
+  from later repair.
+* The tree builder builds only the tree below each tap, with clusters of at most 8 sinks, the kit's fanout limit.
+
+The 26 SRAM clock pins are kept off the tap nets while the trees below them are built, and then hang on a buffer of their own at
+their tap. Branches that come early are delayed at their root by ``sg13g2_buf_2`` cells, the SRAM pins to their tap's registers
+and each trunk node by the least lead of the taps below it, until every tap lies within about 0.1 ns of the latest. The core
+clock skew and the latest arrival are set by this balance, not by the trunk's depth.
+
+The ``link_clk`` tree has a trunk of its own over eight taps, built the same way from the link clock mux. The mux takes
+``link_clk`` from its pad on the west edge through a buffer at the pad, and in test mode the scan clock from the root of the core
+trunk through a buffer there. It is placed on the core's west and north edges where the two ways from the pads are equally long,
+about 1,570 um each, so that in shift the scan clock reaches the link registers within about 0.05 ns of when ``link_clk`` does in
+the functional mode. The link tree is delayed at its root to the core tree's mean register arrival if it comes earlier.
+
+The 18 link capture registers, the credit register and the returned clock gate are placed at the west core edge in front of
+their pads. The gate hangs on the credit register's leaf, so that the insertion delays of ``link_credit`` and ``link_rclk``
+cancel at the pads. The ``spi_sclk`` and panel trees are left to the tree builder behind their clock muxes, and each mux's test
+input is taken from the core tree net whose arrival, with the mux and the tree behind it, meets the core registers, through an
+``sg13g2_buf_8`` at that net.
+
+Scan lockup latches are clocked by the launching register's leaf, and each is placed beside that register, so that the launching
+tree keeps to its own region. The hop into the capturing register's tree may be long, because it has half a shift period of
+setup and hold.
+
+3.3 Modes
 ---------
 
 Three modes are timed and signed off.
@@ -308,7 +343,7 @@ Three modes are timed and signed off.
    ``bist``   ``test_mode`` = 0, ``scan_en`` = 0, BIST running  as ``func``, with the BIST run at 85 MHz
    =========  ================================================  ================================================
 
-3.3 Resets
+3.4 Resets
 ----------
 
 The reset pad ``rst_n`` asserts asynchronously and is released through a reset synchronizer in the core and link domains. The
@@ -441,11 +476,14 @@ flop in each direction. The link capture registers are therefore the first flops
 beside the clock gate that drives ``link_rclk``. The link clock insertion delay is held to 3.5 ns by the specification, from the
 pad's input to the link registers.
 
-The same registers are timed in shift against the tester's 1.0 ns hold, with the scan clock reaching them through the core tree
-and the test clock mux at the core registers' mean arrival. The functional link tree can therefore be only so much shallower
-than the core tree before no delay from the pad meets both the functional 8.1 ns budget and the shift hold: a trial with a
-1.4 ns link tree missed shift hold by 1.33 ns on these inputs (R10). The layout keeps a link tree of 3.32 ns, close to the core
-tree, and the flow's ECO stage sizes the delay cells on each input to the middle of the functional window.
+The same registers are timed in shift against the tester's 1.0 ns hold, with the scan clock reaching them through the core
+trunk's root and the test input of the link clock mux. The tree behind the mux is common to both modes, so what counts is the
+difference between the arrivals at the mux's two inputs: where the scan clock reaches its input later than ``link_clk`` reaches
+the other, the tester's hold falls short by that difference. The mux therefore stands halfway between the two clock pads
+(section 3.2). The flow times the functional mode alone, and lowers the link inputs' minimum delay by the measured difference
+where it is positive, never raising it, so that its hold repair pads the inputs for shift as well. Sign-off times each mode with
+its own constraints. A trial with the mux at the link pad and its test input tapped deep in the core tree missed shift hold by
+1.33 ns on these inputs (R10).
 
 8.2 Panel and SPI
 -----------------

@@ -97,6 +97,11 @@ export SCAN_BUFFER_CELL   = sg13g2_buf_2
 
 export MIN_ROUTING_LAYER      = Metal1
 export MAX_ROUTING_LAYER      = Metal5
+# Cell density in the logic regions stays near the target: on the R11
+# layout the codec channel averages 48% in 50 um tiles (60% at the 90th
+# percentile), and global routing peaks at 91% of what detailed routing
+# can fill, with no edge over capacity. The value came from one run at
+# each of 0.45 to 0.70 (R02); the map gives no reason to move it.
 export PLACE_DENSITY          = 0.60
 
 # Timing-driven placement stays on with scan, since the flops are swapped
@@ -116,8 +121,31 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # The kit's fanout limit of 8 holds on clock nets too
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 200
 export CTS_MAX_SKEW           = 0.3
+
+# Planned core_clk trunk: a tap for about this many sinks, trunk buffers at
+# most this far apart (um) on Metal4 and Metal5 at twice the spacing, and
+# early taps delayed to within this much (ns) of the latest
+export CLOCK_TAP_SINKS        = 150
+export CLOCK_TAP_CELL         = sg13g2_buf_8
+export CLOCK_TRUNK_CELL       = sg13g2_buf_16
+export CLOCK_TRUNK_SPAN       = 1000
+export CLOCK_TRUNK_LAYERS     = Metal4-Metal5
+export CLOCK_TRUNK_SPACING    = 2
+export CLOCK_TAP_BALANCE      = 0.04
+export CLOCK_DELAY_CELL       = sg13g2_buf_2
+
+# Drives the wire from a test clock tap in the core tree to its clock mux
+export CTS_TAP_BUFFER         = sg13g2_buf_8
+
+# The credit output's window between setup and hold is split with this
+# much more setup (ns)
+export PORT_SETUP_LEAD        = 0.1
+
+# The tester's and the receiver's minimum input delay on the link inputs
+# (ns), as the shift and functional constraints give it
+export LINK_INPUT_MIN_DELAY   = 1.0
 
 # The SRAMs' hold time of about 1 ns at the slow corner needs the margin
 export SETUP_SLACK_MARGIN     = 0.0

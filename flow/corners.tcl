@@ -54,8 +54,11 @@ proc port_slack {port delay} {
   return $worst
 }
 
+# The window is split with PORT_SETUP_LEAD (ns) more setup than hold,
+# because setup binds at the slow corner and hold, at the fast one, keeps
+# its own margin in sign-off's hold aim
 proc port_window {port} {
-  return [expr {min([port_slack $port max], [port_slack $port min])}]
+  return [expr {min([port_slack $port max] - $::env(PORT_SETUP_LEAD), [port_slack $port min])}]
 }
 
 # Buffers and delay cells on the worst setup path of a port
@@ -113,4 +116,26 @@ proc balance_port_window {port} {
   set_dont_touch $cells
   puts [format "window: %-16s %7.3f -> %7.3f ns, setup %7.3f, hold %7.3f, %d delay cells" $port $before $score \
     [port_slack $port max] [port_slack $port min] [llength $cells]]
+}
+
+# ----------------------------------------------------------------------------
+# Link inputs in shift
+# ----------------------------------------------------------------------------
+
+# The functional constraints hold the link inputs to 1.0 ns of hold against
+# link_clk. In shift the same capture registers are clocked through the
+# test input of the link clock mux, by as much later as the scan clock
+# reaches that input after link_clk reaches the other, and the tester's
+# 1.0 ns then falls short by that lead. The flow, which times the
+# functional mode alone, lowers the inputs' minimum delay by the lead, so
+# that hold repair pads them for shift too. Sign-off times each mode with
+# its own constraints.
+proc constrain_link_inputs_for_shift {} {
+  set mux u_core.u_clock_reset.u_link_clk_mux.u_cell
+  set lead [expr {[get_property [get_pins $mux/A1] arrival_max_rise] - [get_property [get_pins $mux/A0] arrival_max_rise]}]
+  if {$lead > 0} {
+    set_input_delay -clock link_clk -min [expr {$::env(LINK_INPUT_MIN_DELAY) - $lead}] \
+      [get_ports {link_data[*] link_valid link_ctrl}]
+  }
+  puts [format "corners: scan clock at the link clock mux %.3f ns after link_clk" $lead]
 }

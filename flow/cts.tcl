@@ -40,11 +40,20 @@ proc credit_register {} {
   }
 }
 set credit_flop [credit_register]
-lassign [$credit_flop getLocation] credit_x credit_y
-$rclk_gate setLocation $credit_x [expr {$credit_y + [[$credit_flop getMaster] getHeight]}]
-$rclk_gate setPlacementStatus PLACED
+source $flow_dir/clock_trunk.tcl
+place_link_group $credit_flop $rclk_gate
+place_lockup_latches
+place_link_mux
 detailed_placement
 puts "cts: credit register [$credit_flop getName], returned clock gate beside it"
+
+# ----------------------------------------------------------------------------
+# Core clock trunk
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+lassign [build_clock_trunks] core_taps link_taps
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -55,11 +64,9 @@ puts "cts: credit register [$credit_flop getName], returned clock gate beside it
 # tree through the mux's test input. The kit's fanout limit of 8 binds
 # clock nets too, so leaf clusters hold 8 sinks at most and the long root
 # wires from the pads are buffered.
-set tree_roots [list u_pad_core_clk.u_pad/p2c \
-  u_core.u_clock_reset.u_link_clk_mux.u_cell/X \
-  u_core.u_clock_reset.u_spi_clk_mux.u_cell/X \
+set tree_roots [list u_core.u_clock_reset.u_spi_clk_mux.u_cell/X \
   u_core.u_clock_reset.u_pnl_clk_mux.u_cell/X]
-set tree_nets [lmap pin $tree_roots {get_full_name [get_nets -of_objects [get_pins $pin]]}]
+set tree_nets [concat $core_taps $link_taps [lmap pin $tree_roots {get_full_name [get_nets -of_objects [get_pins $pin]]}]]
 puts "cts: tree roots $tree_nets"
 
 estimate_parasitics -placement
@@ -68,7 +75,8 @@ clock_tree_synthesis \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -max_skew $::env(CTS_MAX_SKEW)
+  -max_skew $::env(CTS_MAX_SKEW) \
+  -no_insertion_delay
 
 # The credit register and the returned clock gate must share one leaf net.
 # Where the tree split them, the gate moves onto the register's leaf.
@@ -81,6 +89,11 @@ if {[$gate_clock getNet] ne $credit_leaf} {
 }
 
 set_propagated_clock [all_clocks]
+hang_macro_pins
+balance_trunk clkcore_ $core_taps
+balance_trunk clklink_ $link_taps
+match_trunks $core_taps $link_taps clklink_root
+detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -102,22 +115,13 @@ proc mean_clock_arrival {clock} {
   return [expr {$sum / $count}]
 }
 
-# The tree builder hangs each mux's test input on a leaf of the core tree,
-# so in test mode the link, SPI and panel trees came a whole tree late, and
-# shift paths between trees missed hold by up to 1.8 ns. Each test input is
-# moved up the core tree to the net whose arrival, with the mux and the
-# tree behind it, meets the core registers. The functional inputs are
-# untouched.
-proc tap_test_clock {mux clock} {
-  set block  [ord::get_db_block]
-  set target [expr {[mean_clock_arrival core_clk] - [mean_clock_arrival $clock]
-                    + [get_property [get_pins $mux/A0] arrival_max_rise]}]
-  lassign [[$block findInst $mux] getLocation] mux_x mux_y
-
+# Core tree net whose arrival, less the given offset, comes nearest to the
+# target, with a small price on the distance to the mux
+proc nearest_tap {mux_x mux_y target offset} {
   set best ""
   set best_cost 1e9
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match clkcore_* [$inst getName]]} continue
     set output NULL
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -130,22 +134,66 @@ proc tap_test_clock {mux clock} {
     if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_property $clock full_name}]} continue
     lassign [$inst getLocation] x y
     set distance [expr {(abs($x - $mux_x) + abs($y - $mux_y)) / 1000.0}]
-    set cost [expr {abs([get_property $pin arrival_max_rise] - $target) + 0.0005 * $distance}]
+    set arrival  [expr {[get_property $pin arrival_max_rise] + $offset}]
+    set cost [expr {abs($arrival - $target) + 0.0005 * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
-      set best $net
+      set best [list $net $inst $pin]
     }
   }
+  return $best
+}
+
+# The tree builder hangs each mux's test input on a leaf of the core tree,
+# so in test mode the link, SPI and panel trees came a whole tree late, and
+# shift paths between trees missed hold by up to 1.8 ns. Each test input is
+# moved up the core tree to the net whose arrival, with the mux and the
+# tree behind it, meets the core registers. The functional inputs are
+# untouched. A buffer at the tap drives the wire to the mux, which may be a
+# millimetre long: unbuffered, that wire made the core sinks below the link
+# tap 0.3 ns late (R10). The tap is chosen again once the buffer and the
+# wire are known.
+proc tap_test_clock {mux clock} {
+  set block  [ord::get_db_block]
+  set target [expr {[mean_clock_arrival core_clk] - [mean_clock_arrival $clock]
+                    + [get_property [get_pins $mux/A0] arrival_max_rise]}]
+  lassign [[$block findInst $mux] getLocation] mux_x mux_y
+
   set test_input [[$block findInst $mux] findITerm A1]
-  set old [$test_input getNet]
-  $test_input disconnect
-  $test_input connect $best
-  puts [format "cts: %s test input from %s to %s, aiming at %.3f ns" $mux [$old getName] [$best getName] $target]
+  lassign [nearest_tap $mux_x $mux_y $target 0.0] net inst pin
+  $test_input connect $net
+  set inserted [insert_buffer -buffer_cell $::env(CTS_TAP_BUFFER) -load_pins [get_pins $mux/A1] \
+    -buffer_name test_tap_$clock -net_name test_tap_${clock}_net]
+  set buffer [$block findInst [get_full_name [get_cells $inserted]]]
+  set buffer_input NULL
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set buffer_input $iterm
+    }
+  }
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set offset [expr {[get_property [get_pins $mux/A1] arrival_max_rise] - [get_property $pin arrival_max_rise]}]
+
+  lassign [nearest_tap $mux_x $mux_y $target $offset] net2 inst2 pin2
+  if {$net2 ne $net} {
+    $buffer_input disconnect
+    $buffer_input connect $net2
+    lassign [$inst2 getLocation] x y
+    $buffer setLocation $x $y
+    estimate_parasitics -placement
+  }
+  set_dont_touch [get_cells [$buffer getName]]
+  puts [format "cts: %s test input on %s through %s, aiming at %.3f ns, arriving at %.3f ns" \
+    $mux [$net2 getName] [$buffer getName] $target [get_property [get_pins $mux/A1] arrival_max_rise]]
 }
 
 tap_test_clock u_core.u_clock_reset.u_link_clk_mux.u_cell link_clk
 tap_test_clock u_core.u_clock_reset.u_spi_clk_mux.u_cell  spi_sclk
 tap_test_clock u_core.u_clock_reset.u_pnl_clk_mux.u_cell  pnl_clk
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 
@@ -163,6 +211,7 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+constrain_link_inputs_for_shift
 repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)

@@ -20,6 +20,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
+constrain_link_inputs_for_shift
 report_corner_slack routed
 
 # ----------------------------------------------------------------------------

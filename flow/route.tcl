@@ -32,6 +32,7 @@ foreach {layer share} $::env(GRT_LAYER_ADJUSTMENTS) {
 global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+constrain_link_inputs_for_shift
 report_corner_slack global
 
 # ----------------------------------------------------------------------------

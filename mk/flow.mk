@@ -21,6 +21,9 @@ PLACE_SETTINGS     := $(VIEW_SETTINGS) SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_TIE_HIG
                       GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
 CTS_SETTINGS       := $(VIEW_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                       CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MAX_SKEW \
+                      CLOCK_TAP_SINKS CLOCK_TAP_CELL CLOCK_TRUNK_CELL CLOCK_TRUNK_SPAN CLOCK_TRUNK_LAYERS \
+                      CLOCK_TRUNK_SPACING CLOCK_TAP_BALANCE CLOCK_DELAY_CELL CTS_TAP_BUFFER MACRO_PLACE_HALO \
+                      LINK_INPUT_MIN_DELAY PORT_SETUP_LEAD \
                       SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 ROUTE_SETTINGS     := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS ANTENNA_DIODE_CELL ANTENNA_RATIO_MARGIN \
                       DETAILED_ROUTE_END_ITERATION FILL_CELLS
@@ -31,7 +34,7 @@ PICTURE_SETTINGS   := TECH_LEF SC_LEF ADDITIONAL_LEFS
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pads.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl \
                     $(SYNTH_NETLIST_FILES) $(SDC_FILE)
 PLACE_INPUTS     := flow/place.tcl flow/scan.tcl $(SDC_FILE) $(RESULTS_DIR)/floorplan.odb
-CTS_INPUTS       := flow/cts.tcl flow/corners.tcl $(SDC_FILE) $(RESULTS_DIR)/placed.odb
+CTS_INPUTS       := flow/cts.tcl flow/clock_trunk.tcl flow/corners.tcl $(SDC_FILE) $(RESULTS_DIR)/placed.odb
 ROUTE_INPUTS     := flow/route.tcl flow/corners.tcl $(SDC_FILE) $(RESULTS_DIR)/cts.odb
 ECO_INPUTS       := flow/eco.tcl flow/corners.tcl $(SDC_FILE) $(RESULTS_DIR)/routed.odb
 GDS_INPUTS       := flow/gds.py flow/fill.py $(RESULTS_DIR)/6_final.def
