@@ -9,6 +9,11 @@ The plan was reviewed against the requirements by working concrete cases through
 changes, and the timing, area and power budgets. Each finding below was shown with a failing case, and the plan was fixed
 before the RTL was written. A second reading of the plan gave the cases S1 to S5. No requirement was eased by any fix.
 
+The clock structure of the layout was changed after the first sign-off: a planned trunk for ``core_clk``, a link trunk from a
+clock mux placed between the two clock pads, and the link capture group at its pads (Bainbridge-TCON Specification, section 3.2).
+The changed clocking section was reviewed once more against the requirements alone, by working cases through it. Its findings
+are the items C1 to C10 in section 3, each with what was done and the check that covers it.
+
 2 Findings
 ==========
 
@@ -133,3 +138,82 @@ run of the top-level testbench, and ``unit:NAME`` a unit testbench.
      - moderate
      - The threshold is the error bound of each group's stored quantizer, which the decoder passes on.
      - ``bench:errors`` flat area stepping 100 to 118 with overdrive on; ``unit:codec`` bound property
+
+3 Clock Structure Review
+========================
+
+The table gives each case of the clock structure review, its severity as the review rated it, what was done and the check that
+covers it. Figures come from trial layout t8, which has the flow of the final layout (runs/r13_clock_structure.rst), checked by
+sign-off's slack check and the project's clock tree check.
+
+.. list-table:: Clock structure findings
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Case
+     - Severity
+     - Disposition
+     - Covered by
+   * - C1
+     - The flow repairs hold in the functional mode alone, so scan stitches between registers under different core taps and
+       paths between trees could miss hold in shift, by about 0.1 ns at the fast corner on the review's estimate.
+     - serious
+     - No change: sign-off times shift at all three corners, and t8 meets hold there by +0.247 ns (slow), +0.187 ns (typical)
+       and +0.108 ns (fast). The stitches also carry the hold repair of the functional mode on their scan-data pins.
+     - sign-off ``hold/shift/*``
+   * - C2
+     - The link tree is delayed to the core mean only when it comes earlier, and no tolerance is stated for the test clock taps.
+     - moderate
+     - The flow prints each test tap's aim and arrival (t8: link 0.755 and 0.883 ns, SPI 0.943 and 0.867 ns, panel 1.624 and
+       1.800 ns). The difference at the link mux is taken up by the shift padding of C3.
+     - ``cts.log``; sign-off ``hold/shift/*``
+   * - C3
+     - Lowering the link inputs' minimum delay in the flow could relax functional hold if the lead came out negative, and must
+       not reach sign-off's constraints.
+     - moderate
+     - The delay is lowered only by a positive lead, measured again after routing and in the ECO stage, in the flow's session
+       alone. Sign-off reads the unchanged constraints of each mode.
+     - ``flow/corners.tcl``; sign-off ``hold/func/*``, ``hold/shift/*``
+   * - C4
+     - Section 8.1 said that the link tree must not be much shallower than the scan clock's way to the mux, but the tree behind
+       the mux is common to both modes and cancels.
+     - minor
+     - Reworded: the difference between the arrivals at the mux's two inputs is what counts.
+     - specification, section 8.1
+   * - C5
+     - The link insertion delay was not derived, and the mux between the pads adds some 3 mm of clock route.
+     - moderate
+     - Measured instead of derived: 1.966 ns from the pad's input on t8, against the specification's 3.5 ns.
+     - ``make check-clock-tree``
+   * - C6
+     - Trunk nodes placed at balance points can fall on a macro, and the balance is computed before routing.
+     - moderate
+     - Nodes are moved out of every macro and its halo before legalization. The skew after routing and extraction is measured:
+       0.467 ns on t8, against 0.6 ns.
+     - ``make check-clock-tree``
+   * - C7
+     - ``sg13g2_buf_2`` padding cells could give a slow clock edge, and they add to the clock path that on-chip variation scales.
+     - minor
+     - Padding drives only the input of a trunk node, tap or SRAM buffer. Sign-off checks clock slew at every register pin and
+       applies its 5% derates to the padding as to the rest of the tree.
+     - sign-off ``clocks``, ``slack``
+   * - C8
+     - The ``link_credit`` window against ``link_rclk`` depends on the gate and the credit register sharing a leaf.
+     - none
+     - The flow moves the gate onto the credit register's leaf by script, and sizes the delay cells on the credit path with
+       0.1 ns more setup than hold: t8 has +0.435 ns setup (slow) and +0.360 ns hold (fast).
+     - sign-off ``output_setup/func/*``, ``output_hold/func/*``
+   * - C9
+     - The panel registers seemed unclocked, with only a generated clock on the port.
+     - none
+     - The section left this out: ``pnl_clk`` is also defined at the clock cell's output (section 2.9), and the panel registers
+       are timed against it.
+     - sign-off ``slack``
+   * - C10
+     - A change of ``test_mode`` while clocks run gives runt pulses through the clock muxes in three domains.
+     - minor
+     - Not changed: ``test_mode`` is a static pin, set before clocks start and held through a test. This is stated in the
+       integration notes.
+     - integration notes
+
