@@ -182,7 +182,7 @@ HANDOFF_VIEWS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tcon_top_$
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS) handoff-activity
-	@for view in tcon_top.lef tcon_top.v tcon_top_pg.v tcon_top.spef; do \
+	@for view in tcon_top.lef tcon_top.v tcon_top_pg.v tcon_top.spef $(foreach corner,$(HANDOFF_CORNERS),tcon_top_edges_$(corner).txt); do \
 	  [ -s $(HANDOFF_DIR)/$$view ] || { echo "handoff: FAIL no $$view"; exit 1; }; done
 	@ls -l $(HANDOFF_DIR)
 
