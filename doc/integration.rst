@@ -17,22 +17,27 @@ minute once the layout exists (``make gds`` builds it).
 
 .. table:: Hand-off views
 
-   ===========================  ==================================================================================
-   File                         Content
-   ===========================  ==================================================================================
-   ``tcon_top.gds``             the chip with fill and seal ring, top cell ``tcon_top``
-   ``tcon_top.lef``             abstract of the chip: outline and bond pad pins
-   ``tcon_top_slow.lib``        timing model in the functional mode at 1.08 V, 125 C
-   ``tcon_top_typ.lib``         the same at 1.2 V, 25 C
-   ``tcon_top_fast.lib``        the same at 1.32 V, -40 C (the SRAMs at their nearest view, -55 C)
-   ``tcon_top.v``               netlist of the layout
-   ``tcon_top_pg.v``            the same with supply pins
-   ``tcon_top.spef``            parasitics of the routed wires, coupling included, on the kit's nominal rules
-   ``tcon_func.sdc``            constraints of the functional mode
-   ``tcon_shift.sdc``           constraints of scan shift
-   ``tcon_bist.sdc``            constraints of the BIST mode, which read ``tcon_func.sdc`` from the same folder
-   ``model_CORNER.sdc``         the functional constraints that each timing model was written from
-   ===========================  ==================================================================================
+   ==============================  ==================================================================================
+   File                            Content
+   ==============================  ==================================================================================
+   ``tcon_top.gds``                the chip with fill and seal ring, top cell ``tcon_top``
+   ``tcon_top.lef``                abstract of the chip: outline and bond pad pins
+   ``tcon_top_slow.lib``           timing model in the functional mode at 1.08 V, 125 C
+   ``tcon_top_typ.lib``            the same at 1.2 V, 25 C
+   ``tcon_top_fast.lib``           the same at 1.32 V, -40 C (the SRAMs at their nearest view, -55 C)
+   ``tcon_top.v``                  netlist of the layout
+   ``tcon_top_pg.v``               the same with supply pins
+   ``tcon_top.spef``               parasitics of the routed wires, coupling included, on the kit's nominal rules
+   ``tcon_func.sdc``               constraints of the functional mode
+   ``tcon_shift.sdc``              constraints of scan shift
+   ``tcon_bist.sdc``               constraints of the BIST mode, which read ``tcon_func.sdc`` from the same folder
+   ``model_CORNER.sdc``            the functional constraints that each timing model was written from
+   ``tcon_top_edges_CORNER.txt``   edge rates at every output pad under the board loads of the constraints
+   ``tcon_top_pads.csv``           the pad order (section 7)
+   ``activity_bist.vcd.gz``        activity of the power virus, BIST at speed, over sign-off's power window (section 8)
+   ``activity_workload.vcd.gz``    activity of the link workload over its own window (section 8)
+   ``activity.txt``                the window and scope of each activity file
+   ==============================  ==================================================================================
 
 Each timing model is written in a session of its own, on wires extracted from the layout, from the functional constraints
 without the board's driving cell, so that a top's own drivers are not counted twice. The models have these limits:
