@@ -275,3 +275,28 @@ check-ir-workloads-bad: $(POWER_BUILD)/signoff.log
 	@grep -q "^ir_workloads: FAIL .* names .* but the heavier" $(POWER_BUILD)/lighter.log || \
 	  { echo "check: FAIL ir-workloads failed on the planted configuration, but not on its run"; exit 1; }
 	@echo "check: PASS ir-workloads fails on the configuration that names the lighter run"
+
+# ============================================================================
+# Antennas with diodes counted strictly
+# ============================================================================
+
+ANTENNA_BUILD := $(CHECKS_BUILD)/antenna
+
+.PHONY: check-antenna-strict check-antenna-strict-bad
+
+# The kit's antenna rules on the final GDS, with a diode counted only where
+# it joins a gate at or below the metal being judged; runs for about 1.5 h
+check-antenna-strict:
+	@[ -f $(RESULTS_DIR)/6_final.gds ] || { echo "antenna_strict: FAIL no GDS $(RESULTS_DIR)/6_final.gds"; exit 1; }
+	scripts/antenna_strict.sh $(RESULTS_DIR)/6_final.gds $(DESIGN_NAME) $(ANTENNA_BUILD)/final
+
+# A gate joined to a long Metal1 wire without a diode
+check-antenna-strict-bad:
+	@mkdir -p $(ANTENNA_BUILD)/bad
+	klayout -b -r tests/cases/antenna/plant.py -rd output=$(ANTENNA_BUILD)/bad/antenna_case.gds
+	@if scripts/antenna_strict.sh $(ANTENNA_BUILD)/bad/antenna_case.gds antenna_case $(ANTENNA_BUILD)/bad \
+	     > $(ANTENNA_BUILD)/bad/run.log 2>&1; then \
+	  echo "check: FAIL antenna-strict passed the planted antenna"; exit 1; fi
+	@grep -q '^Ant.b_Metal1 [1-9]' $(ANTENNA_BUILD)/bad/summary.txt || \
+	  { cat $(ANTENNA_BUILD)/bad/run.log; echo "check: FAIL antenna-strict failed, but not on Ant.b_Metal1"; exit 1; }
+	@echo "check: PASS antenna-strict marks the planted Metal1 antenna"

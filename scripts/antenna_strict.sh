@@ -12,8 +12,8 @@
 # project): a net's ratio on a metal level counts unless a diode is already
 # joined to the gate at or below that level, and every limit is the one
 # without a diode. It writes WORK/antenna.lyrdb and WORK/summary.txt, one
-# line per marker category with its count, and fails when the run does not
-# end or its report can't be read.
+# line per marker category with its count, and fails on any marker, and
+# when the run does not end or its report can't be read.
 
 set -euo pipefail
 if [ $# -ne 3 ]; then
@@ -64,4 +64,8 @@ with open(summary, 'w') as out:
     for name, count in sorted(counts.items()):
         out.write(f'{name} {count}\n')
 print(open(summary).read(), end='')
+total = sum(counts.values())
+if total:
+    sys.exit(f'antenna_strict: FAIL {total} markers')
+print('antenna_strict: PASS no marker')
 PY
