@@ -151,17 +151,18 @@ workload of sign-off. The core is fed at its five VDD and five VSS pads. Every f
 corner (1.2 V, 25 C) with ideal supplies at the bond pads, and the pads' own current is left out of the core rails. The
 specification's limit is 2% of 1.2 V on each rail at 1.25 times the workload's power, which is 1.6% at the power itself.
 
-Figures come from two runs on the layout of R07b, which R11 signed off. "R11 sign-off" is the whole sign-off run R11. "Drop run"
-is ``make rail-drop`` at commit 3751a3d, which solves each rail with the layout tool's power grid analysis from the activity
-below (``scripts/rail_drop.tcl``). Sign-off analyses the drop at BIST only, so every figure of the link workload is an estimate
-of the drop run.
+Figures come from two runs on the final layout, which ``make signoff`` built from a clean checkout of commit c863737 with the
+planned clock structure (run R14). "R14 sign-off" is that run's sign-off, whose power and ir checks passed. "Drop run" is
+``make rail-drop`` at commit c9f6b28 on the same layout, which solves each rail with the layout tool's power grid analysis from
+the activity below (``scripts/rail_drop.tcl``). Sign-off analyses the drop at BIST only, so every figure of the link workload is
+an estimate of the drop run.
 
 8.1 Activity
 ------------
 
 ``make handoff`` writes the activity of both workloads into ``build/handoff`` as VCD dumps of the final netlist, compressed with
-gzip, and states each window in ``activity.txt``. The dumps were taken from the netlist without bond pads in the functional
-clocking (``core_clk`` at 11.765 ns) and without cell delays, so glitch power is not in them.
+gzip, and states each window in ``activity.txt``. The dumps are taken from the netlist of the final layout without bond pads in
+the functional clocking (``core_clk`` at 11.765 ns) and without cell delays, so glitch power is not in them.
 
 .. table:: Activity files
 
@@ -178,97 +179,103 @@ The BIST dump is written over exactly the window that sign-off counts power over
 ``bist_window_start_ns`` and ``bist_window_end_ns`` that the ``[power]`` table of the sign-off configuration names. The
 simulation opens the dump at the first time and ends at the second, so nothing outside the window is in the file and nothing is
 cut from it afterwards. The times are read from the activity log of the sign-off run in ``SIGNOFF_RESULTS`` (by default
-``build/signoff_full``, which ``make signoff`` writes), and the simulation fails when the bench prints another start. The link workload's dump covers two whole line periods of the second frame, which inverts every pixel of the first, as
-the project's own power check takes it.
+``build/signoff_full``, which ``make signoff`` writes), and the simulation fails when the bench prints another start. R14
+sign-off counted power over the same window. The link workload's dump covers two whole line periods of the second frame, which
+inverts every pixel of the first, as the project's own power check takes it.
 
 8.2 Power by Group
 ------------------
 
 The power of each workload is given below by group. The groups are those of the power report: ``Macro`` (the 11 SRAMs) is
-listed as macros, ``Sequential`` (flip-flops and latches, scan flops included) as registers, ``Clock`` (buffers, inverters and
-clock gates of the clock trees) as clock tree, ``Combinational`` as other logic and ``Pad`` (the I/O cells) as pads.
+listed as macros, ``Sequential`` (flip-flops and latches, scan flops included) as registers, ``Clock`` (buffers, inverters,
+delay cells and clock gates of the clock trees and trunks) as clock tree, ``Combinational`` as other logic and ``Pad`` (the I/O
+cells) as pads. R14 sign-off's groups are the sums of its power check's table of instance power, sorted into these groups.
 
 .. table:: Power by group at the typical corner (mW)
 
    ==================  ==============  ===============  ===============  ===========================
-   Group               Report group    BIST, R11        BIST, drop run   Link workload, drop run
+   Group               Report group    BIST, R14        BIST, drop run   Link workload, drop run
                                        sign-off
    ==================  ==============  ===============  ===============  ===========================
    Macros              Macro           60.65            60.65            2.61
-   Registers           Sequential      22.47            11.73            11.75
-   Clock tree          Clock           10.56            10.74            10.78
-   Other logic         Combinational   0.41             0.41             0.59
-   Pads                Pad             7.17             8.75             12.54
-   Core, without pads                  94.10            83.54            25.74
-   Total                               101.27           92.29            38.28
+   Registers           Sequential      22.59            11.79            11.82
+   Clock tree          Clock           12.20            12.33            12.36
+   Other logic         Combinational   0.43             0.43             0.59
+   Pads                Pad             7.16             8.74             12.53
+   Core, without pads                  95.86            85.20            27.38
+   Total                               103.02           93.95            39.91
    ==================  ==============  ===============  ===============  ===========================
 
-The drop run counts a register's clock pin at about half of sign-off's power: a register on ``link_clk`` with steady data
-draws 1.87 uW there and 3.76 uW in sign-off. Its core power at BIST is therefore 83.5 mW against 94.1 mW, while the macros and
-the clock tree agree.
+Of the clock tree's 12.20 mW at BIST, the planned trunks of ``core_clk`` and ``link_clk``, with their delay cells, the buffers
+in front of the SRAM clock pins and the test clock taps, draw 1.86 mW, and the trees below the taps 10.33 mW. The drop run
+counts a register's clock pin at about half of sign-off's power, so its core power at BIST is 85.2 mW against 95.9 mW, while
+the macros and the clock tree agree.
 
 8.3 Static Drop per Rail
 ------------------------
 
 The worst static drop of each rail at BIST, the power workload, is given below. The place is that of the worst node in um from
-the lower-left corner of the die, and the instance is the cell nearest to it. The figures at the workload's own power are
+the lower-left corner of the die, and the instance is the logic cell nearest to it. The figures at the workload's own power are
 sign-off's. Those at 1.25 times the power are sign-off's figures scaled by 1.25, because a static resistive analysis is linear
 in the current.
 
 .. table:: Static drop at BIST
 
-   ====  =================  =========  ==========  ====================  ==========================  =======  ==================
-   Rail  Power              Drop (mV)  Drop (%)    Place (x, y um)       Nearest instance            Limit    Figure
-   ====  =================  =========  ==========  ====================  ==========================  =======  ==================
-   VDD   94.1 mW (own)      9.72       0.81        (1713.67, 1708.84)    ``rebuffer9236``            1.6%     R11 sign-off
-   VDD   117.6 mW (x1.25)   12.15      1.01        (1713.67, 1708.84)    ``rebuffer9236``            2%       R11, scaled
-   VSS   94.1 mW (own)      9.58       0.80        (1329.48, 1817.80)    ``clkbuf_leaf_79__1102_``   1.6%     R11 sign-off
-   VSS   117.6 mW (x1.25)   11.98      1.00        (1329.48, 1817.80)    ``clkbuf_leaf_79__1102_``   2%       R11, scaled
-   ====  =================  =========  ==========  ====================  ==========================  =======  ==================
+   ====  =================  =========  ==========  ====================  ====================================  =======  ==================
+   Rail  Power              Drop (mV)  Drop (%)    Place (x, y um)       Nearest instance                      Limit    Figure
+   ====  =================  =========  ==========  ====================  ====================================  =======  ==================
+   VDD   95.9 mW (own)      9.85       0.82        (1728.07, 1745.92)    ``clkbuf_1_1__f_clkcore_01101_net``   1.6%     R14 sign-off
+   VDD   119.8 mW (x1.25)   12.31      1.03        (1728.07, 1745.92)    ``clkbuf_1_1__f_clkcore_01101_net``   2%       R14, scaled
+   VSS   95.9 mW (own)      9.93       0.83        (1254.96, 1787.55)    ``clkbuf_3_4__f_clklink_101_net``     1.6%     R14 sign-off
+   VSS   119.8 mW (x1.25)   12.41      1.03        (1254.96, 1787.55)    ``clkbuf_3_4__f_clklink_101_net``     2%       R14, scaled
+   ====  =================  =========  ==========  ====================  ====================================  =======  ==================
 
 The drop run solves the same grid from the same pads again, and at 1.25 times the power it multiplies every cell's power before
-it solves. At BIST it reads 9.57 mV on VDD at the pin of frame-store bank 1 (1755.44, 1573.58) and 9.34 mV on VSS, 11.96 mV and
-11.68 mV at 1.25 times the power. At ``rebuffer9236`` it reads 9.50 mV where sign-off reads 9.72 mV, the gap that its lower
-register power leaves.
+it solves. At BIST it reads 9.76 mV on VDD at the same node and 9.85 mV on VSS at ``rebuffer7461`` beside sign-off's worst
+node, and 12.20 mV and 12.31 mV at 1.25 times the power. The gap to sign-off is that of its lower register power.
 
 The drop of the link workload is given below. Every figure is an estimate of the drop run, solved at the workload's own power
 and again at 1.25 times it.
 
 .. table:: Static drop at the link workload, estimates
 
-   ====  =================  =========  ==========  ====================  ==========================  =======  ==================
-   Rail  Power              Drop (mV)  Drop (%)    Place (x, y um)       Nearest instance            Limit    Figure
-   ====  =================  =========  ==========  ====================  ==========================  =======  ==================
-   VDD   25.7 mW (own)      3.36       0.28        (1580.14, 770.62)     ``clkbuf_27_1_0__1101_``    1.6%     drop run
-   VDD   32.2 mW (x1.25)    4.20       0.35        (1580.14, 770.62)     ``clkbuf_27_1_0__1101_``    2%       drop run
-   VSS   25.7 mW (own)      3.08       0.26        (1153.07, 1788.19)    ``rebuffer7690``            1.6%     drop run
-   VSS   32.2 mW (x1.25)    3.85       0.32        (1153.07, 1788.19)    ``rebuffer7690``            2%       drop run
-   ====  =================  =========  ==========  ====================  ==========================  =======  ==================
+   ====  =================  =========  ==========  ====================  ====================================  =======  ==================
+   Rail  Power              Drop (mV)  Drop (%)    Place (x, y um)       Nearest instance                      Limit    Figure
+   ====  =================  =========  ==========  ====================  ====================================  =======  ==================
+   VDD   27.4 mW (own)      3.62       0.30        (2201.04, 1005.99)    ``clkcore_100``                       1.6%     drop run
+   VDD   34.2 mW (x1.25)    4.52       0.38        (2201.04, 1005.99)    ``clkcore_100``                       2%       drop run
+   VSS   27.4 mW (own)      3.58       0.30        (1254.68, 1788.15)    ``rebuffer7461``                      1.6%     drop run
+   VSS   34.2 mW (x1.25)    4.48       0.37        (1254.96, 1787.55)    ``clkbuf_3_4__f_clklink_101_net``     2%       drop run
+   ====  =================  =========  ==========  ====================  ====================================  =======  ==================
 
-Registers carry 46% of the link workload's core power, so the drop run's lower register power weighs more here than at BIST.
-Even with every current counted twice, the VDD drop at 1.25 times the power would be 8.4 mV (0.70%). Decoupling, the package's
-resistance and the I/O supplies are not part of any figure in this section, and a top that feeds the core through its own grid
-must share the 2% between its levels.
+The link workload's worst VDD node lies at a ``core_clk`` trunk buffer in the corridor between frame-store banks 1 and 2, near
+the south edge of the lower bank row, and its worst VSS node is the same as at BIST. The two VSS pins named at that node read the
+same voltage to 1 uV. Registers carry 43% of the link workload's core power, so the drop run's lower register power weighs more
+here than at BIST. Even with every current counted twice, the VDD drop at 1.25 times the power would be 9.0 mV (0.75%).
+Decoupling, the package's resistance and the I/O supplies are not part of any figure in this section, and a top that feeds the
+core through its own grid must share the 2% between its levels.
 
 8.4 Drop Maps
 -------------
 
-The maps below show the drop of each rail at BIST from the voltage files of R11 sign-off, drawn by ``scripts/drop_map.py``
+The maps below show the drop of each rail at BIST from the voltage files of R14 sign-off, drawn by ``scripts/drop_map.py``
 (``make rail-maps``). The SRAMs are grey with their pin edge drawn thick, the squares are the rail's supply pads and the cross
 marks the worst node.
 
 .. figure:: images/ir_vdd_bist.png
 
-   VDD drop at BIST, R11 sign-off
+   VDD drop at BIST, R14 sign-off
 
 .. figure:: images/ir_vss_bist.png
 
-   VSS drop at BIST, R11 sign-off
+   VSS drop at BIST, R14 sign-off
 
 On both rails the drop is highest in the codec channel between the two rows of frame-store banks, whose pin edges face each
 other across it (the lower row's pins at y = 1,610 um and the upper row's at y = 1,909 um), and in the corridors between the
-banks. The worst node lies inside the channel rather than on a pin edge: along the pin edges of the banks the drop reaches
-9.43 mV on VDD and 9.38 mV on VSS, within 0.3 mV of the worst, and across the channel it varies by less than 0.5 mV. Along the
-channel it falls from the middle of the die toward its ends (VDD from 9.7 mV at x = 1,600 um to 7.2 mV at x = 3,000 um), so
-the distance from the supply pads sets the peak more than the cells at the pin edges. The pin edges of the overdrive tables and
-the line buffer in the south row reach 8.4 mV and 7.5 mV on VDD, and that of the histogram macro 5.8 mV.
+banks. The worst nodes lie inside the channel, and across the channel at each worst node the drop varies by 0.43 mV on VDD and
+0.64 mV on VSS. Within 40 um of a bank's pin edge, which takes in the first rows of cells beyond the macro's halo, the drop
+reaches 9.79 mV on VDD at bank 1, where the ``core_clk`` trunk buffer ``clkcore_0`` stands at the pin edge, and 9.68 mV on VSS
+at bank 3. Both are within 0.3 mV of the worst node. Along the channel the drop falls from the middle of the die toward its ends
+(VDD from 9.85 mV at x = 1,700 um to 7.4 mV at x = 3,000 um, VSS from 9.93 mV at x = 1,200 um to 5.8 mV at x = 3,000 um), so the
+distance from the supply pads sets the peak more than the cells at the pin edges. Within 40 um of their pin edges the overdrive
+tables reach 8.6 mV on VDD, the line buffer 7.6 mV and the histogram macro 5.9 mV.
