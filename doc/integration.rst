@@ -7,7 +7,8 @@ Bainbridge-TCON Integration Notes
 
 These notes are for the team that takes ``tcon_top`` into a package and onto a board, or into a larger die. The function is in
 the Bainbridge-TCON Timing Controller specification and the ports and registers in the Bainbridge-TCON Interface Specification.
-Figures here come from the layout of run R07b and its whole sign-off run R09 in ``runs/``.
+Figures here come from the final layout, which ``make signoff`` built from a clean checkout of commit c863737 (run R14 in
+``runs/``), from that run's sign-off, and from the release run R15 on the same layout.
 
 2 Hand-off Views
 ================
@@ -52,7 +53,7 @@ without the board's driving cell, so that a top's own drivers are not counted tw
 3 Package and Board
 ===================
 
-The die is 3,517 x 3,517 um with a core of 2,797.44 x 2,800.98 um. It has 75 pads with 70 x 70 um bond pads: 57 signal pads, 5
+The die is 3,517 x 3,517 um with a core of 2,798.88 x 2,800.98 um. It has 75 pads with 70 x 70 um bond pads: 57 signal pads, 5
 core VDD and 5 core VSS pads (at least one pair on each edge) and 8 I/O supply pads. The pad order of each edge is set in
 ``flow/pads.tcl``: link pads on the west edge with ``link_clk`` at the centre of the group, the panel bus on the east edge
 continuing onto the south, and SPI, ``core_clk``, ``rst_n``, ``test_mode`` and ``scan_en`` on the north edge. The core supply is
@@ -74,21 +75,45 @@ The chip was timed with these board conditions, which a board must meet or the t
    Panel outputs                                       60 ns output delay against ``pnl_clk``
    ==================================================  ==========================================================
 
-The loads lie above the output pads' Liberty limit of 2.1 pF but inside their delay tables, which reach 15 pF.
+The loads lie above the output pads' Liberty limit of 2.1 pF but inside their delay tables, which reach 15 pF. The edge
+rates at the pads under these loads are given below for the slow corner (1.08 V, 125 C, 3.0 V I/O supply), as ``make handoff``
+wrote them on the layout of R14 (``tcon_top_edges_slow.txt``). The load counts 1.62 pF of bond pad wire as the flow extracts it,
+where sign-off's extraction gives about 0.2 pF, so the edges at 10 pF are slightly faster.
 
-At BIST, the heavier of the two workloads, the chip drew 101.3 mW at the typical corner, 7.2 mW of it in the pads, and the
-static drop was 0.81% on VDD and 0.80% on VSS with ideal supplies at the pads (R09). The core supply's decoupling and the
-package's resistance are not part of that figure.
+.. table:: Output edges at the slow corner
+
+   ===============================  ===========  ==========  ==========
+   Outputs                          Load (pF)    Rise (ns)   Fall (ns)
+   ===============================  ===========  ==========  ==========
+   ``pnl_*``, ``spi_miso``          11.62        4.55        4.30
+   ``link_credit``, ``link_rclk``   6.62         2.77        2.59
+   ===============================  ===========  ==========  ==========
+
+An edge of 4.5 ns is 3% of the 141.18 ns period of the 7.08 MHz panel bus and 5% of the 100 ns SPI period. The pad's delay into
+the load (5.0 ns at the slow corner) lies inside the timed paths, which meet the panel's 60 ns output delay with 73 ns to spare
+and leave ``spi_miso`` a whole ``spi_sclk`` cycle from its launch on one rising edge to its sampling on the next. The slow edges
+also keep the switching current of the 28 panel outputs on their flex cable low.
+
+At BIST, the heavier of the two workloads, the chip drew 103.0 mW at the typical corner, 7.2 mW of it in the pads, and the
+static drop was 0.82% on VDD and 0.83% on VSS with ideal supplies at the pads (R14). The core supply's decoupling and the
+package's resistance are not part of that figure. Section 8 gives the drop per rail and its maps.
 
 4 Clocks and Reset
 ==================
 
 ``core_clk`` (85 MHz, a board oscillator), ``link_clk`` (80 MHz nominal, from the receiver die) and ``spi_sclk`` (10 MHz) are
-mutually asynchronous. ``link_rclk`` returns ``link_clk`` to the receiver from the leaf of the link tree beside the credit
+mutually asynchronous. The core and link clocks reach their registers through planned trunks (specification, section 3.2): the
+latest core register is clocked 4.64 ns after the ``core_clk`` port at the slow corner, about 2.15 ns of it the board driver into the
+bond pad, and the link registers at most 1.97 ns after the ``link_clk`` pad's input (R14). ``link_rclk`` returns ``link_clk`` to the receiver from the leaf of the link tree beside the credit
 register, and is held low while the link side is in reset. ``pnl_clk`` is ``core_clk`` / 12. ``rst_n`` is asserted
 asynchronously and released through a reset synchronizer in the core and link domains. The SPI domain is reset by ``rst_n``
 directly, so ``spi_sclk`` must be low and ``spi_cs_n`` high for 100 ns around its release. The interface specification, section
 8, gives what each reset does.
+
+At the receiver die, the link inputs must arrive 1.0 to 8.1 ns after the rising edge of ``link_clk`` at the chip's pin, and
+``link_credit`` is valid 8.1 ns before the next rising edge of ``link_rclk`` at the chip's pin and changes no earlier than the
+edge that launches it. R14 meets the credit's window with 0.435 ns of setup at the slow corner and 0.360 ns of hold at the
+fast corner, with 5 pF on both pins.
 
 5 Test
 ======
@@ -110,7 +135,11 @@ specification, section 6).
 * The kit's extra DRC rules were not run on the chip (sign-off runs them at no release over 10,000 cells); the main rules and
   the density rules pass.
 * Sign-off does not check antennas on the inputs of the bond pads and of the kit's 16 mA output pads, whose LEF has no gate
-  area.
+  area. The kit's antenna rules with diodes counted strictly (``make check-antenna-strict``) found no marker on the GDS of R11;
+  see the README for the final GDS.
+* ``test_mode`` must be static: a change while clocks run can give short pulses through the test clock muxes of the link, SPI
+  and panel trees.
+* Equivalence of the final netlist with the RTL is proved with ``scan_en`` and ``test_mode`` at 0 only.
 * Scan test patterns and fault coverage are not part of this repository: only chain shifting is checked.
 
 7 Pad Order
@@ -120,7 +149,7 @@ The pads are numbered counter-clockwise as seen from above, from the north-west 
 side, and the numbers run south along the west side, east along the south side, north along the east side and west along the
 north side. Bond pad centres are given in um from the lower-left corner of the die, which is the origin of the layout.
 
-The table below lists the 75 pads in that order. It is written from the final layout of run R07b, which run R11 signed off.
+The table below lists the 75 pads in that order. It is written from the final layout of run R14, whose pads stand where they did in R07b.
 
 .. include:: pad_order.rst
 

@@ -443,9 +443,9 @@ in the south-east. The current and previous pixels cross the lower bank row thro
 of macros. Macros keep the kit's orientation or its mirror, never a rotation.
 
 The pad ring holds 57 signal pads, 10 core supply pads and 8 I/O supply pads. The I/O cells are 80 x 180 um. Link pads are on the
-west edge with ``link_clk`` at the centre of the group. The plan places the link capture registers as one cluster next to it;
-the layout leaves them to the placer, which puts them in groups at the west core edge between y = 975 and 2,763 um (R07b), and
-the flow's delay cells set each input's window (section 8.1). The
+west edge with ``link_clk`` at the centre of the group. The link capture registers, the credit register and the returned clock
+gate are placed at the west core edge in front of their pads before the clock trees are built (section 3.2), and the flow's
+delay cells set each input's window (section 8.1). The
 panel bus is on the east edge and continues onto the south. SPI, oscillator, reset and test pads are on the north edge. The pad
 order is set in the floorplan scripts.
 

@@ -145,8 +145,8 @@ stands in ``tests/cases/checks``. The table gives the target that runs it and th
 5 Results
 =========
 
-The last results are those of ``make checks`` at commit 9dde05b, on the layout of run R07b in the run table, which the
-committed flow rebuilds unchanged. The table gives each figure against its limit, with the input that gave it.
+The last results are those of ``make checks`` in run R14, ``make signoff`` from a clean checkout of commit c863737, on the
+final layout with the planned clock structure. The table gives each figure against its limit, with the input that gave it.
 
 .. list-table:: Results
    :header-rows: 1
@@ -163,7 +163,7 @@ committed flow rebuilds unchanged. The table gives each figure against its limit
      - pass
      - RTL, synthesized netlist
    * - Scan shift
-     - chains of 771 to 777 flops, every bit right, 977 shifts at 25 MHz
+     - chains of 771 to 777 flops with 10 lockup latches, every bit right, 977 shifts at 25 MHz
      - all right
      - pass
      - ``6_final.odb``
@@ -173,33 +173,34 @@ committed flow rebuilds unchanged. The table gives each figure against its limit
      - pass
      - RTL
    * - Clock tree
-     - ``core_clk`` skew 0.542 ns
+     - ``core_clk`` skew 0.467 ns (0.542 ns in R11)
      - 0.6 ns
      - pass
      - ``6_final.odb``, extracted
    * - Clock tree
-     - ``link_clk`` insertion 3.322 ns from the pad's input (5.469 ns from the port)
+     - ``link_clk`` insertion 1.966 ns from the pad's input (3.322 ns in R11)
      - 3.5 ns
      - pass
      - ``6_final.odb``, extracted
    * - Power workload
-     - workload 25.74 mW, BIST 83.60 mW (core, typical corner)
+     - workload 27.38 mW, BIST 85.26 mW (core, typical corner)
      - named run heavier
      - pass
      - ``6_final.odb``, extracted
 
-Every planted fault failed its check as the table in section 4 states, at the same commit.
+Every planted fault failed its check as the table in section 4 states, in the same run. The same run proved the final routed
+netlist equivalent to the RTL (``make equiv-final``, 2,858 compare points, 36 s), with ``scan_en`` and ``test_mode`` at 0.
 
 At commit 50fe9ad chain 3 failed in 102 of 201 bits, because it passes through the SPI slave's transfer registers, whose
 asynchronous reset is ``spi_cs_n`` high and was not bypassed in test mode. The reset is now bypassed in test mode (commit
 d11968f), and every chain of the layout rebuilt from that RTL shifts.
 
 Before commit 9dde05b the clock tree check counted the insertion delay from the port, board driver included, and read 5.469 ns
-on the same layout, a failure. The link tree's depth is not free: with the scan clock reaching the link registers at the core
-registers' mean arrival, a trial tree of 1.4 ns left the link inputs 1.33 ns short of hold in shift (run R10). The core clock
-skew is 1.10 ns if the early derate is applied to the shared trunk as well.
+on the R07b layout, a failure. The planned clock structure (run R13) brought the latest core register from 5.904 to 4.637 ns
+after the port and the link insertion from 3.322 to 1.966 ns. The core clock skew is 0.916 ns if the early derate is applied
+to the shared trunk as well.
 
-BIST takes 3.2 times the core power of the workload, as the specification expects, and is the power workload in ``[power]``.
+BIST takes 3.1 times the core power of the workload, as the specification expects, and is the power workload in ``[power]``.
 Each run ends with its window, so the bench's own verdict on this netlist is not part of the figures.
 
 6 Unit Testbenches

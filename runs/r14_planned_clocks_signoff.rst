@@ -1,0 +1,80 @@
+=====================================================
+R14 Sign-off of the Planned Clock Structure
+=====================================================
+
+1 Run
+=====
+
+A fresh clone of commit c863737, which holds the flow of trial t8 (R13), with an empty build folder and an empty home folder,
+ran ``make signoff`` at the pinned thread counts. It took 1 h 29 min of wall time and ended with exit 0. Its layout equals that
+of t8 past the DEF's header lines, so the flow repeats from a clean checkout, in another folder, as R12 found for the previous
+flow. ``--record`` wrote ``runs/signoff.csv``, which is committed as the sign-off command wrote it, and the routed picture in
+``doc/images/routed.png`` is this layout's.
+
+2 Verdict
+=========
+
+.. code-block:: text
+
+   PASS  slack        57 of 57 items passed, 841 s
+   PASS  clocks       27 of 27 items passed, 1215 s
+   PASS  ir           2 of 2 items passed, 2321 s
+   PASS  lvs          27 of 27 items passed, 3337 s
+   PASS  drc          3 of 3 items passed, 4898 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tcon_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   equiv-final: PASS build/flow/6_final.odb
+
+The project's own checks, run beside it, all passed with their planted faults failing (``doc/verification.rst``, section 5).
+
+3 Figures
+=========
+
+The table compares the sign-off figures and own checks of R11 with those of R14. Slack is sign-off's worst over the three
+modes at each corner.
+
+.. table:: R11 against R14
+
+   ======================================  ====================  ====================
+   Figure                                  R11                   R14
+   ======================================  ====================  ====================
+   Setup, slow (ns)                        +0.387                +0.435
+   Setup, typical and fast (ns)            +1.382, +1.905        +1.427, +1.495
+   Hold, slow (ns)                         +0.015 (shift)        +0.246 (shift)
+   Hold, typical (ns)                      +0.190                +0.187
+   Hold, fast (ns)                         +0.104                +0.108
+   Core clock skew, own check (ns)         0.542                 0.467
+   Link insertion, own check (ns)          3.322                 1.966
+   Latest core register from port (ns)     5.904                 4.637
+   Sign-off clock latency (ns)             6.072                 4.341
+   Sign-off port skew (ns)                 0.232                 0.153
+   Clock slew at registers (ps)            65.9                  62.3
+   Power at BIST, typical (mW)             101.27                103.02
+   Clock tree power at BIST (mW)           10.56                 12.20
+   Static drop at BIST                     0.81% VDD, 0.80% VSS  0.82% VDD, 0.83% VSS
+   Cell area (um2)                         730,232               738,771
+   Wire length (um)                        3,503,300             3,659,331
+   DRC markers, router violations          0, 0                  0, 0
+   Die area (um2)                          12,369,289            12,369,289
+   Final netlist equivalence               EQUIVALENT (R12)      EQUIVALENT, 36 s
+   ======================================  ====================  ====================
+
+The aims of the margin work against R14: hold at least +0.05 ns in every mode and corner (+0.108 ns, met), core skew at most
+0.5 ns (0.467 ns, met), link insertion at most 3.0 ns (1.966 ns, met), setup no worse than R11's +0.387 ns (+0.435 ns, met).
+
+4 What the Change Cost
+======================
+
+With the planned trunks and their 36 delay cells, the clock power at BIST is 1.6 mW higher, the cell area 8,539 um2 (1.2%)
+larger and the routing 156 mm longer than in R11. The static drop rose by 0.13 mV on VDD and 0.35 mV on VSS, and its worst
+points now lie at clock buffers in the codec channel (``runs/drop_per_rail.rst``). The hold margin of the fast corner is set by
+a reset synchronizer's own stages (``u_reg_reset_sync``), not by the clock structure.
+
+5 Not Checked
+=============
+
+The kit's extra DRC rules were not run. The release bars were run on this layout in R15. The strict antenna rules were run on
+this GDS separately (README). Sign-off's equivalence still rests 46 compare points on random cycles; the project's own step
+proves the whole final netlist, in the functional mode only.
