@@ -61,6 +61,33 @@ modes at each corner.
    Final netlist equivalence               EQUIVALENT (R12)      EQUIVALENT, 36 s
    ======================================  ====================  ====================
 
+Every figure that ``--record`` wrote is given below against R11's file. The bench figures, the outline, the synthesized cells and
+the timing exceptions are unchanged; the slack, power, cell area and wire length follow the new clock structure.
+
+.. table:: runs/signoff.csv of R11 and R14
+
+   ==============================  ==============  ==============
+   Figure                          R11             R14
+   ==============================  ==============  ==============
+   ``bench_bist_window_end_ns``    1.24202e+06     1.24202e+06
+   ``bench_bist_window_start_ns``  1.09202e+06     1.09202e+06
+   ``bench_cycles``                333842          333842
+   ``bench_frame_link_cycles``     144000          144000
+   ``cell_area_um2``               730232          738771
+   ``core_area_um2``               7.83961e+06     7.83961e+06
+   ``die_area_um2``                1.23693e+07     1.23693e+07
+   ``excepted_endpoints``          872             872
+   ``exceptions``                  17              17
+   ``hold_slack_ns``               0.01476         0.108453
+   ``max_delays_ns``               73.194          73.194
+   ``period_ns``                   11.765          11.765
+   ``power_mw``                    101.27          103.022
+   ``setup_slack_ns``              0.3869          0.435257
+   ``synth_cells``                 32339           32339
+   ``timed_endpoints``             48623           48623
+   ``wire_length_um``              3.5033e+06      3.65933e+06
+   ==============================  ==============  ==============
+
 The aims of the margin work against R14: hold at least +0.05 ns in every mode and corner (+0.108 ns, met), core skew at most
 0.5 ns (0.467 ns, met), link insertion at most 3.0 ns (1.966 ns, met), setup no worse than R11's +0.387 ns (+0.435 ns, met).
 
