@@ -10,9 +10,9 @@ changes, and the timing, area and power budgets. Each finding below was shown wi
 before the RTL was written. A second reading of the plan gave the cases S1 to S5. No requirement was eased by any fix.
 
 The clock structure of the layout was changed after the first sign-off: a planned trunk for ``core_clk``, a link trunk from a
-clock mux placed between the two clock pads, and the link capture group at its pads (Bainbridge-TCON Specification, section 3.2).
-The changed clocking section was reviewed once more against the requirements alone, by working cases through it. Its findings
-are the items C1 to C10 in section 3, each with what was done and the check that covers it.
+clock mux placed between the two clock pads, and the link capture group at its pads (Bainbridge-TCON Timing Controller
+specification, section 3.2). The changed clocking section was reviewed once more against the requirements alone, by working cases
+through it. Its findings are the items C1 to C10 in section 3, each with what was done and the check that covers it.
 
 2 Findings
 ==========
@@ -34,35 +34,35 @@ run of the top-level testbench, and ``unit:NAME`` a unit testbench.
        pixel rate (about 1.3 million link cycles a frame against 144,000).
      - serious
      - Credits of a line are granted only when its line-buffer half is free, and a frame's first lines only at acceptance.
-     - ``bench:workload`` figure ``frame_link_cycles`` and its no-stall assertion; credit model
+     - ``bench:workload`` figure ``frame_link_cycles`` and its no-stall assertion, and the credit model
    * - R2
      - A two-word pop moved the Gray read pointer by two steps, so the link side could read a wrong occupancy and return credits
        for unread words.
      - serious
      - Each FIFO entry holds two words, and each Gray pointer moves at most one step per cycle of its own clock.
-     - pointer assertions in ``link_fifo``; ``unit:link``; ``bench:workload`` at 87.5 MHz
+     - pointer assertions in ``link_fifo``, ``unit:link``, and ``bench:workload`` at 87.5 MHz
    * - R3
      - A two-word pop could complete two pixels in one cycle, giving each single-port table two reads in one cycle.
      - moderate
      - The pixel path takes at most one pixel per cycle.
-     - one pixel register at the path's input, and an assertion that no entry is loaded while it is busy (``pixel_unpack``);
-       ``bench:workload``
+     - one pixel register at the path's input, and an assertion that no entry is loaded while it is busy (``pixel_unpack``),
+       and ``bench:workload``
    * - R4
      - A reset of one domain with words in flight lost or duplicated credits and left the pointers inconsistent.
      - serious
      - A reset of either domain resets both FIFO sides and the credit logic, ``link_rclk`` stops during it, and the receiver
        clears its count.
-     - credit model; ``bench:reset_link``, ``bench:reset_core``, ``bench:reset_pin``
+     - credit model, ``bench:reset_link``, ``bench:reset_core`` and ``bench:reset_pin``
    * - R5
      - The BIST address ran past 512 on the small macros, which aliased and failed good memories.
      - serious
      - Each macro's BIST stage disables its enable and compare at or above its own depth.
-     - ``bench:bist`` on RTL and netlist; ``unit:mbist`` with a planted fault
+     - ``bench:bist`` on RTL and netlist, and ``unit:mbist`` with a planted fault
    * - R6
      - Pixels of one bin one and two cycles apart read a histogram word in the cycle of its write, and counts were lost.
      - serious
      - The read-modify-write forwards from every stage up to the write.
-     - ``unit:dimming`` flat and alternating images; ``bench:spi`` histogram readback against the model
+     - ``unit:dimming`` flat and alternating images, and ``bench:spi`` histogram readback against the model
    * - R7
      - Panel outputs launched on ``core_clk`` were timed over one core period against the 60 ns budget.
      - serious
@@ -72,12 +72,12 @@ run of the top-level testbench, and ``unit:NAME`` a unit testbench.
      - The ``bist`` mode defined no link or panel clock, so their budgets bound nothing.
      - moderate
      - ``bist`` defines every functional clock.
-     - early sign-off run in CI; full sign-off in ``bist``
+     - early sign-off run in CI, and full sign-off in ``bist``
    * - R9
      - With ``link_rclk`` tapped near the pad, the credit output missed by 0.66 ns at 87.5 MHz.
      - moderate
      - ``link_rclk`` comes from a clock gate at the leaf next to the credit register.
-     - sign-off timing of ``link_credit``; insertion-delay script
+     - sign-off timing of ``link_credit``, and the insertion-delay script
    * - R10
      - At two candidates per pass, four passes of 3 cycles took 12 cycles while groups can come every 8.
      - moderate
@@ -87,12 +87,12 @@ run of the top-level testbench, and ``unit:NAME`` a unit testbench.
      - A store frame after reset showed uninitialized memory, and after BIST the frame was overdriven from zero tables.
      - moderate
      - Store-valid gives black store frames, and overdrive stays off after reset and BIST until enabled.
-     - four-state reset simulation; ``bench:self_refresh``; ``bench:bist``
+     - four-state reset simulation, ``bench:self_refresh`` and ``bench:bist``
    * - R12
      - BIST could start while the panel read the line buffer, against the datasheet's idle cycle around the BIST enable.
      - moderate
      - Idle cycles around each BIST enable edge, and functional access blocked for the whole run.
-     - assertion in each SRAM wrapper; ``bench:bist``
+     - assertion in each SRAM wrapper, and ``bench:bist``
    * - R13
      - Over SPI a histogram readback needs 1.64 ms, but a finished histogram lasted one or two line times.
      - moderate
@@ -107,25 +107,25 @@ run of the top-level testbench, and ``unit:NAME`` a unit testbench.
      - Most ``VDD!`` stripes of an SRAM end near its pin edge, so a uniform Metal5 pitch could miss them at the hot spot.
      - moderate
      - One Metal5 VDD and VSS pair inside the band at every macro's pin edge.
-     - sign-off grid and drop checks; drop map at the macro pin edges
+     - sign-off grid and drop checks, and the drop map at the macro pin edges
    * - S1
      - A receiver that spends every credit on frame 1 had none left to send frame 2's FRAME_START, whose acceptance released the
        credits, so the link deadlocked. After reset a full credit return let the receiver start line 1 and stall inside it.
      - serious
      - FRAME_START needs no credit and one FIFO entry is kept free for it. Pixel credits are granted only after acceptance, line
        by line.
-     - credit model; receiver model in the bench that never sends a data word without a credit; ``bench:abort``
+     - credit model, ``bench:abort``, and the bench's receiver model, which never sends a data word without a credit
    * - S2
      - After an aborted frame, leftover words at the FIFO head could block every later FRAME_START.
      - serious
      - The abort causes are defined, and outside an accepted link frame every data entry at the head is popped and discarded,
        with its credits returned without pacing.
-     - credit model; ``bench:abort`` underrun with the receiver paused, the rest of the frame discarded
+     - credit model, and ``bench:abort`` with an underrun while the receiver is paused and the rest of the frame discarded
    * - S3
      - A synchronizer on the SPI reset swallowed the first clock edges of the first transfer after reset.
      - serious
      - The SPI domain is reset directly by ``rst_n`` and its bit counter by ``spi_cs_n`` high, with the clock idle at the release.
-     - ``unit:control`` first transfer after reset; ``bench:reset_pin``
+     - ``unit:control`` first transfer after reset, and ``bench:reset_pin``
    * - S4
      - The percentile scan or a readback could read a histogram word in the cycle of its increment's write, whose result the
        macro does not define.
@@ -137,14 +137,14 @@ run of the top-level testbench, and ``unit:NAME`` a unit testbench.
        overdrive for ordinary transitions.
      - moderate
      - The threshold is the error bound of each group's stored quantizer, which the decoder passes on.
-     - ``bench:errors`` flat area stepping 100 to 118 with overdrive on; ``unit:codec`` bound property
+     - ``bench:errors`` flat area stepping 100 to 118 with overdrive on, and the ``unit:codec`` bound property
 
 3 Clock Structure Review
 ========================
 
 The table gives each case of the clock structure review, its severity as the review rated it, what was done and the check that
-covers it. Figures come from trial layout t8, which has the flow of the final layout (runs/r13_clock_structure.rst), checked by
-sign-off's slack check and the project's clock tree check.
+covers it. Figures come from trial layout t8 (run R13d), which has the flow of the final layout, checked by sign-off's slack
+check and the project's clock tree check.
 
 .. list-table:: Clock structure findings
    :header-rows: 1
@@ -159,32 +159,32 @@ sign-off's slack check and the project's clock tree check.
      - The flow repairs hold in the functional mode alone, so scan stitches between registers under different core taps and
        paths between trees could miss hold in shift, by about 0.1 ns at the fast corner on the review's estimate.
      - serious
-     - No change: sign-off times shift at all three corners, and t8 meets hold there by +0.247 ns (slow), +0.187 ns (typical)
-       and +0.108 ns (fast). The stitches also carry the hold repair of the functional mode on their scan-data pins.
+     - No change, because sign-off times shift at all three corners, and t8 meets hold there by +0.247 ns (slow), +0.187 ns
+       (typical) and +0.108 ns (fast). The stitches also carry the hold repair of the functional mode on their scan-data pins.
      - sign-off ``hold/shift/*``
    * - C2
      - The link tree is delayed to the core mean only when it comes earlier, and no tolerance is stated for the test clock taps.
      - moderate
      - The flow prints each test tap's aim and arrival (t8: link 0.755 and 0.883 ns, SPI 0.943 and 0.867 ns, panel 1.624 and
        1.800 ns). The difference at the link mux is taken up by the shift padding of C3.
-     - ``cts.log``; sign-off ``hold/shift/*``
+     - ``cts.log``, and sign-off ``hold/shift/*``
    * - C3
      - Lowering the link inputs' minimum delay in the flow could relax functional hold if the lead came out negative, and must
        not reach sign-off's constraints.
      - moderate
      - The delay is lowered only by a positive lead, measured again after routing and in the ECO stage, in the flow's session
        alone. Sign-off reads the unchanged constraints of each mode.
-     - ``flow/corners.tcl``; sign-off ``hold/func/*``, ``hold/shift/*``
+     - ``flow/corners.tcl``, and sign-off ``hold/func/*`` and ``hold/shift/*``
    * - C4
-     - Section 8.1 said that the link tree must not be much shallower than the scan clock's way to the mux, but the tree behind
-       the mux is common to both modes and cancels.
+     - The specification's section 8.1 said that the link tree must not be much shallower than the scan clock's way to the
+       mux, but the tree behind the mux is common to both modes and cancels.
      - minor
-     - Reworded: the difference between the arrivals at the mux's two inputs is what counts.
+     - Reworded to say that the difference between the arrivals at the mux's two inputs is what counts.
      - specification, section 8.1
    * - C5
      - The link insertion delay was not derived, and the mux between the pads adds some 3 mm of clock route.
      - moderate
-     - Measured instead of derived: 1.966 ns from the pad's input on t8, against the specification's 3.5 ns.
+     - Measured instead of derived, at 1.966 ns from the pad's input on t8, against the specification's 3.5 ns.
      - ``make check-clock-tree``
    * - C6
      - Trunk nodes placed at balance points can fall on a macro, and the balance is computed before routing.
@@ -202,18 +202,18 @@ sign-off's slack check and the project's clock tree check.
      - The ``link_credit`` window against ``link_rclk`` depends on the gate and the credit register sharing a leaf.
      - none
      - The flow moves the gate onto the credit register's leaf by script, and sizes the delay cells on the credit path with
-       0.1 ns more setup than hold: t8 has +0.435 ns setup (slow) and +0.360 ns hold (fast).
+       0.1 ns more setup than hold. t8 has +0.435 ns setup (slow) and +0.360 ns hold (fast).
      - sign-off ``output_setup/func/*``, ``output_hold/func/*``
    * - C9
      - The panel registers seemed unclocked, with only a generated clock on the port.
      - none
-     - The section left this out: ``pnl_clk`` is also defined at the clock cell's output (section 2.9), and the panel registers
-       are timed against it.
+     - The reviewed section left this out. ``pnl_clk`` is also defined at the clock cell's output (specification, section 2.9),
+       and the panel registers are timed against it.
      - sign-off ``slack``
    * - C10
      - A change of ``test_mode`` while clocks run gives runt pulses through the clock muxes in three domains.
      - minor
-     - Not changed: ``test_mode`` is a static pin, set before clocks start and held through a test. This is stated in the
+     - Not changed, because ``test_mode`` is a static pin, set before clocks start and held through a test. This is stated in the
        integration notes.
      - integration notes
 

@@ -5,10 +5,10 @@ Bainbridge-TCON Integration Notes
 1 Scope
 =======
 
-These notes are for the team that takes ``tcon_top`` into a package and onto a board, or into a larger die. The function is in
-the Bainbridge-TCON Timing Controller specification and the ports and registers in the Bainbridge-TCON Interface Specification.
-Figures here come from the final layout, which ``make signoff`` built from a clean checkout of commit c863737 (run R14 in
-``runs/``), from that run's sign-off, and from the release run R15 on the same layout.
+These notes are for the team that takes ``tcon_top`` into a package and onto a board, or into a larger die. The function is in the
+Bainbridge-TCON Timing Controller specification and the ports and registers in the Bainbridge-TCON Interface Specification.
+Figures here come from the final layout, which ``make signoff`` built from a clean checkout of commit c863737 (run R14 in the run
+table), from that run's sign-off, and from the release run R15 on the same layout.
 
 2 Hand-off Views
 ================
@@ -57,7 +57,7 @@ The die is 3,517 x 3,517 um with a core of 2,798.88 x 2,800.98 um. It has 75 pad
 core VDD and 5 core VSS pads (at least one pair on each edge) and 8 I/O supply pads. The pad order of each edge is set in
 ``flow/pads.tcl``: link pads on the west edge with ``link_clk`` at the centre of the group, the panel bus on the east edge
 continuing onto the south, and SPI, ``core_clk``, ``rst_n``, ``test_mode`` and ``scan_en`` on the north edge. The core supply is
-1.2 V; the I/O cells were timed with the kit's views at 3.0 V (slow), 3.3 V (typical) and 3.6 V (fast) I/O supply.
+1.2 V, and the I/O cells were timed with the kit's views at 3.0 V (slow), 3.3 V (typical) and 3.6 V (fast) I/O supply.
 
 The chip was timed with these board conditions, which a board must meet or the timing must be redone:
 
@@ -90,9 +90,9 @@ where sign-off's extraction gives about 0.2 pF, so the edges at 10 pF are slight
    ===============================  ===========  ==========  ==========
 
 An edge of 4.5 ns is 3% of the 141.18 ns period of the 7.08 MHz panel bus and 5% of the 100 ns SPI period. The pad's delay into
-the load (5.0 ns at the slow corner) lies inside the timed paths, which meet the panel's 60 ns output delay with 73 ns to spare
-and leave ``spi_miso`` a whole ``spi_sclk`` cycle from its launch on one rising edge to its sampling on the next. The slow edges
-also keep the switching current of the 28 panel outputs on their flex cable low.
+the load (5.0 ns at the slow corner) lies inside the timed paths, which in R14 meet the panel's 60 ns output delay with 73 ns to
+spare and leave ``spi_miso`` a whole ``spi_sclk`` cycle from its launch on one rising edge to its sampling on the next. The slow
+edges also keep the switching current of the 28 panel outputs on their flex cable low.
 
 At BIST, the heavier of the two workloads, the chip drew 103.0 mW at the typical corner, 7.2 mW of it in the pads, and the
 static drop was 0.82% on VDD and 0.83% on VSS with ideal supplies at the pads (R14). The core supply's decoupling and the
@@ -102,13 +102,13 @@ package's resistance are not part of that figure. Section 8 gives the drop per r
 ==================
 
 ``core_clk`` (85 MHz, a board oscillator), ``link_clk`` (80 MHz nominal, from the receiver die) and ``spi_sclk`` (10 MHz) are
-mutually asynchronous. The core and link clocks reach their registers through planned trunks (specification, section 3.2): the
-latest core register is clocked 4.64 ns after the ``core_clk`` port at the slow corner, about 2.15 ns of it the board driver into the
-bond pad, and the link registers at most 1.97 ns after the ``link_clk`` pad's input (R14). ``link_rclk`` returns ``link_clk`` to the receiver from the leaf of the link tree beside the credit
-register, and is held low while the link side is in reset. ``pnl_clk`` is ``core_clk`` / 12. ``rst_n`` is asserted
-asynchronously and released through a reset synchronizer in the core and link domains. The SPI domain is reset by ``rst_n``
-directly, so ``spi_sclk`` must be low and ``spi_cs_n`` high for 100 ns around its release. The interface specification, section
-8, gives what each reset does.
+mutually asynchronous. The core and link clocks reach their registers through planned trunks (specification, section 3.2). The
+latest core register is clocked 4.64 ns after the ``core_clk`` port at the slow corner, about 2.15 ns of it the board driver into
+the bond pad, and the link registers at most 1.97 ns after the ``link_clk`` pad's input (R14). ``link_rclk`` returns ``link_clk``
+to the receiver from the leaf of the link tree beside the credit register, and is held low while the link side is in reset.
+``pnl_clk`` is ``core_clk`` / 12. ``rst_n`` is asserted asynchronously and released through a reset synchronizer in the core and
+link domains. The SPI domain is reset by ``rst_n`` directly, so ``spi_sclk`` must be low and ``spi_cs_n`` high for 100 ns around
+its release. The interface specification, section 8, gives what each reset does.
 
 At the receiver die, the link inputs must arrive 1.0 to 8.1 ns after the rising edge of ``link_clk`` at the chip's pin, and
 ``link_credit`` is valid 8.1 ns before the next rising edge of ``link_rclk`` at the chip's pin and changes no earlier than the
@@ -119,11 +119,11 @@ fast corner, with 5 pF on both pins.
 ======
 
 ``test_mode`` and ``scan_en`` are static pins on the north edge. In scan shift both are high, and every register is clocked by
-``core_clk`` through the test clock muxes at up to 25 MHz. The eight scan chains run from ``link_data[7:0]`` to
-``pnl_data[7:0]`` and hold 771 to 777 flops each, with lockup latches where a chain passes between clock trees. The shift
-constraints (``tcon_shift.sdc``) let the tester drive the scan inputs 1.0 to 10.0 ns after the rising edge of ``core_clk``, and
-give it 10 ns of setup before the next rising edge on the outputs. The chains' order is in the netlist; ``make check-scan-
-shift`` traces and shifts them.
+``core_clk`` through the test clock muxes at up to 25 MHz. The eight scan chains run from ``link_data[7:0]`` to ``pnl_data[7:0]``
+and hold 771 to 777 flops each in R14, with lockup latches where a chain passes between clock trees. The shift constraints
+(``tcon_shift.sdc``) let the tester drive the scan inputs 1.0 to 10.0 ns after the rising edge of ``core_clk``, and give it 10 ns
+of setup before the next rising edge on the outputs. The chains' order is in the netlist, and ``make check-scan-shift`` traces and
+shifts them.
 
 Memory BIST runs at speed in the functional clocking. It is started by bit 3 of the ``COMMAND`` register over SPI, and its busy,
 done and pass flags and the failing macros are read back from the ``STATUS`` and ``BIST_FAIL`` registers (interface
@@ -132,15 +132,15 @@ specification, section 6).
 6 Open for Integration
 ======================
 
-* The kit's extra DRC rules were not run on the chip (sign-off runs them at no release over 10,000 cells); the main rules and
-  the density rules pass.
+* The kit's extra DRC rules were not run on the chip (sign-off runs them at no release over 10,000 cells). The main rules and
+  the density rules pass in R14.
 * Sign-off does not check antennas on the inputs of the bond pads and of the kit's 16 mA output pads, whose LEF has no gate
-  area. The kit's antenna rules with diodes counted strictly (``make check-antenna-strict``) found no marker on the GDS of R11;
-  see the README for the final GDS.
-* ``test_mode`` must be static: a change while clocks run can give short pulses through the test clock muxes of the link, SPI
-  and panel trees.
+  area. The kit's antenna rules with diodes counted strictly (``make check-antenna-strict``) found no marker on the GDS of R11,
+  and the README gives the result for the final GDS.
+* ``test_mode`` must be static, because a change while clocks run can give short pulses through the test clock muxes of the
+  link, SPI and panel trees.
 * Equivalence of the final netlist with the RTL is proved with ``scan_en`` and ``test_mode`` at 0 only.
-* Scan test patterns and fault coverage are not part of this repository: only chain shifting is checked.
+* Scan test patterns and fault coverage are not part of this repository. Only chain shifting is checked.
 
 7 Pad Order
 ===========
@@ -149,7 +149,8 @@ The pads are numbered counter-clockwise as seen from above, from the north-west 
 side, and the numbers run south along the west side, east along the south side, north along the east side and west along the
 north side. Bond pad centres are given in um from the lower-left corner of the die, which is the origin of the layout.
 
-The table below lists the 75 pads in that order. It is written from the final layout of run R14, whose pads stand where they did in R07b.
+The table below lists the 75 pads in that order. It is written from the final layout of run R14, whose pads stand where they did
+in R07b.
 
 .. include:: pad_order.rst
 
@@ -191,7 +192,8 @@ an estimate of the drop run.
 
 ``make handoff`` writes the activity of both workloads into ``build/handoff`` as VCD dumps of the final netlist, compressed with
 gzip, and states each window in ``activity.txt``. The dumps are taken from the netlist of the final layout without bond pads in
-the functional clocking (``core_clk`` at 11.765 ns) and without cell delays, so glitch power is not in them.
+the functional clocking (``core_clk`` at 11.765 ns) and without cell delays, so glitch power is not in them. The files and their
+windows are listed below.
 
 .. table:: Activity files
 

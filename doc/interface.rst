@@ -5,26 +5,27 @@ Bainbridge-TCON Interface Specification
 1 Overview
 ==========
 
-This document gives what is seen at the ports and registers of ``tcon_top``, fully enough to verify the chip from. The design
-and its derivations are in the Bainbridge-TCON Timing Controller specification. Where two requests can meet on one address or
-resource, the outcome is stated, or the order is stated to be free.
+``tcon_top`` takes pixels from the link-receiver die, drives the panel and is configured over SPI. This document gives what is
+seen at its ports and registers, fully enough to verify the chip from. The design and its derivations are in the Bainbridge-TCON
+Timing Controller specification. Where two requests can meet on one address or resource, the outcome is stated, or the order is
+stated to be free.
 
 2 Ports
 =======
 
-The chip has 57 signal ports. Every port passes through an I/O cell of the kit, and all levels are at the I/O supply.
+Every port passes through an I/O cell of the kit, and all levels are at the I/O supply. The chip has the 57 signal ports below.
 
 .. table:: Signal ports
 
    ====================  =========  =====  ======  ===============================================================
    Port                  Direction  Width  Clock   Function
    ====================  =========  =====  ======  ===============================================================
-   ``core_clk``          in         1              85 MHz core clock; the scan clock in test mode
+   ``core_clk``          in         1              85 MHz core clock, and the scan clock in test mode
    ``rst_n``             in         1      async   chip reset, active low
    ``test_mode``         in         1      static  selects scan muxes and test clocks
    ``scan_en``           in         1      static  scan shift enable
    ``link_clk``          in         1              link clock forwarded by the receiver die, 80 MHz nominal, 87.5 MHz max
-   ``link_data``         in         16     link    link word; bits 7 to 0 are the scan inputs in test mode
+   ``link_data``         in         16     link    link word, with bits 7 to 0 as the scan inputs in test mode
    ``link_valid``        in         1      link    word valid
    ``link_ctrl``         in         1      link    control word (FRAME_START or CRC)
    ``link_credit``       out        1      rclk    one credit per rising edge of ``link_rclk`` at which it is high
@@ -34,13 +35,13 @@ The chip has 57 signal ports. Every port passes through an I/O cell of the kit, 
    ``spi_mosi``          in         1      SPI     serial data in, sampled on the rising edge
    ``spi_miso``          out        1      SPI     serial data out, changes after the rising edge
    ``pnl_clk``           out        1              panel clock, ``core_clk`` / 12
-   ``pnl_data``          out        24     pnl     pixel {R, G, B}; bits 7 to 0 are the scan outputs in test mode
+   ``pnl_data``          out        24     pnl     pixel {R, G, B}, with bits 7 to 0 as the scan outputs in test mode
    ``pnl_hs``            out        1      pnl     horizontal sync, active high
    ``pnl_vs``            out        1      pnl     vertical sync, active high
    ``pnl_de``            out        1      pnl     data enable, active high
    ====================  =========  =====  ======  ===============================================================
 
-The timing budgets at the ports are those of the specification's limits. They bind in the ``func`` and ``bist`` modes.
+The timing budgets at the ports below are the specification's limits, and they bind in the ``func`` and ``bist`` modes.
 
 .. table:: Port budgets
 
@@ -61,7 +62,7 @@ The timing budgets at the ports are those of the specification's limits. They bi
 --------------------
 
 A word is taken at a rising edge of ``link_clk`` at which ``link_valid`` is high. The word formats, the frame and the CRC are
-given in the specification, section 2.2. The receiver must meet the following rules.
+given in the Bainbridge-TCON Timing Controller specification, section 2.2. The receiver must meet the following rules.
 
 .. table:: Receiver rules
 
@@ -89,8 +90,8 @@ has shown line L-2, and a burst that starts with the credits in hand runs at one
 3.3 Errors
 ----------
 
-The chip counts and reports the errors below and keeps running. Each count saturates at 65,535. Two errors closer than 4
-``link_clk`` cycles may count once.
+Each error count saturates at 65,535, and two errors closer than 4 ``link_clk`` cycles may count once. The chip counts and
+reports the errors below and keeps running.
 
 .. table:: Link errors
 
@@ -136,11 +137,12 @@ The SPI slave uses mode 0. A transfer starts when ``spi_cs_n`` falls and ends wh
 rising edge of ``spi_sclk``, most significant bit first. A write is 32 clocks: a 0, a 15-bit address and 16 data bits. A read is
 40 clocks: a 1, a 15-bit address, 8 turnaround clocks and 16 clocks in which ``spi_miso`` carries the data.
 
-``spi_miso`` changes after a rising edge and is sampled by the master on the next rising edge. A read is issued to the core
-at rising edge 16 and its data is loaded at rising edge 24, so a read that the core has not answered by then returns 0 (this
-happens only while the core clock is stopped). Clocks after the 32nd of a write or the 40th of a read are ignored. Data bit 15 is driven after rising
-edge 24 (counting from 1) and sampled by the master at rising edge 25, and data bit 0 is driven after rising edge 39 and sampled
-at rising edge 40. ``spi_miso`` is 0 at all other times. ``spi_cs_n`` must stay high for at least 200 ns between transfers.
+``spi_miso`` changes after a rising edge and is sampled by the master on the next rising edge. A read is issued to the core at
+rising edge 16 and its data is loaded at rising edge 24, so a read that the core has not answered by then returns 0 (this happens
+only while the core clock is stopped). Clocks after the 32nd of a write or the 40th of a read are ignored. Data bit 15 is driven
+after rising edge 24 (counting from 1) and sampled by the master at rising edge 25, and data bit 0 is driven after rising edge 39
+and sampled at rising edge 40. ``spi_miso`` is 0 at all other times. ``spi_cs_n`` must stay high for at least 200 ns between
+transfers.
 
 5.2 Reset
 ---------
@@ -155,7 +157,7 @@ The SPI logic is reset directly by ``rst_n``. ``spi_sclk`` must be low and ``spi
 -------
 
 Registers are 16 bits wide. Unmapped addresses read 0, and writes to them are ignored. The register file is reset by ``rst_n``
-only, so the soft resets keep the configuration.
+only, so the soft resets keep the configuration. The registers are listed below.
 
 .. table:: Register map
 
@@ -176,7 +178,7 @@ only, so the soft resets keep the configuration.
    0x000B          HIST_INDEX        RW      0       [8:0] histogram word 32 x zone + bin
    0x000C          HIST_DATA         RO      0       count of the finished half at HIST_INDEX
    0x0010-0x001F   PERCENTILE        RO      0       [7:0] level of zone (address - 0x10)
-   0x1000-0x15FF   OD_TABLE          WO              table half-words, see 6.3
+   0x1000-0x15FF   OD_TABLE          WO              table half-words, see section 6.3
    ==============  ================  ======  ======  ==========================================================
 
 The STATUS bits are listed below.
@@ -209,8 +211,8 @@ during a run is ignored and leaves od_enable as it is. Two od_swap commands befo
 
 od_enable is sampled at each frame acceptance and holds for that frame, while od_bypass acts on every pixel from the cycle after
 its write. Overdrive applies only to lines that the previous link frame held, so after VACTIVE is raised the added lines pass
-unchanged for one frame. od_swap and bist_start are ignored when they are written together with
-core_reset or while a core reset is under way.
+unchanged for one frame. od_swap and bist_start are ignored when they are written together with core_reset or while a core reset
+is under way.
 
 6.3 Overdrive tables
 --------------------
@@ -260,8 +262,8 @@ The table states the outcome wherever two requests can meet on one address or re
    Bank write of group g and read of group g+1            Never the same bank (interleave). If it happened, the write
                                                           would complete and the read return the bank's previous data.
    Link frame and store frame on the frame store          A frame is one or the other, so they never meet.
-   BIST and any functional access                         BIST wins. It aborts a link frame, blocks every functional
-                                                          access and shows black until it ends.
+   BIST and any functional access                         BIST has priority. It aborts a link frame, blocks every
+                                                          functional access and shows black until it ends.
    Two SPI transfers                                      Handled in order. A transfer started less than 200 ns after
                                                           the last ended is not supported.
    SPI access during a core or link soft reset            Register reads and writes complete. A table write to an
@@ -279,15 +281,16 @@ access that is allowed once it ends.
    =================  ====================================================  ====================================================
    Reset              During                                                After release
    =================  ====================================================  ====================================================
-   ``rst_n``          all outputs low, ``link_rclk`` low                    a FRAME_START sent once ``link_rclk`` runs is taken;
-                                                                            the first SPI transfer works; the panel starts on
-                                                                            line VACTIVE
-   core soft reset    ``link_rclk`` low, credits 0, panel outputs low,      a FRAME_START sent once ``link_rclk`` runs is taken;
-                      SPI registers kept                                    the panel starts on line VACTIVE; store-valid 0
-   link soft reset    ``link_rclk`` low, credits 0, link words dropped;     a FRAME_START sent once ``link_rclk`` runs is taken;
-                      panel keeps its timing; a link frame is aborted at    store-valid 0 after the aborted frame
-                      once
+   ``rst_n``          All outputs low, ``link_rclk`` low.                   A FRAME_START sent once ``link_rclk`` runs is taken.
+                                                                            The first SPI transfer works, and the panel starts
+                                                                            on line VACTIVE.
+   core soft reset    ``link_rclk`` low, credits 0, panel outputs low,      A FRAME_START sent once ``link_rclk`` runs is taken.
+                      SPI registers kept.                                   Store-valid is 0, and the panel starts on line
+                                                                            VACTIVE.
+   link soft reset    ``link_rclk`` low, credits 0, link words dropped.     A FRAME_START sent once ``link_rclk`` runs is taken.
+                      The panel keeps its timing, and a link frame is       Store-valid is 0 after the aborted frame.
+                      aborted at once.
    =================  ====================================================  ====================================================
 
-No port accepts a transfer while the logic behind it is in reset: link words are dropped while the link side or the FIFO is in
+No port accepts a transfer while the logic behind it is in reset. Link words are dropped while the link side or the FIFO is in
 reset, and ``link_rclk`` is stopped so that the receiver sees it.

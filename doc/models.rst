@@ -10,7 +10,7 @@ Each model is the smallest size at which the requests it covers can meet, and ev
 ``make model`` generates each verifier with rumur, compiles it and runs it on four threads. It runs outside CI and fails on any
 error, unmet cover or liveness property, and on a model that runs longer than five minutes.
 
-The results of the last run are given in the following table.
+The results of ``make model`` on the models of commit 807caf5 are given in the following table.
 
 .. table:: Model results
 
@@ -43,8 +43,8 @@ data entry at the head outside a frame with no abort to explain it.
 2.2 Size
 --------
 
-The sizes below are scaled from the design. Three lines are used, because with two both halves of the line buffer are free at
-acceptance and no grant ever waits for the panel.
+Three lines are used, because with two both halves of the line buffer are free at acceptance and no grant ever waits for the
+panel. The sizes below are scaled from the design.
 
 .. table:: Credit model size
 
@@ -61,8 +61,8 @@ acceptance and no grant ever waits for the panel.
 2.3 Properties
 --------------
 
-The model checks the properties in the following table. The liveness properties are judged once resets, BIST and underruns
-have stopped, so a reset can never stand in for progress.
+The liveness properties are judged once resets, BIST and underruns have stopped, so a reset can never stand in for progress.
+The model checks the properties in the following table.
 
 .. table:: Credit model properties
 
@@ -136,8 +136,8 @@ and (b) are tests of the normal protocol that the liveness properties cover.
          taken as a CRC word.)
    M5    Link soft reset with a receiver that restarts at the        Frame accepted at the next vertical blanking.
          first ``link_rclk`` edge after the reset.
-   (a)   Frame 1 ends with every credit used, then FRAME_START.      Frame 2 accepted, no deadlock.
-   (b)   Underrun in line 1, receiver sends the rest of the frame    Leftover words discarded, credits returned,
+   \(a)  Frame 1 ends with every credit used, then FRAME_START.      Frame 2 accepted, no deadlock.
+   \(b)  Underrun in line 1, receiver sends the rest of the frame    Leftover words discarded, credits returned,
          and then FRAME_START.                                       FRAME_COUNT and ABORT_COUNT each rise by one.
    ====  ==========================================================  ==================================================
 

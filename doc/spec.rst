@@ -14,7 +14,7 @@ The chip is one hardened level, ``tcon_top``, implemented flat with its pad ring
 31,000 standard cells, 11 SRAM macros and 75 pads. Ports and registers are specified in the Bainbridge-TCON Interface
 Specification, which is the document to verify from.
 
-The units below make up the core. The cell counts are those of the first synthesis and are recorded in the run table.
+The units below make up the core. Their cell counts from the first synthesis are given in the record of run R01.
 
 .. table:: Units
 
@@ -112,9 +112,8 @@ margin of three times the round trip, so a burst runs at full rate.
 At the start of vertical blanking (panel line VACTIVE, first pixel), a FRAME_START at the FIFO head is popped, and the next frame
 is a link frame. Otherwise the next frame is a store frame. Between frames, and after an aborted frame, every data entry that
 reaches the FIFO head is popped and discarded. After an aborted frame, the credits of the discarded entries are returned without
-line pacing. A FRAME_START found at the head
-then waits for the next vertical blanking. After reset the panel timing starts on the first line of vertical blanking, so a frame
-sent straight after reset is accepted at once.
+line pacing. A FRAME_START found at the head then waits for the next vertical blanking. After reset the panel timing starts on the
+first line of vertical blanking, so a frame sent straight after reset is accepted at once.
 
 No entry is granted after a complete link frame or a reset until the next frame is accepted, and none while a FRAME_START waits
 at the head. Entries are granted without pacing only while the rest of an aborted frame is discarded. At acceptance, entries that
@@ -137,7 +136,7 @@ An abort clears store-valid, counts in ABORT_COUNT, shows the rest of the frame 
 The pixel path takes at most one pixel per cycle. The core pops a FIFO entry only when the line buffer has room for its pixels
 and for all pixels in flight, so nothing after the FIFO stalls. The path from the FIFO output to the line-buffer write takes 7
 core cycles, and 8 for the last pixel of every three entries, which waits one cycle behind the pixel before it. This is within
-the specification's limit of 10.
+the specification's limit of 10. The table gives the step taken in each cycle.
 
 .. table:: Pixel path
 
@@ -154,10 +153,10 @@ the specification's limit of 10.
 
 The previous frame's word of group g+1 is read and decoded while group g arrives. The decoded word of g+1 is ready 5 cycles
 after the first pixel of g, while pixels of g still arrive, so the decoded previous group is held in two registers, one for the
-group in the pixel path and one for the next. Groups are interleaved over the six banks (bank =
-g mod 6, address = g / 6), so the write of group g and the read of group g+1 always meet different banks. The intake model shows that the
-interleave keeps them apart for encoder latencies up to 32 cycles, against the encoder's 11. The bank and address are
-kept as counters, with no divider.
+group in the pixel path and one for the next. Groups are interleaved over the six banks (bank = g mod 6, address = g / 6), so
+the write of group g and the read of group g+1 always meet different banks. The intake model shows that the interleave keeps
+them apart for encoder latencies up to 32 cycles, against the encoder's 11. The bank and address are kept as counters, with no
+divider.
 
 2.6 Codec
 ---------
@@ -180,7 +179,7 @@ A group is eight consecutive pixels of a line, so a line holds 50 groups and a f
 
 Each channel is decoded by closed-loop DPCM. Pixel 0 is rebuilt as 4b+2 from its 6-bit field b. Pixel p is rebuilt as the clamp
 to 0..255 of pixel p-1's rebuilt value plus the level of its code. Codes 00, 01, 10 and 11 give levels -3D, -D, +D and +3D, where
-D is the step of quantizer q.
+D is the step of quantizer q. The step and error bound of each of the eight candidates are given below.
 
 .. table:: Quantizer candidates
 
@@ -296,9 +295,9 @@ through clock muxes, so scan shift has one clock.
 3.2 Clock Trees
 ---------------
 
-The ``core_clk`` pad is on the north edge at x = 1,870 um, and the 4,941 core clock sinks lie in three bands: the codec channel
-between the bank rows, the region north of the upper banks and the region south of the lower banks. The tree is built in two
-parts.
+The ``core_clk`` pad is on the north edge at x = 1,870 um, and the core clock sinks (4,941 in R14) lie in three bands: the codec
+channel between the bank rows, the region north of the upper banks and the region south of the lower banks. The tree is built in
+two parts.
 
 * A planned trunk starts at a root buffer at the core edge in front of the pad. The sinks are split into 33 taps of about 150 by
   k-means on their places, and the trunk is a binary tree over the taps, halved along the longer side at each level, with each
@@ -365,17 +364,18 @@ states what each reset does.
    link soft reset     no     no     yes         yes          no
    ==================  =====  =====  ==========  ===========  ==============================
 
-While the FIFO is in reset, ``link_rclk`` is held low and ``link_credit`` is 0. After any FIFO reset, ``link_rclk`` stays low for at least 16 link
-cycles, which covers the receiver's detection time of 4 cycles and its latency of 8, so that no word sent before the reset reaches
-``link_rx`` after it. The receiver clears its credit count when ``link_rclk`` stops, and sends a FRAME_START once ``link_rclk``
-runs again. A FIFO reset also clears the half-filled entry and the line word count of ``link_rx``. A link frame in progress is
-aborted at once by a FIFO reset.
+While the FIFO is in reset, ``link_rclk`` is held low and ``link_credit`` is 0. After any FIFO reset, ``link_rclk`` stays low for
+at least 16 link cycles, which covers the receiver's detection time of 4 cycles and its latency of 8, so that no word sent before
+the reset reaches ``link_rx`` after it. The receiver clears its credit count when ``link_rclk`` stops, and sends a FRAME_START
+once ``link_rclk`` runs again. A FIFO reset also clears the half-filled entry and the line word count of ``link_rx``. A link frame
+in progress is aborted at once by a FIFO reset.
 
 4 Memories
 ==========
 
 Each macro is instantiated in its own wrapper, which ties ``A_DLY`` and ``B_DLY`` to 1, captures the read data in a register at
-the pin edge, holds the functional enables off while ``scan_en`` is 1, and carries the macro's BIST stage.
+the pin edge, holds the functional enables off while ``scan_en`` is 1, and carries the macro's BIST stage. The macros are listed
+below with their read access at the slow corner.
 
 .. table:: Macros
 
@@ -421,7 +421,7 @@ SPI starts the run and reads the pass flag and the failing macros.
 ===========
 
 The die is square and sized for 53% starting utilization, counted as synthesized standard-cell area plus macro area over core
-area. The macro area is 3.60 mm2, and the 11 macros fill most of the core.
+area. The 11 macros fill most of the core, and their area of 3.60 mm2 is made up as below.
 
 .. table:: Macro area
 
@@ -444,10 +444,9 @@ of macros. Macros keep the kit's orientation or its mirror, never a rotation.
 
 The pad ring holds 57 signal pads, 10 core supply pads and 8 I/O supply pads. The I/O cells are 80 x 180 um. Link pads are on the
 west edge with ``link_clk`` at the centre of the group. The link capture registers, the credit register and the returned clock
-gate are placed at the west core edge in front of their pads before the clock trees are built (section 3.2), and the flow's
-delay cells set each input's window (section 8.1). The
-panel bus is on the east edge and continues onto the south. SPI, oscillator, reset and test pads are on the north edge. The pad
-order is set in the floorplan scripts.
+gate are placed at the west core edge in front of their pads before the clock trees are built (section 3.2), and the flow's delay
+cells set each input's window (section 8.1). The panel bus is on the east edge and continues onto the south. SPI, oscillator,
+reset and test pads are on the north edge. The pad order is set in the floorplan scripts.
 
 7 Power
 =======
@@ -478,7 +477,7 @@ pad's input to the link registers.
 
 The same registers are timed in shift against the tester's 1.0 ns hold, with the scan clock reaching them through the core
 trunk's root and the test input of the link clock mux. The tree behind the mux is common to both modes, so what counts is the
-difference between the arrivals at the mux's two inputs: where the scan clock reaches its input later than ``link_clk`` reaches
+difference between the arrivals at the mux's two inputs. Where the scan clock reaches its input later than ``link_clk`` reaches
 the other, the tester's hold falls short by that difference. The mux therefore stands halfway between the two clock pads
 (section 3.2). The flow times the functional mode alone, and lowers the link inputs' minimum delay by the measured difference
 where it is positive, never raising it, so that its hold repair pads the inputs for shift as well. Sign-off times each mode with

@@ -73,12 +73,12 @@ models and with no specify paths.
 3.2 Scan shift
 --------------
 
-The netlist is written from the newest database (routed, then clock tree, then placed) without the bond pads, which have no
-model. Each chain is traced from the core side of its ``link_data`` pad to the scan-out mux of its ``pnl_data`` pad, through
-scan flops, lockup latches and the buffers and inverters that repair inserts, and the trace must reach every scan flop exactly
-once. The tester holds ``test_mode``, ``scan_en`` and ``rst_n`` high and every other input idle (``spi_cs_n`` high), drives
-``link_data[7:0]`` on the falling edge of ``core_clk`` and strobes ``pnl_data[7:0]`` 2 ns before the rising edge. Each chain takes its own pseudo-random
-stream for its length plus 200 shifts, and every bit that has passed the whole chain is compared.
+The netlist is written from the newest database (routed, then clock tree, then placed) without the bond pads, which have no model.
+Each chain is traced from the core side of its ``link_data`` pad to the scan-out mux of its ``pnl_data`` pad, through scan flops,
+lockup latches and the buffers and inverters that repair inserts, and the trace must reach every scan flop exactly once. The
+tester holds ``test_mode``, ``scan_en`` and ``rst_n`` high and every other input idle (``spi_cs_n`` high), drives
+``link_data[7:0]`` on the falling edge of ``core_clk`` and strobes ``pnl_data[7:0]`` 2 ns before the rising edge. Each chain takes
+its own pseudo-random stream for its length plus 200 shifts, and every bit that has passed the whole chain is compared.
 
 3.3 Latency
 -----------
@@ -92,16 +92,16 @@ A pixel that spans two entries counts from the later one.
 3.4 Clock tree
 --------------
 
-The check reads the database after clock tree synthesis, or the routed one with its parasitics, and fails if neither exists.
-It reads the slow-corner Liberty of cells, pads and SRAMs and the functional constraints, and propagates every clock.
-Parasitics come from a SPEF where one is given, else they are extracted from the routed wires with the platform's extraction
-rules, as the flow does, and only a database without wires takes the placement estimate. Skew is the spread of the late arrival of the rising ``core_clk`` edge
-over every pin that the clock reaches, the SRAMs' functional and BIST clock pins included. The late derate scales every branch
-alike, so the spread holds no pessimism from the shared trunk. The latest late arrival less the earliest early one is printed
-beside it as an upper bound. The insertion delay is the latest late arrival of ``link_clk`` at a link register less the arrival at the
-pad's input pin, so it includes the pad and the test clock mux but not the SDC's board driver, which charges the bond pad net
-(2.15 ns at the slow corner on extracted wires). Both arrivals are printed. Scan lockup latches on the link tree are left out,
-because they are transparent outside shift.
+The check reads the database after clock tree synthesis, or the routed one with its parasitics, and fails if neither exists. It
+reads the slow-corner Liberty of cells, pads and SRAMs and the functional constraints, and propagates every clock. Parasitics come
+from a SPEF where one is given, else they are extracted from the routed wires with the platform's extraction rules, as the flow
+does, and only a database without wires takes the placement estimate. Skew is the spread of the late arrival of the rising
+``core_clk`` edge over every pin that the clock reaches, the SRAMs' functional and BIST clock pins included. The late derate
+scales every branch alike, so the spread holds no pessimism from the shared trunk. The latest late arrival less the earliest early
+one is printed beside it as an upper bound. The insertion delay is the latest late arrival of ``link_clk`` at a link register less
+the arrival at the pad's input pin, so it includes the pad and the test clock mux but not the SDC's board driver, which charges
+the bond pad net (2.15 ns at the slow corner on the extracted wires of R07b). Both arrivals are printed. Scan lockup latches on
+the link tree are left out, because they are transparent outside shift.
 
 3.5 Power workload
 ------------------
@@ -197,8 +197,8 @@ d11968f), and every chain of the layout rebuilt from that RTL shifts.
 
 Before commit 9dde05b the clock tree check counted the insertion delay from the port, board driver included, and read 5.469 ns
 on the R07b layout, a failure. The planned clock structure (run R13) brought the latest core register from 5.904 to 4.637 ns
-after the port and the link insertion from 3.322 to 1.966 ns. The core clock skew is 0.916 ns if the early derate is applied
-to the shared trunk as well.
+after the port and the link insertion from 3.322 to 1.966 ns. In R14 the core clock skew is 0.916 ns if the early derate is
+applied to the shared trunk as well.
 
 BIST takes 3.1 times the core power of the workload, as the specification expects, and is the power workload in ``[power]``.
 Each run ends with its window, so the bench's own verdict on this netlist is not part of the figures.
