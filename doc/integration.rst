@@ -135,8 +135,8 @@ specification, section 6).
 * The kit's extra DRC rules were not run on the chip (sign-off runs them at no release over 10,000 cells). The main rules and
   the density rules pass in R14.
 * Sign-off does not check antennas on the inputs of the bond pads and of the kit's 16 mA output pads, whose LEF has no gate
-  area. The kit's antenna rules with diodes counted strictly (``make check-antenna-strict``) found no marker on the GDS of R11,
-  and the README gives the result for the final GDS.
+  area. The kit's antenna rules with diodes counted strictly (``make check-antenna-strict``) found no marker on the GDS of R11
+  or on the final GDS of R14 (record of R14, section 6).
 * ``test_mode`` must be static, because a change while clocks run can give short pulses through the test clock muxes of the
   link, SPI and panel trees.
 * Equivalence of the final netlist with the RTL is proved with ``scan_en`` and ``test_mode`` at 0 only.

@@ -102,6 +102,22 @@ a reset synchronizer's own stages (``u_reg_reset_sync``), not by the clock struc
 5 Not Checked
 =============
 
-The kit's extra DRC rules were not run. The release bars were run on this layout in R15. The strict antenna rules were run on
-this GDS separately (README). Sign-off's equivalence still rests 46 compare points on random cycles; the project's own step
-proves the whole final netlist, in the functional mode only.
+The kit's extra DRC rules were not run. The release bars were run on this layout in R15. Sign-off's equivalence still rests
+46 compare points on random cycles; the project's own step proves the whole final netlist, in the functional mode only.
+
+6 Antennas with Diodes Counted Strictly
+=======================================
+
+Sign-off's antenna check cannot see the gates behind the bond pads and the 16 mA output pads, whose LEF gives no gate area, and
+the kit's deck takes a net as protected when a diode joins it on any metal. The kit's antenna rules were therefore run once on
+this GDS with diodes counted strictly (``scripts/antenna_strict.sh``, the run that ``make check-antenna-strict`` makes): a net's
+ratio on each metal counts unless a diode joins its gate at or below that metal, and every limit is the one without a diode. The
+deck ran from 01:50 to 03:24 and wrote its report with no marker in any of its 31 rules, so no net lies above a ratio of 200 and
+none needed repair. The script was edited while this run was in progress, so its closing summary did not run; the summary was
+made afterwards from the run's report by the same code, and reads::
+
+   antenna_strict: 0 markers in 31 rules
+   antenna_strict: PASS no marker
+
+The same deck marks a planted 0.13 x 2 um gate on a 200 um Metal1 wire without a diode under seven rules
+(``make check-antenna-strict-bad``), and found no marker on the GDS of R11 either (5,705 s).
