@@ -308,14 +308,15 @@ two parts.
 
 The 26 SRAM clock pins are kept off the tap nets while the trees below them are built, and then hang on a buffer of their own at
 their tap. Branches that come early are delayed at their root by ``sg13g2_buf_2`` cells, the SRAM pins to their tap's registers
-and each trunk node by the least lead of the taps below it, until every tap lies within about 0.1 ns of the latest. The core
-clock skew and the latest arrival are set by this balance, not by the trunk's depth.
+and each trunk node by the least lead of the taps below it, as many cells as the lead holds, rounded down. In R14 the taps lay
+within 0.25 ns of each other at the tree's estimate, and the core clock skew after routing was 0.467 ns. The core clock skew
+and the latest arrival are set by this balance, not by the trunk's depth.
 
 The ``link_clk`` tree has a trunk of its own over eight taps, built the same way from the link clock mux. The mux takes
 ``link_clk`` from its pad on the west edge through a buffer at the pad, and in test mode the scan clock from the root of the core
 trunk through a buffer there. It is placed on the core's west and north edges where the two ways from the pads are equally long,
-about 1,570 um each, so that in shift the scan clock reaches the link registers within about 0.05 ns of when ``link_clk`` does in
-the functional mode. The link tree is delayed at its root to the core tree's mean register arrival if it comes earlier.
+about 1,570 um each, so that in shift the scan clock reaches the link registers about when ``link_clk`` does in the functional
+mode: 0.12 ns later after routing in R14, which the flow's padding of the link inputs takes up (section 8.1). The link tree is delayed at its root to the core tree's mean register arrival if it comes earlier.
 
 The 18 link capture registers, the credit register and the returned clock gate are placed at the west core edge in front of
 their pads. The gate hangs on the credit register's leaf, so that the insertion delays of ``link_credit`` and ``link_rclk``
@@ -461,7 +462,8 @@ Static drop must stay within 2% of 1.2 V per rail at 1.25 times the power of the
 the limit at the workload's own power is 2% / 1.25 = 1.6%, which is the specification's signed-off limit. The two workloads are
 full-rate link bursts with every pixel inverting each frame and every zone and bin hit, and at-speed BIST. A 2048x64 access costs
 about 155 pJ, so BIST with six banks busy every cycle is expected to be the heavier, at roughly 100 mW in total. The heavier of the
-two is named as the power workload after both are measured.
+two is named as the power workload after both are measured. BIST is the heavier, at 103.0 mW in all at the typical corner in
+R14's sign-off.
 
 8 Timing Budgets
 ================

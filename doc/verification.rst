@@ -201,6 +201,8 @@ after the port and the link insertion from 3.322 to 1.966 ns. In R14 the core cl
 applied to the shared trunk as well.
 
 BIST takes 3.1 times the core power of the workload, as the specification expects, and is the power workload in ``[power]``.
+The check's power analysis counts a register's clock pin at about half the power that sign-off's does, so its BIST figure lies
+below sign-off's 95.86 mW of core power in R14; the check compares the two workloads on the same analysis.
 Each run ends with its window, so the bench's own verdict on this netlist is not part of the figures.
 
 6 Unit Testbenches

@@ -42,7 +42,7 @@ modes at each corner.
    ======================================  ====================  ====================
    Setup, slow (ns)                        +0.387                +0.435
    Setup, typical and fast (ns)            +1.382, +1.905        +1.427, +1.495
-   Hold, slow (ns)                         +0.015 (shift)        +0.246 (shift)
+   Hold, slow (ns)                         +0.015 (shift)        +0.247 (shift)
    Hold, typical (ns)                      +0.190                +0.187
    Hold, fast (ns)                         +0.104                +0.108
    Core clock skew, own check (ns)         0.542                 0.467
