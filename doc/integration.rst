@@ -16,8 +16,7 @@ table), from that run's sign-off, and from the release run R15 on the same layou
 ``make handoff`` writes the views below into ``build/handoff`` from the final layout of ``build/flow`` and the sign-off run of
 ``make signoff``, whose power window the activity files follow. The timing models, netlists, parasitics and edge rates take a few
 minutes once the layout exists, and the two activity dumps about 20 minutes of simulation. The views of release 1.0 were written
-by ``make handoff`` at commit 9c82ab0 on the layout of R14, with R14's sign-off folder, and every file was checked to be present
-and non-empty by the target itself. None of them is committed.
+by ``make handoff`` at commit 9c82ab0 on the layout of R14, with R14's sign-off folder. None of them is committed.
 
 .. table:: Hand-off views
 
