@@ -28,6 +28,13 @@ without macros, pads and fill. Runs marked with a commit and a tilde were made f
    R10a    9dde05b~    ECO, sign-off part  +0.27      0          -1.759     0           0          -
    R10b    9dde05b~    ECO, sign-off part  +0.28      0          -1.326     0           0          -
    R11     8da98ec     sign-off, PASS      +0.39      0          +0.015     0           0          730,232
+   R12     5298f9a     sign-off, PASS      +0.39      0          +0.015     0           0          730,232
+   R13a    c863737~    ECO, sign-off part  +0.34      0          -0.336     0           0          -
+   R13b    c863737~    ECO, sign-off part  +0.35      0          -0.380     0           0          -
+   R13c    c863737~    ECO, sign-off part  +0.35      0          +0.109     0           0          -
+   R13d    c863737~    ECO, sign-off part  +0.44      0          +0.108     0           0          -
+   R14     c863737     sign-off, PASS      +0.44      0          +0.108     0           0          738,771
+   R15     c863737     release, PASS       +0.44      0          +0.108     0           0          738,771
    ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
 
 R01 is the synthesis estimate with ideal clocks and wires by fan-out. R03a traced the core tree through the test clock muxes,
@@ -37,7 +44,9 @@ counts the router's own violations. R08 is sign-off's slack, electrical and rout
 and corner. The deck's count is in the sign-off record. R09 is the whole sign-off run on the layout of R07b, with the kit's main
 DRC rules and density, which found no marker. R10a and R10b are trial layouts with a shallower link clock tree, not taken; their
 WNS is the flow's own after the ECO stage and their hold is sign-off's, in the shift mode. R11 is the whole run on the same
-layout that wrote ``signoff.csv``, with the verdict SIGNOFF PASS.
+layout that wrote ``signoff.csv``, with the verdict SIGNOFF PASS. R12 is ``make signoff`` from a clean checkout, which repeated
+R11 exactly. R13a to R13d are the trial layouts t1, t6, t7 and t8 of a planned clock structure, with sign-off's setup and hold
+over every mode; R14 is ``make signoff`` from a clean checkout of the flow of t8, and R15 the release bars on that layout.
 
 .. table:: Records
 
@@ -56,5 +65,10 @@ layout that wrote ``signoff.csv``, with the verdict SIGNOFF PASS.
    R09     ``r09_whole_signoff.rst``
    R10     ``r10_link_tree_trial.rst``
    R11     ``r11_signoff_pass.rst``
+   R12     ``r12_clean_rebuild.rst``
+   R13     ``r13_clock_structure.rst``
+   R14     ``r14_planned_clocks_signoff.rst``
+   R15     ``r15_release.rst``
+   drop    ``drop_per_rail.rst``
    bench   ``mutants.rst``
    ======  ============================================
