@@ -139,7 +139,7 @@ max    = 144000
 # Outline, fixed at RTL freeze
 # ------------------------------------------------------------------
 
-# 53% starting utilization on the frozen synthesis: core 2,797.44 x
+# 53% starting utilization on the frozen synthesis: core 2,798.88 x
 # 2,800.98 um inside a 356 um pad ring, die 3,517 x 3,517 um
 [[goal]]
 figure = "die_area_um2"
