@@ -215,7 +215,7 @@ clock-tree-bad-run:
 POWER_BUILD    := $(CHECKS_BUILD)/power
 POWER_TB       := tests/checks/power_window_tb.sv
 POWER_WINDOWS  := workload bist
-POWER_CONFIG   := signoff/tcon_top.toml
+POWER_CONFIG   := signoff/tcon_top.base.toml
 POWER_SCOPE    := power_window_tb/bench/dut
 
 # The workload reaches its window after some 1.6 million core cycles, which
