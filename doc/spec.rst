@@ -499,3 +499,83 @@ leaves 100 - 45 - 3 = 52 ns. Launching it on the falling edge would leave 2 ns f
 Core clock skew is held to 0.6 ns by the specification, SRAM clock pins included. Register stages are planned for about 7 ns of
 logic at the slow corner. Placed timing at the slow corner with scan flops, 5% OCV and uncertainty is held within 5% of each
 period before routing.
+
+9 Engineering Changes
+=====================
+
+Release 1.1 prepares the base layers for a later change in metal and via alone. It adds a revision register whose metal field is
+set by tie cells, and a fabric of spare cells from which a small fix can be built. Everything in this section is placed in the base
+layers, so that such a change touches only Metal1 to TopMetal2 and their vias.
+
+9.1 Revision register
+---------------------
+
+REVISION (Bainbridge-TCON Interface Specification, section 6.1) holds a base-layer revision in bits [7:4] and a metal revision
+in bits [3:0]. The base-layer revision is 1 for release 1.1 and is set in the RTL, since it changes only with a new set of base
+masks. Each metal revision bit is wired in the layout to one of a pair of tie cells, a ``sg13g2_tiehi`` and a ``sg13g2_tielo``
+that stand side by side in one row. The four pairs are placed next to the register file's cells. The metal revision is 0 in
+release 1.1, so every bit is wired to its tie-low cell and every tie-high cell has an open output.
+
+A metal-only change that needs a new revision moves the bit's connection from one tie cell of the pair to the other, which
+changes only wires and vias within a few micrometres. Software reads REVISION to tell one mask set from the next. ID stays 0x7C0D
+for every revision. The pair cells are named ``u_core.u_reg_file.u_metal_bitN.u_tie_high`` and ``u_tie_low`` (N from 0 to 3).
+They are kept through synthesis, placement and every repair step, and are neither merged nor buffered.
+
+The register costs eight tie cells (58 um2) and a few gates of read multiplexer, with no effect on timing, because its content is
+constant.
+
+9.2 Spare cells
+---------------
+
+The spare fabric consists of groups of 19 cells, listed below. Each group can build a small fix on its own. The mix follows the
+fixes most often needed after tape-out, which are an inverted or gated enable, a changed condition in a state machine, a
+comparison bit, a new select, a register for a missing pipeline stage or state bit, a repeater for a net that must cross a bank,
+and a constant.
+
+.. table:: Spare group
+
+   =================  =====  ==================  ===================================================
+   Cell               Count  Area (um2)          Use
+   =================  =====  ==================  ===================================================
+   ``sg13g2_inv_2``   2      14.5                inversion, small repeater
+   ``sg13g2_nand2_1`` 2      14.5                gating, AND with an inverter
+   ``sg13g2_nor2_1``  2      14.5                gating, OR with an inverter
+   ``sg13g2_a21oi_1`` 1      9.1                 enable or set term in a condition
+   ``sg13g2_o21ai_1`` 1      9.1                 enable or clear term in a condition
+   ``sg13g2_xor2_1``  1      14.5                comparison, parity, conditional inversion
+   ``sg13g2_mux2_1``  1      18.1                select
+   ``sg13g2_buf_8``   1      23.6                repeater for a net across a bank (785 um)
+   ``sg13g2_dfrbp_1`` 2      105.2               register with asynchronous reset
+   ``sg13g2_tiehi``   1      7.3                 constant 1 for a fix
+   ``sg13g2_tielo``   5      36.3                one constant 0 for a fix, four tying the inputs
+   Total              19     267
+   =================  =====  ==================  ===================================================
+
+Every input of a spare cell is tied through one of the group's four input tie-low cells, at most eight inputs each, as the kit's
+fanout limit requires. The outputs are left open. The spare flip-flops take ``D`` and ``RESET_B`` from a tie-low cell, so they
+stay in reset, and their clock pins are sinks of the ``core_clk`` tree like every other core register. A flop taken into a fix is
+then already balanced on the core tree and needs no new clock wire, and no register of the netlist is left without a clock for
+timing. A fix in the ``link_clk`` domain moves the clock pin to a nearby link leaf net. The spare flip-flops are plain flip-flops
+outside the scan chains, because an unused spare has no testable fault and a chain through it would have to be stitched again in
+every fix that uses it. The spare cells are kept from every optimization. They draw leakage and, for the flip-flops, clock pin
+power only.
+
+The spare cells are created by a flow step after global placement, before detailed placement and the clock trees. Groups are
+shared out among the standard-cell regions in proportion to the logic cells that each holds, with at least one each. The regions
+are the north rows (SPI, registers, dimming and BIST), the codec channel between the bank rows, the corridors between the banks,
+the south rows (panel, overdrive and line buffer) and the link group at the west core edge. Thirty groups are shared out this
+way, placed at the centres of the region's logic by k-means. The flow then adds a group at the farthest logic cell until every
+logic cell lies within 300 um of a group's centre, measured as the Manhattan distance. In the final layout, no logic cell lies
+more than 400 um from the nearest group, which allows for the cells that the clock trees and repair add later. The flow reports
+the worst distance and writes the spare-cell file (instance, cell, group, place) that the hand-off delivers. Spare instances are
+named ``spare_gG_...`` after their group.
+
+The fabric costs about 640 cells and 9,100 um2, some 2% of the standard cells and 1.2% of their area. It is not counted in
+the synthesized size.
+
+9.3 Metal-only change
+---------------------
+
+A fix is built from the groups nearest to the logic it changes. The spare inputs are moved from their tie nets to the fix's
+nets, the spare outputs are joined to the fix's loads, and the REVISION metal field is raised by moving one bit's connection to
+its other tie cell. Only wires and vias change. The new netlist is then signed off like the base, with the base layers frozen.
