@@ -400,7 +400,7 @@ cycle, which gives a read latency of 3 cycles.
 5.1 Scan
 --------
 
-Every register except the synchronizer stages is a scan flop, on eight chains of about equal length, stitched by placement. The
+Every register except the synchronizer stages and the spare flip-flops (section 9.2) is a scan flop, on eight chains of about equal length, stitched by placement. The
 scan inputs are ``link_data[7:0]`` and the scan outputs ``pnl_data[7:0]``, selected by ``test_mode``. No chain ends on a
 synchronizer's first stage. A lockup latch is placed where a chain crosses from one clock tree to another. Clock gates have a test
 enable, and SRAM enables are held inactive while ``scan_en`` is 1.
@@ -527,7 +527,7 @@ constant.
 9.2 Spare cells
 ---------------
 
-The spare fabric consists of groups of 19 cells, listed below. Each group can build a small fix on its own. The mix follows the
+The spare fabric consists of groups of 20 cells, listed below. Each group can build a small fix on its own. The mix follows the
 fixes most often needed after tape-out, which are an inverted or gated enable, a changed condition in a state machine, a
 comparison bit, a new select, a register for a missing pipeline stage or state bit, a repeater for a net that must cross a bank,
 and a constant.
@@ -548,29 +548,33 @@ and a constant.
    ``sg13g2_dfrbp_1`` 2      105.2               register with asynchronous reset
    ``sg13g2_tiehi``   1      7.3                 constant 1 for a fix
    ``sg13g2_tielo``   5      36.3                one constant 0 for a fix, four tying the inputs
-   Total              19     267
+   ``sg13g2_antennanp`` 1    5.4                 antenna diode for a long new wire
+   Total              20     272
    =================  =====  ==================  ===================================================
 
 Every input of a spare cell is tied through one of the group's four input tie-low cells, at most eight inputs each, as the kit's
 fanout limit requires. The outputs are left open. The spare flip-flops take ``D`` and ``RESET_B`` from a tie-low cell, so they
-stay in reset, and their clock pins are sinks of the ``core_clk`` tree like every other core register. A flop taken into a fix is
-then already balanced on the core tree and needs no new clock wire, and no register of the netlist is left without a clock for
-timing. A fix in the ``link_clk`` domain moves the clock pin to a nearby link leaf net. The spare flip-flops are plain flip-flops
+stay in reset. Their clock pins are sinks of the tree of their region's clock, ``link_clk`` in the link group and ``core_clk``
+everywhere else. A flop taken into a fix is then already balanced on its tree and needs no new clock wire, which matters because a
+leaf of the tree drives up to eight sinks, the kit's fanout limit, and has no room for a ninth. No register of the netlist is left
+without a clock for timing. The diode's pin is left open. The spare flip-flops are plain flip-flops
 outside the scan chains, because an unused spare has no testable fault and a chain through it would have to be stitched again in
 every fix that uses it. The spare cells are kept from every optimization. They draw leakage and, for the flip-flops, clock pin
 power only.
 
 The spare cells are created by a flow step after global placement, before detailed placement and the clock trees. Groups are
 shared out among the standard-cell regions in proportion to the logic cells that each holds, with at least one each. The regions
-are the north rows (SPI, registers, dimming and BIST), the codec channel between the bank rows, the corridors between the banks,
-the south rows (panel, overdrive and line buffer) and the link group at the west core edge. Thirty groups are shared out this
-way, placed at the centres of the region's logic by k-means. The flow then adds a group at the farthest logic cell until every
+are the north rows (SPI, registers, dimming and BIST), the codec channel between the bank rows, the south rows (panel, overdrive
+and line buffer) and the link group at the west core edge. Twenty-six groups are shared out this way, placed at the centres of
+the region's logic by k-means. The link group's cells are counted where the clock tree stage places them, in front of their pads.
+The corridors between the banks hold no logic at global placement, since a soft blockage keeps it out, and later only the
+repair buffers of the buses that cross the bank rows. Each of the four corridors gets one group at its middle. The flow then adds a group at the farthest logic cell until every
 logic cell lies within 300 um of a group's centre, measured as the Manhattan distance. In the final layout, no logic cell lies
 more than 400 um from the nearest group, which allows for the cells that the clock trees and repair add later. The flow reports
 the worst distance and writes the spare-cell file (instance, cell, group, place) that the hand-off delivers. Spare instances are
 named ``spare_gG_...`` after their group.
 
-The fabric costs about 640 cells and 9,100 um2, some 2% of the standard cells and 1.2% of their area. It is not counted in
+The fabric costs about 34 groups, 680 cells and 9,300 um2, some 2% of the standard cells and 1.3% of their area. It is not counted in
 the synthesized size.
 
 9.3 Metal-only change
@@ -578,4 +582,8 @@ the synthesized size.
 
 A fix is built from the groups nearest to the logic it changes. The spare inputs are moved from their tie nets to the fix's
 nets, the spare outputs are joined to the fix's loads, and the REVISION metal field is raised by moving one bit's connection to
-its other tie cell. Only wires and vias change. The new netlist is then signed off like the base, with the base layers frozen.
+its other tie cell. Only wires and vias change. The change is a script on the signed-off database that locks every instance and
+runs no placement, resizing, buffering or diode insertion, because each of these would change the base layers. It routes the
+changed nets incrementally, and a new wire that breaks an antenna rule is fixed by a jump to a higher metal or by the group's
+spare diode. The RTL and testbench side of the change, the new metal revision included, is a patch that the build applies to a
+copy, as for any change after release. The new netlist is then signed off like the base, with the base layers frozen.
