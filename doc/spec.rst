@@ -400,10 +400,10 @@ cycle, which gives a read latency of 3 cycles.
 5.1 Scan
 --------
 
-Every register except the synchronizer stages and the spare flip-flops (section 9.2) is a scan flop, on eight chains of about equal length, stitched by placement. The
-scan inputs are ``link_data[7:0]`` and the scan outputs ``pnl_data[7:0]``, selected by ``test_mode``. No chain ends on a
-synchronizer's first stage. A lockup latch is placed where a chain crosses from one clock tree to another. Clock gates have a test
-enable, and SRAM enables are held inactive while ``scan_en`` is 1.
+Every register except the synchronizer stages and the spare flip-flops (section 9.2) is a scan flop, on eight chains of about
+equal length, stitched by placement. The scan inputs are ``link_data[7:0]`` and the scan outputs ``pnl_data[7:0]``, selected by
+``test_mode``. No chain ends on a synchronizer's first stage. A lockup latch is placed where a chain crosses from one clock tree
+to another. Clock gates have a test enable, and SRAM enables are held inactive while ``scan_en`` is 1.
 
 5.2 Memory BIST
 ---------------
