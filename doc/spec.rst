@@ -504,22 +504,22 @@ period before routing.
 =====================
 
 Release 1.1 prepares the base layers for a later change in metal and via alone. It adds a revision register whose metal field is
-set by tie cells, and a fabric of spare cells from which a small fix can be built. Everything in this section is placed in the base
-layers, so that such a change touches only Metal1 to TopMetal2 and their vias.
+set by tie cells, and a fabric of spare cells from which a small fix can be built. Everything in this section is placed in the
+base layers, so that such a change touches only Metal1 to TopMetal2 and their vias.
 
 9.1 Revision register
 ---------------------
 
-REVISION (Bainbridge-TCON Interface Specification, section 6.1) holds a base-layer revision in bits [7:4] and a metal revision
-in bits [3:0]. The base-layer revision is 1 for release 1.1 and is set in the RTL, since it changes only with a new set of base
+REVISION (Bainbridge-TCON Interface Specification, section 6.1) holds a base-layer revision in bits [7:4] and a metal revision in
+bits [3:0]. The base-layer revision is 1 for release 1.1 and is set in the RTL, since it changes only with a new set of base
 masks. Each metal revision bit is wired in the layout to one of a pair of tie cells, a ``sg13g2_tiehi`` and a ``sg13g2_tielo``
 that stand side by side in one row. The four pairs are placed next to the register file's cells. The metal revision is 0 in
 release 1.1, so every bit is wired to its tie-low cell and every tie-high cell has an open output.
 
-A metal-only change that needs a new revision moves the bit's connection from one tie cell of the pair to the other, which
-changes only wires and vias within a few micrometres. Software reads REVISION to tell one mask set from the next. ID stays 0x7C0D
-for every revision. The pair cells are named ``u_core.u_reg_file.u_metal_bitN.u_tie_high`` and ``u_tie_low`` (N from 0 to 3).
-They are kept through synthesis, placement and every repair step, and are neither merged nor buffered.
+A metal-only change that needs a new revision moves the bit's connection from one tie cell of the pair to the other, which changes
+only wires and vias within a few micrometres. Software reads REVISION to tell one mask set from the next. ID stays 0x7C0D for
+every revision. The pair cells are named ``u_core.u_reg_file.u_metal_bitN.u_tie_high`` and ``u_tie_low`` (N from 0 to 3). They are
+kept through synthesis, placement and every repair step, and are neither merged nor buffered.
 
 The register costs eight tie cells (58 um2) and a few gates of read multiplexer, with no effect on timing, because its content is
 constant.
@@ -534,48 +534,47 @@ and a constant.
 
 .. table:: Spare group
 
-   =================  =====  ==================  ===================================================
-   Cell               Count  Area (um2)          Use
-   =================  =====  ==================  ===================================================
-   ``sg13g2_inv_2``   2      14.5                inversion, small repeater
-   ``sg13g2_nand2_1`` 2      14.5                gating, AND with an inverter
-   ``sg13g2_nor2_1``  2      14.5                gating, OR with an inverter
-   ``sg13g2_a21oi_1`` 1      9.1                 enable or set term in a condition
-   ``sg13g2_o21ai_1`` 1      9.1                 enable or clear term in a condition
-   ``sg13g2_xor2_1``  1      14.5                comparison, parity, conditional inversion
-   ``sg13g2_mux2_1``  1      18.1                select
-   ``sg13g2_buf_8``   1      23.6                repeater for a net across a bank (785 um)
-   ``sg13g2_dfrbp_1`` 2      105.2               register with asynchronous reset
-   ``sg13g2_tiehi``   1      7.3                 constant 1 for a fix
-   ``sg13g2_tielo``   5      36.3                one constant 0 for a fix, four tying the inputs
-   ``sg13g2_antennanp`` 1    5.4                 antenna diode for a long new wire
-   Total              20     272
-   =================  =====  ==================  ===================================================
+   ====================  =====  ==========  ===============================================
+   Cell                  Count  Area (um2)  Use
+   ====================  =====  ==========  ===============================================
+   ``sg13g2_inv_2``      2      14.5        inversion, small repeater
+   ``sg13g2_nand2_1``    2      14.5        gating, AND with an inverter
+   ``sg13g2_nor2_1``     2      14.5        gating, OR with an inverter
+   ``sg13g2_a21oi_1``    1      9.1         enable or set term in a condition
+   ``sg13g2_o21ai_1``    1      9.1         enable or clear term in a condition
+   ``sg13g2_xor2_1``     1      14.5        comparison, parity, conditional inversion
+   ``sg13g2_mux2_1``     1      18.1        select
+   ``sg13g2_buf_8``      1      23.6        repeater for a net across a bank (785 um)
+   ``sg13g2_dfrbp_1``    2      105.2       register with asynchronous reset
+   ``sg13g2_tiehi``      1      7.3         constant 1 for a fix
+   ``sg13g2_tielo``      5      36.3        one constant 0 for a fix, four tying the inputs
+   ``sg13g2_antennanp``  1      5.4         antenna diode for a long new wire
+   Total                 20     272
+   ====================  =====  ==========  ===============================================
 
 Every input of a spare cell is tied through one of the group's four input tie-low cells, at most eight inputs each, as the kit's
 fanout limit requires. The outputs are left open. The spare flip-flops take ``D`` and ``RESET_B`` from a tie-low cell, so they
 stay in reset. Their clock pins are sinks of the tree of their region's clock, ``link_clk`` in the link group and ``core_clk``
 everywhere else. A flop taken into a fix is then already balanced on its tree and needs no new clock wire, which matters because a
 leaf of the tree drives up to eight sinks, the kit's fanout limit, and has no room for a ninth. No register of the netlist is left
-without a clock for timing. The diode's pin is left open. The spare flip-flops are plain flip-flops
-outside the scan chains, because an unused spare has no testable fault and a chain through it would have to be stitched again in
-every fix that uses it. The spare cells are kept from every optimization. They draw leakage and, for the flip-flops, clock pin
-power only.
+without a clock for timing. The diode's pin is left open. The spare flip-flops are plain flip-flops outside the scan chains,
+because an unused spare has no testable fault and a chain through it would have to be stitched again in every fix that uses it.
+The spare cells are kept from every optimization. They draw leakage and, for the flip-flops, clock pin power only.
 
 The spare cells are created by a flow step after global placement, before detailed placement and the clock trees. Groups are
 shared out among the standard-cell regions in proportion to the logic cells that each holds, with at least one each. The regions
 are the north rows (SPI, registers, dimming and BIST), the codec channel between the bank rows, the south rows (panel, overdrive
-and line buffer) and the link group at the west core edge. Twenty-six groups are shared out this way, placed at the centres of
-the region's logic by k-means. The link group's cells are counted where the clock tree stage places them, in front of their pads.
-The corridors between the banks hold no logic at global placement, since a soft blockage keeps it out, and later only the
-repair buffers of the buses that cross the bank rows. Each of the four corridors gets one group at its middle. The flow then adds a group at the farthest logic cell until every
-logic cell lies within 300 um of a group's centre, measured as the Manhattan distance. In the final layout, no logic cell lies
-more than 400 um from the nearest group, which allows for the cells that the clock trees and repair add later. The flow reports
-the worst distance and writes the spare-cell file (instance, cell, group, place) that the hand-off delivers. Spare instances are
-named ``spare_gG_...`` after their group.
+and line buffer) and the link group at the west core edge. Twenty-six groups are shared out this way, placed at the centres of the
+region's logic by k-means. The link group's cells are counted where the clock tree stage places them, in front of their pads. The
+corridors between the banks hold no logic at global placement, since a soft blockage keeps it out, and later only the repair
+buffers of the buses that cross the bank rows. Each of the four corridors gets one group at its middle. The flow then adds a group
+at the farthest logic cell until every logic cell lies within 300 um of a group's centre, measured as the Manhattan distance. In
+the final layout, no logic cell lies more than 400 um from the nearest group, which allows for the cells that the clock trees and
+repair add later. The flow reports the worst distance and writes the spare-cell file (instance, cell, group, place) that the
+hand-off delivers. Spare instances are named ``spare_gG_...`` after their group.
 
-The fabric costs about 34 groups, 680 cells and 9,300 um2, some 2% of the standard cells and 1.3% of their area. It is not counted in
-the synthesized size.
+The fabric costs about 34 groups, 680 cells and 9,300 um2, some 2% of the standard cells and 1.3% of their area. It is not counted
+in the synthesized size.
 
 9.3 Metal-only change
 ---------------------
