@@ -14,6 +14,10 @@ clock mux placed between the two clock pads, and the link capture group at its p
 specification, section 3.2). The changed clocking section was reviewed once more against the requirements alone, by working cases
 through it. Its findings are the items C1 to C10 in section 3, each with what was done and the check that covers it.
 
+Release 1.1 added a revision register and a spare-cell fabric (specification, section 9). That section and the register's entry in
+the interface specification were read against the requirements alone, working cases in ordinary use, at mode changes and against
+the budgets. Its findings are the items E1 to E6 in section 4.
+
 2 Findings
 ==========
 
@@ -217,3 +221,58 @@ check and the project's clock tree check.
        integration notes.
      - integration notes
 
+4 Engineering Changes Review
+============================
+
+The table gives each case of the review of the revision register and the spare fabric, its severity as the review rated it, what
+was done and the check that covers it.
+
+.. list-table:: Engineering changes findings
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Case
+     - Severity
+     - Disposition
+     - Covered by
+   * - E1
+     - A fix that joins a spare flop's ``D`` (0.109 um2 of gate) to a net 300 um away carries about 60 um2 of low metal, an
+       antenna ratio near 550 against 200. The flow's antenna repair would insert a diode, and its ECO stage resizes, buffers and
+       legalizes, so a fix made with the release flow would change the base layers.
+     - serious
+     - Each group holds a spare diode, and the specification (section 9.3) now states the metal-only procedure: every instance
+       locked, no placement, resizing, buffering or diode insertion, antennas fixed by a higher metal or the spare diode.
+     - not yet covered: no trial metal change has been run on the base (README, open items)
+   * - E2
+     - A spare flop moved onto a leaf of the link tree makes a ninth sink on a leaf that drives eight, which breaks the kit's
+       fanout limit, and adds unbalanced wire to a tree with 2.99 ns for pad, tree and flop.
+     - moderate
+     - The spare flops of the link group are sinks of ``link_clk`` from the start, and the others of ``core_clk``, so no clock
+       pin moves in a fix.
+     - ``make check-spares`` (clock of each spare flop), sign-off ``electrical``, ``clocks``
+   * - E3
+     - The corridors between banks hold no logic at global placement (soft blockage), so a share in proportion to their logic
+       gives them nothing to centre a group on.
+     - minor
+     - Each corridor gets one group at its middle; the proportional share covers the north rows, the codec channel, the south
+       rows and the link group.
+     - ``make check-spares`` (groups by region)
+   * - E4
+     - The scan section said that every register except the synchronizer stages is a scan flop, which the spare flops break.
+     - minor
+     - Section 5.1 names the spare flops as the second exception.
+     - specification, section 5.1; ``make check-spares`` (no spare on a chain)
+   * - E5
+     - Raising the metal revision changes what the RTL, the testbench and the register table give for REVISION, which a change in
+       metal alone does not reach, so equivalence and the bench would fail on the changed netlist.
+     - minor
+     - Section 9.3 states that the RTL and testbench side of a metal-only change, the new revision included, is a patch that the
+       build applies to a copy.
+     - specification, section 9.3
+   * - E6
+     - Sign-off's equivalence might not accept about 70 registers in the final netlist that the RTL lacks, even with open
+       outputs.
+     - risk
+     - Run on the layout with the fabric before release.
+     - sign-off ``equiv``, ``rtl``
