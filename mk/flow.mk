@@ -47,7 +47,7 @@ define stage_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: floorplan place cts route eco gds signoff release picture routed-picture stage_inputs_changed
+.PHONY: floorplan place cts route eco gds signoff signoff-source release picture routed-picture stage_inputs_changed
 
 $(RESULTS_DIR)/floorplan.stamp: stage_inputs_changed $(SYNTH_NETLIST_FILES)
 	$(call stage_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
@@ -125,12 +125,16 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/gds.stamp
 # writes its main figures to runs/signoff.csv (--record). Thread counts are
 # pinned, so that a run repeats: 4 for placement and the tree, 8 for
 # routing, synthesis and the sign-off run.
-SIGNOFF_JOBS := 8
-SIGNOFF_OUT  := $(BUILD)/signoff_full
+SIGNOFF_JOBS   := 8
+SIGNOFF_OUT    := $(BUILD)/signoff_full
+SIGNOFF_SOURCE := $(BUILD)/logs/signoff_source.txt
 
-signoff: $(RESULTS_DIR)/6_final.gds routed-picture
+# The work tree is read before anything is built, because the routed
+# picture is copied into doc/images and would show as a local change.
+# .WAIT keeps that order under make -j.
+signoff: signoff-source .WAIT $(RESULTS_DIR)/6_final.gds routed-picture
 	@mkdir -p $(BUILD)/logs
-	@echo "signoff: commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'), layout $(RESULTS_DIR)"
+	@echo "signoff: $$(cat $(SIGNOFF_SOURCE)), layout $(RESULTS_DIR)"
 	@status=0; \
 	$(MAKE) --no-print-directory equiv-final > $(BUILD)/logs/equiv_final.log 2>&1 & equiv=$$!; \
 	$(MAKE) --no-print-directory checks > $(BUILD)/logs/checks.log 2>&1 & checks=$$!; \
@@ -141,6 +145,10 @@ signoff: $(RESULTS_DIR)/6_final.gds routed-picture
 	grep -E '^equiv-final:' $(BUILD)/logs/equiv_final.log; \
 	cat $(BUILD)/checks/summary.txt; \
 	exit $$status
+
+signoff-source:
+	@mkdir -p $(BUILD)/logs
+	@echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" > $(SIGNOFF_SOURCE)
 
 # Release: the same layout against the release bars, with nothing open
 release: $(RESULTS_DIR)/6_final.gds
