@@ -13,6 +13,7 @@
     "rtl/cells/tcon_bist_stage.sv",
     "rtl/cells/tcon_sram_1p.sv",
     "rtl/cells/tcon_sram_2p.sv",
+    "rtl/cells/tcon_metal_bit.sv",
     "rtl/codec_step.sv",
     "rtl/codec_lane.sv",
     "rtl/frame_encoder.sv",

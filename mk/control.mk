@@ -9,6 +9,7 @@ SPI_REGS_FILES := -v $(IHP)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                   -v $(IHP)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                   rtl/cells/tcon_sync.sv \
                   rtl/cells/tcon_clock_mux.sv \
+                  rtl/cells/tcon_metal_bit.sv \
                   rtl/spi_slave.sv \
                   rtl/reg_file_counter.sv \
                   rtl/reg_file_reset_timer.sv \

@@ -73,12 +73,15 @@ module reg_file (
   localparam logic [14:0] ADDR_BIST_FAIL      = 15'h000A;
   localparam logic [14:0] ADDR_HIST_INDEX     = 15'h000B;
   localparam logic [14:0] ADDR_HIST_DATA      = 15'h000C;
+  localparam logic [14:0] ADDR_REVISION       = 15'h000D;
   localparam logic [10:0] PAGE_PERCENTILE     = 11'h001;
   localparam logic [3:0]  PAGE_TABLE          = 4'b0010;
 
   localparam logic [15:0] CHIP_ID             = 16'h7C0D;
   localparam logic [8:0]  VTOTAL_RESET        = 9'd268;
   localparam logic [7:0]  VACTIVE_RESET       = 8'd240;
+  localparam logic [3:0]  BASE_REVISION       = 4'd1;
+  localparam logic [3:0]  METAL_REVISION      = 4'd0;
 
   // ==========================================================================
   // Request sequencing
@@ -340,6 +343,30 @@ module reg_file (
   end
 
   // ==========================================================================
+  // Revision
+  // ==========================================================================
+
+  // A metal-only change rewires these bits in the layout and raises
+  // METAL_REVISION to match, so the RTL stays equal to the netlist.
+  logic [3:0] metal_revision;
+
+  tcon_metal_bit #(.VALUE (METAL_REVISION[0])) u_metal_bit0 (
+    .out (metal_revision[0])
+  );
+
+  tcon_metal_bit #(.VALUE (METAL_REVISION[1])) u_metal_bit1 (
+    .out (metal_revision[1])
+  );
+
+  tcon_metal_bit #(.VALUE (METAL_REVISION[2])) u_metal_bit2 (
+    .out (metal_revision[2])
+  );
+
+  tcon_metal_bit #(.VALUE (METAL_REVISION[3])) u_metal_bit3 (
+    .out (metal_revision[3])
+  );
+
+  // ==========================================================================
   // Read data
   // ==========================================================================
 
@@ -362,6 +389,7 @@ module reg_file (
         ADDR_BIST_FAIL:      read_value = {5'd0, bist_fail_map};
         ADDR_HIST_INDEX:     read_value = {7'd0, hist_index};
         ADDR_HIST_DATA:      read_value = hist_data;
+        ADDR_REVISION:       read_value = {8'd0, BASE_REVISION, metal_revision};
         default:             read_value = '0;
       endcase
     end
