@@ -24,6 +24,7 @@ module tcon_tb;
   localparam logic [14:0] REG_BIST_FAIL      = 15'h000A;
   localparam logic [14:0] REG_HIST_INDEX     = 15'h000B;
   localparam logic [14:0] REG_HIST_DATA      = 15'h000C;
+  localparam logic [14:0] REG_REVISION       = 15'h000D;
   localparam logic [14:0] REG_PERCENTILE     = 15'h0010;
   localparam logic [14:0] REG_OD_TABLE       = 15'h1000;
 
@@ -31,6 +32,9 @@ module tcon_tb;
   localparam logic [15:0] CMD_LINK_RESET = 16'h0002;
   localparam logic [15:0] CMD_CORE_RESET = 16'h0004;
   localparam logic [15:0] CMD_BIST_START = 16'h0008;
+
+  // Revision of release 1.1
+  localparam logic [15:0] REVISION = 16'h0010;
 
   localparam int ST_STORE_VALID = 0;
   localparam int ST_BIST_BUSY   = 2;
@@ -811,6 +815,7 @@ module tcon_tb;
         end
       join
       check_rclk_stop("link reset", stops, 16.0 * core_period);
+      reg_expect(REG_REVISION, REVISION, "REVISION after link reset");
     end else if (which == "core") begin
       // The panel restarts its timing, so the monitor takes it up again at the next frame
       u_panel.stop();
@@ -827,6 +832,7 @@ module tcon_tb;
       checked_line = -1;
       model.abort_link_frame();
       u_panel.start();
+      reg_expect(REG_REVISION, REVISION, "REVISION after core reset");
     end else begin
       u_panel.stop();
       rst_n = 1'b0;
@@ -843,6 +849,7 @@ module tcon_tb;
       #100;
       set_geometry(4, 9);
       reg_expect(REG_CONTROL, 16'h0002, "CONTROL after chip reset");
+      reg_expect(REG_REVISION, REVISION, "REVISION after chip reset");
       check_first_frame_after_reset();
       check_rclk_stop("chip reset", stops, 300.0);
     end
@@ -961,6 +968,7 @@ module tcon_tb;
 
     // Reset values
     reg_expect(REG_ID, 16'h7C0D, "ID");
+    reg_expect(REG_REVISION, REVISION, "REVISION reset");
     reg_expect(REG_CONTROL, 16'h0002, "CONTROL reset");
     reg_expect(REG_COMMAND, 16'h0000, "COMMAND reset");
     reg_expect(REG_STATUS, 16'h0000, "STATUS reset", 16'h037F);
@@ -975,7 +983,8 @@ module tcon_tb;
     reg_expect(REG_HIST_DATA, 16'd0, "HIST_DATA reset");
     for (int z = 0; z < ZONES; z++)
       reg_expect(REG_PERCENTILE + 15'(z), 16'd0, "PERCENTILE reset");
-    reg_expect(15'h000D, 16'd0, "unmapped");
+    reg_expect(15'h000E, 16'd0, "unmapped");
+    reg_expect(15'h000F, 16'd0, "unmapped");
     reg_expect(15'h0020, 16'd0, "unmapped");
     reg_expect(15'h7FFF, 16'd0, "unmapped");
 
@@ -995,11 +1004,13 @@ module tcon_tb;
     u_spi.write(REG_ID, 16'h1234);
     u_spi.write(REG_STATUS, 16'hFFFF);
     u_spi.write(REG_FRAME_COUNT, 16'hFFFF);
-    u_spi.write(15'h000D, 16'hFFFF);
+    u_spi.write(REG_REVISION, 16'hFFFF);
+    u_spi.write(15'h000E, 16'hFFFF);
     reg_expect(REG_ID, 16'h7C0D, "ID after a write");
+    reg_expect(REG_REVISION, REVISION, "REVISION after a write");
     reg_expect(REG_STATUS, 16'h0000, "STATUS after a write", 16'h037F);
     reg_expect(REG_FRAME_COUNT, 16'h0000, "FRAME_COUNT after a write");
-    reg_expect(15'h000D, 16'd0, "unmapped after a write");
+    reg_expect(15'h000E, 16'd0, "unmapped after a write");
     frame[0] = u_link.send_frame(FLAT, 32'h304050, 0, 4, -1, 1);
     start_small(4, 9);
     reg_expect(REG_VTOTAL, 16'd9, "VTOTAL");

@@ -379,7 +379,10 @@ module spi_regs_tb;
   localparam logic [14:0] BIST_FAIL      = 15'h000A;
   localparam logic [14:0] HIST_INDEX     = 15'h000B;
   localparam logic [14:0] HIST_DATA      = 15'h000C;
+  localparam logic [14:0] REVISION       = 15'h000D;
   localparam logic [14:0] PERCENTILE     = 15'h0010;
+
+  localparam logic [15:0] REVISION_VALUE = 16'h0010;
 
   logic [15:0] expect_control;
   logic [15:0] expect_vtotal;
@@ -504,6 +507,7 @@ module spi_regs_tb;
     expect_read(BIST_FAIL, 16'd0, "reset BIST_FAIL");
     expect_read(HIST_INDEX, 16'd0, "reset HIST_INDEX");
     expect_read(HIST_DATA, 16'd0, "reset HIST_DATA");
+    expect_read(REVISION, REVISION_VALUE, "reset REVISION");
     if (od_swap_count != 0 || bist_start_count != 0 || link_reset_count != 0 || core_reset_count != 0) begin
       fail_check("command outputs active after reset");
     end
@@ -538,7 +542,7 @@ module spi_regs_tb;
     status_in = '0;
 
     // Read-only and unmapped addresses ignore writes and unmapped ones read 0
-    for (int n = 0; n < 18; n++) begin
+    for (int n = 0; n < 19; n++) begin
       addr = (n == 0)  ? ID :
              (n == 1)  ? STATUS :
              (n == 2)  ? CRC_ERRORS :
@@ -547,7 +551,7 @@ module spi_regs_tb;
              (n == 5)  ? ABORT_COUNT :
              (n == 6)  ? BIST_FAIL :
              (n == 7)  ? HIST_DATA :
-             (n == 8)  ? 15'h000D :
+             (n == 8)  ? REVISION :
              (n == 9)  ? 15'h000F :
              (n == 10) ? 15'h0010 :
              (n == 11) ? 15'h001F :
@@ -555,16 +559,18 @@ module spi_regs_tb;
              (n == 13) ? 15'h0FFF :
              (n == 14) ? 15'h1600 :
              (n == 15) ? 15'h17FF :
-             (n == 16) ? 15'h1800 : 15'h7FFF;
+             (n == 16) ? 15'h1800 :
+             (n == 17) ? 15'h000E : 15'h7FFF;
       spi_write(addr, 16'hFFFF);
     end
     expect_read(ID, 16'h7C0D, "ID after writes");
+    expect_read(REVISION, REVISION_VALUE, "REVISION after writes");
     check_configuration("after read-only writes");
     check_counters("after read-only writes");
     expect_read(HIST_INDEX, 16'd0, "HIST_INDEX after read-only writes");
     expect_read(HIST_DATA, 16'd0, "HIST_DATA after read-only writes");
     expect_read(COMMAND, 16'd0, "COMMAND reads 0");
-    expect_read(15'h000D, 16'd0, "unmapped");
+    expect_read(15'h000E, 16'd0, "unmapped");
     expect_read(15'h000F, 16'd0, "unmapped");
     expect_read(15'h0020, 16'd0, "unmapped");
     expect_read(15'h0110, 16'd0, "unmapped");
@@ -607,6 +613,7 @@ module spi_regs_tb;
       errors++;
     end
     check_configuration("configuration kept over soft resets");
+    expect_read(REVISION, REVISION_VALUE, "REVISION after soft resets");
     check_counters("counters kept over soft resets");
 
     spi_write(CONTROL, 16'h0003);
@@ -754,6 +761,7 @@ module spi_regs_tb;
     expect_vactive = 16'd77;
     check_configuration("first transfer after a reset in mid-transfer");
     check_counters("counters after reset");
+    expect_read(REVISION, REVISION_VALUE, "REVISION after a reset in mid-transfer");
 
     if (errors == 0) begin
       $display("%0d transfers checked by %0t", transfers, $time);
