@@ -184,9 +184,10 @@ doc/images/routed.png: $(RESULTS_DIR)/routed.png
 # netlists and the SPEF.
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_SCAN    := $(HANDOFF_DIR)/tcon_top_scan_chains.txt
 HANDOFF_VIEWS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tcon_top_$(corner).lib) \
                    $(HANDOFF_DIR)/tcon_top.gds $(HANDOFF_DIR)/tcon_top_pads.csv \
-                   $(foreach mode,func shift bist,$(HANDOFF_DIR)/tcon_$(mode).sdc)
+                   $(foreach mode,func shift bist,$(HANDOFF_DIR)/tcon_$(mode).sdc) $(HANDOFF_SCAN)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS) handoff-activity
@@ -207,3 +208,36 @@ $(HANDOFF_DIR)/tcon_top.gds: $(RESULTS_DIR)/6_final.gds
 $(HANDOFF_DIR)/tcon_%.sdc: constraints/tcon_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Scan chain description
+# ----------------------------------------------------------------------------
+
+# Traced through the hand-off netlist, which the typical session writes
+# beside its timing model. The description is delivered only if it holds
+# every chain with the traced length, from link_data[i] to pnl_data[i].
+HANDOFF_TRACE := $(HANDOFF_DIR)/scan_trace
+
+.PHONY: check-scan-description-bad
+
+$(HANDOFF_SCAN): $(HANDOFF_DIR)/tcon_top_typ.lib scripts/scan_chains.tcl scripts/scan_description.tcl
+	@mkdir -p $(HANDOFF_TRACE)
+	$(CHECK_TIMEOUT) tclsh scripts/scan_chains.tcl $(HANDOFF_DIR)/tcon_top.v $(SCAN_CHAINS) $(HANDOFF_TRACE)/chains.txt \
+	  > $(HANDOFF_TRACE)/trace.log || { tail -n 5 $(HANDOFF_TRACE)/trace.log; exit 1; }
+	tclsh scripts/scan_description.tcl write $(HANDOFF_TRACE)/chains.txt \
+	  "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'), layout $(RESULTS_DIR)/6_final.odb" \
+	  $@.part
+	tclsh scripts/scan_description.tcl check $@.part $(HANDOFF_TRACE)/chains.txt $(SCAN_CHAINS)
+	mv $@.part $@
+
+# The description without the last flop of chain 5
+check-scan-description-bad: $(HANDOFF_SCAN)
+	@last=$$(awk '$$1 == "chain" && $$2 == 5 { print $$5 - 1 }' $<); \
+	awk -v last=$$last '!($$1 == "element" && $$2 == 5 && $$3 == last && $$4 == "flop")' $< > $(HANDOFF_TRACE)/short.txt
+	@if tclsh scripts/scan_description.tcl check $(HANDOFF_TRACE)/short.txt $(HANDOFF_TRACE)/chains.txt $(SCAN_CHAINS) \
+	     > $(HANDOFF_TRACE)/short.log; then \
+	  echo "check: FAIL scan-description passed a chain 5 without its last flop"; exit 1; fi
+	@grep '^scan_description: FAIL' $(HANDOFF_TRACE)/short.log
+	@grep -q '^scan_description: FAIL chain 5: [0-9]* flop' $(HANDOFF_TRACE)/short.log || \
+	  { echo "check: FAIL scan-description failed on the short description, but not on chain 5's flops"; exit 1; }
+	@echo "check: PASS scan-description fails on the description without the last flop of chain 5"

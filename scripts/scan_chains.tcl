@@ -87,6 +87,27 @@ proc scan_loads {net} {
   return $found
 }
 
+# Port of the output pad that a scan-out mux drives, through any buffers
+proc output_port {net} {
+  for {set depth 0} {$depth < 16 && [info exists ::loads($net)]} {incr depth} {
+    set next ""
+    foreach load $::loads($net) {
+      lassign $load name pin
+      if {$pin eq "c2p" && [info exists ::pins($name,pad)]} {
+        return $::pins($name,pad)
+      }
+      if {[regexp {^sg13g2_(buf|dlygate)} $::cell_of($name)] && $pin eq "A" && [info exists ::pins($name,X)]} {
+        set next $::pins($name,X)
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
+  }
+  return "-"
+}
+
 # Every element in chain order goes beside the report, for diagnosis
 set report   [open $out w]
 set elements [open $out.elements w]
@@ -96,6 +117,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     fail "chain $chain: no scan input pad $pad"
   }
   set net       $pins($pad,p2c)
+  set scan_in   [expr {[info exists pins($pad,pad)] ? $pins($pad,pad) : "-"}]
+  set scan_out  -
   set length    0
   set lockups   0
   set inverted  0
@@ -118,6 +141,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       if {$end_chain != $chain} {
         fail "chain $chain: ends at the scan-out mux of chain $end_chain"
       }
+      if {[info exists pins($name,X)]} {
+        set scan_out [output_port $pins($name,X)]
+      }
       break
     }
     if {[info exists visited($name)]} {
@@ -137,7 +163,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
     }
   }
-  puts $report "chain $chain length $length lockups $lockups inverted $inverted"
+  puts $report "chain $chain length $length lockups $lockups inverted $inverted in $scan_in out $scan_out"
   puts "scan_chains: chain $chain, $length flops, $lockups lockup latches, [expr {$inverted ? {inverting} : {not inverting}}]"
 }
 close $report
