@@ -16,7 +16,8 @@ table), from that run's sign-off, and from the release run R15 on the same layou
 ``make handoff`` writes the views below into ``build/handoff`` from the final layout of ``build/flow`` and the sign-off run of
 ``make signoff``, whose power window the activity files follow. The timing models, netlists, parasitics and edge rates take a few
 minutes once the layout exists, and the two activity dumps about 20 minutes of simulation. The views of release 1.0 were written
-by ``make handoff`` at commit 9c82ab0 on the layout of R14, with R14's sign-off folder. None of them is committed.
+by ``make handoff`` at commit 9c82ab0 on the layout of R14, with R14's sign-off folder. The scan chain description was added
+later and has been written on that layout by its own rule alone (section 5). None of the views is committed.
 
 .. table:: Hand-off views
 
@@ -37,6 +38,7 @@ by ``make handoff`` at commit 9c82ab0 on the layout of R14, with R14's sign-off 
    ``model_CORNER.sdc``            the functional constraints that each timing model was written from
    ``tcon_top_edges_CORNER.txt``   edge rates at every output pad under the board loads of the constraints
    ``tcon_top_pads.csv``           the pad order (section 7)
+   ``tcon_top_scan_chains.txt``    the scan chains in shift order (section 5)
    ``activity_bist.vcd.gz``        activity of the power virus, BIST at speed, over sign-off's power window (section 8)
    ``activity_workload.vcd.gz``    activity of the link workload over its own window (section 8)
    ``activity.txt``                the window and scope of each activity file
@@ -124,8 +126,29 @@ fast corner, with 5 pF on both pins.
 ``core_clk`` through the test clock muxes at up to 25 MHz. The eight scan chains run from ``link_data[7:0]`` to ``pnl_data[7:0]``
 and hold 771 to 777 flops each in R14, with lockup latches where a chain passes between clock trees. The shift constraints
 (``tcon_shift.sdc``) let the tester drive the scan inputs 1.0 to 10.0 ns after the rising edge of ``core_clk``, and give it 10 ns
-of setup before the next rising edge on the outputs. The chains' order is in the netlist, and ``make check-scan-shift`` traces and
-shifts them.
+of setup before the next rising edge on the outputs. ``make check-scan-shift`` traces the chains of the layout and shifts them in
+simulation.
+
+The chains are delivered in ``tcon_top_scan_chains.txt``, which ``make handoff`` writes from a trace of the hand-off netlist. The
+file is plain text, and its header names the commit and the layout that it was written from. Lines that begin with ``#`` are
+comments. Every other line is one of the two kinds below, with its fields separated by blanks.
+
+.. table:: Scan chain description
+
+   ===========  ==============================================================================================
+   Line         Fields
+   ===========  ==============================================================================================
+   ``chain``    chain, scan input port, scan output port, flops, lockup latches, inversion at the scan output
+   ``element``  chain, position, kind (``flop`` or ``lockup``), cell, inversion, instance
+   ===========  ==============================================================================================
+
+The elements of a chain are listed in shift order. The flop at position 0 takes the bit at the scan input, and the flop at the
+last position drives the scan output. A lockup latch has the position of the flop that it feeds. An inversion of 1 means that the
+element receives, or the scan output gives, the complement of the bit shifted in. The instances are named as in ``tcon_top.v``.
+``make handoff`` fails unless the file holds all eight chains, each from ``link_data[i]`` to ``pnl_data[i]`` with the flops and
+lockup latches of the trace, and ``make check-scan-description-bad`` must fail on a copy that leaves out one flop of chain 5.
+Written by that rule at commit 188389b on the layout of R14, the file lists 6,208 flops and 10 lockup latches, and no chain
+inverts.
 
 Memory BIST runs at speed in the functional clocking. It is started by bit 3 of the ``COMMAND`` register over SPI, and its busy,
 done and pass flags and the failing macros are read back from the ``STATUS`` and ``BIST_FAIL`` registers (interface
