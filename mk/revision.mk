@@ -30,7 +30,8 @@ REVISION_SOURCE := $(if $(filter $(REVISION_WRITTEN),$(REVISION_NETLIST)),revisi
 # $(1) run name, $(2) netlist
 define revision_check
 	@mkdir -p $(REVISION_BUILD)
-	$(CHECK_TIMEOUT) tclsh scripts/check_revision.tcl $(2) $(REVISION_DOC) > $(REVISION_BUILD)/$(1).log 2>&1; \
+	@echo "tclsh scripts/check_revision.tcl $(2) $(REVISION_DOC)"
+	@$(CHECK_TIMEOUT) tclsh scripts/check_revision.tcl $(2) $(REVISION_DOC) > $(REVISION_BUILD)/$(1).log 2>&1; \
 	status=$$?; grep '^revision_check:' $(REVISION_BUILD)/$(1).log || tail -n 5 $(REVISION_BUILD)/$(1).log; \
 	[ $$status -eq 0 ] && $(call check_verdict,revision_check,$(REVISION_BUILD)/$(1).log)
 endef
