@@ -25,6 +25,45 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Revision tie pairs
+# ----------------------------------------------------------------------------
+
+# Each metal revision bit is wired to one cell of its pair and the other
+# output is open. Both cells and the bit's net are kept from here on, so
+# that no step removes the open cell or merges the bit with other constants.
+set pair_prefix u_core.u_reg_file.u_metal_bit
+set missing {}
+for {set bit 0} {$bit < 4} {incr bit} {
+  foreach side {u_tie_high u_tie_low} {
+    if {[$block findInst $pair_prefix$bit.$side] eq "NULL"} {
+      lappend missing $pair_prefix$bit.$side
+    }
+  }
+}
+if {[llength $missing]} {
+  error "floorplan: revision tie cells missing: [join $missing {, }]"
+}
+
+set bits {}
+for {set bit 0} {$bit < 4} {incr bit} {
+  set value {}
+  foreach side {u_tie_high u_tie_low} pin {L_HI L_LO} level {1 0} {
+    set inst [$block findInst $pair_prefix$bit.$side]
+    set_dont_touch [get_cells [$inst getName]]
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+      set_dont_touch [get_nets [$net getName]]
+      lappend value $level
+    }
+  }
+  if {[llength $value] != 1} {
+    error "floorplan: metal revision bit $bit is wired to [llength $value] cells of its pair, not one"
+  }
+  set bits [linsert $bits 0 $value]
+}
+puts "floorplan: revision tie pairs kept, metal revision bits 3 to 0 wired to [join $bits {}]"
+
+# ----------------------------------------------------------------------------
 # Core and die
 # ----------------------------------------------------------------------------
 
