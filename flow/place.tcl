@@ -39,6 +39,14 @@ source $flow_dir/scan.tcl
 scan_stitch_chains
 
 # ----------------------------------------------------------------------------
+# Revision tie pairs and spare cells
+# ----------------------------------------------------------------------------
+
+# After the chains, so that no spare flip-flop is stitched, and ahead of
+# repair and legalization
+source $flow_dir/spares.tcl
+
+# ----------------------------------------------------------------------------
 # Repair and detailed placement
 # ----------------------------------------------------------------------------
 
