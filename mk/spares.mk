@@ -6,3 +6,52 @@
 PLACE_INPUTS   += flow/spares.tcl flow/clock_trunk.tcl
 PLACE_SETTINGS += SPARE_GROUPS SPARE_REACH SPARE_REACH_FINAL SPARE_GROUP_CELLS SPARE_INPUT_TIES
 
+# ----------------------------------------------------------------------------
+# Spare-cell check and file
+# ----------------------------------------------------------------------------
+
+SPARES_BUILD := $(CHECKS_BUILD)/spares
+SPARE_CASES  := tests/cases/spares
+
+# $(1) run name, $(2) database, $(3) planted fault
+define spare_check
+	@mkdir -p $(SPARES_BUILD)
+	@echo "scripts/spare_cells.tcl on $(2)$(if $(3), with $(3))"
+	@SPARE_DATABASE="$(2)" SPARE_FAULT="$(3)" SPARE_FILE=$(SPARES_BUILD)/$(1).csv \
+	  SPARE_SUMMARY=$(SPARES_BUILD)/$(1)_summary.txt \
+	  $(CHECK_TIMEOUT) $(PNR_BATCH) -threads 4 -log $(SPARES_BUILD)/$(1).log scripts/spare_cells.tcl > /dev/null; \
+	status=$$?; grep -E '^(spare_check|planted):' $(SPARES_BUILD)/$(1).log || tail -n 5 $(SPARES_BUILD)/$(1).log; \
+	[ $$status -eq 0 ] && grep -q '^spare_check: PASS (' $(SPARES_BUILD)/$(1).log
+endef
+
+.PHONY: check-spares check-spares-bad spare-bad-run
+CHECK_TARGETS += check-spares check-spares-bad
+
+check-spares:
+	$(call spare_check,check,$(CHECK_DATABASE),)
+	@echo "check: PASS spares on $(CHECK_DATABASE)"
+
+# Each planted fault must fail the check under its own item
+SPARE_FAULTS := remove_group:distance reconnect_input:inputs
+
+check-spares-bad:
+	@for entry in $(SPARE_FAULTS); do \
+	  fault=$${entry%%:*}; item=$${entry##*:}; \
+	  if $(MAKE) --no-print-directory spare-bad-run SPARE_RUN=$$fault > /dev/null 2>&1; then \
+	    echo "check: FAIL spares passed the planted $$fault"; exit 1; fi; \
+	  grep -q "^spare_check: FAIL $$item:" $(SPARES_BUILD)/$$fault.log || \
+	    { echo "check: FAIL spares failed on the planted $$fault, but not under $$item"; exit 1; }; \
+	  grep '^planted:' $(SPARES_BUILD)/$$fault.log; \
+	done
+	@echo "check: PASS spares fails on the removed group (distance) and the reconnected input (inputs)"
+
+spare-bad-run:
+	$(call spare_check,$(SPARE_RUN),$(CHECK_DATABASE),$(SPARE_CASES)/$(SPARE_RUN).tcl)
+
+# The hand-off's spare-cell file, from a passing check of the final layout
+handoff: $(HANDOFF_DIR)/tcon_top_spares.csv
+
+$(HANDOFF_DIR)/tcon_top_spares.csv: $(RESULTS_DIR)/6_final.odb scripts/spare_cells.tcl
+	$(call spare_check,handoff,$(RESULTS_DIR)/6_final.odb,)
+	@mkdir -p $(@D)
+	cp $(SPARES_BUILD)/handoff.csv $@
