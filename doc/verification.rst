@@ -291,3 +291,43 @@ The models hold cell faults only. Faults in the macros' decoders and sense paths
 does not use), in the compare logic itself, and several faults at once were not injected. Built by hand in Verilator at the
 same commit, the bench passes its 35 runs in 3.8 s and fails 33 of them with the inert models. It has not been run on a
 netlist.
+
+7 Register Reads
+================
+
+The top-level testbench reads every register of the Bainbridge-TCON Interface Specification, section 6.1, over SPI. The ``spi``
+run reads each reset value, writes all ones to each read-write register and reads back its used bits, and writes to the
+read-only registers and to unmapped addresses, which must keep their values or read 0. The reset runs read back the registers
+that their reset must keep or clear. The unit testbench of the SPI slave and register file (``make unit-spi-regs``) covers the
+same map with random data and drives the status and event inputs directly.
+
+REVISION must read its release value at every access and after every reset, because its metal field is set by tie cells and no
+register holds it. The reads that show this are listed below.
+
+.. list-table:: REVISION reads
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Testbench
+     - Run
+     - Read
+   * - top level
+     - ``spi``
+     - second transfer after ``rst_n``, and after a write of 0xFFFF to REVISION
+   * - top level
+     - ``reset_link``
+     - after a link soft reset in the middle of a line burst
+   * - top level
+     - ``reset_core``
+     - after a core soft reset in the middle of a line burst
+   * - top level
+     - ``reset_pin``
+     - fourth transfer after the release of ``rst_n``, which was asserted in the middle of a line burst
+   * - unit
+     - one run
+     - after ``rst_n``, after writes to every read-only address, after both soft resets, and after ``rst_n`` in the middle
+       of a transfer
+
+Address 0x000D read as unmapped before release 1.1, and the unmapped reads now use 0x000E and 0x000F. On the RTL of commit
+b3a045b, which returns 0 at 0x000D, the four top-level runs above failed on their REVISION reads alone and the unit testbench
+failed with four errors. The Mutant Survivors record, section 6, gives the results on the RTL of release 1.1.
