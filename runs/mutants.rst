@@ -144,3 +144,58 @@ starts after ``rst_n``. On the unchanged RTL at commit 6efff06 all 35 runs pass.
 The sign-off command judges mutants with the benches of ``tcon_top`` only, so 99 still counts as a survivor there. The
 controller's own unit bench (``tests/unit/mbist_tb.sv``), which forces cells of the kit's models, also fails when run by hand on
 this copy, from its second faulty run on (``fail_map 480 pass 0, expected 400``).
+
+6 Release 1.1
+=============
+
+Release 1.1 adds REVISION at 0x000D (Bainbridge-TCON Interface Specification, section 6.1), whose metal field comes from the
+tie cell pairs of the register file (commit 5c2c16d). The testbench reads it in the runs ``spi``, ``reset_link``,
+``reset_core`` and ``reset_pin``, after the reset of each (commit 76c140b). The run below was made at commit 76c140b.
+
+.. code-block:: text
+
+   signoff run signoff/tcon_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_rev_mutants
+
+   PASS  bench        14 of 14 items passed, 418 s
+   PASS  coverage     3 of 3 items passed, 431 s
+   PASS  mutants      2 of 2 items passed, 946 s
+   lines 100 % (at least 90), 1264 of 1264 covered
+   branches 98.621 % (at least 90), 572 of 580 covered
+   all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+   SIGNOFF PARTIAL tcon_top (not signed off): 5 passed
+
+The table compares the run with the sign-off of R14, on the RTL of release 1.0.
+
+.. table:: Release 1.0 and 1.1
+
+   ===========================  ==================  ==================
+   Figure                       R14                 Release 1.1
+   ===========================  ==================  ==================
+   Bench runs passed            9 of 9              9 of 9
+   Lines covered                1,262 of 1,262      1,264 of 1,264
+   Branches covered             570 of 578          572 of 580
+   All modules (bar 26 of 30)   27 of 30            27 of 30
+   Control logic (bar 14)       17 of 20            17 of 20
+   RTL simulation, all runs     38.0 s              34.0 s
+   ===========================  ==================  ==================
+
+The eight branches left uncovered are those of R14, one of them three lines lower in ``rtl/reg_file.sv``. The new case item of
+REVISION is covered. The survivors are the six of section 5, with the same numbers and reasons. No mutant was drawn in the
+REVISION logic (the draw follows each expression's own text), and the run left no new survivor to answer. The cycle and window figures of the bench are those of R14. The simulation times are sign-off's
+figure ``rtl_simulation_s`` on a shared machine.
+
+The reads were first seen to fail. With the RTL of commit b3a045b, which has no REVISION, the runs ``spi``, ``reset_link``,
+``reset_core`` and ``reset_pin`` fail in the simulator on their REVISION reads alone, and every other check in them passes.
+With a copy of the release 1.1 RTL whose bit 2 is moved to its tie-high cell (``METAL_REVISION`` 4), ``spi`` and
+``reset_pin`` fail in the same way. The unit testbench of the SPI registers fails with four errors on the old RTL and passes
+on commit 76c140b (300 transfers).
+
+.. code-block:: text
+
+   ERROR 8808000 REVISION reset: register 0x000d reads 0x0000, expected 0x0010 (mask 0xffff)
+   ERROR 944868000 REVISION after link reset: register 0x000d reads 0x0000, expected 0x0010 (mask 0xffff)
+   ERROR 952783000 REVISION after chip reset: register 0x000d reads 0x0014, expected 0x0010 (mask 0xffff)
+
+The gate-level runs, equivalence and the layout checks were not part of this run. The moved-bit case was run by hand and has
+no make target.
