@@ -564,17 +564,21 @@ The spare cells are kept from every optimization. They draw leakage and, for the
 The spare cells are created by a flow step after global placement, before detailed placement and the clock trees. Groups are
 shared out among the standard-cell regions in proportion to the logic cells that each holds, with at least one each. The regions
 are the north rows (SPI, registers, dimming and BIST), the codec channel between the bank rows, the south rows (panel, overdrive
-and line buffer) and the link group at the west core edge. Twenty-six groups are shared out this way, placed at the centres of the
+and line buffer) and the link group at the west core edge. Twenty-two groups are shared out this way, placed at the centres of the
 region's logic by k-means. The link group's cells are counted where the clock tree stage places them, in front of their pads. The
 corridors between the banks hold no logic at global placement, since a soft blockage keeps it out, and later only the repair
-buffers of the buses that cross the bank rows. Each of the four corridors gets one group at its middle. The flow then adds a group
-at the farthest logic cell until every logic cell lies within 300 um of a group's centre, measured as the Manhattan distance. In
-the final layout, no logic cell lies more than 400 um from the nearest group, which allows for the cells that the clock trees and
-repair add later. The flow reports the worst distance and writes the spare-cell file (instance, cell, group, place) that the
-hand-off delivers. Spare instances are named ``spare_gG_...`` after their group.
+buffers of the buses that cross the bank rows. Each of the four corridors gets one group at its middle.
 
-The fabric costs about 34 groups, 680 cells and 9,300 um2, some 2% of the standard cells and 1.3% of their area. It is not counted
-in the synthesized size.
+The share alone leaves the north and south rows, which are about 625 um deep and 2.8 mm wide, with cells far from any group, so
+the flow then adds a group at the farthest logic cell until every logic cell lies within 500 um of a group's centre, measured as
+the Manhattan distance. It also adds groups until every point of the rows lies within 580 um, for the cells that the clock trees
+and repair add later, such as hold chains at the pads. In the final layout, no logic cell lies more than 600 um from the nearest
+group's centre. A repeater of the group bridges such a distance on Metal3 to Metal5. The flow reports the worst distance and
+writes the spare-cell file (instance, cell, group, region, place) that the hand-off delivers. Spare instances are named
+``spare_gNN_...`` after their group.
+
+The fabric costs about 37 groups, 740 cells and 10,100 um2, some 2.3% of the standard cells and 1.4% of their area. It is not
+counted in the synthesized size.
 
 9.3 Metal-only change
 ---------------------

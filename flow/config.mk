@@ -122,15 +122,15 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # farthest any logic cell may lie from a group's centre (um, Manhattan)
 # at placement and on the final layout. Placement also holds every point
 # of the rows within the final reach, for the cells that come after it.
-export SPARE_GROUPS      = 30
-export SPARE_REACH       = 300
-export SPARE_REACH_FINAL = 400
+export SPARE_GROUPS      = 22
+export SPARE_REACH       = 500
+export SPARE_REACH_FINAL = 600
 
 # One group's cells and counts, beside the tie-low cells that hold their
 # inputs
 export SPARE_GROUP_CELLS = sg13g2_inv_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 \
                            sg13g2_o21ai_1 1 sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_8 1 \
-                           sg13g2_dfrbp_1 2 sg13g2_tiehi 1 sg13g2_tielo 1
+                           sg13g2_dfrbp_1 2 sg13g2_tiehi 1 sg13g2_tielo 1 sg13g2_antennanp 1
 export SPARE_INPUT_TIES  = 4
 
 # ----------------------------------------------------------------------------

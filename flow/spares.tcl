@@ -217,18 +217,22 @@ if {[dict size $link_places] != [llength $region_points(link)]} {
 # ============================================================================
 
 # Shares in proportion to the logic cells, at least one each, the rest by
-# the largest remainder
+# the largest remainder. The corridors take one group each instead.
+set shared_regions {north channel south link}
 set groups $::env(SPARE_GROUPS)
-set total [llength $logic]
+set total 0
+foreach region $shared_regions {
+  incr total [llength $region_points($region)]
+}
 set given 0
-foreach region $regions {
+foreach region $shared_regions {
   set quota($region) [expr {double($groups) * [llength $region_points($region)] / $total}]
   set share($region) [expr {max(1, int($quota($region)))}]
   incr given $share($region)
 }
 while {$given != $groups} {
   set pick ""
-  foreach region $regions {
+  foreach region $shared_regions {
     set left [expr {$quota($region) - $share($region)}]
     if {$given < $groups && ($pick eq "" || $left > $pick_left)} {
       set pick $region
@@ -296,22 +300,21 @@ proc spare_centres {points count} {
   return $placed
 }
 
-# A region without logic at this stage (the corridors, before repair adds
-# buffers there) takes the middles of its boxes in place of cells
+# The corridors hold no logic before repair adds buffers there, so each
+# takes one group at its middle
 set centres {}
-foreach region $regions {
+foreach region $shared_regions {
   set points $region_points($region)
   if {![llength $points]} {
-    if {$region ne "corridors"} {
-      error "spares: no logic cells in the $region region"
-    }
-    set points [lmap box $corridors {
-      list [expr {([lindex $box 0] + [lindex $box 2]) / 2}] [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
-    }]
+    error "spares: no logic cells in the $region region"
   }
   foreach centre [spare_centres $points $share($region)] {
     lappend centres [list $region $centre]
   }
+}
+foreach box $corridors {
+  lappend centres [list corridors [list [expr {([lindex $box 0] + [lindex $box 2]) / 2}] \
+    [expr {([lindex $box 1] + [lindex $box 3]) / 2}]]]
 }
 
 # More groups at the farthest point until every point is within reach. A
@@ -393,6 +396,10 @@ if {!$core_sinks} {
   error "spares: the core_clk pad net [$core_clock getName] holds no register clock pins"
 }
 
+# The link group's spare flip-flops hang on the link capture registers'
+# clock net instead, so that a fix there needs no clock wire of its own
+set link_clock [[[$block findInst [capture_register u_pad_link_data_0.u_pad]] findITerm CLK] getNet]
+
 # Cells of one group: the mix of SPARE_GROUP_CELLS, and the tie-low cells
 # that hold every input, within the kit's fanout limit of 8
 set tie_master [$db findMaster sg13g2_tielo]
@@ -433,13 +440,14 @@ foreach entry $order {
   # Inputs on the ties in equal runs, clocks on the core clock net
   set inputs {}
   foreach inst $cells {
+    set master [$inst getMaster]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} continue
       if {[$mterm getName] eq "CLK"} {
-        $iterm connect $core_clock
+        $iterm connect [expr {$region eq "link" ? $link_clock : $core_clock}]
         incr flops
-      } else {
+      } elseif {[$master getName] ne "sg13g2_antennanp"} {
         lappend inputs $iterm
       }
     }
@@ -502,8 +510,8 @@ foreach entry $order {
 # Report
 # ============================================================================
 
-puts [format "spares: %d groups (%d shared out, %d added for the logic, %d for the rows), %d cells, %d flip-flops on %s" \
-  $number $groups $added $added_rows $spare_cells $flops [$core_clock getName]]
+puts [format "spares: %d groups (%d shared out, %d in the corridors, %d added for the logic, %d for the rows), %d cells, %d flip-flops on %s and %s" \
+  $number $groups [llength $corridors] $added $added_rows $spare_cells $flops [$core_clock getName] [$link_clock getName]]
 puts [format "spares: %-10s %8s %7s %7s %11s" region logic groups cells "worst um"]
 set worst_all 0
 foreach region $regions {

@@ -28,6 +28,7 @@ set group_mix {
   sg13g2_dfrbp_1  2
   sg13g2_tiehi    1
   sg13g2_tielo    5
+  sg13g2_antennanp 1
 }
 set group_size  [tcl::mathop::+ {*}[dict values $group_mix]]
 set input_ties  4
@@ -189,6 +190,14 @@ foreach group [lsort [dict keys $groups]] {
       }
 
       if {$cell eq $spare_flop && [$mterm getName] eq "CLK"} continue
+      if {$cell eq "sg13g2_antennanp"} {
+        if {$net ne "NULL"} {
+          fail outputs "[pin_name $iterm] is on [$net getName], and a spare diode stays open"
+        } else {
+          incr open_count
+        }
+        continue
+      }
       incr input_count
       set driver NULL
       if {$net ne "NULL"} {
@@ -229,12 +238,14 @@ foreach {item text} [list \
 # Flip-flops: core clock tree, no scan
 # ============================================================================
 
-# The clock pin is traced up through buffers and inverters to the core_clk
-# pad, and must pass at least one tree cell on the way
-set core_pad u_pad_core_clk.u_pad
+# The clock pin is traced up through buffers, inverters and the functional
+# input of a clock mux to its region's clock pad, link_clk in the link group
+# and core_clk elsewhere, and must pass at least one tree cell on the way
 set flop_count 0
 set depths {}
 foreach group [lsort [dict keys $groups]] {
+  set core_pad [expr {[dict get $regions $group] eq "link" ? "u_pad_link_clk.u_pad" : "u_pad_core_clk.u_pad"}]
+  set clock_name [expr {[dict get $regions $group] eq "link" ? "link_clk" : "core_clk"}]
   foreach inst [dict get $groups $group] {
     if {[[$inst getMaster] getName] ne $spare_flop} continue
     incr flop_count
@@ -261,6 +272,11 @@ foreach group [lsort [dict keys $groups]] {
         set root $core_pad
         break
       }
+      if {[regexp {^sg13g2_mux2} $cell] && [string match *_clk_mux.u_cell [[$driver getInst] getName]]} {
+        set net [[[$driver getInst] findITerm A0] getNet]
+        incr depth
+        continue
+      }
       if {![regexp {^sg13g2_(buf|inv|dlygate)} $cell]} {
         set root "[pin_name $driver] ($cell)"
         break
@@ -269,16 +285,16 @@ foreach group [lsort [dict keys $groups]] {
       incr depth
     }
     if {$root ne $core_pad} {
-      fail clock "$name/CLK is clocked from [expr {$root eq {} ? {no driver} : $root}], not from the core_clk tree"
+      fail clock "$name/CLK is clocked from [expr {$root eq {} ? {no driver} : $root}], not from the $clock_name tree"
     } elseif {$depth == 0} {
-      fail clock "$name/CLK hangs on the core_clk pad net, with no tree"
+      fail clock "$name/CLK hangs on the $clock_name pad net, with no tree"
     } else {
       lappend depths $depth
     }
   }
 }
 if {$flop_count && ![llength [lsearch -all -exact $failures clock]]} {
-  pass clock "$flop_count spare flip-flops on the core_clk tree, [tcl::mathfunc::min {*}$depths] to [tcl::mathfunc::max {*}$depths] cells below the pad"
+  pass clock "$flop_count spare flip-flops on their region's clock tree, [tcl::mathfunc::min {*}$depths] to [tcl::mathfunc::max {*}$depths] cells below the pad"
 }
 if {$flop_count && ![llength [lsearch -all -exact $failures scan]]} {
   pass scan "$flop_count spare flip-flops are plain $spare_flop cells whose outputs feed no chain"
