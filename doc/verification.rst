@@ -12,7 +12,8 @@ Bainbridge-TCON Project Checks
 The sign-off command checks the testbench, equivalence, timing, the layout, power and static drop of ``tcon_top``. Five targets
 of the specification lie outside it, and the project holds them with short checks of its own: the state of the control outputs
 after reset, scan shift through every chain, the pixel latency from the link FIFO to the line buffer, the core clock skew with
-the link clock insertion delay, and the choice of the heavier power workload. ``make checks`` runs every check and every planted
+the link clock insertion delay, and the choice of the heavier power workload. Release 1.1 adds two more, the metal revision that the
+tie cells give and the spare-cell fabric (Bainbridge-TCON Timing Controller specification, section 9). ``make checks`` runs every check and every planted
 fault, and writes a summary to ``build/checks/summary.txt``. Each check fails when it can't run, for instance on a missing
 file, an unparsed line or a time-out.
 
@@ -56,6 +57,15 @@ The table lists each check with its make target, what it measures and its limit.
      - Power of the link workload and of BIST on the netlist of the routed database with its parasitics, and the run that the
        sign-off configuration names under ``[power]``.
      - the named run is the heavier
+   * - Revision
+     - ``check-revision``
+     - The metal revision that the four tie cell pairs give in the netlist written from the final layout.
+     - the REVISION table of the interface specification
+   * - Spare fabric
+     - ``check-spares``
+     - Groups, their mix, tied inputs, open outputs, kept cells, the spare flops' clocks and scan, and the Manhattan distance from
+       every logic cell of the final layout to the nearest group's centre. Writes the spare-cell file.
+     - the specification's mix, 600 um
 
 3 Conditions
 ============
@@ -113,6 +123,25 @@ the typical corner with propagated clocks, and the pads are left out of the comp
 I/O supply. Parasitics are found as for the clock tree. The check fails while no routed database exists, and then it prints
 figures from the newest database as estimates.
 
+3.6 Revision
+------------
+
+The netlist is written from the final database, as for scan shift. For each bit, both cells of the pair must be present, and
+exactly one of their outputs must reach a load other than the tie cells. A bit on its ``u_tie_high`` cell reads 1. The four bits
+are compared with the metal revision in the REVISION table of the Bainbridge-TCON Interface Specification, section 6.1, and the
+check fails if that row can't be read.
+
+3.7 Spare fabric
+----------------
+
+The check reads the final database. A group is every instance named ``spare_gNN_``, and each group must hold the specification's
+20 cells. Every spare input must be on one of the group's four tie-low cells, at most eight on each, with nothing else on those
+nets, and every spare output and the diode's pin must be open. All but the flip-flops must carry ``dont_touch``. Each spare
+flip-flop's clock pin is traced up through buffers, inverters and the functional input of a clock mux to its region's clock pad,
+and must pass at least one tree cell. Spare flip-flops must have no scan pins. A logic cell is any standard cell but fill, decap,
+antenna diodes, tie cells and spares, and its distance is the Manhattan distance from its centre to the nearest group's centre,
+the mean of its cells' centres.
+
 4 Planted Faults
 ================
 
@@ -141,6 +170,13 @@ stands in ``tests/cases/checks``. The table gives the target that runs it and th
    * - ``check-ir-workloads-bad``
      - sign-off configuration whose ``[power]`` names the lighter run
      - the named run is not the heavier
+   * - ``check-revision-bad``
+     - copy of the netlist with bit 2 moved from its tie-low to its tie-high cell
+     - metal revision 4 against 0 in the REVISION table
+   * - ``check-spares-bad``
+     - final database without the group nearest the logic cell whose next group is farthest, and with one spare input moved onto
+       a logic net
+     - distance above 600 um, and the input not on a tie cell
 
 5 Results
 =========
