@@ -55,3 +55,30 @@ $(HANDOFF_DIR)/tcon_top_spares.csv: $(RESULTS_DIR)/6_final.odb scripts/spare_cel
 	$(call spare_check,handoff,$(RESULTS_DIR)/6_final.odb,)
 	@mkdir -p $(@D)
 	cp $(SPARES_BUILD)/handoff.csv $@
+
+# ----------------------------------------------------------------------------
+# Rehearsal of a metal-only change
+# ----------------------------------------------------------------------------
+
+# flow/metal_trial.tcl changes the final layout in metal alone, and sign-off
+# holds the result to it with the base layers frozen
+METAL_TRIAL_DIR := $(BUILD)/flow_metal_trial
+
+.PHONY: metal-trial
+metal-trial: $(METAL_TRIAL_DIR)/6_final.gds
+	signoff run signoff/tcon_top_metal_trial.toml --only frozen,routing,antenna -j 4 \
+	  -D layout=$(METAL_TRIAL_DIR) -D base=$(RESULTS_DIR) --out $(BUILD)/signoff_metal_trial
+
+$(METAL_TRIAL_DIR)/6_final.odb $(METAL_TRIAL_DIR)/6_final.def &: $(RESULTS_DIR)/6_final.odb flow/metal_trial.tcl
+	@mkdir -p $(METAL_TRIAL_DIR)
+	METAL_TRIAL_BASE=$(RESULTS_DIR)/6_final.odb RESULTS_DIR=$(METAL_TRIAL_DIR) \
+	  $(PNR_BATCH) -threads 2 -log $(METAL_TRIAL_DIR)/metal_trial.log flow/metal_trial.tcl > /dev/null || \
+	  { tail -n 20 $(METAL_TRIAL_DIR)/metal_trial.log; exit 1; }
+	@grep '^metal_trial:' $(METAL_TRIAL_DIR)/metal_trial.log
+	@grep -q '^metal_trial: wrote .*, 0 instances changed' $(METAL_TRIAL_DIR)/metal_trial.log
+
+$(METAL_TRIAL_DIR)/6_final.gds: $(METAL_TRIAL_DIR)/6_final.def flow/gds.py flow/fill.py
+	GDS_DEF=$(METAL_TRIAL_DIR)/6_final.def GDS_OUT=$@ PDK=ihp-sg13g2 \
+	  KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  klayout -n sg13g2 -zz -r flow/gds.py > $(METAL_TRIAL_DIR)/gds.log 2>&1 || { tail -n 20 $(METAL_TRIAL_DIR)/gds.log; exit 1; }
+	@grep -q '^gds: wrote' $(METAL_TRIAL_DIR)/gds.log || { tail -n 20 $(METAL_TRIAL_DIR)/gds.log; exit 1; }
