@@ -3,16 +3,16 @@ tcon_top,bench_bist_window_end_ns,1.24202e+06
 tcon_top,bench_bist_window_start_ns,1.09202e+06
 tcon_top,bench_cycles,333842
 tcon_top,bench_frame_link_cycles,144000
-tcon_top,cell_area_um2,738771
+tcon_top,cell_area_um2,747627
 tcon_top,core_area_um2,7.83961e+06
 tcon_top,die_area_um2,1.23693e+07
 tcon_top,excepted_endpoints,872
 tcon_top,exceptions,17
-tcon_top,hold_slack_ns,0.108453
+tcon_top,hold_slack_ns,0.107812
 tcon_top,max_delays_ns,73.194
 tcon_top,period_ns,11.765
-tcon_top,power_mw,103.022
-tcon_top,setup_slack_ns,0.435257
-tcon_top,synth_cells,32339
+tcon_top,power_mw,105.042
+tcon_top,setup_slack_ns,0.38623
+tcon_top,synth_cells,32324
 tcon_top,timed_endpoints,48623
-tcon_top,wire_length_um,3.65933e+06
+tcon_top,wire_length_um,3.43476e+06
