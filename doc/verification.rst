@@ -181,8 +181,9 @@ stands in ``tests/cases/checks``. The table gives the target that runs it and th
 5 Results
 =========
 
-The last results are those of ``make checks`` in run R14, ``make signoff`` from a clean checkout of commit c863737, on the
-final layout with the planned clock structure. The table gives each figure against its limit, with the input that gave it.
+The last results are those of ``make checks`` in run R18, ``make signoff`` from a clean checkout of commit db22503, on the final
+layout of release 1.1 with the revision register and the spare fabric. The table gives each figure against its limit, with the
+input that gave it, and release 1.0's figure (R14) where it differs.
 
 .. list-table:: Results
    :header-rows: 1
@@ -209,23 +210,34 @@ final layout with the planned clock structure. The table gives each figure again
      - pass
      - RTL
    * - Clock tree
-     - ``core_clk`` skew 0.467 ns (0.542 ns in R11)
+     - ``core_clk`` skew 0.484 ns (0.467 ns in R14)
      - 0.6 ns
      - pass
      - ``6_final.odb``, extracted
    * - Clock tree
-     - ``link_clk`` insertion 1.966 ns from the pad's input (3.322 ns in R11)
+     - ``link_clk`` insertion 2.709 ns from the pad's input (1.966 ns in R14)
      - 3.5 ns
      - pass
      - ``6_final.odb``, extracted
    * - Power workload
-     - workload 27.38 mW, BIST 85.26 mW (core, typical corner)
+     - workload 29.18 mW, BIST 87.09 mW (core, typical corner; 27.38 and 85.26 mW in R14)
      - named run heavier
      - pass
      - ``6_final.odb``, extracted
+   * - Revision
+     - metal revision 0, each bit on its tie-low cell, as the REVISION table gives
+     - the table's value
+     - pass
+     - netlist written from ``6_final.odb``
+   * - Spare fabric
+     - 37 groups, 740 cells, 74 spare flops; every one of 40,627 logic cells within 542.5 um of a group
+     - 600 um
+     - pass
+     - ``6_final.odb``
 
 Every planted fault failed its check as the table in section 4 states, in the same run. The same run proved the final routed
-netlist equivalent to the RTL (``make equiv-final``, 2,858 compare points, 36 s), with ``scan_en`` and ``test_mode`` at 0.
+netlist equivalent to the RTL (``make equiv-final``, 2,858 of 2,858 compare points, 39 s), with ``scan_en`` and ``test_mode`` at
+0.
 
 At commit 50fe9ad chain 3 failed in 102 of 201 bits, because it passes through the SPI slave's transfer registers, whose
 asynchronous reset is ``spi_cs_n`` high and was not bypassed in test mode. The reset is now bypassed in test mode (commit
@@ -234,11 +246,13 @@ d11968f), and every chain of the layout rebuilt from that RTL shifts.
 Before commit 9dde05b the clock tree check counted the insertion delay from the port, board driver included, and read 5.469 ns
 on the R07b layout, a failure. The planned clock structure (run R13) brought the latest core register from 5.904 to 4.637 ns
 after the port and the link insertion from 3.322 to 1.966 ns. In R14 the core clock skew is 0.916 ns if the early derate is
-applied to the shared trunk as well.
+applied to the shared trunk as well, and 0.993 ns in R18. The link insertion of R18 is 2.709 ns because the link tree is delayed
+at its root to the core tree's mean register arrival, and release 1.1's core tree, with the spare flops of 35 groups
+among its sinks, ends later (run R17, section 3).
 
-BIST takes 3.1 times the core power of the workload, as the specification expects, and is the power workload in ``[power]``.
+BIST takes 3.0 times the core power of the workload in R18 (3.1 in R14), as the specification expects, and is the power workload in ``[power]``.
 The check's power analysis counts a register's clock pin at about half the power that sign-off's does, so its BIST figure lies
-below sign-off's 95.86 mW of core power in R14; the check compares the two workloads on the same analysis.
+below sign-off's core power (95.86 mW in R14); the check compares the two workloads on the same analysis.
 Each run ends with its window, so the bench's own verdict on this netlist is not part of the figures.
 
 6 Unit Testbenches
