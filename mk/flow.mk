@@ -141,7 +141,7 @@ signoff: signoff-source .WAIT $(RESULTS_DIR)/6_final.gds routed-picture
 	signoff run signoff/tcon_top.toml -j $(SIGNOFF_JOBS) --record -D layout=$(RESULTS_DIR) --out $(SIGNOFF_OUT) \
 	  > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
 	wait $$equiv || status=1; wait $$checks || status=1; \
-	sed -n '/^  *\(PASS\|FAIL\|N\/A\|OPEN\) /p; /^SIGNOFF /p' $(BUILD)/logs/signoff.log; \
+	sed -n '/^ *\(PASS\|FAIL\|N\/A\|OPEN\) /p; /^SIGNOFF /p' $(BUILD)/logs/signoff.log; \
 	grep -E '^equiv-final:' $(BUILD)/logs/equiv_final.log; \
 	cat $(BUILD)/checks/summary.txt; \
 	exit $$status
