@@ -9,13 +9,13 @@ Bainbridge-TCON Project Checks
 1 Design
 ========
 
-The sign-off command checks the testbench, equivalence, timing, the layout, power and static drop of ``tcon_top``. Five targets
-of the specification lie outside it, and the project holds them with short checks of its own: the state of the control outputs
-after reset, scan shift through every chain, the pixel latency from the link FIFO to the line buffer, the core clock skew with
-the link clock insertion delay, and the choice of the heavier power workload. Release 1.1 adds two more, the metal revision that the
-tie cells give and the spare-cell fabric (Bainbridge-TCON Timing Controller specification, section 9). ``make checks`` runs every check and every planted
-fault, and writes a summary to ``build/checks/summary.txt``. Each check fails when it can't run, for instance on a missing
-file, an unparsed line or a time-out.
+The sign-off command checks the testbench, equivalence, timing, the layout, power and static drop of ``tcon_top``. Five targets of
+the specification lie outside it, and the project holds them with short checks of its own: the state of the control outputs after
+reset, scan shift through every chain, the pixel latency from the link FIFO to the line buffer, the core clock skew with the link
+clock insertion delay, and the choice of the heavier power workload. Release 1.1 adds two more, the metal revision that the tie
+cells give and the spare-cell fabric (Bainbridge-TCON Timing Controller specification, section 9). ``make checks`` runs every
+check and every planted fault, and writes a summary to ``build/checks/summary.txt``. Each check fails when it can't run, for
+instance on a missing file, an unparsed line or a time-out.
 
 2 Checks
 ========
@@ -250,10 +250,10 @@ applied to the shared trunk as well, and 0.993 ns in R18. The link insertion of 
 at its root to the core tree's mean register arrival, and release 1.1's core tree, with the spare flops of 35 groups
 among its sinks, ends later (run R17, section 3).
 
-BIST takes 3.0 times the core power of the workload in R18 (3.1 in R14), as the specification expects, and is the power workload in ``[power]``.
-The check's power analysis counts a register's clock pin at about half the power that sign-off's does, so its BIST figure lies
-below sign-off's core power (95.86 mW in R14); the check compares the two workloads on the same analysis.
-Each run ends with its window, so the bench's own verdict on this netlist is not part of the figures.
+BIST takes 3.0 times the core power of the workload in R18 (3.1 in R14), as the specification expects, and is the power workload
+in ``[power]``. The check's power analysis counts a register's clock pin at about half the power that sign-off's does, so its BIST
+figure lies below sign-off's core power (97.88 mW in R18); the check compares the two workloads on the same analysis. Each run
+ends with its window, so the bench's own verdict on this netlist is not part of the figures.
 
 6 Unit Testbenches
 ==================
