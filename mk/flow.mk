@@ -220,7 +220,7 @@ HANDOFF_TRACE := $(HANDOFF_DIR)/scan_trace
 
 .PHONY: check-scan-description-bad
 
-$(HANDOFF_SCAN): $(HANDOFF_DIR)/tcon_top_typ.lib scripts/scan_chains.tcl scripts/scan_description.tcl
+$(HANDOFF_SCAN): $(HANDOFF_DIR)/tcon_top_typ.lib scripts/scan_chains.tcl scripts/netlist_read.tcl scripts/scan_description.tcl
 	@mkdir -p $(HANDOFF_TRACE)
 	$(CHECK_TIMEOUT) tclsh scripts/scan_chains.tcl $(HANDOFF_DIR)/tcon_top.v $(SCAN_CHAINS) $(HANDOFF_TRACE)/chains.txt \
 	  > $(HANDOFF_TRACE)/trace.log || { tail -n 5 $(HANDOFF_TRACE)/trace.log; exit 1; }

@@ -8,6 +8,7 @@ if {[llength $argv] != 2} {
   exit 2
 }
 lassign $argv netlist document
+source [file join [file dirname [info script]] netlist_read.tcl]
 
 proc fail {text} {
   puts "revision_check: FAIL $text"
@@ -55,26 +56,7 @@ if {![string is integer -strict $specified] || $specified < 0 || $specified > 15
 
 set text [read_text $netlist]
 
-set instance_count 0
-foreach statement [split $text ";"] {
-  if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)\)\s*$} $statement -> cell name body]} {
-    continue
-  }
-  if {$cell eq "module"} {
-    continue
-  }
-  set name [string trimleft $name "\\"]
-  set cell_of($name) $cell
-  foreach {-> pin net} [regexp -all -inline {\.([A-Za-z0-9_]+)\s*\(\s*(\\\S+ |[^()]*?)\s*\)} $body] {
-    set net [string trim [string trimleft $net "\\"]]
-    if {$net eq ""} {
-      continue
-    }
-    set pins($name,$pin) $net
-    lappend loads($net) [list $name $pin]
-  }
-  incr instance_count
-}
+set instance_count [read_instances $text {.}]
 if {$instance_count == 0} {
   fail "no cell instances read from $netlist"
 }

@@ -8,6 +8,7 @@ if {[llength $argv] != 3} {
   exit 2
 }
 lassign $argv netlist chains out
+source [file join [file dirname [info script]] netlist_read.tcl]
 
 proc fail {text} {
   puts "scan_chains: FAIL $text"
@@ -28,23 +29,7 @@ close $file
 
 # Escaped names end at white space, so one is kept with its closing blank
 set name_pattern {\\\S+ |[A-Za-z_][A-Za-z0-9_$]*(?:\[[0-9]+\])?}
-set instance_count 0
-foreach statement [split $text ";"] {
-  if {![regexp {^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)\)\s*$} $statement -> cell name body]} {
-    continue
-  }
-  set name [string trimleft $name "\\"]
-  set cell_of($name) $cell
-  foreach {-> pin net} [regexp -all -inline {\.([A-Za-z0-9_]+)\s*\(\s*(\\\S+ |[^()]*?)\s*\)} $body] {
-    set net [string trim [string trimleft $net "\\"]]
-    if {$net eq ""} {
-      continue
-    }
-    set pins($name,$pin) $net
-    lappend loads($net) [list $name $pin]
-  }
-  incr instance_count
-}
+set instance_count [read_instances $text {^(sg13g2_\w+|RM_\w+)$}]
 if {$instance_count == 0} {
   fail "no cell instances read from $netlist"
 }
