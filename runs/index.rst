@@ -35,6 +35,12 @@ without macros, pads and fill. Runs marked with a commit and a tilde were made f
    R13d    c863737~    ECO, sign-off part  +0.44      0          +0.108     0           0          -
    R14     c863737     sign-off, PASS      +0.44      0          +0.108     0           0          738,771
    R15     c863737     release, PASS       +0.44      0          +0.108     0           0          738,771
+   R16     db22503     complete deck       -          -          -          -           0          -
+   R17     6572273~    ECO, sign-off part  +0.39      0          +0.108     0           0          -
+   R18     db22503     sign-off, PASS      +0.39      0          +0.108     0           0          747,627
+   R19     db22503     release, PASS       +0.39      0          +0.108     0           0          747,627
+   R20     db22503     metal-only change   -          -          -          -           0          -
+   R21     db22503     CI                  -          -          -          -           -          -
    ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
 
 R01 is the synthesis estimate with ideal clocks and wires by fan-out. R03a traced the core tree through the test clock muxes,
@@ -46,7 +52,11 @@ DRC rules and density, which found no marker. R10a and R10b are trial layouts wi
 WNS is the flow's own after the ECO stage and their hold is sign-off's, in the shift mode. R11 is the whole run on the same
 layout that wrote ``signoff.csv``, with the verdict SIGNOFF PASS. R12 is ``make signoff`` from a clean checkout, which repeated
 R11 exactly. R13a to R13d are the trial layouts t1, t6, t7 and t8 of a planned clock structure, with sign-off's setup and hold
-over every mode; R14 is ``make signoff`` from a clean checkout of the flow of t8, and R15 the release bars on that layout.
+over every mode; R14 is ``make signoff`` from a clean checkout of the flow of t8, and R15 the release bars on that layout. R17 are
+the trials of the spare fabric for release 1.1, t11e the taken one; R18 is ``make signoff`` from a clean checkout of release 1.1,
+R19 the release bars and the hand-off on its layout, R16 the kit's complete rule deck on its GDS, R20 a metal-only change
+rehearsed on it and R21 ``make ci`` from a clean checkout with an empty home folder. The DRC column of R16 counts the deck's
+markers, and that of R20 the router's violations after the change.
 
 .. table:: Records
 
@@ -69,6 +79,12 @@ over every mode; R14 is ``make signoff`` from a clean checkout of the flow of t8
    R13     ``r13_clock_structure.rst``
    R14     ``r14_planned_clocks_signoff.rst``
    R15     ``r15_release.rst``
+   R16     ``r16_complete_deck.rst``
+   R17     ``r17_spare_fabric.rst``
+   R18     ``r18_release_1_1_signoff.rst``
+   R19     ``r19_release_1_1.rst``
+   R20     ``r20_metal_trial.rst``
+   R21     ``r19_release_1_1.rst``, section 4
    drop    ``drop_per_rail.rst``
    bench   ``mutants.rst``
    ======  ============================================
