@@ -244,7 +244,7 @@ was done and the check that covers it.
      - Each group holds a spare diode, and the specification (section 9.3) now states the metal-only procedure: every instance
        locked, no placement, resizing, buffering or diode insertion, antennas fixed by a higher metal or the spare diode.
      - ``make metal-trial``: on release 1.1 (run R20), a revision bit moved and a two-inverter fix routed in metal alone with
-       0 antenna violations and sign-off ``frozen`` passing; the kit's DRC deck and LVS were not run on the changed GDS
+       0 antenna violations, sign-off ``frozen`` passing and the kit's main DRC deck and LVS clean on the changed GDS
    * - E2
      - A spare flop moved onto a leaf of the link tree makes a ninth sink on a leaf that drives eight, which breaks the kit's
        fanout limit, and adds unbalanced wire to a tree with 2.99 ns for pad, tree and flop.

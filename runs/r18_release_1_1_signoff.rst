@@ -8,8 +8,8 @@ R18 Sign-off of Release 1.1
 A fresh clone of commit db22503, which holds the revision register, the spare fabric and the flow of trial t11e (R17), with an
 empty build folder, ran ``make signoff`` at the pinned thread counts. It started at 13:05:35 and ended at 14:03:51 (58 min of wall
 time) with exit 0, and printed ``signoff: commit db22503, layout build/flow``, with no local changes, since the work tree is now
-read before the routed picture is copied. Its sign-off figures equal those of trial t11e in R17. A second build of the same commit in
-another folder, made by run R20 from synthesis on, wrote a final DEF and database identical to this run's. ``--record`` wrote
+read before the routed picture is copied. Its sign-off figures equal those of trial t11e in R17. A second build of the same commit
+in another folder, made by run R20 from synthesis on, wrote a final DEF and database identical to this run's. ``--record`` wrote
 ``runs/signoff.csv``, which is committed as the sign-off command wrote it, and ``doc/images/routed.png`` is this layout's. This
 layout is release 1.1.
 
@@ -47,16 +47,16 @@ Slack is sign-off's worst in each mode and corner. Release 1.0's figures are tho
 
 .. table:: Slack of release 1.1 (ns)
 
-   ======  ====================  ====================  ====================
-   Mode    Slow (1.08 V, 125 C)  Typical (1.2 V, 25 C) Fast (1.32 V, -40 C)
-   ======  ====================  ====================  ====================
-   func    setup +0.386          setup +1.082          setup +1.246
-           hold +0.322           hold +0.186           hold +0.108
-   shift   setup +1.234          setup +4.281          setup +5.800
-           hold +0.199           hold +0.186           hold +0.108
-   bist    setup +0.386          setup +1.082          setup +1.246
-           hold +0.322           hold +0.186           hold +0.108
-   ======  ====================  ====================  ====================
+   ======  ======================  ======================  ======================
+   Mode    Slow (1.08 V, 125 C)    Typical (1.2 V, 25 C)   Fast (1.32 V, -40 C)
+   ======  ======================  ======================  ======================
+   func    setup +0.386            setup +1.082            setup +1.246
+           hold +0.322             hold +0.186             hold +0.108
+   shift   setup +1.234            setup +4.281            setup +5.800
+           hold +0.199             hold +0.186             hold +0.108
+   bist    setup +0.386            setup +1.082            setup +1.246
+           hold +0.322             hold +0.186             hold +0.108
+   ======  ======================  ======================  ======================
 
 .. table:: R14 against R18
 
@@ -116,11 +116,11 @@ Every figure that ``--record`` wrote is given below against R14's file.
    ==============================  ==============  ==============
 
 The bench, the outline and the timing exceptions are unchanged. Synthesis gives 15 cells fewer after the register file gained
-REVISION, and the spare fabric is not part of the synthesized count. The cell area grows by 8,856 um2: the fabric's 740 cells
-take about 10,100 um2 (specification, section 9.2), and the other cells about 1,200 um2 less than in R14. The power at BIST rises
-by 2.0 mW, of which 1.7 mW is the clock tree, which now also clocks the 74 spare flip-flops, and 0.35 mW the registers. Run R17, section 3,
-gives the cause of the lower setup slack (the new netlist alone took it to +0.354 ns) and of the later link insertion (the link
-tree is delayed to the core tree's mean register arrival, which came out later).
+REVISION, and the spare fabric is not part of the synthesized count. The cell area grows by 8,856 um2: the fabric's 740 cells take
+about 10,100 um2 (specification, section 9.2), and the other cells about 1,200 um2 less than in R14. The power at BIST rises by
+2.0 mW, of which 1.7 mW is the clock tree, which now also clocks the 74 spare flip-flops, and 0.35 mW the registers. Run R17,
+section 3, gives the cause of the lower setup slack (the new netlist alone took it to +0.354 ns) and of the later link insertion
+(the link tree is delayed to the core tree's mean register arrival, which came out later).
 
 4 Aims of Release 1.1
 =====================
@@ -147,5 +147,15 @@ The kit's extra DRC rules ran on this GDS as run R16. The release bars on this l
 =============
 
 Sign-off's ``rtl`` check still rests 43 compare points on random cycles (46 in R14); the project's own step proves the whole final
-netlist, in the functional mode only. The strict antenna check (``make check-antenna-strict``) and the complete deck were run
-on this GDS outside ``make signoff``; their results are in the README and in R16.
+netlist, in the functional mode only. The complete deck ran on this GDS outside ``make signoff`` as R16.
+
+6 Antennas with Diodes Counted Strictly
+=======================================
+
+``make check-antenna-strict RESULTS_DIR=build/flow_r18`` ran the kit's antenna rules with diodes counted strictly (R14, section
+6) on a copy of this run's final GDS, from 14:07:20 to 15:13:45, and wrote::
+
+   antenna_strict: 0 markers in 31 rules, 3983 s
+   antenna_strict: PASS no marker
+
+The spare diodes of the fabric have open pins and protect no net, so this result does not rest on them.
