@@ -7,17 +7,18 @@ Bainbridge-TCON Integration Notes
 
 These notes are for the team that takes ``tcon_top`` into a package and onto a board, or into a larger die. The function is in the
 Bainbridge-TCON Timing Controller specification and the ports and registers in the Bainbridge-TCON Interface Specification.
-Figures here come from the final layout, which ``make signoff`` built from a clean checkout of commit c863737 (run R14 in the run
-table), from that run's sign-off, and from the release run R15 on the same layout.
+Figures here are those of release 1.1: the final layout, which ``make signoff`` built from a clean checkout of commit db22503
+(run R18 in the run table), that run's sign-off, and the release and hand-off run R19 on the same layout. Where a figure is
+still release 1.0's (run R14, commit c863737), the text says so.
 
 2 Hand-off Views
 ================
 
 ``make handoff`` writes the views below into ``build/handoff`` from the final layout of ``build/flow`` and the sign-off run of
 ``make signoff``, whose power window the activity files follow. The timing models, netlists, parasitics and edge rates take a few
-minutes once the layout exists, and the two activity dumps about 20 minutes of simulation. The views of release 1.0 were written
-by ``make handoff`` at commit 9c82ab0 on the layout of R14, with R14's sign-off folder. The scan chain description was added
-later and has been written on that layout by its own rule alone (section 5). None of the views is committed.
+minutes once the layout exists, and the two activity dumps about 20 minutes of simulation. The views of release 1.1 were written
+by ``make handoff`` in the clean checkout of commit db22503 that R18 built, on R18's layout and with R18's sign-off folder (run
+R19). None of the views is committed.
 
 .. table:: Hand-off views
 
@@ -39,6 +40,7 @@ later and has been written on that layout by its own rule alone (section 5). Non
    ``tcon_top_edges_CORNER.txt``   edge rates at every output pad under the board loads of the constraints
    ``tcon_top_pads.csv``           the pad order (section 7)
    ``tcon_top_scan_chains.txt``    the scan chains in shift order (section 5)
+   ``tcon_top_spares.csv``         the spare cells: instance, cell, group, region and place in um (section 9)
    ``activity_bist.vcd.gz``        activity of the power virus, BIST at speed, over sign-off's power window (section 8)
    ``activity_workload.vcd.gz``    activity of the link workload over its own window (section 8)
    ``activity.txt``                the window and scope of each activity file
@@ -79,10 +81,10 @@ The chip was timed with these board conditions, which a board must meet or the t
    Panel outputs                                       60 ns output delay against ``pnl_clk``
    ==================================================  ==========================================================
 
-The loads lie above the output pads' Liberty limit of 2.1 pF but inside their delay tables, which reach 15 pF. The edge
-rates at the pads under these loads are given below for the slow corner (1.08 V, 125 C, 3.0 V I/O supply), as ``make handoff``
-wrote them on the layout of R14 (``tcon_top_edges_slow.txt``). The load counts 1.62 pF of bond pad wire as the flow extracts it,
-where sign-off's extraction gives about 0.2 pF, so the edges at 10 pF are slightly faster.
+The loads lie above the output pads' Liberty limit of 2.1 pF but inside their delay tables, which reach 15 pF. The edge rates at
+the pads under these loads are given below for the slow corner (1.08 V, 125 C, 3.0 V I/O supply), as ``make handoff`` wrote them
+on the layout of R18 (``tcon_top_edges_slow.txt``); they equal release 1.0's. The load counts 1.62 pF of bond pad wire as the flow
+extracts it, where sign-off's extraction gives about 0.2 pF, so the edges at 10 pF are slightly faster.
 
 .. table:: Output edges at the slow corner
 
@@ -94,12 +96,12 @@ where sign-off's extraction gives about 0.2 pF, so the edges at 10 pF are slight
    ===============================  ===========  ==========  ==========
 
 An edge of 4.5 ns is 3% of the 141.18 ns period of the 7.08 MHz panel bus and 5% of the 100 ns SPI period. The pad's delay into
-the load (5.0 ns at the slow corner) lies inside the timed paths, which in R14 meet the panel's 60 ns output delay with 73 ns to
+the load (5.0 ns at the slow corner) lies inside the timed paths, which in R18 meet the panel's 60 ns output delay with 69.8 ns to
 spare and leave ``spi_miso`` a whole ``spi_sclk`` cycle from its launch on one rising edge to its sampling on the next. The slow
 edges also keep the switching current of the 28 panel outputs on their flex cable low.
 
-At BIST, the heavier of the two workloads, the chip drew 103.0 mW at the typical corner, 7.2 mW of it in the pads, and the
-static drop was 0.82% on VDD and 0.83% on VSS with ideal supplies at the pads (R14). The core supply's decoupling and the
+At BIST, the heavier of the two workloads, the chip drew 105.0 mW at the typical corner, 7.2 mW of it in the pads, and the
+static drop was 0.84% on VDD and 0.84% on VSS with ideal supplies at the pads (R18). The core supply's decoupling and the
 package's resistance are not part of that figure. Section 8 gives the drop per rail and its maps.
 
 4 Clocks and Reset
@@ -107,8 +109,9 @@ package's resistance are not part of that figure. Section 8 gives the drop per r
 
 ``core_clk`` (85 MHz, a board oscillator), ``link_clk`` (80 MHz nominal, from the receiver die) and ``spi_sclk`` (10 MHz) are
 mutually asynchronous. The core and link clocks reach their registers through planned trunks (specification, section 3.2). The
-latest core register is clocked 4.64 ns after the ``core_clk`` port at the slow corner, about 2.15 ns of it the board driver into
-the bond pad, and the link registers at most 1.97 ns after the ``link_clk`` pad's input (R14). ``link_rclk`` returns ``link_clk``
+latest core register is clocked 5.28 ns after the ``core_clk`` port at the slow corner, about 2.15 ns of it the board driver into
+the bond pad, and the link registers at most 2.71 ns after the ``link_clk`` pad's input (R18; 4.64 and 1.97 ns in release
+1.0). ``link_rclk`` returns ``link_clk``
 to the receiver from the leaf of the link tree beside the credit register, and is held low while the link side is in reset.
 ``pnl_clk`` is ``core_clk`` / 12. ``rst_n`` is asserted asynchronously and released through a reset synchronizer in the core and
 link domains. The SPI domain is reset by ``rst_n`` directly, so ``spi_sclk`` must be low and ``spi_cs_n`` high for 100 ns around
@@ -116,7 +119,7 @@ its release. The interface specification, section 8, gives what each reset does.
 
 At the receiver die, the link inputs must arrive 1.0 to 8.1 ns after the rising edge of ``link_clk`` at the chip's pin, and
 ``link_credit`` is valid 8.1 ns before the next rising edge of ``link_rclk`` at the chip's pin and changes no earlier than the
-edge that launches it. R14 meets the credit's window with 0.435 ns of setup at the slow corner and 0.360 ns of hold at the
+edge that launches it. R18 meets the credit's window with 0.386 ns of setup at the slow corner and 0.279 ns of hold at the
 fast corner, with 5 pF on both pins.
 
 5 Test
@@ -124,7 +127,7 @@ fast corner, with 5 pF on both pins.
 
 ``test_mode`` and ``scan_en`` are static pins on the north edge. In scan shift both are high, and every register is clocked by
 ``core_clk`` through the test clock muxes at up to 25 MHz. The eight scan chains run from ``link_data[7:0]`` to ``pnl_data[7:0]``
-and hold 771 to 777 flops each in R14, with lockup latches where a chain passes between clock trees. The shift constraints
+and hold 771 to 777 flops each in R18, with lockup latches where a chain passes between clock trees. The shift constraints
 (``tcon_shift.sdc``) let the tester drive the scan inputs 1.0 to 10.0 ns after the rising edge of ``core_clk``, and give it 10 ns
 of setup before the next rising edge on the outputs. ``make check-scan-shift`` traces the chains of the layout and shifts them in
 simulation.
@@ -147,8 +150,8 @@ last position drives the scan output. A lockup latch has the position of the flo
 element receives, or the scan output gives, the complement of the bit shifted in. The instances are named as in ``tcon_top.v``.
 ``make handoff`` fails unless the file holds all eight chains, each from ``link_data[i]`` to ``pnl_data[i]`` with the flops and
 lockup latches of the trace, and ``make check-scan-description-bad`` must fail on a copy that leaves out one flop of chain 5.
-Written by that rule at commit 188389b on the layout of R14, the file lists 6,208 flops and 10 lockup latches, and no chain
-inverts.
+Written by ``make handoff`` on the layout of R18 (run R19), the file lists 6,208 flops and 10 lockup latches, and no chain
+inverts. The 74 spare flip-flops are in no chain (section 9).
 
 Memory BIST runs at speed in the functional clocking. It is started by bit 3 of the ``COMMAND`` register over SPI, and its busy,
 done and pass flags and the failing macros are read back from the ``STATUS`` and ``BIST_FAIL`` registers (interface
@@ -157,11 +160,13 @@ specification, section 6).
 6 Open for Integration
 ======================
 
-* The kit's extra DRC rules were not run on the chip (sign-off runs them at no release over 10,000 cells). The main rules and
-  the density rules pass in R14.
+* The kit's complete rule deck, the extra NWell, latch-up, seal ring, device, pad, fill and slot rules included, found no
+  marker on release 1.1's GDS (run R16); the release bars leave those rules out for a design of over 10,000 cells.
 * Sign-off does not check antennas on the inputs of the bond pads and of the kit's 16 mA output pads, whose LEF has no gate
   area. The kit's antenna rules with diodes counted strictly (``make check-antenna-strict``) found no marker on the GDS of R11
-  or on the final GDS of R14 (record of R14, section 6).
+  or on the final GDS of R14 (record of R14, section 6), nor on the final GDS of release 1.1 (R18's GDS, 66 min).
+* A metal-only change follows the specification, section 9.3. The rehearsal of R20 passed sign-off's ``frozen``, routing,
+  antenna, main DRC deck and LVS checks; its timing was not analysed.
 * ``test_mode`` must be static, because a change while clocks run can give short pulses through the test clock muxes of the
   link, SPI and panel trees.
 * Equivalence of the final netlist with the RTL is proved with ``scan_en`` and ``test_mode`` at 0 only.
@@ -174,8 +179,8 @@ The pads are numbered counter-clockwise as seen from above, from the north-west 
 side, and the numbers run south along the west side, east along the south side, north along the east side and west along the
 north side. Bond pad centres are given in um from the lower-left corner of the die, which is the origin of the layout.
 
-The table below lists the 75 pads in that order. It is written from the final layout of run R14, whose pads stand where they did
-in R07b.
+The table below lists the 75 pads in that order. It was written from the final layout of run R14, whose pads stand where they did
+in R07b, and written again from that of R18 with the same content.
 
 .. include:: pad_order.rst
 
@@ -206,11 +211,11 @@ workload of sign-off. The core is fed at its five VDD and five VSS pads. Every f
 corner (1.2 V, 25 C) with ideal supplies at the bond pads, and the pads' own current is left out of the core rails. The
 specification's limit is 2% of 1.2 V on each rail at 1.25 times the workload's power, which is 1.6% at the power itself.
 
-Figures come from two runs on the final layout, which ``make signoff`` built from a clean checkout of commit c863737 with the
-planned clock structure (run R14). "R14 sign-off" is that run's sign-off, whose power and ir checks passed. "Drop run" is
-``make rail-drop`` at commit c9f6b28 on the same layout, which solves each rail with the layout tool's power grid analysis from
-the activity below (``scripts/rail_drop.tcl``). Sign-off analyses the drop at BIST only, so every figure of the link workload is
-an estimate of the drop run.
+Figures come from two runs on the final layout of release 1.1, which ``make signoff`` built from a clean checkout of commit
+db22503 (run R18). "R18 sign-off" is that run's sign-off, whose power and ir checks passed. "Drop run" is ``make rail-drop`` in
+the same checkout on the same layout after the hand-off of R19, which solves each rail with the layout tool's power grid analysis
+from the activity below (``scripts/rail_drop.tcl``). Sign-off analyses the drop at BIST only, so every figure of the link workload
+is an estimate of the drop run.
 
 8.1 Activity
 ------------
@@ -235,7 +240,7 @@ The BIST dump is written over exactly the window that sign-off counts power over
 ``bist_window_start_ns`` and ``bist_window_end_ns`` that the ``[power]`` table of the sign-off configuration names. The
 simulation opens the dump at the first time and ends at the second, so nothing outside the window is in the file and nothing is
 cut from it afterwards. The times are read from the activity log of the sign-off run in ``SIGNOFF_RESULTS`` (by default
-``build/signoff_full``, which ``make signoff`` writes), and the simulation fails when the bench prints another start. R14
+``build/signoff_full``, which ``make signoff`` writes), and the simulation fails when the bench prints another start. R18
 sign-off counted power over the same window. The link workload's dump covers two whole line periods of the second frame, which
 inverts every pixel of the first, as the project's own power check takes it.
 
@@ -245,50 +250,52 @@ inverts every pixel of the first, as the project's own power check takes it.
 The power of each workload is given below by group. The groups are those of the power report: ``Macro`` (the 11 SRAMs) is
 listed as macros, ``Sequential`` (flip-flops and latches, scan flops included) as registers, ``Clock`` (buffers, inverters,
 delay cells and clock gates of the clock trees and trunks) as clock tree, ``Combinational`` as other logic and ``Pad`` (the I/O
-cells) as pads. R14 sign-off's groups are the sums of its power check's table of instance power, sorted into these groups.
+cells) as pads. R18 sign-off's groups are its power check's figures, which sum to its total.
 
 .. table:: Power by group at the typical corner (mW)
 
    ==================  ==============  ===============  ===============  ===========================
-   Group               Report group    BIST, R14        BIST, drop run   Link workload, drop run
+   Group               Report group    BIST, R18        BIST, drop run   Link workload, drop run
                                        sign-off
    ==================  ==============  ===============  ===============  ===========================
    Macros              Macro           60.65            60.65            2.61
-   Registers           Sequential      22.59            11.79            11.82
-   Clock tree          Clock           12.20            12.33            12.36
-   Other logic         Combinational   0.43             0.43             0.59
+   Registers           Sequential      22.94            11.95            11.96
+   Clock tree          Clock           13.88            14.02            14.05
+   Other logic         Combinational   0.41             0.41             0.55
    Pads                Pad             7.16             8.74             12.53
-   Core, without pads                  95.86            85.20            27.38
-   Total                               103.02           93.95            39.91
+   Core, without pads                  97.88            87.03            29.18
+   Total                               105.04           95.78            41.71
    ==================  ==============  ===============  ===============  ===========================
 
-Of the clock tree's 12.20 mW at BIST, the planned trunks of ``core_clk`` and ``link_clk``, with their delay cells, the buffers
-in front of the SRAM clock pins and the test clock taps, draw 1.86 mW, and the trees below the taps 10.33 mW. The drop run
-counts a register's clock pin at about half of sign-off's power, so its core power at BIST is 85.2 mW against 95.9 mW, while
-the macros and the clock tree agree.
+The clock tree now also clocks the 74 spare flip-flops, and its power at BIST is 1.7 mW above release 1.0's 12.20 mW (R14). In
+release 1.0 the planned trunks of ``core_clk`` and ``link_clk``, with their delay cells, the buffers in front of the SRAM clock
+pins and the test clock taps, drew 1.86 mW of the clock tree's power, and the trees below the taps 10.33 mW; that split was not
+made again for release 1.1. The drop run counts a register's clock pin at about half of sign-off's power, so its core power at
+BIST is 87.0 mW against 97.9 mW, while the macros and the clock tree agree.
 
 8.3 Static Drop per Rail
 ------------------------
 
 The worst static drop of each rail at BIST, the power workload, is given below. The place is that of the worst node in um from
-the lower-left corner of the die, and the instance is the logic cell nearest to it. The figures at the workload's own power are
-sign-off's. Those at 1.25 times the power are sign-off's figures scaled by 1.25, because a static resistive analysis is linear
-in the current.
+the lower-left corner of the die, and the instance is the one nearest to it as ``scripts/drop_map.py`` names it, a fill cell on
+VDD. The figures at the workload's own power are sign-off's. Those at 1.25 times the power are sign-off's figures scaled by
+1.25, because a static resistive analysis is linear in the current.
 
 .. table:: Static drop at BIST
 
    ====  =================  =========  ==========  ====================  ====================================  =======  ==================
    Rail  Power              Drop (mV)  Drop (%)    Place (x, y um)       Nearest instance                      Limit    Figure
    ====  =================  =========  ==========  ====================  ====================================  =======  ==================
-   VDD   95.9 mW (own)      9.85       0.82        (1728.07, 1745.92)    ``clkbuf_1_1__f_clkcore_01101_net``   1.6%     R14 sign-off
-   VDD   119.8 mW (x1.25)   12.31      1.03        (1728.07, 1745.92)    ``clkbuf_1_1__f_clkcore_01101_net``   2%       R14, scaled
-   VSS   95.9 mW (own)      9.93       0.83        (1254.96, 1787.55)    ``clkbuf_3_4__f_clklink_101_net``     1.6%     R14 sign-off
-   VSS   119.8 mW (x1.25)   12.41      1.03        (1254.96, 1787.55)    ``clkbuf_3_4__f_clklink_101_net``     2%       R14, scaled
+   VDD   97.9 mW (own)      10.12      0.84        (1575.36, 1678.32)    ``FILLER_349_2536``                   1.6%     R18 sign-off
+   VDD   122.4 mW (x1.25)   12.65      1.05        (1575.36, 1678.32)    ``FILLER_349_2536``                   2%       R18, scaled
+   VSS   97.9 mW (own)      10.12      0.84        (1222.32, 1795.11)    ``clkbuf_3_5__f_clklink_101_net``     1.6%     R18 sign-off
+   VSS   122.4 mW (x1.25)   12.65      1.05        (1222.32, 1795.11)    ``clkbuf_3_5__f_clklink_101_net``     2%       R18, scaled
    ====  =================  =========  ==========  ====================  ====================================  =======  ==================
 
 The drop run solves the same grid from the same pads again, and at 1.25 times the power it multiplies every cell's power before
-it solves. At BIST it reads 9.76 mV on VDD at the same node and 9.85 mV on VSS at ``rebuffer7461`` beside sign-off's worst
-node, and 12.20 mV and 12.31 mV at 1.25 times the power. The gap to sign-off is that of its lower register power.
+it solves. At BIST it reads 10.18 mV on VDD at ``clkcore_01`` (1,510.80, 1,640.01) and 10.03 mV on VSS at ``clkcore_0``
+(1,513.20, 1,636.35), both in the codec channel, and 12.73 mV and 12.54 mV at 1.25 times the power. Release 1.0 read 9.85 mV on
+VDD and 9.93 mV on VSS in R14 sign-off.
 
 The drop of the link workload is given below. Every figure is an estimate of the drop run, solved at the workload's own power
 and again at 1.25 times it.
@@ -298,40 +305,79 @@ and again at 1.25 times it.
    ====  =================  =========  ==========  ====================  ====================================  =======  ==================
    Rail  Power              Drop (mV)  Drop (%)    Place (x, y um)       Nearest instance                      Limit    Figure
    ====  =================  =========  ==========  ====================  ====================================  =======  ==================
-   VDD   27.4 mW (own)      3.62       0.30        (2201.04, 1005.99)    ``clkcore_100``                       1.6%     drop run
-   VDD   34.2 mW (x1.25)    4.52       0.38        (2201.04, 1005.99)    ``clkcore_100``                       2%       drop run
-   VSS   27.4 mW (own)      3.58       0.30        (1254.68, 1788.15)    ``rebuffer7461``                      1.6%     drop run
-   VSS   34.2 mW (x1.25)    4.48       0.37        (1254.96, 1787.55)    ``clkbuf_3_4__f_clklink_101_net``     2%       drop run
+   VDD   29.2 mW (own)      4.17       0.35        (1264.39, 1043.00)    ``clkdelay_2410816``                  1.6%     drop run
+   VDD   36.5 mW (x1.25)    5.21       0.43        (1264.39, 1043.00)    ``clkdelay_2410816``                  2%       drop run
+   VSS   29.2 mW (own)      3.75       0.31        (1513.20, 1636.35)    ``clkcore_0``                         1.6%     drop run
+   VSS   36.5 mW (x1.25)    4.68       0.39        (1513.20, 1636.35)    ``clkcore_0``                         2%       drop run
    ====  =================  =========  ==========  ====================  ====================================  =======  ==================
 
-The link workload's worst VDD node lies at a ``core_clk`` trunk buffer in the corridor between frame-store banks 1 and 2, near
-the south edge of the lower bank row, and its worst VSS node is the same as at BIST. The two VSS pins named at that node read the
-same voltage to 1 uV. Registers carry 43% of the link workload's core power, so the drop run's lower register power weighs more
-here than at BIST. Even with every current counted twice, the VDD drop at 1.25 times the power would be 9.0 mV (0.75%).
-Decoupling, the package's resistance and the I/O supplies are not part of any figure in this section, and a top that feeds the
-core through its own grid must share the 2% between its levels.
+The link workload's worst VDD node lies at ``clkdelay_2410816``, a buffer that the flow's repair inserted, south of the lower bank
+row, and its worst VSS node is the drop run's worst VSS node at BIST. Registers carry 41% of the link workload's core power, so
+the drop run's lower register power weighs more here than at BIST. Even with every current counted twice, the VDD drop at 1.25
+times the power would be 10.4 mV (0.87%). Decoupling, the package's resistance and the I/O supplies are not part of any figure in
+this section, and a top that feeds the core through its own grid must share the 2% between its levels.
 
 8.4 Drop Maps
 -------------
 
-The maps below show the drop of each rail at BIST from the voltage files of R14 sign-off, drawn by ``scripts/drop_map.py``
+The maps below show the drop of each rail at BIST from the voltage files of R18 sign-off, drawn by ``scripts/drop_map.py``
 (``make rail-maps``). The SRAMs are grey with their pin edge drawn thick, the squares are the rail's supply pads and the cross
 marks the worst node.
 
 .. figure:: images/ir_vdd_bist.png
 
-   VDD drop at BIST, R14 sign-off
+   VDD drop at BIST, R18 sign-off
 
 .. figure:: images/ir_vss_bist.png
 
-   VSS drop at BIST, R14 sign-off
+   VSS drop at BIST, R18 sign-off
 
-On both rails the drop is highest in the codec channel between the two rows of frame-store banks, whose pin edges face each
-other across it (the lower row's pins at y = 1,610 um and the upper row's at y = 1,909 um), and in the corridors between the
-banks. The worst nodes lie inside the channel, and across the channel at each worst node the drop varies by 0.43 mV on VDD and
-0.64 mV on VSS. Within 40 um of a bank's pin edge, which takes in the first rows of cells beyond the macro's halo, the drop
-reaches 9.79 mV on VDD at bank 1, where the ``core_clk`` trunk buffer ``clkcore_0`` stands at the pin edge, and 9.68 mV on VSS
-at bank 3. Both are within 0.3 mV of the worst node. Along the channel the drop falls from the middle of the die toward its ends
-(VDD from 9.85 mV at x = 1,700 um to 7.4 mV at x = 3,000 um, VSS from 9.93 mV at x = 1,200 um to 5.8 mV at x = 3,000 um), so the
-distance from the supply pads sets the peak more than the cells at the pin edges. Within 40 um of their pin edges the overdrive
-tables reach 8.6 mV on VDD, the line buffer 7.6 mV and the histogram macro 5.9 mV.
+On both rails the drop is highest in the codec channel between the two rows of frame-store banks, whose pin edges face each other
+across it (the lower row's pins at y = 1,610 um and the upper row's at y = 1,909 um), and in the corridors between the banks; the
+worst nodes of R18 lie inside the channel. The finer figures below were measured on R14's voltage files for release 1.0 and were
+not measured again: within 40 um of a bank's pin edge the drop reached 9.79 mV on VDD at bank 1, where the ``core_clk`` trunk
+buffer ``clkcore_0`` stands at the pin edge, and 9.68 mV on VSS at bank 3, both within 0.3 mV of the worst node. Along the channel
+the drop fell from the middle of the die toward its ends (VDD from 9.85 mV at x = 1,700 um to 7.4 mV at x = 3,000 um, VSS from
+9.93 mV at x = 1,200 um to 5.8 mV at x = 3,000 um), so the distance from the supply pads sets the peak more than the cells at the
+pin edges.
+
+9 Revision and Spare Cells
+==========================
+
+Release 1.1 prepares the base layers for a change in metal and via alone (Bainbridge-TCON Timing Controller specification,
+section 9). Software tells the mask sets apart by the REVISION register at 0x000D (Bainbridge-TCON Interface Specification,
+section 6.1), which reads 0x0010 in release 1.1: base-layer revision 1 in bits [7:4] and metal revision 0 in bits [3:0]. ID stays
+0x7C0D.
+
+Each metal revision bit is wired to one cell of a tie pair, ``u_core.u_reg_file.u_metal_bitN.u_tie_low`` or ``u_tie_high`` (N from
+0 to 3), and the pair's other cell has an open output. The eight cells stand side by side in one row, fixed, from (2,997.60,
+1,882.44) um measured from the die's lower-left corner, 112 um from the centre of the register file's 936 cells (R18's placement
+log). ``make check-revision`` reads the revision that the tie connections give from a netlist written from the layout and compares
+it with the interface specification's table; on the final layout of R18 it read metal revision 0.
+
+The spare fabric holds 37 groups of 20 cells, 740 cells in all, placed after global placement and kept from every later
+optimization. Each group has two inverters, two NAND2, two NOR2, an AOI21, an OAI21, an XOR2, a MUX2, an eight-drive buffer, two
+flip-flops with asynchronous reset, a tie-high cell, five tie-low cells (four of them tying the group's inputs) and an antenna
+diode. The spare flip-flops are clocked by ``core_clk``, or by ``link_clk`` in the link group, stay in reset, and are in no scan
+chain. ``tcon_top_spares.csv`` gives every spare instance with its group, region and place. The table below gives the groups by
+region on the final layout of R18 (``make check-spares``), with the logic cells of each region and the farthest of them from its
+nearest group, by Manhattan distance to the group's centre.
+
+.. table:: Spare groups by region
+
+   ==========================================  ======  =====  ============  ============
+   Region                                      Groups  Cells  Logic cells   Worst (um)
+   ==========================================  ======  =====  ============  ============
+   North rows (SPI, registers, dimming, BIST)  9       180    3,345         534.8
+   Codec channel between the bank rows         12      240    21,208        333.9
+   Corridors between the banks                 4       80     316           503.2
+   South rows (panel, overdrive, line buffer)  10      200    14,950        542.5
+   Link group at the west edge                 2       40     808           430.8
+   Total                                       37      740    40,627        542.5
+   ==========================================  ======  =====  ============  ============
+
+The specification's limit is 600 um from every logic cell to its nearest group; the worst cell, ``hold12539``, lies in the south
+rows. A metal-only change was rehearsed on the final layout (``make metal-trial``, run R20): REVISION bit 0 moved to its tie-high
+cell and bit 1 passed through two spare inverters 225 um away, with every instance locked, 0 router and antenna violations, and
+sign-off's ``frozen`` check holding the base layers, pins and outline unchanged. The changed GDS passed the kit's main DRC deck
+and LVS; its timing was not analysed.
