@@ -52,6 +52,22 @@ R18 byte for byte. Each timing model was written in a session of its own.
 
 After the hand-off, ``make rail-drop`` and ``make rail-maps SIGNOFF_RUN=R18`` ran in the same checkout (integration notes,
 section 8), and ``make doc/pad_order.rst`` wrote the pad order table again from R18's DEF with the committed content.
+``make rail-drop`` solved each rail from the hand-off's activity at the typical corner and wrote, per workload, rail and power
+scale, the core power in mW, the worst drop in mV and %, its place in um and the nearest instance:
+
+.. code-block:: text
+
+   bist       VDD  1.00      87.03   10.182   0.848   1510.80   1640.01  clkcore_01, limit 1.6%, within
+   bist       VDD  1.25     108.79   12.728   1.061   1510.80   1640.01  clkcore_01, limit 2.0%, within
+   bist       VSS  1.00      87.03   10.028   0.836   1513.20   1636.35  clkcore_0, limit 1.6%, within
+   bist       VSS  1.25     108.79   12.535   1.045   1513.20   1636.35  clkcore_0, limit 2.0%, within
+   workload   VDD  1.00      29.18    4.171   0.348   1264.39   1043.00  clkdelay_2410816, limit 1.6%, within
+   workload   VDD  1.25      36.47    5.214   0.435   1264.39   1043.00  clkdelay_2410816, limit 2.0%, within
+   workload   VSS  1.00      29.18    3.745   0.312   1513.20   1636.35  clkcore_0, limit 1.6%, within
+   workload   VSS  1.25      36.47    4.681   0.390   1513.20   1636.35  clkcore_0, limit 2.0%, within
+
+The maps drawn from R18 sign-off's voltage files put the worst node at 10.120 mV, (1,575.36, 1,678.32) um, on VDD and at
+10.117 mV, (1,222.32, 1,795.11) um, on VSS.
 
 4 CI from a Clean Checkout (R21)
 ================================
