@@ -110,12 +110,11 @@ package's resistance are not part of that figure. Section 8 gives the drop per r
 ``core_clk`` (85 MHz, a board oscillator), ``link_clk`` (80 MHz nominal, from the receiver die) and ``spi_sclk`` (10 MHz) are
 mutually asynchronous. The core and link clocks reach their registers through planned trunks (specification, section 3.2). The
 latest core register is clocked 5.28 ns after the ``core_clk`` port at the slow corner, about 2.15 ns of it the board driver into
-the bond pad, and the link registers at most 2.71 ns after the ``link_clk`` pad's input (R18; 4.64 and 1.97 ns in release
-1.0). ``link_rclk`` returns ``link_clk``
-to the receiver from the leaf of the link tree beside the credit register, and is held low while the link side is in reset.
-``pnl_clk`` is ``core_clk`` / 12. ``rst_n`` is asserted asynchronously and released through a reset synchronizer in the core and
-link domains. The SPI domain is reset by ``rst_n`` directly, so ``spi_sclk`` must be low and ``spi_cs_n`` high for 100 ns around
-its release. The interface specification, section 8, gives what each reset does.
+the bond pad, and the link registers at most 2.71 ns after the ``link_clk`` pad's input (R18; 4.64 and 1.97 ns in release 1.0).
+``link_rclk`` returns ``link_clk`` to the receiver from the leaf of the link tree beside the credit register, and is held low
+while the link side is in reset. ``pnl_clk`` is ``core_clk`` / 12. ``rst_n`` is asserted asynchronously and released through a
+reset synchronizer in the core and link domains. The SPI domain is reset by ``rst_n`` directly, so ``spi_sclk`` must be low and
+``spi_cs_n`` high for 100 ns around its release. The interface specification, section 8, gives what each reset does.
 
 At the receiver die, the link inputs must arrive 1.0 to 8.1 ns after the rising edge of ``link_clk`` at the chip's pin, and
 ``link_credit`` is valid 8.1 ns before the next rising edge of ``link_rclk`` at the chip's pin and changes no earlier than the
