@@ -41,10 +41,26 @@ GDS_INPUTS       := flow/gds.py flow/fill.py $(RESULTS_DIR)/6_final.def
 PICTURE_INPUTS   := flow/picture.tcl $(RESULTS_DIR)/placed.def
 ROUTED_PICTURE_INPUTS := flow/picture.tcl $(RESULTS_DIR)/6_final.def
 
+# Each input is named in its stamp by its file name alone, beside its hash,
+# so that a layout copied to another folder, or a netlist synthesized
+# elsewhere, keeps its stages.
+stage_content = set -o pipefail; \
+  { sha256sum $(1) | sed -E 's|^([0-9a-f]{64})  .*/|\1  |' && \
+    printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); }
+
+# The stamps are written under make -n too, so that a dry run lists only
+# the stages whose inputs changed. Such a run puts the stamp that the
+# outputs were built from aside as .kept, and a later run puts it back with
+# its date once the inputs are as they were, so that trying a change in a
+# dry run and undoing it costs no stage.
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 define stage_stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(1) && printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@mkdir -p $(@D) && $(call stage_content,$(1),$(2)) > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; \
+	elif [ -f $@.kept ] && cmp -s $@.new $@.kept; then rm $@.new; mv $@.kept $@; \
+	else $(if $(DRY_RUN),[ -f $@.kept ] || [ ! -f $@ ] || mv $@ $@.kept;) mv $@.new $@; fi \
+	$(if $(DRY_RUN),,&& rm -f $@.kept)
 endef
 
 .PHONY: floorplan place cts route eco gds signoff signoff-source release picture routed-picture stage_inputs_changed
@@ -72,6 +88,33 @@ $(RESULTS_DIR)/picture.stamp: stage_inputs_changed $(RESULTS_DIR)/placed.def
 
 $(RESULTS_DIR)/routed_picture.stamp: stage_inputs_changed $(RESULTS_DIR)/6_final.def
 	$(call stage_stamp,$(ROUTED_PICTURE_INPUTS),$(PICTURE_SETTINGS))
+
+# A layout whose stamps still name their inputs by path is given stamps in
+# the form above, each keeping its date, but only where its hashes and
+# settings are those of the current inputs. Any other stamp is left as it
+# is, so that its stage is redone.
+define restamp_stage
+	@stamp=$(RESULTS_DIR)/$(1).stamp; \
+	if [ ! -f $$stamp ]; then echo "restamp: $(1) has no stamp"; \
+	else $(call stage_content,$(2),$(3)) > $$stamp.new || exit 1; \
+	  if sed -E 's|^([0-9a-f]{64})  .*/|\1  |' $$stamp | cmp -s - $$stamp.new; then \
+	    touch -r $$stamp $$stamp.new; mv $$stamp.new $$stamp; echo "restamp: $(1) kept"; \
+	  else echo "restamp: $(1) left to be redone, its inputs differ"; \
+	    sed -E 's|^([0-9a-f]{64})  .*/|\1  |' $$stamp | diff - $$stamp.new | grep '^[<>]' | cut -c1-100; \
+	    rm $$stamp.new; fi; fi
+
+endef
+
+.PHONY: restamp
+restamp:
+	$(call restamp_stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
+	$(call restamp_stage,place,$(PLACE_INPUTS),$(PLACE_SETTINGS))
+	$(call restamp_stage,cts,$(CTS_INPUTS),$(CTS_SETTINGS))
+	$(call restamp_stage,route,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
+	$(call restamp_stage,eco,$(ECO_INPUTS),$(ECO_SETTINGS))
+	$(call restamp_stage,gds,$(GDS_INPUTS),$(GDS_SETTINGS))
+	$(call restamp_stage,picture,$(PICTURE_INPUTS),$(PICTURE_SETTINGS))
+	$(call restamp_stage,routed_picture,$(ROUTED_PICTURE_INPUTS),$(PICTURE_SETTINGS))
 
 # ----------------------------------------------------------------------------
 # Stages
