@@ -36,9 +36,9 @@ Every port passes through an I/O cell of the kit, and all levels are at the I/O 
    ``spi_miso``          out        1      SPI     serial data out, changes after the rising edge
    ``pnl_clk``           out        1              panel clock, ``core_clk`` / 12
    ``pnl_data``          out        24     pnl     pixel {R, G, B}, with bits 7 to 0 as the scan outputs in test mode
-   ``pnl_hs``            out        1      pnl     horizontal sync, active high
-   ``pnl_vs``            out        1      pnl     vertical sync, active high
-   ``pnl_de``            out        1      pnl     data enable, active high
+   ``pnl_hs``            out        1      pnl     horizontal sync, active high unless HS_INVERT is set
+   ``pnl_vs``            out        1      pnl     vertical sync, active high unless VS_INVERT is set
+   ``pnl_de``            out        1      pnl     data enable, active high unless DE_INVERT is set
    ====================  =========  =====  ======  ===============================================================
 
 The timing budgets at the ports below are the specification's limits, and they bind in the ``func`` and ``bist`` modes.
@@ -109,7 +109,8 @@ reports the errors below and keeps running.
 =================
 
 The panel signals change after the rising edge of ``pnl_clk``. One panel line is 440 pixel clocks, of which the first 400 are
-active, and one frame is VTOTAL lines, of which the first VACTIVE are active. The table gives the signals for pixel h of line v.
+active, and one frame is VTOTAL lines, of which the first VACTIVE are active. The table gives the signals for pixel h of line v
+with the CONTROL polarity bits at 0, which is their reset value (section 4.1).
 
 .. table:: Panel timing
 
@@ -126,6 +127,73 @@ After reset, the first line shown is line VACTIVE (the first line of vertical bl
 ``pnl_de`` as above) in a store frame while store-valid is clear, for the rest of a frame after an abort, and while BIST runs.
 VTOTAL and VACTIVE take effect at the next frame start (line 0). VACTIVE must be at least 1 and VTOTAL at least VACTIVE + 5.
 A store frame shows black on every line beyond the last link frame's VACTIVE, because the store holds nothing for them.
+
+4.1 Sync and enable polarity
+----------------------------
+
+From release 1.2, CONTROL bits 2, 3 and 4 (HS_INVERT, VS_INVERT and DE_INVERT) set the polarity of ``pnl_hs``, ``pnl_vs`` and
+``pnl_de``. A bit at 0 gives the active-high level of the panel timing table, which is the behaviour of releases 1.0 and 1.1,
+and a bit at 1 inverts its pin at every pixel. ``pnl_clk`` and ``pnl_data`` keep their timing, so with DE_INVERT set the pixels
+are carried while ``pnl_de`` is low. The bits are reset by ``rst_n`` alone.
+
+A CONTROL write executes in the core domain at the 4th or 5th rising edge of ``core_clk`` after the 32nd rising edge of
+``spi_sclk``, depending on when its request passes the synchronizer. Each pin takes its new polarity at the first rising edge of
+``pnl_clk`` after that core clock edge, which is within 12 core cycles. A ``pnl_clk`` edge made by the same core clock edge still
+shows the old polarity. A pin whose bit is written with its present value does not change.
+
+Every CONTROL write loads all five bits. A write meant for od_enable or od_bypass must therefore carry the polarity bits as they
+are, normally by a read of CONTROL before the write.
+
+A write can land at any pixel, and the pin is inverted from that pixel on. The panel then sees one extra edge on each pin whose
+bit changed, which cuts or stretches one sync pulse or enable period. HS pulses in every line, so a change of HS_INVERT always
+disturbs one line. The host should set the bits before the panel is enabled, and change them later only in vertical blanking.
+
+4.2 Polarity in resets and test modes
+-------------------------------------
+
+The table gives the polarity bits and the level of the three pins in each reset and mode. The panel timing runs in BIST and in
+self-refresh as in normal operation, so the polarity applies there too.
+
+.. table:: Sync and enable pins by reset and mode
+
+   ============================  ================================  ====================================  ==============
+   Condition                     Polarity bits                     ``pnl_hs``, ``pnl_vs``, ``pnl_de``    ``pnl_clk``
+   ============================  ================================  ====================================  ==============
+   ``rst_n`` low                 cleared to 0                      low                                   low
+   after ``rst_n``               0 until a CONTROL write           active high, from line VACTIVE        running
+   core soft reset               kept                              low                                   held low
+   after a core soft reset       kept                              inactive level at the first           running
+                                                                   ``pnl_clk`` rising edge, then the
+                                                                   timing from line VACTIVE
+   link soft reset               kept                              unaffected                            unaffected
+   BIST run                      kept, bist_start leaves them      timing with polarity, data black      running
+   self-refresh                  kept                              timing with polarity                  running
+   scan shift                    can load any value                scan data of their output registers   scan data
+   after a scan session          unknown until ``rst_n`` or a      timing with unknown polarity          running
+                                 CONTROL write
+   ============================  ================================  ====================================  ==============
+
+A panel that takes active-low syncs and enable sees them asserted in two cases, which release 1.2 does not avoid:
+
+- After ``rst_n``, the bits are 0 until the host writes CONTROL, because they are held in the register file, which that reset
+  clears. The pins are low during the reset and then run the active-high timing, so the panel sees false syncs and a false
+  enable until the write. The panel must be held in its own reset, or kept disabled, until CONTROL has been written.
+- During a core soft reset, and during ``rst_n``, the output registers of the three pins are in the core reset and clear to 0
+  whatever the bits hold, and ``pnl_clk`` is held low because its divider is in the same reset. The pins are low from the start
+  of the reset until the first rising edge of ``pnl_clk`` after it, which is about 0.3 us for a soft reset. A reset that starts
+  while ``pnl_clk`` is high brings the clock and the pins low together. A panel that samples at the rising edge takes the
+  asserted level once, at the first edge after the reset, because the pins change only after it.
+
+The second case follows from where the polarity is applied. It is applied ahead of the output registers, so that a pin changes
+only at a rising edge of ``pnl_clk`` and keeps the port's timing, and those registers are cleared by the core reset.
+
+The three polarity registers are spare flip-flops outside the scan chains. In scan shift, the register file's command registers
+shift arbitrary data, so the CONTROL write decode can fire and load the bits with any value. The pins meanwhile follow their
+output registers, which are chain flops. The test program must therefore end with ``rst_n`` before functional use. Scan neither
+loads nor observes the polarity registers, their hold logic, their read-back gates or the inputs of the three XOR gates that
+they drive. Because the bits are unknown to the pattern generator, the capture into the three output registers is masked too,
+and the path from each launch register through its XOR gate is left untested by scan. Faults there are covered only by a
+functional test that writes and reads CONTROL and checks the pins.
 
 5 SPI Interface
 ===============
@@ -165,7 +233,7 @@ only, so the soft resets keep the configuration. The registers are listed below.
    Address         Name              Access  Reset   Content
    ==============  ================  ======  ======  ==========================================================
    0x0000          ID                RO      0x7C0D  identification
-   0x0001          CONTROL           RW      0x0002  [0] od_enable, [1] od_bypass
+   0x0001          CONTROL           RW      0x0002  see the CONTROL table
    0x0002          COMMAND           WO      0       [0] od_swap, [1] link_reset, [2] core_reset, [3] bist_start
    0x0003          STATUS            RO      note    see the STATUS table
    0x0004          VTOTAL            RW      268     [8:0] lines per frame
@@ -177,10 +245,26 @@ only, so the soft resets keep the configuration. The registers are listed below.
    0x000A          BIST_FAIL         RO      0       [10:0] failing macros of the last run
    0x000B          HIST_INDEX        RW      0       [8:0] histogram word 32 x zone + bin
    0x000C          HIST_DATA         RO      0       count of the finished half at HIST_INDEX
-   0x000D          REVISION          RO      0x0010  [7:4] base-layer revision, [3:0] metal revision
+   0x000D          REVISION          RO      0x0011  [7:4] base-layer revision, [3:0] metal revision
    0x0010-0x001F   PERCENTILE        RO      0       [7:0] level of zone (address - 0x10)
    0x1000-0x15FF   OD_TABLE          WO              table half-words, see section 6.3
    ==============  ================  ======  ======  ==========================================================
+
+The CONTROL bits are listed below. All of them are read and written together, and bits [15:5] read 0.
+
+.. table:: CONTROL
+
+   =====  ================  =====  ===========================================================================
+   Bit    Name              Reset  Function
+   =====  ================  =====  ===========================================================================
+   0      od_enable         0      overdrive enabled from the next frame acceptance (section 6.2)
+   1      od_bypass         1      every pixel passes overdrive unchanged (section 6.2)
+   2      HS_INVERT         0      ``pnl_hs`` active low (section 4.1), from release 1.2
+   3      VS_INVERT         0      ``pnl_vs`` active low (section 4.1), from release 1.2
+   4      DE_INVERT         0      ``pnl_de`` active low (section 4.1), from release 1.2
+   =====  ================  =====  ===========================================================================
+
+In releases 1.0 and 1.1, CONTROL bits [4:2] are ignored on a write and read 0.
 
 The STATUS bits are listed below.
 
@@ -211,18 +295,30 @@ REVISION tells one mask set from the next, while ID stays 0x7C0D. Its fields are
    Bits   Field               Value  Meaning
    =====  ==================  =====  ================================================================
    7:4    base revision       1      base-layer mask set, release 1.1
-   3:0    metal revision      0      metal mask set on that base, raised by each metal-only change
+   3:0    metal revision      1      metal mask set on that base, raised by each metal-only change
    =====  ==================  =====  ================================================================
 
 The metal revision is set by tie cells in the layout, not by a register, so it reads the same in every cycle and through every
-reset. The Bainbridge-TCON Timing Controller specification, section 9, describes how it is changed.
+reset. The Bainbridge-TCON Timing Controller specification, section 9, describes how it is changed. The table below gives the
+value that REVISION reads in each release.
+
+.. table:: REVISION by release
+
+   =======  ========  ================================================================
+   Release  REVISION  Masks
+   =======  ========  ================================================================
+   1.0      0x0000    no REVISION register, so address 0x000D reads 0 as unmapped
+   1.1      0x0010    base-layer revision 1, metal revision 0
+   1.2      0x0011    base layers of release 1.1, metal revision 1
+   =======  ========  ================================================================
 
 6.2 Commands
 ------------
 
 Each COMMAND bit acts once when written as 1. od_swap changes the active table set at the next frame acceptance. link_reset and
-core_reset hold their reset for 16 core cycles from the write. bist_start starts a BIST run and clears od_enable. A bist_start
-during a run is ignored and leaves od_enable as it is. Two od_swap commands before one acceptance change the set once.
+core_reset hold their reset for 16 core cycles from the write. bist_start starts a BIST run and clears od_enable, while the
+polarity bits keep their value. A bist_start during a run is ignored and leaves od_enable as it is. Two od_swap commands before
+one acceptance change the set once.
 
 od_enable is sampled at each frame acceptance and holds for that frame, while od_bypass acts on every pixel from the cycle after
 its write. Overdrive applies only to lines that the previous link frame held, so after VACTIVE is raised the added lines pass
@@ -283,6 +379,8 @@ The table states the outcome wherever two requests can meet on one address or re
                                                           the last ended is not supported.
    SPI access during a core or link soft reset            Register reads and writes complete. A table write to an
                                                           overdrive unit in reset is dropped. HIST_DATA reads 0.
+   CONTROL polarity write and the frame on the panel      The pin changes at the next ``pnl_clk`` rising edge, at any
+                                                          pixel (section 4.1).
    =====================================================  ===========================================================
 
 8 Resets Alone
@@ -298,10 +396,10 @@ access that is allowed once it ends.
    =================  ====================================================  ====================================================
    ``rst_n``          All outputs low, ``link_rclk`` low.                   A FRAME_START sent once ``link_rclk`` runs is taken.
                                                                             The first SPI transfer works, and the panel starts
-                                                                            on line VACTIVE.
+                                                                            on line VACTIVE with the polarity bits at 0.
    core soft reset    ``link_rclk`` low, credits 0, panel outputs low,      A FRAME_START sent once ``link_rclk`` runs is taken.
                       SPI registers kept.                                   Store-valid is 0, and the panel starts on line
-                                                                            VACTIVE.
+                                                                            VACTIVE with the polarity kept (section 4.2).
    link soft reset    ``link_rclk`` low, credits 0, link words dropped.     A FRAME_START sent once ``link_rclk`` runs is taken.
                       The panel keeps its timing, and a link frame is       Store-valid is 0 after the aborted frame.
                       aborted at once.
