@@ -248,7 +248,7 @@ the same word. A readback is fetched ahead by the register file, so it waits for
 The panel timing runs on ``core_clk`` with a pixel enable every 12 cycles, which gives 7.083 MHz. The horizontal timing is fixed
 at 440 pixels with 400 active, and the vertical total and active counts are registers that reset to 268 and 240, which gives 60 Hz.
 The line buffer holds two 400-pixel halves, one for even and one for odd lines. Sync positions, the black rules and the output
-timing are given in the interface specification.
+timing are given in the interface specification, and from release 1.2 the polarity of the syncs and enable as well (section 9.4).
 
 The panel clock is made by a divider register that toggles every 6 core cycles, and is buffered by a clock cell on whose output
 ``pnl_clk`` is defined as a generated clock. It clocks the panel output registers and is forwarded to the ``pnl_clk`` pad, so that
@@ -590,3 +590,93 @@ runs no placement, resizing, buffering or diode insertion, because each of these
 changed nets incrementally, and a new wire that breaks an antenna rule is fixed by a jump to a higher metal or by the group's
 spare diode. The RTL and testbench side of the change, the new metal revision included, is a patch that the build applies to a
 copy, as for any change after release. The new netlist is then signed off like the base, with the base layers frozen.
+
+9.4 Release 1.2
+---------------
+
+Release 1.2 makes the polarity of the panel's sync and enable outputs programmable, as a metal-only change on the base layers of
+release 1.1 by the procedure of section 9.3. CONTROL gains HS_INVERT, VS_INVERT and DE_INVERT in bits 2 to 4 (Bainbridge-TCON
+Interface Specification, sections 4.1 and 6.1). Each bit is a register on ``core_clk`` in the register file's reset, loaded from
+write data bits 4 to 2 by every CONTROL write and read back in the same bits. Each panel output register of ``pnl_hs``,
+``pnl_vs`` and ``pnl_de`` loads its launch register's value XOR the bit, so a pin still changes only at a rising edge of
+``pnl_clk``. REVISION bit 0 moves from ``u_core.u_reg_file.u_metal_bit0.u_tie_low`` to ``u_tie_high``, so REVISION reads 0x0011.
+Bits 1 to 3 stay on their tie-low cells.
+
+The fix is built from the spare cells below, named as in the spare-cell file. The register file's cells centre on about
+(2998, 1882) um. The registers, their hold logic and their read-back gates take groups 18 and 17, the two nearest to it, and each
+XOR gate takes a group near the panel launch registers.
+
+.. table:: Spare cells of release 1.2
+
+   ====================  =======================  ============  =========  ===========================
+   Function              Cells                    Group         Region     Distance (um)
+   ====================  =======================  ============  =========  ===========================
+   HS_INVERT register    ``spare_g18_dfrbp_0``    18            channel    207 to the register file
+   VS_INVERT register    ``spare_g18_dfrbp_1``    18            channel    207 to the register file
+   DE_INVERT register    ``spare_g17_dfrbp_0``    17            channel    427 to the register file
+   HS hold logic         nand2, o21ai             18            channel
+   VS hold logic         mux2                     18            channel
+   DE hold logic         nand2, o21ai             17            channel
+   HS read-back          a21oi, inv               18            channel
+   VS read-back          mux2                     17            channel
+   DE read-back          a21oi, inv               17            channel
+   HS polarity           ``spare_g33_xor2_0``     33            south      140 to the launch registers
+   VS polarity           ``spare_g20_xor2_0``     20            channel    370 to the launch registers
+   DE polarity           ``spare_g32_xor2_0``     32            south      540 to the launch registers
+   antenna, if needed    the XOR group's diode    33, 20, 32
+   ====================  =======================  ============  =========  ===========================
+
+The change takes 16 cells, and up to three diodes more if a new wire breaks an antenna rule. Each register keeps its clock pin on
+the core clock tree, and its ``RESET_B`` moves from the group's tie-low net to a ``reg_rst_n`` net of the register file. Its
+``D`` comes from the hold logic, which gives the write data while the CONTROL write strobe is high and the register's own output
+otherwise. The fix joins the existing nets of release 1.1's netlist listed below, where bit k is 2, 3 or 4.
+
+.. table:: Existing nets that the fix joins
+
+   ========================================================  ==========================================================
+   Net                                                       Use in the fix
+   ========================================================  ==========================================================
+   CONTROL write strobe (``u_reg_file._0751_``)              select of the hold logic
+   complement of the write strobe (``u_reg_file._0749_``)    select of the hold logic
+   ``cmd_wdata[4:2]`` register outputs                       data of the hold logic
+   CONTROL address decode (``u_reg_file._0212_``)            select of the read-back gates
+   complement of read value bit k at ``ack_rdata[k]``        cut at the o21ai's ``A1`` input, through the read-back gate
+   ``u_panel.launch_hs``, ``launch_vs``, ``launch_de``       cut at the first delay cell, through the XOR gate
+   ``reg_rst_n`` net of the register file                    ``RESET_B`` of the three registers
+   REVISION bit 0                                            moved to its tie-high cell
+   ========================================================  ==========================================================
+
+The XOR gate stands between each launch register and the first of the three ``sg13g2_dlygate4sd3_1`` delay cells that the
+flow's hold repair placed in front of the panel output register. Only the branch to the delay cell moves, and the launch
+register's other loads stay on their net. The old path and the new path from the polarity register then both pass through the
+delay cells, so the hold margin at the fast corner is kept with no new delay cell, which a metal-only change could not add.
+
+The read-back replaces the ``A1`` input of the o21ai that already selects each ``ack_rdata`` bit at its capture. The new input is
+the complement of the read value bit ORed with the polarity bit while the address is CONTROL. The read value of CONTROL is 0 in
+bits 4 to 2 in release 1.1, so the OR returns the polarity bit, and the read path gains one gate.
+
+The figures below are expected ones, from the cell places in the spare-cell file and the slack of sign-off run R18 at the slow
+corner, with hold at the fast corner. The layout run of the change will give the measured figures. A wire length is the
+Manhattan distance between cell places. The first figure of a panel path is the wire from the polarity register to its XOR
+gate, and "each way" is the detour that a cut net makes to its gate and back.
+
+.. table:: Expected timing of release 1.2
+
+   ===========================  ============  =====================  ===================  ==================
+   Path                         Gate group    New wires (mm)         Slack in R18 (ns)    Expected cost (ns)
+   ===========================  ============  =====================  ===================  ==================
+   ``ack_rdata[2]`` setup       18            0.21 each way          +4.18                about 1
+   ``ack_rdata[3]`` setup       17            0.43 each way, 0.23    +3.97                about 1
+   ``ack_rdata[4]`` setup       17            0.43 each way          +3.52                about 1
+   ``pnl_hs`` register setup    33            1.08, 0.14 each way    +6.34                0.3 to 1.5
+   ``pnl_vs`` register setup    20            1.03, 0.37 each way    +6.52                0.3 to 1.5
+   ``pnl_de`` register setup    32            1.26, 0.54 each way    +6.33                0.3 to 1.5
+   ``pnl_hs`` register hold     33            as setup               +0.28                none
+   ``pnl_vs`` register hold     20            as setup               +0.20                none
+   ``pnl_de`` register hold     32            as setup               +0.29                none
+   ===========================  ============  =====================  ===================  ==================
+
+Most of the panel path's cost is the launch register's detour and the XOR gate, and the read path's cost is the gate and the
+detour to its group. A new wire that breaks an antenna rule is moved to a higher metal or given the XOR group's diode, as
+section 9.3 gives. The three registers stay outside the scan chains like every spare flip-flop (section 5.1), which leaves
+their logic to the functional test (Bainbridge-TCON Interface Specification, section 4.2).
