@@ -43,7 +43,7 @@ checks:
 	for target in $(CHECK_TARGETS); do \
 	  if $(MAKE) --no-print-directory $$target > $(CHECKS_BUILD)/$$target.log 2>&1; then verdict=PASS; \
 	  else verdict=FAIL; status=1; fi; \
-	  printf '%-24s %s\n' $$target $$verdict | tee -a $(CHECKS_BUILD)/summary.txt; \
+	  printf '%-28s %s\n' $$target $$verdict | tee -a $(CHECKS_BUILD)/summary.txt; \
 	  grep -E '(reset_check|scan_check|latency_check|clock_tree|ir_workloads|power_window|check): ' \
 	    $(CHECKS_BUILD)/$$target.log | grep -E 'PASS|FAIL|figure|wrong' | sed 's/^/    /'; \
 	done; \

@@ -262,6 +262,7 @@ $(HANDOFF_DIR)/tcon_%.sdc: constraints/tcon_%.sdc
 HANDOFF_TRACE := $(HANDOFF_DIR)/scan_trace
 
 .PHONY: check-scan-description-bad
+CHECK_TARGETS += check-scan-description-bad
 
 $(HANDOFF_SCAN): $(HANDOFF_DIR)/tcon_top_typ.lib scripts/scan_chains.tcl scripts/netlist_read.tcl scripts/scan_description.tcl
 	@mkdir -p $(HANDOFF_TRACE)
