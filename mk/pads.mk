@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 PADS_BUILD     := $(BUILD)/pads
-PAD_ORDER_FILE := $(BUILD)/handoff/tcon_top_pads.csv
+PAD_ORDER_FILE := $(HANDOFF_DIR)/tcon_top_pads.csv
 PAD_ORDER_DOC  := doc/pad_order.rst
 PAD_ORDER_BAD  := tests/cases/pad_order
 
@@ -23,6 +23,7 @@ pad-order: $(PAD_ORDER_DOC)
 endif
 
 $(PAD_ORDER_FILE): $(RESULTS_DIR)/6_final.def flow/pads.tcl scripts/pad_order.py
+	@mkdir -p $(@D)
 	$(PAD_ORDER) --def $< --pads flow/pads.tcl --csv $@
 
 $(PAD_ORDER_DOC): $(RESULTS_DIR)/6_final.def flow/pads.tcl scripts/pad_order.py
