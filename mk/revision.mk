@@ -54,3 +54,56 @@ check-revision-bad: $(REVISION_SOURCE)
 .PHONY: revision-bad-run
 revision-bad-run:
 	$(call revision_check,swapped,$(REVISION_BUILD)/swapped.v)
+
+# ============================================================================
+# Bench against a moved metal revision bit
+# ============================================================================
+
+# The bench must fail when a metal revision bit is moved in the RTL while its
+# expected REVISION stays. The patched copy of release 1.2 is checked with
+# BENCH_METAL_DESIGN=build/eco/src/design.json.
+BENCH_METAL_BUILD  := $(CHECKS_BUILD)/bench_metal_bit
+BENCH_METAL_DESIGN ?= design.json
+BENCH_METAL_RUNS   := spi reset_pin
+
+BENCH_METAL_JSON = python3 -c 'import json, sys; d = json.load(open("$(BENCH_METAL_DESIGN)")); print(" ".join(eval(sys.argv[1])))'
+BENCH_METAL_RTL  = $(shell $(BENCH_METAL_JSON) 'd["files"]')
+BENCH_METAL_TB   = $(shell $(BENCH_METAL_JSON) 'd["bench"]["files"]')
+BENCH_METAL_REG  = $(filter %/reg_file.sv,$(BENCH_METAL_RTL))
+BENCH_METAL_MOVED = $(patsubst $(BENCH_METAL_REG),$(BENCH_METAL_BUILD)/reg_file.sv,$(BENCH_METAL_RTL))
+
+CHECK_TARGETS += check-bench-metal-bit
+
+.PHONY: check-bench-metal-bit
+
+# $(1) run name, $(2) RTL files; each bench run's log is kept
+define bench_metal_sim
+	@status=0; for run in $(BENCH_METAL_RUNS); do \
+	  $(CHECK_TIMEOUT) $(SIM) $(SIM_FLAGS) -DFUNCTIONAL --top $(BENCH_TOP) $(BENCH_KIT) $(2) $(BENCH_METAL_TB) \
+	    +test=$$run $(BENCH_CLOCK) > $(BENCH_METAL_BUILD)/$(1)_$$run.log 2>&1; \
+	  if $(call BENCH_VERDICT,$(BENCH_METAL_BUILD)/$(1)_$$run.log); then echo "bench_metal_bit: $(1) $$run BENCH PASS"; \
+	  else echo "bench_metal_bit: $(1) $$run BENCH FAIL"; status=1; fi; \
+	done; exit $$status
+endef
+
+# The unplanted runs pass, and the same runs with bit $(REVISION_BAD_BIT) moved
+# fail on their REVISION reads and on nothing else
+check-bench-metal-bit:
+	@mkdir -p $(BENCH_METAL_BUILD)
+	@[ -f $(BENCH_METAL_REG) ] || { echo "check: FAIL bench-metal-bit finds no reg_file.sv in $(BENCH_METAL_DESIGN)"; exit 1; }
+	$(call bench_metal_sim,unplanted,$(BENCH_METAL_RTL))
+	tclsh tests/cases/revision/move_metal_bit.tcl $(BENCH_METAL_REG) $(REVISION_BAD_BIT) $(BENCH_METAL_BUILD)/reg_file.sv
+	@if $(MAKE) --no-print-directory bench-metal-bit-moved-run; then \
+	  echo "check: FAIL bench-metal-bit passed the RTL with bit $(REVISION_BAD_BIT) moved"; exit 1; fi
+	@for run in $(BENCH_METAL_RUNS); do \
+	  log=$(BENCH_METAL_BUILD)/moved_$$run.log; \
+	  grep -m 3 '^ERROR' $$log; \
+	  grep -q '^ERROR .*REVISION.*register 0x000d reads' $$log && \
+	  ! grep '^ERROR' $$log | grep -v -q 'REVISION.*register 0x000d reads' || \
+	    { echo "check: FAIL bench-metal-bit: run $$run failed, but not on its REVISION reads alone"; exit 1; }; \
+	done
+	@echo "check: PASS bench-metal-bit passes the RTL and fails on REVISION with bit $(REVISION_BAD_BIT) moved"
+
+.PHONY: bench-metal-bit-moved-run
+bench-metal-bit-moved-run:
+	$(call bench_metal_sim,moved,$(BENCH_METAL_MOVED))
