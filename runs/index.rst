@@ -41,6 +41,7 @@ without macros, pads and fill. Runs marked with a commit and a tilde were made f
    R19     db22503     release, PASS       +0.39      0          +0.108     0           0          747,627
    R20     db22503     metal-only change   -          -          -          -           0          -
    R21     db22503     CI                  -          -          -          -           -          -
+   R22     9190a81     timing trace        +0.39      0          +0.108     -           -          -
    ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
 
 R01 is the synthesis estimate with ideal clocks and wires by fan-out. R03a traced the core tree through the test clock muxes,
@@ -56,7 +57,8 @@ over every mode; R14 is ``make signoff`` from a clean checkout of the flow of t8
 the trials of the spare fabric for release 1.1, t11e the taken one; R18 is ``make signoff`` from a clean checkout of release 1.1,
 R19 the release bars and the hand-off on its layout, R16 the kit's complete rule deck on its GDS, R20 a metal-only change
 rehearsed on it and R21 ``make ci`` from a clean checkout with an empty home folder. The DRC column of R16 counts the deck's
-markers, and that of R20 the router's violations after the change.
+markers, and that of R20 the router's violations after the change. R22 traced the flow's ``pnl_clk`` figure on R18's layout,
+and its slack is that of ``make flow-timing`` with sign-off's parasitics.
 
 .. table:: Records
 
@@ -85,6 +87,7 @@ markers, and that of R20 the router's violations after the change.
    R19     ``r19_release_1_1.rst``
    R20     ``r20_metal_trial.rst``
    R21     ``r19_release_1_1.rst``, section 4
+   R22     ``r22_pnl_clk_trace.rst``
    drop    ``drop_per_rail.rst``
    bench   ``mutants.rst``
    ======  ============================================
