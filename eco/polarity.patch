@@ -277,18 +277,22 @@ gains the run polarity; the reset runs set the bits before each reset.
  
    localparam int ST_STORE_VALID = 0;
    localparam int ST_BIST_BUSY   = 2;
-@@ -44,6 +44,10 @@
+@@ -44,6 +44,14 @@
    // Workload figures from the specification
    localparam longint FRAME_LINK_CYCLES_LIMIT = 144000;
  
-+  // A polarity write reaches the pins at the first panel clock edge after it executes, which is at most 5 core
-+  // cycles of synchronization and execution after the last SCLK edge, and 12 more to that edge
-+  localparam int POLARITY_CYCLES = 17;
++  // A CONTROL write executes at the 4th or 5th core clock edge after the 32nd SCLK edge, and each pin takes its
++  // new polarity at the first panel clock edge after that, within 12 more core cycles. In simulation the panel
++  // clock comes from a register on the core clock, so a panel clock edge made by the executing edge can already
++  // load the new polarity. That edge is accepted here, and its old polarity is left to the hold check of the
++  // panel outputs.
++  localparam int POLARITY_EXECUTE_CYCLE = 4;
++  localparam int POLARITY_LAST_CYCLE    = 17;
 +
    // ==========================================================================
    // Chip and bench models
    // ==========================================================================
-@@ -396,7 +400,15 @@
+@@ -396,7 +404,15 @@
    // ==========================================================================
  
    task automatic reg_write(logic [14:0] address, logic [15:0] data);
@@ -304,7 +308,7 @@ gains the run polarity; the reset runs set the bits before each reset.
      case (address)
        REG_CONTROL: begin
          model.od_enable = data[0];
-@@ -417,6 +429,31 @@
+@@ -417,6 +433,36 @@
      endcase
    endtask
  
@@ -313,13 +317,15 @@ gains the run polarity; the reset runs set the bits before each reset.
 +  task automatic polarity_settle(logic [2:0] previous, logic [2:0] next);
 +    string names [3] = '{"pnl_hs", "pnl_vs", "pnl_de"};
 +    real   edge_ns;
++    real   earliest_ns;
 +    real   latest_ns;
 +    bit    watched;
-+    edge_ns   = u_spi.last_edge_ns;
-+    latest_ns = edge_ns + POLARITY_CYCLES * core_period + 0.1;
-+    watched   = u_panel.enable && u_panel.synced;
++    edge_ns     = u_spi.last_edge_ns;
++    earliest_ns = edge_ns + (POLARITY_EXECUTE_CYCLE - 1) * core_period;
++    latest_ns   = edge_ns + POLARITY_LAST_CYCLE * core_period + 0.1;
++    watched     = u_panel.enable && u_panel.synced;
 +    #(24.0 * core_period);
-+    watched = watched && u_panel.enable && u_panel.synced;
++    watched     = watched && u_panel.enable && u_panel.synced;
 +    u_panel.polarity_settle();
 +    if (!watched)
 +      return;
@@ -327,16 +333,19 @@ gains the run polarity; the reset runs set the bits before each reset.
 +      if (previous[k] != next[k]) begin
 +        if (u_panel.switch_rise[k] < 0.0)
 +          error($sformatf("%s did not change polarity after the CONTROL write", names[k]));
-+        else if (u_panel.switch_rise[k] <= edge_ns || u_panel.switch_rise[k] > latest_ns)
++        else if (u_panel.switch_rise[k] <= earliest_ns || u_panel.switch_rise[k] > latest_ns)
 +          error($sformatf("%s changed polarity at %0.1f ns, %0.1f ns after the write's last SCLK edge", names[k],
 +                          u_panel.switch_rise[k], u_panel.switch_rise[k] - edge_ns));
++        else
++          $display("NOTE %s changed polarity %0.1f ns after the write's last SCLK edge", names[k],
++                   u_panel.switch_rise[k] - edge_ns);
 +      end
 +  endtask
 +
    task automatic reg_read(logic [14:0] address, output logic [15:0] data);
      u_spi.read(address, data);
    endtask
-@@ -534,6 +571,7 @@
+@@ -534,6 +580,7 @@
      model.reset();
      u_panel.vactive_next = 240;
      u_panel.vtotal_next  = 268;
@@ -344,7 +353,7 @@ gains the run polarity; the reset runs set the bits before each reset.
      checked_line         = -1;
      u_panel.start();
      @(posedge core_clk);
-@@ -789,7 +827,9 @@
+@@ -789,7 +836,9 @@
      frame[0] = u_link.send_frame(MIXED, 32'd6, 0, 4, -1, 1);
      frame[1] = u_link.send_frame(MIXED, 32'd7, 0, 4);
      start_small(4, 9);
@@ -355,7 +364,7 @@ gains the run polarity; the reset runs set the bits before each reset.
      wait_shown(frame[0]);
      wait_line(0);
  
-@@ -805,7 +845,10 @@
+@@ -805,7 +854,10 @@
        // The panel keeps its timing, and the frame in progress turns black at the underrun
        tolerate(1);
        fork
@@ -367,7 +376,7 @@ gains the run polarity; the reset runs set the bits before each reset.
          begin
            expect_within(10.0, "link_rclk to stop");
            while (u_link.clears <= clears)
-@@ -820,12 +863,25 @@
+@@ -820,12 +872,25 @@
        // The panel restarts its timing, so the monitor takes it up again at the next frame
        u_panel.stop();
        fork
@@ -394,7 +403,7 @@ gains the run polarity; the reset runs set the bits before each reset.
          end
        join
        check_rclk_stop("core reset", stops, 16.0 * core_period);
-@@ -839,6 +895,7 @@
+@@ -839,6 +904,7 @@
        #300;
        check_outputs_low("chip reset", 1);
        model.reset();
@@ -402,7 +411,7 @@ gains the run polarity; the reset runs set the bits before each reset.
        u_panel.vactive_next = 240;
        u_panel.vtotal_next  = 268;
        checked_line         = -1;
-@@ -867,11 +924,11 @@
+@@ -867,11 +933,11 @@
          error("the link frame in progress was not aborted by the link reset");
        reg_expect(REG_ABORT_COUNT, 16'd1, "aborted frames");
        reg_expect(REG_FRAME_COUNT, 16'd3, "accepted frames");
@@ -416,7 +425,7 @@ gains the run polarity; the reset runs set the bits before each reset.
      end else
        reg_expect(REG_FRAME_COUNT, 16'd1, "accepted frames since reset");
      reg_expect(REG_STATUS, 16'h0001, "status after recovery", 16'h0305);
-@@ -989,9 +1046,9 @@
+@@ -989,9 +1055,9 @@
      reg_expect(15'h7FFF, 16'd0, "unmapped");
  
      // Read and write, with the unused bits
@@ -429,10 +438,21 @@ gains the run polarity; the reset runs set the bits before each reset.
      reg_expect(REG_CONTROL, 16'h0000, "CONTROL cleared");
      reg_write(REG_CONTROL, 16'h0002);
      u_spi.write(REG_VTOTAL, 16'hFFFF);
-@@ -1108,6 +1165,66 @@
+@@ -1108,6 +1174,77 @@
      end_checks();
    endtask
  
++  // Each polarity write starts 5 core cycles later in the panel clock period than the one before, so that the
++  // writes execute at most of its 12 phases
++  int polarity_phase = 0;
++
++  task automatic polarity_write(logic [15:0] data);
++    repeat (polarity_phase)
++      @(posedge core_clk);
++    polarity_phase = (polarity_phase + 5) % 12;
++    reg_write(REG_CONTROL, data);
++  endtask
++
 +  // Sync polarity: reset value, each bit alone and all three over whole frames, writes in mid-line and in the
 +  // sync pulses, and a BIST start, which keeps the bits
 +  task automatic run_polarity();
@@ -449,7 +469,7 @@ gains the run polarity; the reset runs set the bits before each reset.
 +
 +    // Each setting written in vertical blanking and held over a link frame and a store frame
 +    foreach (settings[i]) begin
-+      reg_write(REG_CONTROL, {11'd0, settings[i], 2'b10});
++      polarity_write({11'd0, settings[i], 2'b10});
 +      reg_expect(REG_CONTROL, {11'd0, settings[i], 2'b10}, "CONTROL read back");
 +      frame = u_link.send_frame(MIXED, 32'(22 + i), i % 2, 4);
 +      wait_shown(frame);
@@ -461,21 +481,21 @@ gains the run polarity; the reset runs set the bits before each reset.
 +    wait_line(0);
 +    repeat (40 + 200 - 24)
 +      @(negedge pnl_clk);
-+    reg_write(REG_CONTROL, 16'h0002);
++    polarity_write(16'h0002);
 +    wait_line(2);
 +    repeat (40 + 415 - 24)
 +      @(negedge pnl_clk);
-+    reg_write(REG_CONTROL, 16'h0006);
++    polarity_write(16'h0006);
 +    wait_line(3);
 +    repeat (40 + 2 * 440 + 200 - 24)
 +      @(negedge pnl_clk);
-+    reg_write(REG_CONTROL, 16'h000A);
++    polarity_write(16'h000A);
 +    reg_expect(REG_CONTROL, 16'h000A, "CONTROL after the writes in mid-frame");
 +    wait_frames(1);
 +
 +    // A BIST start clears the overdrive enable and keeps the polarity, which the panel timing shows throughout
 +    wait_line(3);
-+    reg_write(REG_CONTROL, 16'h001F);
++    polarity_write(16'h001F);
 +    tolerate(1);
 +    reg_write(REG_COMMAND, CMD_BIST_START);
 +    model.bist();
@@ -496,7 +516,7 @@ gains the run polarity; the reset runs set the bits before each reset.
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -1132,6 +1249,7 @@
+@@ -1132,6 +1269,7 @@
        "abort":        run_abort();
        "spi":          run_spi();
        "errors":       run_errors();
