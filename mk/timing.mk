@@ -11,6 +11,7 @@
 FLOW_TIMING_BUILD    ?= $(BUILD)/flow_timing
 FLOW_TIMING_DATABASE ?= $(RESULTS_DIR)/6_final.odb
 FLOW_TIMING_SPEF_DIR ?=
+FLOW_TIMING_EXTRA    ?=
 FLOW_TIMING_CORNERS  := slow typ fast
 FLOW_TIMING_MODES    := func shift bist
 
@@ -26,6 +27,7 @@ flow-timing:
 	  log=$(FLOW_TIMING_BUILD)/$${mode}_$$corner.log; \
 	  FLOW_TIMING_CORNER=$$corner FLOW_TIMING_MODE=$$mode FLOW_TIMING_SDC=constraints/tcon_$$mode.sdc \
 	    FLOW_TIMING_DATABASE=$(FLOW_TIMING_DATABASE) FLOW_TIMING_SPEF_DIR=$(FLOW_TIMING_SPEF_DIR) \
+	    FLOW_TIMING_EXTRA=$(FLOW_TIMING_EXTRA) \
 	    $(CHECK_TIMEOUT) $(PNR_BATCH) -threads 4 -log $$log scripts/flow_timing.tcl > /dev/null && \
 	  grep -q "^flow_timing: figures $$mode " $$log || \
 	    { echo "flow_timing: FAIL $$mode at $$corner"; tail -n 5 $$log; status=1; }; \

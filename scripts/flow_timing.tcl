@@ -86,3 +86,8 @@ foreach group {pnl_clk pnl_clk_pin} {
 
 puts [format "flow_timing: figures %-5s %-4s %8s %8s %8s %8s %8s %8s" $mode $corner \
   [path_figure $setup] [path_figure $hold] {*}$panel_figures]
+
+# Paths of a change, when a script for them is named
+if {[info exists ::env(FLOW_TIMING_EXTRA)] && $::env(FLOW_TIMING_EXTRA) ne ""} {
+  source $::env(FLOW_TIMING_EXTRA)
+}
