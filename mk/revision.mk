@@ -6,6 +6,10 @@ REVISION_BUILD   := $(CHECKS_BUILD)/revision
 REVISION_WRITTEN := $(REVISION_BUILD)/tcon_top.v
 REVISION_DOC     := doc/interface.rst
 
+# The release whose REVISION value the layout must carry: release 1.1 is
+# built from the frozen sources, and the change's checks name 1.2
+REVISION_RELEASE ?= 1.1
+
 # Any other netlist with the same instance names can be checked instead,
 # the synthesized one for instance
 REVISION_NETLIST ?= $(REVISION_WRITTEN)
@@ -30,8 +34,8 @@ REVISION_SOURCE := $(if $(filter $(REVISION_WRITTEN),$(REVISION_NETLIST)),revisi
 # $(1) run name, $(2) netlist
 define revision_check
 	@mkdir -p $(REVISION_BUILD)
-	@echo "tclsh scripts/check_revision.tcl $(2) $(REVISION_DOC)"
-	@$(CHECK_TIMEOUT) tclsh scripts/check_revision.tcl $(2) $(REVISION_DOC) > $(REVISION_BUILD)/$(1).log 2>&1; \
+	@echo "tclsh scripts/check_revision.tcl $(2) $(REVISION_DOC) $(REVISION_RELEASE)"
+	@$(CHECK_TIMEOUT) tclsh scripts/check_revision.tcl $(2) $(REVISION_DOC) $(REVISION_RELEASE) > $(REVISION_BUILD)/$(1).log 2>&1; \
 	status=$$?; grep '^revision_check:' $(REVISION_BUILD)/$(1).log || tail -n 5 $(REVISION_BUILD)/$(1).log; \
 	[ $$status -eq 0 ] && $(call check_verdict,revision_check,$(REVISION_BUILD)/$(1).log)
 endef

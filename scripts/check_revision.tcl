@@ -3,11 +3,11 @@
 # check_revision.tcl   Metal revision of a netlist against the register map
 # ----------------------------------------------------------------------------
 
-if {[llength $argv] != 2} {
-  puts stderr "usage: check_revision.tcl NETLIST INTERFACE_DOCUMENT"
+if {[llength $argv] != 3} {
+  puts stderr "usage: check_revision.tcl NETLIST INTERFACE_DOCUMENT RELEASE"
   exit 2
 }
-lassign $argv netlist document
+lassign $argv netlist document release
 source [file join [file dirname [info script]] netlist_read.tcl]
 
 proc fail {text} {
@@ -29,26 +29,24 @@ proc read_text {path} {
 # Specified metal revision
 # ----------------------------------------------------------------------------
 
-# A table's body is indented under its directive, so the first line back at
-# the margin ends it
+# The release's row of the table of REVISION by release. A table's body is
+# indented under its directive, so the first line back at the margin ends it.
 set values {}
 set in_table 0
 foreach line [split [read_text $document] "\n"] {
   if {[regexp {^\.\. table::\s*(.*?)\s*$} $line -> title]} {
-    set in_table [expr {$title eq "REVISION"}]
+    set in_table [expr {$title eq "REVISION by release"}]
   } elseif {[regexp {^\S} $line]} {
     set in_table 0
-  } elseif {$in_table && [regexp {^\s+3:0\s+metal revision\s+(\S+)\s} $line -> value]} {
+  } elseif {$in_table && [regexp {^\s+(\S+)\s+0x([0-9A-Fa-f]{4})\s} $line -> row value] && $row eq $release} {
     lappend values $value
   }
 }
 if {[llength $values] != 1} {
-  fail "[llength $values] rows \"3:0 metal revision\" in the REVISION table of $document, expected one"
+  fail "[llength $values] rows for release $release in the table \"REVISION by release\" of $document, expected one"
 }
-set specified [lindex $values 0]
-if {![string is integer -strict $specified] || $specified < 0 || $specified > 15} {
-  fail "metal revision \"$specified\" in $document is no 4-bit value"
-}
+set specified [expr {[scan [lindex $values 0] %x] & 0xF}]
+puts "revision_check: release $release reads REVISION 0x[lindex $values 0], metal revision $specified"
 
 # ----------------------------------------------------------------------------
 # Instances and their connections
@@ -134,6 +132,6 @@ if {[llength $faults]} {
 
 puts "revision_check: figure metal_revision $metal_revision"
 if {$metal_revision != $specified} {
-  fail "metal revision $metal_revision in the netlist, $specified in the REVISION table"
+  fail "metal revision $metal_revision in the netlist, $specified for release $release"
 }
-puts "revision_check: PASS metal revision $metal_revision as specified, in $netlist"
+puts "revision_check: PASS metal revision $metal_revision as specified for release $release, in $netlist"
