@@ -139,6 +139,22 @@ if {[dict size $groups] && !$incomplete} {
   pass groups "[dict size $groups] groups of $group_size cells in the specification's mix"
 }
 
+# Spares that a metal-only change has taken carry the release that used
+# them. They are listed, and the rules below hold the rest.
+set used {}
+foreach group [lsort [dict keys $groups]] {
+  foreach inst [dict get $groups $group] {
+    set property [odb::dbStringProperty_find $inst spare_used]
+    if {$property ne "NULL"} {
+      dict set used [$inst getName] [$property getValue]
+      lassign [$inst getLocation] x y
+      puts [format "spare_check: used %-24s %-16s group %s %-9s (%.2f, %.2f) by %s" [$inst getName] \
+        [[$inst getMaster] getName] $group [dict get $regions $group] [microns $x] [microns $y] [$property getValue]]
+    }
+  }
+}
+puts "spare_check: figure spare_cells_used [dict size $used]"
+
 # ============================================================================
 # Inputs, outputs and keeping
 # ============================================================================
@@ -153,8 +169,16 @@ set kept_count  0
 foreach group [lsort [dict keys $groups]] {
   set prefix spare_g${group}_
   set ties {}
+  set group_used 0
   foreach inst [dict get $groups $group] {
     set cell [[$inst getMaster] getName]
+    if {[dict exists $used [$inst getName]]} {
+      incr group_used
+      if {$cell ne $spare_flop && ![$inst isDoNotTouch]} {
+        fail keep "used spare [$inst getName] is not kept (dont_touch)"
+      }
+      continue
+    }
     if {$cell ne $spare_flop} {
       if {[$inst isDoNotTouch]} {
         incr kept_count
@@ -216,7 +240,8 @@ foreach group [lsort [dict keys $groups]] {
     }
   }
 
-  if {[dict size $ties] != $input_ties} {
+  # A used cell may leave a tie without loads
+  if {[dict size $ties] > $input_ties || (!$group_used && [dict size $ties] != $input_ties)} {
     fail inputs "group $group ties its inputs to [dict size $ties] tie-low cells, not $input_ties"
   }
   dict for {tie count} $ties {
@@ -226,7 +251,7 @@ foreach group [lsort [dict keys $groups]] {
   }
 }
 foreach {item text} [list \
-    inputs  "$input_count spare inputs on $input_ties tie-low cells a group, $tie_fanout at most on each" \
+    inputs  "$input_count free spare inputs on $input_ties tie-low cells a group or fewer where spares are used, $tie_fanout at most on each" \
     outputs "$open_count spare outputs open" \
     keep    "$kept_count spare cells and their tie nets kept, the flip-flops left free"] {
   if {[dict size $groups] && ![llength [lsearch -all -exact $failures $item]]} {
@@ -346,7 +371,7 @@ if {![dict size $centres]} {
 # ============================================================================
 
 set file [open $::env(SPARE_FILE) w]
-puts $file "instance,cell,group,region,x_um,y_um"
+puts $file "instance,cell,group,region,x_um,y_um,used_by"
 set cell_count 0
 set region_cells  {}
 set region_groups {}
@@ -354,8 +379,9 @@ foreach group [lsort [dict keys $groups]] {
   dict incr region_groups [dict get $regions $group]
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $groups $group]] {
     lassign [$inst getLocation] x y
-    puts $file [format "%s,%s,%s,%s,%.2f,%.2f" [$inst getName] [[$inst getMaster] getName] $group \
-      [dict get $regions $group] [microns $x] [microns $y]]
+    puts $file [format "%s,%s,%s,%s,%.2f,%.2f,%s" [$inst getName] [[$inst getMaster] getName] $group \
+      [dict get $regions $group] [microns $x] [microns $y] \
+      [expr {[dict exists $used [$inst getName]] ? [dict get $used [$inst getName]] : ""}]]
     dict incr region_cells [dict get $regions $group]
     incr cell_count
   }
@@ -363,17 +389,23 @@ foreach group [lsort [dict keys $groups]] {
 close $file
 
 set summary [open $::env(SPARE_SUMMARY) w]
-puts $summary [format "%-10s %7s %7s %12s %14s" region groups cells "logic cells" "worst um"]
+puts $summary [format "%-10s %7s %7s %7s %12s %14s" region groups cells used "logic cells" "worst um"]
 set region_order {north channel corridors south link}
 foreach region [lsort -command {apply {{a b} {
     expr {[lsearch -exact $::region_order $a] - [lsearch -exact $::region_order $b]}}}} [dict keys $region_cells]] {
-  set line [format "%-10s %7d %7d %12d %14.1f" $region [dict get $region_groups $region] \
-    [dict get $region_cells $region] [expr {[dict exists $served $region] ? [dict get $served $region] : 0}] \
+  set region_used 0
+  foreach name [dict keys $used] {
+    if {[regexp {^spare_g([0-9]+)_} $name -> group] && [dict get $regions $group] eq $region} {
+      incr region_used
+    }
+  }
+  set line [format "%-10s %7d %7d %7d %12d %14.1f" $region [dict get $region_groups $region] \
+    [dict get $region_cells $region] $region_used [expr {[dict exists $served $region] ? [dict get $served $region] : 0}] \
     [expr {[dict exists $region_worst $region] ? [microns [dict get $region_worst $region]] : 0}]]
   puts $summary $line
   puts "spare_check: region $line"
 }
-puts $summary [format "%-10s %7d %7d %12d %14.1f" total [dict size $groups] $cell_count [llength $logic] $worst_um]
+puts $summary [format "%-10s %7d %7d %7d %12d %14.1f" total [dict size $groups] $cell_count [dict size $used] [llength $logic] $worst_um]
 close $summary
 puts "spare_check: figure spare_groups [dict size $groups]"
 puts "spare_check: figure spare_cells $cell_count"
