@@ -6,6 +6,7 @@ ECO_BUILD   := $(BUILD)/eco
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_PATCH   := eco/polarity.patch
 ECO_CONFIG  := signoff/tcon_top_1_2.toml
+ECO_JOBS    ?= 4
 
 # Folders copied whole, and the files beside them
 ECO_DIRS    := rtl tb
@@ -51,4 +52,4 @@ eco-source:
 # ============================================================================
 
 eco-bench: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(ECO_BUILD)/bench
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(ECO_JOBS) --out $(ECO_BUILD)/bench
