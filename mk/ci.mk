@@ -8,8 +8,8 @@ SIGNOFF_TOP  := signoff/tcon_top.toml
 .PHONY: ci ci-bench synth equiv equiv-final early check-flow check-flow-faults \
         check-floorplan check-floorplan-bad
 
-ci: ci-bench unit-bist-faults unit-bist-faults-inert synth place check-flow check-flow-faults equiv early \
-    check-floorplan check-floorplan-bad check-pad-order check-pad-order-bad
+ci: ci-bench eco-source eco-bench unit-bist-faults unit-bist-faults-inert synth place check-flow check-flow-faults \
+    equiv early check-floorplan check-floorplan-bad check-pad-order check-pad-order-bad
 	@echo "ci: PASS"
 
 # ============================================================================
