@@ -252,8 +252,10 @@ timing are given in the interface specification, and from release 1.2 the polari
 
 The panel clock is made by a divider register that toggles every 6 core cycles, and is buffered by a clock cell on whose output
 ``pnl_clk`` is defined as a generated clock. It clocks the panel output registers and is forwarded to the ``pnl_clk`` pad, so that
-the panel port is timed against its own clock. The core registers that feed the output registers change 6 core cycles before each
-rising edge of the panel clock.
+the panel port is timed against its own clock. The launch registers that feed the output registers change 6 core cycles before
+each rising edge of the panel clock. From release 1.2 the output registers also take the polarity registers (section 9.4), which
+can change at any core clock edge because a CONTROL write can execute in any core cycle. Every path into the output registers is
+therefore timed in one core cycle, with no exception.
 
 2.10 Self-refresh
 -----------------
@@ -574,8 +576,9 @@ the flow then adds a group at the farthest logic cell until every logic cell lie
 the Manhattan distance. It also adds groups until every point of the rows lies within 580 um, for the cells that the clock trees
 and repair add later, such as hold chains at the pads. In the final layout, no logic cell lies more than 600 um from the nearest
 group's centre. A repeater of the group bridges such a distance on Metal3 to Metal5. The flow reports the worst distance and
-writes the spare-cell file (instance, cell, group, region, place) that the hand-off delivers. Spare instances are named
-``spare_gNN_...`` after their group.
+writes the spare-cell file (instance, cell, group, region, place, used_by) that the hand-off delivers. Spare instances are named
+``spare_gNN_...`` after their group. The ``used_by`` column is empty for a free cell and names the release for a cell that a
+metal-only change has taken (``release_1_2``), so that the next change starts from the cells still free.
 
 The fabric costs about 37 groups, 740 cells and 10,100 um2, some 2.3% of the standard cells and 1.4% of their area. It is not
 counted in the synthesized size.
@@ -602,34 +605,40 @@ write data bits 4 to 2 by every CONTROL write and read back in the same bits. Ea
 ``pnl_clk``. REVISION bit 0 moves from ``u_core.u_reg_file.u_metal_bit0.u_tie_low`` to ``u_tie_high``, so REVISION reads 0x0011.
 Bits 1 to 3 stay on their tie-low cells.
 
-The fix is built from the spare cells below, named as in the spare-cell file. The register file's cells centre on about
-(2998, 1882) um. The registers, their hold logic and their read-back gates take groups 18 and 17, the two nearest to it, and each
-XOR gate takes a group near the panel launch registers.
+The registers, their hold logic and their read-back gates take groups 18 and 17, which lie 208 and 429 um from the register
+file's revision tie pairs and are the two nearest to it. Each XOR gate takes the group nearest to its launch register that has
+not given its XOR already. The change takes the 16 spare cells below, with their places in the layout of run R23. Each of them
+carries ``release_1_2`` in the ``used_by`` column of the spare-cell file, and no spare diode was used.
 
 .. table:: Spare cells of release 1.2
 
-   ====================  =======================  ============  =========  ===========================
-   Function              Cells                    Group         Region     Distance (um)
-   ====================  =======================  ============  =========  ===========================
-   HS_INVERT register    ``spare_g18_dfrbp_0``    18            channel    207 to the register file
-   VS_INVERT register    ``spare_g18_dfrbp_1``    18            channel    207 to the register file
-   DE_INVERT register    ``spare_g17_dfrbp_0``    17            channel    427 to the register file
-   HS hold logic         nand2, o21ai             18            channel
-   VS hold logic         mux2                     18            channel
-   DE hold logic         nand2, o21ai             17            channel
-   HS read-back          a21oi, inv               18            channel
-   VS read-back          mux2                     17            channel
-   DE read-back          a21oi, inv               17            channel
-   HS polarity           ``spare_g33_xor2_0``     33            south      140 to the launch registers
-   VS polarity           ``spare_g20_xor2_0``     20            channel    370 to the launch registers
-   DE polarity           ``spare_g32_xor2_0``     32            south      540 to the launch registers
-   antenna, if needed    the XOR group's diode    33, 20, 32
-   ====================  =======================  ============  =========  ===========================
+   =====================  ==================  =====  =======  ==================  ======================
+   Instance               Cell                Group  Region   Place (um)          Function
+   =====================  ==================  =====  =======  ==================  ======================
+   ``spare_g18_dfrbp_0``  ``sg13g2_dfrbp_1``  18     channel  2926.56, 1746.36    HS_INVERT register
+   ``spare_g18_dfrbp_1``  ``sg13g2_dfrbp_1``  18     channel  2914.08, 1753.92    VS_INVERT register
+   ``spare_g17_dfrbp_0``  ``sg13g2_dfrbp_1``  17     channel  2695.68, 1757.70    DE_INVERT register
+   ``spare_g18_nand2_0``  ``sg13g2_nand2_1``  18     channel  2919.36, 1742.58    HS hold logic
+   ``spare_g18_o21ai_0``  ``sg13g2_o21ai_1``  18     channel  2929.44, 1742.58    HS hold logic
+   ``spare_g18_mux2_0``   ``sg13g2_mux2_1``   18     channel  2909.76, 1750.14    VS hold logic
+   ``spare_g17_nand2_0``  ``sg13g2_nand2_1``  17     channel  2689.44, 1753.92    DE hold logic
+   ``spare_g17_o21ai_0``  ``sg13g2_o21ai_1``  17     channel  2700.48, 1753.92    DE hold logic
+   ``spare_g18_inv_0``    ``sg13g2_inv_2``    18     channel  2914.08, 1746.36    HS read-back
+   ``spare_g18_a21oi_0``  ``sg13g2_a21oi_1``  18     channel  2927.04, 1742.58    HS read-back
+   ``spare_g17_mux2_0``   ``sg13g2_mux2_1``   17     channel  2680.80, 1757.70    VS read-back
+   ``spare_g17_a21oi_0``  ``sg13g2_a21oi_1``  17     channel  2698.08, 1753.92    DE read-back
+   ``spare_g17_inv_0``    ``sg13g2_inv_2``    17     channel  2683.68, 1753.92    DE read-back
+   ``spare_g33_xor2_0``   ``sg13g2_xor2_1``   33     south    2740.80, 850.50     HS polarity
+   ``spare_g20_xor2_0``   ``sg13g2_xor2_1``   20     channel  3149.28, 963.90     VS polarity
+   ``spare_g32_xor2_0``   ``sg13g2_xor2_1``   32     south    2325.12, 869.40     DE polarity
+   =====================  ==================  =====  =======  ==================  ======================
 
-The change takes 16 cells, and up to three diodes more if a new wire breaks an antenna rule. Each register keeps its clock pin on
-the core clock tree, and its ``RESET_B`` moves from the group's tie-low net to a ``reg_rst_n`` net of the register file. Its
-``D`` comes from the hold logic, which gives the write data while the CONTROL write strobe is high and the register's own output
-otherwise. The fix joins the existing nets of release 1.1's netlist listed below, where bit k is 2, 3 or 4.
+The XOR gates lie 144, 355 and 546 um from the launch registers of ``pnl_hs``, ``pnl_vs`` and ``pnl_de``. Measured as the
+Manhattan distance between the cell places, each register's output runs 1.08, 1.03 and 1.26 mm to its XOR gate, which makes
+these the longest new nets. Each register keeps its clock pin on the core clock tree, and its ``RESET_B`` moves from the group's
+tie-low net to the register file's reset net ``net10965``, about 110 um away. Its ``D`` comes from the hold logic, which gives
+the write data while the CONTROL write strobe is high and the register's own output otherwise. The fix joins the existing nets of
+release 1.1's netlist listed below, where bit k is 2, 3 or 4.
 
 .. table:: Existing nets that the fix joins
 
@@ -637,46 +646,70 @@ otherwise. The fix joins the existing nets of release 1.1's netlist listed below
    Net                                                       Use in the fix
    ========================================================  ==========================================================
    CONTROL write strobe (``u_reg_file._0751_``)              select of the hold logic
-   complement of the write strobe (``u_reg_file._0749_``)    select of the hold logic
    ``cmd_wdata[4:2]`` register outputs                       data of the hold logic
    CONTROL address decode (``u_reg_file._0212_``)            select of the read-back gates
-   complement of read value bit k at ``ack_rdata[k]``        cut at the o21ai's ``A1`` input, through the read-back gate
+   read value bit k at the ``ack_rdata[k]`` capture          cut at the capture gate's ``A1`` input, through the
+                                                             read-back gate
    ``u_panel.launch_hs``, ``launch_vs``, ``launch_de``       cut at the first delay cell, through the XOR gate
-   ``reg_rst_n`` net of the register file                    ``RESET_B`` of the three registers
+   ``reg_rst_n`` net of the register file (``net10965``)     ``RESET_B`` of the three registers
    REVISION bit 0                                            moved to its tie-high cell
    ========================================================  ==========================================================
+
+The write strobe is the true one, the AND of the register file's write strobe and the CONTROL address, so a COMMAND write (and
+with it the bist_start that clears od_enable) never loads the polarity bits. Its complement is not used.
 
 The XOR gate stands between each launch register and the first of the three ``sg13g2_dlygate4sd3_1`` delay cells that the
 flow's hold repair placed in front of the panel output register. Only the branch to the delay cell moves, and the launch
 register's other loads stay on their net. The old path and the new path from the polarity register then both pass through the
 delay cells, so the hold margin at the fast corner is kept with no new delay cell, which a metal-only change could not add.
 
-The read-back replaces the ``A1`` input of the o21ai that already selects each ``ack_rdata`` bit at its capture. The new input is
-the complement of the read value bit ORed with the polarity bit while the address is CONTROL. The read value of CONTROL is 0 in
-bits 4 to 2 in release 1.1, so the OR returns the polarity bit, and the read path gains one gate.
+The read-back replaces the ``A1`` input of the gate that captures each ``ack_rdata`` bit. The new input is the read value bit
+ORed with the polarity bit while the address is CONTROL, in the polarity that the capture gate takes (inverted for bits 2 and 3,
+true for bit 4). The read value of CONTROL is 0 in bits 4 to 2 in release 1.1, so the OR returns the polarity bit. The read path
+gains two gates for bits 2 and 4 (a21oi and inverter) and one for bit 3 (mux2).
 
-The figures below are expected ones, from the cell places in the spare-cell file and the slack of sign-off run R18 at the slow
-corner, with hold at the fast corner. The layout run of the change will give the measured figures. A wire length is the
-Manhattan distance between cell places. The first figure of a panel path is the wire from the polarity register to its XOR
-gate, and "each way" is the detour that a cut net makes to its gate and back.
+Every new path was timed on the changed layout in run R23, in the ``func``, ``shift`` and ``bist`` modes at each corner with the
+change's extracted parasitics. The table gives the ``func`` mode, because ``shift`` and ``bist`` give the same slack or more.
+Setup is at the slow corner and hold at the fast corner. A capture row gives the worst path into that register, old or new, with
+its slack in sign-off run R18 of release 1.1 beside it.
 
-.. table:: Expected timing of release 1.2
+.. table:: Measured timing of release 1.2 (R23)
 
-   ===========================  ============  =====================  ===================  ==================
-   Path                         Gate group    New wires (mm)         Slack in R18 (ns)    Expected cost (ns)
-   ===========================  ============  =====================  ===================  ==================
-   ``ack_rdata[2]`` setup       18            0.21 each way          +4.18                about 1
-   ``ack_rdata[3]`` setup       17            0.43 each way, 0.23    +3.97                about 1
-   ``ack_rdata[4]`` setup       17            0.43 each way          +3.52                about 1
-   ``pnl_hs`` register setup    33            1.08, 0.14 each way    +6.34                0.3 to 1.5
-   ``pnl_vs`` register setup    20            1.03, 0.37 each way    +6.52                0.3 to 1.5
-   ``pnl_de`` register setup    32            1.26, 0.54 each way    +6.33                0.3 to 1.5
-   ``pnl_hs`` register hold     33            as setup               +0.28                none
-   ``pnl_vs`` register hold     20            as setup               +0.20                none
-   ``pnl_de`` register hold     32            as setup               +0.29                none
-   ===========================  ============  =====================  ===================  ==================
+   ==============================================  ==========  =========  ================  ===============
+   Path                                            Setup (ns)  Hold (ns)  Setup, R18 (ns)   Hold, R18 (ns)
+   ==============================================  ==========  =========  ================  ===============
+   write data and strobe to HS_INVERT              +5.363      +0.105
+   write data and strobe to VS_INVERT              +5.304      +0.297
+   write data and strobe to DE_INVERT              +5.120      +0.107
+   HS_INVERT to ``ack_rdata[2]`` capture           +8.981      +0.568
+   VS_INVERT to ``ack_rdata[3]`` capture           +9.726      +0.440
+   DE_INVERT to ``ack_rdata[4]`` capture           +9.080      +0.474
+   HS_INVERT to ``pnl_hs`` output register         +4.479      +0.602
+   VS_INVERT to ``pnl_vs`` output register         +4.943      +0.444
+   DE_INVERT to ``pnl_de`` output register         +4.332      +0.603
+   ``ack_rdata[2]`` capture                        +3.321      +0.278     +4.177            +0.278
+   ``ack_rdata[3]`` capture                        +3.055      +0.295     +3.974            +0.297
+   ``ack_rdata[4]`` capture                        +2.425      +0.285     +3.515            +0.287
+   ``pnl_hs`` output register                      +4.479      +0.432     +6.343            +0.276
+   ``pnl_vs`` output register                      +4.943      +0.412     +6.517            +0.196
+   ``pnl_de`` output register                      +4.332      +0.581     +6.329            +0.286
+   whole design, sign-off parasitics               +0.386      +0.105     +0.386            +0.108
+   ==============================================  ==========  =========  ================  ===============
 
-Most of the panel path's cost is the launch register's detour and the XOR gate, and the read path's cost is the gate and the
-detour to its group. A new wire that breaks an antenna rule is moved to a higher metal or given the XOR group's diode, as
-section 9.3 gives. The three registers stay outside the scan chains like every spare flip-flop (section 5.1), which leaves
-their logic to the functional test (Bainbridge-TCON Interface Specification, section 4.2).
+The read path lost 0.86 to 1.09 ns of setup, mostly in the new gates and the detour to their group. The panel path lost 1.57 to
+2.00 ns, most of it in the launch net's detour to the XOR gate and the gate itself, while its hold slack rose by 0.16 to 0.30 ns
+because the XOR gate stands ahead of the delay cells. The worst new path is the hold of the write path into HS_INVERT at
++0.105 ns, where write data reaches a register on another leaf of the core tree. Every figure meets the change's targets of
++0.33 ns setup and +0.05 ns hold, and the whole design keeps its worst setup slack of release 1.1.
+
+At global routing the router found two antenna violations on the changed nets and mended both by a jump to a higher layer, one
+jumper on each net. No spare diode was needed, and sign-off's antenna check passes on every net of the changed layout (R23).
+Sign-off's electrical check passes on it too, with no slew, capacitance or fanout violation on the long register nets. The kit's
+complete deck on the changed GDS is run R25.
+
+A layer-by-layer comparison of the GDS of releases 1.1 and 1.2 (R23) shows that the change alters Metal1 to Metal5 and Via1 to
+Via4, in drawing and in metal fill. Activ, GatPoly and every other base layer are those of release 1.1, and so are TopMetal1,
+TopMetal2, TopVia1 and TopVia2. Release 1.2 therefore needs new masks for those nine layers alone.
+
+The three registers stay outside the scan chains like every spare flip-flop (section 5.1), which leaves their logic to the
+functional test (Bainbridge-TCON Interface Specification, section 4.2).
