@@ -180,12 +180,16 @@ A panel that takes active-low syncs and enable sees them asserted in two cases, 
   enable until the write. The panel must be held in its own reset, or kept disabled, until CONTROL has been written.
 - During a core soft reset, and during ``rst_n``, the output registers of the three pins are in the core reset and clear to 0
   whatever the bits hold, and ``pnl_clk`` is held low because its divider is in the same reset. The pins are low from the start
-  of the reset until the first rising edge of ``pnl_clk`` after it, which is about 0.3 us for a soft reset. A reset that starts
+  of the reset until the first rising edge of ``pnl_clk`` after it, which is about 0.26 us for a soft reset. A reset that starts
   while ``pnl_clk`` is high brings the clock and the pins low together. A panel that samples at the rising edge takes the
   asserted level once, at the first edge after the reset, because the pins change only after it.
 
 The second case follows from where the polarity is applied. It is applied ahead of the output registers, so that a pin changes
 only at a rising edge of ``pnl_clk`` and keeps the port's timing, and those registers are cleared by the core reset.
+
+With an active-low panel, the integrator must hold the panel in its own reset, or keep it disabled, from before a core soft reset
+is written until after the first rising edge of ``pnl_clk`` that follows it. A system that does not can expect the panel to take
+one false sync and enable sample at that edge.
 
 The three polarity registers are spare flip-flops outside the scan chains. In scan shift, the register file's command registers
 shift arbitrary data, so the CONTROL write decode can fire and load the bits with any value. The pins meanwhile follow their
@@ -264,7 +268,9 @@ The CONTROL bits are listed below. All of them are read and written together, an
    4      DE_INVERT         0      ``pnl_de`` active low (section 4.1), from release 1.2
    =====  ================  =====  ===========================================================================
 
-In releases 1.0 and 1.1, CONTROL bits [4:2] are ignored on a write and read 0.
+In releases 1.0 and 1.1, CONTROL bits [4:2] are ignored on a write and read 0. Software ported from release 1.1 must write 0 to
+them unless it means to invert a pin, because a 1 that release 1.1 ignored inverts the pin in release 1.2. Bits [15:5] are
+reserved and must be written 0.
 
 The STATUS bits are listed below.
 
@@ -379,8 +385,9 @@ The table states the outcome wherever two requests can meet on one address or re
                                                           the last ended is not supported.
    SPI access during a core or link soft reset            Register reads and writes complete. A table write to an
                                                           overdrive unit in reset is dropped. HIST_DATA reads 0.
-   CONTROL polarity write and the frame on the panel      The pin changes at the next ``pnl_clk`` rising edge, at any
-                                                          pixel (section 4.1).
+   CONTROL polarity write and the frame on the panel      The pin changes at the first ``pnl_clk`` rising edge after the
+                                                          write executes, at any pixel. An edge made by the same core
+                                                          clock edge still shows the old polarity (section 4.1).
    =====================================================  ===========================================================
 
 8 Resets Alone
