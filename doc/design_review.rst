@@ -18,6 +18,11 @@ Release 1.1 added a revision register and a spare-cell fabric (specification, se
 the interface specification were read against the requirements alone, working cases in ordinary use, at mode changes and against
 the budgets. Its findings are the items E1 to E6 in section 4.
 
+Release 1.2 makes the polarity of the panel's sync and enable outputs programmable by a metal-only change (specification, section
+9.4). That section and the polarity sections of the interface specification were read in the same way, against the requirements
+alone, and the findings were then checked against the figures measured on the changed layout. They are the items P1 to P10 in
+section 5.
+
 2 Findings
 ==========
 
@@ -277,3 +282,90 @@ was done and the check that covers it.
      - risk
      - Run on the layout with the fabric before release.
      - sign-off ``equiv``, ``rtl``
+
+5 Release 1.2 Review
+====================
+
+The table gives each case of the review of release 1.2, its severity as the review rated it, what was done and the check that
+covers it. Run R23 is the change applied to release 1.1's final layout, with sign-off's frozen, routing, antenna, electrical,
+parasitics and slack checks on it, the equivalence of the changed layout with the patched RTL at every compare point (``make
+change-equiv``), and the timing of every new path in ``func``, ``shift`` and ``bist`` at each corner (``make change-timing``).
+R24 is the whole sign-off of release 1.2. A run named ``bench:NAME`` here is a run of the patched testbench on the release 1.2
+copy (``make eco-bench``).
+
+.. list-table:: Release 1.2 findings
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Case
+     - Severity
+     - Disposition
+     - Covered by
+   * - P1
+     - Each polarity register drives a net of 1.0 to 1.3 mm to its XOR gate from an ``sg13g2_dfrbp_1``, which could break the
+       0.3 pF capacitance limit.
+     - moderate
+     - No change needed. Sign-off's electrical check passes all 28 of its items on the changed layout, with no slew,
+       capacitance or fanout violation.
+     - sign-off ``electrical`` (R23, R24)
+   * - P2
+     - The expected timing of specification section 9.4 left out the write paths into the three registers, whose data and
+       strobe reach spare flops on another leaf of the core tree (a hold risk at the fast corner), and the nets that gain load.
+     - moderate
+     - Section 9.4 now gives the measured slack of every new path and of the captures that they join. The worst is the hold of
+       the write path into HS_INVERT, +0.105 ns at the fast corner against the change's target of +0.05 ns.
+     - ``make change-timing`` (R23), and sign-off ``slack`` (R23, R24)
+   * - P3
+     - Had the tapped strobe been shared with the clear of od_enable at a BIST start, a COMMAND write could load the polarity
+       bits.
+     - moderate
+     - Only the true CONTROL write strobe (``u_reg_file._0751_``) is tapped, and section 9.4 names it and drops its complement.
+       The patched RTL loads the bits on a CONTROL write alone.
+     - equivalence of the changed layout with the patched RTL (R23), and ``bench:polarity``, which writes bist_start and
+       checks that the bits hold
+   * - P4
+     - Software written for release 1.1 may write 1 to CONTROL[4:2], which that release ignored, and would now invert the pins.
+     - moderate
+     - The interface specification (section 6.1) states that software ported from release 1.1 must write 0 to those bits
+       unless it means to invert a pin, and 0 to the reserved bits [15:5].
+     - documentation only
+   * - P5
+     - In a core soft reset an active-low panel sees its syncs and enable asserted for about 0.26 us with ``pnl_clk`` stopped,
+       and takes one false sample at the first edge after it, but no integrator action was given.
+     - moderate
+     - The interface specification (section 4.2) tells the integrator to hold the panel in its own reset, or disabled, around a
+       core soft reset, or else to accept that sample. The design is not changed, because a second register per pin on
+       ``pnl_clk`` and a clock tree change are beyond the spare fabric.
+     - ``bench:reset_core`` with the polarity bits set (pins low in the reset, inactive level after it)
+   * - P6
+     - The read path gains two gates for bits 2 and 4 and one for bit 3, and the panel path cost was put at 0.3 to 1.5 ns but
+       is about 1.9 ns at the slow corner.
+     - minor
+     - Section 9.4 gives the measured cost, 0.86 to 1.09 ns on the read path and 1.57 to 2.00 ns on the panel path, within
+       the targets.
+     - ``make change-timing`` (R23)
+   * - P7
+     - Specification section 2.9 says that the registers feeding the panel output registers change 6 core cycles before each
+       ``pnl_clk`` rising edge, which the polarity registers do not, since a CONTROL write can execute at any core edge.
+     - minor
+     - Section 2.9 is amended. Those paths are timed in one core cycle, with no timing exception.
+     - ``make change-timing`` (R23), and sign-off ``slack`` (R23, R24)
+   * - P8
+     - The new register nets of more than 1 mm could break an antenna rule.
+     - minor
+     - The router found two antenna violations on the changed nets at global routing and mended both by a jump to a higher
+       layer. No spare diode was used, and section 9.4 states this.
+     - sign-off ``antenna`` on every net (R23), and the kit's complete deck on the changed GDS (R25)
+   * - P9
+     - The spare-cell file did not mark the cells that a change had taken, so a later change could pick a used cell.
+     - minor
+     - The file gains a ``used_by`` column (specification, section 9.2), and the 16 cells of release 1.2 carry
+       ``release_1_2``.
+     - ``make check-spares``, which lists the used cells and holds the other 724 to the spare rules
+   * - P10
+     - Section 7 of the interface specification gave the next ``pnl_clk`` rising edge for a polarity write, without the
+       exception of section 4.1 for an edge made by the same core clock edge as the write.
+     - minor
+     - Section 7 states the exception and points to section 4.1.
+     - ``bench:polarity``, whose monitor holds each change to the window of section 4.1
