@@ -163,7 +163,8 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/gds.stamp
 	@grep -q '^gds: wrote' $(RESULTS_DIR)/gds.log || { tail -n 20 $(RESULTS_DIR)/gds.log; exit 1; }
 
 # The whole sign-off of the layout in RESULTS_DIR, beside the equivalence of
-# its final netlist and the project's own checks, which run alongside it.
+# its final netlist and the project's own checks, which run alongside it,
+# and release 1.2's change on that layout with its own sign-off.
 # Every step runs, and the target fails if any one does. The whole run
 # writes its main figures to runs/signoff.csv (--record). Thread counts are
 # pinned, so that a run repeats: 4 for placement and the tree, 8 for
@@ -179,14 +180,19 @@ signoff: signoff-source .WAIT $(RESULTS_DIR)/6_final.gds routed-picture
 	@mkdir -p $(BUILD)/logs
 	@echo "signoff: $$(cat $(SIGNOFF_SOURCE)), layout $(RESULTS_DIR)"
 	@status=0; \
+	$(MAKE) --no-print-directory change-signoff > $(BUILD)/logs/change.log 2>&1 & change=$$!; \
 	$(MAKE) --no-print-directory equiv-final > $(BUILD)/logs/equiv_final.log 2>&1 & equiv=$$!; \
 	$(MAKE) --no-print-directory checks > $(BUILD)/logs/checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/tcon_top.toml -j $(SIGNOFF_JOBS) --record -D layout=$(RESULTS_DIR) --out $(SIGNOFF_OUT) \
 	  > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
 	wait $$equiv || status=1; wait $$checks || status=1; \
+	echo "signoff: release 1.1 on $(RESULTS_DIR)"; \
 	sed -n '/^ *\(PASS\|FAIL\|N\/A\|OPEN\) /p; /^SIGNOFF /p' $(BUILD)/logs/signoff.log; \
 	grep -E '^equiv-final:' $(BUILD)/logs/equiv_final.log; \
 	cat $(BUILD)/checks/summary.txt; \
+	wait $$change || status=1; \
+	sed -n '/^change-signoff:/,$$p' $(BUILD)/logs/change.log; \
+	echo "signoff: release 1.1 $$(grep -h '^SIGNOFF ' $(BUILD)/logs/signoff.log | cut -d' ' -f2), release 1.2 $$(grep -h '^SIGNOFF ' $(BUILD)/logs/change_signoff.log | cut -d' ' -f2)"; \
 	exit $$status
 
 signoff-source:
