@@ -8,7 +8,7 @@ SIGNOFF_TOP  := signoff/tcon_top.toml
 .PHONY: ci ci-bench synth equiv equiv-final early check-flow check-flow-faults \
         check-floorplan check-floorplan-bad
 
-ci: ci-bench eco-source eco-bench unit-bist-faults unit-bist-faults-inert synth place check-flow check-flow-faults \
+ci: ci-bench eco-source ci-eco-bench unit-bist-faults unit-bist-faults-inert synth place check-flow check-flow-faults \
     equiv early check-floorplan check-floorplan-bad check-pad-order check-pad-order-bad
 	@echo "ci: PASS"
 
@@ -18,6 +18,12 @@ ci: ci-bench eco-source eco-bench unit-bist-faults unit-bist-faults-inert synth 
 
 ci-bench:
 	signoff run $(SIGNOFF_TOP) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/bench
+
+# The release 1.2 copy's bench; its coverage and mutants run in make
+# eco-bench and in the change's sign-off, outside CI's time
+.PHONY: ci-eco-bench
+ci-eco-bench: eco-source
+	$(MAKE) --no-print-directory eco-bench ECO_BENCH_CHECKS=lock,design,bench
 
 # ============================================================================
 # Synthesis

@@ -8,6 +8,10 @@ ECO_PATCH   := eco/polarity.patch
 ECO_CONFIG  := signoff/tcon_top_1_2.toml
 ECO_JOBS    ?= 4
 
+# CI runs the patched bench alone, within its time; coverage and mutants of
+# the patched copy run here by default and in the change's sign-off
+ECO_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+
 # Folders copied whole, and the files beside them
 ECO_DIRS    := rtl tb
 ECO_FILES   := design.json
@@ -52,4 +56,4 @@ eco-source:
 # ============================================================================
 
 eco-bench: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(ECO_JOBS) --out $(ECO_BUILD)/bench
+	signoff run $(ECO_CONFIG) --only $(ECO_BENCH_CHECKS) -j $(ECO_JOBS) --out $(ECO_BUILD)/bench
