@@ -180,7 +180,8 @@ signoff: signoff-source .WAIT $(RESULTS_DIR)/6_final.gds routed-picture
 	@mkdir -p $(BUILD)/logs
 	@echo "signoff: $$(cat $(SIGNOFF_SOURCE)), layout $(RESULTS_DIR)"
 	@status=0; \
-	$(MAKE) --no-print-directory change-signoff > $(BUILD)/logs/change.log 2>&1 & change=$$!; \
+	$(MAKE) --no-print-directory change-signoff -o $(RESULTS_DIR)/6_final.odb -o $(RESULTS_DIR)/6_final.def \
+	  -o $(RESULTS_DIR)/6_final.gds > $(BUILD)/logs/change.log 2>&1 & change=$$!; \
 	$(MAKE) --no-print-directory equiv-final > $(BUILD)/logs/equiv_final.log 2>&1 & equiv=$$!; \
 	$(MAKE) --no-print-directory checks > $(BUILD)/logs/checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/tcon_top.toml -j $(SIGNOFF_JOBS) --record -D layout=$(RESULTS_DIR) --out $(SIGNOFF_OUT) \

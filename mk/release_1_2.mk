@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# change.mk   Release 1.2 metal-only change on release 1.1's layout
+# release_1_2.mk   Release 1.2 metal-only change on release 1.1's layout
 # ----------------------------------------------------------------------------
 
 # Release 1.1's final layout is $(RESULTS_DIR), which make builds from the
