@@ -17,6 +17,9 @@ cells give and the spare-cell fabric (Bainbridge-TCON Timing Controller specific
 check and every planted fault, and writes a summary to ``build/checks/summary.txt``. Each check fails when it can't run, for
 instance on a missing file, an unparsed line or a time-out.
 
+Release 1.2 is a metal-only change on the layout of release 1.1. Its RTL and testbench changes stand as a patch, and the checks
+that judge a layout are run again on the changed layout with the patched RTL (section 8).
+
 2 Checks
 ========
 
@@ -66,6 +69,11 @@ The table lists each check with its make target, what it measures and its limit.
      - Groups, their mix, tied inputs, open outputs, kept cells, the spare flops' clocks and scan, and the Manhattan distance from
        every logic cell of the final layout to the nearest group's centre. Writes the spare-cell file.
      - the specification's mix, 600 um
+   * - Bench metal bit
+     - ``check-bench-metal-bit``
+     - The bench runs ``spi`` and ``reset_pin`` on the RTL, and again on a copy of the RTL whose register file has metal
+       revision bit 2 moved to its tie-high cell while the bench still expects the unmoved value.
+     - pass on the RTL, fail on the REVISION reads alone on the copy
 
 3 Conditions
 ============
@@ -145,8 +153,9 @@ the mean of its cells' centres.
 4 Planted Faults
 ================
 
-Each check is seen to fail on a planted input, which ``tests/cases/checks/generate.tcl`` writes into ``build/checks`` or which
-stands in ``tests/cases/checks``. The table gives the target that runs it and the failure it must show.
+Each check is seen to fail on a planted input. Most planted inputs are written into ``build/checks`` by
+``tests/cases/checks/generate.tcl`` or stand in ``tests/cases/checks``, and the table names the other sources. The table gives
+the target that runs each one and the failure it must show.
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -177,13 +186,23 @@ stands in ``tests/cases/checks``. The table gives the target that runs it and th
      - final database without the group nearest the logic cell whose next group is farthest, and with one spare input moved onto
        a logic net
      - distance above 600 um, and the input not on a tie cell
+   * - ``check-bench-metal-bit``
+     - register file with bit 2 moved in ``METAL_REVISION``, written by ``tests/cases/revision/move_metal_bit.tcl``
+     - both bench runs fail, each on its REVISION reads and on nothing else
+   * - ``check-scan-description-bad``
+     - hand-off scan chain description with the last flop of chain 5 taken out by the make rule
+     - chain 5 lists 776 flops for the 777 of the trace
+
+The last two joined ``make checks`` after release 1.1, at commits 20e0e88 and 834491b. Before that, both were run by hand, and
+``check-scan-description-bad`` failed as stated after the hand-off of run R19.
 
 5 Results
 =========
 
-The last results are those of ``make checks`` in run R18, ``make signoff`` from a clean checkout of commit db22503, on the final
+The results below are those of ``make checks`` in run R18, ``make signoff`` from a clean checkout of commit db22503, on the final
 layout of release 1.1 with the revision register and the spare fabric. The table gives each figure against its limit, with the
-input that gave it, and release 1.0's figure (R14) where it differs.
+input that gave it, and release 1.0's figure (R14) where it differs. Release 1.2's figures stand beside release 1.1's in section
+8.3.
 
 .. list-table:: Results
    :header-rows: 1
@@ -381,3 +400,218 @@ register holds it. The reads that show this are listed below.
 Address 0x000D read as unmapped before release 1.1, and the unmapped reads now use 0x000E and 0x000F. On the RTL of commit
 b3a045b, which returns 0 at 0x000D, the four top-level runs above failed on their REVISION reads alone and the unit testbench
 failed with four errors. The Mutant Survivors record, section 6, gives the results on the RTL of release 1.1.
+
+``make check-bench-metal-bit`` repeats such a run for a moved metal bit. On release 1.1's RTL the runs ``spi`` and ``reset_pin``
+read 0x0014 against the expected 0x0010 with bit 2 moved, and on the patched copy of release 1.2 they read 0x0015 against
+0x0011. Both runs failed on those reads alone and passed on the unmoved RTL. The check itself failed with a bench whose REVISION
+reads were taken out, as it must. The patched copy is checked with ``BENCH_METAL_DESIGN=build/eco/src/design.json``.
+
+8 Release 1.2
+=============
+
+8.1 Patched copy and bench
+--------------------------
+
+Release 1.2 adds the polarity bits HS_INVERT, VS_INVERT and DE_INVERT in CONTROL[4:2] as a metal-only change (Bainbridge-TCON
+Timing Controller specification, section 9.4). The sources in ``rtl/`` and ``tb/`` stay those of release 1.1, so that make can
+rebuild its layout, and the change to the RTL and the testbench stands in ``eco/polarity.patch``. ``make eco-source`` applies the
+patch to a copy of ``rtl/``, ``tb/`` and ``design.json`` in ``build/eco/src`` and fails unless it applies cleanly.
+``make eco-bench`` runs the bench, coverage and mutants of the change's sign-off configuration on that copy, and CI runs its bench
+alone.
+
+The patched bench adds the run ``polarity``. It reads CONTROL, REVISION (0x0011) and ID (0x7C0D) after reset, then sets each
+polarity bit alone and then all three, each write in vertical blanking, and holds each setting over a link frame and a store
+frame. The later writes land in the middle of an active line, in the HS pulse and in the VS pulse, and the run ends with a BIST
+start while the bits are set. Each write starts 5 core cycles later in the panel clock period than the one before, so the writes
+reach the pins at 8 of its 12 phases.
+
+The runs ``reset_link``, ``reset_core`` and ``reset_pin`` set all three bits before their reset in mid-burst. The two soft reset
+runs read CONTROL at the first access after the reset. That access can't fall in the first core cycle after a soft reset, because
+an SPI read takes 2.4 us of ``spi_sclk``. ``reset_core`` also checks that the pins are low, with ``pnl_clk`` low, during the reset
+and at the level of the bits from the first rising edge of ``pnl_clk`` after it. ``reset_pin`` checks that the bits and the pins
+clear.
+
+The panel monitor checks every sync and enable pin against the polarity in force. A pin may change only at a rising edge of
+``pnl_clk``, and a CONTROL write may change it only from the core clock edge that executes the write to 17 core cycles after the
+write's 32nd rising edge of ``spi_sclk``. Once a pin shows its new polarity it must keep it.
+
+The interface specification states that a ``pnl_clk`` edge made by the same core clock edge that executes a write still shows the
+old polarity (Bainbridge-TCON Interface Specification, section 4.1). In RTL simulation the panel clock comes from a register, so
+that edge already shows the new polarity, and the monitor accepts it. The old polarity at that edge rests on the hold check of
+the panel path instead, which R23 measured at +0.444 to +0.603 ns at the fast corner.
+
+No mutant of sign-off's draw falls in the new logic. Ten mutants of it were therefore made by hand and each was caught by the
+bench in the simulator:
+
+* a lost HS_INVERT write
+* a BIST start that clears DE_INVERT
+* VS_INVERT reset to 1
+* read-back bits swapped
+* ``pnl_vs`` inverted by HS_INVERT
+* the XOR placed after the output register
+* a core soft reset that clears HS_INVERT
+* a link soft reset that clears DE_INVERT
+* any register write setting HS_INVERT
+* DE not inverted
+
+The run ``polarity`` also fails on release 1.1's RTL.
+
+8.2 Checks on the changed layout
+--------------------------------
+
+The checks below were run on the changed layout in ``build/flow_1_2``. ``make change-checks`` runs the layout checks of section 2
+there with the patched RTL and bench and with ``REVISION_RELEASE=1.2``, planted faults included, and writes
+``build/checks_1_2/summary.txt``. The other targets run beside it in ``make change-signoff``.
+
+.. list-table:: Checks of release 1.2
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Check
+     - Target
+     - On the changed layout
+   * - Revision
+     - ``check-revision``, ``check-revision-bad``
+     - The tie connections must give metal revision 1, the row of release 1.2 in the REVISION table. The planted netlist with bit 2
+       moved must read 5 and fail.
+   * - Spare fabric
+     - ``check-spares``, ``check-spares-bad``
+     - Each spare that the change has taken is listed with its group, region, place and release, and the rest are held to the
+       tie, open-output and keep rules. A group's tie cell may be left without loads where its cells are used.
+   * - Scan shift
+     - ``check-scan-shift``, ``check-scan-shift-bad``
+     - The eight chains of the netlist written from the changed layout, as in section 3.2.
+   * - Reset
+     - ``check-reset-sim``, ``check-reset-sim-bad``
+     - The patched RTL and the netlist written from the changed layout, so that the reset of the polarity registers is
+       simulated. ``pnl_hs``, ``pnl_vs`` and ``pnl_de`` are among the sampled outputs.
+   * - Clock tree
+     - ``check-clock-tree``
+     - Core skew and link insertion delay, as in section 3.4.
+   * - Equivalence
+     - ``change-equiv``
+     - The final netlist of the changed layout against the patched RTL, which ``make change-synth`` synthesizes as release 1.1's
+       RTL is. Every compare point must be proved, with ``scan_en`` and ``test_mode`` at 0.
+   * - Mask layers
+     - ``change-masks``, ``change-masks-bad``
+     - The GDS files of releases 1.1 and 1.2, compared layer by layer and cell by cell. The check fails if a layer other than
+       Metal1 to Metal5 and Via1 to Via4 differs. The planted input is the merged GDS with a fill of its own, which must fail on
+       Activ.
+   * - New paths
+     - ``change-timing``
+     - Each new path in the ``func``, ``shift`` and ``bist`` modes at each corner, one corner a session, with the parasitics that
+       the change's sign-off extracted. The target fails when a mode and corner report no new path.
+
+The change's aims are +0.33 ns of setup and +0.05 ns of hold, which the ``goals`` check of ``signoff/tcon_top_1_2.toml`` holds on
+the whole design. Latency and the power workload check are not part of ``make change-checks``.
+
+8.3 Results
+-----------
+
+The table gives release 1.2's figures beside release 1.1's, which are those of R18. R23 is the change on release 1.1's layout
+with ``make change-equiv``, ``make change-checks``, ``make change-timing`` and the mask comparison, R24 the change's whole sign-off
+on that layout, and ``eco-bench`` the bench, coverage and mutants of the patched copy.
+
+.. list-table:: Results of release 1.2
+   :header-rows: 1
+   :widths: 24 24 34 18
+
+   * - Item
+     - Release 1.1 (R18)
+     - Release 1.2
+     - Run
+   * - Bench runs
+     - 9 of 9
+     - 10 of 10, ``polarity`` included
+     - ``eco-bench``, R24
+   * - Gate-level runs, synthesized and final netlists
+     - 18 of 18
+     - 20 of 20, each from three random starts and all ones
+     - R24
+   * - Line coverage
+     - 1,264 of 1,264
+     - 1,270 of 1,270
+     - ``eco-bench``, R24
+   * - Branch coverage
+     - 572 of 580
+     - 573 of 581 (98.6%)
+     - ``eco-bench``, R24
+   * - Mutants caught, all and control
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20, the same six survivors
+     - ``eco-bench``, R24
+   * - Equivalence with the RTL
+     - 2,858 of 2,858 compare points
+     - 2,858 of 2,858 compare points, patched RTL
+     - R23
+   * - Reset, four-state
+     - no unknown of 643,011 samples
+     - no unknown of 643,011 samples, patched RTL and changed netlist
+     - R23
+   * - Scan shift
+     - 977 shifts at 25 MHz, every bit right
+     - 977 shifts at 25 MHz, every bit right
+     - R23
+   * - Core clock skew
+     - 0.484 ns
+     - 0.485 ns
+     - R23
+   * - Link clock insertion
+     - 2.709 ns
+     - 2.709 ns
+     - R23
+   * - Metal revision
+     - 0 (REVISION 0x0010)
+     - 1 (REVISION 0x0011)
+     - R23
+   * - Spare cells used, worst distance
+     - 0, 542.5 um
+     - 16 (14 in the channel, 2 in the south rows), 542.5 um
+     - R23
+   * - Masks changed from release 1.1
+     - none
+     - Metal1 to Metal5, Via1 to Via4
+     - R23
+   * - Worst new path, setup at the slow corner
+     - none
+     - +4.332 ns, DE_INVERT to the ``pnl_de`` output register
+     - R23
+   * - Worst new path, hold at the fast corner
+     - none
+     - +0.105 ns, write data into HS_INVERT
+     - R23
+   * - Worst capture that a new path joins, setup
+     - +3.515 ns, ``ack_rdata[4]``
+     - +2.425 ns, ``ack_rdata[4]``
+     - R23
+   * - Whole design, setup and hold
+     - +0.386 ns, +0.108 ns
+     - +0.386 ns, +0.105 ns
+     - R24
+   * - Static drop at BIST, VDD and VSS
+     - 0.84%, 0.84%
+     - 0.84%, 0.84%
+     - R24
+   * - DRC markers, LVS
+     - 0, 27 of 27
+     - 0, 27 of 27
+     - R24
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 31 checks passed
+     - R24
+
+Every planted fault of section 8.2 failed its check in R23. The mask comparison failed on the merged GDS because its own fill
+moves Activ squares. Sign-off's
+``frozen`` check found no cell added, moved or resized, and one cell removed, the tie-low cell of REVISION bit 0, which no pin
+uses any more. The kit's complete rule deck on the changed GDS (R25) and ``make signoff`` from a clean checkout of commit 2ef0164
+(R26), which rebuilds release 1.1's layout and runs both sign-offs, are recorded in ``runs/``.
+
+8.4 Not Run
+-----------
+
+The unit testbenches of the SPI slave and register file and of the panel (``tests/unit/spi_regs_tb.sv``, ``panel_tb.sv``) were
+not run on the RTL of release 1.2. They expect release 1.1's CONTROL and leave the new panel inputs open, so the new logic is
+covered by the top-level bench alone. Scan capture with the polarity bits set was not simulated, and only chain shifting was
+checked. The latency and power workload checks were not run on the change, and the comparison of release 1.2's scan chain
+description with release 1.1's runs only in ``make change-handoff``, which has not yet been run.
