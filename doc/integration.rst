@@ -11,6 +11,31 @@ Figures here are those of release 1.1: the final layout, which ``make signoff`` 
 (run R18 in the run table), that run's sign-off, and the release and hand-off run R19 on the same layout. Where a figure is
 still release 1.0's (run R14, commit c863737), the text says so.
 
+Release 1.2 makes the polarity of ``pnl_hs``, ``pnl_vs`` and ``pnl_de`` programmable by a change in metal and via alone on the
+base layers of release 1.1 (section 10). Its figures are marked with their run: R23 for the change on release 1.1's layout and
+its own checks, and R24 for the change's whole sign-off, which ended in SIGNOFF PASS.
+
+Each release is built as the table below gives. Every file is written under ``build/``, and no view is committed.
+
+.. table:: Builds of each release
+
+   =======  =====================  ===================================================  ==================  ======================
+   Release  Source                 Commands                                             Layout              Hand-off
+   =======  =====================  ===================================================  ==================  ======================
+   1.0      commit c863737         ``make signoff``, ``make release``,                  ``build/flow``      ``build/handoff``
+                                   ``make handoff``
+   1.1      commit db22503, or     ``make signoff``, ``make release``,                  ``build/flow``      ``build/handoff``
+            main                   ``make handoff``
+   1.2      main                   ``make signoff``, ``make handoff``,                  ``build/flow_1_2``  ``build/handoff_1_2``
+                                   ``make change-release``, ``make change-handoff``
+   =======  =====================  ===================================================  ==================  ======================
+
+On main, ``make signoff`` builds release 1.1's layout from the frozen RTL and layout scripts, which release 1.2 leaves as they
+are, and runs its sign-off. Beside it, the change is applied to that layout and the change's sign-off runs on the result. The
+summary ends with the verdict of each release, for example ``signoff: release 1.1 PASS, release 1.2 PASS``. ``make
+change-release`` runs the release bars on the changed layout. ``make change-handoff`` compares its scan chain description with
+release 1.1's in ``build/handoff``, so ``make handoff`` must run before it.
+
 2 Hand-off Views
 ================
 
@@ -55,6 +80,29 @@ without the board's driving cell, so that a top's own drivers are not counted tw
 * Path exceptions with ``-through`` or ``-to`` are left out of the models, so the models may be tighter than the chip's own
   sign-off. The clock domain crossings inside the chip are bounded by ``set_max_delay`` in the SDC.
 * The kit's extraction rules are nominal only. Sign-off takes the maximum and minimum as 1.12 and 0.88 times the capacitance.
+
+``make change-handoff`` writes release 1.2's views into ``build/handoff_1_2``. It writes every view of the table above from the
+changed layout in ``build/flow_1_2`` and the change's sign-off folder ``build/signoff_1_2``, and adds the files below.
+
+.. table:: Added views of release 1.2
+
+   ==============================  ==================================================================================
+   File                            Content
+   ==============================  ==================================================================================
+   ``tcon_top_change_list.csv``    every spare cell that the change uses, every pin that it connects and every net that
+                                   it routes again, with instance, cell, pin, net and place in um (16, 62 and 43 rows
+                                   in R23)
+   ``tcon_top_mask_layers.csv``    every GDS layer and datatype that differs from release 1.1, with the shapes removed
+                                   and added, whether it is a mask layer, and the cells that hold the change (section
+                                   10.2)
+   ``tcon_top_drop.txt``           static drop per rail at BIST and at the link workload, from ``make rail-drop`` on the
+                                   changed layout
+   ==============================  ==================================================================================
+
+Two views of release 1.1 change in form. ``tcon_top_spares.csv`` gains a ``used_by`` column, which holds ``release_1_2`` for
+the 16 cells that the change uses and is empty for every other spare. ``tcon_top_scan_chains.txt`` must list the same chains as
+release 1.1's, element for element, apart from its comment lines, and ``make change-handoff`` fails otherwise. Release 1.2's
+hand-off has not yet been written, so no figure in these notes is taken from it.
 
 3 Package and Board
 ===================
@@ -102,7 +150,8 @@ edges also keep the switching current of the 28 panel outputs on their flex cabl
 
 At BIST, the heavier of the two workloads, the chip drew 105.0 mW at the typical corner, 7.2 mW of it in the pads, and the
 static drop was 0.84% on VDD and 0.84% on VSS with ideal supplies at the pads (R18). The core supply's decoupling and the
-package's resistance are not part of that figure. Section 8 gives the drop per rail and its maps.
+package's resistance are not part of that figure. Section 8 gives the drop per rail and its maps. Release 1.2 draws the same
+105.0 mW with the same drop on both rails, and its pads, pins and outline are those of release 1.1 (R24).
 
 4 Clocks and Reset
 ==================
@@ -120,6 +169,9 @@ At the receiver die, the link inputs must arrive 1.0 to 8.1 ns after the rising 
 ``link_credit`` is valid 8.1 ns before the next rising edge of ``link_rclk`` at the chip's pin and changes no earlier than the
 edge that launches it. R18 meets the credit's window with 0.386 ns of setup at the slow corner and 0.279 ns of hold at the
 fast corner, with 5 pF on both pins.
+
+Release 1.2 leaves the clock trees as they were, because its three registers are spare flip-flops that already hang on the core
+tree. R23 measured 0.485 ns of core clock skew and 2.709 ns of link insertion delay on the changed layout.
 
 5 Test
 ======
@@ -152,6 +204,11 @@ lockup latches of the trace, and ``make check-scan-description-bad`` must fail o
 Written by ``make handoff`` on the layout of R18 (run R19), the file lists 6,208 flops and 10 lockup latches, and no chain
 inverts. The 74 spare flip-flops are in no chain (section 9).
 
+In release 1.2 the chains are those of release 1.1. The three polarity registers are spare flip-flops outside every chain. Scan
+shift can still load them with any value through the CONTROL write decode, so a test program must end with ``rst_n`` before
+functional use (Bainbridge-TCON Interface Specification, section 4.2). Scan patterns can neither set nor observe them, which
+leaves the paths through the three XOR gates to a functional test that writes CONTROL and checks the pins.
+
 Memory BIST runs at speed in the functional clocking. It is started by bit 3 of the ``COMMAND`` register over SPI, and its busy,
 done and pass flags and the failing macros are read back from the ``STATUS`` and ``BIST_FAIL`` registers (interface
 specification, section 6).
@@ -170,6 +227,9 @@ specification, section 6).
   link, SPI and panel trees.
 * Equivalence of the final netlist with the RTL is proved with ``scan_en`` and ``test_mode`` at 0 only.
 * Scan test patterns and fault coverage are not part of this repository. Only chain shifting is checked.
+* For release 1.2, scan capture with the polarity bits set was not simulated, and the strict antenna rules were not run on its
+  GDS. The kit's complete rule deck on its GDS (R25) and ``make signoff`` from a clean checkout of main (R26) are recorded in
+  ``runs/``.
 
 7 Pad Order
 ===========
@@ -345,14 +405,16 @@ pin edges.
 
 Release 1.1 prepares the base layers for a change in metal and via alone (Bainbridge-TCON Timing Controller specification,
 section 9). Software tells the mask sets apart by the REVISION register at 0x000D (Bainbridge-TCON Interface Specification,
-section 6.1), which reads 0x0010 in release 1.1: base-layer revision 1 in bits [7:4] and metal revision 0 in bits [3:0]. ID stays
-0x7C0D.
+section 6.1), which reads 0x0010 in release 1.1: base-layer revision 1 in bits [7:4] and metal revision 0 in bits [3:0]. Release
+1.2 reads 0x0011, metal revision 1 on the same base layers. ID stays 0x7C0D.
 
 Each metal revision bit is wired to one cell of a tie pair, ``u_core.u_reg_file.u_metal_bitN.u_tie_low`` or ``u_tie_high`` (N from
 0 to 3), and the pair's other cell has an open output. The eight cells stand side by side in one row, fixed, from (2,997.60,
 1,882.44) um measured from the die's lower-left corner, 112 um from the centre of the register file's 936 cells (R18's placement
 log). ``make check-revision`` reads the revision that the tie connections give from a netlist written from the layout and compares
-it with the interface specification's table; on the final layout of R18 it read metal revision 0.
+it with the interface specification's table. On the final layout of R18 it read metal revision 0. Release 1.2 moves bit 0 from
+``u_tie_low`` to ``u_tie_high`` and leaves bits 1 to 3 on their tie-low cells, and the check read metal revision 1 on the changed
+layout (R23).
 
 The spare fabric holds 37 groups of 20 cells, 740 cells in all, placed after global placement and kept from every later
 optimization. Each group has two inverters, two NAND2, two NOR2, an AOI21, an OAI21, an XOR2, a MUX2, an eight-drive buffer, two
@@ -360,23 +422,101 @@ flip-flops with asynchronous reset, a tie-high cell, five tie-low cells (four of
 diode. The spare flip-flops are clocked by ``core_clk``, or by ``link_clk`` in the link group, stay in reset, and are in no scan
 chain. ``tcon_top_spares.csv`` gives every spare instance with its group, region and place. The table below gives the groups by
 region on the final layout of R18 (``make check-spares``), with the logic cells of each region and the farthest of them from its
-nearest group, by Manhattan distance to the group's centre.
+nearest group, by Manhattan distance to the group's centre. The last column gives the cells that release 1.2 uses (R23).
 
 .. table:: Spare groups by region
 
-   ==========================================  ======  =====  ============  ============
-   Region                                      Groups  Cells  Logic cells   Worst (um)
-   ==========================================  ======  =====  ============  ============
-   North rows (SPI, registers, dimming, BIST)  9       180    3,345         534.8
-   Codec channel between the bank rows         12      240    21,208        333.9
-   Corridors between the banks                 4       80     316           503.2
-   South rows (panel, overdrive, line buffer)  10      200    14,950        542.5
-   Link group at the west edge                 2       40     808           430.8
-   Total                                       37      740    40,627        542.5
-   ==========================================  ======  =====  ============  ============
+   ==========================================  ======  =====  ============  ============  ==============
+   Region                                      Groups  Cells  Logic cells   Worst (um)    Used in 1.2
+   ==========================================  ======  =====  ============  ============  ==============
+   North rows (SPI, registers, dimming, BIST)  9       180    3,345         534.8         0
+   Codec channel between the bank rows         12      240    21,208        333.9         14
+   Corridors between the banks                 4       80     316           503.2         0
+   South rows (panel, overdrive, line buffer)  10      200    14,950        542.5         2
+   Link group at the west edge                 2       40     808           430.8         0
+   Total                                       37      740    40,627        542.5         16
+   ==========================================  ======  =====  ============  ============  ==============
 
 The specification's limit is 600 um from every logic cell to its nearest group; the worst cell, ``hold12539``, lies in the south
 rows. A metal-only change was rehearsed on the final layout (``make metal-trial``, run R20): REVISION bit 0 moved to its tie-high
 cell and bit 1 passed through two spare inverters 225 um away, with every instance locked, 0 router and antenna violations, and
 sign-off's ``frozen`` check holding the base layers, pins and outline unchanged. The changed GDS passed the kit's main DRC deck
 and LVS; its timing was not analysed.
+
+Release 1.2 takes 16 spare cells from five groups, as the table below gives (R23). The Bainbridge-TCON Timing Controller
+specification, section 9.4, lists each cell with its place. No spare diode was used.
+
+.. table:: Spare groups used by release 1.2
+
+   =====  =======  ==========  ===================================================================
+   Group  Region   Cells used  Use
+   =====  =======  ==========  ===================================================================
+   18     channel  7           HS_INVERT and VS_INVERT registers, their hold logic, HS read-back
+   17     channel  6           DE_INVERT register and its hold logic, VS and DE read-back
+   20     channel  1           XOR gate of ``pnl_vs``
+   33     south    1           XOR gate of ``pnl_hs``
+   32     south    1           XOR gate of ``pnl_de``
+   =====  =======  ==========  ===================================================================
+
+The three polarity registers take the register file's reset net in place of their group's tie-low cell, so they no longer stay
+in reset. The other 724 spare cells, 71 of them flip-flops, stay tied and kept for a later change. The spare check on the
+changed layout passed with every logic cell still within 542.5 um of a group (R23).
+
+10 Release 1.2
+==============
+
+10.1 Board and Software
+-----------------------
+
+Release 1.2 adds HS_INVERT, VS_INVERT and DE_INVERT in CONTROL bits 2 to 4, which set the polarity of ``pnl_hs``, ``pnl_vs`` and
+``pnl_de`` (Bainbridge-TCON Interface Specification, sections 4.1 and 6.1). A bit at 1 inverts its pin. The bits are cleared by
+``rst_n`` alone, and their reset value of 0 gives the active-high pins of releases 1.0 and 1.1. They are kept through both soft
+resets and a BIST start. Software tells the releases apart by REVISION, which reads 0x0010 in release 1.1 and 0x0011 in
+release 1.2.
+
+Software ported from release 1.1 must write 0 to CONTROL[4:2], which releases 1.0 and 1.1 ignore, and to the reserved bits.
+Every CONTROL write loads all five bits, so a write meant for od_enable or od_bypass must carry the polarity bits as they are,
+normally after a read of CONTROL. A new polarity reaches the pin at whatever pixel is being shown, so the bits should be set
+before the panel is enabled and changed later only in vertical blanking.
+
+A panel with active-low syncs and enable needs care at two resets, because release 1.2 applies the polarity ahead of the output
+registers, which the core reset clears:
+
+* After ``rst_n`` the bits are 0, and the pins run the active-high timing until CONTROL is written. The panel must be held in
+  its own reset, or kept disabled, until that write.
+* A core soft reset clears the three output registers and holds ``pnl_clk`` low, so the pins are low, which such a panel reads
+  as asserted, until the first rising edge of ``pnl_clk`` after the reset, about 0.26 us. The panel must be held in reset, or
+  kept disabled, from before the soft reset is written until after that edge. Otherwise it can take one false sync and enable
+  sample at that edge.
+
+The pads, the pins, the pad order and the board conditions of section 3 are those of release 1.1.
+
+10.2 Masks
+----------
+
+Release 1.2 needs new masks for nine layers: Metal1 to Metal5 and Via1 to Via4. Every other layer is that of release 1.1, the
+base layers, TopMetal1, TopMetal2, TopVia1 and TopVia2 included. The GDS keeps release 1.1's fill on every layer. The 3,346
+metal fill squares that the new wires need room for are dropped, and their place is refilled with 2,694 small squares, so that
+no Activ fill moves. Metal1 changes where the new wires reach the spare cells' pins.
+
+The table gives the shapes that each changed mask loses and gains against release 1.1, from the layer-by-layer comparison of the
+two GDS files (``make change-masks``, R23). No via mask changes in fill.
+
+.. table:: Masks changed from release 1.1
+
+   ======  ========================  ========================
+   Mask    Drawn removed, added      Fill removed, added
+   ======  ========================  ========================
+   Metal1  81, 114                   73, 0
+   Via1    52, 73
+   Metal2  242, 343                  311, 19
+   Via2    67, 130
+   Metal3  170, 389                  340, 198
+   Via3    24, 104
+   Metal4  75, 352                   1,324, 1,838
+   Via4    16, 113
+   Metal5  32, 207                   1,298, 639
+   ======  ========================  ========================
+
+The comparison fails when any layer outside these nine differs, and it was seen to fail on the merged GDS with a fill of its
+own, whose Activ fill squares move with the routing.
