@@ -633,9 +633,9 @@ carries ``release_1_2`` in the ``used_by`` column of the spare-cell file, and no
    ``spare_g32_xor2_0``   ``sg13g2_xor2_1``   32     south    2325.12, 869.40     DE polarity
    =====================  ==================  =====  =======  ==================  ======================
 
-The XOR gates lie 144, 355 and 546 um from the launch registers of ``pnl_hs``, ``pnl_vs`` and ``pnl_de``. Measured as the
-Manhattan distance between the cell places, each register's output runs 1.08, 1.03 and 1.26 mm to its XOR gate, which makes
-these the longest new nets. Each register keeps its clock pin on the core clock tree, and its ``RESET_B`` moves from the group's
+The XOR gates lie 144, 355 and 546 um from the launch registers of ``pnl_hs``, ``pnl_vs`` and ``pnl_de``. Each register's
+output net is routed over 1.42, 1.03 and 1.39 mm to its read-back gate, hold logic and XOR gate (R23), which makes these the
+longest new nets. Each register keeps its clock pin on the core clock tree, and its ``RESET_B`` moves from the group's
 tie-low net to the register file's reset net ``net10965``, about 110 um away. Its ``D`` comes from the hold logic, which gives
 the write data while the CONTROL write strobe is high and the register's own output otherwise. The fix joins the existing nets of
 release 1.1's netlist listed below, where bit k is 2, 3 or 4.
