@@ -42,6 +42,12 @@ without macros, pads and fill. Runs marked with a commit and a tilde were made f
    R20     db22503     metal-only change   -          -          -          -           0          -
    R21     db22503     CI                  -          -          -          -           -          -
    R22     9190a81     timing trace        +0.39      0          +0.108     -           -          -
+   R23     69802eb     metal-only change   +0.39      0          +0.105     0           0          -
+   R24     a2fb476~    sign-off, PASS      +0.39      0          +0.105     0           0          747,627
+   R25     a2fb476~    complete deck       -          -          -          -           0          -
+   R26     2ef0164     sign-off, PASS      +0.39      0          +0.105     0           0          747,627
+   R27     2ef0164     release, PASS       +0.39      0          +0.105     0           0          747,627
+   R28     becc4dd     CI                  -          -          -          -           -          -
    ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
 
 R01 is the synthesis estimate with ideal clocks and wires by fan-out. R03a traced the core tree through the test clock muxes,
@@ -58,7 +64,11 @@ the trials of the spare fabric for release 1.1, t11e the taken one; R18 is ``mak
 R19 the release bars and the hand-off on its layout, R16 the kit's complete rule deck on its GDS, R20 a metal-only change
 rehearsed on it and R21 ``make ci`` from a clean checkout with an empty home folder. The DRC column of R16 counts the deck's
 markers, and that of R20 the router's violations after the change. R22 traced the flow's ``pnl_clk`` figure on R18's layout,
-and its slack is that of ``make flow-timing`` with sign-off's parasitics.
+and its slack is that of ``make flow-timing`` with sign-off's parasitics. R23 applied release 1.2's metal-only change to R18's layout
+(its slack from ``make change-timing`` with the change's parasitics), R24 is the change's whole sign-off on it, R25 the kit's
+complete rule deck on its GDS, R26 ``make signoff`` of releases 1.1 and 1.2 from a clean checkout, R27 the release bars and the
+hand-off of release 1.2 on R26's layout, and R28 ``make ci`` from a clean checkout with an empty home folder. The hold of R23 to
+R27 is release 1.2's; release 1.1's figures in R26 equal R18's.
 
 .. table:: Records
 
@@ -88,6 +98,12 @@ and its slack is that of ``make flow-timing`` with sign-off's parasitics.
    R20     ``r20_metal_trial.rst``
    R21     ``r19_release_1_1.rst``, section 4
    R22     ``r22_pnl_clk_trace.rst``
+   R23     ``r23_polarity_change.rst``
+   R24     ``r24_release_1_2_signoff.rst``
+   R25     ``r25_complete_deck_1_2.rst``
+   R26     ``r26_release_1_2_clean_signoff.rst``
+   R27     ``r27_release_1_2.rst``
+   R28     ``r27_release_1_2.rst``, section 4
    drop    ``drop_per_rail.rst``
    bench   ``mutants.rst``
    ======  ============================================
