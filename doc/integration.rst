@@ -101,8 +101,10 @@ changed layout in ``build/flow_1_2`` and the change's sign-off folder ``build/si
 
 Two views of release 1.1 change in form. ``tcon_top_spares.csv`` gains a ``used_by`` column, which holds ``release_1_2`` for
 the 16 cells that the change uses and is empty for every other spare. ``tcon_top_scan_chains.txt`` must list the same chains as
-release 1.1's, element for element, apart from its comment lines, and ``make change-handoff`` fails otherwise. Release 1.2's
-hand-off has not yet been written, so no figure in these notes is taken from it.
+release 1.1's, element for element, apart from its comment lines, and ``make change-handoff`` fails otherwise. Run R27
+wrote release 1.2's hand-off in 17 min, from the layout of R26; its scan chain description equals release 1.1's in all 6,218
+elements, and its drop per rail at BIST is 10.18 mV (0.85%) on VDD and 10.03 mV (0.84%) on VSS at the workload's power, against
+the 1.6% limit, and 1.06% and 1.05% at 1.25 times it, against 2%.
 
 3 Package and Board
 ===================

@@ -613,5 +613,5 @@ uses any more. The kit's complete rule deck on the changed GDS (R25) and ``make 
 The unit testbenches of the SPI slave and register file and of the panel (``tests/unit/spi_regs_tb.sv``, ``panel_tb.sv``) were
 not run on the RTL of release 1.2. They expect release 1.1's CONTROL and leave the new panel inputs open, so the new logic is
 covered by the top-level bench alone. Scan capture with the polarity bits set was not simulated, and only chain shifting was
-checked. The latency and power workload checks were not run on the change, and the comparison of release 1.2's scan chain
-description with release 1.1's runs only in ``make change-handoff``, which has not yet been run.
+checked. The latency and power workload checks were not run on the change, The comparison of release 1.2's scan chain
+description with release 1.1's runs in ``make change-handoff``, where it passed in R27 with all 6,218 elements equal.
