@@ -229,9 +229,9 @@ specification, section 6).
   link, SPI and panel trees.
 * Equivalence of the final netlist with the RTL is proved with ``scan_en`` and ``test_mode`` at 0 only.
 * Scan test patterns and fault coverage are not part of this repository. Only chain shifting is checked.
-* For release 1.2, scan capture with the polarity bits set was not simulated, and the strict antenna rules were not run on its
-  GDS. The kit's complete rule deck on its GDS (R25) and ``make signoff`` from a clean checkout of main (R26) are recorded in
-  ``runs/``.
+* For release 1.2, scan capture with the polarity bits set was not simulated. The strict antenna rules found no marker in
+  their 31 rules on its GDS (R27), and the kit's complete rule deck none (R25). ``make signoff`` from a clean checkout gave
+  SIGNOFF PASS for both releases (R26).
 
 7 Pad Order
 ===========

@@ -58,4 +58,12 @@ the core supply pads; sign-off's own figure for the same layout is 10.1 mV (0.84
 ====
 
 R28 ran ``.ci/run`` in a clean clone of commit becc4dd with an empty home folder, from 18:03:48 to 18:14:22 (10.6 min) beside
-R27, and ended with ``ci: PASS``. It now runs the release 1.2 copy's bench too.
+R27, and ended with ``ci: PASS``. It now runs the release 1.2 copy's bench too. The same ran again on commit ac13efa, whose
+changes since are documents and records, from 19:05:52 to 19:15:13 (9.4 min), and passed.
+
+5 Strict Antenna Rules
+======================
+
+``make check-antenna-strict RESULTS_DIR=build/flow_1_2``, the kit's antenna deck with diodes counted strictly, ran on R26's
+release 1.2 GDS from 18:09 to 19:15 and found no marker in its 31 rules, as on release 1.1's GDS in R18. The long new nets of the
+change, up to 1.42 mm, are among those it judged.
