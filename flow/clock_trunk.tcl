@@ -292,6 +292,69 @@ proc cluster_sinks {sinks count} {
   return $taps
 }
 
+# With CLOCK_TAP_RADIUS (um, Manhattan) a sink farther than that from its
+# cluster's centre leaves it, and such sinks form taps of their own, each
+# sink joining the first of them, from west to east, whose centre lies
+# within the radius. Lone sinks far from a cluster otherwise got trees up
+# to 2 ns deep below their tap, to which the balance then delayed every
+# other tap (R38).
+proc bound_taps {taps} {
+  set radius [expr {$::env(CLOCK_TAP_RADIUS) * [dbu]}]
+  set kept {}
+  set far {}
+  foreach tap $taps {
+    lassign $tap center tap_sinks
+    lassign $center cx cy
+    set near {}
+    foreach sink $tap_sinks {
+      lassign [iterm_point $sink] x y
+      if {abs($x - $cx) + abs($y - $cy) > $radius} {
+        lappend far [list $x $y $sink]
+      } else {
+        lappend near [list $x $y $sink]
+      }
+    }
+    if {[llength $near]} {
+      lappend kept [tap_of $near]
+    }
+  }
+  set groups {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $far]] {
+    lassign $entry x y
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set members [lindex $groups $index]
+      lassign [lindex [tap_of $members] 0] gx gy
+      if {abs($x - $gx) + abs($y - $gy) <= $radius} {
+        lset groups $index [concat $members [list $entry]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $entry]
+    }
+  }
+  set extra [lmap members $groups {tap_of $members}]
+  puts [format "clock_trunk: %d sinks farther than %.0f um from their cluster's centre, in %d taps of their own" \
+    [llength $far] $::env(CLOCK_TAP_RADIUS) [llength $extra]]
+  return [concat $kept $extra]
+}
+
+# A tap of sinks given as {x y iterm}: their mean point and the iterms
+proc tap_of {entries} {
+  set sx 0
+  set sy 0
+  foreach entry $entries {
+    lassign $entry x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set count [llength $entries]
+  return [list [list [expr {round($sx / double($count))}] [expr {round($sy / double($count))}]] \
+    [lmap entry $entries {lindex $entry 2}]]
+}
+
 proc new_clock_cell {master name x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -407,6 +470,9 @@ proc build_trunk {prefix source root_point} {
   set sinks [trunk_sinks $root_net]
   set count [expr {max(2, round([llength $sinks] / double($::env(CLOCK_TAP_SINKS))))}]
   set taps [cluster_sinks $sinks $count]
+  if {$::env(CLOCK_TAP_RADIUS) > 0} {
+    set taps [bound_taps $taps]
+  }
   lassign $root_point root_x root_y
   set root [trunk_buffer $::env(CLOCK_TRUNK_CELL) ${prefix}root $root_x $root_y $root_net]
   dict set ::trunk_points [$root getName] [list $root_point]
@@ -643,7 +709,9 @@ proc balance_trunk {prefix tap_nets} {
 # the link capture registers later in shift than in the functional mode,
 # by the difference, and the tester's inputs, which the functional input
 # window bounds, then miss hold (R10). The link tree is delayed at its root
-# to the core tree's mean register arrival.
+# to the core tree's mean register arrival, less LINK_TREE_LEAD (ns), which
+# keeps the link tree that much ahead for link_rclk in shift. The match
+# only delays the link tree.
 proc match_trunks {core_taps link_taps link_root} {
   estimate_parasitics -placement
   foreach name {core link} {
@@ -661,7 +729,7 @@ proc match_trunks {core_taps link_taps link_root} {
   set before $::trunk_delays
   set step 0.10
   for {set round 0} {$round < 3} {incr round} {
-    set gap [expr {$mean(core) - $mean(link)}]
+    set gap [expr {$mean(core) - $mean(link) - $::env(LINK_TREE_LEAD)}]
     set count [expr {int(floor($gap / $step + 0.3))}]
     puts [format "clock_trunk: mean register arrival, core %.3f ns, link %.3f ns" $mean(core) $mean(link)]
     if {$gap <= $::env(CLOCK_TAP_BALANCE) || $count <= 0} break

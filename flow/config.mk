@@ -71,10 +71,16 @@ export IO_FILLER_CELLS    = sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler20
 export TRACK_PITCH_X      = 0.48
 export TRACK_PITCH_Y      = 0.42
 
+# Offset of the TopMetal2 straps from the core's lower edge (um)
+export TM2_STRAP_OFFSET   = 13.60
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
+# The banks stand in two rows of three across the core (rows), or in two
+# columns of three against its east edge beside a logic column (column)
+export MACRO_ARRANGEMENT  = rows
 export CODEC_CHANNEL      = 300
 export BANK_CORRIDOR      = 120
 export MACRO_PLACE_HALO   = 20 20
@@ -90,6 +96,10 @@ export SCAN_CHAINS        = 8
 export SCAN_LOCKUP_CELL   = sg13g2_dllrq_1
 export SCAN_TIE_HIGH_CELL = sg13g2_tiehi
 export SCAN_BUFFER_CELL   = sg13g2_buf_2
+
+# Chains are stitched through the clock trees from west to east; with 1
+# the link tree comes first wherever it lies
+export SCAN_LINK_TREE_FIRST = 0
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -133,6 +143,10 @@ export SPARE_GROUP_CELLS = sg13g2_inv_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g
                            sg13g2_dfrbp_1 2 sg13g2_tiehi 1 sg13g2_tielo 1 sg13g2_antennanp 1
 export SPARE_INPUT_TIES  = 4
 
+# With 1, a group that the corridor rule puts inside a macro keep-out is
+# moved whole out of it
+export SPARE_CLEAR_KEEPOUTS = 0
+
 # ----------------------------------------------------------------------------
 # Clock trees and repair
 # ----------------------------------------------------------------------------
@@ -154,6 +168,14 @@ export CLOCK_TRUNK_LAYERS     = Metal4-Metal5
 export CLOCK_TRUNK_SPACING    = 2
 export CLOCK_TAP_BALANCE      = 0.04
 export CLOCK_DELAY_CELL       = sg13g2_buf_2
+
+# A sink farther than this (um) from its tap cluster's centre gets a tap of
+# its own; 0 keeps the k-means clusters as they are
+export CLOCK_TAP_RADIUS       = 0
+
+# The link tree's mean register arrival is matched to the core tree's less
+# this much (ns)
+export LINK_TREE_LEAD         = 0
 
 # Drives the wire from a test clock tap in the core tree to its clock mux
 export CTS_TAP_BUFFER         = sg13g2_buf_8

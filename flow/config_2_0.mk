@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# config_2_0.mk   Release 2.0 outline, floorplan and grid settings
+# config_2_0.mk   Release 2.0 settings over release 1.1's
 # ----------------------------------------------------------------------------
 
 # Read after config.mk when RELEASE is 2.0; every other setting is release
@@ -26,26 +26,18 @@ endif
 export DIE_AREA           = 0 0 3150 3150
 export CORE_AREA          = 356.16 359.10 2792.64 2793.42
 
+# Release 1.1's grid on this core of 2,434.32 um put the last TopMetal2
+# strap 4.4 um from the core ring, under the kit's 5 um beside wide
+# TopMetal2 (TM2.bR, R31). The offset keeps it 7 um from the ring.
+export TM2_STRAP_OFFSET   = 11.0
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
+export MACRO_ARRANGEMENT  = column
 export CODEC_CHANNEL      = 300
 export BANK_CORRIDOR      = 40.48
-
-# ----------------------------------------------------------------------------
-# Spare cells
-# ----------------------------------------------------------------------------
-
-export SPARE_GROUPS       = 16
-
-# ----------------------------------------------------------------------------
-# Floorplan scripts
-# ----------------------------------------------------------------------------
-
-FLOORPLAN_SCRIPT    := flow/floorplan_2_0.tcl
-export MACRO_SCRIPT := flow/macros_2_0.tcl
-PLACE_SCRIPT        := flow/place_2_0.tcl
 
 # Band below the lowest bank row, band between the core's north edge and
 # the banks and column macros, the row band above the line buffer and each
@@ -55,10 +47,23 @@ export BANK_SOUTH_BAND    = 152
 export NORTH_BAND         = 60
 export TABLE_GAP          = 80
 export COLUMN_GAP         = 0
-# Offset of the TopMetal2 straps from the core's lower edge (um), which
-# keeps the last of them 7 um from the core ring
-export TM2_STRAP_OFFSET   = 11.0
-RELEASE_FLOORPLAN_SETTINGS := BANK_SOUTH_BAND NORTH_BAND TABLE_GAP COLUMN_GAP TM2_STRAP_OFFSET
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Beside the logic column the SPI or panel tree can lie west of the link
+# tree, where every chain starts
+export SCAN_LINK_TREE_FIRST = 1
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Release 1.1's corridor rule put nine groups inside a bank or between the
+# bank columns, which hold no rows
+export SPARE_GROUPS         = 16
+export SPARE_CLEAR_KEEPOUTS = 1
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -75,17 +80,16 @@ export GRT_LAYER_ADJUSTMENTS = Metal1 0.5 Metal2 0.5 Metal3 0.5 Metal4 0.15 Meta
 # ----------------------------------------------------------------------------
 
 # The link tree's mean register arrival is set up to this far (ns) ahead of
-# the core tree's, for link_rclk in shift (flow/cts_2_0.tcl). The match only
-# delays the link tree; with bounded taps it gets no delay (R38).
-CTS_SCRIPT            := flow/cts_2_0.tcl
-export LINK_TREE_LEAD := 0.3
+# the core tree's, for link_rclk in shift, where the scan clock reaches the
+# link tree through the core root and brought link_rclk out 0.15 ns inside
+# the setup aim with the trees matched. With bounded taps the two means lie
+# within 0.01 ns and the link tree gets no delay (R38).
+export LINK_TREE_LEAD   = 0.3
 
-# A clock sink farther than this (um) from its tap cluster's centre gets a
-# tap of its own (flow/cts_2_0.tcl). Taps whose sinks lay within 415 um had
-# trees 0.34 to 0.59 ns deep below the tap; the four that held lone spare
-# flip-flops 488 to 903 um away had trees 1.65 to 2.06 ns deep (R38).
-export CLOCK_TAP_RADIUS := 450
-RELEASE_CTS_SETTINGS  := LINK_TREE_LEAD CLOCK_TAP_RADIUS
+# Taps whose sinks lay within 415 um had trees 0.34 to 0.59 ns deep below
+# the tap; the four that held lone spare flip-flops of the north band, 488
+# to 903 um away, had trees 1.65 to 2.06 ns deep (R38).
+export CLOCK_TAP_RADIUS = 450
 
 # The link ports' windows are split with 0.1 ns more hold than setup. The
 # flow times the link inputs with its own extraction of the pad nets, and

@@ -80,11 +80,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The outline is fixed since RTL freeze: the die and core of config.mk came
-# from 53% utilization of the frozen synthesis, on whole rows (3.78 um) and
-# sites (0.48 um) from the die origin, in a square die of whole microns so
-# that the pad rows fill with 1 um fillers. Utilization is reported here and
-# checked by the floorplan check, against the same 53%.
+# The die and core of each release come from its starting utilization of
+# its first synthesis, on whole rows (3.78 um) and sites (0.48 um) from the
+# die origin, in a square die of whole microns so that the pad rows fill
+# with 1 um fillers. Utilization is reported here and checked by the
+# floorplan check.
 lassign $::env(DIE_AREA)  die_left die_bottom die_right die_top
 lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
 set die_side [expr {$die_right - $die_left}]

@@ -28,7 +28,8 @@ add_pdn_ring    -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 
   -core_offsets 4.0 -connect_to_pads
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe  -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60 -extend_to_core_ring
-add_pdn_stripe  -grid core -layer TopMetal2 -width 2.20 -pitch 75.60 -offset 13.60 -extend_to_core_ring
+add_pdn_stripe  -grid core -layer TopMetal2 -width 2.20 -pitch 75.60 -offset $::env(TM2_STRAP_OFFSET) \
+  -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -170,6 +170,15 @@ proc scan_stitch_chains {} {
   }
   set trees [lmap tree [lsort -real -index 1 $trees] {lindex $tree 0}]
 
+  # Every chain starts on a link capture register. Where another tree lies
+  # west of the link tree, a chain would pass from the link tree to one that
+  # the constraints do not bound to it, so SCAN_LINK_TREE_FIRST puts the
+  # link tree at the head of the list.
+  if {$::env(SCAN_LINK_TREE_FIRST)} {
+    set link_root [scan_clock_root [[[scan_capture_flop u_pad_link_data_0 $scan_cells] findITerm CLK] getNet]]
+    set trees [concat [list $link_root] [lsearch -all -inline -not -exact $trees $link_root]]
+  }
+
   # Bands and serpentines
   foreach root $trees {
     set flops [lsort -real -index 2 $tree_flops($root)]

@@ -507,6 +507,68 @@ foreach entry $order {
 }
 
 # ============================================================================
+# Groups clear of the macro keep-outs
+# ============================================================================
+
+# The corridors are found between the banks of a row by x alone. Where
+# banks stand in columns, that pairs banks of one column and puts groups
+# inside a bank, or in a corridor between columns that holds no rows. With
+# SPARE_CLEAR_KEEPOUTS such a group moves whole to the nearest place clear
+# of every keep-out, so that it legalizes as one block there.
+if {$::env(SPARE_CLEAR_KEEPOUTS)} {
+  set spare_groups {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} {
+      dict lappend spare_groups $group $inst
+    }
+  }
+  set moved_groups 0
+  dict for {group cells} $spare_groups {
+    set x0 {}
+    foreach inst $cells {
+      set box [$inst getBBox]
+      if {$x0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      }
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set blocked 0
+    foreach keepout $::trunk_keepouts {
+      lassign $keepout kx0 ky0 kx1 ky1
+      if {$x1 > $kx0 && $x0 < $kx1 && $y1 > $ky0 && $y0 < $ky1} {
+        set blocked 1
+      }
+    }
+    if {!$blocked} continue
+
+    # The keep-outs grow by half the group, so that its centre's free point
+    # clears them with the whole group
+    set centre [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    set half_x [expr {($x1 - $x0) / 2}]
+    set half_y [expr {($y1 - $y0) / 2}]
+    set keepouts $::trunk_keepouts
+    set ::trunk_keepouts [lmap box $keepouts {
+      lassign $box kx0 ky0 kx1 ky1
+      list [expr {$kx0 - $half_x}] [expr {$ky0 - $half_y}] [expr {$kx1 + $half_x}] [expr {$ky1 + $half_y}]
+    }]
+    lassign [free_point {*}$centre] free_x free_y
+    set ::trunk_keepouts $keepouts
+    set dx [expr {$free_x - [lindex $centre 0]}]
+    set dy [expr {$free_y - [lindex $centre 1]}]
+    foreach inst $cells {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    }
+    puts [format "spares: %s moved %.0f um out of a macro keep-out" $group [expr {(abs($dx) + abs($dy)) / double($dbu)}]]
+    incr moved_groups
+  }
+  puts "spares: $moved_groups groups moved out of macro keep-outs"
+}
+
+# ============================================================================
 # Report
 # ============================================================================
 

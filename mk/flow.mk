@@ -4,7 +4,7 @@
 
 include flow/config.mk
 
-# Release 2.0's outline, floorplan and grid, over release 1.1's settings
+# Release 2.0's settings over release 1.1's
 ifeq ($(RELEASE),2.0)
 include flow/config_2_0.mk
 endif
@@ -19,32 +19,27 @@ VIEW_SETTINGS      := TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES DONT_USE_CE
 FLOORPLAN_SETTINGS := $(VIEW_SETTINGS) DESIGN_NAME DIE_AREA CORE_AREA PLACE_SITE \
                       IO_SEALRING_OFFSET IO_BONDPAD_SIZE IO_BONDPAD_NAME IO_LENGTH IO_WIDTH \
                       IO_CORE_SPACE IO_CORNER_CELL IO_FILLER_CELLS TRACK_PITCH_X TRACK_PITCH_Y \
-                      CODEC_CHANNEL BANK_CORRIDOR MACRO_PLACE_HALO MAX_ROUTING_LAYER \
-                      BANK_STRIP_DENSITY $(RELEASE_FLOORPLAN_SETTINGS)
+                      TM2_STRAP_OFFSET MACRO_ARRANGEMENT CODEC_CHANNEL BANK_CORRIDOR MACRO_PLACE_HALO \
+                      MAX_ROUTING_LAYER BANK_STRIP_DENSITY BANK_SOUTH_BAND NORTH_BAND TABLE_GAP COLUMN_GAP
 PLACE_SETTINGS     := $(VIEW_SETTINGS) SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_TIE_HIGH_CELL SCAN_BUFFER_CELL \
-                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN \
-                      GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
+                      SCAN_LINK_TREE_FIRST SPARE_CLEAR_KEEPOUTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                      PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
 CTS_SETTINGS       := $(VIEW_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                       CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MAX_SKEW \
                       CLOCK_TAP_SINKS CLOCK_TAP_CELL CLOCK_TRUNK_CELL CLOCK_TRUNK_SPAN CLOCK_TRUNK_LAYERS \
-                      CLOCK_TRUNK_SPACING CLOCK_TAP_BALANCE CLOCK_DELAY_CELL CTS_TAP_BUFFER MACRO_PLACE_HALO \
-                      LINK_INPUT_MIN_DELAY PORT_SETUP_LEAD \
-                      SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN $(RELEASE_CTS_SETTINGS)
+                      CLOCK_TRUNK_SPACING CLOCK_TAP_BALANCE CLOCK_DELAY_CELL CLOCK_TAP_RADIUS LINK_TREE_LEAD \
+                      CTS_TAP_BUFFER MACRO_PLACE_HALO LINK_INPUT_MIN_DELAY PORT_SETUP_LEAD \
+                      SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 ROUTE_SETTINGS     := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS ANTENNA_DIODE_CELL ANTENNA_RATIO_MARGIN \
                       DETAILED_ROUTE_END_ITERATION FILL_CELLS
 ECO_SETTINGS       := $(ROUTE_SETTINGS) CROSSING_DELAY_CELL CROSSING_DELAY_SLACK $(RELEASE_ECO_SETTINGS)
 GDS_SETTINGS       := TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES KLAYOUT_TECH_FILE
 PICTURE_SETTINGS   := TECH_LEF SC_LEF ADDITIONAL_LEFS
 
-FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
-MACRO_SCRIPT     ?= flow/macros.tcl
-FLOORPLAN_INPUTS := $(FLOORPLAN_SCRIPT) flow/pads.tcl flow/scan.tcl $(MACRO_SCRIPT) flow/pdn.tcl \
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pads.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl \
                     $(SYNTH_NETLIST_FILES) $(SDC_FILE)
-PLACE_SCRIPT     ?= flow/place.tcl
-PLACE_INPUTS     := $(PLACE_SCRIPT) flow/scan.tcl $(SDC_FILE) $(RESULTS_DIR)/floorplan.odb
-CTS_SCRIPT       ?= flow/cts.tcl
-CTS_INPUTS       := $(CTS_SCRIPT) $(filter-out $(CTS_SCRIPT),flow/cts.tcl) flow/clock_trunk.tcl flow/corners.tcl $(SDC_FILE) \
-                    $(RESULTS_DIR)/placed.odb
+PLACE_INPUTS     := flow/place.tcl flow/scan.tcl $(SDC_FILE) $(RESULTS_DIR)/floorplan.odb
+CTS_INPUTS       := flow/cts.tcl flow/clock_trunk.tcl flow/corners.tcl $(SDC_FILE) $(RESULTS_DIR)/placed.odb
 ROUTE_INPUTS     := flow/route.tcl flow/corners.tcl $(SDC_FILE) $(RESULTS_DIR)/cts.odb
 ECO_SCRIPT       ?= flow/eco.tcl
 ECO_INPUTS       := $(ECO_SCRIPT) $(filter-out $(ECO_SCRIPT),flow/eco.tcl) flow/corners.tcl $(SDC_FILE) \
@@ -149,17 +144,17 @@ routed-picture: doc/images/routed.png
 endif
 
 $(RESULTS_DIR)/floorplan.odb $(RESULTS_DIR)/floorplan.def &: $(RESULTS_DIR)/floorplan.stamp
-	$(PNR_BATCH) -threads $(NUM_CORES) -log $(RESULTS_DIR)/floorplan.log $(FLOORPLAN_SCRIPT)
+	$(PNR_BATCH) -threads $(NUM_CORES) -log $(RESULTS_DIR)/floorplan.log flow/floorplan.tcl
 
 $(RESULTS_DIR)/placed.odb $(RESULTS_DIR)/placed.def &: $(RESULTS_DIR)/place.stamp
-	$(PNR_BATCH) -threads $(NUM_CORES) -log $(RESULTS_DIR)/place.log $(PLACE_SCRIPT)
+	$(PNR_BATCH) -threads $(NUM_CORES) -log $(RESULTS_DIR)/place.log flow/place.tcl
 
 # Routing runs on ROUTE_THREADS, so that two runs fit beside the
 # simulations of the machine.
 ROUTE_THREADS ?= 8
 
 $(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/cts.def &: $(RESULTS_DIR)/cts.stamp
-	$(PNR_BATCH) -threads $(NUM_CORES) -log $(RESULTS_DIR)/cts.log $(CTS_SCRIPT)
+	$(PNR_BATCH) -threads $(NUM_CORES) -log $(RESULTS_DIR)/cts.log flow/cts.tcl
 
 $(RESULTS_DIR)/routed.odb $(RESULTS_DIR)/routed.def &: $(RESULTS_DIR)/route.stamp
 	$(PNR_BATCH) -threads $(ROUTE_THREADS) -log $(RESULTS_DIR)/route.log flow/route.tcl

@@ -2,8 +2,9 @@
 # release_2_0_layout.mk   Release 2.0 layout, sign-off, checks and hand-off
 # ----------------------------------------------------------------------------
 
-# The derivative's stages are release 1.1's, run with RELEASE=2.0, which
-# reads flow/config_2_0.mk and puts the layout in build/flow_2_0
+# The derivative's layout is the flow's stages run with RELEASE=2.0, which
+# reads flow/config_2_0.mk over release 1.1's settings and puts the layout
+# in build/flow_2_0
 DERIVATIVE_DIR        := $(BUILD)/flow_2_0
 DERIVATIVE_LINK       := signoff/tcon_top_2_0_link.toml
 DERIVATIVE_SIGNOFF    ?= $(BUILD)/signoff_2_0
