@@ -197,6 +197,10 @@ export HOLD_SLACK_MARGIN      = 0.1
 export CROSSING_DELAY_CELL    = sg13g2_dlygate4sd3_1
 export CROSSING_DELAY_SLACK   = 3.0
 
+# Constraints of the scan shift mode, which the ECO stage then repairs
+# beside the functional one; empty leaves the functional mode alone
+export ECO_SHIFT_SDC_FILES    =
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -220,3 +224,13 @@ export GDS_FILES         = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
                            $(PLATFORM_DIR)/gds/sg13g2_io.gds \
                            $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
                            $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+# Metal fill's space to drawn metal and between its small squares (um), the
+# space of the large squares on the layers named, with the layer before each
+# value, and bars of a width and height (um) ahead of the small squares on
+# the layers named. Empty keeps the rules of flow/fill.py. With 1 every
+# Activ fill square carries two GatPoly bars.
+export FILL_METAL_KEEPOUT =
+export FILL_METAL_SPACE   =
+export FILL_METAL_BARS    =
+export FILL_ACTIV_GATPOLY = 0

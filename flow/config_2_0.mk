@@ -101,13 +101,24 @@ export PORT_SETUP_LEAD := -0.1
 # ECO
 # ----------------------------------------------------------------------------
 
-# The ECO stage repairs the scan shift mode beside the functional one, with
-# the tester's input and output windows (ns after the scan clock) that the
-# sign-off configuration gives the shift mode (flow/eco_2_0.tcl)
-ECO_SCRIPT                := flow/eco_2_0.tcl
-GDS_SCRIPT                := flow/gds_2_0.py
-export SHIFT_SDC_FILE     := constraints/tcon_shift.sdc
-export SHIFT_INPUT_DELAY  := 1.0 10.0
-export SHIFT_OUTPUT_DELAY := 0.0 10.0
-RELEASE_ECO_INPUTS        := $(SHIFT_SDC_FILE)
-RELEASE_ECO_SETTINGS      := SHIFT_INPUT_DELAY SHIFT_OUTPUT_DELAY
+# The scan shift mode is repaired beside the functional one, with the
+# tester's window on every port that sign-off gives the shift mode. Sign-off
+# found SPI input and crossing registers up to 0.06 ns short of hold in
+# shift alone (R30).
+export ECO_SHIFT_SDC_FILES = constraints/tcon_shift.sdc constraints/tcon_shift_ports.sdc
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The rows cover 2.3 mm2 of a 9.9 mm2 die, and the cells' own GatPoly gave
+# 12.7% against the global minimum of 15%, so each Activ fill square gets
+# two GatPoly bars. In the link logic's dense corner the metal fill left
+# Metal2 at 20.1% and Metal3 at 22.8% of an 800 um window against 25%: fill
+# keeps only the kit's 0.42 um from drawn metal and other fill, Metal2
+# squares stand 0.42 um apart, and bars go between Metal2 wires (R31). The
+# bars are 1.0 by 5.0 um, the kit's longest fill shape (M2Fil.a2, R32).
+export FILL_METAL_KEEPOUT = 0.42
+export FILL_METAL_SPACE   = Metal2 0.42
+export FILL_METAL_BARS    = Metal2 1.0 5.0
+export FILL_ACTIV_GATPOLY = 1

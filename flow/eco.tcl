@@ -12,7 +12,23 @@ source $flow_dir/corners.tcl
 read_corner_libraries
 read_db $::env(RESULTS_DIR)/routed.odb
 set ::clock_tree_built 1
+set_mode func
 read_sdc $::env(SDC_FILE)
+
+# With ECO_SHIFT_SDC_FILES the scan shift mode is repaired beside the
+# functional one, as a second mode with a scene at each corner. Every tree
+# runs on the scan clock there, and sign-off found hold misses in shift
+# alone on a layout that only the functional mode had repaired (R30).
+if {[llength $::env(ECO_SHIFT_SDC_FILES)]} {
+  foreach sdc $::env(ECO_SHIFT_SDC_FILES) {
+    read_sdc -mode shift $sdc
+  }
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+  define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+  set_mode func
+}
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -98,3 +114,12 @@ foreach port $link_ports {
   puts [format "window: %-16s setup %7.3f, hold %7.3f" $port [port_slack $port max] [port_slack $port min]]
 }
 report_design_area
+
+if {[llength $::env(ECO_SHIFT_SDC_FILES)]} {
+  foreach scene {slow fast shift_slow shift_fast} {
+    set hold  [lindex [find_timing_paths -path_delay min -scenes $scene -sort_by_slack -group_path_count 1] 0]
+    set setup [lindex [find_timing_paths -path_delay max -scenes $scene -sort_by_slack -group_path_count 1] 0]
+    puts [format "eco: scene %-10s setup %7.3f ns, hold %7.3f ns at %s" $scene [get_property $setup slack] \
+      [get_property $hold slack] [get_full_name [get_property $hold endpoint]]]
+  }
+}

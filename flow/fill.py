@@ -42,6 +42,16 @@ ACTIV_KEEPOUT   = 1.2
 EDGE_SEAL       = (39, 0)
 SEAL_MARGIN     = 2.0
 
+# GatPoly bars on the Activ fill: two bars of 1.0 um across each square,
+# 0.8 um apart, each 0.18 um past the square's edges (end cap). The pitch
+# of 4.4 by 4.6 um keeps Activ fill 1.0 um apart and the bars 0.84 um apart
+# end to end.
+GATPOLY          = 5
+GATPOLY_PITCH    = (4.4, 4.6)
+GATPOLY_WIDTH    = 1.0
+GATPOLY_X        = (0.3, 2.1)
+GATPOLY_END_CAP  = 0.18
+
 # Masters whose drawn view holds each layer. SRAMs use Metal1 to Metal4,
 # pads every layer, standard cells Metal1 and a few Metal2 shapes.
 # Row fill cells hold only the rails on Metal1, so Metal1 fill goes between
@@ -117,7 +127,7 @@ def fill_squares(layout, top, region, layer, edge, space, name):
     return count, remaining
 
 
-def fill_rows(layout, top, region, layer, row_bottom):
+def fill_rows(layout, top, region, layer, row_bottom, space):
     """Bars centred in every row that region leaves free between the rails."""
     target = layout.layer(layer, FILLER_DATATYPE)
     holder = layout.create_cell("fill_rows")
@@ -127,7 +137,7 @@ def fill_rows(layout, top, region, layer, row_bottom):
     bar.shapes(target).insert(box)
     origin = pya.Point(0, row_bottom + um(layout, (ROW_HEIGHT - height) / 2))
     remaining = pya.Region()
-    margin = pya.Vector(um(layout, SMALL_SPACE), um(layout, SMALL_SPACE))
+    margin = pya.Vector(um(layout, space), um(layout, space))
     holder.fill_region(region, bar.cell_index(), box, pya.Vector(um(layout, ROW_BAR_STEP), 0),
                        pya.Vector(0, um(layout, ROW_HEIGHT)), origin, remaining, margin, None)
     holder.flatten(True)
@@ -137,8 +147,61 @@ def fill_rows(layout, top, region, layer, row_bottom):
     return count, remaining
 
 
-def fill_layout(layout, top, seal_ring):
+def fill_bars(layout, top, region, layer, space, name, size):
+    """Bars of size (width, height) inside region, flattened into the top cell."""
+    target = layout.layer(layer, FILLER_DATATYPE)
+    holder = layout.create_cell(f"fill_{name}_bars")
+    bar = layout.create_cell(f"fill_{name}_bar")
+    width, height = size
+    bar.shapes(target).insert(pya.Box(0, 0, um(layout, width), um(layout, height)))
+    footprint = pya.Box(0, 0, um(layout, width + space), um(layout, height + space))
+    remaining = pya.Region()
+    margin = pya.Vector(um(layout, space), um(layout, space))
+    holder.fill_region(region, bar.cell_index(), footprint, None, remaining, margin, None)
+    holder.flatten(True)
+    count = holder.shapes(target).size()
+    top.shapes(target).insert(holder.shapes(target))
+    layout.delete_cell(holder.cell_index())
+    print(f"fill: {name:<9} {count} bars of {width} by {height} um")
+    return remaining
+
+
+def fill_activ_gatpoly(layout, top, region):
+    """Activ squares with GatPoly bars across them, flattened into the top cell."""
+    activ = layout.layer(ACTIV, FILLER_DATATYPE)
+    gatpoly = layout.layer(GATPOLY, FILLER_DATATYPE)
+    holder = layout.create_cell("fill_activ_gatpoly")
+    unit = layout.create_cell("fill_activ_gatpoly_unit")
+    edge = ACTIV_EDGE
+    unit.shapes(activ).insert(pya.Box(0, 0, um(layout, edge), um(layout, edge)))
+    for left in GATPOLY_X:
+        unit.shapes(gatpoly).insert(pya.Box(um(layout, left), um(layout, -GATPOLY_END_CAP),
+                                            um(layout, left + GATPOLY_WIDTH), um(layout, edge + GATPOLY_END_CAP)))
+    pitch_x, pitch_y = GATPOLY_PITCH
+    side_x = (pitch_x - edge) / 2
+    side_y = (pitch_y - edge) / 2
+    footprint = pya.Box(um(layout, -side_x), um(layout, -side_y), um(layout, edge + side_x), um(layout, edge + side_y))
+    remaining = pya.Region()
+    holder.fill_region(region, unit.cell_index(), footprint, None, remaining, pya.Vector(0, 0), None)
+    holder.flatten(True)
+    count = holder.shapes(activ).size()
+    top.shapes(activ).insert(holder.shapes(activ))
+    top.shapes(gatpoly).insert(holder.shapes(gatpoly))
+    bars = holder.shapes(gatpoly).size()
+    layout.delete_cell(holder.cell_index())
+    print(f"fill: GatPoly   {bars} bars of {GATPOLY_WIDTH} um across the Activ squares")
+    return count, remaining
+
+
+def fill_layout(layout, top, seal_ring, metal_keepout=None, metal_space=None, metal_bars=None, activ_gatpoly=False):
+    """Fill of every layer. A metal keep-out replaces the table's space to
+    drawn metal and the small squares' space, metal_space a layer's square
+    space, and metal_bars puts bars of (width, height) on a layer ahead of
+    its small squares."""
     dbu = layout.dbu
+    metal_space = metal_space or {}
+    metal_bars = metal_bars or {}
+    small_space = SMALL_SPACE if metal_keepout is None else metal_keepout
 
     # Inside of the seal ring
     seal_index = layout.find_layer(*EDGE_SEAL)
@@ -160,6 +223,9 @@ def fill_layout(layout, top, seal_ring):
     row_bottom = min((instance.bbox().bottom for instance in top.each_inst()
                       if instance.cell_index in row_fill), default=0)
     for name, layer, edge, space, keepout in METALS:
+        if name.startswith("Metal"):
+            space = metal_space.get(name, space)
+            keepout = keepout if metal_keepout is None else metal_keepout
         blocked = outlines(layout, top, lambda cell: layer in holds[cell.cell_index()]
                            and cell.cell_index() not in row_fill)
         blocked += own_shapes(layout, top, layer, masters)
@@ -169,13 +235,18 @@ def fill_layout(layout, top, seal_ring):
         count, remaining = fill_squares(layout, top, region, layer, edge, space, name)
         bars = 0
         if layer == METALS[0][1] and row_fill:
-            bars, remaining = fill_rows(layout, top, remaining, layer, row_bottom)
+            bars, remaining = fill_rows(layout, top, remaining, layer, row_bottom, small_space)
         small = 0
         if name.startswith("Metal"):
-            small, _ = fill_squares(layout, top, remaining, layer, SMALL_EDGE, SMALL_SPACE, f"{name}_small")
+            if name in metal_bars:
+                remaining = fill_bars(layout, top, remaining, layer, small_space, name, metal_bars[name])
+            small, _ = fill_squares(layout, top, remaining, layer, SMALL_EDGE, small_space, f"{name}_small")
         print(f"fill: {name:<9} {count} squares of {edge} um, {bars} bars in rows, {small} squares of {SMALL_EDGE} um")
 
     # Activ goes only where no cell stands, clear of its wells and devices
     region = inside - every.sized(um(layout, ACTIV_KEEPOUT))
-    count, _ = fill_squares(layout, top, region, ACTIV, ACTIV_EDGE, ACTIV_SPACE, "Activ")
+    if activ_gatpoly:
+        count, _ = fill_activ_gatpoly(layout, top, region)
+    else:
+        count, _ = fill_squares(layout, top, region, ACTIV, ACTIV_EDGE, ACTIV_SPACE, "Activ")
     print(f"fill: Activ     {count} squares of {ACTIV_EDGE} um")

@@ -78,7 +78,14 @@ print(f"gds: seal ring {width:.1f} x {height:.1f} um inside the die of {die.widt
 # Fill
 # ----------------------------------------------------------------------------
 
-fill.fill_layout(layout, top, seal)
+# Settings of the release; empty keeps the fill rules' own table
+keepout = os.environ.get("FILL_METAL_KEEPOUT", "")
+words = os.environ.get("FILL_METAL_SPACE", "").split()
+metal_space = {words[index]: float(words[index + 1]) for index in range(0, len(words), 2)}
+words = os.environ.get("FILL_METAL_BARS", "").split()
+metal_bars = {words[index]: (float(words[index + 1]), float(words[index + 2])) for index in range(0, len(words), 3)}
+fill.fill_layout(layout, top, seal, metal_keepout=float(keepout) if keepout else None, metal_space=metal_space,
+                 metal_bars=metal_bars, activ_gatpoly=os.environ.get("FILL_ACTIV_GATPOLY", "0") == "1")
 
 # ----------------------------------------------------------------------------
 # Output

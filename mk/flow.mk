@@ -32,8 +32,9 @@ CTS_SETTINGS       := $(VIEW_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUT
                       SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 ROUTE_SETTINGS     := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS ANTENNA_DIODE_CELL ANTENNA_RATIO_MARGIN \
                       DETAILED_ROUTE_END_ITERATION FILL_CELLS
-ECO_SETTINGS       := $(ROUTE_SETTINGS) CROSSING_DELAY_CELL CROSSING_DELAY_SLACK $(RELEASE_ECO_SETTINGS)
-GDS_SETTINGS       := TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES KLAYOUT_TECH_FILE
+ECO_SETTINGS       := $(ROUTE_SETTINGS) CROSSING_DELAY_CELL CROSSING_DELAY_SLACK ECO_SHIFT_SDC_FILES
+GDS_SETTINGS       := TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES KLAYOUT_TECH_FILE \
+                      FILL_METAL_KEEPOUT FILL_METAL_SPACE FILL_METAL_BARS FILL_ACTIV_GATPOLY
 PICTURE_SETTINGS   := TECH_LEF SC_LEF ADDITIONAL_LEFS
 
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pads.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl \
@@ -41,11 +42,8 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pads.tcl flow/scan.tcl flow/macros.t
 PLACE_INPUTS     := flow/place.tcl flow/scan.tcl $(SDC_FILE) $(RESULTS_DIR)/floorplan.odb
 CTS_INPUTS       := flow/cts.tcl flow/clock_trunk.tcl flow/corners.tcl $(SDC_FILE) $(RESULTS_DIR)/placed.odb
 ROUTE_INPUTS     := flow/route.tcl flow/corners.tcl $(SDC_FILE) $(RESULTS_DIR)/cts.odb
-ECO_SCRIPT       ?= flow/eco.tcl
-ECO_INPUTS       := $(ECO_SCRIPT) $(filter-out $(ECO_SCRIPT),flow/eco.tcl) flow/corners.tcl $(SDC_FILE) \
-                    $(RESULTS_DIR)/routed.odb $(RELEASE_ECO_INPUTS)
-GDS_SCRIPT       ?= flow/gds.py
-GDS_INPUTS       := $(GDS_SCRIPT) $(filter-out $(GDS_SCRIPT),flow/gds.py) flow/fill.py $(RESULTS_DIR)/6_final.def
+ECO_INPUTS       := flow/eco.tcl flow/corners.tcl $(SDC_FILE) $(ECO_SHIFT_SDC_FILES) $(RESULTS_DIR)/routed.odb
+GDS_INPUTS       := flow/gds.py flow/fill.py $(RESULTS_DIR)/6_final.def
 PICTURE_INPUTS   := flow/picture.tcl $(RESULTS_DIR)/placed.def
 ROUTED_PICTURE_INPUTS := flow/picture.tcl $(RESULTS_DIR)/6_final.def
 
@@ -160,14 +158,14 @@ $(RESULTS_DIR)/routed.odb $(RESULTS_DIR)/routed.def &: $(RESULTS_DIR)/route.stam
 	$(PNR_BATCH) -threads $(ROUTE_THREADS) -log $(RESULTS_DIR)/route.log flow/route.tcl
 
 $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def &: $(RESULTS_DIR)/eco.stamp
-	$(PNR_BATCH) -threads $(ROUTE_THREADS) -log $(RESULTS_DIR)/eco.log $(ECO_SCRIPT)
+	$(PNR_BATCH) -threads $(ROUTE_THREADS) -log $(RESULTS_DIR)/eco.log flow/eco.tcl
 
 # Fill and the seal ring go into the GDS alone, in the top cell. The seal
 # ring is the kit's cell, which needs its technology and device library.
 $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/gds.stamp
 	GDS_DEF=$(RESULTS_DIR)/6_final.def GDS_OUT=$@ PDK=ihp-sg13g2 \
 	  KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
-	  klayout -n sg13g2 -zz -r $(GDS_SCRIPT) > $(RESULTS_DIR)/gds.log 2>&1 || { tail -n 20 $(RESULTS_DIR)/gds.log; exit 1; }
+	  klayout -n sg13g2 -zz -r flow/gds.py > $(RESULTS_DIR)/gds.log 2>&1 || { tail -n 20 $(RESULTS_DIR)/gds.log; exit 1; }
 	@grep -q '^gds: wrote' $(RESULTS_DIR)/gds.log || { tail -n 20 $(RESULTS_DIR)/gds.log; exit 1; }
 
 # The whole sign-off of the layout in RESULTS_DIR, beside the equivalence of
