@@ -10,16 +10,24 @@ PLACE_SETTINGS += SPARE_GROUPS SPARE_REACH SPARE_REACH_FINAL SPARE_GROUP_CELLS S
 # Spare-cell check and file
 # ----------------------------------------------------------------------------
 
-SPARES_BUILD := $(CHECKS_BUILD)/spares
-SPARE_CASES  := tests/cases/spares
+SPARES_BUILD  := $(CHECKS_BUILD)/spares
+SPARE_CASES   := tests/cases/spares
+SPARE_THREADS ?= 4
+
+# Farthest a spare cell may lie from its group's centre (um, Manhattan)
+# Placement holds the logic within 500 um of a group's centre and the final
+# layout within 600 um, so a group cell inside the 100 um between them still
+# serves that logic. Groups are laid out in lines of 20 um around their
+# centres, and legalization spread release 1.1's to 87 um at most.
+SPARE_SPREAD  := 100
 
 # $(1) run name, $(2) database, $(3) planted fault
 define spare_check
 	@mkdir -p $(SPARES_BUILD)
 	@echo "scripts/spare_cells.tcl on $(2)$(if $(3), with $(3))"
 	@SPARE_DATABASE="$(2)" SPARE_FAULT="$(3)" SPARE_FILE=$(SPARES_BUILD)/$(1).csv \
-	  SPARE_SUMMARY=$(SPARES_BUILD)/$(1)_summary.txt \
-	  $(CHECK_TIMEOUT) $(PNR_BATCH) -threads 4 -log $(SPARES_BUILD)/$(1).log scripts/spare_cells.tcl > /dev/null; \
+	  SPARE_SUMMARY=$(SPARES_BUILD)/$(1)_summary.txt SPARE_SPREAD=$(SPARE_SPREAD) \
+	  $(CHECK_TIMEOUT) $(PNR_BATCH) -threads $(SPARE_THREADS) -log $(SPARES_BUILD)/$(1).log scripts/spare_cells.tcl > /dev/null; \
 	status=$$?; grep -E '^(spare_check|planted):' $(SPARES_BUILD)/$(1).log || tail -n 5 $(SPARES_BUILD)/$(1).log; \
 	[ $$status -eq 0 ] && grep -q '^spare_check: PASS (' $(SPARES_BUILD)/$(1).log
 endef
@@ -32,7 +40,7 @@ check-spares:
 	@echo "check: PASS spares on $(CHECK_DATABASE)"
 
 # Each planted fault must fail the check under its own item
-SPARE_FAULTS := remove_group:distance reconnect_input:inputs
+SPARE_FAULTS := remove_group:distance reconnect_input:inputs move_cell:spread
 
 check-spares-bad:
 	@for entry in $(SPARE_FAULTS); do \
@@ -43,7 +51,9 @@ check-spares-bad:
 	    { echo "check: FAIL spares failed on the planted $$fault, but not under $$item"; exit 1; }; \
 	  grep '^planted:' $(SPARES_BUILD)/$$fault.log; \
 	done
-	@echo "check: PASS spares fails on the removed group (distance) and the reconnected input (inputs)"
+	@grep -q '^spare_check: FAIL spread: group 00 ' $(SPARES_BUILD)/move_cell.log || \
+	  { echo "check: FAIL spares failed on the moved cell, but not on group 00's spread"; exit 1; }
+	@echo "check: PASS spares fails on the removed group (distance), the reconnected input (inputs) and the moved cell (spread)"
 
 spare-bad-run:
 	$(call spare_check,$(SPARE_RUN),$(CHECK_DATABASE),$(SPARE_CASES)/$(SPARE_RUN).tcl)

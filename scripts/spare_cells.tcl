@@ -34,7 +34,8 @@ set group_size  [tcl::mathop::+ {*}[dict values $group_mix]]
 set input_ties  4
 set tie_fanout  8
 set spare_flop  sg13g2_dfrbp_1
-set reach_limit $::env(SPARE_REACH_FINAL)
+set reach_limit  $::env(SPARE_REACH_FINAL)
+set spread_limit $::env(SPARE_SPREAD)
 
 # ============================================================================
 # Layout
@@ -326,6 +327,41 @@ if {$flop_count && ![llength [lsearch -all -exact $failures scan]]} {
 }
 
 # ============================================================================
+# Spread of each group about its centre
+# ============================================================================
+
+# A group that placement moved whole must still lie together after
+# legalization, or its centre stands for cells that are not there
+set worst_spread 0
+set worst_spread_group ""
+foreach group [lsort [dict keys $groups]] {
+  lassign [dict get $centres $group] cx cy
+  set spread 0
+  set far_cell ""
+  foreach inst [dict get $groups $group] {
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $cx) + abs(([$box yMin] + [$box yMax]) / 2.0 - $cy)}]
+    if {$distance >= $spread} {
+      set spread $distance
+      set far_cell [$inst getName]
+    }
+  }
+  set spread_um [microns $spread]
+  puts [format "spare_check: spread group %s %-9s %7.1f um at %s" $group [dict get $regions $group] $spread_um $far_cell]
+  if {$spread_um > $spread_limit} {
+    fail spread [format "group %s %s lies %.1f um from its group's centre, above %s um" $group $far_cell $spread_um $spread_limit]
+  }
+  if {$worst_spread_group eq "" || $spread > $worst_spread} {
+    set worst_spread $spread
+    set worst_spread_group $group
+  }
+}
+puts [format "spare_check: figure worst_spread_um %.1f in group %s (limit %s)" [microns $worst_spread] $worst_spread_group $spread_limit]
+if {[dict size $groups] && ![llength [lsearch -all -exact $failures spread]]} {
+  pass spread [format "every cell within %.1f um of its own group's centre" [microns $worst_spread]]
+}
+
+# ============================================================================
 # Distance from logic to the nearest group
 # ============================================================================
 
@@ -419,4 +455,4 @@ if {[llength $failures]} {
   puts "spare_check: FAIL ([llength $failures] faults: [lsort -unique $failures])"
   exit 1
 }
-puts "spare_check: PASS (groups, inputs, outputs, keep, clock, scan, distance)"
+puts "spare_check: PASS (groups, inputs, outputs, keep, clock, scan, spread, distance)"
