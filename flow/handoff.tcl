@@ -51,8 +51,8 @@ if {$corner eq "typ"} {
 
 # The timing model on the extracted wires
 extract_parasitics -for_timing -ext_model_file $rules
-write_timing_model -library_name tcon_top_$corner $out/tcon_top_$corner.lib
-puts "handoff: wrote $out/tcon_top_$corner.lib"
+set lib_file $out/tcon_top_$corner.lib
+write_timing_model -library_name tcon_top_$corner $lib_file
 
 # Edge rates at the output pads under the constraints' board loads, which
 # lie above the pads' Liberty limit but inside their tables
@@ -68,3 +68,93 @@ foreach port [lsort -dictionary [lmap port [all_outputs] {get_full_name $port}]]
 }
 close $file
 puts "handoff: wrote $edges"
+
+# ============================================================================
+# Panel clock output
+# ============================================================================
+
+# The timing model gives pnl_clk no arc, because the divided clock reaches
+# its port on the clock network and not as data. Its arrivals are read
+# here on pnl_de's axes, without derates as the model's own arcs are, and
+# written into the pin's group beside the divider as a generated clock.
+set file [open $lib_file]
+set lib [read $file]
+close $file
+
+if {![regexp {pin\("pnl_de"\) \{.*?cell_rise\((\w+)\).*?rise_transition\((\w+)\).*?cell_fall\((\w+)\)} $lib \
+      -> rise_template slew_template fall_template]} {
+  error "handoff: no arcs of pnl_de in $lib_file"
+}
+proc template_axis {lib template index} {
+  set start [string first "lu_table_template($template) " $lib]
+  set group [string range $lib $start [string first "\n  \}" $lib $start]]
+  if {$start < 0 || ![regexp "index_$index\\(\"(\[^\"\]*)\"" $group -> values]} {
+    error "handoff: no index_$index in $template"
+  }
+  return [split $values ,]
+}
+
+set port      [get_ports pnl_clk]
+set_load 0 $port
+set own_load  [get_property [get_nets -of_objects $port] capacitance]
+set fall_edge [expr {[get_property [get_clocks pnl_clk_pin] period] / 2.0}]
+foreach derate {-early -late} {
+  set_timing_derate $derate 1.0 -cell_delay
+  set_timing_derate $derate 1.0 -net_delay
+}
+
+# Arrival at the port for each core_clk transition and total load, less
+# the fall edge's own time
+proc arrival_table {template edge bound} {
+  set rows {}
+  foreach transition [template_axis $::lib $template 1] {
+    set_input_transition $transition [get_ports core_clk]
+    set row {}
+    foreach load [template_axis $::lib $template 2] {
+      set_load [expr {max(0.0, $load - $::own_load)}] $::port
+      set time [get_property $::port arrival_${bound}_$edge]
+      lappend row [format %.5f [expr {$edge eq "fall" ? $time - $::fall_edge : $time}]]
+    }
+    lappend rows "\"[join $row ,]\""
+  }
+  return " values([join $rows ",\\\n "]);"
+}
+proc slew_table {template edge} {
+  set_input_transition 0 [get_ports core_clk]
+  set row {}
+  foreach load [template_axis $::lib $template 1] {
+    set_load [expr {max(0.0, $load - $::own_load)}] $::port
+    lappend row [format %.5f [get_property $::port slew_max_$edge]]
+  }
+  return " values(\"[join $row ,]\");"
+}
+
+# Early times in the group with an sdf_cond, as the model writes them
+set groups ""
+foreach bound {min max} {
+  append groups "      timing() \{\n        related_pin : \"core_clk\";\n        timing_type : rising_edge;\n"
+  if {$bound eq "min"} {
+    append groups "        sdf_cond : \"1'b1\";\n"
+  }
+  append groups "        cell_rise($rise_template) \{\n[arrival_table $rise_template rise $bound]\n        \}\n"
+  append groups "        rise_transition($slew_template) \{\n[slew_table $slew_template rise]\n        \}\n"
+  append groups "        cell_fall($fall_template) \{\n[arrival_table $fall_template fall $bound]\n        \}\n"
+  append groups "        fall_transition($slew_template) \{\n[slew_table $slew_template fall]\n        \}\n"
+  append groups "      \}\n"
+}
+
+# Into the pin's group, before its closing brace, and the divider ahead of
+# the cell's first pin
+set start [string first "    pin(\"pnl_clk\") \{" $lib]
+set end   [string first "\n    \}\n" $lib $start]
+if {$start < 0 || $end < 0} {
+  error "handoff: no pin group of pnl_clk in $lib_file"
+}
+set lib [string replace $lib $end $end "\n$groups"]
+set first_pin [string first "    pin(" $lib]
+set divider "    generated_clock(pnl_clk) \{\n      clock_pin : \"pnl_clk\";\n      master_pin : \"core_clk\";\n      divided_by : 12;\n    \}\n"
+set lib [string range $lib 0 [expr {$first_pin - 1}]]$divider[string range $lib $first_pin end]
+set file [open $lib_file w]
+puts -nonewline $file $lib
+close $file
+puts "handoff: wrote $lib_file"
