@@ -17,13 +17,15 @@ drop 0.36%). The self-refresh run uses the new configuration ``signoff/tcon_top_
    signoff run signoff/tcon_top_2_0_refresh.toml --only power,ir -j 4 --out build/power_2_0_refresh
    python3 scripts/power_groups.py build/signoff_2_0/power/instances.tsv --report build/signoff_2_0/report.json
    python3 scripts/power_groups.py build/power_2_0_link/power/instances.tsv --report build/power_2_0_link/report.json
-   python3 scripts/power_groups.py build/power_2_0_refresh/power/instances.tsv
+   python3 scripts/power_groups.py build/power_2_0_refresh/power/instances.tsv --report build/power_2_0_refresh/report.json
 
    PASS  power        5 of 5 items passed, 365 s      (link)
    PASS  power        5 of 5 items passed, 228 s      (self-refresh)
+   PASS  ir           2 of 2 items passed, 335 s      (self-refresh)
+   figures: power_mw=46.939
 
-For BIST and the link workload the groups sum to sign-off's ``power_mw`` within 0.001 mW, and each group equals sign-off's own
-macro, sequential, clock, combinational and pad figure.
+In all three runs the groups sum to sign-off's ``power_mw`` within 0.001 mW, and for BIST each group equals sign-off's own macro,
+sequential, clock, combinational and pad figure. The self-refresh drop is 0.36%, as the link workload's.
 
 2 Windows
 =========
