@@ -38,4 +38,5 @@ PNR_BATCH  := $(PNR) -exit -no_splash
 # ----------------------------------------------------------------------------
 
 EQUIV_SCRIPT     := tools/eqcheck.sh
+EQUIV_UNIT_SCRIPT := tools/eqcheck_unit.sh
 EQUIV_WALL_S     ?= 1200
