@@ -1,0 +1,216 @@
+===============================================
+R48 Release 3.0: Clock-Gated RTL and Its Checks
+===============================================
+
+1 Design
+========
+
+Release 3.0 is release 2.0's RTL with ``eco/revision_3_0.patch`` (REVISION 0x0030) and ``eco/clock_gating_3_0.patch`` applied
+to a copy in ``build/release_3_0/src`` by ``make release-3-0-source``. Every gate is a ``tcon_clock_gate`` with the chip's
+``scan_en`` as its test enable, so every gated group shifts in scan shift. No SRAM clock pin and no BIST stage register is gated.
+The gated RTL was first committed as 73f1e23.
+
+The gates are listed in the table below. Kind a is a group whose release 2.0 RTL already holds it under a condition, kind b an
+idle gate over a pipeline whose registers load every cycle. The bits are the flip-flops on the gated clock in release 3.0's
+synthesized netlist.
+
+.. list-table:: Clock gates of release 3.0
+   :header-rows: 1
+   :widths: 22 8 14 6 30 5 15
+
+   * - Gate
+     - Clock
+     - Group
+     - Bits
+     - Enable
+     - Kind
+     - Proof or assertion
+   * - ``u_link_fifo.g_entry[0..31].u_clock_gate``
+     - link_clk
+     - one FIFO entry each (33 bits)
+     - 1,056
+     - ``wr_en`` and the write pointer equal to the entry
+     - a
+     - unit equivalence, section 3
+   * - ``u_frame_encoder.u_clock_gate``
+     - core_clk
+     - whole unit with the eight lanes
+     - 1,197
+     - ``pix_valid``, any pass stage or ``enc_valid``, then 6 drain cycles
+     - b
+     - assertion in ``frame_encoder``
+   * - ``u_prev_decoder.u_clock_gate``
+     - core_clk
+     - whole decoder
+     - 311
+     - ``rd_valid``, ``middle_valid`` or ``dec_valid``, then 1 drain cycle
+     - b
+     - assertion in ``frame_decoder``
+   * - ``u_scan_decoder.u_clock_gate``
+     - core_clk
+     - whole decoder
+     - 305
+     - as the previous-frame decoder
+     - b
+     - assertion in ``frame_decoder``
+   * - ``u_pixel_unpack.u_clock_gate``
+     - core_clk
+     - whole unit
+     - 568
+     - ``head_valid``, ``entry_valid``, ``pix_valid``, ``pix_load``, ``dec_valid`` or the unpack phase away from 0
+     - b
+     - assertion in ``pixel_unpack``
+   * - ``u_overdrive.u_clock_gate``
+     - core_clk
+     - pixel pipeline, input to output register
+     - 275
+     - ``px_load``, ``in_valid``, a bypass change, ``table_pending`` or ``bist_active``, then 3 drain cycles
+     - b
+     - assertion in ``overdrive``
+
+Synthesis of release 3.0 (``make release-3-0-synth``, 4 threads) gives 32,565 cells against 32,375 for release 2.0, with 38 clock
+gate cells: the 37 above and the existing ``u_link_rclk_gate``. The warnings of synthesis differ from release 2.0's
+only in the count of kept gate cells, the line numbers of the patched files and the examples that its shortened lists name.
+
+Every enable is built from registers of the gate's own domain. The decoders open on ``rd_valid``, because both read the frame
+store's one word register, so each opens for the other's reads too. The pixel unpack unit opens on the FIFO's ``head_valid``
+register in place of the load, FRAME_START and path-clear cones of the frame control, because each of those needs an entry at
+the head, and a clear with the unpack phase at 0 and no entry changes nothing. The overdrive pipeline takes a new port
+``px_load`` (the pixel unpack unit's new register ``pix_load``), because the pixel registers also load without ``pix_valid``
+when the path is cleared. The drain counters reset to their full count, so that the gated registers that have no reset settle
+after each reset of the core.
+
+2 Testbench and Unit Benches
+============================
+
+``make release-3-0-bench`` runs the locked testbench on the copy's design.json and also fails a run with an ``ERROR:`` line of an
+RTL assertion, which the testbench's own verdict does not see. The results are given in the table below.
+
+.. table:: Locked testbench on release 3.0's RTL
+
+   ============  ======  ========  ===========  ===============  ================
+   Run           Result  Time (s)  Core cycles  Frames checked   Assertion errors
+   ============  ======  ========  ===========  ===============  ================
+   workload      PASS        41.9    2,594,019  2 link, 0 store                 0
+   bist          PASS         5.4      333,842  5 link, 2 store                 0
+   reset_link    PASS         3.6      176,195  3 link, 1 store                 0
+   reset_core    PASS         2.6      128,511  3 link, 0 store                 0
+   reset_pin     PASS         4.6      248,898  3 link, 0 store                 0
+   self_refresh  PASS         5.7      285,982  3 link, 3 store                 0
+   spi           PASS         5.7      244,059  4 link, 0 store                 0
+   errors        PASS         7.5      339,345  6 link, 1 store                 0
+   abort         PASS         4.8      223,698  4 link, 1 store                 0
+   ============  ======  ========  ===========  ===============  ================
+
+The first draft of the overdrive gate stopped one cycle early, so ``out_valid`` stayed high behind the closed gate. The testbench
+still passed, but the gate assertion fired 1.9 million times in test=workload, and the panel's assertion that link and store writes
+never meet fired 800 times. Adding ``in_valid`` to the enable fixed it.
+
+``make release-3-0-unit-benches`` runs the register file and panel benches on release 3.0's RTL, patched by
+``eco/unit_benches_3_0.patch``. Neither bench instantiates a changed unit, so no port is added. The whole diff against release
+2.0's benches follows.
+
+.. code-block:: text
+
+   panel_tb.sv
+   -      if (pnl_de != (de_expected ^ polarity[2]) || pnl_hs != (hs_expected ^ polarity[0]) ||
+   -          pnl_vs != (vs_expected ^ polarity[1])) begin
+   +      if (pnl_de !== (de_expected ^ polarity[2]) || pnl_hs !== (hs_expected ^ polarity[0]) ||
+   +          pnl_vs !== (vs_expected ^ polarity[1])) begin
+   spi_regs_tb.sv
+   -  localparam logic [15:0] REVISION_VALUE = 16'h0020;
+   +  localparam logic [15:0] REVISION_VALUE = 16'h0030;
+
+Both pass (300 transfers checked, panel 192,624 sync samples and 123,600 writes checked).
+
+3 Proofs and Assertions
+=======================
+
+The link FIFO is proved against release 2.0's ``link_fifo`` by ``make release-3-0-equiv-fifo``. The unit is synthesized alone
+from release 3.0's RTL, and release 2.0's RTL is the golden, with the clock gates taken as enables and ``scan_en`` held low.
+Register by register, the equivalence check gives no answer, because it counts the 32 gate latches as registers without a
+partner. With free registers from a reset of both domains, it proves the unit equal:
+
+.. code-block:: text
+
+   paired: Verdict: INCONCLUSIVE (exit 2): unmatched-registers _312_[0]:data differs, with registers that no name pairs
+   reset:  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, with registers free
+           (not paired one to one), assuming inputs held at constants: scan_en=0; ... clock_gates: as_enables ...;
+           crossings: best_effort (with several clocks, free registers are no check of the crossings)
+
+Each unit gate of kind b carries an assertion, checked at every core clock edge of every bench run. While the gate is closed, the
+assertion requires every register behind it to have a next value equal to its value (X included). The pixel unpack unit's
+assertion requires that none of the conditions that load its registers is present. ``release-3-0-equiv-encoder`` runs the same
+unit proof on the frame encoder beside its assertion. Register by register it gives no answer (INCONCLUSIVE, exit 2: a register's
+pin rests on a register that has no partner), and the job with free registers had not ended when this record was written, so
+the encoder rests on its assertion alone.
+
+4 Open Shares
+=============
+
+``make release-3-0-gate-share`` compiles ``tests/checks/gate_share_monitor.sv`` beside the testbench as a second top. For each
+gate, it counts the clock edges with the gate open in a window, and ``scripts/gate_open_share.tcl`` holds each share to
+``doc/gate_open_share.txt``. The link window is 15,605,216 to 15,729,461 ns of test=workload. The self-refresh window is
+2,056,691 to 2,180,940 ns of test=self_refresh, two lines of the store frame after the link stopped. The measured shares, given
+in the table below, are the table's first figures, with 1.0 point of tolerance.
+
+.. table:: Open share of each gate
+
+   ====================================  ==============  ====================
+   Gate                                  Link window     Self-refresh window
+   ====================================  ==============  ====================
+   ``u_frame_encoder.u_clock_gate``      11.36%          0.00%
+   ``u_prev_decoder.u_clock_gate``       3.80%           1.57%
+   ``u_scan_decoder.u_clock_gate``       1.90%           3.14%
+   ``u_pixel_unpack.u_clock_gate``       11.08%          0.00%
+   ``u_overdrive.u_clock_gate``          11.12%          0.00%
+   ``u_link_fifo.g_entry[*]``            0.17%           0.00%
+   ====================================  ==============  ====================
+
+Each FIFO entry opened 18 or 19 times in 10,871 link cycles of the link window.
+
+5 Planted Faults
+================
+
+Every check of this run was seen to fail on a planted fault, as listed in the table below.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Target
+     - Fault
+     - Outcome
+   * - release-3-0-bench-lines-bad
+     - comment line 36 of the testbench changed
+     - fails on line 36
+   * - release-3-0-unit-panel-x-bad
+     - HS at X while active
+     - BENCH FAIL (8,740 errors), first ``sync at h 410 v 240: de 0 hs x``; release 2.0's bench passes the same RTL
+   * - release-3-0-equiv-fifo-bad
+     - entry 5's gate never opens
+     - NOT-EQUIVALENT (exit 1) in both jobs
+   * - release-3-0-gate-faults
+     - encoder drain of 5 cycles (test=errors)
+     - 323,568 assertion errors
+   * - release-3-0-gate-faults
+     - decoder without its drain cycle (test=self_refresh)
+     - 285,469 assertion errors
+   * - release-3-0-gate-faults
+     - overdrive drain of 2 cycles (test=errors)
+     - 294,339 assertion errors
+   * - release-3-0-gate-faults
+     - pixel unpack without ``pix_valid`` and ``pix_load`` (test=errors)
+     - 274,250 assertion errors
+   * - release-3-0-gate-share-bad
+     - encoder enable tied to 1 (test=self_refresh)
+     - fails on the encoder's gate alone, 100.00% against 0.0%
+
+6 Open Items
+============
+
+The groups of kind a outside the link FIFO (dimming, register file, frame store, link receiver, frame control, panel, and the
+encoder's and pixel unpack unit's own enabled registers apart from their unit gates) have no gates of their own in this
+revision. No power was measured on release 3.0, so the three power targets are unchecked. The self-refresh window is a stand-in
+until the measured window is given. The scan shift simulation and the return to function were not run on release 3.0. The unit
+proof of the register-by-register kind remains undecided for the link FIFO.
