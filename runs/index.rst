@@ -66,6 +66,7 @@ without macros, pads and fill. Runs marked with a commit and a tilde were made f
    R44     16aa653     power, 3 workloads  -          -          -          -           -          -
    R46     9ea3bc6~    extraction trace    +0.337     0          +0.109     -           -          -
    R47     4e5e738     own checks, views   -          -          -          -           -          -
+   R48     6e1a829     synthesis, 3.0 RTL  -          -          -          -           -          -
    ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
 
 R01 is the synthesis estimate with ideal clocks and wires by fan-out. R03a traced the core tree through the test clock muxes,
@@ -95,10 +96,11 @@ R37 ``make ci`` from a clean checkout with an empty home folder. R38 traced the 
 clock taps, on a trial layout whose slack is sign-off's; R39 is ``make derivative-signoff`` of that change from a clean checkout
 (release 2.0), R40 the kit's complete rule deck and the strict antenna rules on R39's GDS, R41 the release bars, the
 hand-off and the pictures on R39's layout, R42 ``make ci`` from a clean checkout with an emptied environment and home
-folder, and R43 ``make signoff`` of releases 1.1 and 1.2 from a clean checkout of the same commit. R44 measured release 2.0's power
-by group and by unit at BIST, the link workload and self-refresh on R39's layout. R46 compared the layout tool's extraction of
-R39's layout with sign-off's parasitics, and its slack is sign-off's on that layout. R47 ran the spare check's group spread on the
-layouts of R39 and R43 and wrote the hand-off's Liberty with the panel clock's arcs on R39's layout. The DRC column of R31 and R32
+folder, and R43 ``make signoff`` of releases 1.1 and 1.2 from a clean checkout of the same commit. R44 measured release 2.0's
+power by group and by unit at BIST, the link workload and self-refresh on R39's layout. R46 compared the layout tool's extraction
+of R39's layout with sign-off's parasitics, and its slack is sign-off's on that layout. R47 ran the spare check's group spread on
+the layouts of R39 and R43 and wrote the hand-off's Liberty with the panel clock's arcs on R39's layout. R48 is release 3.0's
+clock-gated RTL with its testbench runs, proofs, assertions and open shares. The DRC column of R31 and R32
 counts sign-off's markers; the overflow is global route's tracks.
 
 .. table:: Records
@@ -153,6 +155,7 @@ counts sign-off's markers; the overflow is global route's tracks.
    R44     ``r44_power_2_0.rst``
    R46     ``r46_extraction_correlation.rst``
    R47     ``r47_handoff_views.rst``
+   R48     ``r48_release_3_0_rtl.rst``
    drop    ``drop_per_rail.rst``
    bench   ``mutants.rst``
    ======  ============================================
