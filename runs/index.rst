@@ -63,6 +63,7 @@ without macros, pads and fill. Runs marked with a commit and a tilde were made f
    R41     668117c     release, hand-off   +0.337     0          +0.109     113         0          740,070
    R42     17b222d     CI                  -          -          -          -           -          -
    R43     17b222d     sign-off, PASS      +0.39      0          +0.105     0           0          747,627
+   R45     c608b96     ECO, GDS            -          -          -          -           -          -
    ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
 
 R01 is the synthesis estimate with ideal clocks and wires by fan-out. R03a traced the core tree through the test clock muxes,
@@ -92,8 +93,9 @@ R37 ``make ci`` from a clean checkout with an empty home folder. R38 traced the 
 clock taps, on a trial layout whose slack is sign-off's; R39 is ``make derivative-signoff`` of that change from a clean checkout
 (release 2.0), R40 the kit's complete rule deck and the strict antenna rules on R39's GDS, R41 the release bars, the
 hand-off and the pictures on R39's layout, R42 ``make ci`` from a clean checkout with an emptied environment and home
-folder, and R43 ``make signoff`` of releases 1.1 and 1.2 from a clean checkout of the same commit. The DRC column of R31 and R32
-counts sign-off's markers; the overflow is global route's tracks.
+folder, and R43 ``make signoff`` of releases 1.1 and 1.2 from a clean checkout of the same commit. R45 rebuilt the layouts of
+releases 1.1, 1.2 and 2.0 with one set of stage scripts, every DEF file byte-identical to R43's and R39's, so their figures are
+those runs'. The DRC column of R31 and R32 counts sign-off's markers; the overflow is global route's tracks.
 
 .. table:: Records
 
@@ -144,6 +146,7 @@ counts sign-off's markers; the overflow is global route's tracks.
    R41     ``r41_release_2_0.rst``
    R42     ``r41_release_2_0.rst``, section 3
    R43     ``r43_releases_1_1_1_2_rebuilt.rst``
+   R45     ``r45_plain_stage_scripts.rst``
    drop    ``drop_per_rail.rst``
    bench   ``mutants.rst``
    ======  ============================================
