@@ -64,6 +64,7 @@ without macros, pads and fill. Runs marked with a commit and a tilde were made f
    R42     17b222d     CI                  -          -          -          -           -          -
    R43     17b222d     sign-off, PASS      +0.39      0          +0.105     0           0          747,627
    R44     16aa653     power, 3 workloads  -          -          -          -           -          -
+   R45     c608b96     ECO, GDS            -          -          -          -           -          -
    R46     9ea3bc6~    extraction trace    +0.337     0          +0.109     -           -          -
    R47     4e5e738     own checks, views   -          -          -          -           -          -
    ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
@@ -95,11 +96,12 @@ R37 ``make ci`` from a clean checkout with an empty home folder. R38 traced the 
 clock taps, on a trial layout whose slack is sign-off's; R39 is ``make derivative-signoff`` of that change from a clean checkout
 (release 2.0), R40 the kit's complete rule deck and the strict antenna rules on R39's GDS, R41 the release bars, the
 hand-off and the pictures on R39's layout, R42 ``make ci`` from a clean checkout with an emptied environment and home
-folder, and R43 ``make signoff`` of releases 1.1 and 1.2 from a clean checkout of the same commit. R44 measured release 2.0's power
-by group and by unit at BIST, the link workload and self-refresh on R39's layout. R46 compared the layout tool's extraction of
-R39's layout with sign-off's parasitics, and its slack is sign-off's on that layout. R47 ran the spare check's group spread on the
-layouts of R39 and R43 and wrote the hand-off's Liberty with the panel clock's arcs on R39's layout. The DRC column of R31 and R32
-counts sign-off's markers; the overflow is global route's tracks.
+folder, and R43 ``make signoff`` of releases 1.1 and 1.2 from a clean checkout of the same commit. R45 rebuilt the layouts of
+releases 1.1, 1.2 and 2.0 with one set of stage scripts, every DEF file byte-identical to R43's and R39's, so their figures are
+those runs'. R44 measured release 2.0's power by group and by unit at BIST, the link workload and self-refresh on R39's layout.
+R46 compared the layout tool's extraction of R39's layout with sign-off's parasitics, and its slack is sign-off's on that layout.
+R47 ran the spare check's group spread on the layouts of R39 and R43 and wrote the hand-off's Liberty with the panel clock's arcs
+on R39's layout. The DRC column of R31 and R32 counts sign-off's markers; the overflow is global route's tracks.
 
 .. table:: Records
 
@@ -151,6 +153,7 @@ counts sign-off's markers; the overflow is global route's tracks.
    R42     ``r41_release_2_0.rst``, section 3
    R43     ``r43_releases_1_1_1_2_rebuilt.rst``
    R44     ``r44_power_2_0.rst``
+   R45     ``r45_plain_stage_scripts.rst``
    R46     ``r46_extraction_correlation.rst``
    R47     ``r47_handoff_views.rst``
    drop    ``drop_per_rail.rst``
