@@ -223,6 +223,29 @@ proc trunk_sinks {root_net} {
   return $sinks
 }
 
+# Clock gates on the net with at least CLOCK_GATE_TAP_SINKS sinks behind
+# them, each with its sinks; smaller gates stay sinks of a tap
+proc tap_gates {sinks} {
+  set gates {}
+  if {$::env(CLOCK_GATE_TAP_SINKS) <= 0} {
+    return $gates
+  }
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL) || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set loads {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] >= $::env(CLOCK_GATE_TAP_SINKS)} {
+      dict set gates [$inst getName] $loads
+    }
+  }
+  return $gates
+}
+
 proc iterm_point {iterm} {
   set box [[$iterm getInst] getBBox]
   if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -408,8 +431,8 @@ proc trunk_wire {name x0 y0 x1 y1 net} {
 # and a script that builds it once its driving net is known.
 proc trunk_plan {taps name} {
   if {[llength $taps] == 1} {
-    lassign [lindex $taps 0] point sinks
-    return [list $point 0 [list tap $name $point $sinks]]
+    lassign [lindex $taps 0] point sinks gate
+    return [list $point 0 [list tap $name $point $sinks $gate]]
   }
   set xs [lmap tap $taps {lindex $tap 0 0}]
   set ys [lmap tap $taps {lindex $tap 0 1}]
@@ -444,11 +467,18 @@ proc trunk_build {plan net} {
   lassign $driver_point dx dy
   set net [trunk_wire $name $dx $dy $x $y $net]
   if {$kind eq "tap"} {
-    set sinks [lindex $plan 3]
-    set out [trunk_buffer $::env(CLOCK_TAP_CELL) $name $x $y $net]
+    lassign [lrange $plan 3 4] sinks gate
+    if {$gate eq ""} {
+      set out [trunk_buffer $::env(CLOCK_TAP_CELL) $name $x $y $net]
+    } else {
+      set out [gate_tap $gate $name $x $y $net]
+    }
     foreach sink $sinks {
       $sink disconnect
       if {[[[$sink getInst] getMaster] isBlock]} {
+        if {$gate ne ""} {
+          error "clock_trunk: macro clock pin [[$sink getInst] getName] behind the gate $gate"
+        }
         dict lappend ::tap_macro_pins $name $sink
       } else {
         $sink connect $out
@@ -468,19 +498,59 @@ proc trunk_build {plan net} {
 proc build_trunk {prefix source root_point} {
   set root_net [$source getNet]
   set sinks [trunk_sinks $root_net]
+  set gates [tap_gates $sinks]
+  if {[dict size $gates]} {
+    set gate_pins [lmap gate [dict keys $gates] {[[ord::get_db_block] findInst $gate] findITerm CLK}]
+    set sinks [lmap sink $sinks {expr {$sink in $gate_pins ? [continue] : $sink}}]
+  }
   set count [expr {max(2, round([llength $sinks] / double($::env(CLOCK_TAP_SINKS))))}]
   set taps [cluster_sinks $sinks $count]
   if {$::env(CLOCK_TAP_RADIUS) > 0} {
     set taps [bound_taps $taps]
+  }
+  set taps [lmap tap $taps {concat $tap [list {}]}]
+
+  # A gate with many sinks is copied into taps of its own, one for each
+  # cluster of its registers, so that the trunk is balanced to the gates'
+  # inputs and a closed gate stops the tree below it too
+  dict for {gate loads} $gates {
+    set count [expr {max(1, round([llength $loads] / double($::env(CLOCK_TAP_SINKS))))}]
+    set gate_taps [cluster_sinks $loads $count]
+    if {$::env(CLOCK_TAP_RADIUS) > 0} {
+      set gate_taps [bound_taps $gate_taps]
+    }
+    lappend taps {*}[lmap tap $gate_taps {concat $tap [list $gate]}]
+    puts [format "clock_trunk: gate %s with %d sinks in %d taps" $gate [llength $loads] [llength $gate_taps]]
   }
   lassign $root_point root_x root_y
   set root [trunk_buffer $::env(CLOCK_TRUNK_CELL) ${prefix}root $root_x $root_y $root_net]
   dict set ::trunk_points [$root getName] [list $root_point]
   lassign [trunk_plan $taps ${prefix}] top_point top_length plan
   set tap_nets [trunk_build $plan $root]
+  foreach gate [dict keys $gates] {
+    set inst [[ord::get_db_block] findInst $gate]
+    set net [[$inst findITerm GCLK] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
   puts [format "clock_trunk: %s %d sinks in %d taps, longest planned way %.0f um below the top node" \
     [$root_net getName] [llength $sinks] [llength $taps] [expr {$top_length / [dbu]}]]
   return $tap_nets
+}
+
+# A copy of a clock gate as a tap: placed at (x, y), clocked from net, with
+# the gate's enable and test enable, and driving a new net that it returns
+proc gate_tap {gate name x y net} {
+  set original [[ord::get_db_block] findInst $gate]
+  set inst [new_clock_cell [[$original getMaster] getName] $name $x $y]
+  [$inst findITerm CLK] connect $net
+  foreach pin {GATE SCE} {
+    [$inst findITerm $pin] connect [[$original findITerm $pin] getNet]
+  }
+  set out [new_clock_net ${name}_net]
+  [$inst findITerm GCLK] connect $out
+  dict set ::gate_taps $name $gate
+  return $out
 }
 
 # Trunk nets on the upper layers at wider spacing, and every trunk cell
@@ -508,6 +578,7 @@ proc build_clock_trunks {} {
   set ::trunk_nets {}
   set ::trunk_points {}
   set ::tap_macro_pins {}
+  set ::gate_taps {}
 
   # The test inputs of the clock muxes hang on the pad's net until each is
   # tapped from the finished tree; left there, their wires across the core
@@ -568,13 +639,13 @@ proc tap_sinks {tap_inst} {
   set block [ord::get_db_block]
   set registers {}
   set macros {}
-  set frontier [get_pins -of_objects [get_nets -of_objects [get_pins $tap_inst/X]] -filter direction==input]
+  set frontier [get_pins -of_objects [get_nets -of_objects [tap_pin $tap_inst output]] -filter direction==input]
   while {[llength $frontier]} {
     set next {}
     foreach pin $frontier {
       set cell [get_cells -of_objects $pin]
       set lib_cell [get_lib_cells -of_objects $cell]
-      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter] || [leaf_gate $cell]} {
         set out [get_pins -of_objects $cell -filter direction==output]
         lappend next {*}[get_pins -of_objects [get_nets -of_objects $out] -filter direction==input]
       } elseif {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
@@ -586,6 +657,21 @@ proc tap_sinks {tap_inst} {
     set frontier $next
   }
   return [list $registers $macros]
+}
+
+# Input or output pin of a tap, a trunk buffer or a gate
+proc tap_pin {inst direction} {
+  set gate [expr {[get_property [get_lib_cells -of_objects [get_cells $inst]] name] eq $::env(CLOCK_GATE_CELL)}]
+  set pins [expr {$gate ? {CLK GCLK} : {A X}}]
+  return [get_pins $inst/[lindex $pins [expr {$direction eq "input" ? 0 : 1}]]]
+}
+
+# A clock gate inside a tap's tree, whose registers count for the tap. The
+# returned clock's gate drives a pad and stays a sink.
+proc leaf_gate {cell} {
+  return [expr {$::env(CLOCK_GATE_TAP_SINKS) > 0
+                && [get_property [get_lib_cells -of_objects $cell] name] eq $::env(CLOCK_GATE_CELL)
+                && ![string match *u_link_rclk_gate* [get_full_name $cell]]}]
 }
 
 # Buffers ahead of the given load pins, beside the first of them
@@ -655,7 +741,7 @@ proc balance_trunk {prefix tap_nets} {
       set spread_early [expr {min($spread_early, $early)}]
       set spread_late  [expr {max($spread_late, $late)}]
       puts [format "clock_trunk: round %d tap %-16s input %.3f ns, registers %.3f to %.3f ns, %d macro nets" $round \
-        $tap_name [get_property [get_pins $tap_name/A] arrival_max_rise] \
+        $tap_name [get_property [tap_pin $tap_name input] arrival_max_rise] \
         [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] [dict size $macros]]
     }
     if {$round == 0} {
@@ -691,7 +777,7 @@ proc balance_trunk {prefix tap_nets} {
       }
       set count [expr {int(floor(($lead - $ahead) / $step))}]
       if {$lead - $ahead > $::env(CLOCK_TAP_BALANCE) && $count > 0} {
-        delay_pins [get_pins $node/A] $count
+        delay_pins [tap_pin $node input] $count
         dict set given $node $count
       }
     }

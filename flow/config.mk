@@ -177,6 +177,11 @@ export CLOCK_TAP_RADIUS       = 0
 # this much (ns)
 export LINK_TREE_LEAD         = 0
 
+# A clock gate with at least this many registers behind it is copied into
+# taps of its own on the trunk; 0 leaves every gate a sink of its tap
+export CLOCK_GATE_CELL        = sg13g2_slgcp_1
+export CLOCK_GATE_TAP_SINKS   = 0
+
 # Drives the wire from a test clock tap in the core tree to its clock mux
 export CTS_TAP_BUFFER         = sg13g2_buf_8
 
@@ -211,6 +216,10 @@ export GRT_LAYER_ADJUSTMENTS        = Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0
 export ANTENNA_DIODE_CELL           = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN         = 30
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# Extraction of the routed wires in the ECO stage: the flow's own when
+# empty, else the settings file named
+export EXTRACTION_SETTINGS          =
 
 # Plain fill cells only, because the decap cells break Metal1 spacing
 export FILL_CELLS                   = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

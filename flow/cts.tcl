@@ -67,6 +67,16 @@ detailed_placement
 set tree_roots [list u_core.u_clock_reset.u_spi_clk_mux.u_cell/X \
   u_core.u_clock_reset.u_pnl_clk_mux.u_cell/X]
 set tree_nets [concat $core_taps $link_taps [lmap pin $tree_roots {get_full_name [get_nets -of_objects [get_pins $pin]]}]]
+
+# Clock gates inside the taps' trees get a tree of their own below them
+set leaf_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL) || [dict exists $::gate_taps [$inst getName]]} continue
+  if {[leaf_gate [get_cells [$inst getName]]]} {
+    lappend leaf_gates [$inst getName]
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
 puts "cts: tree roots $tree_nets"
 
 estimate_parasitics -placement
@@ -122,6 +132,7 @@ proc nearest_tap {mux_x mux_y target offset} {
   set best_cost 1e9
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match clkbuf_* [$inst getName]] && ![string match clkcore_* [$inst getName]]} continue
+    if {[dict exists $::gated_cells [$inst getName]]} continue
     set output NULL
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -188,6 +199,25 @@ proc tap_test_clock {mux clock} {
   set_dont_touch [get_cells [$buffer getName]]
   puts [format "cts: %s test input on %s through %s, aiming at %.3f ns, arriving at %.3f ns" \
     $mux [$net2 getName] [$buffer getName] $target [get_property [get_pins $mux/A1] arrival_max_rise]]
+}
+
+# A test clock is never taken from behind a clock gate
+set ::gated_cells {}
+set frontier [concat [dict keys $::gate_taps] $leaf_gates]
+while {[llength $frontier]} {
+  set next {}
+  foreach name $frontier {
+    dict set ::gated_cells $name 1
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [string match clkbuf_* [[$load getInst] getName]]} {
+          lappend next [[$load getInst] getName]
+        }
+      }
+    }
+  }
+  set frontier $next
 }
 
 tap_test_clock u_core.u_clock_reset.u_link_clk_mux.u_cell link_clk

@@ -4,9 +4,12 @@
 
 include flow/config.mk
 
-# Release 2.0's settings over release 1.1's
-ifeq ($(RELEASE),2.0)
+# Release 2.0's settings over release 1.1's, and release 3.0's over both
+ifneq ($(filter $(RELEASE),2.0 3.0),)
 include flow/config_2_0.mk
+endif
+ifeq ($(RELEASE),3.0)
+include flow/config_3_0.mk
 endif
 
 # ----------------------------------------------------------------------------
@@ -28,11 +31,12 @@ CTS_SETTINGS       := $(VIEW_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUT
                       CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MAX_SKEW \
                       CLOCK_TAP_SINKS CLOCK_TAP_CELL CLOCK_TRUNK_CELL CLOCK_TRUNK_SPAN CLOCK_TRUNK_LAYERS \
                       CLOCK_TRUNK_SPACING CLOCK_TAP_BALANCE CLOCK_DELAY_CELL CLOCK_TAP_RADIUS LINK_TREE_LEAD \
+                      CLOCK_GATE_CELL CLOCK_GATE_TAP_SINKS \
                       CTS_TAP_BUFFER MACRO_PLACE_HALO LINK_INPUT_MIN_DELAY PORT_SETUP_LEAD \
                       SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 ROUTE_SETTINGS     := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS ANTENNA_DIODE_CELL ANTENNA_RATIO_MARGIN \
                       DETAILED_ROUTE_END_ITERATION FILL_CELLS
-ECO_SETTINGS       := $(ROUTE_SETTINGS) CROSSING_DELAY_CELL CROSSING_DELAY_SLACK ECO_SHIFT_SDC_FILES
+ECO_SETTINGS       := $(ROUTE_SETTINGS) CROSSING_DELAY_CELL CROSSING_DELAY_SLACK ECO_SHIFT_SDC_FILES EXTRACTION_SETTINGS
 GDS_SETTINGS       := TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES KLAYOUT_TECH_FILE \
                       FILL_METAL_KEEPOUT FILL_METAL_SPACE FILL_METAL_BARS FILL_ACTIV_GATPOLY
 PICTURE_SETTINGS   := TECH_LEF SC_LEF ADDITIONAL_LEFS
@@ -42,7 +46,8 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pads.tcl flow/scan.tcl flow/macros.t
 PLACE_INPUTS     := flow/place.tcl flow/scan.tcl $(SDC_FILE) $(RESULTS_DIR)/floorplan.odb
 CTS_INPUTS       := flow/cts.tcl flow/clock_trunk.tcl flow/corners.tcl $(SDC_FILE) $(RESULTS_DIR)/placed.odb
 ROUTE_INPUTS     := flow/route.tcl flow/corners.tcl $(SDC_FILE) $(RESULTS_DIR)/cts.odb
-ECO_INPUTS       := flow/eco.tcl flow/corners.tcl $(SDC_FILE) $(ECO_SHIFT_SDC_FILES) $(RESULTS_DIR)/routed.odb
+ECO_INPUTS       := flow/eco.tcl flow/corners.tcl $(SDC_FILE) $(ECO_SHIFT_SDC_FILES) $(RESULTS_DIR)/routed.odb \
+                    $(EXTRACTION_SETTINGS)
 GDS_INPUTS       := flow/gds.py flow/fill.py $(RESULTS_DIR)/6_final.def
 PICTURE_INPUTS   := flow/picture.tcl $(RESULTS_DIR)/placed.def
 ROUTED_PICTURE_INPUTS := flow/picture.tcl $(RESULTS_DIR)/6_final.def
