@@ -34,8 +34,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+# The routed wires, by the flow's own extraction or by the settings that
+# EXTRACTION_SETTINGS names
+proc extract_routed {} {
+  if {$::env(EXTRACTION_SETTINGS) eq ""} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  } else {
+    set extraction_dir $::env(RESULTS_DIR)/extraction
+    source $::env(EXTRACTION_SETTINGS)
+  }
+}
+
+extract_routed
 constrain_link_inputs_for_shift
 report_corner_slack routed
 
@@ -108,7 +118,7 @@ check_antennas
 write_db  $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed
 report_corner_slack final
 foreach port $link_ports {
   puts [format "window: %-16s setup %7.3f, hold %7.3f" $port [port_slack $port max] [port_slack $port min]]

@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------------
+# config_3_0.mk   Release 3.0 netlist, clock gates and extraction
+# ----------------------------------------------------------------------------
+
+# Read after config_2_0.mk when RELEASE is 3.0: release 2.0's outline, pad
+# ring, macro places and grid, with these settings over them
+
+ifneq ($(origin SYNTH_NETLIST_FILES),command line)
+export SYNTH_NETLIST_FILES := build/release_3_0/synth/tcon_top.v
+endif
+ifneq ($(origin RESULTS_DIR),command line)
+export RESULTS_DIR := build/flow_3_0
+endif
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Unit gates, with 275 to 1,197 registers each, are copied into taps of
+# their own; the link FIFO's entry gates, 33 registers each, stay sinks of
+# the link taps (specification, section 11.5)
+export CLOCK_GATE_TAP_SINKS := 100
+
+# The link ports' windows are balanced on extraction that agrees with
+# sign-off's (R46), so release 2.0's 0.1 ns split toward hold is dropped
+export PORT_SETUP_LEAD := 0.1
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The technology's cut resistance, sign-off's corner scaling and no port
+# nets (R46)
+export EXTRACTION_SETTINGS := flow/extraction_3_0.tcl
