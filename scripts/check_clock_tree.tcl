@@ -81,9 +81,14 @@ proc clocked_by {pin clock} {
   return [expr {$clock in $names}]
 }
 
+# Clock gates are part of the tree, and the registers behind them are sinks
+proc clock_gate {cell} {
+  return [string match *lgcp* [get_property [get_lib_cells -of_objects $cell] name]]
+}
+
 set sinks {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {[clocked_by $pin core_clk]} {
+  if {[clocked_by $pin core_clk] && ![clock_gate [get_cells -of_objects $pin]]} {
     lappend sinks $pin
   }
 }
@@ -197,7 +202,7 @@ proc trunk_loads {node} {
       set lib_cell [get_lib_cells -of_objects $cell]
       if {[regexp {^clkcore_[01]+$} $name]} {
         return {}
-      } elseif {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+      } elseif {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter] || [clock_gate $cell]} {
         set output [get_pins -of_objects $cell -filter direction==output]
         lappend next {*}[get_pins -of_objects [get_nets -of_objects $output] -filter direction==input]
       } elseif {![info exists ::core_sink([get_full_name $pin])]} {
@@ -233,7 +238,7 @@ foreach node [lsort [lmap cell [get_cells -quiet clkcore_*] {get_full_name $cell
   set late   [tcl::mathfunc::max {*}$arrivals]
   set middle [expr {($early + $late) / 2}]
   dict set middles $node $middle
-  set input [get_pins -of_objects [get_cells $node] -filter direction==input]
+  set input [get_pins $node/[expr {[clock_gate [get_cells $node]] ? "CLK" : "A"}]]
   set line [format "clock_tree: tap %-15s input %.3f ns, %3d registers %.3f to %.3f ns, middle %.3f ns" $node \
     [get_property $input arrival_max_rise] [llength $registers] $early $late $middle]
   if {[llength $macros]} {
@@ -284,7 +289,7 @@ puts [format "clock_tree: link_clk arrives at the pad input at %.3f ns (board dr
 set link_sinks {}
 set lockups    {}
 foreach pin [all_registers -clock link_clk -clock_pins] {
-  if {![clocked_by $pin link_clk]} {
+  if {![clocked_by $pin link_clk] || [clock_gate [get_cells -of_objects $pin]]} {
     continue
   }
   if {[string match scan_lockup_* [get_full_name $pin]]} {
