@@ -1,0 +1,21 @@
+# ------------------------------------------------------------------
+# tcon_top_3_0.toml   Sign-off configuration of release 3.0
+# ------------------------------------------------------------------
+
+include = "signoff/tcon_top_3_0.base.toml"
+
+# The kit's main rules and density; the complete deck runs on its own
+# (tcon_top_3_0_full_deck.toml)
+[decks]
+extra_rules = false
+
+# BIST is the heavier workload; the window lies inside the March
+[power]
+workload = "test=bist"
+from_ns  = "bist_window_start_ns"
+to_ns    = "bist_window_end_ns"
+
+# No more than release 2.0 at BIST (R39: 103.897 mW)
+[[goal]]
+figure = "power_mw"
+max    = 103.897

@@ -1,0 +1,23 @@
+# ------------------------------------------------------------------
+# tcon_top_3_0_link.toml   Release 3.0 power and drop, link workload
+# ------------------------------------------------------------------
+
+# Run with --only power,ir,goals beside the sign-off
+
+include = "signoff/tcon_top_3_0.base.toml"
+
+[decks]
+extra_rules = false
+
+# Release 2.0's link window (R44): two whole line periods of test=workload
+[power]
+workload = "test=workload"
+from_ns  = 15605216
+to_ns    = 15729461
+
+# Core power, sign-off's power less its pads, at most 75% of release
+# 2.0's 37.597 mW from the same check (R44; specification, section 11.8)
+[[goal]]
+figure = "core_power_mw"
+value  = "power_mw - pad_power_mw"
+max    = 28.198

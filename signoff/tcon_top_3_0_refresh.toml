@@ -1,0 +1,24 @@
+# ------------------------------------------------------------------
+# tcon_top_3_0_refresh.toml   Release 3.0 power and drop, self-refresh
+# ------------------------------------------------------------------
+
+# Run with --only power,ir,goals beside the sign-off
+
+include = "signoff/tcon_top_3_0.base.toml"
+
+[decks]
+extra_rules = false
+
+# Release 2.0's self-refresh window (R44): lines 0 and 1 of the second
+# store frame of test=self_refresh, with the link idle
+[power]
+workload = "test=self_refresh"
+from_ns  = 1998590
+to_ns    = 2122839
+
+# Core power, sign-off's power less its pads, at most 50% of release
+# 2.0's 37.112 mW from the same check (R44; specification, section 11.8)
+[[goal]]
+figure = "core_power_mw"
+value  = "power_mw - pad_power_mw"
+max    = 18.556
