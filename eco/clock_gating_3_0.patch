@@ -2,12 +2,13 @@ Release 3.0: clock gating of the link FIFO storage and the idle pipelines.
 
 Every gate is a tcon_clock_gate with the chip's scan_en as its test enable.
 The link FIFO gets one gate per entry on link_clk, open in the entry's
-write cycle. The frame encoder, both frame decoders, the pixel unpack unit
-and the overdrive pixel pipeline each get one gate on the core clock, open
-while the unit is busy and for the drain cycles that let its registers
-settle on the values that the ungated registers would hold. Each unit gate
-carries an assertion that its closed gate stops only registers that would
-load their own value. Applied after the release 3.0 revision patch.
+write cycle. The frame encoder, both frame decoders, the pixel unpack unit,
+the overdrive pixel pipeline and the dimming unit's histogram pipeline each
+get one gate on the core clock, open while the unit is busy and for the
+drain cycles that let its registers settle on the values that the ungated
+registers would hold. Each unit gate carries an assertion that its closed
+gate stops only registers that would load their own value. Applied after
+the release 3.0 revision patch.
 
 diff -ruN a/rtl/codec_lane.sv b/rtl/codec_lane.sv
 --- a/rtl/codec_lane.sv
@@ -48,6 +49,115 @@ diff -ruN a/rtl/codec_lane.sv b/rtl/codec_lane.sv
    // Result, held in the cycle after the pass's last error step
    assign error      = error_reg;
    assign over_bound = over_reg;
+diff -ruN a/rtl/dimming.sv b/rtl/dimming.sv
+--- a/rtl/dimming.sv
++++ b/rtl/dimming.sv
+@@ -11,6 +11,7 @@
+   input  logic         bist_active,
+ 
+   input  logic         px_valid,
++  input  logic         px_load,
+   input  logic [23:0]  px_data,
+   input  logic [8:0]   px_x,
+   input  logic [7:0]   px_y,
+@@ -142,6 +143,7 @@
+   logic [15:0] memory_count;
+   logic [15:0] finished_count;
+   logic [15:0] current_count;
++  logic        pipe_clk;
+ 
+   assign memory_count   = count_half ? a_rdata[31:16] : a_rdata[15:0];
+   assign finished_count = count_half ? a_rdata[15:0] : a_rdata[31:16];
+@@ -158,7 +160,7 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge pipe_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       issue_valid   <= 1'b0;
+       issue_word    <= '0;
+@@ -188,10 +190,6 @@
+       history_valid[1] <= history_valid[0];
+       history_word[1]  <= history_word[0];
+       history_count[1] <= history_count[0];
+-      assert (!(px_valid && busy))
+-        else $error("dimming: pixel while clear or scan is running");
+-      assert (!(a_enable && b_active && !bist_active && a_addr == b_addr))
+-        else $error("dimming: port A reads word %0d while port B writes it", a_addr);
+     end
+   end
+ 
+@@ -422,9 +420,69 @@
+     end
+   end
+ 
++  // ==========================================================================
++  // Histogram pipeline clock gate
++  // ==========================================================================
++
++  // Besides pixels and BIST, the pipeline registers follow three inputs
++  // while idle: the pixel register after a load without px_valid (a path
++  // clear), port A's capture register after a readback or scan read, and
++  // the counting half after it turns at the end of SCAN_DRAIN. Each term
++  // below is high in the cycle such a change is first seen, and the change
++  // reaches history_word[1] five cycles later, so the gate stays open for
++  // DRAIN cycles after the last one.
++  localparam int DRAIN = 5;
++
++  logic       pipe_busy;
++  logic [2:0] drain_count;
++  logic       pipe_enable;
++
++  assign pipe_busy   = px_valid | px_load | issue_valid | access_valid | data_valid | write_valid |
++                       (|history_valid) | readback_data | scan_data_valid | (scan_state == SCAN_DRAIN) |
++                       bist_active;
++  assign pipe_enable = pipe_busy | (drain_count != 3'd0);
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      drain_count <= 3'(DRAIN);
++    end else if (pipe_busy) begin
++      drain_count <= 3'(DRAIN);
++    end else if (drain_count != 3'd0) begin
++      drain_count <= drain_count - 3'd1;
++    end
++  end
++
++  tcon_clock_gate u_clock_gate (
++    .clk         (clk),
++    .enable      (pipe_enable),
++    .test_enable (scan_en),
++    .gated_clk   (pipe_clk)
++  );
++
+   // Levels
+   for (genvar z = 0; z < 16; z++) begin : g_level
+     assign level_flat[8*z +: 8] = level[z];
+   end
+ 
++  // ==========================================================================
++  // Checks
++  // ==========================================================================
++
++  // Kept on the free-running clock, out of the gated pipeline block
++  assert property (@(posedge clk) disable iff (!rst_n) !(px_valid && busy))
++    else $error("dimming: pixel while clear or scan is running");
++  assert property (@(posedge clk) disable iff (!rst_n) !(a_enable && b_active && !bist_active && a_addr == b_addr))
++    else $error("dimming: port A reads word %0d while port B writes it", $sampled(a_addr));
++
++  // A closed gate may stop only registers that would load their own value
++  assert property (@(posedge clk) disable iff (!rst_n) !(pipe_enable | scan_en) |->
++                   {px_valid & ~bist_active, {zone_row, zone_column, pixel_bin}, issue_valid & ~bist_active,
++                    issue_word, access_valid, access_word, data_valid, data_word, current_count + 16'd1,
++                    write_valid, write_word, write_count, history_valid[0], history_word[0], history_count[0]} ===
++                   {issue_valid, issue_word, access_valid,
++                    access_word, data_valid, data_word, write_valid, write_word, write_count,
++                    history_valid[0], history_word[0], history_count[0], history_valid[1], history_word[1],
++                    history_count[1]})
++    else $error("dimming: a register behind the closed histogram gate would change");
++
+ endmodule
 diff -ruN a/rtl/frame_decoder.sv b/rtl/frame_decoder.sv
 --- a/rtl/frame_decoder.sv
 +++ b/rtl/frame_decoder.sv
@@ -682,3 +792,11 @@ diff -ruN a/rtl/tcon_core.sv b/rtl/tcon_core.sv
      .px_cur       (pix_data),
      .px_prev      (pix_prev),
      .px_bound     (pix_bound),
+@@ -474,6 +485,7 @@
+     .scan_en      (scan_en),
+     .bist_active  (bist_active),
+     .px_valid     (pix_valid),
++    .px_load      (pix_load),
+     .px_data      (pix_data),
+     .px_x         (pix_x),
+     .px_y         (pix_y),
