@@ -100,9 +100,10 @@ diff -ruN a/rtl/dimming.sv b/rtl/dimming.sv
 +  // while idle: the pixel register after a load without px_valid (a path
 +  // clear), port A's capture register after a readback or scan read, and
 +  // the counting half after it turns at the end of SCAN_DRAIN. Each term
-+  // below is high in the cycle such a change is first seen, and the change
-+  // reaches history_word[1] five cycles later, so the gate stays open for
-+  // DRAIN cycles after the last one.
++  // below is high in the cycle such a change is first seen. The history
++  // stages are left to the drain: the last change reaches history_word[1]
++  // or history_count[1] five cycles after the last term, so the gate stays
++  // open for DRAIN cycles after it.
 +  localparam int DRAIN = 5;
 +
 +  logic       pipe_busy;
@@ -110,8 +111,7 @@ diff -ruN a/rtl/dimming.sv b/rtl/dimming.sv
 +  logic       pipe_enable;
 +
 +  assign pipe_busy   = px_valid | px_load | issue_valid | access_valid | data_valid | write_valid |
-+                       (|history_valid) | readback_data | scan_data_valid | (scan_state == SCAN_DRAIN) |
-+                       bist_active;
++                       readback_data | scan_data_valid | (scan_state == SCAN_DRAIN) | bist_active;
 +  assign pipe_enable = pipe_busy | (drain_count != 3'd0);
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
