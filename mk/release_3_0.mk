@@ -248,7 +248,7 @@ release-3-0-equiv-encoder: release-3-0-source
 .PHONY: release-3-0-gate-faults
 
 release-3-0-gate-faults: release-3-0-source
-	@for name in encoder decoder overdrive unpack; do \
+	@for name in encoder decoder overdrive unpack dimming; do \
 	  case $$name in \
 	    encoder)   file=frame_encoder.sv; run=errors; \
 	               expression='s/localparam int DRAIN = 6;/localparam int DRAIN = 5;/';; \
@@ -258,6 +258,8 @@ release-3-0-gate-faults: release-3-0-source
 	               expression='s/localparam int DRAIN = 3;/localparam int DRAIN = 2;/';; \
 	    unpack)    file=pixel_unpack.sv; run=errors; \
 	               expression='s/pix_valid | pix_load | dec_valid/dec_valid/';; \
+	    dimming)   file=dimming.sv; run=errors; \
+	               expression='s/localparam int DRAIN = 5;/localparam int DRAIN = 4;/';; \
 	  esac; \
 	  folder=$(RELEASE_3_0_BUILD)/gate_faults/$$name; \
 	  rm -rf $$folder && mkdir -p $$folder && cp -r $(RELEASE_3_0_SRC)/rtl $$folder/; \
@@ -281,12 +283,12 @@ release-3-0-gate-faults: release-3-0-source
 
 # The gate monitor runs beside the testbench as a second top and counts,
 # for each gate, the clock cycles in which it is open inside the window.
-# The self-refresh window covers two whole lines of a store frame with the
-# link idle.
+# The self-refresh window is lines 0 and 1 of the second store frame, the
+# window of release 2.0's power measurement.
 GATE_SHARE_TABLE     := doc/gate_open_share.txt
 GATE_SHARE_MONITOR   := tests/checks/gate_share_monitor.sv
 GATE_SHARE_LINK      ?= 15605216 15729461
-GATE_SHARE_REFRESH   ?= 2056691 2180940
+GATE_SHARE_REFRESH   ?= 1998590 2122839
 RELEASE_3_0_SHARE    := $(RELEASE_3_0_BUILD)/gate_share
 
 # $(1) RTL folder, $(2) output folder, $(3) testbench run, $(4) window

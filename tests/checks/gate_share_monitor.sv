@@ -17,6 +17,7 @@ module gate_share_monitor;
   longint scan_decoder_open;
   longint unpack_open;
   longint overdrive_open;
+  longint dimming_open;
   longint entry_open [ENTRIES];
 
   initial begin
@@ -29,6 +30,7 @@ module gate_share_monitor;
     scan_decoder_open = 0;
     unpack_open       = 0;
     overdrive_open    = 0;
+    dimming_open      = 0;
     foreach (entry_open[i]) entry_open[i] = 0;
   end
 
@@ -50,6 +52,8 @@ module gate_share_monitor;
         unpack_open++;
       if (tcon_tb.dut.u_core.u_overdrive.u_clock_gate.enable | tcon_tb.dut.u_core.u_overdrive.u_clock_gate.test_enable)
         overdrive_open++;
+      if (tcon_tb.dut.u_core.u_dimming.u_clock_gate.enable | tcon_tb.dut.u_core.u_dimming.u_clock_gate.test_enable)
+        dimming_open++;
     end
   end
 
@@ -81,6 +85,7 @@ module gate_share_monitor;
     $display("GATE_SHARE u_scan_decoder.u_clock_gate core_clk %0d %0d", scan_decoder_open, core_cycles);
     $display("GATE_SHARE u_pixel_unpack.u_clock_gate core_clk %0d %0d", unpack_open, core_cycles);
     $display("GATE_SHARE u_overdrive.u_clock_gate core_clk %0d %0d", overdrive_open, core_cycles);
+    $display("GATE_SHARE u_dimming.u_clock_gate core_clk %0d %0d", dimming_open, core_cycles);
     foreach (entry_open[i]) begin
       $display("GATE_SHARE u_link_fifo.g_entry[%0d].u_clock_gate link_clk %0d %0d", i, entry_open[i], link_cycles);
     end
