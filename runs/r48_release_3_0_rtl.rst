@@ -8,7 +8,7 @@ R48 Release 3.0: Clock-Gated RTL and Its Checks
 Release 3.0 is release 2.0's RTL with ``eco/revision_3_0.patch`` (REVISION 0x0030) and ``eco/clock_gating_3_0.patch`` applied
 to a copy in ``build/release_3_0/src`` by ``make release-3-0-source``. Every gate is a ``tcon_clock_gate`` with the chip's
 ``scan_en`` as its test enable, so every gated group shifts in scan shift. No SRAM clock pin and no BIST stage register is gated.
-The gated RTL was first committed as 73f1e23.
+The gated RTL was first committed as 73f1e23, and the dimming gate was added in 0f49010 and abb135a.
 
 The gates are listed in the table below. Kind a is a group whose release 2.0 RTL already holds it under a condition, kind b an
 idle gate over a pipeline whose registers load every cycle. The bits are the flip-flops on the gated clock in release 3.0's
@@ -67,9 +67,18 @@ synthesized netlist.
      - ``px_load``, ``in_valid``, a bypass change, ``table_pending`` or ``bist_active``, then 3 drain cycles
      - b
      - assertion in ``overdrive``
+   * - ``u_dimming.u_clock_gate``
+     - core_clk
+     - histogram pipeline: issue, access, data, write and history registers with ``write_count``
+     - 108
+     - ``px_valid``, ``px_load``, any of the four stage valids, ``readback_data``, ``scan_data_valid``, SCAN_DRAIN or
+       ``bist_active``, then 5 drain cycles
+     - b
+     - assertion in ``dimming``
 
-Synthesis of release 3.0 (``make release-3-0-synth``, 4 threads) gives 32,565 cells against 32,375 for release 2.0, with 38 clock
-gate cells: the 37 above and the existing ``u_link_rclk_gate``. The warnings of synthesis differ from release 2.0's
+Synthesis of release 3.0 (``make release-3-0-synth``, 4 threads) gives 32,386 cells against 32,375 for release 2.0, with 39 clock
+gate cells: the 38 above and the existing ``u_link_rclk_gate``. The dimming unit has 497 registers against release 2.0's 494, the
+three more being the drain counter. The warnings of synthesis differ from release 2.0's
 only in the count of kept gate cells, the line numbers of the patched files and the examples that its shortened lists name.
 
 Every enable is built from registers of the gate's own domain. The decoders open on ``rd_valid``, because both read the frame
@@ -80,26 +89,59 @@ the head, and a clear with the unpack phase at 0 and no entry changes nothing. T
 when the path is cleared. The drain counters reset to their full count, so that the gated registers that have no reset settle
 after each reset of the core.
 
+The dimming unit's pipeline registers load every cycle, so besides pixels they follow three inputs while idle. The pixel register
+changes on a load without ``pix_valid`` (a path clear), so the unit takes the new port ``px_load``. Port A's capture register
+changes two cycles after every read, so ``write_count`` takes the readback or scan word plus one in the cycle that
+``readback_data`` or ``scan_data_valid`` is high. The counting half turns at the end of SCAN_DRAIN. The slowest change reaches
+``history_count[1]`` five cycles after the last ``write_valid`` and ``history_word[1]`` five cycles after a load without a pixel,
+so the history stages are left to the drain. The SRAM macro, its BIST stage, the clearing logic, the readback logic, the scan state
+machine and ``level_flat`` stay on the free clock. The two existing dimming assertions moved out of the gated block to the free
+clock. The cases below were worked through against the RTL.
+
+.. list-table:: Dimming gate cases
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Readback in the cycle the gate opens
+     - A read issued in cycle t reaches the capture register in t+2, when ``readback_data`` opens the gate, so ``write_count``
+       loads the word plus one as the ungated register does. A readback is issued only with ``issue_valid`` low, and
+       ``issue_valid`` is the same gated or not, so port A's order does not change.
+   * - ``frame_accept`` or ``frame_done`` in a closed cycle
+     - Both act on the clearing and scan registers, which are not gated. ``frame_done`` leads to SCAN_DRAIN, which opens the
+       gate for the turn of ``count_half``.
+   * - Clearing
+     - Port B writes only, and no gated register reads port B.
+   * - BIST start and abort
+     - ``bist_active`` holds the gate open. The last March read reaches the capture register four cycles after its March cycle,
+       while ``bist_active`` is still high, and the drain covers the history stages after it falls. A BIST start that aborts a
+       link frame drops the pixels in flight through ``bist_active`` in ``issue_valid`` and ``access_valid``, as before.
+   * - Reset of the core
+     - The drain counter resets to 5, so ``write_count`` and the history counts take the capture register's value after the
+       reset, X included.
+
 2 Testbench and Unit Benches
 ============================
 
 ``make release-3-0-bench`` runs the locked testbench on the copy's design.json and also fails a run with an ``ERROR:`` line of an
-RTL assertion, which the testbench's own verdict does not see. The results are given in the table below.
+RTL assertion, which the testbench's own verdict does not see. The results with the dimming gate are given in the table below.
+Every run checks the same cycles and frames as without it.
 
 .. table:: Locked testbench on release 3.0's RTL
 
    ============  ======  ========  ===========  ===============  ================
    Run           Result  Time (s)  Core cycles  Frames checked   Assertion errors
    ============  ======  ========  ===========  ===============  ================
-   workload      PASS        41.9    2,594,019  2 link, 0 store                 0
-   bist          PASS         5.4      333,842  5 link, 2 store                 0
-   reset_link    PASS         3.6      176,195  3 link, 1 store                 0
-   reset_core    PASS         2.6      128,511  3 link, 0 store                 0
-   reset_pin     PASS         4.6      248,898  3 link, 0 store                 0
-   self_refresh  PASS         5.7      285,982  3 link, 3 store                 0
-   spi           PASS         5.7      244,059  4 link, 0 store                 0
-   errors        PASS         7.5      339,345  6 link, 1 store                 0
-   abort         PASS         4.8      223,698  4 link, 1 store                 0
+   workload      PASS        45.9    2,594,019  2 link, 0 store                 0
+   bist          PASS         6.4      333,842  5 link, 2 store                 0
+   reset_link    PASS         3.5      176,195  3 link, 1 store                 0
+   reset_core    PASS         3.1      128,511  3 link, 0 store                 0
+   reset_pin     PASS         4.2      248,898  3 link, 0 store                 0
+   self_refresh  PASS         6.4      285,982  3 link, 3 store                 0
+   spi           PASS         4.8      244,059  4 link, 0 store                 0
+   errors        PASS         5.3      339,345  6 link, 1 store                 0
+   abort         PASS         3.9      223,698  4 link, 1 store                 0
    ============  ======  ========  ===========  ===============  ================
 
 The first draft of the overdrive gate stopped one cycle early, so ``out_valid`` stayed high behind the closed gate. The testbench
@@ -150,9 +192,10 @@ the encoder rests on its assertion alone.
 
 ``make release-3-0-gate-share`` compiles ``tests/checks/gate_share_monitor.sv`` beside the testbench as a second top. For each
 gate, it counts the clock edges with the gate open in a window, and ``scripts/gate_open_share.tcl`` holds each share to
-``doc/gate_open_share.txt``. The link window is 15,605,216 to 15,729,461 ns of test=workload. The self-refresh window is
-2,056,691 to 2,180,940 ns of test=self_refresh, two lines of the store frame after the link stopped. The measured shares, given
-in the table below, are the table's first figures, with 1.0 point of tolerance.
+``doc/gate_open_share.txt``. The windows are those of release 2.0's power measurement (R44). The link window is 15,605,216 to
+15,729,461 ns of test=workload. The self-refresh window is 1,998,590 to 2,122,839 ns of test=self_refresh, lines 0 and 1 of the
+second store frame, and replaces a stand-in two lines later. Both hold 10,560 core cycles. The measured shares, given in the
+table below, are the table's figures, with 1.0 point of tolerance.
 
 .. table:: Open share of each gate
 
@@ -160,14 +203,17 @@ in the table below, are the table's first figures, with 1.0 point of tolerance.
    Gate                                  Link window     Self-refresh window
    ====================================  ==============  ====================
    ``u_frame_encoder.u_clock_gate``      11.36%          0.00%
-   ``u_prev_decoder.u_clock_gate``       3.80%           1.57%
-   ``u_scan_decoder.u_clock_gate``       1.90%           3.14%
+   ``u_prev_decoder.u_clock_gate``       3.80%           1.89%
+   ``u_scan_decoder.u_clock_gate``       1.90%           3.79%
    ``u_pixel_unpack.u_clock_gate``       11.08%          0.00%
    ``u_overdrive.u_clock_gate``          11.12%          0.00%
+   ``u_dimming.u_clock_gate``            12.69%          0.00%
    ``u_link_fifo.g_entry[*]``            0.17%           0.00%
    ====================================  ==============  ====================
 
-Each FIFO entry opened 18 or 19 times in 10,871 link cycles of the link window.
+Each FIFO entry opened 18 or 19 times in 10,871 link cycles of the link window. In the stand-in window the decoders had 1.57%
+and 3.14%. The dimming gate is open for 1,340 cycles of the link window and none of the self-refresh window, in which neither a
+pixel, a readback nor a scan reaches the unit, so its 108 registers take no clock there.
 
 5 Planted Faults
 ================
@@ -202,15 +248,21 @@ Every check of this run was seen to fail on a planted fault, as listed in the ta
    * - release-3-0-gate-faults
      - pixel unpack without ``pix_valid`` and ``pix_load`` (test=errors)
      - 274,250 assertion errors
+   * - release-3-0-gate-faults
+     - dimming drain of 4 cycles (test=errors)
+     - 205,183 assertion errors
    * - release-3-0-gate-share-bad
-     - encoder enable tied to 1 (test=self_refresh)
+     - encoder enable tied to 1 (test=self_refresh, measured window)
      - fails on the encoder's gate alone, 100.00% against 0.0%
 
 6 Open Items
 ============
 
-The groups of kind a outside the link FIFO (dimming, register file, frame store, link receiver, frame control, panel, and the
+The groups of kind a outside the link FIFO (dimming's clearing, readback and scan registers, register file, frame store, link receiver, frame control, panel, and the
 encoder's and pixel unpack unit's own enabled registers apart from their unit gates) have no gates of their own in this
-revision. No power was measured on release 3.0, so the three power targets are unchecked. The self-refresh window is a stand-in
-until the measured window is given. The scan shift simulation and the return to function were not run on release 3.0. The unit
+revision. No power was measured on release 3.0, so the three power targets are unchecked, the self-refresh target included.
+The first draft of the dimming enable held ``history_valid`` and so needed only 3 drain cycles on the testbench's traffic, and its
+planted fault of 4 cycles did not fire in test=errors, test=abort or the three reset tests. No run of the testbench loads the pixel
+register without ``pix_valid`` (none in test=errors, abort, reset_core and bist), so the ``px_load`` term rests on the analysis
+above and on no run. The scan shift simulation and the return to function were not run on release 3.0. The unit
 proof of the register-by-register kind remains undecided for the link FIFO.
