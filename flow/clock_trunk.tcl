@@ -749,11 +749,19 @@ proc balance_trunk {prefix tap_nets} {
     }
     set before $::trunk_delays
 
+    # With CLOCK_MACRO_DELAY_AHEAD the delay goes ahead of the buffer that
+    # drives the macro pins, which keeps their slew; a delay cell driving
+    # them directly gave three macros' clock pins 0.81 ns of slew
     foreach entry $macro_leads {
       lassign $entry pins lead
       set count [expr {int(floor($lead / $step))}]
       if {$lead > $::env(CLOCK_TAP_BALANCE) && $count > 0} {
-        delay_pins $pins $count
+        if {$::env(CLOCK_MACRO_DELAY_AHEAD)} {
+          set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter direction==output]]
+          delay_pins [get_pins [get_full_name $driver]/A] $count
+        } else {
+          delay_pins $pins $count
+        }
       }
     }
 

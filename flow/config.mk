@@ -182,6 +182,10 @@ export LINK_TREE_LEAD         = 0
 export CLOCK_GATE_CELL        = sg13g2_slgcp_1
 export CLOCK_GATE_TAP_SINKS   = 0
 
+# Delays that the balance puts ahead of macro clock pins go ahead of the
+# pins' own buffer (1) or between it and the pins (0)
+export CLOCK_MACRO_DELAY_AHEAD = 0
+
 # Drives the wire from a test clock tap in the core tree to its clock mux
 export CTS_TAP_BUFFER         = sg13g2_buf_8
 

@@ -21,6 +21,11 @@ endif
 # the link taps (specification, section 11.5)
 export CLOCK_GATE_TAP_SINKS := 100
 
+# The gated taps come about 0.15 ns deeper than buffer taps, so the balance
+# delays the macro clock pins of the others; the delay goes ahead of their
+# own buffer, which keeps driving them
+export CLOCK_MACRO_DELAY_AHEAD := 1
+
 # The link ports' windows are balanced on extraction that agrees with
 # sign-off's (R46), so release 2.0's 0.1 ns split toward hold is dropped
 export PORT_SETUP_LEAD := 0.1
