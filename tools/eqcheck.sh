@@ -121,6 +121,10 @@ fi
   echo "reset: {rst_n: 0}"
   echo "reset_cycles: 4"
   echo "constants: {scan_en: 0, test_mode: 0}"
+  # A layout that copies each unit clock gate into taps of its own
+  if [ -n "${EQUIV_CLONED_GATES:-}" ]; then
+    echo "cloned_gates: allow"
+  fi
   echo "hints: ['in/stages']"
   echo "budget_wall_s: ${EQUIV_WALL_S:-1200}"
   echo "threads: 2"
