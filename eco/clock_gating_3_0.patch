@@ -1,4 +1,5 @@
-Release 3.0: clock gating of the link FIFO storage and the idle pipelines.
+Release 3.0: clock gating of the link FIFO storage, the idle pipelines and
+the frame store's read capture registers.
 
 Every gate is a tcon_clock_gate with the chip's scan_en as its test enable.
 The link FIFO gets one gate per entry on link_clk, open in the entry's
@@ -6,10 +7,65 @@ write cycle. The frame encoder, both frame decoders, the pixel unpack unit,
 the overdrive pixel pipeline and the dimming unit's histogram pipeline each
 get one gate on the core clock, open while the unit is busy and for the
 drain cycles that let its registers settle on the values that the ungated
-registers would hold. Each unit gate carries an assertion that its closed
-gate stops only registers that would load their own value. Applied after
-the release 3.0 revision patch.
+registers would hold. Each frame store bank gets one gate over the read
+capture register of its macro wrapper, open in the cycle after the macro
+takes a read, through BIST and in the first cycle after a core reset. Each
+of these gates carries an assertion that its closed gate stops only
+registers that would load their own value. Applied after the release 3.0
+revision patch.
 
+diff -ruN a/rtl/cells/tcon_sram_1p.sv b/rtl/cells/tcon_sram_1p.sv
+--- a/rtl/cells/tcon_sram_1p.sv
++++ b/rtl/cells/tcon_sram_1p.sv
+@@ -5,14 +5,16 @@
+ module tcon_sram_1p
+   import tcon_pkg::*;
+ #(
+-  parameter int DEPTH     = 2048,
+-  parameter int WIDTH     = 64,
+-  parameter int ADDR_BITS = 11
++  parameter int DEPTH        = 2048,
++  parameter int WIDTH        = 64,
++  parameter int ADDR_BITS    = 11,
++  parameter bit CAPTURE_GATE = 1'b0
+ ) (
+   input  logic                 clk,
+   input  logic                 rst_n,
+   input  logic                 scan_en,
+   input  logic                 enable,
++  input  logic                 capture_enable,
+   input  logic                 write,
+   input  logic [ADDR_BITS-1:0] addr,
+   input  logic [WIDTH-1:0]     wdata,
+@@ -39,8 +41,27 @@
+   assign macro_wen = write;
+   assign macro_ren = ~write;
+ 
++  // Capture clock
++  logic capture_clk;
++
++  if (CAPTURE_GATE) begin : g_capture_gate
++    tcon_clock_gate u_clock_gate (
++      .clk         (clk),
++      .enable      (capture_enable),
++      .test_enable (scan_en),
++      .gated_clk   (capture_clk)
++    );
++
++    // A closed gate may stop the capture register only while the macro
++    // output holds the register's own value
++    assert property (@(posedge clk) disable iff (!rst_n) !(capture_enable | scan_en) |-> macro_dout === rdata)
++      else $error("tcon_sram_1p: a register behind the closed capture gate would change");
++  end else begin : g_capture_free
++    assign capture_clk = clk;
++  end
++
+   // Capture register at the pin edge
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge capture_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       rdata <= '0;
+     end else begin
 diff -ruN a/rtl/codec_lane.sv b/rtl/codec_lane.sv
 --- a/rtl/codec_lane.sv
 +++ b/rtl/codec_lane.sv
@@ -427,6 +483,80 @@ diff -ruN a/rtl/frame_encoder.sv b/rtl/frame_encoder.sv
 +    else $error("frame_encoder: a register behind the closed clock gate would change");
 +
  endmodule
+diff -ruN a/rtl/frame_store.sv b/rtl/frame_store.sv
+--- a/rtl/frame_store.sv
++++ b/rtl/frame_store.sv
+@@ -31,6 +31,8 @@
+   logic [BANKS-1:0] bank_write;
+   logic [10:0]      bank_addr [BANKS];
+   logic [63:0]      bank_rdata [BANKS];
++  logic [BANKS-1:0] capture_enable;
++  logic             reset_drain;
+ 
+   logic             access_valid;
+   logic [2:0]       access_bank;
+@@ -41,6 +43,18 @@
+   assign write_request = wr_en & ~bist_active;
+   assign read_request  = rd_en & ~bist_active;
+ 
++  // Capture gate drain
++  // The macros have no reset, so a read that a core reset interrupts still
++  // changes a macro output. Every capture gate is open in the first cycle
++  // after the reset, to load it as the ungated register does.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      reset_drain <= 1'b1;
++    end else begin
++      reset_drain <= 1'b0;
++    end
++  end
++
+   // Bank decode
+   // A write and a read of one bank in one cycle cannot happen with the group
+   // interleave. If it did, the write is done and the read is not, so that
+@@ -50,22 +64,28 @@
+     assign bank_enable[k] = bank_write[k] | (read_request & (rd_bank == 3'(k)));
+     assign bank_addr[k]   = bank_write[k] ? wr_addr : rd_addr;
+ 
++    // The macro output changes only at the edge that takes a read, so the
++    // capture register loads in the following cycle alone
++    assign capture_enable[k] = (access_valid & (access_bank == 3'(k))) | bist_active | reset_drain;
++
+     tcon_sram_1p #(
+-      .DEPTH     (BANK_WORDS),
+-      .WIDTH     (64),
+-      .ADDR_BITS (11)
++      .DEPTH        (BANK_WORDS),
++      .WIDTH        (64),
++      .ADDR_BITS    (11),
++      .CAPTURE_GATE (1'b1)
+     ) u_bank (
+-      .clk       (clk),
+-      .rst_n     (rst_n),
+-      .scan_en   (scan_en),
+-      .enable    (bank_enable[k]),
+-      .write     (bank_write[k]),
+-      .addr      (bank_addr[k]),
+-      .wdata     (wr_word),
+-      .wmask     ({64{1'b1}}),
+-      .rdata     (bank_rdata[k]),
+-      .bist_bus  (bist_bus),
+-      .bist_fail (bist_fail[k])
++      .clk            (clk),
++      .rst_n          (rst_n),
++      .scan_en        (scan_en),
++      .enable         (bank_enable[k]),
++      .capture_enable (capture_enable[k]),
++      .write          (bank_write[k]),
++      .addr           (bank_addr[k]),
++      .wdata          (wr_word),
++      .wmask          ({64{1'b1}}),
++      .rdata          (bank_rdata[k]),
++      .bist_bus       (bist_bus),
++      .bist_fail      (bist_fail[k])
+     );
+   end
+ 
 diff -ruN a/rtl/link_fifo.sv b/rtl/link_fifo.sv
 --- a/rtl/link_fifo.sv
 +++ b/rtl/link_fifo.sv
@@ -481,7 +611,34 @@ diff -ruN a/rtl/overdrive.sv b/rtl/overdrive.sv
    input  logic [23:0]         px_cur,
    input  logic [23:0]         px_prev,
    input  logic [6:0]          px_bound,
-@@ -121,19 +122,55 @@
+@@ -106,34 +107,71 @@
+       .WIDTH     (32),
+       .ADDR_BITS (9)
+     ) u_table (
+-      .clk       (clk),
+-      .rst_n     (rst_n),
+-      .scan_en   (scan_en),
+-      .enable    (enable),
+-      .write     (write),
+-      .addr      (addr),
+-      .wdata     ({table_data, table_data}),
+-      .wmask     (table_wmask),
+-      .rdata     (table_rdata[c]),
+-      .bist_bus  (bist_bus),
+-      .bist_fail (bist_fail[2 - c])
++      .clk            (clk),
++      .rst_n          (rst_n),
++      .scan_en        (scan_en),
++      .enable         (enable),
++      .capture_enable (1'b1),
++      .write          (write),
++      .addr           (addr),
++      .wdata          ({table_data, table_data}),
++      .wmask          (table_wmask),
++      .rdata          (table_rdata[c]),
++      .bist_bus       (bist_bus),
++      .bist_fail      (bist_fail[2 - c])
+     );
    end
  
    // ==========================================================================
@@ -540,7 +697,7 @@ diff -ruN a/rtl/overdrive.sv b/rtl/overdrive.sv
      if (!rst_n) begin
        in_valid     <= 1'b0;
        in_tag       <= '0;
-@@ -174,7 +211,7 @@
+@@ -174,7 +212,7 @@
    logic [11:0]         mid_fy;
    logic [2:0]          mid_keep;
  
@@ -549,7 +706,7 @@ diff -ruN a/rtl/overdrive.sv b/rtl/overdrive.sv
      if (!rst_n) begin
        mid_valid <= 1'b0;
        mid_tag   <= '0;
-@@ -228,7 +265,7 @@
+@@ -228,7 +266,7 @@
    logic [11:0]         blend_left  [3];
    logic [11:0]         blend_right [3];
  
@@ -558,7 +715,7 @@ diff -ruN a/rtl/overdrive.sv b/rtl/overdrive.sv
      if (!rst_n) begin
        blend_valid <= 1'b0;
        blend_tag   <= '0;
-@@ -264,7 +301,7 @@
+@@ -264,7 +302,7 @@
    end
  
    // Output register
@@ -567,7 +724,7 @@ diff -ruN a/rtl/overdrive.sv b/rtl/overdrive.sv
      if (!rst_n) begin
        out_valid <= 1'b0;
        out_tag   <= '0;
-@@ -276,4 +313,22 @@
+@@ -276,4 +314,22 @@
      end
    end
  
