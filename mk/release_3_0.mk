@@ -243,23 +243,28 @@ release-3-0-equiv-encoder: release-3-0-source
 # Closed-gate assertions
 # ============================================================================
 
-# Each unit gate with its enable one cycle short, in a testbench run that
-# reaches the unit; the unit's own assertion must fire
+# Each unit gate and the frame store's bank gates with an enable or a drain
+# one cycle short, in a testbench run that reaches the gate; the assertion
+# of the module that holds the gate must fire
 .PHONY: release-3-0-gate-faults
 
 release-3-0-gate-faults: release-3-0-source
-	@for name in encoder decoder overdrive unpack dimming; do \
+	@for name in encoder decoder overdrive unpack dimming store_drain store_enable; do \
 	  case $$name in \
-	    encoder)   file=frame_encoder.sv; run=errors; \
-	               expression='s/localparam int DRAIN = 6;/localparam int DRAIN = 5;/';; \
-	    decoder)   file=frame_decoder.sv; run=self_refresh; \
-	               expression='s/assign gate_enable = busy | drain;/assign gate_enable = busy;/';; \
-	    overdrive) file=overdrive.sv; run=errors; \
-	               expression='s/localparam int DRAIN = 3;/localparam int DRAIN = 2;/';; \
-	    unpack)    file=pixel_unpack.sv; run=errors; \
-	               expression='s/pix_valid | pix_load | dec_valid/dec_valid/';; \
-	    dimming)   file=dimming.sv; run=errors; \
-	               expression='s/localparam int DRAIN = 5;/localparam int DRAIN = 4;/';; \
+	    encoder)      file=frame_encoder.sv; module=frame_encoder; run=errors; \
+	                  expression='s/localparam int DRAIN = 6;/localparam int DRAIN = 5;/';; \
+	    decoder)      file=frame_decoder.sv; module=frame_decoder; run=self_refresh; \
+	                  expression='s/assign gate_enable = busy | drain;/assign gate_enable = busy;/';; \
+	    overdrive)    file=overdrive.sv; module=overdrive; run=errors; \
+	                  expression='s/localparam int DRAIN = 3;/localparam int DRAIN = 2;/';; \
+	    unpack)       file=pixel_unpack.sv; module=pixel_unpack; run=errors; \
+	                  expression='s/pix_valid | pix_load | dec_valid/dec_valid/';; \
+	    dimming)      file=dimming.sv; module=dimming; run=errors; \
+	                  expression='s/localparam int DRAIN = 5;/localparam int DRAIN = 4;/';; \
+	    store_drain)  file=frame_store.sv; module=tcon_sram_1p; run=reset_core; \
+	                  expression="s/reset_drain <= 1'b1;/reset_drain <= 1'b0;/";; \
+	    store_enable) file=frame_store.sv; module=tcon_sram_1p; run=self_refresh; \
+	                  expression='s/(access_valid & (access_bank == /(capture_valid \& (capture_bank == /';; \
 	  esac; \
 	  folder=$(RELEASE_3_0_BUILD)/gate_faults/$$name; \
 	  rm -rf $$folder && mkdir -p $$folder && cp -r $(RELEASE_3_0_SRC)/rtl $$folder/; \
@@ -269,13 +274,12 @@ release-3-0-gate-faults: release-3-0-source
 	  $(MAKE) --no-print-directory bench BENCH_BUILD=$$folder BENCH_RUNS=$$run \
 	    BENCH_RTL="$$($(RELEASE_3_0_BENCH_JSON) 'd["files"]' | sed 's|$(RELEASE_3_0_SRC)/rtl/|'$$folder/rtl/'|g')" \
 	    BENCH_TB="$$($(RELEASE_3_0_BENCH_JSON) 'd["bench"]["files"]')" > $$folder/make.log 2>&1; \
-	  module=$${file%.sv}; \
 	  grep -q "^ERROR: .*$$module: a register behind the closed .*gate would change" $$folder/$$run.log || \
 	    { tail -n 5 $$folder/$$run.log; echo "check: FAIL gate fault $$name: the $$module assertion did not fire"; exit 1; }; \
 	  echo "gate fault $$name ($$run): $$(grep -c "^ERROR: .*$$module: a register behind" $$folder/$$run.log) assertion errors, first:"; \
 	  grep -m 1 -A 1 "^ERROR: .*$$module: a register behind" $$folder/$$run.log; \
 	done
-	@echo "check: PASS every unit gate's assertion fires with its enable one cycle short"
+	@echo "check: PASS every gate's assertion fires with its enable or drain one cycle short"
 
 # ============================================================================
 # Clock gate open shares
