@@ -49,12 +49,12 @@ if {$bounds eq ""} { fail "$log holds no window, so the monitor did not report" 
 
 # Each gate against its figure
 set status 0
-puts [format "%-42s %-9s %9s %9s %8s %8s  %s" gate clock open cycles share plan verdict]
+puts [format "%-60s %-9s %9s %9s %8s %8s  %s" gate clock open cycles share plan verdict]
 dict for {gate reading} $measured {
   lassign $reading clock open cycles
   set share [expr {100.0 * $open / $cycles}]
   if {![dict exists $planned $gate]} {
-    puts [format "%-42s %-9s %9d %9d %7.2f%% %8s  %s" $gate $clock $open $cycles $share - "FAIL no figure"]
+    puts [format "%-60s %-9s %9d %9d %7.2f%% %8s  %s" $gate $clock $open $cycles $share - "FAIL no figure"]
     set status 1
     continue
   }
@@ -64,7 +64,7 @@ dict for {gate reading} $measured {
     set verdict "FAIL above $figure% + $tolerance"
     set status 1
   }
-  puts [format "%-42s %-9s %9d %9d %7.2f%% %7.2f%%  %s" $gate $clock $open $cycles $share $figure $verdict]
+  puts [format "%-60s %-9s %9d %9d %7.2f%% %7.2f%%  %s" $gate $clock $open $cycles $share $figure $verdict]
 }
 dict for {gate figure} $planned {
   if {![dict exists $measured $gate]} {

@@ -7,6 +7,7 @@
 module gate_share_monitor;
 
   localparam int ENTRIES = 32;
+  localparam int BANKS   = 6;
 
   real    from_ns = 0.0;
   real    to_ns   = 0.0;
@@ -19,6 +20,7 @@ module gate_share_monitor;
   longint overdrive_open;
   longint dimming_open;
   longint entry_open [ENTRIES];
+  longint bank_open [BANKS];
 
   initial begin
     void'($value$plusargs("share_from_ns=%f", from_ns));
@@ -32,6 +34,7 @@ module gate_share_monitor;
     overdrive_open    = 0;
     dimming_open      = 0;
     foreach (entry_open[i]) entry_open[i] = 0;
+    foreach (bank_open[k]) bank_open[k] = 0;
   end
 
   function automatic bit inside_window();
@@ -54,6 +57,16 @@ module gate_share_monitor;
         overdrive_open++;
       if (tcon_tb.dut.u_core.u_dimming.u_clock_gate.enable | tcon_tb.dut.u_core.u_dimming.u_clock_gate.test_enable)
         dimming_open++;
+    end
+  end
+
+  // Frame store bank capture gates
+  for (genvar k = 0; k < BANKS; k++) begin : g_bank
+    always @(posedge tcon_tb.dut.u_core.core_clk) begin
+      if (inside_window() && (tcon_tb.dut.u_core.u_frame_store.g_bank[k].u_bank.g_capture_gate.u_clock_gate.enable |
+                              tcon_tb.dut.u_core.u_frame_store.g_bank[k].u_bank.g_capture_gate.u_clock_gate.test_enable)) begin
+        bank_open[k]++;
+      end
     end
   end
 
@@ -86,6 +99,10 @@ module gate_share_monitor;
     $display("GATE_SHARE u_pixel_unpack.u_clock_gate core_clk %0d %0d", unpack_open, core_cycles);
     $display("GATE_SHARE u_overdrive.u_clock_gate core_clk %0d %0d", overdrive_open, core_cycles);
     $display("GATE_SHARE u_dimming.u_clock_gate core_clk %0d %0d", dimming_open, core_cycles);
+    foreach (bank_open[k]) begin
+      $display("GATE_SHARE u_frame_store.g_bank[%0d].u_bank.g_capture_gate.u_clock_gate core_clk %0d %0d", k, bank_open[k],
+               core_cycles);
+    end
     foreach (entry_open[i]) begin
       $display("GATE_SHARE u_link_fifo.g_entry[%0d].u_clock_gate link_clk %0d %0d", i, entry_open[i], link_cycles);
     end
