@@ -8,7 +8,8 @@ R48 Release 3.0: Clock-Gated RTL and Its Checks
 Release 3.0 is release 2.0's RTL with ``eco/revision_3_0.patch`` (REVISION 0x0030) and ``eco/clock_gating_3_0.patch`` applied
 to a copy in ``build/release_3_0/src`` by ``make release-3-0-source``. Every gate is a ``tcon_clock_gate`` with the chip's
 ``scan_en`` as its test enable, so every gated group shifts in scan shift. No SRAM clock pin and no BIST stage register is gated.
-The gated RTL was first committed as 73f1e23, and the dimming gate was added in 0f49010 and abb135a.
+The gated RTL was first committed as 73f1e23, the dimming gate was added in 0f49010 and abb135a, and the frame store's bank
+gates in 245df0f.
 
 The gates are listed in the table below. Kind a is a group whose release 2.0 RTL already holds it under a condition, kind b an
 idle gate over a pipeline whose registers load every cycle. The bits are the flip-flops on the gated clock in release 3.0's
@@ -75,11 +76,20 @@ synthesized netlist.
        ``bist_active``, then 5 drain cycles
      - b
      - assertion in ``dimming``
+   * - ``u_frame_store.g_bank[0..5].u_bank.g_capture_gate.u_clock_gate``
+     - core_clk
+     - one bank's read capture register ``rdata`` each (64 bits)
+     - 384
+     - ``access_valid`` with ``access_bank`` equal to the bank, ``bist_active`` or ``reset_drain``
+     - b
+     - assertion in ``tcon_sram_1p``
 
-Synthesis of release 3.0 (``make release-3-0-synth``, 4 threads) gives 32,386 cells against 32,375 for release 2.0, with 39 clock
-gate cells: the 38 above and the existing ``u_link_rclk_gate``. The dimming unit has 497 registers against release 2.0's 494, the
-three more being the drain counter. The warnings of synthesis differ from release 2.0's
-only in the count of kept gate cells, the line numbers of the patched files and the examples that its shortened lists name.
+Synthesis of release 3.0 (``make release-3-0-synth``, 4 threads) gives 32,524 cells against 32,375 for release 2.0, with 45 clock
+gate cells: the 44 above and the existing ``u_link_rclk_gate``. Before the bank gates it gave 32,386 cells with 39 gate cells. The
+frame store has 595 registers against 594, the one more being ``reset_drain``, and 1,831 cells against 1,832. Most of the 138 added
+cells are in the two decoders (69 and 45), whose RTL did not change. The dimming unit has 497 registers against
+release 2.0's 494, the three more being the drain counter. The warnings of synthesis differ from release 2.0's only in the count
+of kept gate cells, the line numbers of the patched files and the examples that its shortened lists name.
 
 Every enable is built from registers of the gate's own domain. The decoders open on ``rd_valid``, because both read the frame
 store's one word register, so each opens for the other's reads too. The pixel unpack unit opens on the FIFO's ``head_valid``
@@ -121,27 +131,65 @@ clock. The cases below were worked through against the RTL.
      - The drain counter resets to 5, so ``write_count`` and the history counts take the capture register's value after the
        reset, X included.
 
+The frame store's six banks each have a capture register at the macro's pin edge that loads the macro output at every clock edge,
+although the output changes only at the edge that takes a read, 100 reads in the 10,560 cycles of either window. Each bank gets its own
+gate in the SRAM wrapper, built only where the frame store sets the wrapper's new parameter ``CAPTURE_GATE``, so the gate sits in a
+generate block (``g_capture_gate``) and the overdrive tables, which share the wrapper, keep their free clock. The wrapper takes the
+enable on a new port ``capture_enable``, which the overdrive ties to 1. The frame store builds it from its own registers:
+``access_valid`` with ``access_bank`` names the bank whose macro took a read at the last edge, so the gate opens for exactly the
+cycle before the capture edge of the read latency of 3 cycles. The macro clock pin and the BIST stage stay on the free clock.
+
+A write leaves the macro output alone, because the wrapper drives the read enable low in a write cycle and the macro updates its
+output on a write only with the read enable high. The macros have no reset, so a read that a core reset interrupts still reaches the
+output, and after power-up the output is unknown until the first read. The ungated register loads that output at the first edge
+after the reset, so the new register ``reset_drain``, set by the reset, holds every bank gate open for that one cycle. The
+assertion found this: without the drain, it fires after power-up and after the mid-frame core reset of test=reset_core. No other
+drain is needed. The cases below were worked through against the RTL.
+
+.. list-table:: Frame store gate cases
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Read in the cycle after BIST ends
+     - ``bist_active`` falls at an edge F, and ``read_request`` passes a read in the next cycle, which the macro takes at F+1.
+       ``access_valid`` is then high for that bank and the capture register loads at F+2. The last March read reaches the capture
+       register three cycles before F, while ``bist_active`` is high, and BIST_EN has fallen two cycles before F, so the
+       macro's own rule on accesses around BIST_EN is kept.
+   * - BIST start and abort
+     - ``bist_active`` holds every bank gate open for the whole run, so the March reads and the compare on ``rdata`` see the
+       ungated register. A read passed in the cycle before ``bist_active`` rises is taken by the macro at that edge, and
+       ``access_valid`` opens its bank for the next one. A BIST start that aborts a link frame blocks further reads through
+       ``read_request`` as before. A BIST run ends early only by a core reset, which is the next case.
+   * - Core reset in the middle of a read
+     - The reset clears ``access_valid`` and the capture register, while the macro output keeps the word. ``reset_drain`` opens
+       every gate at the first edge after the reset, so each register loads its macro's output as the ungated one does.
+   * - Encoder write to one bank while the decoders read another
+     - The written bank's output does not change and its gate stays shut. The read bank's gate opens in the cycle after the read
+       alone. A write and a read of one bank in one cycle open that bank's gate, and the register reloads its unchanged output.
+
 2 Testbench and Unit Benches
 ============================
 
 ``make release-3-0-bench`` runs the locked testbench on the copy's design.json and also fails a run with an ``ERROR:`` line of an
-RTL assertion, which the testbench's own verdict does not see. The results with the dimming gate are given in the table below.
-Every run checks the same cycles and frames as without it.
+RTL assertion, which the testbench's own verdict does not see. The results with the frame store's bank gates are given in the
+table below. Every run checks the same cycles and frames as without them.
 
 .. table:: Locked testbench on release 3.0's RTL
 
    ============  ======  ========  ===========  ===============  ================
    Run           Result  Time (s)  Core cycles  Frames checked   Assertion errors
    ============  ======  ========  ===========  ===============  ================
-   workload      PASS        45.9    2,594,019  2 link, 0 store                 0
-   bist          PASS         6.4      333,842  5 link, 2 store                 0
-   reset_link    PASS         3.5      176,195  3 link, 1 store                 0
-   reset_core    PASS         3.1      128,511  3 link, 0 store                 0
-   reset_pin     PASS         4.2      248,898  3 link, 0 store                 0
-   self_refresh  PASS         6.4      285,982  3 link, 3 store                 0
-   spi           PASS         4.8      244,059  4 link, 0 store                 0
-   errors        PASS         5.3      339,345  6 link, 1 store                 0
-   abort         PASS         3.9      223,698  4 link, 1 store                 0
+   workload      PASS        50.1    2,594,019  2 link, 0 store                 0
+   bist          PASS         6.3      333,842  5 link, 2 store                 0
+   reset_link    PASS         3.2      176,195  3 link, 1 store                 0
+   reset_core    PASS         3.8      128,511  3 link, 0 store                 0
+   reset_pin     PASS         6.9      248,898  3 link, 0 store                 0
+   self_refresh  PASS         9.7      285,982  3 link, 3 store                 0
+   spi           PASS         5.9      244,059  4 link, 0 store                 0
+   errors        PASS         8.7      339,345  6 link, 1 store                 0
+   abort         PASS         4.6      223,698  4 link, 1 store                 0
    ============  ======  ========  ===========  ===============  ================
 
 The first draft of the overdrive gate stopped one cycle early, so ``out_valid`` stayed high behind the closed gate. The testbench
@@ -149,7 +197,8 @@ still passed, but the gate assertion fired 1.9 million times in test=workload, a
 never meet fired 800 times. Adding ``in_valid`` to the enable fixed it.
 
 ``make release-3-0-unit-benches`` runs the register file and panel benches on release 3.0's RTL, patched by
-``eco/unit_benches_3_0.patch``. Neither bench instantiates a changed unit, so no port is added. The whole diff against release
+``eco/unit_benches_3_0.patch``. Neither bench instantiates a changed unit or the SRAM wrapper, so no port is
+added. The frame store's ports are unchanged, and the frame store bench of release 1.1 does not run on release 3.0. The whole diff against release
 2.0's benches follows.
 
 .. code-block:: text
@@ -208,12 +257,15 @@ table below, are the table's figures, with 1.0 point of tolerance.
    ``u_pixel_unpack.u_clock_gate``       11.08%          0.00%
    ``u_overdrive.u_clock_gate``          11.12%          0.00%
    ``u_dimming.u_clock_gate``            12.69%          0.00%
+   ``u_frame_store.g_bank[*]``           0.15 to 0.16%   0.15 to 0.16%
    ``u_link_fifo.g_entry[*]``            0.17%           0.00%
    ====================================  ==============  ====================
 
 Each FIFO entry opened 18 or 19 times in 10,871 link cycles of the link window. In the stand-in window the decoders had 1.57%
 and 3.14%. The dimming gate is open for 1,340 cycles of the link window and none of the self-refresh window, in which neither a
-pixel, a readback nor a scan reaches the unit, so its 108 registers take no clock there.
+pixel, a readback nor a scan reaches the unit, so its 108 registers take no clock there. Each bank gate is open for 16 or 17
+cycles in either window, once for each read of its bank (100 reads in each window). The 384 capture registers therefore take 6,400
+clock edges in a window in place of 4,055,040. The other gates' shares are those measured before the bank gates.
 
 5 Planted Faults
 ================
@@ -251,6 +303,12 @@ Every check of this run was seen to fail on a planted fault, as listed in the ta
    * - release-3-0-gate-faults
      - dimming drain of 4 cycles (test=errors)
      - 205,183 assertion errors
+   * - release-3-0-gate-faults
+     - bank gates without ``reset_drain`` (test=reset_core)
+     - 11,112 assertion errors, 2,964 of them after the mid-frame core reset
+   * - release-3-0-gate-faults
+     - bank gates on ``capture_valid``, one cycle late (test=self_refresh)
+     - 765 assertion errors
    * - release-3-0-gate-share-bad
      - encoder enable tied to 1 (test=self_refresh, measured window)
      - fails on the encoder's gate alone, 100.00% against 0.0%
@@ -258,11 +316,14 @@ Every check of this run was seen to fail on a planted fault, as listed in the ta
 6 Open Items
 ============
 
-The groups of kind a outside the link FIFO (dimming's clearing, readback and scan registers, register file, frame store, link receiver, frame control, panel, and the
+The groups of kind a outside the link FIFO (dimming's clearing, readback and scan registers, register file, the frame store's
+transport register, link receiver, frame control, panel, and the
 encoder's and pixel unpack unit's own enabled registers apart from their unit gates) have no gates of their own in this
 revision. No power was measured on release 3.0, so the three power targets are unchecked, the self-refresh target included.
 The first draft of the dimming enable held ``history_valid`` and so needed only 3 drain cycles on the testbench's traffic, and its
 planted fault of 4 cycles did not fire in test=errors, test=abort or the three reset tests. No run of the testbench loads the pixel
 register without ``pix_valid`` (none in test=errors, abort, reset_core and bist), so the ``px_load`` term rests on the analysis
-above and on no run. The scan shift simulation and the return to function were not run on release 3.0. The unit
+above and on no run. The scan shift simulation and the return to function were not run on release 3.0. After a scan shift, a bank's capture register
+keeps the shifted value until the next read of the bank or a core reset, where the ungated register would reload the macro
+output at the first edge, so the return to function must pass through a core reset. The bank gates have no unit proof. The unit
 proof of the register-by-register kind remains undecided for the link FIFO.
