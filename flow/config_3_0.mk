@@ -16,10 +16,11 @@ endif
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# Unit gates, with 275 to 1,197 registers each, are copied into taps of
-# their own; the link FIFO's entry gates, 33 registers each, stay sinks of
-# the link taps (specification, section 11.5)
-export CLOCK_GATE_TAP_SINKS := 100
+# Unit gates (108 to 1,197 registers) and the frame store's capture gates
+# (64 registers along a bank's 784 um pin edge) are copied into taps of
+# their own. The link FIFO's entry gates, 33 registers each inside the
+# FIFO, stay sinks of the link taps (specification, section 11.5).
+export CLOCK_GATE_TAP_SINKS := 60
 
 # The gated taps come about 0.15 ns deeper than buffer taps, so the balance
 # delays the macro clock pins of the others; the delay goes ahead of their

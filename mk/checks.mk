@@ -136,6 +136,20 @@ check-scan-shift-bad: scan-netlist
 scan-shift-bad-run:
 	$(call scan_sim,bad,$(SCAN_BUILD)/bad_netlist.v)
 
+# One clock gate tap with its test enable tied low, on a layout with gate
+# taps: the registers behind it stop shifting
+.PHONY: check-scan-shift-gate-bad scan-shift-gate-bad-run
+check-scan-shift-gate-bad: scan-netlist
+	awk -f $(CHECK_CASES)/tie_gate_test_enable.awk $(SCAN_NETLIST) > $(SCAN_BUILD)/gate_netlist.v
+	@if $(MAKE) --no-print-directory scan-shift-gate-bad-run; then \
+	  echo "check: FAIL scan-shift passed a gate tap with its test enable low"; exit 1; fi
+	@grep -q '^scan_check: chain [0-9]* .* wrong' $(SCAN_BUILD)/gate.log || \
+	  { echo "check: FAIL scan-shift failed on the gate fault, but on no chain"; exit 1; }
+	@echo "check: PASS scan-shift fails with one gate tap's test enable low"
+
+scan-shift-gate-bad-run:
+	$(call scan_sim,gate,$(SCAN_BUILD)/gate_netlist.v)
+
 # ============================================================================
 # Pixel latency from FIFO read to line buffer write
 # ============================================================================

@@ -67,7 +67,7 @@ RELEASE_3_0_VARIABLES = RELEASE=3.0 RESULTS_DIR=$(RELEASE_3_0_DIR) CHECKS_BUILD=
                         BENCH_METAL_DESIGN=$(RELEASE_3_0_SRC)/design.json \
                         CHECK_RTL="$(RELEASE_3_0_RTL)" BENCH_FILES="$(RELEASE_3_0_TB)"
 
-RELEASE_3_0_CHECK_TARGETS = check-scan-shift check-scan-shift-bad \
+RELEASE_3_0_CHECK_TARGETS = check-scan-shift check-scan-shift-bad check-scan-shift-gate-bad \
                             $(filter-out check-scan-shift check-scan-shift-bad check-clock-tree check-clock-tree-bad,$(CHECK_TARGETS))
 
 release-3-0-checks: release-3-0-source release-3-0-layout
@@ -94,9 +94,9 @@ POWER_GROUPS      := python3 scripts/power_groups.py
 release-3-0-power: release-3-0-source release-3-0-synth release-3-0-layout
 	@mkdir -p $(RELEASE_3_0_POWER)
 	@status=0; \
-	signoff run $(RELEASE_3_0_LINK) --only power,ir,goals -j 4 --out $(BUILD)/signoff_3_0_link \
+	signoff run $(RELEASE_3_0_LINK) --only bench,placement,power,ir,goals -j 4 --out $(BUILD)/signoff_3_0_link \
 	  > $(RELEASE_3_0_POWER)/link.log 2>&1 & link=$$!; \
-	signoff run $(RELEASE_3_0_REFRESH) --only power,ir,goals -j 4 --out $(BUILD)/signoff_3_0_refresh \
+	signoff run $(RELEASE_3_0_REFRESH) --only bench,placement,power,ir,goals -j 4 --out $(BUILD)/signoff_3_0_refresh \
 	  > $(RELEASE_3_0_POWER)/refresh.log 2>&1 || status=1; \
 	wait $$link || status=1; \
 	for workload in link refresh; do \

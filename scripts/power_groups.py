@@ -17,6 +17,8 @@ COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_
 # is a register, and the reset bypass muxes sit on reset nets.
 CLOCK_NAMES = re.compile(r"^(clkbuf_|clkcore_|clklink_|clkdelay_|test_tap_)")
 CLOCK_CELLS = re.compile(r"^u_core\.u_clock_reset\.u_\w+_(clk_mux|clk_buf|gate)\.")
+# Every clock gate counts with the tree, wherever it stands
+CLOCK_GATE_CELLS = re.compile(r"^sg13g2_s?lgcp_")
 
 PAD_NAMES = re.compile(r"^(u_pad_|IO_FILL_)")
 PAD_CELLS = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|bondpad_)")
@@ -76,7 +78,7 @@ def group_of(instance, cell):
         return "macros"
     if PAD_NAMES.match(instance) or PAD_CELLS.match(cell):
         return "pads"
-    if CLOCK_NAMES.match(instance) or CLOCK_CELLS.match(instance):
+    if CLOCK_NAMES.match(instance) or CLOCK_CELLS.match(instance) or CLOCK_GATE_CELLS.match(cell):
         return "clock tree"
     if REGISTER_CELLS.match(cell):
         return "registers"

@@ -15,6 +15,26 @@ workload = "test=bist"
 from_ns  = "bist_window_start_ns"
 to_ns    = "bist_window_end_ns"
 
+# ------------------------------------------------------------------
+# Targets of the whole sign-off
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.30
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.05
+
+[[goal]]
+figure = "drc_violations"
+max    = 0
+
+[[goal]]
+figure = "router_violations"
+max    = 0
+
 # No more than release 2.0 at BIST (R39: 103.897 mW)
 [[goal]]
 figure = "power_mw"

@@ -2,7 +2,8 @@
 # tcon_top_3_0_link.toml   Release 3.0 power and drop, link workload
 # ------------------------------------------------------------------
 
-# Run with --only power,ir,goals beside the sign-off
+# Run with --only bench,placement,power,ir,goals beside the sign-off: the
+# bench and placement give the figures of the specification's own goals
 
 include = "signoff/tcon_top_3_0.base.toml"
 
