@@ -445,3 +445,94 @@ layouts routed after the review, and R31 the sign-off of release 2.0.
      - low
      - The figures are R29's, and every wire length is the global router's (t1 5.19 m, t10 4.68 m).
      - run R29, and specification, section 10.10
+
+7 Release 3.0 Review
+====================
+
+The power plan of release 3.0, section 11 of the specification as first drafted, was reviewed by one reader who had no part in
+it, against the requirements and release 2.0's specification. The review read the gating patch and the patched RTL (every gate,
+its enable, drain and closed-gate assertion), the constraints of the three modes, the clock trunk and clock tree scripts with
+release 3.0's settings, run R48, and the clock tree stage logs of two layout trials. It ran the locked testbench on the RTL with
+all 44 gates, and all nine runs passed with no assertion error. It ran no scan shift, gate-level or four-state simulation, no
+sign-off and no power measurement. The table gives each finding with its failing case, its severity as the review rated it, what
+was done and the check or run that covers it.
+
+.. list-table:: Release 3.0 findings
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Case
+     - Severity
+     - Disposition
+     - Covered by
+   * - G1
+     - The plan said that registers behind a gate left as a sink of its tap come later than the tap's other registers by the
+       gate's delay. The placer put the frame store's six capture gates beside the logic that drives their enables, up to
+       1.5 mm from their 64 registers along the banks' pin edges, and the trees below them came 0.82 to 1.55 ns deep. One
+       tap spanned 3.28 to 5.02 ns, which sets the core clock skew near 1.75 ns against the limit of 0.6 ns. The balance
+       added 203 delay buffers, the core mean arrival moved from 3.28 to 4.15 ns, and the link tree followed it by 8
+       buffers, so a FIFO register came about 3.8 ns after the board driver against the limit of 3.5 ns.
+     - high
+     - Every gate with 60 registers or more, the capture gates included, is copied into taps of its own at its registers'
+       centre (section 11.5). The trunk takes 124 delay buffers, the core mean arrival is 3.28 ns, and the FIFO entry gates,
+       33 registers inside the FIFO, stay sinks with their registers 0.3 to 0.4 ns behind their tap's others.
+     - trial t5 of R49 (skew 0.432 ns, link insertion 2.475 ns), and the clock tree check and ``clocks`` of release 3.0's
+       sign-off
+   * - G2
+     - The plan said the eight chains keep their lengths, but the drain counters and two new registers add 12 flops (chain 2
+       has 771 against 769). A register behind a gate shifts only through its gate copy's ``SCE`` pin, and no check that had
+       run covered those pins: the equivalence holds ``scan_en`` at 0, the testbench never raises it, and no scan shift ran
+       on release 3.0. A copy whose ``SCE`` lost its net would pass every check that had run and break its chain.
+     - medium
+     - Section 11.4 gives the chain lengths (771 to 779 flops). The scan shift check flushes every chain of release 3.0's
+       final netlist, and a planted fault ties one gate tap's ``SCE`` low, which must break a chain
+       (``check-scan-shift-gate-bad``).
+     - ``make release-3-0-checks``: check-scan-shift and check-scan-shift-gate-bad
+   * - G3
+     - The plan said the enables are timed as clock gating checks in every mode, but ``bist_active`` and ``scan_en`` are held
+       by case analysis in all three modes, so their edges into the enables and test enables are timed in none.
+       ``bist_active`` runs to both bank columns. An edge a cycle late does no harm, because ``bist_active`` rises six cycles
+       before the first BIST read and falls three cycles after the last capture, but no document said so.
+     - low
+     - Section 11.3 states both as static at the gates, with the idle cycles that make them so.
+     - specification, section 11.3
+   * - G4
+     - The plan cited R48 for the capture gates, which R48 did not yet hold, and their two planted faults (no reset drain,
+       and the enable a cycle late) were not committed. The cases of a core reset during a read, which the reset drain is for,
+       rested on no recorded run.
+     - low
+     - R48 gives the capture gates with all nine testbench runs, the synthesis figures, the open shares and both planted
+       faults, which are in the gate-fault target.
+     - ``make release-3-0-bench`` (reset_core, reset_pin, bist) and ``make release-3-0-gate-faults``
+
+The cases below were worked through and found sound.
+
+.. table:: Release 3.0 cases found sound
+
+   ======================================  ========================================================================================
+   Case                                    Outcome
+   ======================================  ========================================================================================
+   First word of a burst                   The entry's enable is the write and the registered write pointer, so its gate opens in
+                                           the write cycle. The FIFO is proved equal to release 2.0's (R48).
+   First pixel after a line start          ``head_valid`` is a register and opens the unpack gate in the cycle before the load.
+                                           The pixel load opens overdrive and dimming in the cycle their inputs change.
+   Register write, table load, readback    A bypass change, a pending table write and a readback each open their gate in the
+                                           cycle the gated registers would first load the new value.
+   Reset of each domain in mid-traffic     Every drain counter resets full, so each unit gate is open through the reset and after
+                                           it, and the capture gates are open in the first cycle after it.
+   Credit return with the link idle        The grant counter, the credit register and the returned clock's gate are not gated.
+   BIST start and abort                    The BIST controller has no abort input, so only a core reset ends a run early, and the
+                                           reset drain covers the read that it cuts off.
+   X through enables                       Every enable term is a register with a reset, so no gate latch holds X after a reset.
+   Glitches on gated clocks                The gates are latch based, and each enable comes from registers of the gate's own
+                                           clock, below the gate's clock pin, so hold at the enable pin has margin.
+   Enable setup at 85 MHz, slow corner     A copy's clock pin leads its registers by at most 1.9 ns, which leaves about 9 ns for
+                                           the enable cone and net; the clock tree stage's worst core setup was +1.305 ns.
+   FIFO crossing with gated entries        An entry is written about 0.9 ns after its pointer leaves the link side, and the head
+                                           register reads a slot only after the pointer has passed the two-stage synchronizer.
+   Scan capture with ``scan_en`` low       A register behind a closed gate holds as the functional logic sets the gate, which
+                                           changes no functional behaviour; fault coverage is measured in no release.
+   Equivalence with gate copies            The final netlist is proved equal to its RTL with the copies allowed, with ``scan_en``
+                                           and ``test_mode`` at 0 (G2 covers the test enables).
+   ======================================  ========================================================================================
