@@ -1101,3 +1101,248 @@ of 60 um.
 
 The band widths are the settings, which whole rows make 151.20 um and 299.40 um in v1. The final layout keeps v1's floorplan and
 adds the clock tree and ECO changes of sections 10.6 and 10.7.
+
+11 Release 3.0 Power Plan
+=========================
+
+Release 3.0 is release 2.0 with clock gating, on new base masks. It keeps release 2.0's outline, pad ring, macro places, register
+map and behaviour at every port, cycle for cycle. REVISION reads 0x0030 (base-layer revision 3, metal revision 0), and ID stays
+0x7C0D. The RTL change is a patch applied after release 2.0's patches, and the layout is built by the same stage scripts as
+releases 1.1 to 2.0 with the settings of release 3.0.
+
+11.1 Where the power goes
+-------------------------
+
+Release 2.0's power was measured by sign-off's power check on its signed-off layout in three workloads (R44): at-speed BIST, the
+link workload in two whole line periods of sustained traffic, and self-refresh in two whole line periods of a store frame with the
+link idle. The table gives the power of each group in mW. Core power is the total less the pads.
+
+.. table:: Release 2.0 power by group (R44)
+
+   ============  =======  ======  ============
+   Group         BIST     Link    Self-refresh
+   ============  =======  ======  ============
+   macros        60.648   2.612   1.314
+   registers     22.857   21.578  22.879
+   clock tree    12.836   12.859  12.827
+   other logic   0.395    0.547   0.092
+   pads          7.161    10.487  9.827
+   total         103.897  48.084  46.939
+   core          96.736   37.597  37.112
+   ============  =======  ======  ============
+
+Outside BIST, the registers and the clock tree take 92% (link) and 96% (self-refresh) of the core power, and nearly all of it is
+clock power: the registers draw about the same in self-refresh, when most units are idle, as under link traffic. The units that
+do no useful work in a window still draw their full share. In the link window the encoder, the pixel path and overdrive work in
+about 11% of the cycles and the decoders in 2% to 4%, and each FIFO entry is written in 0.2% of the link cycles. In self-refresh
+only the store-frame decoder, the frame store reads and the panel work. The gates therefore go where registers are idle most of
+the time, and at the level of the trunk's taps where the group is large enough, so that a closed gate also stops the tree below
+it.
+
+11.2 Clock gates
+----------------
+
+Every gate is the clock gate wrapper (``sg13g2_slgcp_1``), instantiated in the RTL. Synthesis keeps the instantiated gates and
+infers none. Two kinds of group are gated. A group of kind a already holds its value in release 2.0's RTL under a condition, and
+the gate opens whenever that condition loads it. A group of kind b loads every cycle in release 2.0. Its gate opens while the
+unit has work in flight and stays open for a few drain cycles after, so that the gated registers reach exactly the values that
+the ungated ones would hold, and then stops them. The gates are listed in the table below.
+
+.. list-table:: Clock gates of release 3.0 (R48)
+   :header-rows: 1
+   :widths: 30 6 8 5 43 8
+
+   * - Gate
+     - Clock
+     - Bits
+     - Kind
+     - Enable
+     - In the tree
+   * - ``u_link_fifo.g_entry[0..31].u_clock_gate``
+     - link
+     - 32 x 33
+     - a
+     - the entry's write (``wr_en`` and the write pointer)
+     - sink
+   * - ``u_frame_encoder.u_clock_gate``
+     - core
+     - 1,197
+     - b
+     - ``pix_valid``, a pass stage or ``enc_valid``, then 6 drain cycles
+     - tap
+   * - ``u_prev_decoder.u_clock_gate``
+     - core
+     - 311
+     - b
+     - a frame store read, a decode stage or ``dec_valid``, then 1 drain cycle
+     - tap
+   * - ``u_scan_decoder.u_clock_gate``
+     - core
+     - 305
+     - b
+     - as the previous-frame decoder
+     - tap
+   * - ``u_pixel_unpack.u_clock_gate``
+     - core
+     - 568
+     - b
+     - ``head_valid``, an entry or pixel in flight, or the unpack phase away from 0
+     - tap
+   * - ``u_overdrive.u_clock_gate``
+     - core
+     - 275
+     - b
+     - a pixel load or pixel in flight, a bypass change, a table write or BIST, then 3 drain cycles
+     - tap
+   * - ``u_dimming.u_clock_gate``
+     - core
+     - 108
+     - b
+     - a pixel load, a histogram stage, a readback or scan read, or BIST, then 5 drain cycles
+     - tap
+   * - ``u_frame_store.g_bank[0..5].u_bank.g_capture_gate.u_clock_gate``
+     - core
+     - 6 x 64
+     - b
+     - the cycle after the bank takes a read, BIST, or the first cycle after a core reset
+     - tap
+
+No SRAM clock pin, BIST stage register, synchronizer, configuration register, counter or control state machine is gated, and no
+gated clock is gated again. The returned link clock keeps its own gate of release 1.1.
+
+11.3 Enables
+------------
+
+Every enable is made in the gate's own clock domain from registers of the unit, through at most a few gates, and it reaches the
+gate's enable pin within the same cycle. The gate's latch is transparent while the clock is low, so an enable must settle before
+the rising edge at the gate, which is the gate's own tap input, about 0.5 ns ahead of the registers behind it. The enables are
+timed as clock-gating checks in every mode and corner of sign-off, with two exceptions. ``bist_active`` is held by case analysis in
+every mode, and ``scan_en`` too, so their edges into the enables and test enables are not timed. Both are static at the gates when
+they change: ``bist_active`` rises six cycles before the first BIST read reaches a macro and falls three cycles after the last
+read has reached its capture register, and ``scan_en`` changes only between shift and capture, with the scan clock stopped. The FIFO entry gates are enabled from link_rx's registered
+write and the registered write pointer, so that the first word of a burst opens its entry in the cycle it is written.
+
+A unit gate of kind b opens on the register that starts the unit's work, which is a register of the unit or of the unit before
+it, and the work then keeps it open. The decoders open on the frame store's read valid, because both load the frame store's one
+word register. The overdrive and dimming gates also open on a pixel load without a valid pixel, which occurs when the path is
+cleared, and on ``bist_active``, because their units hold BIST stages of macros. Each drain counter resets to its full count, so
+that registers without a reset settle after every core reset.
+
+11.4 Test
+---------
+
+The test enable of every gate is ``scan_en``. Scan shift runs with ``test_mode`` and ``scan_en`` at 1, so every gate is open and
+every gated register shifts. Capture with ``scan_en`` low sees the gates as the functional logic drives them. The gates are not
+in the chains. The drain counters and the two new pixel-load and reset-drain registers add 12 flops, so the eight chains hold 771
+to 779 flops against release 2.0's 769 to 778, with the same 10 lockup latches. The scan shift check flushes every chain of the
+final netlist, and a planted fault, one gate tap's test enable tied low, must break a chain.
+
+BIST runs at speed with all 11 macros at once, as in release 2.0. No macro clock pin or BIST stage register is gated, and the
+units whose gated registers lie on a BIST path (overdrive, dimming, the frame store's capture registers) hold their gates open
+while ``bist_active`` is 1. BIST start and abort therefore change no gated path.
+
+11.5 Clock trees with gates
+---------------------------
+
+The trunk of section 10.6 takes each gate with at least 60 registers behind it as a group of its own. Its registers are split by
+k-means into clusters of about 150, with the same bound of the tap radius, and each cluster gets a copy of the gate as its tap,
+placed at the cluster's centre and fed by the trunk like a buffer tap. The original gate is removed, and the copies share its
+enable and test enable nets. The trunk's balance then measures each tap from its input, which for a gated tap is the gate's clock
+pin, to the registers, so the trunk is balanced to the gates' inputs, and a closed gate stops the whole tree below it. That holds the
+unit gates (108 to 1,197 registers) and the frame store's capture gates (64 registers each along a bank's 784 um pin edge). Left
+as sinks, the capture gates were placed by the logic that drives their enables, up to 1.5 mm from their registers, and the trees
+below them came 0.8 to 1.5 ns deep, which would have set the skew near 1.75 ns (design review section 7, G1). The FIFO entry
+gates, 33 registers each inside the FIFO, stay sinks of the link taps, and the tree builder builds a small tree below each; the
+registers behind them come 0.3 to 0.4 ns later than their tap's other registers, which the link insertion delay carries. The test clock
+muxes of section 3.2 are never tapped from a gated branch.
+
+The tap radius bounds how far a sink may lie from its tap's centre. The skew aim of 0.5 ns is shared between the balance of the
+tap middles, which rounds down to one delay step (0.12 ns) above the 0.04 ns aim, and the spread within a tap, which the tree
+builder holds within its own target of 0.3 ns (``CTS_MAX_SKEW``) while every sink lies within two buffer distances (2 x 200 um)
+and a leaf cluster's diameter (60 um) of the tap, 460 um. The radius is that distance, rounded down to 450 um. A sink beyond it
+needs buffers that only it has, which is how the lone spare flip-flops of release 2.0's north band came 1.65 ns deep (R38).
+
+The layout tool's extraction of the routed wires takes the technology's cut resistance, sign-off's corner scaling of capacitance
+and no port nets, which brings its clock and link port figures within 0.02 ns of sign-off's (R46). The link ports' windows are
+balanced on it, and release 2.0's split of 0.1 ns toward hold is dropped.
+
+11.6 Cases
+----------
+
+The cases below are those in which gating most often fails. The table gives what the design does in each and the run that covers
+it.
+
+.. list-table:: Cases worked through
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Case
+     - Behaviour
+     - Covered by
+   * - first word of a burst
+     - link_rx's capture registers are not gated, and the entry's gate opens in the cycle of its write
+     - bench:workload, the FIFO proof (R48)
+   * - first pixel after a line start
+     - the unpack gate opens on the FIFO's head valid, and each later unit on the valid of the one before, a cycle ahead of its first load
+     - bench:workload, the gate assertions
+   * - register write, table load or histogram readback as a gate opens
+     - configuration registers are not gated; a table write holds the overdrive gate open, and a readback the dimming gate
+     - bench:spi
+   * - one domain's reset in mid-traffic
+     - resets are asynchronous and reach gated registers with the gate closed; drain counters reset full, and the capture gates open in the first cycle after a core reset
+     - bench:reset_link, reset_core, reset_pin
+   * - credit return with the link idle
+     - the grant counter and the credit logic are not gated
+     - bench:self_refresh
+   * - BIST start and abort
+     - BIST paths are not gated, and ``bist_active`` holds the gates of overdrive, dimming and the capture registers open; a core reset is the only abort
+     - bench:bist, abort
+   * - scan shift and return to function
+     - ``scan_en`` opens every gate; after shift each gate follows its enable, and a capture register keeps its shifted value until its bank is next read
+     - scan check with its gate fault, sign-off shift mode
+
+Each gate of kind b carries an assertion in the RTL, checked at every clock edge of every bench run: while the gate is closed,
+every register behind it has a next value equal to its value. The FIFO entries, of kind a, are proved equal to release 2.0's FIFO
+with the gates taken as enables (R48).
+
+11.7 Expected saving
+--------------------
+
+A closed gate saves its registers' clock power and, for a gate at a tap, the tree below it, which is about 1.73 uW a register in
+release 2.0 (8.63 mW of tree below the core taps for 5,002 registers, R44). The saving of each gate is that power, taken from
+release 2.0's figures by register, times the share of cycles in which the gate is closed. The table gives the sum for each
+workload.
+
+.. table:: Expected core power of release 3.0
+
+   ==============  ===================  ===========  ===================
+   Workload        Release 2.0 (mW)     Saving (mW)  Release 3.0 (mW)
+   ==============  ===================  ===========  ===================
+   link            37.597               18.24        19.36 (51.5%)
+   self-refresh    37.112               20.73        16.39 (44.2%)
+   BIST            96.736               16.9         79.8 (82%)
+   ==============  ===================  ===========  ===================
+
+In BIST the gates that ``bist_active`` holds open (overdrive, dimming and the capture registers) save nothing, and the BIST
+figure assumes that the other units' gates stay closed, because no pixel moves while BIST runs. The gated taps are about 0.15 ns
+deeper than buffer taps, so the balance gives the other taps more delay buffers, and the gate copies add 28 cells to the tree.
+Both are counted in the measured figures of section 11.9, not here.
+
+11.8 Power goals
+----------------
+
+The goals come from R44's figures of release 2.0, measured by the same check on the same windows. Core power is sign-off's power
+less its pads, which the goal computes from sign-off's own figures.
+
+.. table:: Power goals of release 3.0
+
+   ==============  ===================================  ==========================  ==================================
+   Workload        Goal                                 Value                       Configuration
+   ==============  ===================================  ==========================  ==================================
+   BIST            power no higher than release 2.0's   103.897 mW at most          ``tcon_top_3_0.toml``
+   link            core power 75% of release 2.0's      0.75 x 37.597 = 28.198 mW   ``tcon_top_3_0_link.toml``
+   self-refresh    core power 50% of release 2.0's      0.50 x 37.112 = 18.556 mW   ``tcon_top_3_0_refresh.toml``
+   ==============  ===================================  ==========================  ==================================
+
+Release 3.0 also keeps release 2.0's goals: die area 9,922,500 um2 at most, setup slack +0.30 ns and hold slack +0.05 ns at least,
+static drop 1.2% at most at BIST, and no DRC or router violation.
