@@ -143,6 +143,10 @@ export SPARE_GROUP_CELLS = sg13g2_inv_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g
                            sg13g2_dfrbp_1 2 sg13g2_tiehi 1 sg13g2_tielo 1 sg13g2_antennanp 1
 export SPARE_INPUT_TIES  = 4
 
+# A spare cell that legalization leaves farther than this (um) from its
+# group's centre is put back beside it; 0 leaves legalization's places
+export SPARE_GATHER = 0
+
 # With 1, a group that the corridor rule puts inside a macro keep-out is
 # moved whole out of it
 export SPARE_CLEAR_KEEPOUTS = 0

@@ -38,3 +38,12 @@ export PORT_SETUP_LEAD := 0.1
 # The technology's cut resistance, sign-off's corner scaling and no port
 # nets (R46)
 export EXTRACTION_SETTINGS := flow/extraction_3_0.tcl
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# A spare cell that legalization leaves farther than this (um) from its
+# group's centre is put back beside the group and legalized again with
+# every other cell held (R49)
+export SPARE_GATHER := 60

@@ -57,6 +57,55 @@ repair_design -case_ports
 global_connect
 
 detailed_placement
+
+# Spare cells that legalization took away from their group go back beside
+# it, and are legalized again with every other cell held, so that each
+# group stays one block: in the dense channel a group had lost eight cells
+# to the north band, 676 um away (R49)
+if {$::env(SPARE_GATHER) > 0} {
+  set block [ord::get_db_block]
+  set reach [expr {$::env(SPARE_GATHER) * [$block getDbUnitsPerMicron]}]
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} {
+      dict lappend groups $group $inst
+    }
+  }
+  set strays {}
+  set moved {}
+  dict for {group cells} $groups {
+    set xs [lsort -integer [lmap inst $cells {lindex [$inst getLocation] 0}]]
+    set ys [lsort -integer [lmap inst $cells {lindex [$inst getLocation] 1}]]
+    set cx [lindex $xs [expr {[llength $xs] / 2}]]
+    set cy [lindex $ys [expr {[llength $ys] / 2}]]
+    foreach inst $cells {
+      lassign [$inst getLocation] x y
+      if {abs($x - $cx) + abs($y - $cy) > $reach} {
+        lappend strays [list $inst $cx $cy]
+      }
+    }
+  }
+  if {[llength $strays]} {
+    foreach stray $strays {
+      lassign $stray inst cx cy
+      $inst setLocation $cx $cy
+      dict set moved [$inst getName] 1
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "place: [llength $strays] spare cells put back beside their groups"
+}
+
 check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net
