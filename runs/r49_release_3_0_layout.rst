@@ -134,7 +134,20 @@ Both core figures lie within the goals of 28.198 and 18.556 mW. The pads draw ex
 the unchanged port activity requires. Static drop of self-refresh was 0.36%. The clock tree group holds the gate copies here,
 by the rule of ``scripts/power_groups.py`` that counts every clock gate with the tree.
 
-6 Not done
+6 Spare groups
+==============
+
+The spare check of t5 failed its new spread item: group 22 of the corridor groups, moved 17 um out of a macro keep-out to the top
+rows of the codec channel under banks 4 and 5, had 12 cells at y = 2,079 um and 8 at y = 2,755.6 um in the north band, 417 um
+from the group's centre. Its second row ended a micrometre inside the banks' halo, and the channel rows below were full, so
+legalization took those cells up the corridor to the first free row. Release 2.0's group 20 was split the same way (R47). Two
+changes were tried. A margin of two rows around the keep-outs for the group's move left the split as it was, because the rows
+around the group stayed full. Fixing every group on its rows before legalization failed the placement check, since some groups
+stood partly outside any row. ``SPARE_GATHER`` (60 um) mends it after legalization: a spare cell farther than that from its
+group's median point goes back to that point and is legalized again with every other cell held. On the final trial 8 cells went
+back, and group 22 spreads 26.9 um (placement DEF), with the worst group at 43.6 um.
+
+7 Not done
 ==========
 
 The tap radius bounds a sink's distance to its cluster's centre, not to the tap that a macro keep-out moved; two taps of t5 lie
