@@ -727,8 +727,9 @@ allows. Releases 1.0 to 1.2 keep their own outline, a die of 3,517 x 3,517 um, a
 Because the polarity logic of release 1.2 is synthesized here, its three registers are ordinary scan flops, unlike the spare
 flip-flops that carry them in release 1.2 (section 9.4). The eight scan chains hold 769 to 778 flops each, from ``link_data[n]``
 to the scan output mux of ``pnl_data[n]``, with 10 lockup latches. The pad order, the power grid, the clock trunks and the spare
-step are those of release 1.1, with release 1.1's placement density of 0.60 and routability-driven placement. The derivative's
-own scripts place the macros, order the scan chains, move spare groups out of the macro keep-outs, match the link tree ahead of
+step are those of release 1.1, with release 1.1's placement density of 0.60 and routability-driven placement. The same stage
+scripts build every release, and the derivative's settings (``flow/config_2_0.mk``) place the macros in columns, put the link
+tree first in the scan chains, move spare groups out of the macro keep-outs, bound the clock taps, match the link tree ahead of
 the core tree and repair the scan shift mode in the ECO stage.
 
 The derivative is held to the limits of the specification and to goals of its own, which are tighter. Slack is taken in every
@@ -967,7 +968,8 @@ layout, with unbounded taps, had reached 0.559 ns and 3.322 ns (R33).
 
 Scan chains are stitched by placement tree by tree, and each chain starts on a link capture register. Release 1.1's stitching
 orders the trees from west to east, which keeps the link tree first only while it is the westmost. Beside the logic column the SPI
-and panel trees can lie west of it, so the derivative's placement step puts the link tree first in the order (section 10.10).
+and panel trees can lie west of it, so the derivative's placement puts the link tree first in the order
+(``SCAN_LINK_TREE_FIRST``, section 10.10).
 
 10.7 Shift mode repair
 ----------------------
@@ -976,11 +978,13 @@ Release 1.1's ECO stage repairs the functional mode alone, and covers the shift 
 delay (section 8.1). With the link tree ahead of the core tree, shift hold missed on two paths that this repair does not time, at
 an SPI input and at a link-to-core synchronizer (R30). The derivative's ECO stage therefore reads the scan shift mode as a second
 mode, at the slow and fast corners, so that its repair sees both modes. The shift mode is timed there with the tester's windows
-of sign-off, which are an input delay of 1.0 to 10.0 ns and an output delay of 0 to 10.0 ns after the scan clock.
+of sign-off, which are an input delay of 1.0 to 10.0 ns and an output delay of 0 to 10.0 ns after the scan clock, given by
+``constraints/tcon_shift_ports.sdc`` after ``constraints/tcon_shift.sdc`` (``ECO_SHIFT_SDC_FILES``).
 
 The flow times the link ports with its own extraction of the pad nets, which differs from sign-off's. After the shift repair,
 sign-off found the shift hold of ``link_data[3]`` at +0.043 ns, under the goal of +0.05 ns, while the same input kept 1.9 ns of
-functional setup. The windows of the link ports are therefore split with 0.1 ns more hold than setup. On the final layout
+functional setup. The windows of the link ports are therefore split with 0.1 ns more hold than setup. Release 3.0 traces that
+difference to the flow's extraction (R46) and drops the split (section 11.5). On the final layout
 sign-off's worst setup slack is +0.324 ns, on ``link_credit`` in the functional mode at the slow corner, and its worst hold slack
 is +0.107 ns, on ``link_data[2]`` in the shift mode at the slow corner (R30). On release 2.0's layout they are +0.337 ns on
 ``link_credit`` and +0.109 ns at the link reset synchronizer at the fast corner, and the shift mode's worst hold is +0.109 ns
@@ -995,7 +999,7 @@ section 9.2. The layout holds 27 groups of 20 cells, 540 cells in all with 54 fl
 
 Release 1.1's step finds the corridors between the banks of a row by sorting them by x alone. Beside the logic column it pairs
 the banks of one column, and so puts such a corridor group inside a bank or in the corridor between the bank columns, which holds
-no rows. The derivative's placement step therefore moves every group whose cells lie in a macro keep-out, whole, to the nearest
+no rows. The derivative's spare step therefore (``SPARE_CLEAR_KEEPOUTS``) moves every group whose cells lie in a macro keep-out, whole, to the nearest
 place clear of every keep-out before legalization, so that it legalizes as one block. The moves reach 346 um.
 
 The spare step reports its worst logic cell 485.9 um from the nearest group's centre at placement, measured before those moves.
