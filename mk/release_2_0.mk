@@ -67,16 +67,16 @@ derivative-synth: $(DERIVATIVE_SYNTH)/tcon_top.v
 $(DERIVATIVE_SYNTH)/files.f: derivative-source
 	@mkdir -p $(@D)
 	python3 -c 'import json; d = json.load(open("$(DERIVATIVE_SRC)/design.json")); \
-	  print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + d["files"]))' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + d["files"]))' > $@.$$$$.new && \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # The content of the copy's RTL, so that a copy made again with the same
 # content keeps the netlist
 $(DERIVATIVE_SYNTH)/sources.stamp: derivative-source
 	@mkdir -p $(@D)
 	@sha256sum $$(python3 -c 'import json; print(" ".join(json.load(open("$(DERIVATIVE_SRC)/design.json"))["files"]))') \
-	  > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  > $@.$$$$.new && \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(DERIVATIVE_SYNTH)/tcon_top.v: $(DERIVATIVE_SYNTH)/files.f $(DERIVATIVE_SYNTH)/sources.stamp $(SYNTH_SCRIPT) $(SYNTH_SDC)
 	@rm -f $@

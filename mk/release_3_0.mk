@@ -103,14 +103,14 @@ release-3-0-synth: $(RELEASE_3_0_SYNTH)/tcon_top.v
 $(RELEASE_3_0_SYNTH)/files.f: release-3-0-source
 	@mkdir -p $(@D)
 	python3 -c 'import json; d = json.load(open("$(RELEASE_3_0_SRC)/design.json")); \
-	  print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + d["files"]))' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + d["files"]))' > $@.$$$$.new && \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(RELEASE_3_0_SYNTH)/sources.stamp: release-3-0-source
 	@mkdir -p $(@D)
 	@sha256sum $$(python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_3_0_SRC)/design.json"))["files"]))') \
-	  > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  > $@.$$$$.new && \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(RELEASE_3_0_SYNTH)/tcon_top.v: $(RELEASE_3_0_SYNTH)/files.f $(RELEASE_3_0_SYNTH)/sources.stamp $(SYNTH_SCRIPT) \
                                  $(SYNTH_SDC)

@@ -13,6 +13,11 @@ RELEASE_3_0_CHECKS   := $(BUILD)/checks_3_0
 RELEASE_3_0_HANDOFF  := $(BUILD)/handoff_3_0
 RELEASE_3_0_MAKE     := $(MAKE) --no-print-directory RELEASE=3.0 RESULTS_DIR=$(RELEASE_3_0_DIR)
 
+# The sign-off's side runs start once synthesis and layout are built, and
+# are given no prerequisites of their own (RELEASE_3_0_BUILT), so that no
+# two of them write a stamp of the same stage at once
+RELEASE_3_0_BUILT ?= release-3-0-synth release-3-0-layout
+
 .PHONY: release-3-0-place release-3-0-layout release-3-0-equiv-final release-3-0-checks \
         release-3-0-clock-checks release-3-0-power release-3-0-signoff release-3-0-release \
         release-3-0-handoff release-3-0-pictures
@@ -44,7 +49,7 @@ release-3-0-pictures: release-3-0-layout
 # Every compare point of the final netlist against release 3.0's RTL. The
 # layout copies each unit clock gate into taps of its own, so the registers
 # behind a gate may take any of its copies.
-release-3-0-equiv-final: release-3-0-synth release-3-0-layout
+release-3-0-equiv-final: $(RELEASE_3_0_BUILT)
 	EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_CLONED_GATES=1 $(EQUIV_SCRIPT) tcon_top $(RELEASE_3_0_SYNTH)/files.f \
 	  $(RELEASE_3_0_DIR)/6_final.odb $(RELEASE_3_0_SYNTH)/stages $(BUILD)/equiv_3_0 && \
 	  echo "release-3-0-equiv-final: PASS $(RELEASE_3_0_DIR)/6_final.odb" || \
@@ -70,7 +75,7 @@ RELEASE_3_0_VARIABLES = RELEASE=3.0 RESULTS_DIR=$(RELEASE_3_0_DIR) CHECKS_BUILD=
 RELEASE_3_0_CHECK_TARGETS = check-scan-shift check-scan-shift-bad check-scan-shift-gate-bad \
                             $(filter-out check-scan-shift check-scan-shift-bad check-clock-tree check-clock-tree-bad,$(CHECK_TARGETS))
 
-release-3-0-checks: release-3-0-source release-3-0-layout
+release-3-0-checks: release-3-0-source $(RELEASE_3_0_BUILT)
 	$(MAKE) --no-print-directory checks CHECK_TARGETS="$(RELEASE_3_0_CHECK_TARGETS)" $(RELEASE_3_0_VARIABLES)
 
 RELEASE_3_0_SPEF := $(RELEASE_3_0_SIGNOFF)/parasitics/slow_1p08V_125C.spef
@@ -91,7 +96,7 @@ release-3-0-clock-checks: release-3-0-layout
 RELEASE_3_0_POWER := $(BUILD)/power_3_0
 POWER_GROUPS      := python3 scripts/power_groups.py
 
-release-3-0-power: release-3-0-source release-3-0-synth release-3-0-layout
+release-3-0-power: release-3-0-source $(RELEASE_3_0_BUILT)
 	@mkdir -p $(RELEASE_3_0_POWER)
 	@status=0; \
 	signoff run $(RELEASE_3_0_LINK) --only bench,placement,power,ir,goals -j 4 --out $(BUILD)/signoff_3_0_link \
@@ -125,10 +130,10 @@ release-3-0-signoff: signoff-source .WAIT release-3-0-source release-3-0-synth r
 	@mkdir -p $(BUILD)/logs
 	@echo "release-3-0-signoff: $$(cat $(SIGNOFF_SOURCE)), layout $(RELEASE_3_0_DIR)"
 	@status=0; \
-	$(MAKE) --no-print-directory release-3-0-equiv-final > $(BUILD)/logs/release_3_0_equiv.log 2>&1 & equiv=$$!; \
-	$(MAKE) --no-print-directory release-3-0-checks > $(BUILD)/logs/release_3_0_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory release-3-0-equiv-final RELEASE_3_0_BUILT= > $(BUILD)/logs/release_3_0_equiv.log 2>&1 & equiv=$$!; \
+	$(MAKE) --no-print-directory release-3-0-checks RELEASE_3_0_BUILT= > $(BUILD)/logs/release_3_0_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory $(RELEASE_3_0_RTL_CHECKS) > $(BUILD)/logs/release_3_0_rtl.log 2>&1 & rtl=$$!; \
-	$(MAKE) --no-print-directory release-3-0-power > $(BUILD)/logs/release_3_0_power.log 2>&1 & power=$$!; \
+	$(MAKE) --no-print-directory release-3-0-power RELEASE_3_0_BUILT= > $(BUILD)/logs/release_3_0_power.log 2>&1 & power=$$!; \
 	signoff run $(RELEASE_3_0_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(RELEASE_3_0_SIGNOFF) \
 	  > $(BUILD)/logs/release_3_0_signoff.log 2>&1 || status=1; \
 	wait $$equiv || status=1; wait $$checks || status=1; wait $$rtl || status=1; wait $$power || status=1; \
