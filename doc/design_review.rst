@@ -23,6 +23,10 @@ Release 1.2 makes the polarity of the panel's sync and enable outputs programmab
 alone, and the findings were then checked against the figures measured on the changed layout. They are the items P1 to P10 in
 section 5.
 
+Release 2.0's plan (specification, section 10) was read in the same way; its findings are the items R2-1 to R2-7 in section 6.
+Release 3.0's power plan (specification, section 11) was read by one reader who had no part in it, against the requirements and
+the RTL that implements it, with the locked testbench run on that RTL; its findings are the items G1 to G4 in section 7.
+
 2 Findings
 ==========
 
