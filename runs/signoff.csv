@@ -33,3 +33,20 @@ tcon_top_2_0,setup_slack_ns,0.336941
 tcon_top_2_0,synth_cells,32346
 tcon_top_2_0,timed_endpoints,48647
 tcon_top_2_0,wire_length_um,3.59432e+06
+tcon_top_3_0,bench_bist_window_end_ns,1.24202e+06
+tcon_top_3_0,bench_bist_window_start_ns,1.09202e+06
+tcon_top_3_0,bench_cycles,333842
+tcon_top_3_0,bench_frame_link_cycles,144000
+tcon_top_3_0,cell_area_um2,767275
+tcon_top_3_0,core_area_um2,5.93117e+06
+tcon_top_3_0,die_area_um2,9.9225e+06
+tcon_top_3_0,excepted_endpoints,872
+tcon_top_3_0,exceptions,17
+tcon_top_3_0,hold_slack_ns,0.120974
+tcon_top_3_0,max_delays_ns,73.194
+tcon_top_3_0,period_ns,11.765
+tcon_top_3_0,power_mw,87.0204
+tcon_top_3_0,setup_slack_ns,0.475417
+tcon_top_3_0,synth_cells,32495
+tcon_top_3_0,timed_endpoints,48904
+tcon_top_3_0,wire_length_um,3.61165e+06
