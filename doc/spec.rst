@@ -1350,3 +1350,23 @@ less its pads, which the goal computes from sign-off's own figures.
 
 Release 3.0 also keeps release 2.0's goals: die area 9,922,500 um2 at most, setup slack +0.30 ns and hold slack +0.05 ns at least,
 static drop 1.2% at most at BIST, and no DRC or router violation.
+
+11.9 Measured power
+-------------------
+
+Release 3.0's power was measured by sign-off's power check in the windows of section 11.1, on the layout of run R50. The table
+gives each workload's core power against release 2.0's and the goal.
+
+.. table:: Core power of release 3.0 (R50)
+
+   ==============  ================  ================  =================  ==========
+   Workload        Release 2.0 (mW)  Release 3.0 (mW)  Share of 2.0 (%)   Goal (%)
+   ==============  ================  ================  =================  ==========
+   link            37.597            19.109            50.8               75
+   self-refresh    37.112            15.779            42.5               50
+   BIST            96.736            79.860            82.6               100
+   ==============  ================  ================  =================  ==========
+
+The measured figures lie within 0.6 mW of the estimates of section 11.7. The registers' power fell from 21.6 to 8.7 mW in the
+link workload and from 22.9 to 7.6 mW in self-refresh, and the clock tree's from 12.9 to 7.2 and 6.7 mW, gate copies and the
+extra delay buffers included. The pads draw exactly release 2.0's power in every window.
