@@ -14,7 +14,8 @@ still release 1.0's (run R14, commit c863737), the text says so.
 Release 1.2 makes the polarity of ``pnl_hs``, ``pnl_vs`` and ``pnl_de`` programmable by a change in metal and via alone on the
 base layers of release 1.1 (section 10). Its figures are marked with their run: R23 for the change on release 1.1's layout and
 its own checks, and R24 for the change's whole sign-off, which ended in SIGNOFF PASS. Release 2.0 is a compact derivative of
-release 1.2 on new base masks (section 11), whose figures are those of its sign-off run R39 and its hand-off run R41.
+release 1.2 on new base masks (section 11), whose figures are those of its sign-off run R39 and its hand-off run R41. Release 3.0
+adds clock gating to release 2.0 (section 12), with the figures of its sign-off run R50 and its hand-off run R53.
 
 Each release is built as the table below gives. Every file is written under ``build/``, and no view is committed.
 
@@ -32,10 +33,13 @@ Each release is built as the table below gives. Every file is written under ``bu
    2.0      commit 668117c, or     ``make derivative-signoff``,                         ``build/flow_2_0``  ``build/handoff_2_0``
             main                   ``make derivative-release``,
                                    ``make derivative-handoff``
+   3.0      commit 38cc521, or     ``make release-3-0-signoff``,                        ``build/flow_3_0``  ``build/handoff_3_0``
+            main                   ``make release-3-0-release``,
+                                   ``make release-3-0-handoff``
    =======  =====================  ===================================================  ==================  ======================
 
-On main, ``make signoff`` builds release 1.1's layout from the frozen RTL and layout scripts, which release 1.2 leaves as they
-are, and runs its sign-off. Beside it, the change is applied to that layout and the change's sign-off runs on the result. The
+On main, ``make signoff`` builds release 1.1's layout from the frozen RTL with the stage scripts that every release shares,
+which give release 1.1's DEF unchanged (R45, R51), and runs its sign-off. Beside it, the change is applied to that layout and the change's sign-off runs on the result. The
 summary ends with the verdict of each release, for example ``signoff: release 1.1 PASS, release 1.2 PASS``. ``make
 change-release`` runs the release bars on the changed layout. ``make change-handoff`` compares its scan chain description with
 release 1.1's in ``build/handoff``, so ``make handoff`` must run before it.
@@ -577,3 +581,77 @@ supplies at the ten core supply pads. Sign-off's own figures on the same layout 
 0.36% and 0.35% at the link workload (R39), within the derivative's goal of 1.2% and the specification's 1.6% and, at 1.25 times
 the power, 2%. The drop maps of BIST are ``doc/images/ir_vdd_bist_2_0.png`` and ``doc/images/ir_vss_bist_2_0.png``.
 
+
+12 Release 3.0
+==============
+
+12.1 Die, Pads and Software
+---------------------------
+
+Release 3.0 is release 2.0 with clock gating, on new base masks (Bainbridge-TCON Timing Controller specification, section 11). Its
+die, pad ring, bond pads, pins, register map and port behaviour are release 2.0's, cycle for cycle, so section 11's package and
+board notes hold unchanged. Software tells it apart by REVISION, which reads 0x0030. No register, command or status bit is added,
+and the gates need no setting: each opens by itself when its unit has work.
+
+12.2 Views
+----------
+
+``make release-3-0-handoff`` writes the views of section 2 into ``build/handoff_3_0`` from the layout of ``build/flow_3_0`` and the
+sign-off folder of ``make release-3-0-signoff``, with ``tcon_top_drop.txt``, the static drop per rail of both workloads at their
+power and at 1.25 times it. The Liberty files of the three corners now carry the forwarded panel clock: ``pnl_clk`` has an early
+and a late rising-edge arc from ``core_clk``, and the cell declares ``pnl_clk`` as ``core_clk`` divided by 12, so the panel
+outputs can be timed against it at the board (R47). The scan chain description holds eight chains of 771 to 779 flops; the spare-
+cell file lists 29 groups of 20 cells.
+
+12.3 Power and Gating
+---------------------
+
+The table gives the power of each workload by group, measured by sign-off's power check in the same windows for both releases
+(R44, R50). The pads draw the same in both, because the ports move alike.
+
+.. table:: Power by workload and group, release 3.0 against release 2.0 (mW, R44 and R50)
+
+   ============  =======  =======  ======  ======  ============  ============
+   Group         BIST     BIST     Link    Link    Self-refresh  Self-refresh
+                 2.0      3.0      2.0     3.0     2.0           3.0
+   ============  =======  =======  ======  ======  ============  ============
+   macros        60.648   60.648   2.612   2.612   1.314         1.314
+   registers     22.857   10.126   21.578  8.717   22.879        7.642
+   clock tree    12.836   8.663    12.859  7.214   12.827        6.726
+   other logic   0.395    0.423    0.547   0.566   0.092         0.098
+   pads          7.161    7.161    10.487  10.487  9.827         9.827
+   total         103.897  87.020   48.084  29.596  46.939        25.607
+   core          96.736   79.860   37.597  19.109  37.112        15.779
+   ============  =======  =======  ======  ======  ============  ============
+
+The gates are listed below, with the share of clock cycles in which each is open in the link and self-refresh windows
+(``doc/gate_open_share.txt``, R48). A unit gate is copied into taps of the clock trunk, so the tree below it stops too; the FIFO
+entry gates stay inside the link taps.
+
+.. table:: Clock gates of release 3.0 and their open shares (R48)
+
+   ====================================================  =====  =======  ======  ============
+   Gate                                                  Clock  Bits     Link    Self-refresh
+   ====================================================  =====  =======  ======  ============
+   ``u_frame_encoder.u_clock_gate``                      core   1,197    11.4%   0.0%
+   ``u_prev_decoder.u_clock_gate``                       core   311      3.8%    1.9%
+   ``u_scan_decoder.u_clock_gate``                       core   305      1.9%    3.8%
+   ``u_pixel_unpack.u_clock_gate``                       core   568      11.1%   0.0%
+   ``u_overdrive.u_clock_gate``                          core   275      11.1%   0.0%
+   ``u_dimming.u_clock_gate``                            core   108      12.7%   0.0%
+   ``u_frame_store.g_bank[0..5]...u_clock_gate``         core   6 x 64   0.2%    0.2%
+   ``u_link_fifo.g_entry[0..31].u_clock_gate``           link   32 x 33  0.2%    0.0%
+   ====================================================  =====  =======  ======  ============
+
+Every gate's test enable is ``scan_en``, so every gated register shifts in scan shift, and BIST holds the gates of overdrive,
+dimming and the capture registers open. Software has nothing to set.
+
+12.4 Clocks and Drop
+--------------------
+
+The core clock skew is 0.485 ns and the link clock insertion delay 2.493 ns from the pad's input (R50), within the
+specification's limits of 0.6 ns and 3.5 ns and the project's aims of 0.5 ns and 3.0 ns. The returned clock ``link_rclk`` and
+the credit output keep their budget with +0.475 ns of setup at the slow corner. Sign-off's static drop is 0.61% (VDD) and 0.57%
+(VSS) at BIST, and 0.21% to 0.23% in the link and self-refresh workloads, within the goal of 1.2% and the specification's 1.6%.
+The hand-off's own grid analysis gives each rail at the power and at 1.25 times it in ``tcon_top_drop.txt`` (R53). The drop maps
+of BIST are ``doc/images/ir_vdd_bist_3_0.png`` and ``doc/images/ir_vss_bist_3_0.png``.

@@ -783,3 +783,115 @@ their input, and bounded the taps to 450 um (specification, section 10.6). Relea
 clock tree check on sign-off's parasitics gave a core clock skew of 0.269 ns, a tap spread of 0.254 ns and a link insertion
 delay of 2.074 ns, within both aims; the check's own extraction gave 0.315 ns, 0.274 ns and 1.960 ns (R38). The spare fabric
 keeps 27 groups with a worst distance of 496.0 um, and the latency is 8 cycles at worst.
+
+10 Release 3.0
+==============
+
+10.1 Copy, bench and gates
+--------------------------
+
+Release 3.0 is release 2.0 with clock gating (Bainbridge-TCON Timing Controller specification, section 11). ``make
+release-3-0-source`` applies ``eco/revision_3_0.patch`` (REVISION 0x0030) and ``eco/clock_gating_3_0.patch`` to a copy of release
+2.0's sources in ``build/release_3_0/src``, each with no fuzz, and fails on a patch that does not apply. The testbench is release
+2.0's: ``make release-3-0-bench-lines`` passes only when the REVISION constant is the one changed line, and its planted fault, a
+changed comment line, must fail on line 36. ``make release-3-0-bench`` runs all nine tests of the locked testbench on the copy and
+also fails a run on an error line of an RTL assertion, which the testbench's own verdict does not count.
+
+Each gate of kind b carries an assertion in the RTL that, while the gate is closed and ``scan_en`` is low, every register behind
+it has a next value equal to its value. The FIFO entry gates, of kind a, are proved equal to release 2.0's FIFO by ``make
+release-3-0-equiv-fifo``: the unit synthesized alone against release 2.0's RTL of the unit, the library gates taken as enables and
+``scan_en`` held low. Register by register that job gives no answer, because the gate latches have no partner, and with free
+registers from a reset of both domains it proves the unit equal. ``make release-3-0-gate-share`` compiles a monitor beside the
+testbench that counts each gate's open cycles in the link window of test=workload and the self-refresh window of
+test=self_refresh, and holds each share to ``doc/gate_open_share.txt`` within one point. The planted faults below must each fail.
+
+.. list-table:: Planted faults of release 3.0's RTL checks
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Target
+     - Planted fault
+     - Failure shown
+   * - ``release-3-0-bench-lines-bad``
+     - comment line 36 of the testbench changed
+     - fails on line 36
+   * - ``release-3-0-unit-panel-x-bad``
+     - ``pnl_hs`` at X while the panel is active
+     - the panel bench, now comparing with ``!==``, fails where release 2.0's bench passed
+   * - ``release-3-0-equiv-fifo-bad``
+     - FIFO entry 5's gate never opens
+     - NOT-EQUIVALENT in both jobs
+   * - ``release-3-0-gate-faults``
+     - each unit gate's drain or enable one cycle short, and the capture gates without their reset drain
+     - the gate's assertion fires (R48)
+   * - ``release-3-0-gate-share-bad``
+     - the encoder's gate held open
+     - the open-share check fails on that gate alone
+   * - ``check-scan-shift-gate-bad``
+     - one gate tap's test enable tied low in the final netlist
+     - a scan chain shifts wrong
+
+The unit testbenches run on release 3.0's RTL with ``eco/unit_benches_3_0.patch``, which sets REVISION 0x0030 and makes the panel
+bench compare its sync pins with ``!==``, so that an X no longer passes. Neither bench instantiates a gated unit, so no port
+changed.
+
+10.2 Checks on the layout
+-------------------------
+
+``make release-3-0-checks`` runs every check of ``make checks`` with its planted fault on release 3.0's layout in
+``build/flow_3_0``, with its RTL and testbench and ``REVISION_RELEASE=3.0``, and adds the scan check's gate fault above. The
+spare check also holds every cell of a group within 100 um of the group's centre. The clock tree check counts clock gates as part
+of the tree and the registers behind them as sinks of their tap, and runs after sign-off on sign-off's parasitics. ``make
+release-3-0-equiv-final`` proves the final netlist equal to release 3.0's RTL, with each register free to take any copy of its
+gate (the layout copies unit gates into taps). ``make release-3-0-signoff`` runs all of these beside the sign-off of
+``signoff/tcon_top_3_0.toml`` and the link and self-refresh variants.
+
+10.3 Results
+------------
+
+R50 is the first whole sign-off of release 3.0, ``make release-3-0-signoff`` from a clean clone of commit 38cc521. Every check
+of the sign-off command passed (SIGNOFF PASS, 29 checks), and so did the equivalence of the final netlist, every RTL check of the
+gates with its planted fault and the unit testbenches. The own checks and the power variants were stopped at their start by a
+race between two side runs on the source list, and passed when run again on the same layout; run R55 repeats the command with
+the race removed. The table gives the figures that differ from release 2.0's checks.
+
+.. list-table:: Results of release 3.0
+   :header-rows: 1
+   :widths: 26 20 22 32
+
+   * - Item
+     - Limit, aim
+     - Release 2.0 (R39)
+     - Release 3.0 (R50)
+   * - Core clock skew
+     - 0.6 ns, 0.5 ns
+     - 0.269 ns
+     - 0.485 ns
+   * - Core clock tap spread
+     - 0.6 ns
+     - 0.254 ns
+     - 0.479 ns
+   * - Link clock insertion
+     - 3.5 ns, 3.0 ns
+     - 2.074 ns
+     - 2.493 ns
+   * - Spare groups, worst distance, worst spread
+     - 600 um, 100 um
+     - 27, 496.0 um, 416.4 um (R47)
+     - 29, 500.2 um, 43.5 um
+   * - Scan chains
+     - every bit shifts
+     - 769 to 778 flops
+     - 771 to 779 flops, and the gate fault breaks a chain
+   * - Mutants caught, all and control
+     - 85%, 70%
+     - -
+     - 26 of 30, 16 of 20
+   * - Equivalence with the RTL
+     - no difference
+     - EQUIVALENT
+     - EQUIVALENT, with gate copies
+
+The skew rose from release 2.0's because the gated taps are deeper than buffer taps and the balance rounds each tap's delay down
+to a whole step (specification, section 11.5). The eight surviving mutants and what would catch each are listed in R50; one holds
+the encoder's gate open, which no function test can see and which the open-share check catches.
