@@ -9,13 +9,6 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# The picture's title, above the die's north-west corner
-if {[info exists ::env(PICTURE_TITLE)] && $::env(PICTURE_TITLE) ne ""} {
-  set die [[ord::get_db_block] getDieArea]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  gui::add_label [expr {[$die xMin] / double($dbu) + 60}] [expr {[$die yMax] / double($dbu) - 60}] $::env(PICTURE_TITLE)
-}
-
 # Cells, macros and pads, with the grid and tracks left out, and the signal
 # wires of a routed layout
 save_image -width 700 \

@@ -49,8 +49,8 @@ ROUTE_INPUTS     := flow/route.tcl flow/corners.tcl $(SDC_FILE) $(RESULTS_DIR)/c
 ECO_INPUTS       := flow/eco.tcl flow/corners.tcl $(SDC_FILE) $(ECO_SHIFT_SDC_FILES) $(RESULTS_DIR)/routed.odb \
                     $(EXTRACTION_SETTINGS)
 GDS_INPUTS       := flow/gds.py flow/fill.py $(RESULTS_DIR)/6_final.def
-PICTURE_INPUTS   := flow/picture.tcl $(RESULTS_DIR)/placed.def
-ROUTED_PICTURE_INPUTS := flow/picture.tcl $(RESULTS_DIR)/6_final.def
+PICTURE_INPUTS   := flow/picture.tcl scripts/png_title.py $(RESULTS_DIR)/placed.def
+ROUTED_PICTURE_INPUTS := flow/picture.tcl scripts/png_title.py $(RESULTS_DIR)/6_final.def
 
 # Each input is named in its stamp by its file name alone, beside its hash,
 # so that a layout copied to another folder, or a netlist synthesized
@@ -218,14 +218,16 @@ release: $(RESULTS_DIR)/6_final.gds
 # The pictures are drawn by OpenROAD from the DEF, because the layout tool
 # draws none and its database is of another schema.
 $(RESULTS_DIR)/placed.png: $(RESULTS_DIR)/picture.stamp
-	PICTURE_DEF=$(RESULTS_DIR)/placed.def PICTURE_PNG=$@ PICTURE_WIRES=0 PICTURE_TITLE="$(PICTURE_TITLE)" \
+	PICTURE_DEF=$(RESULTS_DIR)/placed.def PICTURE_PNG=$@ PICTURE_WIRES=0 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(NUM_CORES) \
 	  -log $(RESULTS_DIR)/picture.log flow/picture.tcl
+	$(if $(PICTURE_TITLE),python3 scripts/png_title.py $@ "$(PICTURE_TITLE), placed")
 
 $(RESULTS_DIR)/routed.png: $(RESULTS_DIR)/routed_picture.stamp
-	PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_WIRES=1 PICTURE_TITLE="$(PICTURE_TITLE)" \
+	PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_WIRES=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(NUM_CORES) \
 	  -log $(RESULTS_DIR)/routed_picture.log flow/picture.tcl
+	$(if $(PICTURE_TITLE),python3 scripts/png_title.py $@ "$(PICTURE_TITLE), routed")
 
 doc/images/placed.png: $(RESULTS_DIR)/placed.png
 	@mkdir -p $(@D)

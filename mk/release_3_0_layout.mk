@@ -36,7 +36,7 @@ release-3-0-layout: release-3-0-synth
 # the drop maps are drawn from the hand-off's drop run
 release-3-0-pictures: release-3-0-layout
 	$(RELEASE_3_0_MAKE) picture routed-picture PICTURE_TITLE="Bainbridge-TCON release 3.0"
-	$(MAKE) --no-print-directory rail-maps $(RELEASE_3_0_VARIABLES)
+	$(MAKE) --no-print-directory rail-maps $(RELEASE_3_0_VARIABLES) SIGNOFF_RUN="release 3.0"
 	cp $(RELEASE_3_0_DIR)/placed.png doc/images/placed_3_0.png
 	cp $(RELEASE_3_0_DIR)/routed.png doc/images/routed_3_0.png
 	cp $(BUILD)/power_handoff_3_0/maps/ir_vdd_bist.png doc/images/ir_vdd_bist_3_0.png
