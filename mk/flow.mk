@@ -217,17 +217,20 @@ release: $(RESULTS_DIR)/6_final.gds
 
 # The pictures are drawn by OpenROAD from the DEF, because the layout tool
 # draws none and its database is of another schema.
+# A title may hold a comma, which make's functions would split at
+comma := ,
+
 $(RESULTS_DIR)/placed.png: $(RESULTS_DIR)/picture.stamp
 	PICTURE_DEF=$(RESULTS_DIR)/placed.def PICTURE_PNG=$@ PICTURE_WIRES=0 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(NUM_CORES) \
 	  -log $(RESULTS_DIR)/picture.log flow/picture.tcl
-	$(if $(PICTURE_TITLE),python3 scripts/png_title.py $@ "$(PICTURE_TITLE), placed")
+	$(if $(PICTURE_TITLE),python3 scripts/png_title.py $@ "$(PICTURE_TITLE)$(comma) placed")
 
 $(RESULTS_DIR)/routed.png: $(RESULTS_DIR)/routed_picture.stamp
 	PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_WIRES=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(NUM_CORES) \
 	  -log $(RESULTS_DIR)/routed_picture.log flow/picture.tcl
-	$(if $(PICTURE_TITLE),python3 scripts/png_title.py $@ "$(PICTURE_TITLE), routed")
+	$(if $(PICTURE_TITLE),python3 scripts/png_title.py $@ "$(PICTURE_TITLE)$(comma) routed")
 
 doc/images/placed.png: $(RESULTS_DIR)/placed.png
 	@mkdir -p $(@D)
