@@ -68,6 +68,9 @@ without macros, pads and fill. Runs marked with a commit and a tilde were made f
    R46     9ea3bc6~    extraction trace    +0.337     0          +0.109     -           -          -
    R47     4e5e738     own checks, views   -          -          -          -           -          -
    R48     6e1a829     synthesis, 3.0 RTL  -          -          -          -           -          -
+   R49     38cc521~    layout trials 3.0   +0.476     0          +0.121     114         0          -
+   R50     38cc521     sign-off, PASS      +0.475     0          +0.121     147         0          767,275
+   R52     38cc521     complete deck       -          -          -          -           see R52    -
    ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
 
 R01 is the synthesis estimate with ideal clocks and wires by fan-out. R03a traced the core tree through the test clock muxes,
@@ -102,7 +105,9 @@ releases 1.1, 1.2 and 2.0 with one set of stage scripts, every DEF file byte-ide
 those runs'. R44 measured release 2.0's power by group and by unit at BIST, the link workload and self-refresh on R39's layout.
 R46 compared the layout tool's extraction of R39's layout with sign-off's parasitics, and its slack is sign-off's on that layout.
 R47 ran the spare check's group spread on the layouts of R39 and R43 and wrote the hand-off's Liberty with the panel clock's arcs
-on R39's layout. R48 is release 3.0's clock-gated RTL with its testbench runs, proofs, assertions and open shares. The DRC column
+on R39's layout. R48 is release 3.0's clock-gated RTL with its testbench runs, proofs, assertions and open shares. R49 is release 3.0's layout trials, R50 ``make
+release-3-0-signoff`` from a clean clone of commit 38cc521 (release 3.0), and R52 the kit's complete rule deck and the strict
+antenna rules on R50's GDS. The DRC column
 of R31 and R32 counts sign-off's markers; the overflow is global route's tracks.
 
 .. table:: Records
@@ -159,6 +164,9 @@ of R31 and R32 counts sign-off's markers; the overflow is global route's tracks.
    R46     ``r46_extraction_correlation.rst``
    R47     ``r47_handoff_views.rst``
    R48     ``r48_release_3_0_rtl.rst``
+   R49     ``r49_release_3_0_layout.rst``
+   R50     ``r50_release_3_0_signoff.rst``
+   R52     ``r52_release_3_0_decks.rst``
    drop    ``drop_per_rail.rst``
    bench   ``mutants.rst``
    ======  ============================================
