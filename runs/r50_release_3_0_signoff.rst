@@ -89,7 +89,8 @@ Every own check and planted fault passed on the layout (rerun, section 1), with 
 the gate tap's test-enable fault failing a chain. The RTL checks of the gates passed: the bench-lines check and its fault, the
 unit benches and the panel bench's X fault, the FIFO proof and its fault, every gate assertion firing with its enable or drain
 one cycle short, and the open-share check with its planted fault. The final netlist was proved equal to release 3.0's RTL with
-the gate copies allowed.
+the gate copies allowed. Sign-off's own RTL check passed with a note that 20 of its 21,813 compare points (overdrive's
+``out_pixel`` bits) rest on 20,000 random cycles rather than a proof.
 
 5 Mutants
 =========
