@@ -70,7 +70,11 @@ without macros, pads and fill. Runs marked with a commit and a tilde were made f
    R48     6e1a829     synthesis, 3.0 RTL  -          -          -          -           -          -
    R49     38cc521~    layout trials 3.0   +0.476     0          +0.121     114         0          -
    R50     38cc521     sign-off, PASS      +0.475     0          +0.121     147         0          767,275
+   R51     fecedd6     sign-off, PASS      +0.337     0          +0.109     113         0          740,070
    R52     38cc521     complete deck       -          -          -          -           see R52    -
+   R53     fecedd6     release, hand-off   +0.475     0          +0.121     147         0          767,275
+   R54     1d84d06     CI                  -          -          -          -           -          -
+   R55     fecedd6     sign-off, PASS      +0.475     0          +0.121     147         0          767,275
    ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
 
 R01 is the synthesis estimate with ideal clocks and wires by fan-out. R03a traced the core tree through the test clock muxes,
@@ -107,7 +111,10 @@ R46 compared the layout tool's extraction of R39's layout with sign-off's parasi
 R47 ran the spare check's group spread on the layouts of R39 and R43 and wrote the hand-off's Liberty with the panel clock's arcs
 on R39's layout. R48 is release 3.0's clock-gated RTL with its testbench runs, proofs, assertions and open shares. R49 is release 3.0's layout trials, R50 ``make
 release-3-0-signoff`` from a clean clone of commit 38cc521 (release 3.0), and R52 the kit's complete rule deck and the strict
-antenna rules on R50's GDS. The DRC column
+antenna rules on R50's GDS. R51 rebuilt releases 1.1, 1.2 and 2.0 from clean clones with the shared stage scripts (its
+figures are release 2.0's, R39's), R53 is the release bars, the hand-off and the pictures of release 3.0, R54 ``make ci`` from a
+clean clone with an emptied environment, and R55 ``make release-3-0-signoff`` again from a clean clone with its side runs'
+fix. The DRC column
 of R31 and R32 counts sign-off's markers; the overflow is global route's tracks.
 
 .. table:: Records
@@ -166,7 +173,11 @@ of R31 and R32 counts sign-off's markers; the overflow is global route's tracks.
    R48     ``r48_release_3_0_rtl.rst``
    R49     ``r49_release_3_0_layout.rst``
    R50     ``r50_release_3_0_signoff.rst``
+   R51     ``r51_releases_rebuilt_plain_scripts.rst``
    R52     ``r52_release_3_0_decks.rst``
+   R53     ``r53_release_3_0.rst``
+   R54     ``r54_ci_release_3_0.rst``
+   R55     ``r55_release_3_0_signoff_repeated.rst``
    drop    ``drop_per_rail.rst``
    bench   ``mutants.rst``
    ======  ============================================
