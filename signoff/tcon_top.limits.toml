@@ -85,6 +85,44 @@ modes          = ["func", "bist"]
 period_ns      = 141.18
 uncertainty_ns = [0.05, 4.235]
 
+# at-speed scan capture (test_mode 1, scan_en 0): launch and capture
+# pulses at the functional periods; optional, because only a release
+# with production test patterns times this mode
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["capture"]
+period_ns      = 11.765
+uncertainty_ns = [0.05, 0.353]
+optional       = true
+
+[[timing.clock]]
+name           = "link_clk"
+modes          = ["capture"]
+period_ns      = 11.429
+uncertainty_ns = [0.05, 0.343]
+optional       = true
+
+[[timing.clock]]
+name           = "link_rclk"
+modes          = ["capture"]
+period_ns      = 11.429
+uncertainty_ns = [0.05, 0.343]
+optional       = true
+
+[[timing.clock]]
+name           = "spi_sclk"
+modes          = ["capture"]
+period_ns      = 100.0
+uncertainty_ns = [0.05, 3.0]
+optional       = true
+
+[[timing.clock]]
+name           = "pnl_clk"
+modes          = ["capture"]
+period_ns      = 141.18
+uncertainty_ns = [0.05, 4.235]
+optional       = true
+
 # scan shift at 25 MHz
 [[timing.clock]]
 name           = "*"
