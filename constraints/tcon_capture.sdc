@@ -25,6 +25,10 @@ set_clock_uncertainty -hold  0.050 [get_clocks core_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The scan data pins and lockup latches are still timed, because the flops'
+# scan data checks do not depend on scan_en. This mode therefore also covers
+# a chain pattern, which shifts twice at the capture period.
+
 # Transition patterns keep the reset pad high. A reset pattern holds it low
 # through a single stuck-at pulse, which is not at speed.
 set_case_analysis 1 [get_ports rst_n]

@@ -74,17 +74,33 @@ set number   0
 # Bits of one pattern against the chains, ports and masked endpoints
 proc close_pattern {number kind block} {
   global chains cells masked inputs outputs period
-  if {$kind eq "reset"} {
-    fail "pattern $number is a reset pattern, which is stuck-at only"
-  }
   foreach key {scan_en pulses in unload} {
     if {![dict exists $block $key]} {
       fail "pattern $number has no $key line"
       return
     }
   }
-  if {[dict get $block scan_en] ne "0"} {
-    fail "pattern $number pulses with scan_en [dict get $block scan_en], a shift at the capture period"
+
+  # A chain pattern shifts at the capture period, which the capture mode
+  # times through the scan data pins and lockup latches
+  set scan_en [dict get $block scan_en]
+  switch -- $kind {
+    capture {
+      if {$scan_en ne "0"} {
+        fail "capture pattern $number pulses with scan_en $scan_en"
+      }
+    }
+    chain {
+      if {$scan_en ne "1"} {
+        fail "chain pattern $number pulses with scan_en $scan_en"
+      }
+    }
+    reset {
+      fail "pattern $number is a reset pattern, which is stuck-at only"
+    }
+    default {
+      fail "pattern $number is of unknown kind $kind"
+    }
   }
   if {[dict get $block pulses] ne "2"} {
     fail "pattern $number has [dict get $block pulses] pulses, not a launch and a capture"
@@ -274,4 +290,4 @@ if {$failures > 0} {
   exit 1
 }
 puts "capture_patterns: PASS $patterns transition patterns, [llength $masked] masked endpoints X in each,\
-      rst_n high, scan_en low, 2 pulses $interval ns apart, no output strobed"
+      rst_n high, 2 pulses $interval ns apart, no output strobed"

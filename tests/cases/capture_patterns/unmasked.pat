@@ -46,3 +46,12 @@ pulses 2
 unload 0 XX00
 unload 1 0X10
 end
+pattern 3 chain
+load 0 1001
+load 1 0110
+in 10101
+scan_en 1
+pulses 2
+unload 0 0X10
+unload 1 1X01
+end
