@@ -25,12 +25,16 @@ set_clock_uncertainty -hold  0.050 [get_clocks core_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The BIST run register is a scan flop and may hold either value, so the
+# functional and the BIST paths to the macros are both timed.
+
 # The scan data pins and lockup latches are still timed, because the flops'
 # scan data checks do not depend on scan_en. This mode therefore also covers
 # a chain pattern, which shifts twice at the capture period.
 
-# Transition patterns keep the reset pad high. A reset pattern holds it low
-# through a single stuck-at pulse, which is not at speed.
+# Transition patterns keep the reset pad high, which the pattern check
+# asserts. A reset pattern holds it low through a single stuck-at pulse,
+# which is not at speed.
 set_case_analysis 1 [get_ports rst_n]
 
 # ============================================================================
@@ -85,8 +89,9 @@ set_output_delay -clock core_clk -min 0.0 [all_outputs]
 
 # Transition patterns strobe no output between the pulses, and stuck-at
 # patterns strobe before the capture pulse, so no output has a setup check.
-# The scan outputs on pnl_data[7:0] are strobed in the unload, which the
-# shift mode times.
+# make check-capture-patterns fails a transition set that strobes one. The
+# scan outputs on pnl_data[7:0] are strobed in the unload, which the shift
+# mode times.
 set_false_path -setup -to [get_ports {pnl_data[*] pnl_hs pnl_vs pnl_de}]
 
 # Link credit and SPI data outputs, not strobed in the same way
