@@ -73,7 +73,7 @@ set number   0
 
 # Bits of one pattern against the chains, ports and masked endpoints
 proc close_pattern {number kind block} {
-  global chains cells masked inputs outputs period
+  global chains cells masked inputs outputs
   foreach key {scan_en pulses in unload} {
     if {![dict exists $block $key]} {
       fail "pattern $number has no $key line"
@@ -149,6 +149,44 @@ proc close_pattern {number kind block} {
   }
 }
 
+# Header, ports and cells, once they have all been read: a pattern set
+# that breaks them is stopped before its patterns are judged
+proc check_header {} {
+  global header constant inputs outputs cells masked period sdc_file pattern_file
+  foreach key {patterns netlist model capture_period_ns} {
+    if {![dict exists $header $key]} {
+      stop "$pattern_file has no $key line"
+    }
+  }
+  if {[dict get $header patterns] ne "1"} {
+    stop "$pattern_file is of format [dict get $header patterns], not 1"
+  }
+  if {[dict get $header model] ne "transition"} {
+    stop "$pattern_file holds [dict get $header model] patterns, not transition patterns"
+  }
+  set ::interval [dict get $header capture_period_ns]
+  if {![string is double -strict $::interval] || $::interval < $period} {
+    fail "launch to capture takes $::interval ns, under the $period ns that $sdc_file times"
+  }
+  if {![dict exists $constant test_mode] || [dict get $constant test_mode] ne "1"} {
+    fail "test_mode is not held at 1"
+  }
+  if {[dict exists $constant rst_n] && [dict get $constant rst_n] ne "1"} {
+    fail "rst_n is held at [dict get $constant rst_n]"
+  }
+  if {![dict exists $constant rst_n] && "rst_n" ni $inputs} {
+    fail "rst_n is neither held nor set by the patterns"
+  }
+  if {[llength $outputs] > 0} {
+    puts "capture_patterns: note [llength $outputs] outputs listed, each out bit must be X"
+  }
+  foreach instance $masked {
+    if {![dict exists $cells $instance]} {
+      fail "masked endpoint $instance is on no chain of $pattern_file"
+    }
+  }
+}
+
 set line_number 0
 foreach line [read_lines $pattern_file] {
   incr line_number
@@ -192,6 +230,9 @@ foreach line [read_lines $pattern_file] {
     continue
   }
 
+  if {$patterns > 0 && $key ne "pattern"} {
+    stop "$where: $key line after the first pattern"
+  }
   switch -- $key {
     patterns - netlist - model - shift_period_ns - capture_period_ns {
       dict set header $key [lrange $words 1 end]
@@ -225,6 +266,9 @@ foreach line [read_lines $pattern_file] {
       dict set cells $instance [list $chain $position]
     }
     pattern {
+      if {$patterns == 0} {
+        check_header
+      }
       lassign $words - number pattern
       if {$pattern eq ""} {
         stop "$where: unread line: $line"
@@ -241,42 +285,6 @@ if {$pattern ne ""} {
   stop "pattern $number has no end line"
 }
 
-# ============================================================================
-# Header, ports and cells
-# ============================================================================
-
-foreach key {patterns netlist model capture_period_ns} {
-  if {![dict exists $header $key]} {
-    stop "$pattern_file has no $key line"
-  }
-}
-if {[dict get $header patterns] ne "1"} {
-  stop "$pattern_file is of format [dict get $header patterns], not 1"
-}
-if {[dict get $header model] ne "transition"} {
-  stop "$pattern_file holds [dict get $header model] patterns, not transition patterns"
-}
-set interval [dict get $header capture_period_ns]
-if {![string is double -strict $interval] || $interval < $period} {
-  fail "launch to capture takes $interval ns, under the $period ns that $sdc_file times"
-}
-if {![dict exists $constant test_mode] || [dict get $constant test_mode] ne "1"} {
-  fail "test_mode is not held at 1"
-}
-if {[dict exists $constant rst_n] && [dict get $constant rst_n] ne "1"} {
-  fail "rst_n is held at [dict get $constant rst_n]"
-}
-if {![dict exists $constant rst_n] && "rst_n" ni $inputs} {
-  fail "rst_n is neither held nor set by the patterns"
-}
-if {[llength $outputs] > 0} {
-  puts "capture_patterns: note [llength $outputs] outputs listed, each out bit must be X"
-}
-foreach instance $masked {
-  if {![dict exists $cells $instance]} {
-    fail "masked endpoint $instance is on no chain of $pattern_file"
-  }
-}
 if {$patterns == 0} {
   stop "$pattern_file holds no pattern"
 }
