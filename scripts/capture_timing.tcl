@@ -17,7 +17,9 @@ set ::clock_tree_built 1
 # ============================================================================
 
 # Every register, latch, clock gate and macro by the functional clock at its
-# clock pin, with the panel clock's registers as a domain of their own
+# clock pin, with the panel clock's registers as a domain of their own. Test
+# registers behind a gate that test_mode opens have no functional clock and
+# form the domain test.
 if {$step eq "domains"} {
   read_sdc constraints/tcon_func.sdc
   set_propagated_clock [all_clocks]
@@ -32,7 +34,9 @@ if {$step eq "domains"} {
       continue
     }
     set seen($cell) 1
-    if {[llength $clocks] != 1} {
+    if {[llength $clocks] == 0} {
+      set clocks test
+    } elseif {[llength $clocks] != 1} {
       puts "capture_timing: FAIL $cell has clocks {$clocks} in the functional mode"
       exit 1
     }
