@@ -12,9 +12,10 @@ set_clock_uncertainty -setup 0.353 [get_clocks core_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks core_clk]
 
 # No other clock exists in capture. The link and SPI trees and the panel
-# output registers take core_clk through their clock muxes, the tester holds
-# the link_clk and spi_sclk pads, and the pnl_clk and link_rclk pads carry
-# core_clk to outputs that are not strobed.
+# output registers take core_clk through their clock muxes, and the tester
+# holds the link_clk and spi_sclk pads. The link_rclk pad carries core_clk
+# through the returned clock gate, and the pnl_clk pad the divider register,
+# a scan flop, so both are data outputs here.
 
 # ============================================================================
 # Mode
@@ -97,6 +98,6 @@ set_false_path -setup -to [get_ports {pnl_data[*] pnl_hs pnl_vs pnl_de}]
 # Link credit and SPI data outputs, not strobed in the same way
 set_false_path -setup -to [get_ports {link_credit spi_miso}]
 
-# The returned and panel clocks carry core_clk to the board in test mode.
-# The tester times nothing against them.
+# The returned clock and the divider register reach the board in test mode
+# and are strobed, if at all, before the capture pulse.
 set_false_path -setup -to [get_ports {link_rclk pnl_clk}]
