@@ -121,3 +121,102 @@ $(RELEASE_4_0_SYNTH)/tcon_top.v: $(RELEASE_4_0_SYNTH)/files.f $(RELEASE_4_0_SYNT
 	@if [ -s $(RELEASE_4_0_SYNTH)/sdc_failures.txt ]; then \
 	  cat $(RELEASE_4_0_SYNTH)/sdc_failures.txt; echo "synth: a constraint failed or names nothing"; rm -f $@; exit 1; fi
 	@cat $(RELEASE_4_0_SYNTH)/units.txt
+
+# ============================================================================
+# Unit benches
+# ============================================================================
+
+# The register file and panel benches on release 4.0's RTL, from release
+# 3.0's patched benches with the 4.0 patch on top, and the SRAM wrapper
+# bench in test mode and function
+RELEASE_4_0_UNIT       := $(RELEASE_4_0_BUILD)/unit
+RELEASE_4_0_UNIT_SRC   := $(RELEASE_4_0_UNIT)/src
+RELEASE_4_0_UNIT_BAD   := $(RELEASE_4_0_UNIT)/bad
+RELEASE_4_0_UNIT_PATCH := eco/unit_benches_4_0.patch
+
+.PHONY: release-4-0-unit-benches release-4-0-unit-bench-source release-4-0-unit-spi-regs release-4-0-unit-panel \
+        release-4-0-unit-sram-test release-4-0-unit-sram-test-bad
+
+# $(1) RTL folder, $(2) log, $(3) bench folder
+release_4_0_spi_regs_sim = $(SIM) $(SIM_FLAGS) $(call release_3_0_unit_files,$(SPI_REGS_FILES),$(1),$(3)) > $(2) 2>&1
+release_4_0_panel_sim    = $(SIM) $(SIM_FLAGS) --seed $(CORE_SEED) \
+                           $(call release_3_0_unit_files,$(CORE_SOURCES),$(1),$(3)) \
+                           $(3)/tests/unit/panel_tb.sv --top panel_tb > $(2) 2>&1
+
+release-4-0-unit-benches: release-4-0-unit-spi-regs release-4-0-unit-panel release-4-0-unit-sram-test
+
+release-4-0-unit-bench-source: release-3-0-unit-bench-source
+	@rm -rf $(RELEASE_4_0_UNIT_SRC).new && mkdir -p $(RELEASE_4_0_UNIT_SRC).new/tests/unit && \
+	cp $(RELEASE_3_0_UNIT_SRC)/tests/unit/spi_regs_tb.sv $(RELEASE_3_0_UNIT_SRC)/tests/unit/panel_tb.sv \
+	  $(RELEASE_4_0_UNIT_SRC).new/tests/unit/ && \
+	patch -p1 -d $(RELEASE_4_0_UNIT_SRC).new --batch --forward --fuzz=0 --no-backup-if-mismatch \
+	  < $(RELEASE_4_0_UNIT_PATCH) > $(RELEASE_4_0_UNIT_SRC).new/patch.log 2>&1 || \
+	  { cat $(RELEASE_4_0_UNIT_SRC).new/patch.log; \
+	    echo "release-4-0-unit-bench-source: FAIL $(RELEASE_4_0_UNIT_PATCH) does not apply cleanly"; exit 1; }; \
+	if find $(RELEASE_4_0_UNIT_SRC).new -name '*.rej' -o -name '*.orig' | grep -q .; then \
+	  cat $(RELEASE_4_0_UNIT_SRC).new/patch.log; \
+	  echo "release-4-0-unit-bench-source: FAIL $(RELEASE_4_0_UNIT_PATCH) left rejects"; exit 1; fi; \
+	rm -rf $(RELEASE_4_0_UNIT_SRC) && mv $(RELEASE_4_0_UNIT_SRC).new $(RELEASE_4_0_UNIT_SRC); \
+	grep -E '^patching file' $(RELEASE_4_0_UNIT_SRC)/patch.log
+	@diff -u $(RELEASE_3_0_UNIT_SRC)/tests/unit $(RELEASE_4_0_UNIT_SRC)/tests/unit > $(RELEASE_4_0_UNIT)/benches.diff || true
+
+release-4-0-unit-spi-regs: release-4-0-source release-4-0-unit-bench-source
+	$(call release_4_0_spi_regs_sim,$(RELEASE_4_0_SRC)/rtl,$(RELEASE_4_0_UNIT)/spi_regs.log,$(RELEASE_4_0_UNIT_SRC)) || \
+	  { tail -n 20 $(RELEASE_4_0_UNIT)/spi_regs.log; exit 1; }
+	@$(call CONTROL_VERDICT,$(RELEASE_4_0_UNIT)/spi_regs.log) || { tail -n 20 $(RELEASE_4_0_UNIT)/spi_regs.log; exit 1; }
+	@grep -E 'transfers checked|BENCH' $(RELEASE_4_0_UNIT)/spi_regs.log
+
+release-4-0-unit-panel: release-4-0-source release-4-0-unit-bench-source
+	$(call release_4_0_panel_sim,$(RELEASE_4_0_SRC)/rtl,$(RELEASE_4_0_UNIT)/panel.log,$(RELEASE_4_0_UNIT_SRC)) || \
+	  { tail -n 40 $(RELEASE_4_0_UNIT)/panel.log; exit 1; }
+	@grep -E '^(full|panel)' $(RELEASE_4_0_UNIT)/panel.log || true
+	@$(call derivative_panel_verdict,$(RELEASE_4_0_UNIT)/panel.log) || \
+	  { grep 'BENCH' $(RELEASE_4_0_UNIT)/panel.log | head -n 20; echo "panel_tb: no BENCH PASS"; exit 1; }
+
+# SRAM wrapper bench: $(1) RTL folder, $(2) log
+RELEASE_4_0_SRAM_TEST_SEED ?= 1
+release_4_0_sram_test_sim = $(SIM) $(SIM_FLAGS) --seed $(RELEASE_4_0_SRAM_TEST_SEED) $(MEMUNITS_SOURCES:rtl/%=$(1)/%) \
+                            $(CORE_CELLS) $(1)/cells/tcon_clock_gate.sv tests/unit/sram_test_tb.sv --top sram_test_tb > $(2) 2>&1
+release_4_0_sram_test_verdict = $(call CONTROL_VERDICT,$(1)) && ! grep -q '^BENCH ERROR' $(1)
+
+release-4-0-unit-sram-test: release-4-0-source
+	@mkdir -p $(RELEASE_4_0_UNIT)
+	$(call release_4_0_sram_test_sim,$(RELEASE_4_0_SRC)/rtl,$(RELEASE_4_0_UNIT)/sram_test.log) || \
+	  { tail -n 20 $(RELEASE_4_0_UNIT)/sram_test.log; exit 1; }
+	@$(call release_4_0_sram_test_verdict,$(RELEASE_4_0_UNIT)/sram_test.log) || \
+	  { grep -m 20 'BENCH' $(RELEASE_4_0_UNIT)/sram_test.log; echo "sram_test_tb: no BENCH PASS"; exit 1; }
+	@grep -E '^sram_test_tb:|^BENCH' $(RELEASE_4_0_UNIT)/sram_test.log
+
+# Each fault makes one test term act wrongly; the bench must fail on it
+# with the message named
+release-4-0-unit-sram-test-bad: release-4-0-source
+	@for name in bank_enable table_bist bank_capture observe_fold table_bypass line_bypass function_bypass; do \
+	  case $$name in \
+	    bank_enable)     file=cells/tcon_sram_1p.sv; message='bank macro enabled in test mode'; \
+	                     expression='s/assign macro_men = enable \& ~scan_en \& ~test_mode;/assign macro_men = enable \& ~scan_en;/';; \
+	    table_bist)      file=cells/tcon_sram_1p.sv; message='table macro enabled in test mode'; \
+	                     expression='s/assign macro_bist_men = bist_men \& ~test_mode;/assign macro_bist_men = bist_men;/';; \
+	    bank_capture)    file=cells/tcon_sram_1p.sv; message='bank capture register .* in capture'; \
+	                     expression='s/(capture_enable \& ~test_mode),/(capture_enable),/';; \
+	    observe_fold)    file=cells/tcon_sram_1p.sv; message='observe register .*, expected'; \
+	                     expression='s/fold\[i % OBSERVE_BITS\] ^ macro_inputs\[i\];/fold[i % OBSERVE_BITS] ^ macro_inputs[i] ^ (i == 100);/';; \
+	    table_bypass)    file=cells/tcon_sram_1p.sv; message='table bypass .*, expected'; \
+	                     expression='s/assign capture_data = test_mode ? fold : macro_dout;/assign capture_data = macro_dout;/';; \
+	    line_bypass)     file=cells/tcon_sram_2p.sv; message='line buffer B bypass .*, expected'; \
+	                     expression='s/b_rdata <= test_mode ? b_fold : b_dout;/b_rdata <= test_mode ? {b_fold[30:0], b_fold[31]} : b_dout;/';; \
+	    function_bypass) file=cells/tcon_sram_2p.sv; message='histogram A read .*, expected'; \
+	                     expression='s/a_rdata <= test_mode ? a_fold : a_dout;/a_rdata <= (test_mode | a_write) ? a_fold : a_dout;/';; \
+	  esac; \
+	  folder=$(RELEASE_4_0_UNIT_BAD)/$$name; \
+	  rm -rf $$folder && mkdir -p $$folder && cp -r $(RELEASE_4_0_SRC)/rtl $$folder/; \
+	  sed -i "$$expression" $$folder/rtl/$$file; \
+	  ! cmp -s $$folder/rtl/$$file $(RELEASE_4_0_SRC)/rtl/$$file || \
+	    { echo "check: FAIL sram-test fault $$name did not change $$file"; exit 1; }; \
+	  $(call release_4_0_sram_test_sim,$$folder/rtl,$$folder/sram_test.log); \
+	  if $(call release_4_0_sram_test_verdict,$$folder/sram_test.log); then \
+	    echo "check: FAIL sram_test_tb passed with fault $$name"; exit 1; fi; \
+	  grep -q "^BENCH ERROR at [0-9]*: $$message" $$folder/sram_test.log || \
+	    { grep -m 5 'BENCH' $$folder/sram_test.log; echo "check: FAIL sram_test_tb failed on fault $$name, but not with '$$message'"; exit 1; }; \
+	  echo "sram-test fault $$name: $$(grep -c '^BENCH ERROR' $$folder/sram_test.log) errors, first: $$(grep -m 1 "^BENCH ERROR at [0-9]*: $$message" $$folder/sram_test.log)"; \
+	done
+	@echo "check: PASS sram_test_tb fails on every planted test logic fault"
