@@ -220,3 +220,65 @@ release-4-0-unit-sram-test-bad: release-4-0-source
 	  echo "sram-test fault $$name: $$(grep -c '^BENCH ERROR' $$folder/sram_test.log) errors, first: $$(grep -m 1 "^BENCH ERROR at [0-9]*: $$message" $$folder/sram_test.log)"; \
 	done
 	@echo "check: PASS sram_test_tb fails on every planted test logic fault"
+
+# ============================================================================
+# Equivalence with release 3.0 in function
+# ============================================================================
+
+# Release 4.0's RTL against release 3.0's with the 4.0 revision patch, so
+# that REVISION aside every port, register map and macro pin is compared,
+# with test_mode and scan_en held at 0. Only a proof passes: a difference,
+# an undecided run or a run out of time fails.
+RELEASE_4_0_EQUIV        := $(RELEASE_4_0_BUILD)/equiv
+RELEASE_4_0_EQUIV_GOLDEN := $(RELEASE_4_0_EQUIV)/golden
+RELEASE_4_0_EQUIV_TIME   ?= 1800
+RELEASE_4_0_EQUIV_PROVE  := read_aiger miter.aig; strash; print_stats; dprove -v
+
+# $(1) candidate RTL folder, $(2) work folder
+release_4_0_equiv = mkdir -p $(2) && \
+  $(RELEASE_4_0_BENCH_JSON) 'd["files"]' | tr ' ' '\n' | \
+    sed "s|^$(RELEASE_4_0_SRC)/|$(RELEASE_4_0_EQUIV_GOLDEN)/|" > $(2)/golden.f && \
+  $(RELEASE_4_0_BENCH_JSON) 'd["files"]' | tr ' ' '\n' | \
+    sed "s|^$(RELEASE_4_0_SRC)/rtl/|$(1)/|" > $(2)/candidate.f && \
+  rm -f $(2)/miter.aig && \
+  TMPDIR=/tmp yosys -q -l $(2)/miter.log -p "tcl scripts/release_equiv.tcl $(2)/golden.f $(2)/candidate.f $(2)" \
+    > /dev/null 2>&1 || { tail -n 20 $(2)/miter.log; echo "release-4-0-equiv: FAIL miter not built"; exit 1; }; \
+  (cd $(2) && timeout $(RELEASE_4_0_EQUIV_TIME) yosys-abc -c "$(RELEASE_4_0_EQUIV_PROVE)") > $(2)/prove.log 2>&1; \
+  grep -E '^(Networks are|Output 0 of miter)' $(2)/prove.log; \
+  grep -q '^Networks are equivalent' $(2)/prove.log
+
+.PHONY: release-4-0-equiv-golden release-4-0-equiv release-4-0-equiv-bad
+
+# Release 3.0's copy with the revision patch alone, made again only when
+# either changes in content
+release-4-0-equiv-golden: release-3-0-source
+	@hash=$$(cat $(RELEASE_3_0_SRC)/.sources eco/revision_4_0.patch | sha256sum | cut -c 1-64); \
+	if [ -f $(RELEASE_4_0_EQUIV_GOLDEN)/.sources ] && [ "$$(cat $(RELEASE_4_0_EQUIV_GOLDEN)/.sources)" = "$$hash" ]; then \
+	  exit 0; fi; \
+	rm -rf $(RELEASE_4_0_EQUIV_GOLDEN).new && mkdir -p $(RELEASE_4_0_EQUIV_GOLDEN).new && \
+	cp -r $(RELEASE_3_0_SRC)/rtl $(RELEASE_3_0_SRC)/tb $(RELEASE_4_0_EQUIV_GOLDEN).new/ && \
+	patch -p1 -d $(RELEASE_4_0_EQUIV_GOLDEN).new --batch --forward --fuzz=0 --no-backup-if-mismatch \
+	  < eco/revision_4_0.patch > $(RELEASE_4_0_EQUIV_GOLDEN).new/patch.log 2>&1 || \
+	  { cat $(RELEASE_4_0_EQUIV_GOLDEN).new/patch.log; echo "release-4-0-equiv: FAIL eco/revision_4_0.patch"; exit 1; }; \
+	echo "$$hash" > $(RELEASE_4_0_EQUIV_GOLDEN).new/.sources; \
+	rm -rf $(RELEASE_4_0_EQUIV_GOLDEN) && mv $(RELEASE_4_0_EQUIV_GOLDEN).new $(RELEASE_4_0_EQUIV_GOLDEN)
+
+release-4-0-equiv: release-4-0-source release-4-0-equiv-golden
+	@$(call release_4_0_equiv,$(RELEASE_4_0_SRC)/rtl,$(RELEASE_4_0_EQUIV)/function) && \
+	  echo "release-4-0-equiv: PASS release 4.0 equals release 3.0 with test_mode and scan_en at 0" || \
+	  { echo "release-4-0-equiv: FAIL see $(RELEASE_4_0_EQUIV)/function/prove.log"; exit 1; }
+
+# The BIST enable of every single-port macro also held off by a BIST
+# write at test_mode 0
+release-4-0-equiv-bad: release-4-0-source release-4-0-equiv-golden
+	@folder=$(RELEASE_4_0_EQUIV)/bad; \
+	rm -rf $$folder && mkdir -p $$folder && cp -r $(RELEASE_4_0_SRC)/rtl $$folder/; \
+	sed -i 's/assign macro_bist_en  = bist_en \& ~test_mode;/assign macro_bist_en  = bist_en \& ~(test_mode | bist_wen);/' \
+	  $$folder/rtl/cells/tcon_sram_1p.sv; \
+	! cmp -s $$folder/rtl/cells/tcon_sram_1p.sv $(RELEASE_4_0_SRC)/rtl/cells/tcon_sram_1p.sv || \
+	  { echo "check: FAIL release-4-0-equiv fault did not change tcon_sram_1p.sv"; exit 1; }; \
+	if $(call release_4_0_equiv,$$folder/rtl,$$folder/work); then \
+	  echo "check: FAIL release-4-0-equiv passed with the BIST enable held off by a write"; exit 1; fi; \
+	grep -q '^Networks are NOT EQUIVALENT' $$folder/work/prove.log || \
+	  { echo "check: FAIL release-4-0-equiv gave no answer with the BIST enable held off by a write"; exit 1; }
+	@echo "check: PASS release-4-0-equiv finds the BIST enable held off by a write not equal"
