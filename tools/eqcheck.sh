@@ -106,6 +106,12 @@ fi
 # Several clocks: crossings and glitches are left to the sign-off checks.
 # scan_en low compares the functional paths of the scan flops, and
 # test_mode low keeps the stitched chain ends off the shared scan outputs.
+# A netlist without chains may leave test_mode free (EQUIV_TEST_MODE=free),
+# so that the test logic around the macros is compared too.
+constants="scan_en: 0, test_mode: 0"
+if [ "${EQUIV_TEST_MODE:-0}" = free ]; then
+  constants="scan_en: 0"
+fi
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/pads.v', 'in/ref.v.boxes']"
@@ -120,7 +126,7 @@ fi
   echo "control_rule: off"
   echo "reset: {rst_n: 0}"
   echo "reset_cycles: 4"
-  echo "constants: {scan_en: 0, test_mode: 0}"
+  echo "constants: {$constants}"
   # A layout that copies each unit clock gate into taps of its own
   if [ -n "${EQUIV_CLONED_GATES:-}" ]; then
     echo "cloned_gates: allow"
