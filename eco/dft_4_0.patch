@@ -1,15 +1,18 @@
-Release 4.0: test logic around the SRAM macros for scan capture.
+Release 4.0: test logic for scan capture.
 
 In test mode every macro is held off: the functional enables and the
 BIST enables of each wrapper are forced inactive while test_mode is 1,
 in capture as in shift. A frame store bank keeps its capture clock gate
 shut in capture, so its read capture register holds the shifted word,
 and a 16-bit observe register per bank, clocked only in test mode,
-captures an XOR fold of the macro's inputs. The overdrive tables, the
-histogram and the line buffer load an XOR fold of each port's inputs
-into their capture registers in test mode in place of the macro output.
-With test_mode and scan_en at 0 nothing changes. Applied after the
-release 4.0 revision patch.
+captures an XOR fold of the macro's inputs with one copy of the BIST
+data bit. The overdrive tables, the histogram and the line buffer load
+an XOR fold of each port's inputs into their capture registers in test
+mode in place of the macro output. Each data and handshake synchronizer
+passes its input straight to its output in test mode, as the reset
+synchronizers do, so that the logic behind it sees a known value in
+capture. With test_mode and scan_en at 0 nothing changes. Applied after
+the release 4.0 revision patch.
 
 diff -ruN a/rtl/cells/tcon_sram_1p.sv b/rtl/cells/tcon_sram_1p.sv
 --- a/rtl/cells/tcon_sram_1p.sv
@@ -94,7 +97,7 @@ diff -ruN a/rtl/cells/tcon_sram_1p.sv b/rtl/cells/tcon_sram_1p.sv
    end
  
    // Capture register at the pin edge
-@@ -65,7 +98,40 @@
+@@ -65,7 +98,50 @@
      if (!rst_n) begin
        rdata <= '0;
      end else begin
@@ -113,10 +116,20 @@ diff -ruN a/rtl/cells/tcon_sram_1p.sv b/rtl/cells/tcon_sram_1p.sv
 +    (* keep *)
 +    logic [OBSERVE_BITS-1:0] observe_q;
 +
++    // The BIST stage drives every data pin from one bit and every mask pin
++    // high, so the fold takes one data pin and no mask pin. Copies of one
++    // bit would cancel in pairs.
++    localparam int OBSERVE_INPUTS = 7 + 2 * ADDR_BITS + 2 * WIDTH;
++
++    logic [OBSERVE_INPUTS-1:0] observe_inputs;
++
++    assign observe_inputs = {bist_din[0], bist_addr, bist_ren, bist_wen, bist_men, bist_en,
++                             wmask, wdata, addr, write, enable};
++
 +    always_comb begin
 +      fold = '0;
-+      for (int i = 0; i < INPUT_BITS; i++) begin
-+        fold[i % OBSERVE_BITS] = fold[i % OBSERVE_BITS] ^ macro_inputs[i];
++      for (int i = 0; i < OBSERVE_INPUTS; i++) begin
++        fold[i % OBSERVE_BITS] = fold[i % OBSERVE_BITS] ^ observe_inputs[i];
 +      end
 +    end
 +
@@ -136,7 +149,7 @@ diff -ruN a/rtl/cells/tcon_sram_1p.sv b/rtl/cells/tcon_sram_1p.sv
      end
    end
  
-@@ -102,8 +168,8 @@
+@@ -102,8 +178,8 @@
        .A_DOUT      (macro_dout),
        .A_BM        (wmask),
        .A_BIST_CLK  (clk),
@@ -147,7 +160,7 @@ diff -ruN a/rtl/cells/tcon_sram_1p.sv b/rtl/cells/tcon_sram_1p.sv
        .A_BIST_WEN  (bist_wen),
        .A_BIST_REN  (bist_ren),
        .A_BIST_ADDR (bist_addr),
-@@ -122,8 +188,8 @@
+@@ -122,8 +198,8 @@
        .A_DOUT      (macro_dout),
        .A_BM        (wmask),
        .A_BIST_CLK  (clk),
@@ -158,7 +171,7 @@ diff -ruN a/rtl/cells/tcon_sram_1p.sv b/rtl/cells/tcon_sram_1p.sv
        .A_BIST_WEN  (bist_wen),
        .A_BIST_REN  (bist_ren),
        .A_BIST_ADDR (bist_addr),
-@@ -137,16 +203,16 @@
+@@ -137,16 +213,16 @@
    logic access_prev;
    logic access_now;
  
@@ -292,6 +305,28 @@ diff -ruN a/rtl/cells/tcon_sram_2p.sv b/rtl/cells/tcon_sram_2p.sv
      end
    end
  
+diff -ruN a/rtl/cells/tcon_sync.sv b/rtl/cells/tcon_sync.sv
+--- a/rtl/cells/tcon_sync.sv
++++ b/rtl/cells/tcon_sync.sv
+@@ -5,6 +5,7 @@
+ module tcon_sync (
+   input  logic clk,
+   input  logic rst_n,
++  input  logic test_mode,
+   input  logic d,
+   output logic q
+ );
+@@ -22,6 +23,9 @@
+     end
+   end
+ 
+-  assign q = sync_stage2;
++  // Test mode passes the input straight through, so that in scan capture,
++  // where both sides run on core_clk, the logic behind the synchronizer
++  // sees a known value and not the stages' unknown state.
++  assign q = test_mode ? d : sync_stage2;
+ 
+ endmodule
 diff -ruN a/rtl/dimming.sv b/rtl/dimming.sv
 --- a/rtl/dimming.sv
 +++ b/rtl/dimming.sv
@@ -330,6 +365,88 @@ diff -ruN a/rtl/frame_store.sv b/rtl/frame_store.sv
        .scan_en        (scan_en),
        .enable         (bank_enable[k]),
        .capture_enable (capture_enable[k]),
+diff -ruN a/rtl/link_fifo.sv b/rtl/link_fifo.sv
+--- a/rtl/link_fifo.sv
++++ b/rtl/link_fifo.sv
+@@ -9,6 +9,7 @@
+   input  logic        link_clk,
+   input  logic        link_rst_n,
+   input  logic        scan_en,
++  input  logic        test_mode,
+   input  logic        wr_en,
+   input  fifo_entry_t wr_entry,
+   output logic [5:0]  wr_count,
+@@ -105,19 +106,21 @@
+   // Core-to-link crossings
+   for (genvar i = 0; i < PTR_BITS; i++) begin : g_read_sync
+     tcon_sync u_sync (
+-      .clk   (link_clk),
+-      .rst_n (link_rst_n),
+-      .d     (read_gray[i]),
+-      .q     (read_gray_link[i])
++      .clk       (link_clk),
++      .rst_n     (link_rst_n),
++      .test_mode (test_mode),
++      .d         (read_gray[i]),
++      .q         (read_gray_link[i])
+     );
+   end
+ 
+   for (genvar i = 0; i < 7; i++) begin : g_grant_sync
+     tcon_sync u_sync (
+-      .clk   (link_clk),
+-      .rst_n (link_rst_n),
+-      .d     (grant_gray[i]),
+-      .q     (grant_gray_link[i])
++      .clk       (link_clk),
++      .rst_n     (link_rst_n),
++      .test_mode (test_mode),
++      .d         (grant_gray[i]),
++      .q         (grant_gray_link[i])
+     );
+   end
+ 
+@@ -221,25 +224,28 @@
+   // Link-to-core crossings
+   for (genvar i = 0; i < PTR_BITS; i++) begin : g_write_sync
+     tcon_sync u_sync (
+-      .clk   (clk),
+-      .rst_n (rst_n),
+-      .d     (write_gray[i]),
+-      .q     (write_gray_core[i])
++      .clk       (clk),
++      .rst_n     (rst_n),
++      .test_mode (test_mode),
++      .d         (write_gray[i]),
++      .q         (write_gray_core[i])
+     );
+   end
+ 
+   tcon_sync u_crc_sync (
+-    .clk   (clk),
+-    .rst_n (rst_n),
+-    .d     (crc_error_toggle),
+-    .q     (crc_toggle_core)
++    .clk       (clk),
++    .rst_n     (rst_n),
++    .test_mode (test_mode),
++    .d         (crc_error_toggle),
++    .q         (crc_toggle_core)
+   );
+ 
+   tcon_sync u_framing_sync (
+-    .clk   (clk),
+-    .rst_n (rst_n),
+-    .d     (framing_error_toggle),
+-    .q     (framing_toggle_core)
++    .clk       (clk),
++    .rst_n     (rst_n),
++    .test_mode (test_mode),
++    .d         (framing_error_toggle),
++    .q         (framing_toggle_core)
+   );
+ 
+ endmodule
 diff -ruN a/rtl/overdrive.sv b/rtl/overdrive.sv
 --- a/rtl/overdrive.sv
 +++ b/rtl/overdrive.sv
@@ -368,10 +485,72 @@ diff -ruN a/rtl/panel.sv b/rtl/panel.sv
      .scan_en   (scan_en),
      .a_enable  (write_enable),
      .a_write   (1'b1),
+diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
+--- a/rtl/reg_file.sv
++++ b/rtl/reg_file.sv
+@@ -5,6 +5,7 @@
+ module reg_file (
+   input  logic         clk,
+   input  logic         rst_n,
++  input  logic         test_mode,
+ 
+   // SPI requests
+   input  logic         req_toggle,
+@@ -110,10 +111,11 @@
+   logic [15:0]   read_value;
+ 
+   tcon_sync u_req_sync (
+-    .clk   (clk),
+-    .rst_n (rst_n),
+-    .d     (req_toggle),
+-    .q     (req_sync)
++    .clk       (clk),
++    .rst_n     (rst_n),
++    .test_mode (test_mode),
++    .d         (req_toggle),
++    .q         (req_sync)
+   );
+ 
+   assign core_blocked  = core_reset_req | core_in_reset;
+diff -ruN a/rtl/spi_slave.sv b/rtl/spi_slave.sv
+--- a/rtl/spi_slave.sv
++++ b/rtl/spi_slave.sv
+@@ -91,10 +91,11 @@
+ 
+   // Acknowledge
+   tcon_sync u_ack_sync (
+-    .clk   (spi_sclk),
+-    .rst_n (spi_rst_n),
+-    .d     (ack_toggle),
+-    .q     (ack_sync)
++    .clk       (spi_sclk),
++    .rst_n     (spi_rst_n),
++    .test_mode (test_mode),
++    .d         (ack_toggle),
++    .q         (ack_sync)
+   );
+ 
+   assign ack_done = (ack_sync == req_toggle);
 diff -ruN a/rtl/tcon_core.sv b/rtl/tcon_core.sv
 --- a/rtl/tcon_core.sv
 +++ b/rtl/tcon_core.sv
-@@ -409,6 +409,7 @@
+@@ -103,6 +103,7 @@
+     .link_clk             (link_clk_tree),
+     .link_rst_n           (link_rst_n),
+     .scan_en              (scan_en),
++    .test_mode            (test_mode),
+     .wr_en                (fifo_write),
+     .wr_entry             (fifo_write_entry),
+     .wr_count             (fifo_count),
+@@ -183,6 +184,7 @@
+   reg_file u_reg_file (
+     .clk                 (core_clk),
+     .rst_n               (reg_rst_n),
++    .test_mode           (test_mode),
+     .req_toggle          (req_toggle),
+     .req_write           (req_write),
+     .req_addr            (req_addr),
+@@ -409,6 +411,7 @@
    frame_store u_frame_store (
      .clk         (core_clk),
      .rst_n       (core_rst_n),
@@ -379,7 +558,7 @@ diff -ruN a/rtl/tcon_core.sv b/rtl/tcon_core.sv
      .scan_en     (scan_en),
      .bist_active (bist_active),
      .wr_en       (enc_valid),
-@@ -455,6 +456,7 @@
+@@ -455,6 +458,7 @@
    overdrive u_overdrive (
      .clk          (core_clk),
      .rst_n        (core_rst_n),
@@ -387,7 +566,7 @@ diff -ruN a/rtl/tcon_core.sv b/rtl/tcon_core.sv
      .scan_en      (scan_en),
      .bist_active  (bist_active),
      .px_valid     (pix_valid),
-@@ -482,6 +484,7 @@
+@@ -482,6 +486,7 @@
    dimming u_dimming (
      .clk          (core_clk),
      .rst_n        (core_rst_n),
@@ -395,7 +574,7 @@ diff -ruN a/rtl/tcon_core.sv b/rtl/tcon_core.sv
      .scan_en      (scan_en),
      .bist_active  (bist_active),
      .px_valid     (pix_valid),
-@@ -511,6 +514,7 @@
+@@ -511,6 +516,7 @@
    panel u_panel (
      .clk            (core_clk),
      .rst_n          (core_rst_n),

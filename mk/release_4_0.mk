@@ -199,7 +199,7 @@ release-4-0-unit-sram-test-bad: release-4-0-source
 	    bank_capture)    file=cells/tcon_sram_1p.sv; message='bank capture register .* in capture'; \
 	                     expression='s/(capture_enable \& ~test_mode),/(capture_enable),/';; \
 	    observe_fold)    file=cells/tcon_sram_1p.sv; message='observe register .*, expected'; \
-	                     expression='s/fold\[i % OBSERVE_BITS\] ^ macro_inputs\[i\];/fold[i % OBSERVE_BITS] ^ macro_inputs[i] ^ (i == 100);/';; \
+	                     expression='s/fold\[i % OBSERVE_BITS\] ^ observe_inputs\[i\];/fold[i % OBSERVE_BITS] ^ observe_inputs[i] ^ (i == 100);/';; \
 	    table_bypass)    file=cells/tcon_sram_1p.sv; message='table bypass .*, expected'; \
 	                     expression='s/assign capture_data = test_mode ? fold : macro_dout;/assign capture_data = macro_dout;/';; \
 	    line_bypass)     file=cells/tcon_sram_2p.sv; message='line buffer B bypass .*, expected'; \

@@ -9,7 +9,7 @@ module sram_test_tb;
 
   localparam real PERIOD_NS    = 11.765;
   localparam int  OBSERVE_BITS = 16;
-  localparam int  BANK_INPUTS  = 6 + 2 * 11 + 4 * 64;
+  localparam int  BANK_INPUTS  = 7 + 2 * 11 + 2 * 64;
   localparam int  TABLE_INPUTS = 6 + 2 * 9 + 4 * 32;
   localparam int  HIST_A_BITS  = 6 + 2 * 9 + 4 * 32;
   localparam int  HIST_B_BITS  = 2 + 9 + 2 * 32;
@@ -248,6 +248,14 @@ module sram_test_tb;
     return port | (bist_inputs(depth, width, addr_bits) << (2 + addr_bits + 2 * width));
   endfunction
 
+  // Port inputs followed by the BIST inputs up to one data pin, as the
+  // bank's observe register folds them
+  function automatic logic [511:0] with_bist_observe(logic [511:0] port, int width, int addr_bits, int depth);
+    logic [511:0] bist;
+    bist = bist_inputs(depth, width, addr_bits) & ((512'b1 << (5 + addr_bits)) - 1);
+    return port | (bist << (2 + addr_bits + 2 * width));
+  endfunction
+
   // Macro pins, checked after each drive: held off in test mode, release 3.0's expressions otherwise
   task automatic check_pins();
     logic bist_en;
@@ -474,8 +482,8 @@ module sram_test_tb;
       {line_b_wdata, line_b_wmask} = {$urandom, $urandom};
       bist_bus = bist_bus_t'($urandom);
 
-      observe_expected = fold(with_bist(port_inputs(bank_enable, bank_write, bank_addr, bank_wdata, bank_wmask, 64, 11),
-                                        64, 11, 2048), BANK_INPUTS, OBSERVE_BITS);
+      observe_expected = fold(with_bist_observe(port_inputs(bank_enable, bank_write, bank_addr, bank_wdata, bank_wmask, 64, 11),
+                                                64, 11, 2048), BANK_INPUTS, OBSERVE_BITS);
       table_expected   = fold(with_bist(port_inputs(table_enable, table_write, 11'(table_addr), 64'(table_wdata),
                                                     64'(table_wmask), 32, 9), 32, 9, 512), TABLE_INPUTS, 32);
       hist_a_expected  = fold(with_bist(port_inputs(hist_a_enable, hist_a_write, 11'(hist_a_addr), 64'(hist_a_wdata),
