@@ -328,27 +328,42 @@ proc bound_taps {taps} {
   foreach tap $taps {
     lassign $tap center tap_sinks
     lassign $center cx cy
-    set near {}
-    foreach sink $tap_sinks {
-      lassign [iterm_point $sink] x y
-      if {abs($x - $cx) + abs($y - $cy) > $radius} {
-        lappend far [list $x $y $sink]
-      } else {
-        lappend near [list $x $y $sink]
+    set near [lmap sink $tap_sinks {concat [iterm_point $sink] [list $sink]}]
+
+    # The tap stands at the mean of the sinks that it keeps, which a macro
+    # can hide from sinks that saw the cluster's centre, so the test is
+    # repeated there
+    for {set pass 0} {$pass < 4} {incr pass} {
+      set kept_sinks {}
+      set moved 0
+      foreach entry $near {
+        lassign $entry x y sink
+        if {abs($x - $cx) + abs($y - $cy) > $radius || [macro_between $sink $x $y $cx $cy]} {
+          lappend far $entry
+          set moved 1
+        } else {
+          lappend kept_sinks $entry
+        }
       }
+      set near $kept_sinks
+      if {!$moved || !$::env(CLOCK_TAP_MACROS) || ![llength $near]} break
+      lassign [lindex [tap_of $near] 0] cx cy
     }
-    if {[llength $near]} {
+    set registers [lmap entry $near {expr {[[[[lindex $entry 2] getInst] getMaster] isBlock] ? [continue] : $entry}}]
+    if {[llength $registers]} {
       lappend kept [tap_of $near]
+    } else {
+      lappend far {*}$near
     }
   }
   set groups {}
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $far]] {
-    lassign $entry x y
+    lassign $entry x y sink
     set joined 0
     for {set index 0} {$index < [llength $groups]} {incr index} {
       set members [lindex $groups $index]
       lassign [lindex [tap_of $members] 0] gx gy
-      if {abs($x - $gx) + abs($y - $gy) <= $radius} {
+      if {abs($x - $gx) + abs($y - $gy) <= $radius && ![macro_between $sink $x $y $gx $gy]} {
         lset groups $index [concat $members [list $entry]]
         set joined 1
         break
@@ -358,10 +373,59 @@ proc bound_taps {taps} {
       lappend groups [list $entry]
     }
   }
+  # A group of macro clock pins alone joins the nearest group with registers
+  set register_groups {}
+  set pin_groups {}
+  foreach members $groups {
+    if {[llength [lmap entry $members {expr {[[[[lindex $entry 2] getInst] getMaster] isBlock] ? [continue] : $entry}}]]} {
+      lappend register_groups $members
+    } else {
+      lappend pin_groups $members
+    }
+  }
+  foreach members $pin_groups {
+    lassign [lindex [tap_of $members] 0] px py
+    set best ""
+    for {set index 0} {$index < [llength $register_groups]} {incr index} {
+      lassign [lindex [tap_of [lindex $register_groups $index]] 0] gx gy
+      set distance [expr {abs($px - $gx) + abs($py - $gy)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      lappend register_groups $members
+    } else {
+      lset register_groups $best [concat [lindex $register_groups $best] $members]
+    }
+  }
+  set groups $register_groups
   set extra [lmap members $groups {tap_of $members}]
-  puts [format "clock_trunk: %d sinks farther than %.0f um from their cluster's centre, in %d taps of their own" \
-    [llength $far] $::env(CLOCK_TAP_RADIUS) [llength $extra]]
+  puts [format "clock_trunk: %d sinks farther than %.0f um from their cluster's centre%s, in %d taps of their own" \
+    [llength $far] $::env(CLOCK_TAP_RADIUS) [expr {$::env(CLOCK_TAP_MACROS) ? " or behind a macro" : ""}] [llength $extra]]
   return [concat $kept $extra]
+}
+
+# With CLOCK_TAP_MACROS a macro lies between a register and a tap's centre
+# when it overlaps the rectangle that they span. The tree builder leads
+# its wires round such a macro: a tap whose registers lay on both sides of
+# an overdrive table came 1.2 ns deep against 0.5 ns for the other buffer
+# taps, and set the aim of the balance. Macro clock pins stay with their
+# cluster, because the balance needs registers at every tap.
+proc macro_between {sink x0 y0 x1 y1} {
+  if {!$::env(CLOCK_TAP_MACROS) || [[[$sink getInst] getMaster] isBlock]} {
+    return 0
+  }
+  lassign [lsort -integer [list $x0 $x1]] left right
+  lassign [lsort -integer [list $y0 $y1]] low high
+  foreach inst $::trunk_macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $high && [$box yMax] > $low} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # A tap of sinks given as {x y iterm}: their mean point and the iterms
@@ -574,6 +638,7 @@ proc fix_trunks {tap_nets} {
 proc build_clock_trunks {} {
   set block [ord::get_db_block]
   set ::trunk_keepouts [macro_keepouts]
+  set ::trunk_macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
   set ::trunk_cells {}
   set ::trunk_nets {}
   set ::trunk_points {}
@@ -613,9 +678,19 @@ proc build_clock_trunks {} {
 # which the balance below delays to the tap's registers.
 proc hang_macro_pins {} {
   set block [ord::get_db_block]
+  set ::parallel_macros {}
   dict for {tap pins} $::tap_macro_pins {
     set tap_inst [$block findInst $tap]
     set tap_net [[$tap_inst findITerm X] getNet]
+
+    # Where the tree builder gave the tap net its whole fanout, the buffer
+    # hangs beside the tap on the tap's input, and the balance counts it
+    # with the tap
+    set loads [llength [lmap iterm [$tap_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$loads >= $::env(CTS_CLUSTER_SIZE)} {
+      set tap_net [[$tap_inst findITerm A] getNet]
+      dict set ::parallel_macros $tap ${tap}_macro_net
+    }
     set first [lindex $pins 0]
     set box [$first getBBox]
     set out [trunk_buffer $::env(CLOCK_TAP_CELL) ${tap}_macro \
@@ -626,6 +701,9 @@ proc hang_macro_pins {} {
     set_dont_touch [get_cells ${tap}_macro]
   }
   puts "clock_trunk: [dict size $::tap_macro_pins] taps' macro clock pins on buffers of their own"
+  if {[dict size $::parallel_macros]} {
+    puts "clock_trunk: [dict size $::parallel_macros] of them beside their tap: [dict keys $::parallel_macros]"
+  }
 }
 
 # ============================================================================
@@ -706,6 +784,37 @@ proc delay_pins {pins count} {
   }
 }
 
+# Parasitics that the balance reads: the placement estimate, or with
+# CLOCK_BALANCE_ROUTES a global route of the design, kept up to date
+# around each round's delay buffers. The placement estimate gives every
+# clock wire the clock RC of the platform (2.49 ohm/um), while the trunk
+# runs on Metal4 and Metal5 (0.63 and 0.68 ohm/um), so the far ends of the
+# trunk read late by up to 0.5 ns and were delayed to wrongly.
+proc trunk_parasitics {} {
+  if {!$::env(CLOCK_BALANCE_ROUTES)} {
+    estimate_parasitics -placement
+    return
+  }
+  if {[info exists ::trunk_routed]} {
+    global_route -end_incremental
+  } else {
+    foreach {layer share} $::env(GRT_LAYER_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $share
+    }
+    global_route -allow_congestion
+    set ::trunk_routed 1
+  }
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
+proc end_trunk_parasitics {} {
+  if {[info exists ::trunk_routed]} {
+    global_route -end_incremental
+    unset ::trunk_routed
+  }
+}
+
 # Early parts of a trunk are delayed by buffers to within CLOCK_TAP_BALANCE
 # (ns) of its latest tap at the first round, in rounds: first each macro's
 # clock pins to the registers of their tap, then from the top node down,
@@ -717,7 +826,7 @@ proc balance_trunk {prefix tap_nets} {
   set first_delay $::trunk_delays
   set step 0.12
   for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
+    trunk_parasitics
     set middles {}
     set macro_leads {}
     set spread_early 1e9
@@ -726,6 +835,10 @@ proc balance_trunk {prefix tap_nets} {
       set tap_inst [[[[ord::get_db_block] findNet $tap] getFirstOutput] getInst]
       set tap_name [$tap_inst getName]
       lassign [tap_sinks $tap_name] registers macros
+      if {[dict exists $::parallel_macros $tap_name]} {
+        set net [dict get $::parallel_macros $tap_name]
+        dict set macros $net [get_pins -of_objects [get_nets $net] -filter direction==input]
+      }
       set early [tcl::mathfunc::min {*}$registers]
       set late  [tcl::mathfunc::max {*}$registers]
       dict set middles $tap_name [expr {($early + $late) / 2}]
@@ -807,7 +920,7 @@ proc balance_trunk {prefix tap_nets} {
 # keeps the link tree that much ahead for link_rclk in shift. The match
 # only delays the link tree.
 proc match_trunks {core_taps link_taps link_root} {
-  estimate_parasitics -placement
+  trunk_parasitics
   foreach name {core link} {
     set sum 0.0
     set count 0
@@ -829,7 +942,7 @@ proc match_trunks {core_taps link_taps link_root} {
     if {$gap <= $::env(CLOCK_TAP_BALANCE) || $count <= 0} break
     set was $mean(link)
     delay_pins [get_pins $link_root/A] $count
-    estimate_parasitics -placement
+    trunk_parasitics
     set sum 0.0
     set total 0
     foreach tap $link_taps {

@@ -88,6 +88,10 @@ export MACRO_PLACE_HALO   = 20 20
 # Highest cell density (%) in the strips beside the bank rows
 export BANK_STRIP_DENSITY = 40
 
+# Width (um) added to the corridor between the overdrive tables and the
+# banks, without rows; the tables move west by it
+export TABLE_CORRIDOR     = 0
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -189,6 +193,14 @@ export CLOCK_GATE_TAP_SINKS   = 0
 # Delays that the balance puts ahead of macro clock pins go ahead of the
 # pins' own buffer (1) or between it and the pins (0)
 export CLOCK_MACRO_DELAY_AHEAD = 0
+
+# With 1 a sink leaves its tap's cluster where a macro lies between them,
+# as a far sink does
+export CLOCK_TAP_MACROS        = 0
+
+# With 1 the balance and the link tree's match read a global route of the
+# design rather than the placement estimate
+export CLOCK_BALANCE_ROUTES    = 0
 
 # Drives the wire from a test clock tap in the core tree to its clock mux
 export CTS_TAP_BUFFER         = sg13g2_buf_8

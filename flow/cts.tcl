@@ -103,6 +103,7 @@ hang_macro_pins
 balance_trunk clkcore_ $core_taps
 balance_trunk clklink_ $link_taps
 match_trunks $core_taps $link_taps clklink_root
+end_trunk_parasitics
 detailed_placement
 estimate_parasitics -placement
 

@@ -171,11 +171,57 @@ if {$::env(MACRO_ARRANGEMENT) eq "rows"} {
   set top [expr {$core_top - $::env(NORTH_BAND)}]
   foreach inst [concat $histogram $line_buffer [lreverse $tables]] {
     lassign [macro_size $inst] width height
-    set box [place_sram $inst {*}[on_grid [expr {$column_right - $width}] [expr {$top - $height}] down] R0]
+    set right $column_right
+    if {$inst in $tables} {
+      set right [expr {$column_right - $::env(TABLE_CORRIDOR)}]
+    }
+    set box [place_sram $inst {*}[on_grid [expr {$right - $width}] [expr {$top - $height}] down] R0]
     set top [expr {[lindex $box 1] - $::env(TABLE_GAP)}]
+    if {$inst in $tables} {
+      set table_box($inst) $box
+    }
   }
 
   cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+  # The corridor between the overdrive tables and the banks carries the
+  # frame store's buses from the codec channel to the column's south part.
+  # Its added width holds no rows, so that placement puts no logic there
+  # and the supply grid drops no vias into it.
+  if {$::env(TABLE_CORRIDOR) > 0} {
+    set boxes [lmap inst $tables {set table_box($inst)}]
+    set corridor [list [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $halo_x}] \
+                       [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] - $halo_y}] \
+                       [expr {$bank_left - $halo_x}] \
+                       [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $halo_y}]]
+    lassign [lmap value $corridor {expr {round($value * $dbu)}}] left bottom right upper
+    set cut 0
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMax] <= $left || [$row_box xMin] >= $right ||
+          [$row_box yMin] >= $upper || [$row_box yMax] <= $bottom} continue
+      set site  [$row getSite]
+      set pitch [$row getSpacing]
+      set name  [$row getName]
+      lassign [$row getOrigin] x y
+      set count  [$row getSiteCount]
+      set orient [$row getOrient]
+      set direction [$row getDirection]
+      set west [expr {max(0, ($left - $x) / $pitch)}]
+      set east_first [expr {($right - $x + $pitch - 1) / $pitch}]
+      odb::dbRow_destroy $row
+      if {$west > 0} {
+        odb::dbRow_create $block ${name}_west $site $x $y $orient $direction $west $pitch
+      }
+      if {$east_first < $count} {
+        odb::dbRow_create $block ${name}_east $site [expr {$x + $east_first * $pitch}] $y $orient $direction \
+          [expr {$count - $east_first}] $pitch
+      }
+      incr cut
+    }
+    puts [format "macros: table corridor from %.2f to %.2f um, %.2f to %.2f um high, %d rows cut" \
+      {*}[lmap value [list $left $right $bottom $upper] {expr {$value / double($dbu)}}] $cut]
+  }
 }
 
 # ----------------------------------------------------------------------------

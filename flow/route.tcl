@@ -29,7 +29,14 @@ foreach {layer share} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
 }
 
-global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt -verbose
+# The report is written only where an edge overflows, so an older one is
+# removed first and an empty one stands for none
+set congestion_report $::env(RESULTS_DIR)/congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
+if {![file exists $congestion_report]} {
+  close [open $congestion_report w]
+}
 
 estimate_parasitics -global_routing
 constrain_link_inputs_for_shift

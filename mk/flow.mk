@@ -4,12 +4,16 @@
 
 include flow/config.mk
 
-# Release 2.0's settings over release 1.1's, and release 3.0's over both
-ifneq ($(filter $(RELEASE),2.0 3.0),)
+# Release 2.0's settings over release 1.1's, release 3.0's over both, and
+# release 4.0's over all three
+ifneq ($(filter $(RELEASE),2.0 3.0 4.0),)
 include flow/config_2_0.mk
 endif
-ifeq ($(RELEASE),3.0)
+ifneq ($(filter $(RELEASE),3.0 4.0),)
 include flow/config_3_0.mk
+endif
+ifeq ($(RELEASE),4.0)
+include flow/config_4_0.mk
 endif
 
 # ----------------------------------------------------------------------------
@@ -23,7 +27,8 @@ FLOORPLAN_SETTINGS := $(VIEW_SETTINGS) DESIGN_NAME DIE_AREA CORE_AREA PLACE_SITE
                       IO_SEALRING_OFFSET IO_BONDPAD_SIZE IO_BONDPAD_NAME IO_LENGTH IO_WIDTH \
                       IO_CORE_SPACE IO_CORNER_CELL IO_FILLER_CELLS TRACK_PITCH_X TRACK_PITCH_Y \
                       TM2_STRAP_OFFSET MACRO_ARRANGEMENT CODEC_CHANNEL BANK_CORRIDOR MACRO_PLACE_HALO \
-                      MAX_ROUTING_LAYER BANK_STRIP_DENSITY BANK_SOUTH_BAND NORTH_BAND TABLE_GAP COLUMN_GAP
+                      MAX_ROUTING_LAYER BANK_STRIP_DENSITY BANK_SOUTH_BAND NORTH_BAND TABLE_GAP COLUMN_GAP \
+                      TABLE_CORRIDOR
 PLACE_SETTINGS     := $(VIEW_SETTINGS) SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_TIE_HIGH_CELL SCAN_BUFFER_CELL \
                       SCAN_LINK_TREE_FIRST SPARE_CLEAR_KEEPOUTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                       PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
@@ -32,9 +37,10 @@ CTS_SETTINGS       := $(VIEW_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUT
                       CLOCK_TAP_SINKS CLOCK_TAP_CELL CLOCK_TRUNK_CELL CLOCK_TRUNK_SPAN CLOCK_TRUNK_LAYERS \
                       CLOCK_TRUNK_SPACING CLOCK_TAP_BALANCE CLOCK_DELAY_CELL CLOCK_TAP_RADIUS LINK_TREE_LEAD \
                       CLOCK_GATE_CELL CLOCK_GATE_TAP_SINKS CLOCK_MACRO_DELAY_AHEAD \
+                      CLOCK_TAP_MACROS CLOCK_BALANCE_ROUTES GRT_LAYER_ADJUSTMENTS \
                       CTS_TAP_BUFFER MACRO_PLACE_HALO LINK_INPUT_MIN_DELAY PORT_SETUP_LEAD \
                       SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
-ROUTE_SETTINGS     := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS ANTENNA_DIODE_CELL ANTENNA_RATIO_MARGIN \
+ROUTE_SETTINGS     := $(CTS_SETTINGS) ANTENNA_DIODE_CELL ANTENNA_RATIO_MARGIN \
                       DETAILED_ROUTE_END_ITERATION FILL_CELLS
 ECO_SETTINGS       := $(ROUTE_SETTINGS) CROSSING_DELAY_CELL CROSSING_DELAY_SLACK ECO_SHIFT_SDC_FILES EXTRACTION_SETTINGS
 GDS_SETTINGS       := TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES KLAYOUT_TECH_FILE \
@@ -74,7 +80,8 @@ define stage_stamp
 	$(if $(DRY_RUN),,&& rm -f $@.kept)
 endef
 
-.PHONY: floorplan place cts route eco gds signoff signoff-source release picture routed-picture stage_inputs_changed
+.PHONY: floorplan place cts route eco gds signoff signoff-source release picture routed-picture stage_inputs_changed \
+        congestion-picture channels
 
 $(RESULTS_DIR)/floorplan.stamp: stage_inputs_changed $(SYNTH_NETLIST_FILES)
 	$(call stage_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
@@ -231,6 +238,26 @@ $(RESULTS_DIR)/routed.png: $(RESULTS_DIR)/routed_picture.stamp
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(NUM_CORES) \
 	  -log $(RESULTS_DIR)/routed_picture.log flow/picture.tcl
 	$(if $(PICTURE_TITLE),python3 scripts/png_title.py $@ "$(PICTURE_TITLE)$(comma) routed")
+
+# Overflowed gcell edges of the route stage's first global route, over the
+# macros of the placed layout
+congestion-picture: $(RESULTS_DIR)/congestion.png
+
+$(RESULTS_DIR)/congestion.png: $(RESULTS_DIR)/routed.odb scripts/congestion_picture.py
+	klayout -zz -r scripts/congestion_picture.py -rd def=$(RESULTS_DIR)/placed.def \
+	  -rd report=$(RESULTS_DIR)/congestion.rpt -rd lefs="$(ADDITIONAL_LEFS)" -rd out=$@
+
+# Nets across the macro gaps of CHANNEL_GAPS (a name and the macros on its
+# two sides, for each gap) against their tracks, on the clock tree database
+# routed globally as the route stage does
+CHANNEL_OUT ?= $(RESULTS_DIR)/channels
+
+channels: $(RESULTS_DIR)/cts.odb
+	@mkdir -p $(CHANNEL_OUT)
+	CHANNEL_OUT=$(CHANNEL_OUT) CHANNEL_GAPS='$(CHANNEL_GAPS)' $(PNR_BATCH) -threads $(NUM_CORES) \
+	  -log $(CHANNEL_OUT)/channels.log scripts/channel_demand.tcl > /dev/null || \
+	  { grep '^channel:' $(CHANNEL_OUT)/channels.log; exit 1; }
+	@grep '^channel:' $(CHANNEL_OUT)/channels.log | grep -v ' line [0-9.]* um:'
 
 doc/images/placed.png: $(RESULTS_DIR)/placed.png
 	@mkdir -p $(@D)

@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------------
+# config_4_0.mk   Release 4.0 table corridor and clock trunk balance
+# ----------------------------------------------------------------------------
+
+# Read after config_3_0.mk when RELEASE is 4.0: release 3.0's outline, pad
+# ring, grid and settings, with these over them
+
+ifneq ($(origin SYNTH_NETLIST_FILES),command line)
+export SYNTH_NETLIST_FILES := build/release_3_0/synth/tcon_top.v
+endif
+ifneq ($(origin RESULTS_DIR),command line)
+export RESULTS_DIR := build/flow_4_0
+endif
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The corridor between the overdrive tables and the banks was two halos
+# wide and carried 124 nets across 104 tracks for global routing at table
+# 2's corner. About 270 nets have every pin between the tables' west edge
+# and the bank corridor, with pins on both sides of that corner, so the
+# corridor's mouth is their only way without a detour round the tables.
+# Each micrometre gives 2.64 tracks, and 80.64 um more (168 sites) gives
+# about 317, so that the 270 fill 85% of them.
+export TABLE_CORRIDOR = 80.64
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The balance read the placement estimate, whose clock RC is about four
+# times that of the trunk's Metal4 and Metal5 wires, and the routed taps
+# spread 0.48 ns against its 0.14 ns. A global route of the design prices
+# each wire by its layer.
+export CLOCK_BALANCE_ROUTES = 1
+
+# A register that a macro separates from its tap's centre leaves the tap
+export CLOCK_TAP_MACROS     = 1

@@ -1,0 +1,205 @@
+# ----------------------------------------------------------------------------
+# release_4_0_layout.mk   Release 4.0 layout, sign-off, checks and hand-off
+# ----------------------------------------------------------------------------
+
+# The stages are the flow's own, run with RELEASE=4.0, which reads
+# flow/config_2_0.mk, flow/config_3_0.mk and then flow/config_4_0.mk, in
+# build/flow_4_0
+RELEASE_4_0_DIR      := $(BUILD)/flow_4_0
+RELEASE_4_0_CONFIG   := signoff/tcon_top_4_0.toml
+RELEASE_4_0_LINK     := signoff/tcon_top_4_0_link.toml
+RELEASE_4_0_REFRESH  := signoff/tcon_top_4_0_refresh.toml
+RELEASE_4_0_SIGNOFF  ?= $(BUILD)/signoff_4_0
+RELEASE_4_0_CHECKS   := $(BUILD)/checks_4_0
+RELEASE_4_0_HANDOFF  := $(BUILD)/handoff_4_0
+RELEASE_4_0_MAKE     := $(MAKE) --no-print-directory RELEASE=4.0 RESULTS_DIR=$(RELEASE_4_0_DIR)
+
+# The netlist and sources that the layout is built from: release 3.0's
+# until release 4.0's own RTL is synthesized
+RELEASE_4_0_NETLIST     := release-3-0-synth
+RELEASE_4_0_NETLIST_DIR := $(RELEASE_3_0_SYNTH)
+RELEASE_4_0_SOURCE      := release-3-0-source
+RELEASE_4_0_SOURCE_DIR  := $(RELEASE_3_0_SRC)
+
+# The sign-off's side runs start once synthesis and layout are built, with
+# no prerequisites of their own
+RELEASE_4_0_BUILT ?= $(RELEASE_4_0_NETLIST) release-4-0-layout
+
+.PHONY: release-4-0-place release-4-0-cts release-4-0-layout release-4-0-channels release-4-0-equiv-final \
+        release-4-0-checks release-4-0-clock-checks release-4-0-power release-4-0-signoff release-4-0-release \
+        release-4-0-handoff release-4-0-pictures release-4-0-congestion-picture
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+release-4-0-place: $(RELEASE_4_0_NETLIST)
+	$(RELEASE_4_0_MAKE) place
+
+release-4-0-cts: $(RELEASE_4_0_NETLIST)
+	$(RELEASE_4_0_MAKE) cts
+
+release-4-0-layout: $(RELEASE_4_0_NETLIST)
+	$(RELEASE_4_0_MAKE) eco gds
+
+# Nets across the table corridor's mouths and the corridor between the bank
+# columns, against their tracks, on the clock tree database routed
+# globally as the route stage does
+RELEASE_4_0_CHANNELS := $(RELEASE_4_0_DIR)/channels
+TABLE_2              := u_core.u_overdrive.g_table\[2\].u_table.g_512x32.u_macro
+TABLE_1              := u_core.u_overdrive.g_table\[1\].u_table.g_512x32.u_macro
+BANK_2               := u_core.u_frame_store.g_bank\[2\].u_bank.g_2048x64.u_macro
+BANK_3               := u_core.u_frame_store.g_bank\[3\].u_bank.g_2048x64.u_macro
+CHANNEL_GAPS         := table_2 $(TABLE_2) $(BANK_2) table_1 $(TABLE_1) $(BANK_2) banks $(BANK_2) $(BANK_3)
+
+release-4-0-channels: release-4-0-cts
+	@mkdir -p $(RELEASE_4_0_CHANNELS)
+	$(RELEASE_4_0_MAKE) channels CHANNEL_OUT=$(RELEASE_4_0_CHANNELS) CHANNEL_GAPS='$(CHANNEL_GAPS)'
+
+# Placed, routed and drop pictures, titled with the release, in doc/images;
+# the drop maps are drawn from the hand-off's drop run
+release-4-0-pictures: release-4-0-layout
+	$(RELEASE_4_0_MAKE) picture routed-picture PICTURE_TITLE="Bainbridge-TCON release 4.0"
+	$(MAKE) --no-print-directory rail-maps $(RELEASE_4_0_VARIABLES) SIGNOFF_RUN="release 4.0"
+	cp $(RELEASE_4_0_DIR)/placed.png doc/images/placed_4_0.png
+	cp $(RELEASE_4_0_DIR)/routed.png doc/images/routed_4_0.png
+	cp $(BUILD)/power_handoff_4_0/maps/ir_vdd_bist.png doc/images/ir_vdd_bist_4_0.png
+	cp $(BUILD)/power_handoff_4_0/maps/ir_vss_bist.png doc/images/ir_vss_bist_4_0.png
+
+# Overflowed gcell edges of the route stage's global route over the macros
+release-4-0-congestion-picture: release-4-0-layout
+	$(RELEASE_4_0_MAKE) congestion-picture
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# Every compare point of the final netlist against the RTL, with the gate
+# copies of the taps allowed
+release-4-0-equiv-final: $(RELEASE_4_0_BUILT)
+	EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_CLONED_GATES=1 $(EQUIV_SCRIPT) tcon_top $(RELEASE_4_0_NETLIST_DIR)/files.f \
+	  $(RELEASE_4_0_DIR)/6_final.odb $(RELEASE_4_0_NETLIST_DIR)/stages $(BUILD)/equiv_4_0 && \
+	  echo "release-4-0-equiv-final: PASS $(RELEASE_4_0_DIR)/6_final.odb" || \
+	  { echo "release-4-0-equiv-final: FAIL $(RELEASE_4_0_DIR)/6_final.odb"; exit 1; }
+
+# ============================================================================
+# The project's own checks
+# ============================================================================
+
+RELEASE_4_0_RTL   = $$(python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_4_0_SOURCE_DIR)/design.json"))["files"]))')
+RELEASE_4_0_TB    = $$(python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_4_0_SOURCE_DIR)/design.json"))["bench"]["files"]))')
+RELEASE_4_0_VARIABLES = RELEASE=4.0 RESULTS_DIR=$(RELEASE_4_0_DIR) CHECKS_BUILD=$(RELEASE_4_0_CHECKS) \
+                        HANDOFF_DIR=$(RELEASE_4_0_HANDOFF) RAIL_BUILD=$(BUILD)/power_handoff_4_0 \
+                        SIGNOFF_RESULTS=$(RELEASE_4_0_SIGNOFF) POWER_CONFIG=$(RELEASE_4_0_CONFIG) \
+                        REVISION_RELEASE=4.0 RESET_NETLIST=$(RELEASE_4_0_CHECKS)/scan/tcon_top.v \
+                        BENCH_METAL_DESIGN=$(RELEASE_4_0_SOURCE_DIR)/design.json \
+                        CHECK_RTL="$(RELEASE_4_0_RTL)" BENCH_FILES="$(RELEASE_4_0_TB)"
+
+RELEASE_4_0_CHECK_TARGETS = $(RELEASE_3_0_CHECK_TARGETS)
+
+release-4-0-checks: $(RELEASE_4_0_SOURCE) $(RELEASE_4_0_BUILT)
+	$(MAKE) --no-print-directory checks CHECK_TARGETS="$(RELEASE_4_0_CHECK_TARGETS)" $(RELEASE_4_0_VARIABLES)
+
+RELEASE_4_0_SPEF := $(RELEASE_4_0_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+
+release-4-0-clock-checks: release-4-0-layout
+	@[ -f $(RELEASE_4_0_SPEF) ] || \
+	  { echo "clock_tree: FAIL no sign-off parasitics $(RELEASE_4_0_SPEF); run release 4.0's sign-off first"; exit 1; }
+	$(MAKE) --no-print-directory checks CHECK_TARGETS="check-clock-tree check-clock-tree-bad" $(RELEASE_4_0_VARIABLES) \
+	  CHECKS_BUILD=$(RELEASE_4_0_CHECKS)_clock CLOCK_SPEF=$(RELEASE_4_0_SPEF)
+
+# ============================================================================
+# Power by workload
+# ============================================================================
+
+RELEASE_4_0_POWER := $(BUILD)/power_4_0
+
+release-4-0-power: $(RELEASE_4_0_SOURCE) $(RELEASE_4_0_BUILT)
+	@mkdir -p $(RELEASE_4_0_POWER)
+	@status=0; \
+	signoff run $(RELEASE_4_0_LINK) --only bench,placement,power,ir,goals -j 4 --out $(BUILD)/signoff_4_0_link \
+	  > $(RELEASE_4_0_POWER)/link.log 2>&1 & link=$$!; \
+	signoff run $(RELEASE_4_0_REFRESH) --only bench,placement,power,ir,goals -j 4 --out $(BUILD)/signoff_4_0_refresh \
+	  > $(RELEASE_4_0_POWER)/refresh.log 2>&1 || status=1; \
+	wait $$link || status=1; \
+	for workload in link refresh; do \
+	  echo "release-4-0-power: $$workload"; \
+	  sed -n '/^ *\(PASS\|FAIL\|N\/A\|OPEN\) /p; /^SIGNOFF /p' $(RELEASE_4_0_POWER)/$$workload.log; \
+	  $(POWER_GROUPS) $(BUILD)/signoff_4_0_$$workload/power/instances.tsv > $(RELEASE_4_0_POWER)/$$workload.txt || status=1; \
+	  grep -E '^(core power|total power)' $(RELEASE_4_0_POWER)/$$workload.txt; \
+	done; \
+	exit $$status
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole sign-off at BIST, with the link and self-refresh variants, the
+# equivalence of the final netlist, the project's own checks and, on
+# sign-off's parasitics, the clock tree check. Every step runs, and the
+# target fails if any one does.
+release-4-0-signoff: signoff-source .WAIT $(RELEASE_4_0_SOURCE) $(RELEASE_4_0_NETLIST) release-4-0-layout
+	@mkdir -p $(BUILD)/logs
+	@echo "release-4-0-signoff: $$(cat $(SIGNOFF_SOURCE)), layout $(RELEASE_4_0_DIR)"
+	@status=0; \
+	$(MAKE) --no-print-directory release-4-0-equiv-final RELEASE_4_0_BUILT= > $(BUILD)/logs/release_4_0_equiv.log 2>&1 & equiv=$$!; \
+	$(MAKE) --no-print-directory release-4-0-checks RELEASE_4_0_BUILT= > $(BUILD)/logs/release_4_0_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory release-4-0-power RELEASE_4_0_BUILT= > $(BUILD)/logs/release_4_0_power.log 2>&1 & power=$$!; \
+	signoff run $(RELEASE_4_0_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(RELEASE_4_0_SIGNOFF) \
+	  > $(BUILD)/logs/release_4_0_signoff.log 2>&1 || status=1; \
+	wait $$equiv || status=1; wait $$checks || status=1; wait $$power || status=1; \
+	$(MAKE) --no-print-directory release-4-0-clock-checks > $(BUILD)/logs/release_4_0_clock_checks.log 2>&1 || status=1; \
+	echo "release-4-0-signoff: release 4.0 on $(RELEASE_4_0_DIR)"; \
+	sed -n '/^ *\(PASS\|FAIL\|N\/A\|OPEN\) /p; /^SIGNOFF /p' $(BUILD)/logs/release_4_0_signoff.log; \
+	sed -n '/^release-4-0-power:/,$$p' $(BUILD)/logs/release_4_0_power.log | grep -v '^make'; \
+	grep -E '^release-4-0-equiv-final:' $(BUILD)/logs/release_4_0_equiv.log; \
+	cat $(RELEASE_4_0_CHECKS)/summary.txt; \
+	sed 1d $(RELEASE_4_0_CHECKS)_clock/summary.txt; \
+	echo "release-4-0-signoff: release 4.0 $$(grep -h '^SIGNOFF ' $(BUILD)/logs/release_4_0_signoff.log | cut -d' ' -f2)"; \
+	exit $$status
+
+# Release bars on release 4.0's layout, with nothing open
+release-4-0-release: $(RELEASE_4_0_SOURCE) $(RELEASE_4_0_NETLIST) release-4-0-layout
+	signoff run $(RELEASE_4_0_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff_release_4_0
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+release-4-0-handoff: $(RELEASE_4_0_SOURCE) release-4-0-layout
+	$(MAKE) --no-print-directory handoff rail-drop pad-order $(RELEASE_4_0_VARIABLES)
+	@{ echo "# Static drop per rail of release 4.0, from make rail-drop on $(RELEASE_4_0_DIR)"; \
+	   cat $(BUILD)/power_handoff_4_0/drop/bist.drop.txt $(BUILD)/power_handoff_4_0/drop/workload.drop.txt; } \
+	  > $(RELEASE_4_0_HANDOFF)/tcon_top_drop.txt
+	@ls -l $(RELEASE_4_0_HANDOFF)
+
+# ============================================================================
+# Placed design in CI
+# ============================================================================
+
+# Release 4.0 through global placement, with the constraint and supply
+# checks, the equivalence of the placed netlist, the early sign-off and the
+# floorplan check at release 2.0's 70% utilization
+RELEASE_4_0_CI := $(CI_BUILD)/release_4_0
+
+.PHONY: release-4-0-ci release-4-0-check-flow release-4-0-equiv-placed release-4-0-early release-4-0-check-floorplan
+
+release-4-0-ci: release-4-0-place release-4-0-check-flow release-4-0-equiv-placed release-4-0-early \
+                release-4-0-check-floorplan
+
+release-4-0-check-flow: release-4-0-place
+	$(MAKE) --no-print-directory check-flow PLACED_DB=$(RELEASE_4_0_DIR)/placed.odb CI_BUILD=$(RELEASE_4_0_CI)
+
+release-4-0-equiv-placed: release-4-0-place
+	EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT) tcon_top $(RELEASE_4_0_NETLIST_DIR)/files.f $(RELEASE_4_0_DIR)/placed.odb \
+	  $(RELEASE_4_0_NETLIST_DIR)/stages $(BUILD)/equiv_placed_4_0
+
+release-4-0-early: release-4-0-place
+	signoff run $(RELEASE_4_0_CONFIG) --early $(RELEASE_4_0_DIR)/placed.def --out $(RELEASE_4_0_CI)/early
+
+release-4-0-check-floorplan: release-4-0-place
+	@mkdir -p $(RELEASE_4_0_CI)
+	CHECK_DATABASE=$(RELEASE_4_0_DIR)/placed.odb CHECK_NETLIST=$(RELEASE_4_0_NETLIST_DIR)/tcon_top.v CHECK_CONFIG=flow/config.mk \
+	  CHECK_UTILIZATION=70 $(PNR_BATCH) -log $(RELEASE_4_0_CI)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null || \
+	  { grep 'check_floorplan:' $(RELEASE_4_0_CI)/check_floorplan.log; exit 1; }
+	@grep 'check_floorplan:' $(RELEASE_4_0_CI)/check_floorplan.log
