@@ -26,6 +26,8 @@ section 5.
 Release 2.0's plan (specification, section 10) was read in the same way; its findings are the items R2-1 to R2-7 in section 6.
 Release 3.0's power plan (specification, section 11) was read by one reader who had no part in it, against the requirements and
 the RTL that implements it, with the locked testbench run on that RTL; its findings are the items G1 to G4 in section 7.
+Release 4.0's test plan (specification, section 12) was read by one reader who had no part in it, against the requirements, the
+test logic and release 3.0's final netlist; its findings are the items T1 to T8 in section 8.
 
 2 Findings
 ==========
@@ -540,3 +542,85 @@ The cases below were worked through and found sound.
    Equivalence with gate copies            The final netlist is proved equal to its RTL with the copies allowed, with ``scan_en``
                                            and ``test_mode`` at 0 (G2 covers the test enables).
    ======================================  ========================================================================================
+
+8 Release 4.0 Review
+====================
+
+The test plan of release 4.0, section 12 of the specification as first drafted, was reviewed by one reader who had no part in
+it, against the requirements and the specification. The review read the plan, the test logic patch with the release 4.0 RTL,
+release 3.0's final netlist with its chain trace, and the capture timing of release 3.0's layout. It simulated the return from
+test mode in three orders on the release 4.0 RTL with BIST over SPI afterwards, flipped each SRAM wrapper input alone in test
+mode, and loaded, captured and unloaded release 3.0's final netlist through its pads while watching the macro pins. It ran
+OpenSTA on release 3.0's netlist for the path from ``scan_en``. It ran no pattern generation, no fault simulation, no timing of
+release 4.0's new paths, and it read the synchronizer bypass of section 12.5 as text only, because the patch it read did not
+yet hold it. The table gives each finding with its failing case, its severity as the review rated it, what was done and the
+check or run that covers it.
+
+.. list-table:: Release 4.0 findings
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Case
+     - Severity
+     - Disposition
+     - Covered by
+   * - T1
+     - The session's return to function never set ``scan_en`` back to 0. Simulated that way, BIST read no macro and reported an
+       unknown status (0x00X8), and ``link_rclk`` rose 99 times while the link side was in reset, which section 3.4 forbids. The
+       release of ``rst_n`` also lacked the SPI pin condition of section 3.4.
+     - medium
+     - Section 12.1 gives the return as an ordered list, ``scan_en`` low first and the SPI pins idle at the release, and the STIL
+       test procedure follows it. With that order BIST passes (status 0x0018).
+     - ``make release-4-0-test-exit``: the ordered exit passes and the first draft's order fails
+   * - T2
+     - The functional enable, address, data and mask pins of the macros are tested by nothing, because a macro takes its BIST
+       inputs while its BIST enable is high, yet the plan counted them as untestable, which takes about 2,200 stuck-at faults
+       out of the coverage goal. Moving release 3.0's 4,686 macro pin faults to untestable alone raises its test coverage from
+       91.90% to 94.14%.
+     - medium
+     - The pins stay untestable, since the held enables block them under the test-mode constants as the fault classes define.
+       The coverage report gives them a line of their own, and the README and the closing figures give the test coverage with
+       them counted as not detected beside the goal's figure. A functional macro test over SPI and the link was not written.
+     - coverage report of the pattern generator
+   * - T3
+     - Release 4.0 releases a macro's BIST enable the moment ``test_mode`` falls. With ``rst_n`` high and the clock running, a
+       shifted BIST stage state accesses the macro in the same cycle, which its datasheet forbids, and the wrapper's assertion
+       fires.
+     - low
+     - Section 12.1 states that ``test_mode`` may fall only while ``rst_n`` is low, and the STIL procedure does so.
+     - ``make release-4-0-test-exit``: the live exit must fail, and does
+   * - T4
+     - The plan said the ``pnl_clk`` port carries ``core_clk`` in test mode. The netlist drives it from the divider register
+       through its buffer in every mode, and in shift it changed 1,330 times, always with that register.
+     - low
+     - Section 12.8 and the capture constraints' comments are corrected. The divider register's output is a strobed output
+       and not untestable.
+     - the capture netlist testbench of the review, and the generator's class report
+   * - T5
+     - Each bank's observe register folded all 64 copies of the BIST data bit, four to a bit, so they cancelled and the bit and
+       its driver were unobserved: one of 113 single input flips was not seen.
+     - low
+     - The bank fold takes one copy of the BIST data bit and no BIST mask pin, which the BIST stage ties high. The SRAM wrapper
+       testbench's fold model follows it.
+     - ``make release-4-0-observe-reach`` (113 flips, none unobserved) and ``release-4-0-unit-benches``
+   * - T6
+     - The path from the ``scan_en`` pad to the gates' test enables and the scan flops is constant in both test modes, so no
+       mode times it, although launch-on-capture rests on it settling before the launch edge. Without the case analysis it is
+       4.64 ns at the slow corner before wiring.
+     - low
+     - Not fixed. Section 12.7 states the figure against the shift period of 40 ns, and the path stays untimed by sign-off.
+     - none, listed as open
+   * - T7
+     - The bank capture registers hold through both launch-on-capture pulses, so they launch no transition and the bank select
+       and transport into the read word register get no at-speed test from scan or from BIST.
+     - low
+     - The gap is stated in section 12.4. No logic is added on the bank read path.
+     - generator report of the transition faults on the bank read registers
+   * - T8
+     - Three statements were wrong against the netlist. A gate test enable stuck high is not found by chain patterns, the spare
+       flip-flops hold 0 through their tied resets, and 1,796 encoder and decoder registers have no reset, so a reset pattern
+       cannot test every register's reset pin.
+     - low
+     - Sections 12.5, 12.6 and 12.7 are corrected.
+     - the generator's class report

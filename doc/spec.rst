@@ -1370,3 +1370,238 @@ gives each workload's core power against release 2.0's and the goal.
 The measured figures lie within 0.6 mW of the estimates of section 11.7. The registers' power fell from 21.6 to 8.7 mW in the
 link workload and from 22.9 to 7.6 mW in self-refresh, and the clock tree's from 12.9 to 7.2 and 6.7 mW, gate copies and the
 extra delay buffers included. The pads draw exactly release 2.0's power in every window.
+
+12 Release 4.0 Test Plan
+========================
+
+Release 4.0 is release 3.0 with the test logic that production scan test needs, on new base masks. It keeps release 3.0's
+outline, pad ring, register map and behaviour at every port in ``func`` and ``bist``, cycle for cycle, with its clock gating.
+REVISION reads 0x0040 (base-layer revision 4, metal revision 0), and ID stays 0x7C0D. The RTL change is two patches applied
+after release 3.0's patches, and the layout is built by the same stage scripts as releases 1.1 to 3.0 with the settings of
+release 4.0.
+
+12.1 Test protocol
+------------------
+
+Production test applies memory BIST and two scan pattern sets through the pads. Scan shifts at 25 MHz through the eight chains,
+from ``link_data[7:0]`` to ``pnl_data[7:0]``, with ``test_mode`` and ``scan_en`` at 1. A capture has ``scan_en`` at 0, every
+register on ``core_clk`` through the clock muxes, every primary input held and the clock pads ``link_clk`` and ``spi_sclk`` held
+low.
+
+.. table:: Modes
+
+   ===========  ======================================  ==================================================================
+   Mode         Case analysis                           Use
+   ===========  ======================================  ==================================================================
+   ``func``     ``test_mode`` = 0, ``scan_en`` = 0      function
+   ``bist``     ``test_mode`` = 0, ``scan_en`` = 0      memory BIST at 85 MHz, started over SPI
+   ``shift``    ``test_mode`` = 1, ``scan_en`` = 1      scan load and unload at 25 MHz
+   ``capture``  ``test_mode`` = 1, ``scan_en`` = 0      launch and capture pulses of ``core_clk`` at 11.765 ns
+   ===========  ======================================  ==================================================================
+
+The stuck-at set takes one capture pulse per pattern. The primary outputs are strobed after the load, before the pulse. A reset
+pattern holds ``rst_n`` low through the pulse window instead, so that every register's reset pin is tested, and returns it high
+one shift period before the unload. A chain pattern keeps ``scan_en`` at 1 through the pulse, which is one more shift, and tests
+the scan data, scan enable and clock pins that a capture cannot see. The transition set is launch-on-capture: two ``core_clk``
+pulses 11.765 ns apart after ``scan_en`` has been low for one shift period, with every input held and no output strobed.
+
+A test session starts at power-up with ``rst_n`` low for 1 us, ``test_mode`` at 1 and the clock pads low, and runs the stuck-at
+set and then the transition set. It returns to function without a power cycle in this order:
+
+1. ``core_clk`` stopped low, ``scan_en`` at 0.
+2. ``rst_n`` low.
+3. ``test_mode`` at 0.
+4. ``spi_cs_n`` high and ``spi_sclk`` low.
+5. ``rst_n`` high at least 100 ns later, and ``core_clk`` running at 85 MHz.
+6. The BIST run over SPI with its readout (section 5.2).
+
+``test_mode`` may fall only while ``rst_n`` is low. The BIST stage registers hold shifted values until the reset, and a BIST enable
+released with a live access would break the macro's rule of no access in the cycle before or after its BIST enable changes.
+``scan_en`` must be low before the reset ends, because it holds every macro enable off and opens every clock gate, the returned
+link clock's among them.
+
+12.2 Fault model and classes
+----------------------------
+
+Faults are the collapsed stuck-at faults on every pin of every standard cell of the final netlist, with the macro and pad pins
+counted as boundary faults. Transition faults, slow to rise and slow to fall, sit on the same sites. Each fault is in one class.
+
+.. table:: Fault classes
+
+   ============  ======================================================================================================
+   Class         Meaning
+   ============  ======================================================================================================
+   detected      a pattern of the set fails with the fault, by fault simulation
+   untestable    proved: tied by the test-mode constants, blocked by them or by the netlist, or redundant by an
+                 unsatisfiable test generation problem
+   aborted       test generation gave up within its limit
+   undetected    none of the above
+   ============  ======================================================================================================
+
+An undecided proof leaves the fault aborted. Test coverage is detected / (all - untestable) and fault coverage is detected / all,
+for each model. The goals are 98.0% stuck-at and 90.0% transition test coverage, and both sets together with the BIST run within
+200 ms on the tester.
+
+12.3 Release 3.0 as it stands
+-----------------------------
+
+The generator of section 12.11 was run on release 3.0's final netlist as it stands (R56). The table gives the faults by class.
+
+.. table:: Release 3.0 coverage (R56)
+
+   ==========  =======  ========  ==========  =======  ==========  ========  ========
+   Model       Faults   Detected  Untestable  Aborted  Undetected  Test (%)  Fault (%)
+   ==========  =======  ========  ==========  =======  ==========  ========  ========
+   stuck-at    205,833  180,587   9,325       106      15,815      91.90     87.73
+   transition  226,946  126,141   58,373      1,875    40,557      74.83     55.58
+   ==========  =======  ========  ==========  =======  ==========  ========  ========
+
+Of the stuck-at faults not detected, 7,411 need a known value behind a synchronizer stage, most of them on the link FIFO's write
+side, and 8,404 have no path to a scan cell: the 4,686 macro input pins and the logic that feeds only macros or plain
+flip-flops. The frame store has the lowest coverage (62%), then the link FIFO (81%). The transition faults are weakest where the
+second pulse's clock gate enables and register writes follow from a synchronized value.
+
+12.4 Macros
+-----------
+
+In release 3.0 a capture pulse with a macro's enable set by the shifted state accesses the macro, and its read data, unknown on
+the tester, reaches the read capture register at the pin edge. Release 4.0 removes the macros from capture.
+
+* Every macro's functional enables and its BIST enable are held inactive while ``test_mode`` is 1, as the functional enable
+  already is while ``scan_en`` is 1. No macro is accessed in shift or capture, and its content is left as it was.
+* The six frame store banks keep their read capture registers at the pin edge with no logic added, because the bank read is the
+  tightest path in the design (section 4). The capture gate's enable is held low while ``test_mode`` is 1, so in capture the
+  64 registers keep their shifted value and act as control points for the bank select and decoder logic. Each bank gets an
+  observe register of 16 scan flops behind a clock gate of its own, enabled by ``test_mode``, so that it takes no clock in
+  ``func`` and ``bist``. Bit k of the register captures the XOR of every wrapper input whose index in the concatenation of the
+  functional and BIST inputs is k modulo 16.
+* The three overdrive tables, the dimming histogram and the line buffer read 1.6 to 2.6 ns faster than a bank (section 4), which
+  leaves room for a multiplexer ahead of their capture registers. In test mode the registers take the XOR fold of the wrapper's
+  inputs into the register's width in place of the macro's read data, so they stay free of unknowns and observe the inputs.
+
+The macro pins themselves are blocked by the held enables and fall in the untestable class. The BIST run covers the BIST port
+pins and the read data pins, since it writes and reads every macro through its BIST port. The functional enable, address, data
+and mask pins (820 driven pin bits and 566 tied ones) are tested by neither, because the macro selects its BIST inputs while its
+BIST enable is high. Their faults are reported on a line of their own, and the test coverage is also given with them counted as
+not detected. The bank capture registers hold through both launch-on-capture pulses, so they launch no transition, and the bank
+select and transport into the read word register get no at-speed test from scan. BIST compares the capture registers themselves
+and does not cover that path either.
+
+12.5 Other unknown sources
+--------------------------
+
+The synchronizer stages and the spare flip-flops are not scan flops (section 5.1), so in capture their state is unknown. On
+release 3.0 the synchronized Gray pointers, error toggles and SPI handshake toggles leave the logic behind them unknown in
+capture, which hides the faults of section 12.3 that need a known value there. In release 4.0 every two-stage synchronizer of a
+data or handshake signal passes its input straight to its output while ``test_mode`` is 1, as the reset synchronizers already
+do. In capture, with every register on ``core_clk``, the logic behind a synchronizer then sees its source register's shifted
+value. The stages stay plain flip-flops, and their own pins are blocked by ``test_mode`` and untestable. The crossing check
+judges each mode with its case analysis, so in ``func`` and ``bist`` the synchronizers keep their structure. The spare
+flip-flops have their reset pins tied low, so they hold 0.
+
+12.6 Resets
+-----------
+
+In test mode the core, FIFO and link resets are taken from ``rst_n`` through the bypass muxes of the reset synchronizers and the
+link reset hold, and the SPI domain is reset by ``rst_n`` directly in every mode. The soft reset requests are masked in test mode.
+Every asynchronous reset pin that the RTL uses is therefore driven from the pad in shift and capture. The 1,796 encoder and
+decoder registers that have no reset in the RTL have their reset pins tied high. The tester holds ``rst_n`` high through shift
+and transition capture. A reset pattern holds it low through its pulse window, which tests the reset pins from the pad to every
+register that has one.
+
+12.7 Clock gates
+----------------
+
+The test enable of each clock gate is ``scan_en``, so in capture each gate follows its functional enable, which the shifted state
+drives. The pattern generator passes a pulse through a gate when the gate's enable and test enable before the pulse allow it, and
+for launch-on-capture it takes the second pulse's enable from the state after the first. ``scan_en`` falls one shift period before
+the launch pulse, which leaves the latch inside every gate half a period of ``core_clk`` low to take the functional enable ahead of
+the launch edge. A test enable stuck low stops the shift through its gate and is found by the chain patterns. One stuck high is
+found only by a capture in which the gate's functional enable is low and a register behind it would change. The path from the
+``scan_en`` pad to the gates and scan flops is held constant by case analysis in both test modes, so it is timed in neither.
+Its delay is about 4.6 ns at the slow corner before wiring, against the shift period of 40 ns.
+
+12.8 Panel clock divider and clock muxes
+----------------------------------------
+
+The divider's phase counter and its output register are scan flops on ``core_clk``. The ``pnl_clk`` port is driven by the
+divider register through its buffer in every mode, so in test mode it is a data output of a scan flop, strobed by the stuck-at
+patterns. In test mode the panel output registers take ``core_clk`` through the panel clock mux, whose functional input is
+blocked by ``test_mode`` and untestable. The same holds for the functional inputs of the link and SPI clock muxes and for the
+synchronized reset inputs of the bypass muxes. The phase counter, its decode and the divider's next state are captured like
+any other logic.
+
+12.9 Chains and lockup latches
+------------------------------
+
+Scan is inserted in layout as for release 3.0: every register but the synchronizer stages and the spare flip-flops is a scan flop,
+and the chains are stitched by placement, tree by tree, with each chain starting on a link capture register. The 96 observe flops
+join the chains, which are cut to equal length again. A lockup latch is placed where a chain passes from one clock tree to
+another. In test mode all trees hang on ``core_clk``, so the latches guard against the skew between trees in shift and play no
+part in capture.
+
+12.10 Crossings in capture
+--------------------------
+
+In capture the functional clock domains are one clock, so every path between them is a path of ``core_clk``: the FIFO entries into
+the core's read side, the Gray pointers and toggles into their synchronizers (and, in release 4.0, through the bypass of
+section 12.5), the SPI request and acknowledge words, and the panel's launch registers into the output registers. Release 3.0's layout was
+timed in ``capture`` with sign-off's parasitics before the test logic was added. Every such path met at every corner with at
+least 7.4 ns of setup slack at the slow corner and 0.31 ns of hold slack at the fast corner, because each clock mux's test input
+is taken from the core tree at a matching arrival (section 3.2). The worst capture paths are the bank reads (+0.954 ns setup)
+and a lockup latch (+0.121 ns hold), as in ``func``. The crossings are therefore captured at speed and no endpoint is masked.
+
+The tester holds every primary input from the load to the unload and strobes no output in transition patterns, so the
+``capture`` constraints bound the inputs with a maximum delay of 30 ns and take setup off the outputs. Both rest on the pattern
+check of section 12.12, which fails on a pattern whose inputs change in capture or whose transition set strobes an output.
+
+12.11 Patterns
+--------------
+
+The patterns are made by the project's own fault simulator and pattern generator (``dft/``). It reads the final netlist and
+the kit's cell functions, traces the chains, propagates the test-mode constants, and simulates 64 patterns at once in three
+values with fault dropping. Each fault left over gets a test by satisfiability on its cone, in two time frames for a transition
+fault, with a conflict limit; an unsatisfiable problem proves the fault redundant, and a problem over the limit leaves it
+aborted. Test cubes are merged before the free bits are filled. The fill repeats the previous scan cell's value along each
+chain, which keeps shift toggling low, and the capture state follows from it.
+
+A scan load and unload overlap, so a pattern takes the longest chain plus four cycles at 40 ns. With chains of about 790 cells
+that is 31.8 us a pattern, and the 200 ms aim leaves about 6,200 patterns for both sets after the BIST run of about 20,500
+cycles at 85 MHz (0.24 ms).
+
+12.12 Pattern checks
+--------------------
+
+The patterns are checked independently of the generator, in gate simulation of the routed netlist with the kit's cell models.
+
+* Every pattern of both sets, loaded in parallel on the chains' mapping, captured by the protocol of section 12.1 and compared at
+  every scan cell and strobed output, with no mismatch. The chain mapping of the pattern file must equal the chains traced from
+  the netlist.
+* At least 16 patterns of each set by serial shift through the pads from power-up, with reset and test-mode entry.
+* At least 200 faults drawn at random from those the generator calls detected, each injected alone into the simulation, must
+  each fail a pattern of its set.
+* At least 20 faults called untestable get a second proof by another method, or an explanation from the netlist.
+* Each of these checks is seen to fail once on a planted fault, such as a pattern with one expected bit flipped.
+
+Where the generator and the simulation disagree, the generator is fixed. The patterns are written as STIL with the protocol:
+power-up, reset, test-mode entry, the chain order and the lockup latches.
+
+12.13 Goals
+-----------
+
+.. table:: Release 4.0 test goals
+
+   ==========================================  ======================================
+   Item                                         Goal
+   ==========================================  ======================================
+   stuck-at test coverage                       98.0% at least
+   transition test coverage                     90.0% at least
+   test time, both sets and BIST                200 ms at most at 25 MHz shift (aim)
+   pattern check mismatches                     none
+   detected faults sampled that pass            none of at least 200
+   ==========================================  ======================================
+
+Release 4.0 also keeps release 3.0's goals, with ``capture`` among the modes: die area 9,922,500 um2 at most, setup slack
++0.30 ns and hold slack +0.05 ns at least in every mode and corner, static drop 1.2% at most at BIST, no DRC or router violation,
+BIST power no higher than release 2.0's 103.897 mW, and link and self-refresh core power at most 3% above release 3.0's (19.682
+and 16.252 mW). The drop under the shift and capture workloads of the test power windows is 1.2% at most per rail.

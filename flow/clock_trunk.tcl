@@ -729,7 +729,12 @@ proc tap_sinks {tap_inst} {
       } elseif {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
         dict lappend macros [get_full_name [get_nets -of_objects $pin]] $pin
       } else {
-        lappend registers [get_property $pin arrival_max_rise]
+        # A register whose gate no clock passes in this mode, such as an
+        # observe register clocked in test mode alone, has no arrival
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 100} {
+          lappend registers $arrival
+        }
       }
     }
     set frontier $next

@@ -6,7 +6,7 @@
 # ring, grid and settings, with these over them
 
 ifneq ($(origin SYNTH_NETLIST_FILES),command line)
-export SYNTH_NETLIST_FILES := build/release_3_0/synth/tcon_top.v
+export SYNTH_NETLIST_FILES := build/release_4_0/synth/tcon_top.v
 endif
 ifneq ($(origin RESULTS_DIR),command line)
 export RESULTS_DIR := build/flow_4_0
