@@ -1370,3 +1370,109 @@ gives each workload's core power against release 2.0's and the goal.
 The measured figures lie within 0.6 mW of the estimates of section 11.7. The registers' power fell from 21.6 to 8.7 mW in the
 link workload and from 22.9 to 7.6 mW in self-refresh, and the clock tree's from 12.9 to 7.2 and 6.7 mW, gate copies and the
 extra delay buffers included. The pads draw exactly release 2.0's power in every window.
+
+12 Release 4.0 Test Logic
+=========================
+
+Release 4.0 is release 3.0 with test logic for production scan test, on new base masks. In ``func`` and ``bist`` it behaves as
+release 3.0 at every port, cycle for cycle, with release 3.0's register map, clock gating and 144,000 link cycles per frame.
+REVISION reads 0x0040 (base-layer revision 4, metal revision 0), and ID stays 0x7C0D. The RTL change is two patches applied
+after release 3.0's, ``eco/revision_4_0.patch`` and then ``eco/dft_4_0.patch``, and no register of release 3.0 is renamed.
+
+12.1 Capture around the macros
+------------------------------
+
+Production test uses scan with launch-on-capture at speed. In capture, with ``test_mode`` at 1 and ``scan_en`` at 0, every
+register runs on ``core_clk``, and each macro output is an unknown value for the pattern generator. The test logic keeps these
+values out of the scan flops and makes the logic that drives each macro observable. All of it lies in the two SRAM wrappers and
+acts only while ``test_mode`` is 1.
+
+Every wrapper holds its macro's functional enables (``A_MEN``, ``B_MEN``) and BIST enables (``A_BIST_EN``, ``A_BIST_MEN``)
+inactive while ``test_mode`` is 1, so no macro is accessed in capture or in shift. Release 3.0 already holds the functional
+enables off while ``scan_en`` is 1.
+
+The bank read is the tightest path in the design (section 4), so no logic is added between a bank's ``A_DOUT`` and its read
+capture register. The capture gate's enable becomes ``capture_enable`` with ``test_mode`` low, and ``scan_en`` still opens the
+gate for shift. In capture the register holds its shifted word and serves as a control point. Each bank gets an observe register
+``observe_q`` of 16 flops with asynchronous reset, which loads a fold of the wrapper's macro inputs. Its clock passes a clock gate
+with ``test_mode`` as enable and ``scan_en`` as test enable, so it takes no clock in function. Nothing in the RTL reads it, so it
+carries the ``keep`` attribute, and synthesis and layout leave it for the scan chains.
+
+The overdrive tables, the histogram and the line buffer have slack on their read paths. While ``test_mode`` is 1 their capture
+registers load the fold of their port's macro inputs in place of the macro output, so they hold no unknown in capture and observe
+the macro inputs.
+
+12.2 Folds
+----------
+
+A fold is the XOR compaction of one port's macro inputs, taken ahead of the test mode hold as one vector with the port's enable at
+bit 0. Bit k of a fold W bits wide is the XOR of every input bit whose index is k mod W. BIST drives port A of a two-port macro
+alone, so the BIST inputs fold into port A. The vectors are listed in the table below from bit 0 upward.
+
+.. list-table:: Fold vectors
+   :header-rows: 1
+   :widths: 18 56 14 12
+
+   * - Port
+     - Inputs from bit 0
+     - Bits
+     - Fold width
+   * - frame store bank
+     - ``enable``, ``write``, ``addr``, ``wdata``, ``wmask``, ``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren``,
+       ``bist_addr``, ``bist_din``, ``bist_bm``
+     - 284
+     - 16
+   * - overdrive table
+     - as the bank, with 9 address and 32 data bits
+     - 152
+     - 32
+   * - two-port, port A
+     - ``a_enable``, ``a_write``, ``a_addr``, ``a_wdata``, ``a_wmask``, then the BIST inputs as the bank
+     - 152 (histogram), 154 (line buffer)
+     - 32
+   * - two-port, port B
+     - ``b_enable``, ``b_write``, ``b_addr``, ``b_wdata``, ``b_wmask``
+     - 75 (histogram), 76 (line buffer)
+     - 32
+
+The BIST data input of a macro is one broadcast bit repeated over the word, and the BIST bit mask is constant. In a bank's
+16-bit fold each of their bits meets three copies of itself, so both cancel, as does the frame store's constant write mask. The
+bank folds therefore observe the functional enable, write, address and data and the BIST enables, operation and address, but not
+the BIST data bit, which the 32-bit folds of the other macros observe.
+
+12.3 Size
+---------
+
+The table gives release 4.0's synthesized netlist against release 3.0's, both from ``make release-4-0-synth`` and ``make
+release-3-0-synth`` at 4 threads on one machine.
+
+.. table:: Synthesis of releases 3.0 and 4.0
+
+   ======================  ===========  ===========
+   Item                    Release 3.0  Release 4.0
+   ======================  ===========  ===========
+   cells                   32,524       33,718
+   registers               6,277        6,373
+   clock gate cells        45           51
+   frame store cells       1,831        2,165
+   frame store registers   595          691
+   overdrive cells         3,224        3,638
+   dimming cells           2,233        2,354
+   panel cells             658          849
+   ======================  ===========  ===========
+
+The 96 added registers are the six observe registers, and the six added gates are their clock gates. Of the 1,194 added cells,
+1,060 lie in the four units that hold macros, mostly XOR folds and bypass selects. The rest is synthesis moving by up to 63 cells in
+units whose RTL did not change.
+
+12.4 Coverage left to BIST
+--------------------------
+
+The holds make each macro's enable pins and the gates that drive them constant in capture, so scan patterns neither set nor
+observe them, nor the pins that only matter during an access (``A_REN`` as the complement of the write). The path from ``A_DOUT``
+into every capture register is not captured in test mode either. Memory BIST covers these. After a scan test, a bank's capture
+register keeps its shifted word, as in release 3.0, so the return to function must pass through a core reset.
+
+The assertions beside release 3.0's unit gates hold only for states that function reaches. A scan pattern loads any state, and
+the overdrive and dimming pipelines also see the folds in test mode, so these assertions can fire in a capture simulation of the
+whole chip. The bank capture gate's assertion is off while ``test_mode`` is 1.

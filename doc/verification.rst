@@ -895,3 +895,91 @@ the race removed. The table gives the figures that differ from release 2.0's che
 The skew rose from release 2.0's because the gated taps are deeper than buffer taps and the balance rounds each tap's delay down
 to a whole step (specification, section 11.5). The eight surviving mutants and what would catch each are listed in R50; one holds
 the encoder's gate open, which no function test can see and which the open-share check catches.
+
+11 Release 4.0
+==============
+
+11.1 Copy, bench and test logic
+-------------------------------
+
+Release 4.0 is release 3.0 with test logic around the SRAM macros (Bainbridge-TCON Timing Controller specification, section 12).
+``make release-4-0-source`` applies ``eco/revision_4_0.patch`` (REVISION 0x0040) and ``eco/dft_4_0.patch`` to a copy of release
+3.0's sources in ``build/release_4_0/src``, each with no fuzz. ``make release-4-0-bench-lines`` passes only when the REVISION
+constant is the one changed line of release 3.0's testbench, and ``make release-4-0-bench`` runs all nine tests of the locked
+testbench on the copy and fails a run on an error line of an RTL assertion. The register file and panel benches run on the copy
+with ``eco/unit_benches_4_0.patch``, which sets REVISION 0x0040 and ties the panel's new ``test_mode`` input low.
+
+``tests/unit/sram_test_tb.sv`` runs one frame store bank, one overdrive table, the histogram and the line buffer wrappers on the
+kit's macro models (``make release-4-0-unit-sram-test``). In function it writes and reads each macro at random with byte masks
+against a reference memory, checks every macro enable pin against release 3.0's expression and the observe register at its reset
+value. It then leaves a bank's capture register one read behind its macro output, raises ``test_mode`` and drives random values
+on every wrapper input and the BIST bus for 3,000 cycles. Each cycle it checks that no macro enable is active, that the bank
+register holds its word, and that the observe register and the other capture registers load the fold of the inputs before the
+edge, computed by the bench's own function. After a reset back to function, every word written before test mode reads back.
+
+Function with ``test_mode`` and ``scan_en`` at 0 is proved equal to release 3.0's by ``make release-4-0-equiv``. The golden is
+release 3.0's RTL with the 4.0 revision patch, so REVISION is the same in both. Yosys reads both designs flat with the test pins
+tied low and the kit's clock, mux, tie and pad cells as logic (``tests/cases/equiv/cell_models.sv``). Each macro becomes ports
+named by its instance path, so its outputs are inputs shared by both designs and its inputs are compared. Every clock, gated
+clocks included, becomes a sampled signal (``clk2fflogic``), the registers of both start at 0, and ABC's ``dprove`` proves the
+miter. ``make release-4-0-equiv-synth`` proves the synthesized netlist equal to its RTL twice with the project's netlist check,
+once in function and once with ``test_mode`` free, which compares the bypass folds and the held-off macro pins too.
+
+The planted faults below must each fail.
+
+.. list-table:: Planted faults of release 4.0's RTL checks
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Target
+     - Planted fault
+     - Failure shown
+   * - ``release-4-0-bench-lines-bad``
+     - the testbench's ``test_mode`` driven high from the start
+     - fails on line 62
+   * - ``release-4-0-unit-sram-test-bad``
+     - seven faults: the bank's functional enable and a table's BIST enable without the hold, the bank capture gate without
+       ``test_mode``, one observe input inverted, a table without its bypass, the line buffer's port B fold rotated, and port A's
+       bypass also taken on a write in function
+     - each fails with its own message
+   * - ``release-4-0-equiv-bad``
+     - the BIST enable of every single-port macro also held off by a BIST write at ``test_mode`` 0
+     - NOT EQUIVALENT, output asserted in frame 106
+   * - ``release-4-0-equiv-synth-bad``
+     - the reference RTL with the single-port BIST enable forced on in test mode
+     - EQUIVALENT in function, NOT-EQUIVALENT with ``test_mode`` free
+
+11.2 Results
+------------
+
+The RTL checks of release 4.0 were run on branch commits 4d60167 to 382a8a8. The table gives the results.
+
+.. list-table:: Results of release 4.0's RTL checks
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Result
+   * - ``release-4-0-bench``
+     - all nine tests pass with no assertion error, test=workload in 43.7 s, and ``make release-4-0-bench-verilator`` passes
+       the same nine tests
+   * - ``release-4-0-bench-lines``
+     - only ``tcon_tb.sv`` line 37 changed, the REVISION constant
+   * - ``release-4-0-unit-benches``
+     - register file 300 transfers, panel 123,600 writes, SRAM test bench 7,064 pin, 2,999 hold, 2,999 observe, 14,995 bypass
+       and 6,245 read checks, all pass
+   * - ``release-4-0-equiv``
+     - Networks are equivalent, 4.7 s after the miter (21,881 latches, 183,642 AND nodes)
+   * - ``release-4-0-equiv-synth``
+     - EQUIVALENT (exit 0) in function and with ``test_mode`` free
+   * - ``release-4-0-synth``
+     - 33,718 cells, 6,373 registers and 51 clock gates against release 3.0's 32,524, 6,277 and 45
+
+11.3 Not run
+------------
+
+No layout of release 4.0 exists yet, so the scan chains with the 96 observe flops, the scan shift simulation, timing in any mode
+and sign-off were not run. No capture simulation of the whole chip was run, no test patterns were generated and no coverage was
+measured. The planted fault of ``release-4-0-equiv-synth`` sits at the macro pins. With ``test_mode`` free the netlist check did
+not decide a fold rotated by one bit in the reference within its 1,200 s budget (INCONCLUSIVE, exit 2), so a fold fault away from
+the pins rests on the SRAM test bench. The observe registers have no reader, so no equivalence check compares them.
