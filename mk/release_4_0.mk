@@ -60,6 +60,15 @@ release-4-0-bench: release-4-0-source
 	    grep -m 1 '^ERROR: ' $(RELEASE_4_0_BENCH)/$$run.log; status=1; fi; \
 	done; exit $$status
 
+# The same runs in Verilator, which sign-off's bench check uses
+.PHONY: release-4-0-bench-verilator
+
+release-4-0-bench-verilator: release-4-0-source
+	@$(MAKE) --no-print-directory bench-verilator BENCH_BUILD=$(RELEASE_4_0_BENCH) \
+	  BENCH_RTL="$$($(RELEASE_4_0_BENCH_JSON) 'd["files"]')" \
+	  BENCH_TB="$$($(RELEASE_4_0_BENCH_JSON) 'd["bench"]["files"]')" \
+	  BENCH_RUNS="$(RELEASE_4_0_RUNS)"
+
 # ============================================================================
 # Testbench lines
 # ============================================================================
