@@ -1605,3 +1605,95 @@ Release 4.0 also keeps release 3.0's goals, with ``capture`` among the modes: di
 +0.30 ns and hold slack +0.05 ns at least in every mode and corner, static drop 1.2% at most at BIST, no DRC or router violation,
 BIST power no higher than release 2.0's 103.897 mW, and link and self-refresh core power at most 3% above release 3.0's (19.682
 and 16.252 mW). The drop under the shift and capture workloads of the test power windows is 1.2% at most per rail.
+
+13 Release 4.0 Test Logic
+=========================
+
+The test logic of section 12 is the patch ``eco/dft_4_0.patch``, applied after ``eco/revision_4_0.patch`` and release 3.0's
+patches. It lies in the two SRAM wrappers and the synchronizer wrapper and acts only while ``test_mode`` is 1. No register of
+release 3.0 is renamed.
+
+13.1 Wrappers
+-------------
+
+Every SRAM wrapper holds its macro's functional enables (``A_MEN``, ``B_MEN``) and BIST enables (``A_BIST_EN``, ``A_BIST_MEN``)
+inactive while ``test_mode`` is 1. A bank's capture gate takes ``capture_enable`` with ``test_mode`` low as its enable, and
+``scan_en`` still opens it for shift. The bank's observe register ``observe_q`` has 16 flops with asynchronous reset behind a
+clock gate whose enable is ``test_mode`` and test enable ``scan_en``. Nothing in the RTL reads it, so it carries the ``keep``
+attribute and waits for the scan chains. The capture registers of the overdrive tables, the histogram and the line buffer load
+``test_mode ? fold : macro output``. The synchronizer wrapper's output is ``test_mode ? input : second stage``.
+
+13.2 Folds
+----------
+
+A fold is the XOR compaction of one port's macro inputs, taken ahead of the test mode hold as one vector with the port's enable at
+bit 0. Bit k of a fold W bits wide is the XOR of every input bit whose index is k mod W. BIST drives port A of a two-port macro
+alone, so the BIST inputs fold into port A. The vectors are listed in the table below from bit 0 upward.
+
+.. list-table:: Fold vectors
+   :header-rows: 1
+   :widths: 18 56 14 12
+
+   * - Port
+     - Inputs from bit 0
+     - Bits
+     - Fold width
+   * - frame store bank
+     - ``enable``, ``write``, ``addr``, ``wdata``, ``wmask``, ``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren``,
+       ``bist_addr``, ``bist_din[0]``
+     - 157
+     - 16
+   * - overdrive table
+     - ``enable``, ``write``, ``addr``, ``wdata``, ``wmask``, ``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren``,
+       ``bist_addr``, ``bist_din``, ``bist_bm``
+     - 152
+     - 32
+   * - two-port, port A
+     - ``a_enable``, ``a_write``, ``a_addr``, ``a_wdata``, ``a_wmask``, then the BIST inputs as the overdrive table
+     - 152 (histogram), 154 (line buffer)
+     - 32
+   * - two-port, port B
+     - ``b_enable``, ``b_write``, ``b_addr``, ``b_wdata``, ``b_wmask``
+     - 75 (histogram), 76 (line buffer)
+     - 32
+
+The BIST stage drives every data pin of a macro from one bit and every mask pin high. A 32-bit fold takes one copy of each, but in
+a bank's 16-bit fold the 64 copies would meet in fours and cancel, so the bank fold takes one data pin and no mask pin (design
+review, item T5). The frame store's write mask is constant, so its copies carry no fault that a fold could show.
+
+13.3 Size
+---------
+
+The table gives release 4.0's synthesized netlist against release 3.0's, both from ``make release-4-0-synth`` and ``make
+release-3-0-synth`` with the default of 8 threads on one machine.
+
+.. table:: Synthesis of releases 3.0 and 4.0
+
+   ======================  ===========  ===========
+   Item                    Release 3.0  Release 4.0
+   ======================  ===========  ===========
+   cells                   32,524       33,515
+   registers               6,277        6,373
+   clock gate cells        45           51
+   frame store cells       1,831        2,148
+   frame store registers   595          691
+   overdrive cells         3,224        3,614
+   dimming cells           2,233        2,338
+   panel cells             658          842
+   ======================  ===========  ===========
+
+The 96 added registers are the six observe registers, and the six added gates are their clock gates. The four units that hold
+macros gained 996 cells, mostly XOR folds and bypass selects. The other units differ from release 3.0 by up to 55 cells either
+way, which is synthesis moving in units whose RTL did not change or gained only synchronizer bypasses, so the total grew by 991.
+
+13.4 Coverage left to BIST
+--------------------------
+
+The holds make each macro's enable pins and the gates that drive them constant in capture, so scan patterns neither set nor
+observe them, nor the pins that only matter during an access (``A_REN`` as the complement of the write). The path from ``A_DOUT``
+into every capture register is not captured in test mode either. Memory BIST covers these pins and that path. The functional
+address, data and mask pins are covered by neither (section 12.4).
+
+The assertions beside release 3.0's unit gates hold only for states that function reaches. A scan pattern loads any state, and
+the overdrive and dimming pipelines also see the folds in test mode, so these assertions can fire in a capture simulation of the
+whole chip. The bank capture gate's assertion is off while ``test_mode`` is 1.
