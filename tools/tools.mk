@@ -33,6 +33,9 @@ SYNTH_SDC_FAILED := \[SDC-002\]
 
 PNR_BATCH  := $(PNR) -exit -no_splash
 
+# Wire estimate from global routes, read where the trunk is balanced on them
+export PNR_ROUTE_ESTIMATE := tools/route_estimate.tcl
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
