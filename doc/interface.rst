@@ -319,6 +319,7 @@ value that REVISION reads in each release.
    1.2      0x0011    base layers of release 1.1, metal revision 1
    2.0      0x0020    base-layer revision 2 (the compact derivative), metal revision 0
    3.0      0x0030    base-layer revision 3 (clock gating on release 2.0), metal revision 0
+   4.0      0x0040    base-layer revision 4 (production test logic on release 3.0), metal revision 0
    =======  ========  ================================================================
 
 6.2 Commands

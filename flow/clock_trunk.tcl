@@ -55,6 +55,54 @@ proc free_point {x y} {
   return [list $x $y]
 }
 
+# The place of a clock cell: with CLOCK_TRUNK_WIRES the nearest of the
+# points reached by moving along one axis to just outside a keep-out.
+# Moved from keep-out to keep-out instead, a trunk node planned inside
+# bank 2 came to rest 1.2 mm away below bank 0.
+proc clock_point {x y} {
+  if {$::env(CLOCK_TRUNK_WIRES)} {
+    set point [nearest_free_point $x $y]
+    if {$point ne ""} {
+      return $point
+    }
+  }
+  return [free_point $x $y]
+}
+
+proc nearest_free_point {x y} {
+  set core   [[ord::get_db_block] getCoreArea]
+  set margin [expr {round(5 * [dbu])}]
+  set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  set candidates [list [list $x $y]]
+  foreach box $::trunk_keepouts {
+    lassign $box x0 y0 x1 y1
+    lappend candidates [list [expr {$x0 - $margin}] $y] [list [expr {$x1 + $margin}] $y] \
+                       [list $x [expr {$y0 - $margin}]] [list $x [expr {$y1 + $margin}]]
+  }
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate cx cy
+    if {$cx < [$core xMin] + $margin || $cx > [$core xMax] - $margin ||
+        $cy < [$core yMin] + $margin || $cy > [$core yMax] - $margin} continue
+    set free 1
+    foreach box $::trunk_keepouts {
+      lassign $box x0 y0 x1 y1
+      if {$cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1} {
+        set free 0
+        break
+      }
+    }
+    if {!$free} continue
+    set cost [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
 # ============================================================================
 # Link capture group
 # ============================================================================
@@ -445,7 +493,7 @@ proc tap_of {entries} {
 proc new_clock_cell {master name x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  lassign [free_point $x $y] x y
+  lassign [clock_point $x $y] x y
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
   $inst setPlacementStatus PLACED
   lappend ::trunk_cells $name
@@ -471,9 +519,14 @@ proc trunk_buffer {master name x y net} {
 
 # Repeaters along the Manhattan way from (x0, y0) to (x1, y1), vertical
 # first, at most span apart; returns the net at the far end
+# Without CLOCK_TRUNK_WIRES the count of spans is an integer quotient, so a
+# wire shorter than two spans gets no repeater
 proc trunk_wire {name x0 y0 x1 y1 net} {
   set span [expr {$::env(CLOCK_TRUNK_SPAN) * [dbu]}]
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$::env(CLOCK_TRUNK_WIRES)} {
+    set span [expr {double($span)}]
+  }
   set steps [expr {int(ceil($length / $span))}]
   for {set step 1} {$step < $steps} {incr step} {
     set along [expr {$length * $step / double($steps)}]
@@ -525,6 +578,9 @@ proc trunk_plan {taps name} {
 # Builds a planned node below the driving net and returns the tap nets
 proc trunk_build {plan net} {
   lassign $plan kind name point
+  if {$::env(CLOCK_TRUNK_WIRES)} {
+    set point [clock_point {*}$point]
+  }
   lassign $point x y
   set last [$net getName]
   set driver_point [lindex [dict get $::trunk_points $last] 0]
@@ -678,18 +734,18 @@ proc build_clock_trunks {} {
 # which the balance below delays to the tap's registers.
 proc hang_macro_pins {} {
   set block [ord::get_db_block]
-  set ::parallel_macros {}
+  set beside {}
   dict for {tap pins} $::tap_macro_pins {
     set tap_inst [$block findInst $tap]
     set tap_net [[$tap_inst findITerm X] getNet]
 
     # Where the tree builder gave the tap net its whole fanout, the buffer
     # hangs beside the tap on the tap's input, and the balance counts it
-    # with the tap
+    # with the tap by its name
     set loads [llength [lmap iterm [$tap_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
     if {$loads >= $::env(CTS_CLUSTER_SIZE)} {
       set tap_net [[$tap_inst findITerm A] getNet]
-      dict set ::parallel_macros $tap ${tap}_macro_net
+      lappend beside $tap
     }
     set first [lindex $pins 0]
     set box [$first getBBox]
@@ -701,8 +757,8 @@ proc hang_macro_pins {} {
     set_dont_touch [get_cells ${tap}_macro]
   }
   puts "clock_trunk: [dict size $::tap_macro_pins] taps' macro clock pins on buffers of their own"
-  if {[dict size $::parallel_macros]} {
-    puts "clock_trunk: [dict size $::parallel_macros] of them beside their tap: [dict keys $::parallel_macros]"
+  if {[llength $beside]} {
+    puts "clock_trunk: [llength $beside] of them beside their tap: $beside"
   }
 }
 
@@ -729,7 +785,12 @@ proc tap_sinks {tap_inst} {
       } elseif {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
         dict lappend macros [get_full_name [get_nets -of_objects $pin]] $pin
       } else {
-        lappend registers [get_property $pin arrival_max_rise]
+        # Registers that no clock reaches in this mode, such as those behind
+        # a gate that case analysis holds shut, have no arrival
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+          lappend registers $arrival
+        }
       }
     }
     set frontier $next
@@ -789,7 +850,8 @@ proc delay_pins {pins count} {
 # around each round's delay buffers. The placement estimate gives every
 # clock wire the clock RC of the platform (2.49 ohm/um), while the trunk
 # runs on Metal4 and Metal5 (0.63 and 0.68 ohm/um), so the far ends of the
-# trunk read late by up to 0.5 ns and were delayed to wrongly.
+# trunk read late by up to 0.5 ns and were delayed to wrongly. The layout
+# tool's own settings for the route estimate stand in PNR_ROUTE_ESTIMATE.
 proc trunk_parasitics {} {
   if {!$::env(CLOCK_BALANCE_ROUTES)} {
     estimate_parasitics -placement
@@ -803,6 +865,9 @@ proc trunk_parasitics {} {
     }
     global_route -allow_congestion
     set ::trunk_routed 1
+    if {[info exists ::env(PNR_ROUTE_ESTIMATE)] && $::env(PNR_ROUTE_ESTIMATE) ne ""} {
+      source $::env(PNR_ROUTE_ESTIMATE)
+    }
   }
   estimate_parasitics -global_routing
   global_route -start_incremental
@@ -835,9 +900,11 @@ proc balance_trunk {prefix tap_nets} {
       set tap_inst [[[[ord::get_db_block] findNet $tap] getFirstOutput] getInst]
       set tap_name [$tap_inst getName]
       lassign [tap_sinks $tap_name] registers macros
-      if {[dict exists $::parallel_macros $tap_name]} {
-        set net [dict get $::parallel_macros $tap_name]
-        dict set macros $net [get_pins -of_objects [get_nets $net] -filter direction==input]
+      if {[llength [get_cells -quiet ${tap_name}_macro]]} {
+        set net [get_full_name [get_nets -of_objects [get_pins ${tap_name}_macro/X]]]
+        if {![dict exists $macros $net]} {
+          dict set macros $net [get_pins -of_objects [get_nets $net] -filter direction==input]
+        }
       }
       set early [tcl::mathfunc::min {*}$registers]
       set late  [tcl::mathfunc::max {*}$registers]

@@ -202,6 +202,10 @@ export CLOCK_TAP_MACROS        = 0
 # design rather than the placement estimate
 export CLOCK_BALANCE_ROUTES    = 0
 
+# With 1 each trunk node is moved out of the macro keep-outs before its
+# wire is planned, and a wire gets a repeater every CLOCK_TRUNK_SPAN
+export CLOCK_TRUNK_WIRES       = 0
+
 # Drives the wire from a test clock tap in the core tree to its clock mux
 export CTS_TAP_BUFFER         = sg13g2_buf_8
 
@@ -225,6 +229,10 @@ export CROSSING_DELAY_SLACK   = 3.0
 # Constraints of the scan shift mode, which the ECO stage then repairs
 # beside the functional one; empty leaves the functional mode alone
 export ECO_SHIFT_SDC_FILES    =
+
+# Constraints of the at-speed scan capture mode, which the ECO stage then
+# repairs too
+export ECO_CAPTURE_SDC_FILES  =
 
 # ----------------------------------------------------------------------------
 # Routing

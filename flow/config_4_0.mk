@@ -6,7 +6,7 @@
 # ring, grid and settings, with these over them
 
 ifneq ($(origin SYNTH_NETLIST_FILES),command line)
-export SYNTH_NETLIST_FILES := build/release_3_0/synth/tcon_top.v
+export SYNTH_NETLIST_FILES := build/release_4_0/synth/tcon_top.v
 endif
 ifneq ($(origin RESULTS_DIR),command line)
 export RESULTS_DIR := build/flow_4_0
@@ -22,7 +22,8 @@ endif
 # and the bank corridor, with pins on both sides of that corner, so the
 # corridor's mouth is their only way without a detour round the tables.
 # Each micrometre gives 2.64 tracks, and 80.64 um more (168 sites) gives
-# about 317, so that the 270 fill 85% of them.
+# about 317, so that the 270 fill 85% of them. Release 4.0's global route
+# took 245 nets across its 318 tracks there and ended with no overflow.
 export TABLE_CORRIDOR = 80.64
 
 # ----------------------------------------------------------------------------
@@ -37,3 +38,13 @@ export CLOCK_BALANCE_ROUTES = 1
 
 # A register that a macro separates from its tap's centre leaves the tap
 export CLOCK_TAP_MACROS     = 1
+
+# The top node, planned inside bank 2, was moved 1.2 mm to below bank 0,
+# and its 2.6 mm wire from the root had no repeater
+export CLOCK_TRUNK_WIRES    = 1
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+export ECO_CAPTURE_SDC_FILES = constraints/tcon_capture.sdc

@@ -29,6 +29,21 @@ if {[llength $::env(ECO_SHIFT_SDC_FILES)]} {
   define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
   set_mode func
 }
+
+# With ECO_CAPTURE_SDC_FILES the at-speed scan capture mode is repaired as
+# well. Its observe registers are clocked through gates that only test_mode
+# opens, so no other mode times their inputs, and sign-off found their hold
+# 0.18 ns short in capture on a layout repaired in the other modes alone.
+if {[llength $::env(ECO_CAPTURE_SDC_FILES)]} {
+  foreach sdc $::env(ECO_CAPTURE_SDC_FILES) {
+    read_sdc -mode capture $sdc
+  }
+  set_mode capture
+  set_propagated_clock [all_clocks]
+  define_scene capture_slow -mode capture -liberty $::env(SLOW_LIB_FILES)
+  define_scene capture_fast -mode capture -liberty $::env(FAST_LIB_FILES)
+  set_mode func
+}
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -125,8 +140,15 @@ foreach port $link_ports {
 }
 report_design_area
 
+set scenes {slow fast}
 if {[llength $::env(ECO_SHIFT_SDC_FILES)]} {
-  foreach scene {slow fast shift_slow shift_fast} {
+  lappend scenes shift_slow shift_fast
+}
+if {[llength $::env(ECO_CAPTURE_SDC_FILES)]} {
+  lappend scenes capture_slow capture_fast
+}
+if {[llength $scenes] > 2} {
+  foreach scene $scenes {
     set hold  [lindex [find_timing_paths -path_delay min -scenes $scene -sort_by_slack -group_path_count 1] 0]
     set setup [lindex [find_timing_paths -path_delay max -scenes $scene -sort_by_slack -group_path_count 1] 0]
     puts [format "eco: scene %-10s setup %7.3f ns, hold %7.3f ns at %s" $scene [get_property $setup slack] \

@@ -14,12 +14,11 @@ RELEASE_4_0_CHECKS   := $(BUILD)/checks_4_0
 RELEASE_4_0_HANDOFF  := $(BUILD)/handoff_4_0
 RELEASE_4_0_MAKE     := $(MAKE) --no-print-directory RELEASE=4.0 RESULTS_DIR=$(RELEASE_4_0_DIR)
 
-# The netlist and sources that the layout is built from: release 3.0's
-# until release 4.0's own RTL is synthesized
-RELEASE_4_0_NETLIST     := release-3-0-synth
-RELEASE_4_0_NETLIST_DIR := $(RELEASE_3_0_SYNTH)
-RELEASE_4_0_SOURCE      := release-3-0-source
-RELEASE_4_0_SOURCE_DIR  := $(RELEASE_3_0_SRC)
+# The netlist and sources that the layout is built from
+RELEASE_4_0_NETLIST     := release-4-0-synth
+RELEASE_4_0_NETLIST_DIR := $(RELEASE_4_0_SYNTH)
+RELEASE_4_0_SOURCE      := release-4-0-source
+RELEASE_4_0_SOURCE_DIR  := $(RELEASE_4_0_SRC)
 
 # The sign-off's side runs start once synthesis and layout are built, with
 # no prerequisites of their own
