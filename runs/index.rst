@@ -75,6 +75,7 @@ without macros, pads and fill. Runs marked with a commit and a tilde were made f
    R53     fecedd6     release, hand-off   +0.475     0          +0.121     147         0          767,275
    R54     1d84d06     CI                  -          -          -          -           -          -
    R55     fecedd6     sign-off, PASS      +0.475     0          +0.121     147         0          767,275
+   R56     fad6672~    layout trials 4.0   +0.477     0          +0.048     0           0          789,986
    ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
 
 R01 is the synthesis estimate with ideal clocks and wires by fan-out. R03a traced the core tree through the test clock muxes,
@@ -114,7 +115,8 @@ release-3-0-signoff`` from a clean clone of commit 38cc521 (release 3.0), and R5
 antenna rules on R50's GDS. R51 rebuilt releases 1.1, 1.2 and 2.0 from clean clones with the shared stage scripts (its
 figures are release 2.0's, R39's), R53 is the release bars, the hand-off and the pictures of release 3.0, R54 ``make ci`` from a
 clean clone with an emptied environment, and R55 ``make release-3-0-signoff`` again from a clean clone with its side runs'
-fix. The DRC column
+fix. R56 is release 4.0's layout trials on releases 3.0's and 4.0's netlists, with sign-off's slack, electrical and clocks
+checks only, on its last trial. The DRC column
 of R31 and R32 counts sign-off's markers; the overflow is global route's tracks.
 
 .. table:: Records
@@ -178,6 +180,7 @@ of R31 and R32 counts sign-off's markers; the overflow is global route's tracks.
    R53     ``r53_release_3_0.rst``
    R54     ``r54_ci_release_3_0.rst``
    R55     ``r55_release_3_0_signoff_repeated.rst``
+   R56     ``r56_release_4_0_layout.rst``
    drop    ``drop_per_rail.rst``
    bench   ``mutants.rst``
    ======  ============================================
