@@ -1370,3 +1370,50 @@ gives each workload's core power against release 2.0's and the goal.
 The measured figures lie within 0.6 mW of the estimates of section 11.7. The registers' power fell from 21.6 to 8.7 mW in the
 link workload and from 22.9 to 7.6 mW in self-refresh, and the clock tree's from 12.9 to 7.2 and 6.7 mW, gate copies and the
 extra delay buffers included. The pads draw exactly release 2.0's power in every window.
+
+12 Release 4.0 Layout
+=====================
+
+Release 4.0 adds production test logic to release 3.0 on new base masks and keeps release 3.0's outline, pad ring, banks, grid
+and clock gating. Its layout is built by the same stage scripts with the settings of ``flow/config_4_0.mk``. It differs from
+release 3.0 in the corridor beside the overdrive tables and in how the core clock trunk is built and balanced.
+
+12.1 Table corridor
+-------------------
+
+The overdrive tables stand 80.64 um further west than in release 3.0, and the added width of the corridor between them and the
+banks holds no rows. The histogram, the line buffer and the banks keep their places. The corridor carries the frame store's
+buses between the codec channel and the column's south part, where the read multiplexer lies beside banks 0 and 1. In release
+3.0 the 40.32 um gap at table 2's lower right corner offered 104 tracks for global routing (Metal2 and Metal4 north to south,
+less the shares kept for the detailed router) to 124 nets, and left 147 tracks of overflow. About 270 nets have pins on both
+sides of that corner and every pin between the tables' west edge and the corridor between the bank columns, so the corner is
+their only way that does not go round the tables. Each micrometre of corridor gives 2.64 tracks. The widths are given below.
+
+.. table:: Table corridor
+
+   ============  ==========  ==================  =====================  ==========
+   Release       Width (um)  Tracks at table 2   Nets at table 2        Overflow
+   ============  ==========  ==================  =====================  ==========
+   3.0           40.32       104                 124                    147
+   4.0           120.96      318                 245                    0
+   ============  ==========  ==================  =====================  ==========
+
+Without rows the added width draws no logic from placement and no followpin vias under the TopMetal1 strap at x = 1,125.76 um.
+It takes 80.64 by 776 um of rows from the logic column, and the placed utilization is 70.3%.
+
+12.2 Clock trunk
+----------------
+
+The trunk of section 10.6 is balanced on a global route of the whole design, in which each wire is priced by the layer that it
+takes, rather than on the placement estimate, which prices the trunk's Metal4 and Metal5 wires at the platform's clock RC,
+about four times their resistance. On release 3.0's layout the placement estimate saw the taps within 0.14 ns while routing
+spread them over 0.48 ns. A register that a macro separates from its tap's centre leaves the tap and joins a tap of its own,
+because the tree builder leads such a tap's tree round the macro. Trunk wires get a repeater every 1,000 um, and each trunk node
+stands at the nearest point outside the macro keep-outs. Releases 1.1 to 3.0 have no trunk repeater, because the count of spans
+was an integer quotient that is zero below two spans, so the spacing that sections 3.2 and 10.6 give holds for release 4.0
+only. Registers that no clock reaches in the functional mode, the observe registers behind their test gates, do not count in
+the balance, and the ECO stage also repairs the at-speed scan capture mode.
+
+The core clock skew on sign-off's parasitics is 0.340 ns, with the tap middles within 0.215 ns and 87 delay buffers in the core
+trunk (release 3.0: 0.485 ns, 0.479 ns and 127). The skew is set by two macro clock pins, and the link clock insertion delay is
+2.873 ns (R56).
