@@ -5,6 +5,7 @@
 
 #include "model.h"
 
+#include <random>
 #include <string>
 #include <vector>
 
@@ -82,8 +83,9 @@ struct Frames {
   std::vector<Tri> first, second;    // node values, second only for transition
 };
 
+// With a generator, every X source takes random values, as a real device would.
 void simulate(const Design &design, const Controls &controls, const std::vector<Pattern> &patterns,
-              size_t start, FaultModel model, Frames &frames);
+              size_t start, FaultModel model, Frames &frames, std::mt19937_64 *x_values = nullptr);
 uint64_t output_mask(const Controls &controls, const std::vector<Pattern> &patterns, size_t start);
 
 // Detects every fault in the list against one batch of up to 64 patterns.
@@ -116,5 +118,7 @@ void generate(const Design &design, const Controls &controls, FaultList &list,
               const Constants &constants, const GenerateOptions &options, std::vector<Pattern> &patterns);
 
 void explain_site(const Design &design, const Constants &constants, const std::string &site);
+long check_proofs(const Design &design, const Controls &controls, const FaultList &list, int batches,
+                  uint64_t seed, int threads);
 std::string class_name(FaultClass klass);
 std::string proof_name(Proof proof);

@@ -242,9 +242,13 @@ void classify_structural(Design &design, FaultList &list, const Constants &const
   for (size_t n = 0; n < design.nodes.size(); n++) {
     const Node &node = design.nodes[n];
     if (node.kind == NODE_CAPTURE) {
-      bool scan = design.instances[node.instance].scan;
-      reach[n] = scan ? 3 : 2;
-      structural[n] = 1;
+      const Instance &flop = design.instances[node.instance];
+      // a non-scan flop passes a fault on only through a connected output
+      bool used = flop.scan;
+      for (int s : flop.sites)
+        if (design.sites[s].output && !design.nets[design.sites[s].net].sink_sites.empty()) used = true;
+      reach[n] = flop.scan ? 3 : used ? 2 : 0;
+      structural[n] = used;
     }
     if (node.kind == NODE_OUTPUT) {
       reach[n] = list.model == STUCK_AT ? 3 : 2;
@@ -266,10 +270,12 @@ void classify_structural(Design &design, FaultList &list, const Constants &const
     }
   }
 
-  // nodes that can change between the two capture frames depend on some flop
+  // nodes that can change between the two capture frames depend on a flop or
+  // on an unknown source such as a clocked SRAM output
   std::vector<uint8_t> moving(design.nodes.size(), 0);
   for (size_t n = 0; n < design.nodes.size(); n++)
     if (design.nodes[n].kind == NODE_STATE) moving[n] = 1;
+  for (int n : design.x_sources) moving[n] = 1;
   for (int g : design.order) {
     const Gate &gate = design.gates[g];
     if (known(gate.output)) continue;

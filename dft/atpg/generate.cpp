@@ -663,3 +663,37 @@ void generate(const Design &design, const Controls &controls, FaultList &list, c
   if (disagreements)
     fprintf(stderr, "%s: %d tests from the solver did not detect their fault in simulation\n", model, disagreements);
 }
+
+// ----------------------------------------------------------------------------
+// Proof check
+// ----------------------------------------------------------------------------
+
+// Random patterns with random values on every X source must never detect a
+// fault that a proof calls untestable.
+long check_proofs(const Design &design, const Controls &controls, const FaultList &list, int batches,
+                  uint64_t seed, int threads) {
+  std::vector<int> targets;
+  for (int f : list.collapsed)
+    if (list.faults[f].klass == UNTESTABLE) targets.push_back(f);
+  std::mt19937_64 rng(seed), x_values(seed + 1);
+  long wrong = 0;
+  for (int b = 0; b < batches && !targets.empty(); b++) {
+    std::vector<Pattern> batch;
+    for (int k = 0; k < 64; k++) {
+      std::string kind = list.model == STUCK_AT && k < 4 ? "reset" : k < 12 ? "chain" : "capture";
+      batch.push_back(random_pattern(design, controls, rng, 0.5, kind));
+    }
+    Frames frames;
+    simulate(design, controls, batch, 0, list.model, frames, &x_values);
+    uint64_t strobe = list.model == STUCK_AT ? output_mask(controls, batch, 0) : 0;
+    auto detections = fault_simulate(design, list, targets, frames, ~0ull, strobe, threads);
+    for (auto &d : detections) {
+      const Fault &fault = list.faults[d.first];
+      if (wrong++ < 10)
+        fprintf(stderr, "proof check: %s/%s value %d (%s) detected by a random pattern\n",
+                design.instances[design.sites[fault.site].instance].name.c_str(),
+                design.sites[fault.site].pin.c_str(), fault.value, proof_name(fault.proof).c_str());
+    }
+  }
+  return wrong;
+}

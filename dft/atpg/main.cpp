@@ -8,6 +8,7 @@
 #include <cstdlib>
 #include <cstring>
 #include <iostream>
+#include <map>
 #include <sstream>
 #include <stdexcept>
 #include <sys/stat.h>
@@ -141,7 +142,7 @@ int main(int argc, char **argv) {
     if (model != "stuck") models.push_back(TRANSITION);
     std::vector<FaultList> lists;
     std::vector<std::vector<Pattern>> sets;
-    std::vector<std::string> timing;
+    std::vector<std::string> timing, proof_checks;
     long total_patterns = 0;
     for (FaultModel m : models) {
       auto model_start = std::chrono::steady_clock::now();
@@ -150,16 +151,35 @@ int main(int argc, char **argv) {
       classify_structural(design, list, held);
       sets.emplace_back();
       generate(design, controls, list, held, options, sets.back());
+      long wrong = check_proofs(design, controls, list, 32, options.seed + 7, options.threads);
+      fprintf(stderr, "%s proof check: 32 random batches with random X sources, %ld untestable faults detected\n",
+              m == STUCK_AT ? "stuck-at" : "transition", wrong);
+      if (wrong) throw std::runtime_error(std::to_string(wrong) + " faults with an untestable proof were detected");
+      proof_checks.push_back(std::string(m == STUCK_AT ? "stuck-at" : "transition") +
+                             ": 2048 random patterns with random X-source values detect none of the untestable faults");
       const char *name = m == STUCK_AT ? "stuck" : "transition";
       write_patterns(design, controls, m, sets.back(), netlist, out + "/" + name + ".patterns");
       write_stil(design, controls, m, sets.back(), out + "/" + name + ".stil");
       Coverage c = count(list, true);
       long count_patterns = (long)sets.back().size();
       total_patterns += count_patterns;
+      std::map<std::string, int> kinds;
+      long toggles = 0, bits = 0;
+      for (auto &p : sets.back()) {
+        kinds[p.kind]++;
+        int position = controls.inputs + 1;
+        for (auto &chain : design.chains) {
+          for (size_t k = 1; k < chain.cells.size(); k++) toggles += p.bits[position + k] != p.bits[position + k - 1];
+          bits += (long)chain.cells.size() - 1;
+          position += (int)chain.cells.size();
+        }
+      }
       char line[256];
-      snprintf(line, sizeof line, "%-11s %6ld patterns, %6.2f ms at 25 MHz shift, generated in %.1f s",
-               m == STUCK_AT ? "stuck-at" : "transition", count_patterns,
-               count_patterns * (double)(longest + overhead) * 40e-6, seconds_since(model_start));
+      snprintf(line, sizeof line, "%-11s %6ld patterns (capture %d, chain %d, reset %d), %6.2f ms at 25 MHz shift, "
+               "load toggles %.1f%% of cell pairs, generated in %.1f s",
+               m == STUCK_AT ? "stuck-at" : "transition", count_patterns, kinds["capture"], kinds["chain"],
+               kinds["reset"], count_patterns * (double)(longest + overhead) * 40e-6,
+               bits ? 100.0 * toggles / bits : 0.0, seconds_since(model_start));
       timing.push_back(line);
       fprintf(stderr, "%s: test coverage %.2f%%, fault coverage %.2f%%, %ld patterns\n", name, c.test_coverage(),
               c.fault_coverage(), count_patterns);
@@ -177,6 +197,7 @@ int main(int argc, char **argv) {
     std::vector<const std::vector<Pattern> *> set_refs;
     for (auto &l : lists) list_refs.push_back(&l);
     for (auto &s : sets) set_refs.push_back(&s);
+    for (auto &p : proof_checks) timing.push_back(p);
     write_report(design, list_refs, set_refs, out, timing);
     fprintf(stderr, "atpg: done in %.1f s, reports in %s\n", seconds_since(start), out.c_str());
   } catch (std::exception &e) {

@@ -422,6 +422,12 @@ void build_model(Design &design) {
       n.maybe_x = true;
     }
 
+  int open_inputs = 0;
+  for (auto &gate : design.gates)
+    for (auto &in : gate.inputs)
+      if (in.node == design.floating_node && !in.pulse && gate.instance >= 0) open_inputs++;
+  if (open_inputs) throw std::runtime_error(std::to_string(open_inputs) + " cell inputs are unconnected");
+
   // levels
   std::vector<int> pending(design.gates.size(), 0);
   for (size_t g = 0; g < design.gates.size(); g++)

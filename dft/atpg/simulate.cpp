@@ -33,7 +33,7 @@ void evaluate(const Design &design, std::vector<Tri> &values) {
 // ----------------------------------------------------------------------------
 
 void simulate(const Design &design, const Controls &controls, const std::vector<Pattern> &patterns,
-              size_t start, FaultModel model, Frames &frames) {
+              size_t start, FaultModel model, Frames &frames, std::mt19937_64 *x_values) {
   size_t count = std::min<size_t>(64, patterns.size() - start);
   std::vector<Tri> &first = frames.first;
   first.assign(design.nodes.size(), Tri());
@@ -46,6 +46,18 @@ void simulate(const Design &design, const Controls &controls, const std::vector<
     set_bit(first[design.pulse_node], (int)p, bits[controls.reset]);
     for (size_t k = 0; k < design.scan_flops.size(); k++)
       set_bit(first[design.instances[design.scan_flops[k]].state], (int)p, bits[controls.flop_of[k]]);
+  }
+  if (x_values) {
+    for (int node : design.x_sources) {
+      uint64_t r = (*x_values)();
+      first[node].one = r;
+      first[node].zero = ~r;
+    }
+    for (int f : design.plain_flops) {
+      uint64_t r = (*x_values)();
+      first[design.instances[f].state].one = r;
+      first[design.instances[f].state].zero = ~r;
+    }
   }
   evaluate(design, first);
   if (model != TRANSITION) return;
