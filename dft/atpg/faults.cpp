@@ -224,15 +224,34 @@ void classify_structural(Design &design, FaultList &list, const Constants &const
     blocked[g].assign(gate.inputs.size(), false);
     in.resize(gate.inputs.size());
     for (size_t k = 0; k < gate.inputs.size(); k++) in[k] = constants.value[gate.inputs[k].node];
+    // an input is blocked when the output ignores it for every value of the
+    // other free inputs, each assignment taking one bit of the word
+    std::vector<int> free_inputs;
+    for (size_t k = 0; k < gate.inputs.size(); k++)
+      if (!known(gate.inputs[k].node)) free_inputs.push_back((int)k);
     for (size_t k = 0; k < gate.inputs.size(); k++) {
-      Tri save = in[k];
-      in[k] = tri_const(0);
-      Tri low = eval_program(design.programs[gate.program], in.data());
-      in[k] = tri_const(1);
-      Tri high = eval_program(design.programs[gate.program], in.data());
-      in[k] = save;
-      bool low_known = (low.one | low.zero) & 1, high_known = (high.one | high.zero) & 1;
-      blocked[g][k] = low_known && high_known && ((low.one ^ high.one) & 1) == 0;
+      std::vector<Tri> trial = in;
+      int others = 0;
+      for (int f : free_inputs)
+        if (f != (int)k) others++;
+      if (others <= 6) {
+        int bit_index = 0;
+        for (int f : free_inputs) {
+          if (f == (int)k) continue;
+          uint64_t pattern = 0;
+          for (int a = 0; a < 64; a++)
+            if (a >> bit_index & 1) pattern |= 1ull << a;
+          trial[f].one = pattern;
+          trial[f].zero = ~pattern;
+          bit_index++;
+        }
+      }
+      trial[k] = tri_const(0);
+      Tri low = eval_program(design.programs[gate.program], trial.data());
+      trial[k] = tri_const(1);
+      Tri high = eval_program(design.programs[gate.program], trial.data());
+      bool all_known = ((low.one | low.zero) & (high.one | high.zero)) == ~0ull;
+      blocked[g][k] = all_known && low.one == high.one;
     }
   }
 
@@ -279,7 +298,8 @@ void classify_structural(Design &design, FaultList &list, const Constants &const
   for (int g : design.order) {
     const Gate &gate = design.gates[g];
     if (known(gate.output)) continue;
-    for (auto &i : gate.inputs) moving[gate.output] |= moving[i.node];
+    for (size_t k = 0; k < gate.inputs.size(); k++)
+      if (!blocked[g][k]) moving[gate.output] |= moving[gate.inputs[k].node];
   }
 
   for (int f : list.collapsed) {

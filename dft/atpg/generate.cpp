@@ -92,6 +92,7 @@ struct Encoder {
   std::vector<uint8_t> have1, have2, have_faulty;
   std::vector<uint8_t> in_cone;
   std::vector<int> relaxed_var;
+  bool used_x = false;                // an X reached the encoding
 
   Encoder(const Design &d, const Controls &c, const Constants &k, bool t, bool r, const std::vector<int> &node_control)
       : design(d), controls(c), constants(k), transition(t), relaxed(r), control_of_node(node_control) {
@@ -186,7 +187,7 @@ struct Encoder {
       case OP_IN: stack[top++] = in[instr.arg]; break;
       case OP_C0: stack[top++] = konst(0); break;
       case OP_C1: stack[top++] = konst(1); break;
-      case OP_CX: stack[top++] = unknown(); break;
+      case OP_CX: stack[top++] = unknown(); used_x = true; break;
       case OP_NOT: std::swap(stack[top - 1].one, stack[top - 1].zero); break;
       case OP_AND: { Lit2 b = stack[--top]; stack[top - 1] = tri_and(stack[top - 1], b); break; }
       case OP_OR: { Lit2 b = stack[--top]; stack[top - 1] = tri_or(stack[top - 1], b); break; }
@@ -242,6 +243,7 @@ struct Encoder {
       int v = free_x(node + (frame == 2 ? (int)design.nodes.size() : 0));
       return {v, -v};
     }
+    used_x = true;
     return unknown();
   }
 
@@ -295,6 +297,7 @@ struct Encoder {
 
 struct Outcome {
   int status = 0;          // 10 sat, 20 unsat, 0 limit
+  bool used_x = false;
   Cube cube;
 };
 
@@ -382,7 +385,8 @@ Outcome solve_fault(const Design &design, const Controls &controls, const Consta
     if (diff != -e.T) detect.push_back(diff);
   }
   Outcome outcome;
-  if (detect.empty()) { outcome.status = 20; return outcome; }
+  outcome.used_x = e.used_x;
+  if (detect.empty()) { outcome.status = 40; return outcome; }
   for (int d : detect) e.solver.add(d);
   e.solver.add(0);
 
@@ -391,6 +395,7 @@ Outcome solve_fault(const Design &design, const Controls &controls, const Consta
 
   e.solver.limit("conflicts", conflicts);
   outcome.status = e.solver.solve();
+  outcome.used_x = e.used_x;
   if (outcome.status == 10) {
     outcome.cube.bits.assign(controls.size, -1);
     for (auto &cv : e.control_var) outcome.cube.bits[cv.first] = e.solver.val(cv.second) > 0 ? 1 : 0;
@@ -532,13 +537,31 @@ void generate(const Design &design, const Controls &controls, FaultList &list, c
   std::shuffle(queue.begin(), queue.end(), rng);
   size_t round = (size_t)options.threads * 128, next = 0;
   int proved = 0, aborted = 0, blocked = 0, disagreements = 0;
-  while (next < queue.size()) {
+  int conflicts = options.conflicts;
+  bool retried = false;
+  for (;;) {
+    // a second pass gives the aborted faults ten times the conflict limit
+    if (next >= queue.size()) {
+      if (retried) break;
+      retried = true;
+      conflicts = options.conflicts * 10;
+      queue.clear();
+      next = 0;
+      for (int f : list.collapsed)
+        if (list.faults[f].klass == ABORTED && list.faults[f].reason == "conflict limit") {
+          list.faults[f].klass = UNDECIDED;
+          queue.push_back(f);
+        }
+      aborted = 0;
+      fprintf(stderr, "%s: %zu aborted faults again with %d conflicts\n", model, queue.size(), conflicts);
+      if (queue.empty()) break;
+    }
     std::vector<int> targets;
     while (next < queue.size() && targets.size() < round) {
       int f = queue[next++];
       if (list.faults[f].klass == UNDECIDED) targets.push_back(f);
     }
-    if (targets.empty()) break;
+    if (targets.empty()) continue;
 
     std::vector<Outcome> outcomes(targets.size());
     std::vector<std::thread> pool;
@@ -546,13 +569,13 @@ void generate(const Design &design, const Controls &controls, FaultList &list, c
       pool.emplace_back([&, t]() {
         for (size_t i = t; i < targets.size(); i += options.threads) {
           outcomes[i] = solve_fault(design, controls, constants, node_control, list, targets[i], false,
-                                    options.conflicts);
+                                    conflicts);
           if (outcomes[i].status == 10)
             outcomes[i].cube = reduce_cube(design, controls, list, targets[i], outcomes[i].cube);
-          if (outcomes[i].status == 20) {
+          if (outcomes[i].status == 20 && outcomes[i].used_x) {
             // unknown values may hide a test; the proof takes them as free inputs
             Outcome relaxed = solve_fault(design, controls, constants, node_control, list, targets[i], true,
-                                          options.conflicts);
+                                          conflicts);
             outcomes[i].status = relaxed.status == 20 ? 20 : relaxed.status == 10 ? 30 : 0;
           }
         }
@@ -573,6 +596,11 @@ void generate(const Design &design, const Controls &controls, FaultList &list, c
         fault.klass = UNTESTABLE;
         fault.proof = PROOF_REDUNDANT;
         proved++;
+        continue;
+      }
+      if (outcomes[i].status == 40) {
+        fault.klass = UNDETECTED;
+        fault.reason = "no scan observation (macro or non-scan flop only)";
         continue;
       }
       if (outcomes[i].status == 30) {

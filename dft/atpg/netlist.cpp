@@ -232,7 +232,10 @@ bool filler_name(const std::string &cell) {
 
 std::string unit_of(const std::string &name) {
   if (name.rfind("u_pad", 0) == 0) return "pads";
-  if (name.rfind("u_core.", 0) != 0) return "top";
+  if (name.rfind("spare_", 0) == 0) return "top.spares";
+  if (name.rfind("scan_", 0) == 0) return "top.scan";
+  if (name.rfind("clk", 0) == 0 || name.rfind("test_tap_", 0) == 0) return "top.clock_tree";
+  if (name.rfind("u_core.", 0) != 0) return "top.buffers";
   size_t first = name.find('.');
   size_t second = name.find('.', first + 1);
   if (second == std::string::npos) return "u_core";
