@@ -267,17 +267,8 @@ struct Encoder {
       const Gate &gate = design.gates[g];
       if (state == 0) {
         state = 1;
-        int c = current;
         for (auto &in : gate.inputs)
-          if (!have[in.node]) {
-            const Node &src = design.nodes[in.node];
-            if (src.gate < 0 && src.kind == NODE_STATE && frame == 2) {
-              // state of the launch frame comes from the first frame's capture
-              good(design.instances[src.instance].capture, 1);
-            }
-            stack.push_back({in.node, 0});
-          }
-        (void)c;
+          if (!have[in.node]) stack.push_back({in.node, 0});
         continue;
       }
       std::vector<Lit2> in;

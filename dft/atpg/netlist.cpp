@@ -241,6 +241,11 @@ std::string unit_of(const std::string &name) {
   if (second == std::string::npos) return "u_core";
   std::string unit = name.substr(0, second);
   if (unit.find('$') != std::string::npos || unit.find('[') != std::string::npos) return "u_core";
+
+  // numbered copies of one wrapper count as one unit (u_scan_out_mux_0 to _7)
+  size_t end = unit.size();
+  while (end > 0 && isdigit((unsigned char)unit[end - 1])) end--;
+  if (end < unit.size() && end > 0 && unit[end - 1] == '_') unit = unit.substr(0, end - 1);
   return unit;
 }
 

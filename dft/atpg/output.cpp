@@ -418,7 +418,7 @@ void write_report(const Design &design, const std::vector<const FaultList *> &li
 
   // fault lists
   untestable << "model,site,value,proof,unit,kind\n";
-  detected << "model,site,value,pattern\n";
+  detected << "model,site,value,pattern,basis\n";
   missed << "model,site,value,class,reason,unit,kind\n";
   for (size_t l = 0; l < lists.size(); l++) {
     const FaultList &list = *lists[l];
@@ -426,15 +426,16 @@ void write_report(const Design &design, const std::vector<const FaultList *> &li
     for (size_t f = 0; f < list.faults.size(); f++) {
       const Fault &fault = list.faults[f];
       const Fault &head = list.faults[fault.representative];
-      std::string value = list.model == STUCK_AT ? (fault.value ? "sa1" : "sa0") : (fault.value ? "str_fall" : "str_rise");
-      if (list.model == TRANSITION) value = fault.value ? "slow_to_fall" : "slow_to_rise";
+      std::string value = list.model == STUCK_AT ? (fault.value ? "sa1" : "sa0")
+                                                 : (fault.value ? "slow_to_fall" : "slow_to_rise");
       std::string site = site_name(design, fault.site);
       const Instance &instance = design.instances[design.sites[fault.site].instance];
       if (head.klass == UNTESTABLE)
         untestable << model << "," << site << "," << value << "," << proof_name(head.proof) << "," << instance.unit
                    << "," << category(design, fault.site) << "\n";
-      else if (head.klass == DETECTED && (int)f == fault.representative)
-        detected << model << "," << site << "," << value << "," << head.pattern << "\n";
+      else if (head.klass == DETECTED)
+        detected << model << "," << site << "," << value << "," << head.pattern << ","
+                 << ((int)f == fault.representative ? "simulated" : "equivalent") << "\n";
       else if (head.klass != DETECTED && (int)f == fault.representative)
         missed << model << "," << site << "," << value << "," << class_name(head.klass) << ","
                << (head.reason.empty() ? "no test found" : head.reason) << "," << instance.unit << ","
