@@ -21,6 +21,7 @@ std::string class_name(FaultClass klass) {
 std::string proof_name(Proof proof) {
   switch (proof) {
   case PROOF_TIED: return "tied";
+  case PROOF_HELD: return "held";
   case PROOF_BLOCKED: return "blocked";
   case PROOF_UNUSED: return "unused";
   case PROOF_REDUNDANT: return "redundant";
@@ -307,20 +308,6 @@ void classify_structural(Design &design, FaultList &list, const Constants &const
     const Site &site = design.sites[fault.site];
     std::vector<Injection> points = injections(design, fault.site, fault.value);
 
-    // held inputs alone give the same value in both frames, so no transition launches
-    if (list.model == TRANSITION && !points.empty()) {
-      bool still = true;
-      for (auto &p : points) {
-        int node = p.node >= 0 ? p.node : design.gates[p.gate].inputs[p.input].node;
-        if (p.pulse ? !(known(node) && bit(node) == 0) : (bool)moving[node]) still = false;
-      }
-      if (still) {
-        fault.klass = UNTESTABLE;
-        fault.proof = PROOF_TIED;
-        continue;
-      }
-    }
-
     // tied
     bool inactive = true, site_constant = true;
     for (auto &p : points) {
@@ -333,6 +320,20 @@ void classify_structural(Design &design, FaultList &list, const Constants &const
       fault.klass = UNTESTABLE;
       fault.proof = PROOF_TIED;
       continue;
+    }
+
+    // held inputs alone give the same value in both frames, so no transition launches
+    if (list.model == TRANSITION && !points.empty()) {
+      bool still = true;
+      for (auto &p : points) {
+        int node = p.node >= 0 ? p.node : design.gates[p.gate].inputs[p.input].node;
+        if (p.pulse ? !(known(node) && bit(node) == 0) : (bool)moving[node]) still = false;
+      }
+      if (still) {
+        fault.klass = UNTESTABLE;
+        fault.proof = PROOF_HELD;
+        continue;
+      }
     }
 
     // observation paths
