@@ -43,19 +43,23 @@ std::string category(const Design &design, int site_id) {
   const Instance &instance = design.instances[site.instance];
   const LibCell &cell = design.cells[instance.cell];
   const std::string &name = instance.name;
+  if (name.find("divider") != std::string::npos) return "clock divider";
   switch (cell.kind) {
   case CELL_MACRO: return site.output ? "macro output" : "macro input";
   case CELL_PAD_IN: case CELL_PAD_OUT: return "pad";
   case CELL_GATE: return "clock gate";
   case CELL_LATCH: return "lockup latch";
   case CELL_SINK: return "antenna diode";
-  case CELL_FLOP: return instance.scan ? "scan flop" : "non-scan flop";
+  case CELL_FLOP:
+    if (instance.scan) return "scan flop";
+    if (name.find("sync") != std::string::npos || name.find("crossing") != std::string::npos) return "synchronizer";
+    if (name.rfind("spare_", 0) == 0) return "spare flop";
+    return "non-scan flop";
   default: break;
   }
   if (name.find("clk_mux") != std::string::npos) return "clock mux";
   if (name.find("bypass") != std::string::npos) return "reset bypass";
   if (name.find("scan_out_mux") != std::string::npos) return "scan-out mux";
-  if (name.find("divider") != std::string::npos || name.find("clk_div") != std::string::npos) return "clock divider";
   if (cell.name.find("tie") != std::string::npos) return "tie cell";
   if (design.nets[site.net].clock) return "clock tree";
   return "logic";
@@ -344,6 +348,14 @@ void write_report(const Design &design, const std::vector<const FaultList *> &li
                c.detected, c.untestable, c.aborted, c.undetected, c.test_coverage(), c.fault_coverage());
       summary << line;
     }
+  for (auto *list : lists) {
+    if (list->model != TRANSITION) continue;
+    Coverage c = count(*list, true);
+    long held = c.proofs.count("held") ? c.proofs.at("held") : 0;
+    snprintf(line, sizeof line, "transition test coverage with the held faults left in the denominator: %.2f%%\n",
+             100.0 * c.detected / (c.all - c.untestable + held));
+    summary << line;
+  }
   summary << "\nUntestable faults by proof (collapsed)\n";
   for (auto *list : lists) {
     Coverage c = count(*list, true);
