@@ -69,7 +69,6 @@ struct Controls {
   int flops = 0;
   int size = 0;
   std::vector<int> flop_of;          // control index of each scan flop (design.scan_flops order)
-  std::vector<int> order;            // scan flops in chain order, as indices into design.scan_flops
 };
 
 Controls make_controls(const Design &design);

@@ -177,7 +177,6 @@ Controls make_controls(const Design &design) {
     for (auto &cell : chain.cells) {
       int k = scan_index.at(cell.instance);
       controls.flop_of[k] = next++;
-      controls.order.push_back(k);
     }
   controls.flops = (int)design.scan_flops.size();
   controls.size = next;

@@ -20,6 +20,7 @@ void usage() {
           "usage: atpg --netlist FILE --out DIR [--model stuck|transition|both] [--threads N] [--seed N]\n"
           "            [--conflicts N] [--random-batches N] [--toggle P] [--overhead N]\n"
           "            [--constants PORT=V,...] [--clocks PORT,...] [--scan-in BUS] [--scan-out BUS] [--chains N]\n"
+          "            [--assume-scan TEXT]   estimate only: non-scan flops named with TEXT act as scan cells\n"
           "       atpg --netlist FILE --verify PATTERNS\n"
           "library paths come from --stdcell-lib, --io-lib and --sram-lib-dir, or from PDK_ROOT\n");
 }
@@ -59,7 +60,7 @@ int main(int argc, char **argv) {
   std::string constants = "test_mode=1,link_clk=0,spi_sclk=0", clocks = "core_clk,link_clk,spi_sclk";
   GenerateOptions options;
   int overhead = 4, chains = 8;
-  std::string scan_in = "link_data", scan_out = "pnl_data";
+  std::string scan_in = "link_data", scan_out = "pnl_data", assume_scan;
   long mbist_cycles = 20500;
 
   for (int i = 1; i < argc; i++) {
@@ -87,6 +88,7 @@ int main(int argc, char **argv) {
     else if (a == "--scan-in") scan_in = value();
     else if (a == "--scan-out") scan_out = value();
     else if (a == "--chains") chains = std::stoi(value());
+    else if (a == "--assume-scan") assume_scan = value();
     else { usage(); return 2; }
   }
   if (netlist.empty() || (out.empty() && verify.empty() && explain.empty())) { usage(); return 2; }
@@ -111,6 +113,24 @@ int main(int argc, char **argv) {
 
     read_netlist(design, netlist);
     trace_chains(design);
+
+    // an estimate puts the chosen non-scan flops on an extra chain that no tester can shift
+    if (!assume_scan.empty()) {
+      Chain extra;
+      extra.index = (int)design.chains.size();
+      extra.scan_in = "assumed";
+      extra.scan_out = "assumed";
+      for (size_t i = 0; i < design.instances.size(); i++) {
+        Instance &instance = design.instances[i];
+        if (design.cells[instance.cell].kind != CELL_FLOP || instance.scan) continue;
+        if (instance.name.find(assume_scan) == std::string::npos) continue;
+        instance.scan = true;
+        extra.cells.push_back({(int)i, false});
+      }
+      fprintf(stderr, "estimate: %zu non-scan flops named with '%s' act as scan cells, no patterns are written\n",
+              extra.cells.size(), assume_scan.c_str());
+      design.chains.push_back(extra);
+    }
     build_model(design);
     Controls controls = make_controls(design);
     fprintf(stderr, "model: %zu instances, %zu gates, %d levels, %zu scan flops in %zu chains, %.1f s\n",
@@ -158,8 +178,10 @@ int main(int argc, char **argv) {
       proof_checks.push_back(std::string(m == STUCK_AT ? "stuck-at" : "transition") +
                              ": 2048 random patterns with random X-source values detect none of the untestable faults");
       const char *name = m == STUCK_AT ? "stuck" : "transition";
-      write_patterns(design, controls, m, sets.back(), netlist, out + "/" + name + ".patterns");
-      write_stil(design, controls, m, sets.back(), out + "/" + name + ".stil");
+      if (assume_scan.empty()) {
+        write_patterns(design, controls, m, sets.back(), netlist, out + "/" + name + ".patterns");
+        write_stil(design, controls, m, sets.back(), out + "/" + name + ".stil");
+      }
       Coverage c = count(list, true);
       long count_patterns = (long)sets.back().size();
       total_patterns += count_patterns;
@@ -194,11 +216,9 @@ int main(int argc, char **argv) {
     timing.push_back(line);
 
     std::vector<const FaultList *> list_refs;
-    std::vector<const std::vector<Pattern> *> set_refs;
     for (auto &l : lists) list_refs.push_back(&l);
-    for (auto &s : sets) set_refs.push_back(&s);
     for (auto &p : proof_checks) timing.push_back(p);
-    write_report(design, list_refs, set_refs, out, timing);
+    write_report(design, list_refs, out, timing);
     fprintf(stderr, "atpg: done in %.1f s, reports in %s\n", seconds_since(start), out.c_str());
   } catch (std::exception &e) {
     fprintf(stderr, "atpg: error: %s\n", e.what());

@@ -40,8 +40,6 @@ struct Program {
   std::vector<Instr> code;
 };
 
-struct Expr;
-
 // ----------------------------------------------------------------------------
 // Library cells
 // ----------------------------------------------------------------------------
@@ -157,8 +155,6 @@ struct Design {
   std::vector<std::pair<std::string, int>> constants;  // held ports
   std::vector<std::string> pattern_inputs;    // ports set by each pattern
   std::vector<int> pattern_input_nodes;
-  std::vector<std::string> strobe_outputs;
-  std::vector<int> strobe_nodes;
   int scan_enable_node = -1, reset_node = -1, pulse_node = -1;
   std::string scan_enable_port = "scan_en", reset_port = "rst_n", clock_port = "core_clk";
   std::vector<std::string> clock_ports;       // ports whose pad nets carry clocks

@@ -7,7 +7,6 @@
 #include <cstdio>
 #include <fstream>
 #include <map>
-#include <set>
 #include <sstream>
 #include <stdexcept>
 
@@ -317,8 +316,7 @@ Coverage count(const FaultList &list, bool collapsed) {
   return c;
 }
 
-void write_report(const Design &design, const std::vector<const FaultList *> &lists,
-                  const std::vector<const std::vector<Pattern> *> &sets, const std::string &dir,
+void write_report(const Design &design, const std::vector<const FaultList *> &lists, const std::string &dir,
                   const std::vector<std::string> &timing) {
   std::ofstream summary(dir + "/coverage.txt");
   std::ofstream units(dir + "/coverage_units.csv");
@@ -454,7 +452,6 @@ void write_report(const Design &design, const std::vector<const FaultList *> &li
                << category(design, fault.site) << "\n";
     }
   }
-  (void)sets;
 }
 
 // ----------------------------------------------------------------------------
@@ -475,12 +472,7 @@ void write_stil(const Design &design, const Controls &controls, FaultModel model
       << " patterns\";\n}\n\n";
   out << "Signals {\n";
   for (auto &p : design.input_ports) out << "  " << quoted(p) << " In;\n";
-  for (auto &p : design.output_ports) {
-    bool scan_out = false;
-    for (auto &c : design.chains) scan_out |= c.scan_out == p;
-    out << "  " << quoted(p) << " Out;\n";
-    (void)scan_out;
-  }
+  for (auto &p : design.output_ports) out << "  " << quoted(p) << " Out;\n";
   out << "}\n\nSignalGroups {\n";
   out << "  \"all_inputs\" = '";
   for (size_t i = 0; i < design.input_ports.size(); i++) out << (i ? " + " : "") << quoted(design.input_ports[i]);
@@ -518,7 +510,6 @@ void write_stil(const Design &design, const Controls &controls, FaultModel model
     out << "    ScanIn \"si" << c.index << "\";\n    ScanOut \"so" << c.index << "\";\n";
     out << "    ScanMasterClock " << quoted(design.clock_port) << ";\n";
     out << "    ScanCells";
-    std::set<int> lockups(c.lockups.begin(), c.lockups.end());
     for (auto &cell : c.cells) out << "\n      " << (cell.invert ? "! " : "") << quoted(design.instances[cell.instance].name);
     out << ";\n";
     for (int l : c.lockups) out << "    Ann {* lockup latch " << design.instances[l].name << " *}\n";

@@ -22,8 +22,7 @@ void write_patterns(const Design &design, const Controls &controls, FaultModel m
                     const std::vector<Pattern> &patterns, const std::string &netlist, const std::string &path);
 int verify_patterns(const Design &design, const Controls &controls, const std::string &netlist,
                     const std::string &path);
-void write_report(const Design &design, const std::vector<const FaultList *> &lists,
-                  const std::vector<const std::vector<Pattern> *> &sets, const std::string &dir,
+void write_report(const Design &design, const std::vector<const FaultList *> &lists, const std::string &dir,
                   const std::vector<std::string> &timing);
 void write_stil(const Design &design, const Controls &controls, FaultModel model, const std::vector<Pattern> &patterns,
                 const std::string &path);
