@@ -338,6 +338,37 @@ void read_netlist(Design &design, const std::string &path) {
     design.instances.push_back(instance);
   }
 
+  // buffers that placement and timing repair added belong to the unit they drive,
+  // or else to the unit that drives them
+  for (int pass = 0; pass < 8; pass++) {
+    bool changed = false;
+    for (auto &instance : design.instances) {
+      if (instance.unit != "top.buffers") continue;
+      std::string found;
+      for (int s : instance.sites) {
+        const Site &site = design.sites[s];
+        if (!site.output) continue;
+        for (int sink : design.nets[site.net].sink_sites) {
+          const std::string &unit = design.instances[design.sites[sink].instance].unit;
+          if (unit.rfind("u_core", 0) == 0) { found = unit; break; }
+        }
+      }
+      if (found.empty())
+        for (int s : instance.sites) {
+          const Site &site = design.sites[s];
+          int driver = design.nets[site.net].driver_site;
+          if (site.output || driver < 0) continue;
+          const std::string &unit = design.instances[design.sites[driver].instance].unit;
+          if (unit.rfind("u_core", 0) == 0) { found = unit; break; }
+        }
+      if (!found.empty()) {
+        instance.unit = found;
+        changed = true;
+      }
+    }
+    if (!changed) break;
+  }
+
   for (auto &port : raw.ports) {
     auto pad = design.port_pad.find(port.second);
     if (pad == design.port_pad.end()) throw std::runtime_error("port " + port.second + " has no pad cell");
