@@ -492,12 +492,12 @@ void write_stil(const Design &design, const Controls &controls, FaultModel model
   // timing
   out << "Timing {\n  WaveformTable \"shift\" {\n    Period '40ns';\n    Waveforms {\n";
   out << "      \"all_inputs\" { 01 { '0ns' D/U; } }\n";
-  out << "      \"all_outputs\" { LHX { '0ns' Z; '35ns' L/H/X; } }\n";
+  out << "      \"all_outputs\" { LHX { '0ns' X; '35ns' L/H/X; } }\n";
   out << "      " << quoted(design.clock_port) << " { P { '0ns' D; '20ns' U; '30ns' D; } }\n";
   out << "    }\n  }\n";
   out << "  WaveformTable \"capture\" {\n    Period '" << (transition ? "11.765ns" : "40ns") << "';\n    Waveforms {\n";
   out << "      \"all_inputs\" { 01 { '0ns' D/U; } }\n";
-  out << "      \"all_outputs\" { LHX { '0ns' Z; '" << (transition ? "10ns" : "35ns") << "' L/H/X; } }\n";
+  out << "      \"all_outputs\" { LHX { '0ns' X; '" << (transition ? "10ns" : "35ns") << "' L/H/X; } }\n";
   if (transition) out << "      " << quoted(design.clock_port) << " { P { '0ns' D; '4ns' U; '8ns' D; } }\n";
   else out << "      " << quoted(design.clock_port) << " { P { '0ns' D; '20ns' U; '30ns' D; } }\n";
   out << "    }\n  }\n}\n\n";
@@ -535,7 +535,8 @@ void write_stil(const Design &design, const Controls &controls, FaultModel model
   if (transition) out << "    V { " << quoted(design.clock_port) << "=P; }\n";
   out << "  }\n";
   out << "  \"reset\" {\n    W \"capture\";\n";
-  out << "    V { \"pattern_inputs\"=#; " << quoted(design.scan_enable_port) << "=0; \"strobe_outputs\"=#; "
+  out << "    F { " << held << "}\n";
+  out << "    V { \"pattern_inputs\"=#; " << quoted(design.scan_enable_port) << "=#; \"strobe_outputs\"=#; "
       << quoted(design.clock_port) << "=0; }\n";
   out << "    V { " << quoted(design.reset_port) << "=1; }\n  }\n}\n\n";
 
