@@ -1452,14 +1452,14 @@ The generator of section 12.11 was run on release 3.0's final netlist as it stan
    ==========  =======  ========  ==========  =======  ==========  ========  ========
    Model       Faults   Detected  Untestable  Aborted  Undetected  Test (%)  Fault (%)
    ==========  =======  ========  ==========  =======  ==========  ========  ========
-   stuck-at    205,833  180,587   9,325       106      15,815      91.90     87.73
-   transition  226,946  126,141   58,373      1,875    40,557      74.83     55.58
+   stuck-at    205,833  180,590   9,487       0        15,756      91.98     87.74
+   transition  226,946  147,608   44,538      26       34,774      80.92     65.04
    ==========  =======  ========  ==========  =======  ==========  ========  ========
 
-Of the stuck-at faults not detected, 7,411 need a known value behind a synchronizer stage, most of them on the link FIFO's write
-side, and 8,404 have no path to a scan cell: the 4,686 macro input pins and the logic that feeds only macros or plain
-flip-flops. The frame store has the lowest coverage (62%), then the link FIFO (81%). The transition faults are weakest where the
-second pulse's clock gate enables and register writes follow from a synchronized value.
+Of the stuck-at faults not detected, 7,437 need a known value behind a synchronizer stage or a macro output, most of them on the
+link FIFO's write side, and 8,319 reach no scan cell: the 4,686 macro input pins and the logic that feeds only macros or plain
+flip-flops. The frame store has the lowest coverage (61%), then the panel (77%) and the link FIFO (82%). The transition faults
+are weakest where the second pulse's clock gate enables and register writes follow from a synchronized value or a macro read.
 
 12.4 Macros
 -----------
