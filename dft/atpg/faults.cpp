@@ -255,6 +255,30 @@ void classify_structural(Design &design, FaultList &list, const Constants &const
     }
   }
 
+  // A macro whose every enable pin the test-mode constants hold at 0 does no
+  // access in shift or capture, so its inputs reach nothing and its outputs
+  // hold. Its input pins then observe nothing.
+  std::vector<uint8_t> quiet(design.instances.size(), 0);
+  int quiet_count = 0;
+  for (size_t i = 0; i < design.instances.size(); i++) {
+    const Instance &instance = design.instances[i];
+    if (design.cells[instance.cell].kind != CELL_MACRO) continue;
+    int enables = 0;
+    bool held = true;
+    for (int s : instance.sites) {
+      const Site &site = design.sites[s];
+      if (site.output || site.pin.size() < 3 || site.pin.compare(site.pin.size() - 3, 3, "MEN") != 0) continue;
+      enables++;
+      int node = design.nets[site.net].node;
+      if (!known(node) || bit(node) != 0) held = false;
+    }
+    if (enables > 0 && held) {
+      quiet[i] = 1;
+      quiet_count++;
+    }
+  }
+  if (list.model == STUCK_AT) printf("classify: %d macros held quiet by the test-mode constants\n", quiet_count);
+
   // reach: 0 none, 1 structural only, 2 hidden sink, 3 observed
   std::vector<int> reach(design.nodes.size(), 0);
   std::vector<int> structural(design.nodes.size(), 0);
@@ -277,7 +301,8 @@ void classify_structural(Design &design, FaultList &list, const Constants &const
   for (size_t n = 0; n < design.nets.size(); n++)
     for (int s : design.nets[n].sink_sites)
       if (design.cells[design.instances[design.sites[s].instance].cell].kind == CELL_MACRO) {
-        reach[design.nets[n].node] = std::max(reach[design.nets[n].node], 2);
+        if (!quiet[design.sites[s].instance])
+          reach[design.nets[n].node] = std::max(reach[design.nets[n].node], 2);
         structural[design.nets[n].node] = 1;
       }
   for (auto it = design.order.rbegin(); it != design.order.rend(); ++it) {
@@ -350,7 +375,7 @@ void classify_structural(Design &design, FaultList &list, const Constants &const
     }
     if (!site.output && site.readers.empty() &&
         design.cells[design.instances[site.instance].cell].kind == CELL_MACRO) {
-      best = std::max(best, 2);
+      if (!quiet[site.instance]) best = std::max(best, 2);
       any_structural = true;
     }
     if (best == 3) continue;
