@@ -189,7 +189,7 @@ define pattern_fault_runs
 	    > $(FAULT_DIR)/$(1)_$$job.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	cat $(FAULT_DIR)/$(1)_*.log | grep '^pattern_fault: [0-9]* ' | sort -n -k2 > $(FAULT_DIR)/$(1).txt; \
+	cat $(FAULT_DIR)/$(1)_*.log | grep -E '^pattern_fault: [0-9]+ .* (detected by|not detected in) ' | sort -n -k2 > $(FAULT_DIR)/$(1).txt; \
 	echo "pattern_fault: $$(grep -c ' detected by ' $(FAULT_DIR)/$(1).txt) of $$(( last - first + 1 )) faults detected,\
 	  $$(grep -c ' not detected ' $(FAULT_DIR)/$(1).txt) not" | tee $(FAULT_DIR)/$(1).summary; \
 	grep -E 'FATAL|pattern_check: FAIL no|pattern_check: FAIL fault' $(FAULT_DIR)/$(1)_*.log | head -n 5; \

@@ -178,7 +178,10 @@ proc read_statements {netlist} {
 # Connection of one pin in a statement: the text between its parentheses,
 # and where that text starts and ends
 proc pin_connection {statement pin} {
-  if {![regexp -indices "\\.$pin\\s*\\(" $statement match]} {
+  if {![regexp -indices {^\s*\S+\s+(?:\\\S+|\S+)\s*\(} $statement head]} {
+    return ""
+  }
+  if {![regexp -indices -start [lindex $head 1] "\\.$pin\\s*\\(" $statement match]} {
     return ""
   }
   set start [expr {[lindex $match 1] + 1}]
@@ -370,7 +373,8 @@ proc random_faults {netlist models model count seed out} {
     if {![regexp {^sg13g2_(a|o|n|x|inv|buf|mux|sdf)} $cell]} {
       continue
     }
-    set pins [regexp -all -inline {\.([A-Za-z0-9_]+)\s*\(\s*[^ )]} [lindex $statements $index]]
+    regexp {^\s*\S+\s+(?:\\\S+|\S+)\s*\((.*)$} [lindex $statements $index] -> body
+    set pins [regexp -all -inline {\.([A-Za-z0-9_]+)\s*\(\s*[^ )]} $body]
     set pins [lmap {- pin} $pins {set pin}]
     if {[llength $pins] == 0} {
       continue
