@@ -319,3 +319,43 @@ pattern-check-dev: pattern-check-trace
 	    $(DEV_DIR)/$$model.faults || exit 1; \
 	done
 	@echo "pattern_check: development sets $(DEV_DIR)/stuck.pat and $(DEV_DIR)/transition.pat"
+
+# ============================================================================
+# Activity of the serial sample for power
+# ============================================================================
+
+# The serial sample is dumped whole at the netlist's own nets, and the value
+# changes are counted in each shift window (a whole load and unload) and in
+# each capture window (from the first capture edge to one core period after
+# the last). The busiest shift window, and for a transition set the busiest
+# capture window, are simulated again and dumped alone with every level.
+ACTIVITY_DIR = $(PATTERN_DIR)/activity
+
+pattern-check-activity: pattern-check-trace
+	$(pattern_inputs)
+	$(call pattern_prepare,$(ACTIVITY_DIR),$(PATTERNS))
+	$(call pattern_sim,$(ACTIVITY_DIR),all,$(NETLIST),$(PATTERNS),+mode=serial +select=$(ACTIVITY_DIR)/serial.select \
+	  +dump=$(ACTIVITY_DIR)/all.vcd +dump_window=all +dump_level=1)
+	awk -f scripts/pattern_windows.awk $(ACTIVITY_DIR)/all.log $(ACTIVITY_DIR)/all.vcd > $(ACTIVITY_DIR)/windows.txt
+	rm -f $(ACTIVITY_DIR)/all.vcd
+	@model=$$(awk '$$1 == "model" { print $$2; exit }' $(PATTERNS)); \
+	kinds=$$([ $$model = transition ] && echo "shift capture" || echo shift); \
+	rm -f $(ACTIVITY_DIR)/activity.txt; \
+	for kind in $$kinds; do \
+	  read kind number from to changes < <(awk -v kind=$$kind '$$1 == kind' $(ACTIVITY_DIR)/windows.txt | \
+	    sort -k5,5nr | head -n 1); \
+	  [ -n "$$number" ] || { echo "pattern_check: FAIL no $$kind window counted"; exit 1; }; \
+	  echo "pattern_check: busiest $$kind window is pattern $$number, $$changes value changes from $$from to $$to ns"; \
+	  $(PATTERN_TIMEOUT) $(SIM) $(SIM_FLAGS) $(SIM_NETLIST_FLAGS) --top pattern_check_tb -I $(ACTIVITY_DIR) $(CHECK_KIT) \
+	    $(NETLIST) $(PATTERN_TB) $$(cat $(ACTIVITY_DIR)/plusargs) +patterns=$(PATTERNS) +mode=serial \
+	    +select=$(ACTIVITY_DIR)/serial.select +dump=$(ACTIVITY_DIR)/$$kind.vcd +dump_window=$$kind \
+	    +dump_pattern=$$number > $(ACTIVITY_DIR)/$$kind.log 2>&1 || { tail -n 5 $(ACTIVITY_DIR)/$$kind.log; exit 1; }; \
+	  grep -q "^pattern_window: $$kind $$number from $$from ns" $(ACTIVITY_DIR)/$$kind.log && \
+	    grep -q '^pattern_check: PASS' $(ACTIVITY_DIR)/$$kind.log || \
+	    { echo "pattern_check: FAIL the dump of $$kind $$number does not start at $$from ns"; exit 1; }; \
+	  gzip -f $(ACTIVITY_DIR)/$$kind.vcd; \
+	  printf '%-8s %-8s %-14s %-14s %-10s %s\n' $$kind $$number $$from $$to $$changes \
+	    $(ACTIVITY_DIR)/$$kind.vcd.gz >> $(ACTIVITY_DIR)/activity.txt; \
+	done
+	@echo "pattern_check: activity of $(PATTERNS) in $(ACTIVITY_DIR)/activity.txt, scope pattern_check_tb/dut"
+	@cat $(ACTIVITY_DIR)/activity.txt
