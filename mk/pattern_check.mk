@@ -14,7 +14,7 @@ NETLIST          ?= $(SCAN_NETLIST)
 PATTERNS         ?=
 FAULTS           ?=
 CHAINS           ?=
-PATTERN_TRACE     = $(if $(CHAINS),$(CHAINS),$(PATTERN_BUILD)/trace/netlist.chains)
+PATTERN_TRACE     = $(if $(CHAINS),$(CHAINS),$(PATTERN_BUILD)/trace/$(basename $(notdir $(NETLIST))).chains)
 
 PATTERN_RUN      ?= $(if $(PATTERNS),$(basename $(notdir $(PATTERNS))),none)
 PATTERN_DIR       = $(PATTERN_BUILD)/$(PATTERN_RUN)
@@ -49,11 +49,16 @@ endef
 # Chains and pattern files
 # ============================================================================
 
+# Traced afresh for every run, in a folder of its own and then moved, so
+# that runs side by side never read a trace half written
 pattern-check-trace:
 	@[ -f "$(NETLIST)" ] || { echo "pattern_check: FAIL no netlist '$(NETLIST)'; give NETLIST=FILE"; exit 1; }
 	@mkdir -p $(PATTERN_BUILD)/trace
-	$(if $(CHAINS),@echo "pattern_check: chains of $(CHAINS)",$(CHECK_TIMEOUT) tclsh scripts/scan_chains.tcl $(NETLIST) \
-	  $(SCAN_CHAINS) $(PATTERN_TRACE) > $(PATTERN_BUILD)/trace/trace.log || { cat $(PATTERN_BUILD)/trace/trace.log; exit 1; })
+	$(if $(CHAINS),@echo "pattern_check: chains of $(CHAINS)",@folder=$$(mktemp -d $(PATTERN_BUILD)/trace/run.XXXXXX); \
+	  $(CHECK_TIMEOUT) tclsh scripts/scan_chains.tcl $(NETLIST) $(SCAN_CHAINS) $$folder/trace.chains > $$folder/trace.log || \
+	    { cat $$folder/trace.log; exit 1; }; \
+	  mv $$folder/trace.chains.elements $(PATTERN_TRACE).elements && mv $$folder/trace.chains $(PATTERN_TRACE) && \
+	  rm -rf $$folder; echo "pattern_check: traced $(NETLIST) into $(PATTERN_TRACE)")
 	@[ $$(wc -l < $(PATTERN_TRACE)) -eq $(SCAN_CHAINS) ] || \
 	  { echo "pattern_check: FAIL the trace gave no length for some chain"; exit 1; }
 

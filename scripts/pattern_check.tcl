@@ -249,6 +249,7 @@ proc verify {netlist trace_path patterns serial_count seed select_path} {
   set header_done 0
   set state header
   set numbers {}
+  set pulseless 0
   foreach text $lines {
     incr line_number
     if {$text eq "" || [string index $text 0] eq "#"} {
@@ -404,9 +405,13 @@ proc verify {netlist trace_path patterns serial_count seed select_path} {
         }
       }
       pulses {
+        # A reset pattern may reset the registers without a pulse
         set pulses [lindex $words 1]
-        if {$pulses != ($model eq "stuck" ? 1 : 2)} {
+        if {$pulses != ($model eq "stuck" ? 1 : 2) && !($kind_of($current) eq "reset" && $pulses == 0)} {
           fail "$where: $pulses pulses in a $model set"
+        }
+        if {$pulses == 0} {
+          incr pulseless
         }
         set have(pulses) $pulses
       }
@@ -491,6 +496,9 @@ proc verify {netlist trace_path patterns serial_count seed select_path} {
   write_lines $select_path $selection
   foreach number $selection {
     puts "pattern_check: serial sample pattern $number $kind_of($number), $picked($number)"
+  }
+  if {$pulseless} {
+    puts "pattern_check: $pulseless reset patterns apply no pulse"
   }
   set kind_text [join [lmap kind [lsort [array names kinds]] {set text "$kinds($kind) $kind"}] ", "]
   puts "pattern_check: $patterns is a $model set of [llength $numbers] patterns ($kind_text), $known_bits known\

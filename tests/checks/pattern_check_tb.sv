@@ -346,7 +346,9 @@ module pattern_check_tb;
         end
         "pulses": begin
           pattern.pulses = to_int(words[1]);
-          if (pattern.pulses != ((model == "stuck") ? 1 : 2)) fail_line("wrong pulse count for the model");
+          if (pattern.pulses != ((model == "stuck") ? 1 : 2) && !(pattern.kind == "reset" && pattern.pulses == 0)) begin
+            fail_line("wrong pulse count for the model");
+          end
           have_pulses = 1;
         end
         "end": break;
