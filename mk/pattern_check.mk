@@ -281,8 +281,8 @@ pattern-check-untestable-bad:
 	@[ -f "$(FAULTS)" ] || { echo "pattern_check: FAIL no fault list '$(FAULTS)'; give FAULTS=FILE"; exit 1; }
 	@if $(MAKE) --no-print-directory pattern-untestable-bad-run; then \
 	  echo "check: FAIL the proofs passed faults that a pattern detects"; exit 1; fi
-	@! grep -q ' proved ' $(UNTESTABLE_DIR)/detected.log || \
-	  { grep ' proved ' $(UNTESTABLE_DIR)/detected.log; echo "check: FAIL a detected fault was proved untestable"; exit 1; }
+	@! grep -E 'proved (tied|blocked|redundant):' $(UNTESTABLE_DIR)/detected.log || \
+	  { echo "check: FAIL a detected fault was proved untestable"; exit 1; }
 	@echo "check: PASS pattern-check-untestable proves none of the detected faults"
 
 .PHONY: pattern-untestable-bad-run

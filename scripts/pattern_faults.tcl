@@ -37,8 +37,11 @@ proc write_text {path text} {
 # ----------------------------------------------------------------------------
 
 # One fault a line: site (instance/pin or net), model and class, with any
-# further words kept as the proof. Models are sa0, sa1, str and stf; the
-# longer spellings are read as well.
+# further words kept as the claim. Models are sa0, sa1, str and stf; the
+# longer spellings are read as well. A comma-separated file with a header
+# line is read by its columns: site and value, and the class from a class
+# column, or detected where a pattern column names the detecting pattern,
+# or untestable where a proof column gives the proof.
 proc model_name {word} {
   set word [string tolower $word]
   switch -regexp -- $word {
@@ -53,17 +56,54 @@ proc model_name {word} {
 proc read_faults {path} {
   set faults {}
   set number 0
+  set columns {}
   foreach line [read_lines $path] {
     incr number
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} {
       continue
     }
-    set words [regexp -all -inline {\S+} $line]
-    if {[llength $words] < 3} {
-      fail "$path:$number: a fault takes a site, a model and a class: $line"
+    if {$number == 1 && [regexp {^[a-z_]+(,[a-z_]+)+$} $line]} {
+      set columns [split $line ","]
+      foreach needed {site value} {
+        if {$needed ni $columns} {
+          fail "$path: no column $needed in its header"
+        }
+      }
+      if {"class" ni $columns && "pattern" ni $columns && "proof" ni $columns} {
+        fail "$path: no class, pattern or proof column to give the class"
+      }
+      continue
     }
-    lassign $words site model class
+    if {[llength $columns]} {
+      set fields [split $line ","]
+      if {[llength $fields] < [llength $columns]} {
+        fail "$path:$number: [llength $fields] fields, not [llength $columns]: $line"
+      }
+      foreach column $columns field $fields {
+        set row($column) $field
+      }
+      set site $row(site)
+      set model $row(value)
+      if {[info exists row(class)]} {
+        set class $row(class)
+        set claim [lmap column {reason kind} {expr {[info exists row($column)] ? $row($column) : [continue]}}]
+      } elseif {[info exists row(pattern)]} {
+        set class detected
+        set claim [list pattern $row(pattern)]
+      } else {
+        set class untestable
+        set claim [list $row(proof)]
+      }
+      set claim [lmap word $claim {string map {" " _} $word}]
+    } else {
+      set words [regexp -all -inline {\S+} $line]
+      if {[llength $words] < 3} {
+        fail "$path:$number: a fault takes a site, a model and a class: $line"
+      }
+      lassign $words site model class
+      set claim [lrange $words 3 end]
+    }
     set model [model_name $model]
     if {$model eq ""} {
       fail "$path:$number: unknown fault model in: $line"
@@ -72,7 +112,7 @@ proc read_faults {path} {
     if {$class ni {detected untestable aborted undetected}} {
       fail "$path:$number: unknown fault class in: $line"
     }
-    lappend faults [list $site $model $class [lrange $words 3 end]]
+    lappend faults [list $site $model $class $claim]
   }
   return $faults
 }
@@ -105,7 +145,8 @@ proc sample {faults_path model class count seed out} {
   }
   set lines [list "# $class $model faults of [file tail $faults_path], seed $seed, [llength $picked] of [llength $pool]"]
   foreach fault $picked {
-    lappend lines [join $fault " "]
+    lassign $fault site kind fault_class claim
+    lappend lines [join [list $site $kind $fault_class {*}$claim] " "]
   }
   write_text $out "[join $lines \n]\n"
   puts "pattern_faults: [llength $picked] of [llength $pool] $class $model faults sampled from $total in\
@@ -275,9 +316,12 @@ proc inject {netlist models sample_path out_netlist out_svh} {
   set kinds {}
   set id 0
   set isolated 0
+  set claims {}
   foreach fault $faults {
     lassign $fault site model
     set model [model_name $model]
+    set claim [lsearch -exact $fault pattern]
+    lappend claims [expr {$claim >= 3 ? [lindex $fault [expr {$claim + 1}]] : -1}]
     if {[regexp {^(.+)/([A-Za-z0-9_]+)(?:\[(\d+)\])?$} $site -> instance pin bit]} {
       if {![info exists at($instance)]} {
         fail "fault $id: no instance $instance in $netlist"
@@ -348,6 +392,7 @@ proc inject {netlist models sample_path out_netlist out_svh} {
     "localparam int FAULT_COUNT = $id;" \
     "string fault_name \[FAULT_COUNT\] = '{[join $names {, }]};" \
     "string fault_kind \[FAULT_COUNT\] = '{[join $kinds {, }]};" \
+    "int fault_claim \[FAULT_COUNT\] = '{[join $claims {, }]};" \
     "task fault_apply(int id, bit value);" "  case (id)" {*}$cases_apply "  endcase" "endtask" \
     "task fault_clear(int id);" "  case (id)" {*}$cases_clear "  endcase" "endtask" \
     "function logic fault_sample(int id);" "  case (id)" {*}$cases_sample "  endcase" "  return 1'bx;" "endfunction"]

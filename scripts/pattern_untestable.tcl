@@ -8,7 +8,8 @@
 # effect, propagated in three values with every free input and every
 # register unknown, reaches no pin of a register, latch, clock gate, macro
 # or output pad. Both rules over-approximate what a pattern can do, so a
-# fault that they prove has no test; one they leave is reported unproved.
+# fault that they prove has no test. The rest go to a solver on a miter of
+# one capture; one that none proves is reported unproved.
 
 if {[llength $argv] != 5} {
   puts stderr "usage: pattern_untestable.tcl NETLIST PATTERNS LIBERTY MODELS SAMPLE"
@@ -168,6 +169,8 @@ foreach statement [split $text ";"] {
       }
       if {$pin_direction($cell,$pin) ne "output"} {
         lappend loads($net) [list $name $pin_name]
+      } else {
+        set driver($net) [list $name $pin_name]
       }
       lappend pins_of($name) $pin_name
     }
@@ -346,6 +349,22 @@ puts "pattern_untestable: [array size value] nets constant in test mode\
 # Proofs
 # ----------------------------------------------------------------------------
 
+# A register outside the chains whose outputs drive nothing, such as a spare
+# flip-flop, can show no effect
+proc unloaded_register {name} {
+  set cell $::cell_of($name)
+  if {![info exists ::sequential($cell)] || [regexp {^sg13g2_sdf} $cell]} {
+    return 0
+  }
+  foreach pin $::cell_pins($cell) {
+    if {$::pin_direction($cell,$pin) eq "output" && [info exists ::net_of($name,$pin)] &&
+        [info exists ::loads($::net_of($name,$pin))]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # The effect of a fault from a net, or from one input pin alone: returns
 # the first observing pin it reaches, or "" with the count of cells it
 # passed through
@@ -371,7 +390,7 @@ proc reaches {start_net start_pin} {
     foreach load $loads {
       lassign $load name pin
       set cell $::cell_of($name)
-      if {$cell eq "sg13g2_antennanp"} {
+      if {$cell eq "sg13g2_antennanp" || [unloaded_register $name]} {
         continue
       }
       if {[regexp {^sg13g2_IOPad(In|InOut)} $cell] && $pin eq "pad"} {
@@ -399,6 +418,349 @@ proc reaches {start_net start_pin} {
   }
   return [list "" $passed]
 }
+
+# ----------------------------------------------------------------------------
+# Miter of one capture, for the faults that the rules above leave
+# ----------------------------------------------------------------------------
+
+# The good and the faulty netlist share every register's state before the
+# pulse, every free input (scan_en and rst_n among them) and every macro
+# output. A scan flop's next state is its reset, its scan or data input or
+# its old value, as the pulse reaches it through buffers, muxes and clock
+# gates; a macro input counts where the macro's enable can be set, and an
+# output pad where the set strobes its outputs. The solver then looks for
+# a state and inputs that give the two netlists a different next state. No
+# such capture means the fault is redundant. Registers outside the chains
+# are unknown to the test and observe nothing, and effects after the pulse
+# edge are left out, as in the pattern generator.
+interp recursionlimit {} 20000
+set solver_seconds 120
+
+proc smt_parse_or {} {
+  set left [smt_parse_xor]
+  while {[lindex $::tokens $::token] in {+ |}} {
+    incr ::token
+    set left "(or $left [smt_parse_xor])"
+  }
+  return $left
+}
+
+proc smt_parse_xor {} {
+  set left [smt_parse_and]
+  while {[lindex $::tokens $::token] eq "^"} {
+    incr ::token
+    set left "(xor $left [smt_parse_and])"
+  }
+  return $left
+}
+
+proc smt_parse_and {} {
+  set left [smt_parse_unary]
+  while {[lindex $::tokens $::token] in {* &}} {
+    incr ::token
+    set left "(and $left [smt_parse_unary])"
+  }
+  return $left
+}
+
+proc smt_parse_unary {} {
+  set word [lindex $::tokens $::token]
+  incr ::token
+  switch -- $word {
+    ! { return "(not [smt_parse_unary])" }
+    ( {
+      set inner [smt_parse_or]
+      if {[lindex $::tokens $::token] ne ")"} {
+        error "unbalanced function"
+      }
+      incr ::token
+      return $inner
+    }
+    0 { return false }
+    1 { return true }
+  }
+  if {![dict exists $::smt_terms $word]} {
+    error "function names unknown pin $word"
+  }
+  return [dict get $::smt_terms $word]
+}
+
+# A Liberty function with its pins replaced by terms
+proc smt_function {function terms} {
+  set ::tokens [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|[!*&+|^()01]} $function]
+  set ::token 0
+  set ::smt_terms $terms
+  return [smt_parse_or]
+}
+
+proc smt_symbol {net copy} {
+  if {![dict exists $::smt_ids $net]} {
+    dict set ::smt_ids $net [dict size $::smt_ids]
+  }
+  return "$copy[dict get $::smt_ids $net]"
+}
+
+proc is_port {net} {
+  return [expr {![info exists ::driver($net)]}]
+}
+
+# Term of a net in the good (g) or faulty (f) netlist
+proc term {net copy} {
+  if {$copy eq "f" && ![info exists ::cone($net)]} {
+    set copy g
+  }
+  if {[regexp {^1'b([01])$} $net -> bit]} {
+    return [expr {$bit ? "true" : "false"}]
+  }
+  if {$copy eq "f" && $net eq $::site_net && $::site_pin eq ""} {
+    return $::stuck_term
+  }
+  if {$copy eq "g" && [info exists ::value($net)]} {
+    return [expr {$::value($net) ? "true" : "false"}]
+  }
+  set symbol [smt_symbol $net $copy]
+  if {[info exists ::defined($symbol)]} {
+    return $symbol
+  }
+  set ::defined($symbol) 1
+  if {![info exists ::driver($net)]} {
+    lappend ::smt "(declare-const $symbol Bool)"
+    return $symbol
+  }
+  lassign $::driver($net) name pin
+  set cell $::cell_of($name)
+  if {[info exists ::logic($cell)]} {
+    set terms {}
+    foreach input $::inputs_of($cell) {
+      dict set terms $input [input_term $name $input $copy]
+    }
+    set definition [smt_function $::pin_function($cell,$pin) $terms]
+  } elseif {[regexp {^sg13g2_IOPad(In|InOut)} $cell]} {
+    set definition [term $::net_of($name,pad) $copy]
+  } elseif {[regexp {^sg13g2_dll} $cell]} {
+    # A lockup latch is open while the clock is low, before the pulse
+    set definition "(and [input_term $name RESET_B $copy] [input_term $name D $copy])"
+    if {$pin eq "Q_N"} {
+      set definition "(not $definition)"
+    }
+  } elseif {[regexp {^sg13g2_(s?df)} $cell] || [regexp {^RM_} $cell]} {
+    lappend ::smt "(declare-const $symbol Bool)"
+    if {$pin eq "Q_N"} {
+      set state [term $::net_of($name,Q) g]
+      return [expr {[info exists ::net_of($name,Q)] ? "(not $state)" : $symbol}]
+    }
+    return $symbol
+  } elseif {[regexp {^sg13g2_slgcp} $cell]} {
+    set definition false
+  } else {
+    error "no model of $cell for $name"
+  }
+  lappend ::smt "(declare-const $symbol Bool)" "(assert (= $symbol $definition))"
+  return $symbol
+}
+
+proc input_term {name pin copy} {
+  if {$copy eq "f" && $::site_pin eq [list $name $pin]} {
+    return $::stuck_term
+  }
+  if {![info exists ::net_of($name,$pin)]} {
+    error "$name/$pin is not connected"
+  }
+  return [term $::net_of($name,$pin) $copy]
+}
+
+# Whether the capture pulse reaches a clock net
+proc pulse {net copy} {
+  if {$copy eq "f" && ![info exists ::cone($net)]} {
+    set copy g
+  }
+  if {$copy eq "f" && $net eq $::site_net && $::site_pin eq ""} {
+    return false
+  }
+  if {[info exists ::pulse_of($net,$copy)]} {
+    return $::pulse_of($net,$copy)
+  }
+  if {![info exists ::driver($net)]} {
+    error "clock net $net has no driver"
+  }
+  lassign $::driver($net) name pin
+  set cell $::cell_of($name)
+  set clock_input ""
+  if {[regexp {^sg13g2_IOPadIn} $cell]} {
+    set port $::net_of($name,pad)
+    if {$port eq "core_clk"} {
+      set result true
+    } elseif {[info exists ::value($port)]} {
+      set result false
+    } else {
+      error "clock from port $port"
+    }
+  } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $cell]} {
+    set clock_input A
+  } elseif {[regexp {^sg13g2_mux2} $cell]} {
+    set select [input_term $name S $copy]
+    set result "(ite $select [pulse_input $name A1 $copy] [pulse_input $name A0 $copy])"
+  } elseif {[regexp {^sg13g2_slgcp} $cell]} {
+    set result "(and (or [input_term $name GATE $copy] [input_term $name SCE $copy]) [pulse_input $name CLK $copy])"
+  } elseif {[regexp {^sg13g2_tie} $cell]} {
+    set result false
+  } else {
+    error "clock through $cell $name"
+  }
+  if {$clock_input ne ""} {
+    set result [pulse_input $name $clock_input $copy]
+  }
+  set ::pulse_of($net,$copy) $result
+  return $result
+}
+
+proc pulse_input {name pin copy} {
+  if {$copy eq "f" && $::site_pin eq [list $name $pin]} {
+    return false
+  }
+  return [pulse $::net_of($name,$pin) $copy]
+}
+
+# Nets that the fault can change before the pulse
+proc fault_cone {net start_pin} {
+  array unset ::cone
+  set work {}
+  set loads {}
+  if {$start_pin ne ""} {
+    set loads [list $start_pin]
+  } else {
+    set ::cone($net) 1
+    set work [list $net]
+  }
+  set sinks {}
+  while {[llength $work] || [llength $loads]} {
+    foreach item $work {
+      if {[info exists ::loads($item)]} {
+        lappend loads {*}$::loads($item)
+      }
+    }
+    set work {}
+    foreach load $loads {
+      lassign $load name pin
+      set cell $::cell_of($name)
+      set outputs {}
+      if {[info exists ::logic($cell)] || [regexp {^sg13g2_(dll|slgcp)} $cell]} {
+        set outputs [lmap output $::cell_pins($cell) {
+          expr {$::pin_direction($cell,$output) eq "output" ? $output : [continue]}
+        }]
+      } elseif {[regexp {^sg13g2_IOPad(In|InOut)} $cell] && $pin eq "pad"} {
+        set outputs p2c
+      } else {
+        lappend sinks [list $name $pin]
+      }
+      foreach output $outputs {
+        if {[info exists ::net_of($name,$output)] && ![info exists ::cone($::net_of($name,$output))]} {
+          set ::cone($::net_of($name,$output)) 1
+          lappend work $::net_of($name,$output)
+        }
+      }
+    }
+    set loads {}
+  }
+  return $sinks
+}
+
+# Returns unsat, sat, unknown or an error text
+proc solve {path lines} {
+  set file [open $path w]
+  puts $file [join $lines "\n"]
+  close $file
+  if {[catch {exec z3 -smt2 -T:$::solver_seconds $path} result]} {
+    return [lindex [split $result "\n"] 0]
+  }
+  return [string trim $result]
+}
+
+# Stuck value 0 or 1 at the site in one capture: unsat, sat or the reason
+# no miter was built
+proc miter {net start_pin stuck observe_outputs path} {
+  set ::site_net $net
+  set ::site_pin $start_pin
+  set ::stuck_term [expr {$stuck ? "true" : "false"}]
+  set ::smt {}
+  set ::smt_ids {}
+  array unset ::defined
+  array unset ::pulse_of
+  set sinks [fault_cone $net $start_pin]
+  set differences {}
+  set seen {}
+  if {[catch {
+    foreach sink $sinks {
+      lassign $sink name pin
+      set cell $::cell_of($name)
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      if {[regexp {^sg13g2_sdf} $cell]} {
+        dict set seen $name 1
+        foreach copy {g f} {
+          set next($copy) "(ite [input_term $name RESET_B $copy] (ite [pulse_input $name CLK $copy]\
+            (ite [input_term $name SCE $copy] [input_term $name SCD $copy] [input_term $name D $copy])\
+            [term $::net_of($name,Q) g]) false)"
+        }
+        lappend differences "(distinct $next(g) $next(f))"
+      } elseif {[regexp {^RM_} $cell]} {
+        set side [string index $pin 0]
+        dict set seen $name 1
+        set changed {}
+        foreach other $::pins_of($name) {
+          if {[string index $other 0] eq $side && $::pin_direction($cell,[regsub {\[\d+\]$} $other ""]) eq "input"} {
+            lappend changed "(distinct [input_term $name $other g] [input_term $name $other f])"
+          }
+        }
+        foreach copy {g f} {
+          set enable($copy) "(ite [input_term $name ${side}_BIST_EN $copy] [input_term $name ${side}_BIST_MEN $copy]\
+            [input_term $name ${side}_MEN $copy])"
+        }
+        lappend differences "(and (or $enable(g) $enable(f)) (or false [join $changed]))"
+      } elseif {[regexp {^sg13g2_IOPadOut} $cell]} {
+        if {$observe_outputs} {
+          lappend differences "(distinct [input_term $name c2p g] [input_term $name c2p f])"
+        }
+      } elseif {[info exists ::sequential($cell)] && ![regexp {^sg13g2_(dll|slgcp)} $cell]} {
+        # Registers outside the chains observe nothing
+      } elseif {[regexp {^sg13g2_(dll|slgcp)} $cell] || $cell eq "sg13g2_antennanp"} {
+      } else {
+        error "no observation model of $cell for $name"
+      }
+    }
+  } reason]} {
+    return "no miter: $reason"
+  }
+  if {[llength $differences] == 0} {
+    return unsat
+  }
+  lappend ::smt "(assert (or [join $differences]))" "(check-sat)"
+  return [solve $path $::smt]
+}
+
+# Whether the site can hold a value before the pulse
+proc can_hold {net bit path} {
+  set ::site_net ""
+  set ::site_pin ""
+  set ::smt {}
+  set ::smt_ids {}
+  array unset ::defined
+  array unset ::cone
+  if {[catch {set site [term $net g]} reason]} {
+    return "no miter: $reason"
+  }
+  lappend ::smt "(assert (= $site [expr {$bit ? "true" : "false"}]))" "(check-sat)"
+  return [solve $path $::smt]
+}
+
+set model_name ""
+foreach line [read_lines $patterns] {
+  if {[regexp {^model (\S+)} $line -> model_name]} {
+    break
+  }
+}
+set query [file rootname $sample_path].smt2
 
 set faults 0
 set proved 0
@@ -443,7 +805,28 @@ foreach line [read_lines $sample_path] {
     if {$observer eq ""} {
       set verdict "proved blocked: the effect dies after $passed cells"
     } else {
-      set verdict "not proved: the effect reaches $observer"
+      # A slow rise needs a 0 before the launch and then shows as a stuck
+      # 0 at the capture, whatever state the launch left
+      set observed $stuck
+      set initial ""
+      if {$stuck eq "T"} {
+        set observed [expr {[regexp {^(str|slow.*rise|rise)$} $model] ? 0 : 1}]
+        set initial [can_hold $net [expr {!$observed}] $query]
+      }
+      if {$initial eq "unsat"} {
+        set verdict "proved redundant: the site never holds [expr {!$observed}] before the launch (solver: unsat)"
+      } else {
+        set answer [miter $net $start_pin $observed [expr {$model_name eq "stuck"}] $query]
+        if {$answer eq "unsat"} {
+          set verdict "proved redundant: no capture tells the netlists apart (solver: unsat, $observer reached)"
+        } elseif {$answer eq "sat" && $stuck ne "T"} {
+          set verdict "not proved: the solver finds a capture that detects it (disagreement)"
+        } elseif {$answer eq "sat"} {
+          set verdict "not proved: the site can be initialized and its stuck value is observed (undecided)"
+        } else {
+          set verdict "not proved: $answer"
+        }
+      }
     }
   }
   if {[string match "proved*" $verdict]} {

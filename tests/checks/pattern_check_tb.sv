@@ -756,14 +756,29 @@ module pattern_check_tb;
     end
   endtask
 
-  // Each fault alone, over the patterns until the first that fails it with
-  // a known value
+  // One pattern with the fault injected; returns 1 when a known bit differs
+  task automatic fails_pattern(pattern_t pattern, inout bit unknown_only, output bit failed);
+    longint mismatches_before = mismatches;
+    longint unknown_before    = unknown_got;
+    parallel_load(pattern);
+    capture(pattern);
+    void'(parallel_unload(pattern));
+    fault_on_unload();
+    if (mismatches != mismatches_before && mismatches - mismatches_before == unknown_got - unknown_before) begin
+      unknown_only = 1;
+    end
+    failed = mismatches - mismatches_before > unknown_got - unknown_before;
+  endtask
+
+  // Each fault alone: first the pattern that the generator names, then
+  // every pattern in order until one fails with a known value
   task automatic run_faults();
 `ifdef PATTERN_FAULTS
     int first_fault = 0;
     int last_fault  = FAULT_COUNT - 1;
     bit inject      = 1;
     int detected    = 0;
+    int as_claimed  = 0;
     int missed      = 0;
     void'($value$plusargs("fault_first=%d", first_fault));
     void'($value$plusargs("fault_last=%d", last_fault));
@@ -773,42 +788,48 @@ module pattern_check_tb;
       pattern_t pattern;
       int       tried        = 0;
       bit       found        = 0;
+      bit       claimed      = 0;
       bit       unknown_only = 0;
       if ((fault_kind[fault] inside {"sa0", "sa1"}) != (model == "stuck")) begin
         $fatal(1, "pattern_check: FAIL fault %0d is %s, the set is %s", fault, fault_kind[fault], model);
       end
-      rewind();
       fault_id     = fault;
       fault_active = inject;
-      while (read_pattern(pattern)) begin
-        longint mismatches_before = mismatches;
-        longint unknown_before    = unknown_got;
-        if (pattern_limit > 0 && tried >= pattern_limit) break;
-        parallel_load(pattern);
-        capture(pattern);
-        void'(parallel_unload(pattern));
-        fault_on_unload();
-        tried++;
-        if (mismatches - mismatches_before > unknown_got - unknown_before) begin
-          found = 1;
+      if (fault_claim[fault] >= 0) begin
+        rewind();
+        while (read_pattern(pattern)) begin
+          if (pattern.number != fault_claim[fault]) continue;
+          tried++;
+          fails_pattern(pattern, unknown_only, found);
+          claimed = found;
           break;
         end
-        if (mismatches != mismatches_before) unknown_only = 1;
+      end
+      if (!found) begin
+        rewind();
+        while (read_pattern(pattern)) begin
+          if (pattern_limit > 0 && tried >= pattern_limit) break;
+          tried++;
+          fails_pattern(pattern, unknown_only, found);
+          if (found) break;
+        end
       end
       fault_active = 0;
       applied += tried;
       if (found) begin
         detected++;
-        $display("pattern_fault: %0d %s %s detected by pattern %0d at %s", fault, fault_name[fault], fault_kind[fault],
-                 pattern.number, last_mismatch);
+        as_claimed += claimed;
+        $display("pattern_fault: %0d %s %s detected by pattern %0d%s at %s", fault, fault_name[fault], fault_kind[fault],
+                 pattern.number, (fault_claim[fault] < 0) ? "" : claimed ? ", as claimed" :
+                 $sformatf(", not by the claimed %0d", fault_claim[fault]), last_mismatch);
       end else begin
         missed++;
         $display("pattern_fault: %0d %s %s not detected in %0d patterns%s", fault, fault_name[fault], fault_kind[fault],
                  tried, unknown_only ? ", where only unknown values differ" : "");
       end
     end
-    $display("pattern_fault: %0d of %0d faults detected in %0d pattern runs, injection %s", detected, detected + missed,
-             applied, inject ? "on" : "off");
+    $display("pattern_fault: %0d of %0d faults detected (%0d by the claimed pattern) in %0d pattern runs, injection %s",
+             detected, detected + missed, as_claimed, applied, inject ? "on" : "off");
     if (missed != 0) $error("pattern_check: FAIL %0d faults not detected", missed);
     else $display("pattern_check: PASS faults %0d to %0d detected", first_fault, last_fault);
 `else
