@@ -284,15 +284,31 @@ proc input_values {name {unknown {}}} {
   return $values
 }
 
+# The file's constants, and the inputs and scan_en that every pattern of
+# the set holds at one value
 set constants {}
+set inputs {}
 foreach line [read_lines $patterns] {
   if {[regexp {^constant (\S+) ([01])$} $line -> port bit]} {
     lappend constants $port $bit
-  }
-  if {[regexp {^pattern } $line]} {
-    break
+  } elseif {[regexp {^input ?(.*)$} $line -> inputs]} {
+  } elseif {[regexp {^in ([01]*)$} $line -> bits]} {
+    foreach port $inputs bit [split $bits ""] {
+      dict lappend held $port $bit
+    }
+  } elseif {[regexp {^scan_en ([01])$} $line -> bit]} {
+    dict lappend held scan_en $bit
   }
 }
+set derived {}
+dict for {port bits} $held {
+  set values [lsort -unique $bits]
+  if {[llength $values] == 1 && ![dict exists $constants $port]} {
+    lappend constants $port $values
+    lappend derived "$port $values"
+  }
+}
+puts "pattern_untestable: held by every pattern of the set: [expr {[llength $derived] ? [join $derived {, }] : {none}}]"
 if {![dict exists $constants test_mode]} {
   fail "$patterns holds no constant test_mode"
 }
@@ -493,19 +509,18 @@ proc smt_function {function terms} {
   return [smt_parse_or]
 }
 
-proc smt_symbol {net copy} {
+proc smt_symbol {net copy frame} {
   if {![dict exists $::smt_ids $net]} {
     dict set ::smt_ids $net [dict size $::smt_ids]
   }
-  return "$copy[dict get $::smt_ids $net]"
+  return "$copy${frame}_[dict get $::smt_ids $net]"
 }
 
-proc is_port {net} {
-  return [expr {![info exists ::driver($net)]}]
-}
-
-# Term of a net in the good (g) or faulty (f) netlist
-proc term {net copy} {
+# Term of a net in the good (g) or faulty (f) netlist, in the launch
+# frame (1) or the frame that the capture pulse samples (2). Only frame 2
+# has a faulty copy. In frame 2 a scan flop holds its next state from
+# frame 1 where two frames are built, and is free otherwise.
+proc term {net copy frame} {
   if {$copy eq "f" && ![info exists ::cone($net)]} {
     set copy g
   }
@@ -518,13 +533,18 @@ proc term {net copy} {
   if {$copy eq "g" && [info exists ::value($net)]} {
     return [expr {$::value($net) ? "true" : "false"}]
   }
-  set symbol [smt_symbol $net $copy]
+  set symbol [smt_symbol $net $copy $frame]
   if {[info exists ::defined($symbol)]} {
     return $symbol
   }
   set ::defined($symbol) 1
   if {![info exists ::driver($net)]} {
-    lappend ::smt "(declare-const $symbol Bool)"
+    # Inputs are held through both frames
+    set symbol [smt_symbol $net g 0]
+    if {![info exists ::defined($symbol)]} {
+      set ::defined($symbol) 1
+      lappend ::smt "(declare-const $symbol Bool)"
+    }
     return $symbol
   }
   lassign $::driver($net) name pin
@@ -532,23 +552,28 @@ proc term {net copy} {
   if {[info exists ::logic($cell)]} {
     set terms {}
     foreach input $::inputs_of($cell) {
-      dict set terms $input [input_term $name $input $copy]
+      dict set terms $input [input_term $name $input $copy $frame]
     }
     set definition [smt_function $::pin_function($cell,$pin) $terms]
   } elseif {[regexp {^sg13g2_IOPad(In|InOut)} $cell]} {
-    set definition [term $::net_of($name,pad) $copy]
+    set definition [term $::net_of($name,pad) $copy $frame]
   } elseif {[regexp {^sg13g2_dll} $cell]} {
     # A lockup latch is open while the clock is low, before the pulse
-    set definition "(and [input_term $name RESET_B $copy] [input_term $name D $copy])"
+    set definition "(and [input_term $name RESET_B $copy $frame] [input_term $name D $copy $frame])"
+    if {$pin eq "Q_N"} {
+      set definition "(not $definition)"
+    }
+  } elseif {[regexp {^sg13g2_sdf} $cell] && $frame == 2 && $::two_frames} {
+    set definition [next_state $name g 1]
     if {$pin eq "Q_N"} {
       set definition "(not $definition)"
     }
   } elseif {[regexp {^sg13g2_(s?df)} $cell] || [regexp {^RM_} $cell]} {
+    # Launch-frame state, registers outside the chains and macro outputs
+    # are free, and shared by both copies
+    set symbol [smt_symbol $net g $frame]
+    set ::defined($symbol) 1
     lappend ::smt "(declare-const $symbol Bool)"
-    if {$pin eq "Q_N"} {
-      set state [term $::net_of($name,Q) g]
-      return [expr {[info exists ::net_of($name,Q)] ? "(not $state)" : $symbol}]
-    }
     return $symbol
   } elseif {[regexp {^sg13g2_slgcp} $cell]} {
     set definition false
@@ -559,26 +584,34 @@ proc term {net copy} {
   return $symbol
 }
 
-proc input_term {name pin copy} {
+proc input_term {name pin copy frame} {
   if {$copy eq "f" && $::site_pin eq [list $name $pin]} {
     return $::stuck_term
   }
   if {![info exists ::net_of($name,$pin)]} {
     error "$name/$pin is not connected"
   }
-  return [term $::net_of($name,$pin) $copy]
+  return [term $::net_of($name,$pin) $copy $frame]
 }
 
-# Whether the capture pulse reaches a clock net
-proc pulse {net copy} {
+# A scan flop after the pulse of a frame
+proc next_state {name copy frame} {
+  set old [term $::net_of($name,Q) g $frame]
+  return "(ite [input_term $name RESET_B $copy $frame] (ite [pulse_input $name CLK $copy $frame]\
+    (ite [input_term $name SCE $copy $frame] [input_term $name SCD $copy $frame] [input_term $name D $copy $frame])\
+    $old) false)"
+}
+
+# Whether the pulse of a frame reaches a clock net
+proc pulse {net copy frame} {
   if {$copy eq "f" && ![info exists ::cone($net)]} {
     set copy g
   }
   if {$copy eq "f" && $net eq $::site_net && $::site_pin eq ""} {
     return false
   }
-  if {[info exists ::pulse_of($net,$copy)]} {
-    return $::pulse_of($net,$copy)
+  if {[info exists ::pulse_of($net,$copy,$frame)]} {
+    return $::pulse_of($net,$copy,$frame)
   }
   if {![info exists ::driver($net)]} {
     error "clock net $net has no driver"
@@ -598,27 +631,28 @@ proc pulse {net copy} {
   } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $cell]} {
     set clock_input A
   } elseif {[regexp {^sg13g2_mux2} $cell]} {
-    set select [input_term $name S $copy]
-    set result "(ite $select [pulse_input $name A1 $copy] [pulse_input $name A0 $copy])"
+    set select [input_term $name S $copy $frame]
+    set result "(ite $select [pulse_input $name A1 $copy $frame] [pulse_input $name A0 $copy $frame])"
   } elseif {[regexp {^sg13g2_slgcp} $cell]} {
-    set result "(and (or [input_term $name GATE $copy] [input_term $name SCE $copy]) [pulse_input $name CLK $copy])"
+    set result "(and (or [input_term $name GATE $copy $frame] [input_term $name SCE $copy $frame])\
+      [pulse_input $name CLK $copy $frame])"
   } elseif {[regexp {^sg13g2_tie} $cell]} {
     set result false
   } else {
     error "clock through $cell $name"
   }
   if {$clock_input ne ""} {
-    set result [pulse_input $name $clock_input $copy]
+    set result [pulse_input $name $clock_input $copy $frame]
   }
-  set ::pulse_of($net,$copy) $result
+  set ::pulse_of($net,$copy,$frame) $result
   return $result
 }
 
-proc pulse_input {name pin copy} {
+proc pulse_input {name pin copy frame} {
   if {$copy eq "f" && $::site_pin eq [list $name $pin]} {
     return false
   }
-  return [pulse $::net_of($name,$pin) $copy]
+  return [pulse $::net_of($name,$pin) $copy $frame]
 }
 
 # Nets that the fault can change before the pulse
@@ -676,12 +710,14 @@ proc solve {path lines} {
   return [string trim $result]
 }
 
-# Stuck value 0 or 1 at the site in one capture: unsat, sat or the reason
-# no miter was built
-proc miter {net start_pin stuck observe_outputs path} {
+# The site at a stuck value in the frame of the capture pulse: unsat, sat
+# or the reason no miter was built. A transition fault also needs the
+# site at the stuck value in the launch frame, before the launch pulse.
+proc miter {net start_pin stuck observe_outputs transition path} {
   set ::site_net $net
   set ::site_pin $start_pin
   set ::stuck_term [expr {$stuck ? "true" : "false"}]
+  set ::two_frames $transition
   set ::smt {}
   set ::smt_ids {}
   array unset ::defined
@@ -698,29 +734,24 @@ proc miter {net start_pin stuck observe_outputs path} {
       }
       if {[regexp {^sg13g2_sdf} $cell]} {
         dict set seen $name 1
-        foreach copy {g f} {
-          set next($copy) "(ite [input_term $name RESET_B $copy] (ite [pulse_input $name CLK $copy]\
-            (ite [input_term $name SCE $copy] [input_term $name SCD $copy] [input_term $name D $copy])\
-            [term $::net_of($name,Q) g]) false)"
-        }
-        lappend differences "(distinct $next(g) $next(f))"
+        lappend differences "(distinct [next_state $name g 2] [next_state $name f 2])"
       } elseif {[regexp {^RM_} $cell]} {
         set side [string index $pin 0]
         dict set seen $name 1
         set changed {}
         foreach other $::pins_of($name) {
           if {[string index $other 0] eq $side && $::pin_direction($cell,[regsub {\[\d+\]$} $other ""]) eq "input"} {
-            lappend changed "(distinct [input_term $name $other g] [input_term $name $other f])"
+            lappend changed "(distinct [input_term $name $other g 2] [input_term $name $other f 2])"
           }
         }
         foreach copy {g f} {
-          set enable($copy) "(ite [input_term $name ${side}_BIST_EN $copy] [input_term $name ${side}_BIST_MEN $copy]\
-            [input_term $name ${side}_MEN $copy])"
+          set enable($copy) "(ite [input_term $name ${side}_BIST_EN $copy 2] [input_term $name ${side}_BIST_MEN $copy 2]\
+            [input_term $name ${side}_MEN $copy 2])"
         }
         lappend differences "(and (or $enable(g) $enable(f)) (or false [join $changed]))"
       } elseif {[regexp {^sg13g2_IOPadOut} $cell]} {
         if {$observe_outputs} {
-          lappend differences "(distinct [input_term $name c2p g] [input_term $name c2p f])"
+          lappend differences "(distinct [input_term $name c2p g 2] [input_term $name c2p f 2])"
         }
       } elseif {[info exists ::sequential($cell)] && ![regexp {^sg13g2_(dll|slgcp)} $cell]} {
         # Registers outside the chains observe nothing
@@ -729,6 +760,10 @@ proc miter {net start_pin stuck observe_outputs path} {
         error "no observation model of $cell for $name"
       }
     }
+    if {$transition} {
+      set launch [expr {$start_pin ne "" ? [input_term {*}$start_pin g 1] : [term $net g 1]}]
+      lappend ::smt "(assert (= $launch $::stuck_term))"
+    }
   } reason]} {
     return "no miter: $reason"
   }
@@ -736,21 +771,6 @@ proc miter {net start_pin stuck observe_outputs path} {
     return unsat
   }
   lappend ::smt "(assert (or [join $differences]))" "(check-sat)"
-  return [solve $path $::smt]
-}
-
-# Whether the site can hold a value before the pulse
-proc can_hold {net bit path} {
-  set ::site_net ""
-  set ::site_pin ""
-  set ::smt {}
-  set ::smt_ids {}
-  array unset ::defined
-  array unset ::cone
-  if {[catch {set site [term $net g]} reason]} {
-    return "no miter: $reason"
-  }
-  lappend ::smt "(assert (= $site [expr {$bit ? "true" : "false"}]))" "(check-sat)"
   return [solve $path $::smt]
 }
 
@@ -805,27 +825,20 @@ foreach line [read_lines $sample_path] {
     if {$observer eq ""} {
       set verdict "proved blocked: the effect dies after $passed cells"
     } else {
-      # A slow rise needs a 0 before the launch and then shows as a stuck
-      # 0 at the capture, whatever state the launch left
+      # A slow rise holds the site at 0 from the launch frame into the
+      # frame that the capture pulse samples
       set observed $stuck
-      set initial ""
       if {$stuck eq "T"} {
         set observed [expr {[regexp {^(str|slow.*rise|rise)$} $model] ? 0 : 1}]
-        set initial [can_hold $net [expr {!$observed}] $query]
       }
-      if {$initial eq "unsat"} {
-        set verdict "proved redundant: the site never holds [expr {!$observed}] before the launch (solver: unsat)"
+      set answer [miter $net $start_pin $observed [expr {$model_name eq "stuck"}] [expr {$stuck eq "T"}] $query]
+      if {$answer eq "unsat"} {
+        set verdict "proved redundant: no [expr {$stuck eq "T" ? "launch and capture" : "capture"}] tells the\
+                     netlists apart (solver: unsat, $observer reached)"
+      } elseif {$answer eq "sat"} {
+        set verdict "not proved: the solver finds a test (disagreement)"
       } else {
-        set answer [miter $net $start_pin $observed [expr {$model_name eq "stuck"}] $query]
-        if {$answer eq "unsat"} {
-          set verdict "proved redundant: no capture tells the netlists apart (solver: unsat, $observer reached)"
-        } elseif {$answer eq "sat" && $stuck ne "T"} {
-          set verdict "not proved: the solver finds a capture that detects it (disagreement)"
-        } elseif {$answer eq "sat"} {
-          set verdict "not proved: the site can be initialized and its stuck value is observed (undecided)"
-        } else {
-          set verdict "not proved: $answer"
-        }
+        set verdict "not proved: $answer"
       }
     }
   }
