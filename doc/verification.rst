@@ -895,3 +895,109 @@ the race removed. The table gives the figures that differ from release 2.0's che
 The skew rose from release 2.0's because the gated taps are deeper than buffer taps and the balance rounds each tap's delay down
 to a whole step (specification, section 11.5). The eight surviving mutants and what would catch each are listed in R50; one holds
 the encoder's gate open, which no function test can see and which the open-share check catches.
+
+11 Scan Pattern Check
+=====================
+
+The production test sets of release 4.0, one of stuck-at and one of launch-on-capture transition patterns, are checked on the
+routed netlist in gate simulation with the kit's cell models, independently of the program that made them. The file format and
+the test protocol are those of the Bainbridge-TCON Timing Controller specification, section 12. Every target takes the netlist,
+the set and the generator's fault list as ``NETLIST=``, ``PATTERNS=`` and ``FAULTS=``, and traces the chains of the netlist itself
+with ``scripts/scan_chains.tcl`` unless ``CHAINS=`` names a trace. A run's files go to ``build/pattern_check/NAME``, where NAME
+is the set's file name or ``PATTERN_RUN``.
+
+11.1 Chains and format
+----------------------
+
+``scripts/pattern_check.tcl verify`` reads the whole set before any simulation. Every line must parse, the netlist digest must be
+that of ``NETLIST``, and each chain's length, scan input and scan output, each cell's instance and its inversion must equal the
+trace. Any difference fails the check. A reset pattern may apply no pulse, which the summary counts.
+
+11.2 Parallel load
+------------------
+
+``make pattern-check-parallel`` applies every pattern of the set in order. Each scan cell's load value is forced on the data node
+inside its flop model and taken by one ``core_clk`` pulse with ``scan_en`` high, after which every cell must hold its load value.
+The capture then follows the protocol exactly: ``scan_en`` at the pattern's value and the listed inputs, with ``rst_n`` and the
+scan inputs applied at the capture, for one shift period, then the output strobe of a stuck-at set, the pulses 11.765 ns apart,
+and ``rst_n`` high one shift period before the unload. Every scan cell is compared with its unload bit and every output with its
+``out`` bit, an unknown expected bit being masked. An unknown from the netlist against a known bit is a mismatch. Inputs that the
+set does not list are unknown, and ``link_clk`` and ``spi_sclk`` are low. ``make pattern-check-short`` runs the first 8 patterns.
+
+11.3 Serial shift
+-----------------
+
+``make pattern-check-serial`` applies a sample of ``PATTERN_SERIAL`` patterns (16) through the pads from power-up with every
+register unknown: ``rst_n`` low for 1 us with ``test_mode`` high and no clock, then load and unload at 40 ns with the next load
+over the previous unload. The tester drives ``link_data[n]`` at the falling edge and strobes ``pnl_data[n]`` 2 ns before the
+rising edge, shorter chains taking filler first. The sample holds the first pattern, the first of each kind, the two patterns
+with the most shift transitions and the two with the most changed cells, and random ones (seed ``PATTERN_SEED``). The lockup
+latches add no shift: they are open while the clock is low, and the chain length in shifts equals the flop count of the trace.
+
+11.4 Fault sample
+-----------------
+
+``make pattern-check-faults`` draws ``FAULT_COUNT`` faults (200) that the generator calls detected, with seed ``FAULT_SEED``, and
+simulates each alone with the parallel load, first on the pattern that the generator names and then on every pattern, until a
+pattern fails with a known value. A stuck-at fault is present from the load to the unload. A slow transition holds its site at the
+old value until after the capture edge where the launch edge, or the clock's fall between the edges, moves it the slow way.
+A fault on a cell's input pin is placed on a net of its own, which ``scripts/pattern_faults.tcl`` inserts between the pin and its
+net, because the simulator applies a force on a pin to the whole net. ``make pattern-check-pin-force`` shows both on a net with
+two loads. The netlist so changed must first pass every pattern with no fault. Every sampled fault that no pattern fails is listed
+as a disagreement and fails the check.
+
+11.5 Untestable faults
+----------------------
+
+``make pattern-check-untestable`` draws ``UNTESTABLE_COUNT`` faults (20) that the generator calls untestable and proves each again
+with ``scripts/pattern_untestable.tcl``. The constants are the set's own and every input or ``scan_en`` value that all its patterns
+hold. A fault is proved tied when the constants hold its site at the stuck value, or at any value for a transition, and blocked
+when its effect, propagated in three values, reaches no register, latch, clock gate, macro or output pad. Any other fault goes to
+a solver (Z3) on a miter of one capture, or of the launch and capture frames for a transition. Scan flops there take their reset,
+scan or data input or keep their state as the pulse reaches them through buffers, clock muxes and gates, a macro input counts
+where the macro can be enabled, and registers outside the chains observe nothing, as for the generator. Only an unsatisfiable
+miter proves the fault. A time-out, a cell without a model or a satisfiable miter leaves it unproved and fails the check.
+
+11.6 Activity for power
+-----------------------
+
+``make pattern-check-activity`` dumps the serial sample at the netlist's own nets and counts the value changes in every shift
+window (one whole load and unload) and every capture window (from the first capture edge to one core period after the last). The
+busiest shift window, and for a transition set the busiest capture window, are simulated again and dumped alone at every level
+into ``activity/shift.vcd.gz`` and ``activity/capture.vcd.gz``. ``activity/activity.txt`` gives each window's pattern, start and end
+in absolute simulation time and its count, with the scope ``pattern_check_tb/dut``.
+
+11.7 Planted faults
+-------------------
+
+The table gives each planted input and the failure that it must show.
+
+.. list-table:: Planted faults of the pattern check
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Target
+     - Planted input
+     - Failure shown
+   * - ``pattern-check-parallel-bad``
+     - the set with one known unload bit flipped, among the patterns that the run applies
+     - one mismatch, at that bit
+   * - ``pattern-check-serial-bad``
+     - the set with one known unload bit flipped in a pattern of the serial sample
+     - one mismatch, at that bit
+   * - ``pattern-check-chains-bad``
+     - the set with two neighbouring cells of one chain exchanged
+     - both positions differ from the trace
+   * - ``pattern-check-faults-bad``
+     - the first 8 sampled faults with the injection off
+     - none detected
+   * - ``pattern-check-untestable-bad``
+     - 20 faults that the generator calls detected, given as untestable
+     - none proved
+   * - ``pattern-check-pin-force-bad``
+     - the pin fault of the two-load case given as a fault of its net
+     - the second load follows the fault
+
+``make pattern-check-dev`` makes sets for developing the checks from random loads, simulated in parallel and in serial with the
+registers outside the chains and the macro outputs held unknown through each capture. The two records must agree bit for bit.
+These sets exercise the checks only and are no production test.

@@ -458,12 +458,36 @@ module pattern_check_tb;
 `endif
   endtask
 
-  // A slow transition holds the site at its value before the launch edge
-  // until after the capture edge, where the launch has moved it that way
+  // A slow transition holds the site at its old value until after the
+  // capture edge, where the launch edge, or the clock's fall between the
+  // two edges, moves it that way. The fall matters on clock nets and on
+  // latches open while the clock is low.
+  logic fault_launched;
+  bit   fault_holding;
+
   task automatic fault_after_launch();
+    fault_holding = 0;
 `ifdef PATTERN_FAULTS
-    if (fault_active && fault_kind[fault_id] == "str" && fault_before === 1'b0) fault_apply(fault_id, 1'b0);
-    if (fault_active && fault_kind[fault_id] == "stf" && fault_before === 1'b1) fault_apply(fault_id, 1'b1);
+    if (!fault_active) return;
+    fault_launched = fault_sample(fault_id);
+    if (fault_kind[fault_id] == "str" && fault_before === 1'b0 && fault_launched !== 1'b0) begin
+      fault_apply(fault_id, 1'b0);
+      fault_holding = 1;
+    end
+    if (fault_kind[fault_id] == "stf" && fault_before === 1'b1 && fault_launched !== 1'b1) begin
+      fault_apply(fault_id, 1'b1);
+      fault_holding = 1;
+    end
+`endif
+  endtask
+
+  task automatic fault_after_fall();
+`ifdef PATTERN_FAULTS
+    logic now;
+    if (!fault_active || fault_holding) return;
+    now = fault_sample(fault_id);
+    if (fault_kind[fault_id] == "str" && fault_launched === 1'b0 && now === 1'b1) fault_apply(fault_id, 1'b0);
+    if (fault_kind[fault_id] == "stf" && fault_launched === 1'b1 && now === 1'b0) fault_apply(fault_id, 1'b1);
 `endif
   endtask
 
@@ -513,7 +537,9 @@ module pattern_check_tb;
       if (pulse == 2) fault_after_capture();
       #(capture_period_ns / 2.0 - 0.001);
       core_clk = 1'b0;
-      #(capture_period_ns / 2.0);
+      #0.001;
+      if (pulse == 1 && pattern.pulses == 2) fault_after_fall();
+      #(capture_period_ns / 2.0 - 0.001);
     end
     window_end("capture", pattern.number);
     if (record_path != "") unknown_release();
