@@ -332,7 +332,7 @@ pattern-check-dev: pattern-check-trace
 # The serial sample is dumped whole at the netlist's own nets, and the value
 # changes are counted in each shift window (a whole load and unload) and in
 # each capture window (from the first capture edge to one core period after
-# the last). The busiest shift window, and for a transition set the busiest
+# the last) of a pattern with scan_en low. The busiest shift window, and for a transition set the busiest
 # capture window, are simulated again and dumped alone with every level.
 ACTIVITY_DIR = $(PATTERN_DIR)/activity
 

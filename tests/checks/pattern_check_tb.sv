@@ -528,7 +528,9 @@ module pattern_check_tb;
       end
     end
 
-    window_start("capture", pattern.number);
+    // A chain pattern's pulses shift at speed and launch nothing, so its
+    // window is named apart from the captures
+    window_start(pattern.scan_enable ? "chain" : "capture", pattern.number);
     for (int pulse = 1; pulse <= pattern.pulses; pulse++) begin
       if (pulse == 1 && pattern.pulses == 2) fault_before_launch();
       core_clk = 1'b1;
@@ -541,7 +543,7 @@ module pattern_check_tb;
       if (pulse == 1 && pattern.pulses == 2) fault_after_fall();
       #(capture_period_ns / 2.0 - 0.001);
     end
-    window_end("capture", pattern.number);
+    window_end(pattern.scan_enable ? "chain" : "capture", pattern.number);
     if (record_path != "") unknown_release();
 
     rst_n = 1'b1;
