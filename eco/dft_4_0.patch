@@ -316,15 +316,22 @@ diff -ruN a/rtl/cells/tcon_sync.sv b/rtl/cells/tcon_sync.sv
    input  logic d,
    output logic q
  );
-@@ -22,6 +23,9 @@
+@@ -22,6 +23,16 @@
      end
    end
  
 -  assign q = sync_stage2;
 +  // Test mode passes the input straight through, so that in scan capture,
 +  // where both sides run on core_clk, the logic behind the synchronizer
-+  // sees a known value and not the stages' unknown state.
-+  assign q = test_mode ? d : sync_stage2;
++  // sees a known value and not the stages' unknown state. The select is a
++  // cell of its own, which synthesis keeps, so that case analysis holds it
++  // and the crossing keeps its two stages in function.
++  tcon_clock_mux u_bypass (
++    .in0    (sync_stage2),
++    .in1    (d),
++    .select (test_mode),
++    .out    (q)
++  );
  
  endmodule
 diff -ruN a/rtl/dimming.sv b/rtl/dimming.sv

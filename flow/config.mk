@@ -105,6 +105,9 @@ export SCAN_BUFFER_CELL   = sg13g2_buf_2
 # the link tree comes first wherever it lies
 export SCAN_LINK_TREE_FIRST = 0
 
+# With 1 the observe registers of the test logic close the chains
+export SCAN_OBSERVE_LAST = 0
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -220,6 +223,9 @@ export LINK_INPUT_MIN_DELAY   = 1.0
 # The SRAMs' hold time of about 1 ns at the slow corner needs the margin
 export SETUP_SLACK_MARGIN     = 0.0
 export HOLD_SLACK_MARGIN      = 0.1
+
+# The ECO stage's last hold repair, on extracted wires
+export ECO_HOLD_SLACK_MARGIN  = $(HOLD_SLACK_MARGIN)
 
 # Ahead of each register that captures across clock domains, for hold in
 # scan shift, where the crossing has this much setup slack (ns) to give

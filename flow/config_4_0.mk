@@ -48,3 +48,15 @@ export CLOCK_TRUNK_WIRES    = 1
 # ----------------------------------------------------------------------------
 
 export ECO_CAPTURE_SDC_FILES = constraints/tcon_capture.sdc
+
+# Sign-off read 0.06 ns less hold than the stage on the fold paths into the
+# observe registers, which the test modes alone time (R59)
+export ECO_HOLD_SLACK_MARGIN = 0.16
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The observe registers have no clock in func and bist, nor the bank capture
+# registers in capture, so a scan data pin behind either was timed in no mode
+export SCAN_OBSERVE_LAST = 1

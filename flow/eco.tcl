@@ -74,7 +74,7 @@ global_route -start_incremental
 
 repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold  -hold_margin  $::env(ECO_HOLD_SLACK_MARGIN)
 
 # The link ports' windows are set on extracted wires, because the bond pad
 # and pad metal on each port net load its board driver far more than the

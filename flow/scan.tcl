@@ -224,6 +224,24 @@ proc scan_stitch_chains {} {
     set order [concat $order {*}$tree_bands($root)]
   }
 
+  # With SCAN_OBSERVE_LAST the observe registers, whose clock runs in test
+  # mode alone, close the chains. A register of another clock then never
+  # follows one, so no scan data pin is launched by a register that a mode
+  # leaves without a clock.
+  set observe {}
+  if {$::env(SCAN_OBSERVE_LAST)} {
+    foreach item $order {
+      if {[string match *g_observe.observe_q* [[lindex $item 0] getName]]} {
+        lappend observe [list [[lindex $item 0] getName] $item]
+      }
+    }
+    set observe [lmap entry [lsort -dictionary -index 0 $observe] {lindex $entry 1}]
+    set order [lmap item $order {
+      expr {[string match *g_observe.observe_q* [[lindex $item 0] getName]] ? [continue] : $item}}]
+    puts "scan: [llength $observe] observe registers close the chains"
+  }
+  set cut [llength $order]
+
   # Chain n starts at link_data[n], and lower pads take the pieces that
   # start lower
   set pads {}
@@ -231,7 +249,7 @@ proc scan_stitch_chains {} {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set pad [$block findInst u_pad_link_data_$chain.u_pad]
     lappend pads [list $chain [[$pad getBBox] yMin]]
-    set piece [lrange $order [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+    set piece [lrange $order [expr {$chain * $cut / $chains}] [expr {($chain + 1) * $cut / $chains - 1}]]
     lappend pieces [list $piece [lindex $piece 0 2]]
   }
   foreach pad [lsort -integer -index 1 $pads] piece [lsort -real -index 1 $pieces] {
@@ -252,6 +270,10 @@ proc scan_stitch_chains {} {
     }
     set root [scan_clock_root [[$head findITerm CLK] getNet]]
     set chain_flops($chain) [linsert $chain_flops($chain) 0 [list $head $root 0]]
+  }
+  set observe_count [llength $observe]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend chain_flops($chain) {*}[lrange $observe [expr {$chain * $observe_count / $chains}] [expr {($chain + 1) * $observe_count / $chains - 1}]]
   }
 
   # Scan-out muxes
