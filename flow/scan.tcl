@@ -227,30 +227,70 @@ proc scan_stitch_chains {} {
   # With SCAN_OBSERVE_LAST the observe registers, whose clock runs in test
   # mode alone, close the chains. A register of another clock then never
   # follows one, so no scan data pin is launched by a register that a mode
-  # leaves without a clock.
-  set observe {}
+  # leaves without a clock. Each bank's group closes the piece that ends
+  # nearest to it, and that piece is shorter by the group, so that the
+  # chains stay equal and no group is led across the die.
+  set groups {}
   if {$::env(SCAN_OBSERVE_LAST)} {
+    array set group_flops {}
     foreach item $order {
-      if {[string match *g_observe.observe_q* [[lindex $item 0] getName]]} {
-        lappend observe [list [[lindex $item 0] getName] $item]
+      set name [[lindex $item 0] getName]
+      if {[regexp {g_bank\\?\[([0-9]+)\\?\]\.u_bank\.g_observe\.observe_q} $name -> bank]} {
+        lappend group_flops($bank) [list $name $item]
       }
     }
-    set observe [lmap entry [lsort -dictionary -index 0 $observe] {lindex $entry 1}]
     set order [lmap item $order {
       expr {[string match *g_observe.observe_q* [[lindex $item 0] getName]] ? [continue] : $item}}]
-    puts "scan: [llength $observe] observe registers close the chains"
+    foreach bank [lsort -integer [array names group_flops]] {
+      set members [lmap entry [lsort -dictionary -index 0 $group_flops($bank)] {lindex $entry 1}]
+      set sx 0.0
+      set sy 0.0
+      foreach item $members {
+        set box [[lindex $item 0] getBBox]
+        set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      }
+      lappend groups [list $members [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+    }
   }
   set cut [llength $order]
+
+  # Piece ends on an equal cut, then each group to the nearest free end
+  set piece_group {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend piece_group {}
+  }
+  foreach group $groups {
+    lassign $group members gx gy
+    set best -1
+    set best_distance 1e12
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      if {[llength [lindex $piece_group $chain]]} continue
+      set box [[lindex $order [expr {($chain + 1) * $cut / $chains - 1}] 0] getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $gx) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $gy)}]
+      if {$distance < $best_distance} {
+        set best $chain
+        set best_distance $distance
+      }
+    }
+    lset piece_group $best $members
+  }
+  if {[llength $groups]} {
+    puts "scan: [expr {$total - $cut}] observe registers close the chains, one bank's group on each of [llength $groups] pieces"
+  }
 
   # Chain n starts at link_data[n], and lower pads take the pieces that
   # start lower
   set pads {}
   set pieces {}
+  set start 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set pad [$block findInst u_pad_link_data_$chain.u_pad]
     lappend pads [list $chain [[$pad getBBox] yMin]]
-    set piece [lrange $order [expr {$chain * $cut / $chains}] [expr {($chain + 1) * $cut / $chains - 1}]]
-    lappend pieces [list $piece [lindex $piece 0 2]]
+    set length [expr {($chain + 1) * $total / $chains - $chain * $total / $chains - [llength [lindex $piece_group $chain]]}]
+    set piece [lrange $order $start [expr {$start + $length - 1}]]
+    set start [expr {$start + $length}]
+    lappend pieces [list [concat $piece [lindex $piece_group $chain]] [lindex $piece 0 2]]
   }
   foreach pad [lsort -integer -index 1 $pads] piece [lsort -real -index 1 $pieces] {
     set chain_flops([lindex $pad 0]) [lindex $piece 0]
@@ -270,10 +310,6 @@ proc scan_stitch_chains {} {
     }
     set root [scan_clock_root [[$head findITerm CLK] getNet]]
     set chain_flops($chain) [linsert $chain_flops($chain) 0 [list $head $root 0]]
-  }
-  set observe_count [llength $observe]
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    lappend chain_flops($chain) {*}[lrange $observe [expr {$chain * $observe_count / $chains}] [expr {($chain + 1) * $observe_count / $chains - 1}]]
   }
 
   # Scan-out muxes
