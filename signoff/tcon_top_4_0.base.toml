@@ -7,7 +7,6 @@
 
 include = "signoff/tcon_top.common.toml"
 name    = "tcon_top_4_0"
-design  = "build/release_4_0/src/design.json"
 
 # The layout folder; a trial is judged with -D release=FOLDER
 [vars]
