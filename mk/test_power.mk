@@ -128,6 +128,10 @@ TEST_POWER_CHECKS := placement,power,ir,goals
 test_power_signoff = signoff run $(1) --only $(TEST_POWER_CHECKS) -D test_power=$(TEST_POWER) -j 4 \
                      --out $(TEST_POWER)/signoff_$(2) > $(TEST_POWER)/signoff_$(2).log 2>&1
 
+# The target's verdict is power, drop and the drop goal of each variant.
+# The goal on link frame cycles has no figure in these runs, whose testbench
+# is the replay, so sign-off's own verdict stays FAIL until the pending list
+# covers that goal.
 release-4-0-test-power: test-power-design test-power-replay test-power-replay-bad $(RELEASE_4_0_BUILT)
 	@status=0; \
 	$(call test_power_signoff,$(TEST_POWER_SHIFT),shift) & shift=$$!; \
