@@ -398,7 +398,7 @@ proc bound_taps {taps} {
       lassign [lindex [tap_of $near] 0] cx cy
     }
     set registers [lmap entry $near {expr {[[[[lindex $entry 2] getInst] getMaster] isBlock] ? [continue] : $entry}}]
-    if {[llength $registers]} {
+    if {$::env(CLOCK_TAP_MACROS) ? [llength $registers] : [llength $near]} {
       lappend kept [tap_of $near]
     } else {
       lappend far {*}$near
@@ -424,6 +424,10 @@ proc bound_taps {taps} {
   # A group of macro clock pins alone joins the nearest group with registers
   set register_groups {}
   set pin_groups {}
+  if {!$::env(CLOCK_TAP_MACROS)} {
+    set register_groups $groups
+    set groups {}
+  }
   foreach members $groups {
     if {[llength [lmap entry $members {expr {[[[[lindex $entry 2] getInst] getMaster] isBlock] ? [continue] : $entry}}]]} {
       lappend register_groups $members
@@ -743,7 +747,7 @@ proc hang_macro_pins {} {
     # hangs beside the tap on the tap's input, and the balance counts it
     # with the tap by its name
     set loads [llength [lmap iterm [$tap_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-    if {$loads >= $::env(CTS_CLUSTER_SIZE)} {
+    if {$::env(CLOCK_TAP_MACROS) && $loads >= $::env(CTS_CLUSTER_SIZE)} {
       set tap_net [[$tap_inst findITerm A] getNet]
       lappend beside $tap
     }
