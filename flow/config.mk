@@ -232,6 +232,12 @@ export ECO_HOLD_SLACK_MARGIN  = $(HOLD_SLACK_MARGIN)
 export CROSSING_DELAY_CELL    = sg13g2_dlygate4sd3_1
 export CROSSING_DELAY_SLACK   = 3.0
 
+# Delay cells ahead of the credit register's leaf
+export LINK_CREDIT_DELAY      = 0
+
+# With 1 a delay cell goes ahead of each synchronizer bypass input
+export ECO_BYPASS_DELAY       = 0
+
 # Constraints of the scan shift mode, which the ECO stage then repairs
 # beside the functional one; empty leaves the functional mode alone
 export ECO_SHIFT_SDC_FILES    =

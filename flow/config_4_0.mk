@@ -43,6 +43,9 @@ export CLOCK_TAP_MACROS     = 1
 # and its 2.6 mm wire from the root had no repeater
 export CLOCK_TRUNK_WIRES    = 1
 
+# The credit register came 0.503 ns before the link port registers' mean
+export LINK_CREDIT_DELAY    = 1
+
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
@@ -52,6 +55,10 @@ export ECO_CAPTURE_SDC_FILES = constraints/tcon_capture.sdc
 # Sign-off read 0.06 ns less hold than the stage on the fold paths into the
 # observe registers, which the test modes alone time (R59)
 export ECO_HOLD_SLACK_MARGIN = 0.16
+
+# The synchronizer bypasses cross clock trees in the test modes, and this
+# stage saw their hold 0.18 ns better than sign-off did
+export ECO_BYPASS_DELAY = 1
 
 # ----------------------------------------------------------------------------
 # Scan

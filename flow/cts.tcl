@@ -103,6 +103,15 @@ hang_macro_pins
 balance_trunk clkcore_ $core_taps
 balance_trunk clklink_ $link_taps
 match_trunks $core_taps $link_taps clklink_root
+
+# With LINK_CREDIT_DELAY the credit register and the returned clock gate,
+# which share their leaf, take that many delay cells together. The link
+# tree's balance raised its other port registers, and the credit register
+# came 0.503 ns before their mean against the port skew limit of 0.5 ns.
+if {$::env(LINK_CREDIT_DELAY) > 0} {
+  delay_pins [list [get_pins [$credit_flop getName]/CLK] [get_pins [$rclk_gate getName]/CLK]] $::env(LINK_CREDIT_DELAY)
+  puts "cts: $::env(LINK_CREDIT_DELAY) delay cells ahead of the credit register and the returned clock gate"
+}
 end_trunk_parasitics
 detailed_placement
 estimate_parasitics -placement

@@ -107,6 +107,25 @@ foreach pin [lsort -unique $crossing_pins] {
 set_dont_touch $crossing_delays
 puts "eco: [llength $crossing_delays] delay cells ahead of registers that capture across clock domains"
 
+# Release 4.0's synchronizer bypasses pass a register of one functional
+# domain straight into another in the test modes, where every tree runs on
+# core_clk. Sign-off found 0.012 ns of hold missing from the FIFO write
+# pointer into its read side, where this stage saw 0.17 ns. One delay cell
+# ahead of each bypass input holds them. Only the test modes use these
+# inputs, and there the paths have over 7 ns of setup to spare.
+set bypass_delays {}
+if {$::env(ECO_BYPASS_DELAY)} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp {sync.*\.u_bypass\.u_cell$} $name] || [string match *reset_sync* $name]} continue
+    set delay bypass_delay_[llength $bypass_delays]
+    lappend bypass_delays [insert_buffer -buffer_cell $::env(CROSSING_DELAY_CELL) -load_pins [get_pins $name/A1] \
+      -buffer_name $delay -net_name ${delay}_net]
+  }
+  set_dont_touch $bypass_delays
+  puts "eco: [llength $bypass_delays] delay cells ahead of synchronizer bypass inputs"
+}
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

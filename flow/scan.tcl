@@ -290,6 +290,18 @@ proc scan_stitch_chains {} {
     set length [expr {($chain + 1) * $total / $chains - $chain * $total / $chains - [llength [lindex $piece_group $chain]]}]
     set piece [lrange $order $start [expr {$start + $length - 1}]]
     set start [expr {$start + $length}]
+
+    # A bank capture register has no clock in capture, so the nearest other
+    # register of the piece goes last, ahead of the observe group
+    if {[llength [lindex $piece_group $chain]]} {
+      for {set index [expr {[llength $piece] - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match *u_bank.rdata* [[lindex $piece $index 0] getName]]} break
+      }
+      if {$index >= 0 && $index < [llength $piece] - 1} {
+        set last [lindex $piece $index]
+        set piece [concat [lreplace $piece $index $index] [list $last]]
+      }
+    }
     lappend pieces [list [concat $piece [lindex $piece_group $chain]] [lindex $piece 0 2]]
   }
   foreach pad [lsort -integer -index 1 $pads] piece [lsort -real -index 1 $pieces] {
