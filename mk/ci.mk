@@ -10,7 +10,7 @@ SIGNOFF_TOP  := signoff/tcon_top.toml
 
 ci: ci-bench eco-source ci-eco-bench unit-bist-faults unit-bist-faults-inert synth place check-flow check-flow-faults \
     equiv early check-floorplan check-floorplan-bad check-pad-order check-pad-order-bad \
-    derivative-source derivative-bench-lines derivative-bench-lines-bad derivative-ci release-3-0-ci
+    derivative-source derivative-bench-lines derivative-bench-lines-bad derivative-ci release-4-0-ci
 	@echo "ci: PASS"
 
 # ============================================================================

@@ -181,10 +181,29 @@ release-4-0-handoff: $(RELEASE_4_0_SOURCE) release-4-0-layout
 # floorplan check at release 2.0's 70% utilization
 RELEASE_4_0_CI := $(CI_BUILD)/release_4_0
 
-.PHONY: release-4-0-ci release-4-0-check-flow release-4-0-equiv-placed release-4-0-early release-4-0-check-floorplan
+.PHONY: release-4-0-ci release-4-0-check-flow release-4-0-equiv-placed release-4-0-early release-4-0-check-floorplan \
+        release-4-0-ci-bench release-4-0-ci-patterns
 
-release-4-0-ci: release-4-0-place release-4-0-check-flow release-4-0-equiv-placed release-4-0-early \
-                release-4-0-check-floorplan
+release-4-0-ci: release-4-0-ci-bench release-4-0-bench-lines release-4-0-bench-lines-bad release-4-0-place \
+                release-4-0-check-flow release-4-0-equiv-placed release-4-0-early release-4-0-check-floorplan \
+                dft-tests check-capture-patterns-bad release-4-0-ci-patterns
+
+# Release 4.0's testbench on its RTL; coverage and mutants run in its
+# sign-off
+release-4-0-ci-bench: release-4-0-source
+	signoff run $(RELEASE_4_0_CONFIG) --only lock,design,bench -j 4 --out $(RELEASE_4_0_CI)/bench
+
+# A stuck-at set made on the placed netlist's chains, and eight of its
+# patterns loaded, captured and compared in gate simulation
+release-4-0-ci-patterns: release-4-0-place dft-build
+	@mkdir -p $(RELEASE_4_0_CI)/patterns
+	$(MAKE) --no-print-directory scan-netlist CHECK_DATABASE=$(RELEASE_4_0_DIR)/placed.odb SCAN_BUILD=$(RELEASE_4_0_CI)/scan
+	$(DFT_ATPG) --netlist $(RELEASE_4_0_CI)/scan/tcon_top.v --out $(RELEASE_4_0_CI)/patterns --model stuck \
+	  --threads $(DFT_THREADS) --seed 1 > $(RELEASE_4_0_CI)/patterns/atpg.log 2>&1 || \
+	  { tail -n 5 $(RELEASE_4_0_CI)/patterns/atpg.log; echo "release-4-0-ci-patterns: FAIL pattern generation"; exit 1; }
+	@grep -E '^stuck' $(RELEASE_4_0_CI)/patterns/coverage.txt | head -n 2
+	$(MAKE) --no-print-directory pattern-check-short NETLIST=$(RELEASE_4_0_CI)/scan/tcon_top.v \
+	  PATTERNS=$(RELEASE_4_0_CI)/patterns/stuck.patterns
 
 release-4-0-check-flow: release-4-0-place
 	$(MAKE) --no-print-directory check-flow PLACED_DB=$(RELEASE_4_0_DIR)/placed.odb CI_BUILD=$(RELEASE_4_0_CI)
