@@ -6,7 +6,6 @@
 # with the revision and test logic patches into build/release_4_0/src
 
 include = "signoff/tcon_top.common.toml"
-name    = "tcon_top_4_0"
 
 # The layout folder; a trial is judged with -D release=FOLDER
 [vars]

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 include = "signoff/tcon_top_4_0.base.toml"
+name    = "tcon_top_4_0"
 design  = "build/release_4_0/src/design.json"
 
 # The kit's main rules and density; the complete deck runs on its own

@@ -7,6 +7,7 @@
 #   signoff run signoff/tcon_top_4_0_full_deck.toml --only drc --out DIR
 
 include = "signoff/tcon_top_4_0.base.toml"
+name    = "tcon_top_4_0"
 design  = "build/release_4_0/src/design.json"
 
 [decks]

@@ -6,6 +6,7 @@
 # bench and placement give the figures of the specification's own goals
 
 include = "signoff/tcon_top_4_0.base.toml"
+name    = "tcon_top_4_0"
 design  = "build/release_4_0/src/design.json"
 
 [decks]

@@ -7,6 +7,7 @@
 # design that make writes into the test power folder.
 
 include = "signoff/tcon_top_4_0.base.toml"
+name    = "tcon_top_4_0_shift"
 design  = "$test_power/design.json"
 
 [vars]
