@@ -221,3 +221,36 @@ release-4-0-check-floorplan: release-4-0-place
 	  CHECK_UTILIZATION=70 $(PNR_BATCH) -log $(RELEASE_4_0_CI)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null || \
 	  { grep 'check_floorplan:' $(RELEASE_4_0_CI)/check_floorplan.log; exit 1; }
 	@grep 'check_floorplan:' $(RELEASE_4_0_CI)/check_floorplan.log
+
+# ============================================================================
+# Production test patterns and their independent check
+# ============================================================================
+
+# Both sets on the final netlist, written from the routed database, and the
+# checks of verification section 12 on them, each set in a run folder of
+# its own
+RELEASE_4_0_PATTERNS := $(BUILD)/patterns_4_0
+RELEASE_4_0_NETLIST_FINAL := $(RELEASE_4_0_PATTERNS)/netlist/tcon_top.v
+
+.PHONY: release-4-0-patterns release-4-0-pattern-checks
+
+release-4-0-patterns: release-4-0-layout dft-build
+	$(MAKE) --no-print-directory scan-netlist CHECK_DATABASE=$(RELEASE_4_0_DIR)/6_final.odb SCAN_BUILD=$(RELEASE_4_0_PATTERNS)/netlist
+	$(MAKE) --no-print-directory dft-atpg NETLIST=$(RELEASE_4_0_NETLIST_FINAL) OUT=$(RELEASE_4_0_PATTERNS)/sets
+
+release-4-0-pattern-checks:
+	@status=0; \
+	for set in stuck transition; do \
+	  for check in parallel serial; do \
+	    $(MAKE) --no-print-directory pattern-check-$$check NETLIST=$(RELEASE_4_0_NETLIST_FINAL) \
+	      PATTERNS=$(RELEASE_4_0_PATTERNS)/sets/$$set.patterns PATTERN_RUN=release_4_0_$$set || status=1; \
+	  done; \
+	  $(MAKE) --no-print-directory pattern-check-faults NETLIST=$(RELEASE_4_0_NETLIST_FINAL) \
+	    PATTERNS=$(RELEASE_4_0_PATTERNS)/sets/$$set.patterns FAULTS=$(RELEASE_4_0_PATTERNS)/sets/detected.csv \
+	    PATTERN_RUN=release_4_0_$$set || status=1; \
+	  $(MAKE) --no-print-directory pattern-check-untestable NETLIST=$(RELEASE_4_0_NETLIST_FINAL) \
+	    PATTERNS=$(RELEASE_4_0_PATTERNS)/sets/$$set.patterns FAULTS=$(RELEASE_4_0_PATTERNS)/sets/untestable.csv \
+	    PATTERN_RUN=release_4_0_$$set || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-capture-patterns CAPTURE_PATTERNS=$(RELEASE_4_0_PATTERNS)/sets/transition.patterns || status=1; \
+	exit $$status
