@@ -73,7 +73,7 @@ FLOW_FAULTS := unconstrained_endpoint:setup unmatched_constraint:unmatched \
 
 check-flow:
 	@mkdir -p $(CI_BUILD)
-	CHECK_DATABASE=$(PLACED_DB) CHECK_SDC=$(SYNTH_SDC) \
+	CHECK_DATABASE=$(PLACED_DB) CHECK_SDC=$(SYNTH_SDC) CHECK_OTHER_REPORT=$(CHECK_OTHER_REPORT) \
 	  $(PNR_BATCH) -log $(CI_BUILD)/check_flow.log scripts/check_flow.tcl > /dev/null || \
 	  { grep 'check_flow:' $(CI_BUILD)/check_flow.log; exit 1; }
 	@grep 'check_flow: PASS' $(CI_BUILD)/check_flow.log

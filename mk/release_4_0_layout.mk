@@ -182,10 +182,10 @@ release-4-0-handoff: $(RELEASE_4_0_SOURCE) release-4-0-layout
 RELEASE_4_0_CI := $(CI_BUILD)/release_4_0
 
 .PHONY: release-4-0-ci release-4-0-check-flow release-4-0-equiv-placed release-4-0-early release-4-0-check-floorplan \
-        release-4-0-ci-bench release-4-0-ci-patterns
+        release-4-0-ci-bench release-4-0-ci-patterns release-4-0-check-flow-bad
 
 release-4-0-ci: release-4-0-ci-bench release-4-0-bench-lines release-4-0-bench-lines-bad release-4-0-place \
-                release-4-0-check-flow release-4-0-equiv-placed release-4-0-early release-4-0-check-floorplan \
+                release-4-0-check-flow release-4-0-check-flow-bad release-4-0-equiv-placed release-4-0-early release-4-0-check-floorplan \
                 dft-tests check-capture-patterns-bad release-4-0-ci-patterns
 
 # Release 4.0's testbench on its RTL; coverage and mutants run in its
@@ -205,8 +205,31 @@ release-4-0-ci-patterns: release-4-0-place dft-build
 	$(MAKE) --no-print-directory pattern-check-short NETLIST=$(RELEASE_4_0_CI)/scan/tcon_top.v \
 	  PATTERNS=$(RELEASE_4_0_CI)/patterns/stuck.patterns
 
+# The observe registers have no clock in the functional constraints, so
+# their pins pass there only if the capture mode's run times them
 release-4-0-check-flow: release-4-0-place
-	$(MAKE) --no-print-directory check-flow PLACED_DB=$(RELEASE_4_0_DIR)/placed.odb CI_BUILD=$(RELEASE_4_0_CI)
+	@mkdir -p $(RELEASE_4_0_CI)/capture && rm -f $(RELEASE_4_0_CI)/capture/flagged.txt
+	-CHECK_DATABASE=$(RELEASE_4_0_DIR)/placed.odb CHECK_SDC=constraints/tcon_capture.sdc \
+	  CHECK_REPORT_OUT=$(RELEASE_4_0_CI)/capture/flagged.txt \
+	  $(PNR_BATCH) -log $(RELEASE_4_0_CI)/capture/check_flow.log scripts/check_flow.tcl > /dev/null
+	@test -f $(RELEASE_4_0_CI)/capture/flagged.txt || \
+	  { echo "check_flow: FAIL the capture mode's run wrote no report"; exit 1; }
+	$(MAKE) --no-print-directory check-flow PLACED_DB=$(RELEASE_4_0_DIR)/placed.odb CI_BUILD=$(RELEASE_4_0_CI) \
+	  CHECK_OTHER_REPORT=$(RELEASE_4_0_CI)/capture/flagged.txt
+
+# With the functional run's own flagged pins added to the capture report,
+# as if capture timed the observe registers no better, the check must fail
+release-4-0-check-flow-bad: release-4-0-check-flow
+	CHECK_DATABASE=$(RELEASE_4_0_DIR)/placed.odb CHECK_SDC=$(SYNTH_SDC) \
+	  CHECK_REPORT_OUT=$(RELEASE_4_0_CI)/capture/func_flagged.txt CHECK_OTHER_REPORT=$(RELEASE_4_0_CI)/capture/flagged.txt \
+	  $(PNR_BATCH) -log $(RELEASE_4_0_CI)/capture/check_flow_func.log scripts/check_flow.tcl > /dev/null
+	cat $(RELEASE_4_0_CI)/capture/flagged.txt $(RELEASE_4_0_CI)/capture/func_flagged.txt > $(RELEASE_4_0_CI)/capture/bad.txt
+	@if $(MAKE) --no-print-directory check-flow PLACED_DB=$(RELEASE_4_0_DIR)/placed.odb CI_BUILD=$(RELEASE_4_0_CI)/bad \
+	     CHECK_OTHER_REPORT=$(RELEASE_4_0_CI)/capture/bad.txt > /dev/null 2>&1; then \
+	  echo "check_flow: FAIL the check passed with the observe registers untimed in capture too"; exit 1; fi
+	@grep -q 'check_flow: FAIL setup: .*observe_q' $(RELEASE_4_0_CI)/bad/check_flow.log || \
+	  { echo "check_flow: FAIL the check failed, but not on the observe registers"; exit 1; }
+	@echo "check_flow: PASS fails with the observe registers untimed in capture too"
 
 release-4-0-equiv-placed: release-4-0-place
 	EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT) tcon_top $(RELEASE_4_0_NETLIST_DIR)/files.f $(RELEASE_4_0_DIR)/placed.odb \

@@ -65,12 +65,40 @@ with_output_to_variable setup_report {
   check_setup -verbose -no_output_delay -multiple_clock -no_clock \
     -unconstrained_endpoints -loops -generated_clocks
 }
+# With CHECK_REPORT_OUT the names that this mode flags are written for a
+# run in another mode. With CHECK_OTHER_REPORT a pin of a register that has
+# no clock in this mode, such as an observe register whose gate the test
+# mode alone opens, passes where that other mode's run did not flag it.
+set other_flagged {}
+if {[info exists ::env(CHECK_OTHER_REPORT)] && $::env(CHECK_OTHER_REPORT) ne ""} {
+  set file [open $::env(CHECK_OTHER_REPORT)]
+  set other_flagged [split [string trim [read $file]] \n]
+  close $file
+}
+set flagged {}
+set elsewhere 0
 set kind ""
 foreach line [split $setup_report \n] {
   if {[regexp {^Warning: (.*)$} $line -> kind]} continue
   set name [string trim $line]
   if {$name eq "" || $name in $clock_ports} continue
+  lappend flagged $name
+  if {[info exists ::env(CHECK_OTHER_REPORT)] && [regexp {^(.*)/(D|SCD|CLK)$} $name -> register pin]} {
+    set clock_pin [get_pins -quiet [string map {[ \\[ ] \\]} $register]/CLK]
+    if {[llength $clock_pin] && ![llength [get_property $clock_pin clocks]] && $name ni $other_flagged} {
+      incr elsewhere
+      continue
+    }
+  }
   fail setup "$name: $kind"
+}
+if {[info exists ::env(CHECK_REPORT_OUT)] && $::env(CHECK_REPORT_OUT) ne ""} {
+  set file [open $::env(CHECK_REPORT_OUT) w]
+  puts $file [join $flagged \n]
+  close $file
+}
+if {$elsewhere} {
+  puts "check_flow: $elsewhere pins of registers with no clock in this mode are timed in the other mode"
 }
 
 # ----------------------------------------------------------------------------
