@@ -904,7 +904,7 @@ proc balance_trunk {prefix tap_nets} {
       set tap_inst [[[[ord::get_db_block] findNet $tap] getFirstOutput] getInst]
       set tap_name [$tap_inst getName]
       lassign [tap_sinks $tap_name] registers macros
-      if {[llength [get_cells -quiet ${tap_name}_macro]]} {
+      if {$::env(CLOCK_TAP_MACROS) && [llength [get_cells -quiet ${tap_name}_macro]]} {
         set net [get_full_name [get_nets -of_objects [get_pins ${tap_name}_macro/X]]]
         if {![dict exists $macros $net]} {
           dict set macros $net [get_pins -of_objects [get_nets $net] -filter direction==input]
