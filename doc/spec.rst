@@ -1403,7 +1403,9 @@ The stuck-at set takes one capture pulse per pattern. The primary outputs are st
 pattern holds ``rst_n`` low through the pulse window instead, so that every register's reset pin is tested, and returns it high
 one shift period before the unload. A chain pattern keeps ``scan_en`` at 1 through the pulse, which is one more shift, and tests
 the scan data, scan enable and clock pins that a capture cannot see. The transition set is launch-on-capture: two ``core_clk``
-pulses 11.765 ns apart after ``scan_en`` has been low for one shift period, with every input held and no output strobed.
+pulses 11.765 ns apart after ``scan_en`` has been low for one shift period, with every input held and no output strobed. A
+transition chain pattern keeps ``scan_en`` at 1 through both pulses, a shift at the capture period, which the ``capture``
+constraints time because the scan data checks do not depend on ``scan_en``.
 
 A test session starts at power-up with ``rst_n`` low for 1 us, ``test_mode`` at 1 and the clock pads low, and runs the stuck-at
 set and then the transition set. It returns to function without a power cycle in this order:

@@ -978,11 +978,11 @@ The RTL checks of release 4.0 were run on branch commits 4d60167 to 382a8a8. The
 11.3 Not run
 ------------
 
-No layout of release 4.0 exists yet, so the scan chains with the 96 observe flops, the scan shift simulation, timing in any mode
-and sign-off were not run. No capture simulation of the whole chip was run, no test patterns were generated and no coverage was
-measured. The planted fault of ``release-4-0-equiv-synth`` sits at the macro pins. With ``test_mode`` free the netlist check did
-not decide a fold rotated by one bit in the reference within its 1,200 s budget (INCONCLUSIVE, exit 2), so a fold fault away from
-the pins rests on the SRAM test bench. The observe registers have no reader, so no equivalence check compares them.
+The checks of this section ran on the RTL alone. The layout, the scan chains with the 96 observe flops, timing in every mode,
+sign-off and the production patterns are in R60 and R61. The planted fault of ``release-4-0-equiv-synth`` sits at the macro pins.
+With ``test_mode`` free the netlist check did not decide a fold rotated by one bit in the reference within its 1,200 s budget
+(INCONCLUSIVE, exit 2), so a fold fault away from the pins rests on the SRAM test bench and on the production patterns. The
+observe registers have no reader, so no equivalence check compares them.
 
 12 Scan Pattern Check
 =====================

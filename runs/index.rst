@@ -79,6 +79,10 @@ without macros, pads and fill. Runs marked with a commit and a tilde were made f
    R57     43bf9eb~    sign-off part       +0.954     0          +0.121     147         0          767,275
    R58     0797918     RTL 4.0             -          -          -          -           -          -
    R59     fad6672~    layout trials 4.0   +0.477     0          +0.048     0           0          789,986
+   R60     85b82f3     sign-off, PASS      +0.436     0          +0.119     0, 2 (ECO)  0          813,425
+   R61     dcd054b     test patterns 4.0   -          -          -          -           -          -
+   R62     dcd054b     test power 4.0      -          -          -          -           -          -
+   R63     58729e4     rebuilds 1.1-3.0    -          -          -          -           -          -
    ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
 
 R01 is the synthesis estimate with ideal clocks and wires by fan-out. R03a traced the core tree through the test clock muxes,
@@ -121,7 +125,8 @@ clean clone with an emptied environment, and R55 ``make release-3-0-signoff`` ag
 fix. R56 is the test pattern generator's run on release 3.0's final netlist as it stands, R57 release 3.0's layout timed in the
 at-speed capture mode (its slack columns are the capture mode's), R58 release 4.0's RTL with its checks, and R59 release 4.0's
 layout trials on releases 3.0's and 4.0's netlists, with sign-off's slack, electrical and clocks checks only, on its last
-trial. The DRC column
+trial. R60 is ``make release-4-0-signoff`` from a clean clone, R61 release 4.0's pattern sets with their independent check, R62
+the shift and capture test power, and R63 the rebuilds of releases 1.1 to 3.0 with release 4.0's stage scripts. The DRC column
 of R31 and R32 counts sign-off's markers; the overflow is global route's tracks.
 
 .. table:: Records
@@ -189,6 +194,10 @@ of R31 and R32 counts sign-off's markers; the overflow is global route's tracks.
    R57     ``r57_capture_timing_3_0.rst``
    R58     ``r58_release_4_0_rtl.rst``
    R59     ``r59_release_4_0_layout.rst``
+   R60     ``r60_release_4_0_signoff.rst``
+   R61     ``r61_patterns_4_0.rst``
+   R62     ``r62_test_power_4_0.rst``
+   R63     ``r63_releases_rebuilt_4_0.rst``
    drop    ``drop_per_rail.rst``
    bench   ``mutants.rst``
    ======  ============================================

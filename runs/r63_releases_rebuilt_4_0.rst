@@ -6,8 +6,8 @@ R63 Releases 1.1 to 3.0 Rebuilt with Release 4.0's Stage Scripts
 ======
 
 Release 4.0 changed shared stage scripts (clock trunk, clock tree, scan stitching, ECO and macro placement), each change behind a
-setting that only release 4.0 turns on. Every older release was rebuilt from a clean clone of commit 85b82f3, which holds the
-last of those changes, with ``make eco gds`` (release 1.1), ``make change change-gds`` (1.2), ``make derivative-layout`` (2.0)
+setting that only release 4.0 turns on. Every older release was rebuilt in a clone of commit 85b82f3 with the one-line change to
+``flow/clock_trunk.tcl`` that commit 58729e4 then made, which is the last of those changes, with ``make eco gds`` (release 1.1), ``make change change-gds`` (1.2), ``make derivative-layout`` (2.0)
 and ``make release-3-0-layout`` (3.0), from 20:38 to 20:51.
 
 .. table:: Final DEF of each release (SHA-256)
@@ -28,8 +28,9 @@ The first rebuild, from commit b7e8655, gave other sums for releases 1.1, 1.2 an
 release 3.0's own. The stage logs first differed in the clock tree stage, where release 2.0's taps found two macro nets in the
 balance's second round against one before. Three rules for SRAM clock pins that release 4.0's layout added had acted in every
 release: a tap of SRAM pins alone joining the nearest register group, the macro buffer hung beside a full tap, and the balance
-reading that buffer's net. Commits 5caffde and 85b82f3 put all three behind ``CLOCK_TAP_MACROS``, and release 2.0 then
-rebuilt to its R51 sum before the run above.
+reading that buffer's net. Commits 5caffde and 58729e4 put all three behind ``CLOCK_TAP_MACROS``, and release 2.0 then
+rebuilt to its R51 sum before the run above. Release 4.0 sets ``CLOCK_TAP_MACROS``, so its layout is the same with and without
+that change.
 
 3 Sign-off of Release 3.0
 =========================
@@ -37,5 +38,5 @@ rebuilt to its R51 sum before the run above.
 ``make release-3-0-signoff`` ran from a clean clone of commit 1c03770, which has release 3.0's RTL, constraints and
 configurations as they stand at release 4.0 and the older stage scripts, from 17:48 to 18:34 and ended with exit 0 and SIGNOFF
 PASS (29 checks passed, the link and self-refresh variants, the equivalence of the final netlist, every own check with its
-planted fault and the clock tree check passing). Its final DEF is the one above, so the run holds for commit 85b82f3's scripts
-too. It was not repeated on commit 85b82f3 itself.
+planted fault and the clock tree check passing). Its final DEF is the one above, so the run holds for the later scripts too. It
+was not repeated on them.
