@@ -1043,7 +1043,11 @@ hold. A fault is proved tied when the constants hold its site at the stuck value
 when its effect, propagated in three values, reaches no register, latch, clock gate, macro or output pad. Any other fault goes to
 a solver (Z3) on a miter of one capture, or of the launch and capture frames for a transition. Scan flops there take their reset,
 scan or data input or keep their state as the pulse reaches them through buffers, clock muxes and gates, a macro input counts
-where the macro can be enabled, and registers outside the chains observe nothing, as for the generator. Only an unsatisfiable
+where the macro can be enabled, and registers outside the chains observe nothing, as for the generator. A clock mux whose select
+the constants hold is traced through the selected input alone, because the other input of the panel clock's mux comes from the
+divider register, which the miter has no pulse model for. On a net that carries the clock pulse, the pulses launch every
+transition, so a slow fall there is modelled as the capture pulse missing below the site, with no condition on the launch frame.
+A slow rise on such a net delays the launch edge past the capture edge, which the two frames cannot express, and is left unproved. Only an unsatisfiable
 miter proves the fault. A time-out, a cell without a model or a satisfiable miter leaves it unproved and fails the check.
 
 12.6 Activity for power

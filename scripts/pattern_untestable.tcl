@@ -435,6 +435,44 @@ proc reaches {start_net start_pin} {
   return [list "" $passed]
 }
 
+# Nets that carry a clock pulse: from the clock pads through buffers,
+# inverters, delay cells, clock muxes and clock gates
+proc mark_clock_nets {ports} {
+  array unset ::clock_net
+  set work {}
+  foreach name [array names ::cell_of] {
+    if {[regexp {^sg13g2_IOPadIn} $::cell_of($name)] && [info exists ::net_of($name,pad)] &&
+        [lsearch -exact $ports $::net_of($name,pad)] >= 0 && [info exists ::net_of($name,p2c)]} {
+      set ::clock_net($::net_of($name,p2c)) 1
+      lappend work $::net_of($name,p2c)
+    }
+  }
+  while {[llength $work]} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if {![info exists ::loads($net)]} {
+      continue
+    }
+    foreach load $::loads($net) {
+      lassign $load name pin
+      set cell $::cell_of($name)
+      set output ""
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} $cell] && $pin eq "A"} {
+        set output [expr {[info exists ::net_of($name,X)] ? "X" : "Y"}]
+      } elseif {[regexp {^sg13g2_mux2} $cell] && $pin in {A0 A1}} {
+        set output X
+      } elseif {[regexp {^sg13g2_slgcp} $cell] && $pin eq "CLK"} {
+        set output GCLK
+      }
+      if {$output ne "" && [info exists ::net_of($name,$output)] && ![info exists ::clock_net($::net_of($name,$output))]} {
+        set ::clock_net($::net_of($name,$output)) 1
+        lappend work $::net_of($name,$output)
+      }
+    }
+  }
+  return [array size ::clock_net]
+}
+
 # ----------------------------------------------------------------------------
 # Miter of one capture, for the faults that the rules above leave
 # ----------------------------------------------------------------------------
@@ -631,8 +669,16 @@ proc pulse {net copy frame} {
   } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $cell]} {
     set clock_input A
   } elseif {[regexp {^sg13g2_mux2} $cell]} {
+    # A select that the constants hold traces the chosen clock alone, since
+    # the other may come from a register (the panel clock divider)
     set select [input_term $name S $copy $frame]
-    set result "(ite $select [pulse_input $name A1 $copy $frame] [pulse_input $name A0 $copy $frame])"
+    if {$select eq "true"} {
+      set result [pulse_input $name A1 $copy $frame]
+    } elseif {$select eq "false"} {
+      set result [pulse_input $name A0 $copy $frame]
+    } else {
+      set result "(ite $select [pulse_input $name A1 $copy $frame] [pulse_input $name A0 $copy $frame])"
+    }
   } elseif {[regexp {^sg13g2_slgcp} $cell]} {
     set result "(and (or [input_term $name GATE $copy $frame] [input_term $name SCE $copy $frame])\
       [pulse_input $name CLK $copy $frame])"
@@ -713,7 +759,7 @@ proc solve {path lines} {
 # The site at a stuck value in the frame of the capture pulse: unsat, sat
 # or the reason no miter was built. A transition fault also needs the
 # site at the stuck value in the launch frame, before the launch pulse.
-proc miter {net start_pin stuck observe_outputs transition path} {
+proc miter {net start_pin stuck observe_outputs transition launch path} {
   set ::site_net $net
   set ::site_pin $start_pin
   set ::stuck_term [expr {$stuck ? "true" : "false"}]
@@ -760,9 +806,9 @@ proc miter {net start_pin stuck observe_outputs transition path} {
         error "no observation model of $cell for $name"
       }
     }
-    if {$transition} {
-      set launch [expr {$start_pin ne "" ? [input_term {*}$start_pin g 1] : [term $net g 1]}]
-      lappend ::smt "(assert (= $launch $::stuck_term))"
+    if {$transition && $launch} {
+      set launch_value [expr {$start_pin ne "" ? [input_term {*}$start_pin g 1] : [term $net g 1]}]
+      lappend ::smt "(assert (= $launch_value $::stuck_term))"
     }
   } reason]} {
     return "no miter: $reason"
@@ -780,6 +826,7 @@ foreach line [read_lines $patterns] {
     break
   }
 }
+puts "pattern_untestable: [mark_clock_nets {core_clk link_clk spi_sclk}] nets carry a clock pulse"
 set query [file rootname $sample_path].smt2
 
 set faults 0
@@ -831,7 +878,18 @@ foreach line [read_lines $sample_path] {
       if {$stuck eq "T"} {
         set observed [expr {[regexp {^(str|slow.*rise|rise)$} $model] ? 0 : 1}]
       }
-      set answer [miter $net $start_pin $observed [expr {$model_name eq "stuck"}] [expr {$stuck eq "T"}] $query]
+      # On a clock net the pulses themselves launch every transition. A
+      # slow fall keeps the site high over the capture edge, so its loads
+      # miss the capture pulse alone, which is what the faulty copy gives.
+      # A slow rise delays the launch edge past the capture edge, which the
+      # miter has no frame for.
+      set clock_site [expr {$stuck eq "T" && [info exists ::clock_net($net)]}]
+      if {$clock_site && $observed == 0} {
+        set answer "a slow rise on a clock net has no model in the miter"
+      } else {
+        set answer [miter $net $start_pin $observed [expr {$model_name eq "stuck"}] [expr {$stuck eq "T"}] \
+                      [expr {!$clock_site}] $query]
+      }
       if {$answer eq "unsat"} {
         set verdict "proved redundant: no [expr {$stuck eq "T" ? "launch and capture" : "capture"}] tells the\
                      netlists apart (solver: unsat, $observer reached)"
