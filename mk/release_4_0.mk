@@ -300,26 +300,26 @@ release-4-0-equiv-bad: release-4-0-source release-4-0-equiv-golden
 # RTL, once in function and once with test_mode free, which also compares
 # the bypass folds and the held-off macro pins. The netlist has no chains
 # yet, so test_mode reaches no scan output.
-RELEASE_4_0_NETLIST := $(RELEASE_4_0_BUILD)/equiv_netlist
+RELEASE_4_0_EQUIV_SYNTH := $(RELEASE_4_0_BUILD)/equiv_netlist
 
 .PHONY: release-4-0-equiv-synth release-4-0-equiv-synth-bad
 
 release-4-0-equiv-synth: release-4-0-synth
-	@mkdir -p $(RELEASE_4_0_NETLIST); status=0; for mode in 0 free; do \
+	@mkdir -p $(RELEASE_4_0_EQUIV_SYNTH); status=0; for mode in 0 free; do \
 	  EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_TEST_MODE=$$mode $(EQUIV_SCRIPT) tcon_top $(RELEASE_4_0_SYNTH)/files.f \
-	    $(RELEASE_4_0_SYNTH)/tcon_top.v $(RELEASE_4_0_SYNTH)/stages $(RELEASE_4_0_NETLIST)/test_mode_$$mode \
-	    > $(RELEASE_4_0_NETLIST)/test_mode_$$mode.log 2>&1 && \
+	    $(RELEASE_4_0_SYNTH)/tcon_top.v $(RELEASE_4_0_SYNTH)/stages $(RELEASE_4_0_EQUIV_SYNTH)/test_mode_$$mode \
+	    > $(RELEASE_4_0_EQUIV_SYNTH)/test_mode_$$mode.log 2>&1 && \
 	  echo "release-4-0-equiv-synth: PASS test_mode $$mode: $$(grep -m 1 -o 'Verdict: [A-Z-]* (exit [0-9])' \
-	    $(RELEASE_4_0_NETLIST)/test_mode_$$mode.log)" || \
+	    $(RELEASE_4_0_EQUIV_SYNTH)/test_mode_$$mode.log)" || \
 	  { echo "release-4-0-equiv-synth: FAIL test_mode $$mode: $$(grep -m 1 -o 'Verdict: .*' \
-	    $(RELEASE_4_0_NETLIST)/test_mode_$$mode.log | cut -c 1-300)"; status=1; }; \
+	    $(RELEASE_4_0_EQUIV_SYNTH)/test_mode_$$mode.log | cut -c 1-300)"; status=1; }; \
 	done; exit $$status
 
 # The RTL with the single-port macros' BIST enable forced on in test mode
 # in place of held off: with test_mode free the netlist must differ from
 # it at the macro pins, and in function not
 release-4-0-equiv-synth-bad: release-4-0-synth
-	@folder=$(RELEASE_4_0_NETLIST)/bad; \
+	@folder=$(RELEASE_4_0_EQUIV_SYNTH)/bad; \
 	rm -rf $$folder && mkdir -p $$folder && cp -r $(RELEASE_4_0_SRC)/rtl $$folder/; \
 	sed -i 's/assign macro_bist_en  = bist_en \& ~test_mode;/assign macro_bist_en  = bist_en | test_mode;/' \
 	  $$folder/rtl/cells/tcon_sram_1p.sv; \
