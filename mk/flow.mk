@@ -275,15 +275,16 @@ doc/images/routed.png: $(RESULTS_DIR)/routed.png
 # ----------------------------------------------------------------------------
 
 # GDS, abstract LEF, Liberty at each corner, netlists, SPEF and the SDC of
-# each mode, from the final layout. Each corner's timing model is written in
+# each mode (HANDOFF_MODES), from the final layout. Each corner's timing model is written in
 # a session of its own; the typical session also writes the LEF, the
 # netlists and the SPEF.
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SCAN    := $(HANDOFF_DIR)/tcon_top_scan_chains.txt
+HANDOFF_MODES   ?= func shift bist
 HANDOFF_VIEWS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tcon_top_$(corner).lib) \
                    $(HANDOFF_DIR)/tcon_top.gds $(HANDOFF_DIR)/tcon_top_pads.csv \
-                   $(foreach mode,func shift bist,$(HANDOFF_DIR)/tcon_$(mode).sdc) $(HANDOFF_SCAN)
+                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/tcon_$(mode).sdc) $(HANDOFF_SCAN)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS) handoff-activity

@@ -166,11 +166,47 @@ release-4-0-release: $(RELEASE_4_0_SOURCE) $(RELEASE_4_0_NETLIST) release-4-0-la
 # ============================================================================
 
 release-4-0-handoff: $(RELEASE_4_0_SOURCE) release-4-0-layout
-	$(MAKE) --no-print-directory handoff rail-drop pad-order $(RELEASE_4_0_VARIABLES)
+	$(MAKE) --no-print-directory handoff rail-drop pad-order $(RELEASE_4_0_VARIABLES) HANDOFF_MODES="func shift bist capture"
 	@{ echo "# Static drop per rail of release 4.0, from make rail-drop on $(RELEASE_4_0_DIR)"; \
 	   cat $(BUILD)/power_handoff_4_0/drop/bist.drop.txt $(BUILD)/power_handoff_4_0/drop/workload.drop.txt; } \
 	  > $(RELEASE_4_0_HANDOFF)/tcon_top_drop.txt
-	@ls -l $(RELEASE_4_0_HANDOFF)
+	$(MAKE) --no-print-directory release-4-0-handoff-test
+	@ls -l $(RELEASE_4_0_HANDOFF) $(RELEASE_4_0_HANDOFF)/test
+
+# The production test's deliverables in the hand-off's folder test: both
+# pattern sets as STIL, the coverage report by class and unit, the test time
+# and the test procedure. The sets come from make release-4-0-patterns and
+# must name the SHA-256 of the netlist that this layout gives, written here
+# again from the final database.
+RELEASE_4_0_TEST_NETLIST := $(BUILD)/handoff_4_0_test
+HANDOFF_TEST             := python3 scripts/handoff_test.py
+
+.PHONY: release-4-0-handoff-test release-4-0-handoff-test-bad
+
+release-4-0-handoff-test: release-4-0-layout
+	$(MAKE) --no-print-directory scan-netlist CHECK_DATABASE=$(RELEASE_4_0_DIR)/6_final.odb \
+	  SCAN_BUILD=$(RELEASE_4_0_TEST_NETLIST)/netlist
+	$(HANDOFF_TEST) $(RELEASE_4_0_PATTERNS)/sets $(RELEASE_4_0_TEST_NETLIST)/netlist/tcon_top.v doc/test_procedure.rst \
+	  $(RELEASE_4_0_HANDOFF)/test
+
+# Sets whose pattern files name another netlist: the hand-off must refuse
+# them and copy nothing
+release-4-0-handoff-test-bad: release-4-0-handoff-test
+	@bad=$(RELEASE_4_0_TEST_NETLIST)/bad; rm -rf $$bad && mkdir -p $$bad/sets && \
+	for file in stuck.stil transition.stil coverage.txt coverage_units.csv not_detected.csv transition.patterns; do \
+	  cp $(RELEASE_4_0_PATTERNS)/sets/$$file $$bad/sets/; done && \
+	sed '1,50 s/^\(netlist [^ ]* \)[0-9a-f]\{64\}$$/\1'"$$(printf '0%.0s' $$(seq 64))"'/' \
+	  $(RELEASE_4_0_PATTERNS)/sets/stuck.patterns > $$bad/sets/stuck.patterns && \
+	! cmp -s $$bad/sets/stuck.patterns $(RELEASE_4_0_PATTERNS)/sets/stuck.patterns || \
+	  { echo "check: FAIL the planted pattern file names the same netlist"; exit 1; }; \
+	if $(HANDOFF_TEST) $$bad/sets $(RELEASE_4_0_TEST_NETLIST)/netlist/tcon_top.v doc/test_procedure.rst $$bad/out \
+	     > $$bad/run.log; then \
+	  cat $$bad/run.log; echo "check: FAIL the hand-off took a stuck-at set made for another netlist"; exit 1; fi; \
+	cat $$bad/run.log; \
+	grep -q '^handoff_test: FAIL .*stuck.patterns was made for netlist 0\{64\}' $$bad/run.log || \
+	  { echo "check: FAIL the hand-off failed, but not on the stuck-at set's netlist"; exit 1; }; \
+	[ -z "$$(ls -A $$bad/out)" ] || { echo "check: FAIL the hand-off copied files from the refused sets"; exit 1; }
+	@echo "check: PASS release-4-0-handoff-test refuses a set made for another netlist"
 
 # ============================================================================
 # Placed design in CI
