@@ -1050,7 +1050,16 @@ transition, so a slow fall there is modelled as the capture pulse missing below 
 A slow rise on such a net delays the launch edge past the capture edge, which the two frames cannot express, and is left unproved. Only an unsatisfiable
 miter proves the fault. A time-out, a cell without a model or a satisfiable miter leaves it unproved and fails the check.
 
-12.6 Activity for power
+12.6 STIL read
+--------------
+
+``make pattern-check-stil STIL="FILE..."`` reads each STIL file with a STIL parser (the Semi-ATE STIL package, installed by make
+with its dependency into ``build/stil_venv``), for syntax and for the semantics that the parser checks: block order and the
+signals, groups and procedures referred to. It does not check waveform characters or vector lengths, which the gate simulation
+of sections 12.2 and 12.3 covers. ``make pattern-check-stil-bad`` renames the load procedure in one call of the first file, and
+the read must fail on it.
+
+12.7 Activity for power
 -----------------------
 
 ``make pattern-check-activity`` dumps the serial sample at the netlist's own nets and counts the value changes in every shift
@@ -1059,7 +1068,7 @@ busiest shift window, and for a transition set the busiest capture window, are s
 into ``activity/shift.vcd.gz`` and ``activity/capture.vcd.gz``. ``activity/activity.txt`` gives each window's pattern, start and end
 in absolute simulation time and its count, with the scope ``pattern_check_tb/dut``.
 
-12.7 Planted faults
+12.8 Planted faults
 -------------------
 
 The table gives each planted input and the failure that it must show.
@@ -1089,6 +1098,9 @@ The table gives each planted input and the failure that it must show.
    * - ``pattern-check-pin-force-bad``
      - the pin fault of the two-load case given as a fault of its net
      - the second load follows the fault
+   * - ``pattern-check-stil-bad``
+     - the first STIL file with one call of its load procedure renamed
+     - the read fails on the undefined procedure
 
 ``make pattern-check-dev`` makes sets for developing the checks from random loads, simulated in parallel and in serial with the
 registers outside the chains and the macro outputs held unknown through each capture. The two records must agree bit for bit.

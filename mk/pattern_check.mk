@@ -364,3 +364,40 @@ pattern-check-activity: pattern-check-trace
 	done
 	@echo "pattern_check: activity of $(PATTERNS) in $(ACTIVITY_DIR)/activity.txt, scope pattern_check_tb/dut"
 	@cat $(ACTIVITY_DIR)/activity.txt
+
+# ============================================================================
+# STIL read
+# ============================================================================
+
+# The STIL files read by a STIL parser, which make installs with its one
+# dependency into a virtual environment of the build folder
+STIL_VENV     := $(BUILD)/stil_venv
+STIL_PYTHON   := $(STIL_VENV)/bin/python
+STIL_PACKAGES := semi-ate-stil==0.3.2 lark==1.3.1
+STIL          ?=
+
+.PHONY: pattern-check-stil pattern-check-stil-bad
+
+$(STIL_PYTHON):
+	rm -rf $(STIL_VENV)
+	python3 -m venv $(STIL_VENV) || { echo "stil_read: FAIL no Python venv module"; exit 1; }
+	$(STIL_VENV)/bin/pip install --quiet --disable-pip-version-check $(STIL_PACKAGES) || \
+	  { rm -rf $(STIL_VENV); echo "stil_read: FAIL could not install $(STIL_PACKAGES)"; exit 1; }
+
+pattern-check-stil: $(STIL_PYTHON)
+	@[ -n "$(STIL)" ] || { echo "stil_read: FAIL no STIL file, give STIL=FILE..."; exit 1; }
+	$(STIL_PYTHON) scripts/stil_read.py $(STIL)
+
+# The first STIL file with its load procedure called under another name
+pattern-check-stil-bad: $(STIL_PYTHON)
+	@[ -n "$(STIL)" ] || { echo "stil_read: FAIL no STIL file, give STIL=FILE..."; exit 1; }
+	@mkdir -p $(PATTERN_BUILD)/stil_bad
+	sed '0,/Call "load_unload"/s//Call "load_unload_missing"/' $(firstword $(STIL)) > $(PATTERN_BUILD)/stil_bad/renamed.stil
+	@! cmp -s $(firstword $(STIL)) $(PATTERN_BUILD)/stil_bad/renamed.stil || \
+	  { echo "check: FAIL the planted STIL file calls no load procedure to rename"; exit 1; }
+	@if $(STIL_PYTHON) scripts/stil_read.py $(PATTERN_BUILD)/stil_bad/renamed.stil > $(PATTERN_BUILD)/stil_bad/run.log; then \
+	  cat $(PATTERN_BUILD)/stil_bad/run.log; echo "check: FAIL the STIL read passed a call of an undefined procedure"; exit 1; fi
+	@cat $(PATTERN_BUILD)/stil_bad/run.log
+	@grep -q 'Procedure "load_unload_missing" called .* is not defined' $(PATTERN_BUILD)/stil_bad/run.log || \
+	  { echo "check: FAIL the STIL read failed, but not on the undefined procedure"; exit 1; }
+	@echo "check: PASS pattern-check-stil fails on a call of an undefined procedure"

@@ -175,9 +175,9 @@ release-4-0-handoff: $(RELEASE_4_0_SOURCE) release-4-0-layout
 
 # The production test's deliverables in the hand-off's folder test: both
 # pattern sets as STIL, the coverage report by class and unit, the test time
-# and the test procedure. The sets come from make release-4-0-patterns and
-# must name the SHA-256 of the netlist that this layout gives, written here
-# again from the final database.
+# and the test procedure. The sets come from make release-4-0-patterns, must
+# name the SHA-256 of the netlist that this layout gives, written here again
+# from the final database, and their STIL must read without error.
 RELEASE_4_0_TEST_NETLIST := $(BUILD)/handoff_4_0_test
 HANDOFF_TEST             := python3 scripts/handoff_test.py
 
@@ -186,6 +186,8 @@ HANDOFF_TEST             := python3 scripts/handoff_test.py
 release-4-0-handoff-test: release-4-0-layout
 	$(MAKE) --no-print-directory scan-netlist CHECK_DATABASE=$(RELEASE_4_0_DIR)/6_final.odb \
 	  SCAN_BUILD=$(RELEASE_4_0_TEST_NETLIST)/netlist
+	$(MAKE) --no-print-directory pattern-check-stil \
+	  STIL="$(RELEASE_4_0_PATTERNS)/sets/stuck.stil $(RELEASE_4_0_PATTERNS)/sets/transition.stil"
 	$(HANDOFF_TEST) $(RELEASE_4_0_PATTERNS)/sets $(RELEASE_4_0_TEST_NETLIST)/netlist/tcon_top.v doc/test_procedure.rst \
 	  $(RELEASE_4_0_HANDOFF)/test
 
@@ -312,4 +314,6 @@ release-4-0-pattern-checks:
 	    PATTERN_RUN=release_4_0_$$set || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-capture-patterns CAPTURE_PATTERNS=$(RELEASE_4_0_PATTERNS)/sets/transition.patterns || status=1; \
+	$(MAKE) --no-print-directory pattern-check-stil pattern-check-stil-bad \
+	  STIL="$(RELEASE_4_0_PATTERNS)/sets/stuck.stil $(RELEASE_4_0_PATTERNS)/sets/transition.stil" || status=1; \
 	exit $$status
