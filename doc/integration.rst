@@ -15,7 +15,9 @@ Release 1.2 makes the polarity of ``pnl_hs``, ``pnl_vs`` and ``pnl_de`` programm
 base layers of release 1.1 (section 10). Its figures are marked with their run: R23 for the change on release 1.1's layout and
 its own checks, and R24 for the change's whole sign-off, which ended in SIGNOFF PASS. Release 2.0 is a compact derivative of
 release 1.2 on new base masks (section 11), whose figures are those of its sign-off run R39 and its hand-off run R41. Release 3.0
-adds clock gating to release 2.0 (section 12), with the figures of its sign-off run R50 and its hand-off run R53.
+adds clock gating to release 2.0 (section 12), with the figures of its sign-off run R50 and its hand-off run R53. Release 4.0
+adds production test logic and scan patterns to release 3.0 (section 13), with the figures of its sign-off run R60, its pattern
+run R61 and its release and hand-off run R64.
 
 Each release is built as the table below gives. Every file is written under ``build/``, and no view is committed.
 
@@ -36,6 +38,10 @@ Each release is built as the table below gives. Every file is written under ``bu
    3.0      commit 38cc521, or     ``make release-3-0-signoff``,                        ``build/flow_3_0``  ``build/handoff_3_0``
             main                   ``make release-3-0-release``,
                                    ``make release-3-0-handoff``
+   4.0      main                   ``make release-4-0-signoff``,                        ``build/flow_4_0``  ``build/handoff_4_0``
+                                   ``make release-4-0-release``,
+                                   ``make release-4-0-patterns``,
+                                   ``make release-4-0-handoff``
    =======  =====================  ===================================================  ==================  ======================
 
 On main, ``make signoff`` builds release 1.1's layout from the frozen RTL with the stage scripts that every release shares,
@@ -236,7 +242,8 @@ specification, section 6).
 * ``test_mode`` must be static, because a change while clocks run can give short pulses through the test clock muxes of the
   link, SPI and panel trees.
 * Equivalence of the final netlist with the RTL is proved with ``scan_en`` and ``test_mode`` at 0 only.
-* Scan test patterns and fault coverage are not part of this repository. Only chain shifting is checked.
+* Up to release 3.0, scan test patterns and fault coverage are not part of this repository, and only chain shifting is
+  checked. Release 4.0 adds both (section 13).
 * For release 1.2, scan capture with the polarity bits set was not simulated. The strict antenna rules found no marker in
   their 31 rules on its GDS (R27), and the kit's complete rule deck none (R25). ``make signoff`` from a clean checkout gave
   SIGNOFF PASS for both releases (R26).
@@ -655,3 +662,61 @@ the credit output keep their budget with +0.475 ns of setup at the slow corner. 
 (VSS) at BIST, and 0.21% to 0.23% in the link and self-refresh workloads, within the goal of 1.2% and the specification's 1.6%.
 The hand-off's own grid analysis gives each rail at the power and at 1.25 times it in ``tcon_top_drop.txt`` (R53). The drop maps
 of BIST are ``doc/images/ir_vdd_bist_3_0.png`` and ``doc/images/ir_vss_bist_3_0.png``.
+
+13 Release 4.0
+==============
+
+13.1 Die, Pads and Software
+---------------------------
+
+Release 4.0 is release 3.0 with production test logic, on new base masks (Bainbridge-TCON Timing Controller specification,
+sections 12 to 14). Its die, pad ring, bond pads, pins, register map, clock gating and port behaviour in function and BIST are
+release 3.0's, cycle for cycle, so the package and board notes of sections 11 and 12 hold unchanged. Software tells it apart by
+REVISION, which reads 0x0040. The test logic acts only with ``test_mode`` at 1, and BIST is started and read as before.
+
+13.2 Views
+----------
+
+``make release-4-0-handoff`` writes the views of section 2 into ``build/handoff_4_0`` from the layout of ``build/flow_4_0``, with
+``tcon_top_drop.txt`` and the capture mode's constraints ``tcon_capture.sdc`` beside the other modes'. The production test goes
+into the folder ``test``. Its pattern sets come from ``make release-4-0-patterns``, and the hand-off refuses them unless their
+pattern files name the SHA-256 of the netlist that the final database gives.
+
+.. table:: Production test views of release 4.0
+
+   =================================  ================================================================================
+   File                               Content
+   =================================  ================================================================================
+   ``tcon_top_stuck.stil``            stuck-at set, 961 patterns, one capture pulse each
+   ``tcon_top_transition.stil``       launch-on-capture transition set, 1,917 patterns, pulses 11.765 ns apart
+   ``tcon_top_coverage.txt``          fault counts and coverage by model, class, proof and unit, and the test time
+   ``tcon_top_coverage_units.csv``    coverage by unit, in columns
+   ``tcon_top_not_detected.csv``      every fault not detected, with its class
+   ``tcon_top_test_time.txt``         pattern counts and tester time at the 25 MHz shift, BIST included
+   ``tcon_top_test_procedure.rst``    power-up, scan, at-speed capture, return to function, BIST start and readout
+   ``manifest.txt``                   the netlist's and each file's SHA-256
+   =================================  ================================================================================
+
+The scan description ``tcon_top_scan_chains.txt`` holds eight chains of 783 to 791 flops with 11 lockup latches. The 96 observe
+flip-flops of the banks close the chains. The figures below are those of R61 and R64.
+
+.. table:: Production test of release 4.0
+
+   ==================================  ======================
+   Item                                Value
+   ==================================  ======================
+   stuck-at test coverage              99.44% (fault 91.14%)
+   transition test coverage            99.82% (fault 75.54%)
+   stuck-at and transition patterns    961, 1,917
+   test time with BIST                 91.76 ms
+   ==================================  ======================
+
+13.3 Test Limits
+----------------
+
+* The macros' functional enable, address, data and mask pins are held off in test mode, so neither scan nor BIST tests them.
+  Counted as not detected, they give about 96.4% stuck-at test coverage.
+* The transition figure leaves out faults on sites fed only by inputs held through capture. With them it is 86.73%.
+* ``test_mode`` must be static. The return from test mode to function is the test procedure's, section 4, with ``rst_n`` low.
+* The STIL files read without error in a STIL parser, which checks syntax, block order and names but not waveform data. The
+  lockup latches appear in them as annotations of the scan structures.

@@ -1730,6 +1730,11 @@ their only way that does not go round the tables. Each micrometre of corridor gi
 Without rows the added width draws no logic from placement and no followpin vias under the TopMetal1 strap at x = 1,125.76 um.
 It takes 80.64 by 776 um of rows from the logic column, and the placed utilization is 70.3%.
 
+The route stage's incremental global route after its timing repair leaves 2 tracks over on 2 gcell edges elsewhere, in the band
+south of bank 1's south-west corner, where bank 0's read bus enters the read multiplexer and the horizontal layers are full. The
+detailed router clears them with no violation. Removing them needs less horizontal demand in that band, which is not done in
+release 4.0.
+
 14.2 Clock trunk
 ----------------
 

@@ -83,6 +83,7 @@ without macros, pads and fill. Runs marked with a commit and a tilde were made f
    R61     dcd054b     test patterns 4.0   -          -          -          -           -          -
    R62     dcd054b     test power 4.0      -          -          -          -           -          -
    R63     58729e4     rebuilds 1.1-3.0    -          -          -          -           -          -
+   R64     1e2dff5     release bars 4.0    +0.436     0          +0.119     0, 2        0          813,425
    ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
 
 R01 is the synthesis estimate with ideal clocks and wires by fan-out. R03a traced the core tree through the test clock muxes,
@@ -126,7 +127,9 @@ fix. R56 is the test pattern generator's run on release 3.0's final netlist as i
 at-speed capture mode (its slack columns are the capture mode's), R58 release 4.0's RTL with its checks, and R59 release 4.0's
 layout trials on releases 3.0's and 4.0's netlists, with sign-off's slack, electrical and clocks checks only, on its last
 trial. R60 is ``make release-4-0-signoff`` from a clean clone, R61 release 4.0's pattern sets with their independent check, R62
-the shift and capture test power, and R63 the rebuilds of releases 1.1 to 3.0 with release 4.0's stage scripts. The DRC column
+the shift and capture test power, R63 the rebuilds of releases 1.1 to 3.0 with release 4.0's stage scripts, and R64 the
+release bars, the kit's complete rule deck, the strict antenna rules and the hand-off on R60's layout, with the corrected
+untestable-fault check. The DRC column
 of R31 and R32 counts sign-off's markers; the overflow is global route's tracks.
 
 .. table:: Records
@@ -198,6 +201,7 @@ of R31 and R32 counts sign-off's markers; the overflow is global route's tracks.
    R61     ``r61_patterns_4_0.rst``
    R62     ``r62_test_power_4_0.rst``
    R63     ``r63_releases_rebuilt_4_0.rst``
+   R64     ``r64_release_4_0_decks.rst``
    drop    ``drop_per_rail.rst``
    bench   ``mutants.rst``
    ======  ============================================
