@@ -145,8 +145,11 @@ south-west corner. The global route's own grid there is full on the horizontal l
 Metal3 uses 17 of its 17 tracks (half of them held back for the detailed router) and Metal5 13 to 17 of 17. Two trials in a
 scratch copy of the route stage routed every net again after the repair in place of the incremental route. Run after the
 incremental route, it ended with no overflow; run alone, with 1 track at the same place. Neither was taken, because a result that
-turns on the order of two equal routes does not remove the cause, which is the read select's horizontal demand in that band. The
-2 tracks stay open, with detailed routing clean from them.
+turns on the order of two equal routes does not remove the cause, which is the read select's horizontal demand in that band. A
+third trial held placement to 50% density in the band from 60 um west of the corridor between the bank columns to 60 um east of
+it. The route stage's own global route then left 1 track, and the route after repair 4 tracks on 3 edges, at the east edge of
+that area and at bank 0's south-west corner: the demand moved with the cells. The 2 tracks stay open, with detailed routing clean
+from them.
 
 7 Not Checked
 =============
