@@ -11,6 +11,14 @@ design  = "build/release_4_0/src/design.json"
 [decks]
 extra_rules = false
 
+# Reset with the oscillator stopped, BIST with failing macros and a line
+# run on past its CRC word, for the coverage and mutants checks only
+[[extra_bench]]
+top       = "tcon_extra_tb"
+files     = ["tests/bench/tcon_extra_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=clock_stop", "+test=bist_fault", "+test=long_line"]
+
 # BIST is the heavier workload; the window lies inside the March
 [power]
 workload = "test=bist"
