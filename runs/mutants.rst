@@ -199,3 +199,91 @@ on commit 76c140b (300 transfers).
 
 The gate-level runs, equivalence and the layout checks were not part of this run. The moved-bit case was run by hand and has
 no make target.
+
+7 Release 4.0
+=============
+
+Release 4.0's sign-off (R60) kept release 3.0's eight survivors under new numbers. An extra testbench of ``tcon_top``,
+``tests/bench/tcon_extra_tb.sv``, now runs in the coverage and mutants checks through ``[[extra_bench]]`` in
+``signoff/tcon_top_4_0.toml``. It does not count at a release, so the locked testbench alone still binds there. It drives the
+ports only and checks what the Bainbridge-TCON Interface Specification states: a read that the core has not answered returns 0
+(section 5.1), and a control word counts as a framing error inside a line only before its 600th word (section 3.3). The
+Bainbridge-TCON Timing Controller specification, section 5.1, holds the SRAM enables inactive while ``scan_en`` is 1. The
+table lists the runs.
+
+.. table:: Runs of the extra testbench
+
+   ==============  =======================================================================================  ======
+   Run             Test                                                                                     Mutant
+   ==============  =======================================================================================  ======
+   ``clock_stop``  ``rst_n`` pulsed with ``core_clk`` stopped: every output low during the pulse, then two  23
+                   reads before the clock runs again return 0, and after it ID, CONTROL at its reset value
+                   and one HS pulse of 20 pixel clocks
+   ``bist_fault``  BIST with ``scan_en`` raised in its second March element, which holds every SRAM         100
+                   enable off: all 11 macros fail. A second run clears BIST_FAIL and bist_pass at its
+                   start and passes
+   ``long_line``   a lost CRC word runs line 0 into line 1, and a FRAME_START after 1,022 data words cuts   110
+                   the frame off. It comes after the 600th word, so it counts as an abort and not as a
+                   framing error, and the frame behind it is shown in full and then refreshed from the
+                   store
+   ==============  =======================================================================================  ======
+
+Mutant 23 shows because the register file's reset is asserted without a clock: with the mutant the register file keeps the
+answer to the last read before the pulse, and the SPI slave returns it to the first read after ``rst_n``. Mutant 100 needs a
+failing BIST, which only a macro that does not respond gives at the ports. Mutant 110 moves the line count from its limit of 601
+to 605, from where it counts on and wraps, so after 1,022 words it reads 1 and takes the FRAME_START for a control word inside a
+line.
+
+Every run passes on the RTL in the simulator, and in Verilator from a start of zeros, of ones and from 12 random starts. The
+first version took ``rst_n`` low from time zero, as the locked testbench does. Verilator then gives a reset net that starts
+low no falling edge, so the SPI registers, which see no ``spi_sclk`` edge in reset, kept their start values, and from a random
+start an RTL assertion fired at the first clock edge. The testbench now takes ``rst_n`` low with ``test_mode`` high before the
+first clock edge, so that the bypass passes the edge to every reset net.
+
+.. code-block:: text
+
+   signoff run signoff/tcon_top_4_0.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mut_1
+
+   PASS  coverage     3 of 3 items passed, 293 s
+   PASS  mutants      2 of 2 items passed, 683 s
+   lines 100 % (at least 90), 1341 of 1341 covered
+   branches 98.678 % (at least 90), 597 of 605 covered
+   all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+   control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+
+The table compares the run with R60's mutants check, which had the locked testbench alone.
+
+.. table:: Release 4.0 before and after
+
+   ===========================  ==================  ==================
+   Figure                       R60                 Extra testbench
+   ===========================  ==================  ==================
+   All modules (bar 26 of 30)   26 of 30            27 of 30
+   Control logic (bar 14)       16 of 20            18 of 20
+   Lines covered                99.9%               100%
+   Branches covered             97.9%               98.7%
+   Extra runs in Verilator      -                   2.2 s
+   ===========================  ==================  ==================
+
+The three runs took 0.15 s, 0.53 s and 1.55 s in the mutants check's Verilator build. Five survivors are left, for the
+reasons below.
+
+.. table:: Survivors left in release 4.0
+
+   ======  ===============================================================================================================
+   Mutant  Reason
+   ======  ===============================================================================================================
+   12      The encoder's clock gate stays open. The gate closes only where every register behind it would load its own
+           value, which the encoder's assertion checks, so an open gate changes power and no port.
+   18      ``req_write`` is written at every change of the request toggle, and the register file reads it only after
+           such a change. Both toggles are cleared by ``rst_n``, so the value that the mutant keeps is never read.
+   28      ABORT_COUNT saturates at 65,533, which needs 65,533 aborted frames, one at most in each panel frame.
+   94      The leftover self-refresh writes put black into the first eight pixels of half 0 of the line buffer, and with
+           a clock running they drain during the reset. Store frames are black until a link frame completes, and a link
+           frame writes each line in full before it is shown.
+   95      The mutant clears ``rd_data`` in every idle cycle and keeps it during a fetch that meets BIST. The register
+           file starts a fetch at least two cycles after the last answer, so the kept value is 0, as in the design.
+   ======  ===============================================================================================================
+
+The bench check, gate simulation and every layout check were not part of this run. The extra testbench has no make target of
+its own.
