@@ -609,8 +609,10 @@ check or run that covers it.
        mode times it, although launch-on-capture rests on it settling before the launch edge. Without the case analysis it is
        4.64 ns at the slow corner before wiring.
      - low
-     - Not fixed. Section 12.7 states the figure against the shift period of 40 ns, and the path stays untimed by sign-off.
-     - none, listed as open
+     - The path is timed by the project's own check against the shift clock, with ``scan_en`` driven at the STIL's 20 ns after
+       the edge, 5 ns either side. Sign-off still holds ``scan_en`` in every mode.
+     - ``make release-4-0-scan-enable`` (verification, section 11.3): setup +8.145 ns and hold +12.511 ns at the slow corner
+       over 6,402 endpoints (R64), and its planted late ``scan_en``
    * - T7
      - The bank capture registers hold through both launch-on-capture pulses, so they launch no transition and the bank select
        and transport into the read word register get no at-speed test from scan or from BIST.

@@ -18,7 +18,8 @@ The table gives the pins that the tester drives or strobes in test mode. All oth
    Pin                 Direction  Use in test mode
    ==================  =========  =============================================================================
    ``test_mode``       in         1 for the whole scan session
-   ``scan_en``         in         1 while shifting, 0 for the capture pulses
+   ``scan_en``         in         1 while shifting, 0 for the capture pulses, changed 15 to 25 ns after a rising
+                                  edge of ``core_clk``
    ``rst_n``           in         reset, low at power-up and in reset patterns, high otherwise
    ``core_clk``        in         shift clock at 25 MHz, capture pulses, and the 85 MHz clock for BIST
    ``link_clk``        in         held low

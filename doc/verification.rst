@@ -975,7 +975,18 @@ The RTL checks of release 4.0 were run on branch commits 4d60167 to 382a8a8. The
    * - ``release-4-0-synth``
      - 33,718 cells, 6,373 registers and 51 clock gates against release 3.0's 32,524, 6,277 and 45
 
-11.3 Not run
+11.3 Scan enable timing
+-----------------------
+
+Every mode holds ``scan_en`` by case analysis, so sign-off times no path from it. ``make release-4-0-scan-enable`` times them on
+the final layout with sign-off's parasitics, one corner a session, with ``constraints/tcon_scan_enable.sdc``: the shift
+constraints with ``scan_en`` free and driven 15 to 25 ns after the shift clock's rising edge, the STIL's 20 ns with 5 ns either
+side. The test procedure waits a shift period after each change of ``scan_en`` before the next pulse, so one period of 40 ns is
+a conservative bound. The check passes when the worst setup and hold slack from ``scan_en`` meet sign-off's goals of +0.30 ns
+and +0.05 ns at the slow, typical and fast corners. ``make release-4-0-scan-enable-bad`` moves ``scan_en`` to 39 ns after the edge
+(``tests/cases/scan_enable/tcon_scan_enable.sdc``), and the slow corner must miss. Both run in ``make release-4-0-signoff``.
+
+11.4 Not run
 ------------
 
 The checks of this section ran on the RTL alone. The layout, the scan chains with the 96 observe flops, timing in every mode,

@@ -107,6 +107,39 @@ release-4-0-clock-checks: release-4-0-layout
 	$(MAKE) --no-print-directory checks CHECK_TARGETS="check-clock-tree check-clock-tree-bad" $(RELEASE_4_0_VARIABLES) \
 	  CHECKS_BUILD=$(RELEASE_4_0_CHECKS)_clock CLOCK_SPEF=$(RELEASE_4_0_SPEF)
 
+# The scan enable pad, which every mode holds by case analysis, timed
+# against the shift clock on sign-off's parasitics, one corner a session
+RELEASE_4_0_SCAN_ENABLE := $(BUILD)/scan_enable_4_0
+SCAN_ENABLE_LATE        := tests/cases/scan_enable
+
+.PHONY: release-4-0-scan-enable release-4-0-scan-enable-bad
+
+define scan_enable_timing
+	@[ -d $(RELEASE_4_0_SIGNOFF)/parasitics ] || \
+	  { echo "scan_enable: FAIL no sign-off parasitics in $(RELEASE_4_0_SIGNOFF); run release 4.0's sign-off first"; exit 1; }
+	-$(MAKE) --no-print-directory flow-timing $(RELEASE_4_0_VARIABLES) FLOW_TIMING_DATABASE=$(RELEASE_4_0_DIR)/6_final.odb \
+	  FLOW_TIMING_SPEF_DIR=$(RELEASE_4_0_SIGNOFF)/parasitics FLOW_TIMING_MODES=scan_enable FLOW_TIMING_SDC_DIR=$(2) \
+	  FLOW_TIMING_EXTRA=scripts/scan_enable_timing.tcl FLOW_TIMING_BUILD=$(1) > $(1).log 2>&1
+	@grep -h '^scan_enable: ' $(1)/scan_enable_*.log > $(1)/summary.txt || true
+	@cat $(1)/summary.txt
+endef
+
+release-4-0-scan-enable: release-4-0-layout
+	@mkdir -p $(RELEASE_4_0_SCAN_ENABLE)
+	$(call scan_enable_timing,$(RELEASE_4_0_SCAN_ENABLE),constraints)
+	@[ $$(grep -c '^scan_enable: PASS ' $(RELEASE_4_0_SCAN_ENABLE)/summary.txt) -eq 3 ] || \
+	  { echo "scan_enable: FAIL scan_en is not met at every corner"; exit 1; }
+	@echo "scan_enable: PASS scan_en met at the slow, typical and fast corners"
+
+# The tester's scan enable moved to 39 ns after the edge: the slow corner
+# must miss it
+release-4-0-scan-enable-bad: release-4-0-layout
+	@mkdir -p $(RELEASE_4_0_SCAN_ENABLE)_bad
+	$(call scan_enable_timing,$(RELEASE_4_0_SCAN_ENABLE)_bad,$(SCAN_ENABLE_LATE))
+	@grep -q '^scan_enable: FAIL slow' $(RELEASE_4_0_SCAN_ENABLE)_bad/summary.txt || \
+	  { echo "check: FAIL the scan enable timing passed scan_en 39 ns after the edge"; exit 1; }
+	@echo "check: PASS release-4-0-scan-enable fails with scan_en 39 ns after the edge"
+
 # ============================================================================
 # Power by workload
 # ============================================================================
@@ -135,8 +168,8 @@ release-4-0-power: $(RELEASE_4_0_SOURCE) $(RELEASE_4_0_BUILT)
 
 # The whole sign-off at BIST, with the link and self-refresh variants, the
 # equivalence of the final netlist, the project's own checks and, on
-# sign-off's parasitics, the clock tree check. Every step runs, and the
-# target fails if any one does.
+# sign-off's parasitics, the clock tree check and the scan enable timing.
+# Every step runs, and the target fails if any one does.
 release-4-0-signoff: signoff-source .WAIT $(RELEASE_4_0_SOURCE) $(RELEASE_4_0_NETLIST) release-4-0-layout
 	@mkdir -p $(BUILD)/logs
 	@echo "release-4-0-signoff: $$(cat $(SIGNOFF_SOURCE)), layout $(RELEASE_4_0_DIR)"
@@ -148,12 +181,15 @@ release-4-0-signoff: signoff-source .WAIT $(RELEASE_4_0_SOURCE) $(RELEASE_4_0_NE
 	  > $(BUILD)/logs/release_4_0_signoff.log 2>&1 || status=1; \
 	wait $$equiv || status=1; wait $$checks || status=1; wait $$power || status=1; \
 	$(MAKE) --no-print-directory release-4-0-clock-checks > $(BUILD)/logs/release_4_0_clock_checks.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory release-4-0-scan-enable release-4-0-scan-enable-bad \
+	  > $(BUILD)/logs/release_4_0_scan_enable.log 2>&1 || status=1; \
 	echo "release-4-0-signoff: release 4.0 on $(RELEASE_4_0_DIR)"; \
 	sed -n '/^ *\(PASS\|FAIL\|N\/A\|OPEN\) /p; /^SIGNOFF /p' $(BUILD)/logs/release_4_0_signoff.log; \
 	sed -n '/^release-4-0-power:/,$$p' $(BUILD)/logs/release_4_0_power.log | grep -v '^make'; \
 	grep -E '^release-4-0-equiv-final:' $(BUILD)/logs/release_4_0_equiv.log; \
 	cat $(RELEASE_4_0_CHECKS)/summary.txt; \
 	sed 1d $(RELEASE_4_0_CHECKS)_clock/summary.txt; \
+	grep -E '^(scan_enable: [A-Z]|check: )' $(BUILD)/logs/release_4_0_scan_enable.log; \
 	echo "release-4-0-signoff: release 4.0 $$(grep -h '^SIGNOFF ' $(BUILD)/logs/release_4_0_signoff.log | cut -d' ' -f2)"; \
 	exit $$status
 

@@ -14,6 +14,7 @@ FLOW_TIMING_SPEF_DIR ?=
 FLOW_TIMING_EXTRA    ?=
 FLOW_TIMING_CORNERS  := slow typ fast
 FLOW_TIMING_MODES    := func shift bist
+FLOW_TIMING_SDC_DIR  ?= constraints
 
 .PHONY: flow-timing
 
@@ -25,7 +26,7 @@ flow-timing:
 	@status=0; \
 	for corner in $(FLOW_TIMING_CORNERS); do for mode in $(FLOW_TIMING_MODES); do \
 	  log=$(FLOW_TIMING_BUILD)/$${mode}_$$corner.log; \
-	  FLOW_TIMING_CORNER=$$corner FLOW_TIMING_MODE=$$mode FLOW_TIMING_SDC=constraints/tcon_$$mode.sdc \
+	  FLOW_TIMING_CORNER=$$corner FLOW_TIMING_MODE=$$mode FLOW_TIMING_SDC=$(FLOW_TIMING_SDC_DIR)/tcon_$$mode.sdc \
 	    FLOW_TIMING_DATABASE=$(FLOW_TIMING_DATABASE) FLOW_TIMING_SPEF_DIR=$(FLOW_TIMING_SPEF_DIR) \
 	    FLOW_TIMING_EXTRA=$(FLOW_TIMING_EXTRA) \
 	    $(CHECK_TIMEOUT) $(PNR_BATCH) -threads 4 -log $$log scripts/flow_timing.tcl > /dev/null && \
