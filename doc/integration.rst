@@ -718,5 +718,8 @@ flip-flops of the banks close the chains. The figures below are those of R61 and
   Counted as not detected, they give about 96.4% stuck-at test coverage.
 * The transition figure leaves out faults on sites fed only by inputs held through capture. With them it is 86.73%.
 * ``test_mode`` must be static. The return from test mode to function is the test procedure's, section 4, with ``rst_n`` low.
+* ``scan_en`` is timed against the shift clock when it changes 15 to 25 ns after a rising edge of ``core_clk``, as the STIL
+  sets drive it (R65). Driven 1 ns after the edge, as the shift constraints allow for the scan inputs, it misses hold by
+  1.49 ns at the slow corner, so a tester must not move it within about 2.5 ns of the edge.
 * The STIL files read without error in a STIL parser, which checks syntax, block order and names but not waveform data. The
   lockup latches appear in them as annotations of the scan structures.

@@ -84,6 +84,7 @@ without macros, pads and fill. Runs marked with a commit and a tilde were made f
    R62     dcd054b     test power 4.0      -          -          -          -           -          -
    R63     58729e4     rebuilds 1.1-3.0    -          -          -          -           -          -
    R64     1e2dff5     release bars 4.0    +0.436     0          +0.119     0, 2        0          813,425
+   R65     5f67398     sign-off 4.0, PASS  +0.436     0          +0.119     0, 2        0          813,425
    ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
 
 R01 is the synthesis estimate with ideal clocks and wires by fan-out. R03a traced the core tree through the test clock muxes,
@@ -129,7 +130,9 @@ layout trials on releases 3.0's and 4.0's netlists, with sign-off's slack, elect
 trial. R60 is ``make release-4-0-signoff`` from a clean clone, R61 release 4.0's pattern sets with their independent check, R62
 the shift and capture test power, R63 the rebuilds of releases 1.1 to 3.0 with release 4.0's stage scripts, and R64 the
 release bars, the kit's complete rule deck, the strict antenna rules and the hand-off on R60's layout, with the corrected
-untestable-fault check. The DRC column
+untestable-fault check. R65 is ``make release-4-0-signoff`` from a clean clone of commit 5f67398, with the patterns, the
+extra testbench's mutants check, the scan enable timing, the pattern checks, the hand-off and the release bars on its layout
+after the clone moved to commit 4cdde8f. The DRC column
 of R31 and R32 counts sign-off's markers; the overflow is global route's tracks.
 
 .. table:: Records
@@ -202,6 +205,7 @@ of R31 and R32 counts sign-off's markers; the overflow is global route's tracks.
    R62     ``r62_test_power_4_0.rst``
    R63     ``r63_releases_rebuilt_4_0.rst``
    R64     ``r64_release_4_0_decks.rst``
+   R65     ``r65_release_4_0_clean.rst``
    drop    ``drop_per_rail.rst``
    bench   ``mutants.rst``
    ======  ============================================
