@@ -286,4 +286,5 @@ reasons below.
    ======  ===============================================================================================================
 
 The bench check, gate simulation and every layout check were not part of this run. The extra testbench has no make target of
-its own.
+its own. It now drives SPI through the locked testbench's master module, ``tcon_spi_master``, in place of its own copy of that
+transfer, and the same checks gave the same figures and survivors again (R65, section 4).

@@ -60,6 +60,10 @@ which sign-off counts in coverage and mutants but not at a release. The run took
 The survivors are 12, 18 and 28 of the whole draw and 94 and 95 of the control draw. With the locked testbench alone, which is
 what binds at a release, sign-off gives 99.9% of lines, 97.9% of branches and 26 of 30 and 16 of 20 mutants (R60).
 
+The extra testbench then took the locked testbench's SPI master module in place of its own copy of the transfer task. The same
+checks, run again on the work tree of R64 (-j 8, 7.4 min), gave 100% of lines, 98.678% of branches, 27 of 30 and 18 of 20
+mutants and the same five survivors.
+
 5 Scan Enable, Pattern Checks and STIL
 ======================================
 

@@ -15,7 +15,7 @@ extra_rules = false
 # run on past its CRC word, for the coverage and mutants checks only
 [[extra_bench]]
 top       = "tcon_extra_tb"
-files     = ["tests/bench/tcon_extra_tb.sv"]
+files     = ["tests/bench/tcon_extra_tb.sv", "build/release_4_0/src/tb/tcon_spi_master.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=clock_stop", "+test=bist_fault", "+test=long_line"]
 

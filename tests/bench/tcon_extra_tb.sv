@@ -51,9 +51,9 @@ module tcon_extra_tb;
   logic [15:0] link_data = '0;
   logic        link_valid = 1'b0;
   logic        link_ctrl = 1'b0;
-  logic        spi_sclk = 1'b0;
-  logic        spi_cs_n = 1'b1;
-  logic        spi_mosi = 1'b0;
+  logic        spi_sclk;
+  logic        spi_cs_n;
+  logic        spi_mosi;
   logic        link_credit;
   logic        link_rclk;
   logic        spi_miso;
@@ -83,6 +83,13 @@ module tcon_extra_tb;
     .pnl_hs      (pnl_hs),
     .pnl_vs      (pnl_vs),
     .pnl_de      (pnl_de)
+  );
+
+  tcon_spi_master u_spi (
+    .spi_sclk (spi_sclk),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso)
   );
 
   // ==========================================================================
@@ -122,9 +129,7 @@ module tcon_extra_tb;
 
   string test_name = "clock_stop";
   int    errors = 0;
-  int    miso_violations = 0;
   int    credit_violations = 0;
-  int    spi_transfers = 0;
   int    frames_seen = 0;
   string first_error = "";
   real   run_limit_us = 4000.0;
@@ -139,14 +144,14 @@ module tcon_extra_tb;
 
   task automatic finish_run();
     int problems;
-    problems = errors + miso_violations + credit_violations;
-    $display("SUMMARY %s: %0d SPI transfers, %0d panel frames, %0d errors", test_name, spi_transfers,
+    problems = errors + u_spi.miso_violations + credit_violations;
+    $display("SUMMARY %s: %0d SPI transfers, %0d panel frames, %0d errors", test_name, u_spi.transfers,
              frames_seen, problems);
     if (problems == 0)
       $display("BENCH PASS");
     else begin
       if (first_error == "")
-        first_error = $sformatf("%0d miso, %0d credit errors", miso_violations, credit_violations);
+        first_error = $sformatf("%0d miso, %0d credit errors", u_spi.miso_violations, credit_violations);
       $display("BENCH FAIL %s", first_error);
     end
     $finish;
@@ -159,58 +164,15 @@ module tcon_extra_tb;
   end
 
   // ==========================================================================
-  // SPI master
+  // Register access
   // ==========================================================================
 
-  // Mode 0 at 10 MHz, with MOSI changed 20 ns after each rising edge
-  localparam real SPI_HALF   = 50.0;
-  localparam real MOSI_DELAY = 20.0;
-  localparam real CS_GAP     = 200.0;
-
-  task automatic check_idle_miso(int edge_number);
-    if (spi_miso !== 1'b0) begin
-      miso_violations++;
-      if (miso_violations <= 5)
-        $display("ERROR %0t spi_miso %b before rising edge %0d, outside the data clocks", $time, spi_miso,
-                 edge_number);
-    end
-  endtask
-
-  task automatic spi_transfer(bit read, logic [14:0] address, logic [15:0] write_data, output logic [15:0] read_data);
-    logic [39:0] bits;
-    int          clocks;
-    clocks    = read ? 40 : 32;
-    bits      = read ? {1'b1, address, 24'h0} : {1'b0, address, write_data, 8'h0};
-    read_data = '0;
-
-    spi_cs_n = 1'b0;
-    spi_mosi = bits[39];
-    #(SPI_HALF);
-    for (int i = 1; i <= clocks; i++) begin
-      if (read && i >= 25)
-        read_data = {read_data[14:0], spi_miso};
-      else
-        check_idle_miso(i);
-      spi_sclk = 1'b1;
-      #(MOSI_DELAY);
-      spi_mosi = (i < clocks) ? bits[39 - i] : 1'b0;
-      #(SPI_HALF - MOSI_DELAY);
-      spi_sclk = 1'b0;
-      #(SPI_HALF);
-    end
-    spi_cs_n = 1'b1;
-    #(CS_GAP);
-    check_idle_miso(0);
-    spi_transfers++;
-  endtask
-
   task automatic reg_write(logic [14:0] address, logic [15:0] data);
-    logic [15:0] unused;
-    spi_transfer(1'b0, address, data, unused);
+    u_spi.write(address, data);
   endtask
 
   task automatic reg_read(logic [14:0] address, output logic [15:0] data);
-    spi_transfer(1'b1, address, 16'h0, data);
+    u_spi.read(address, data);
   endtask
 
   task automatic reg_expect(logic [14:0] address, logic [15:0] expected, string what, logic [15:0] mask = 16'hFFFF);
