@@ -154,7 +154,7 @@ reason = "Request and acknowledge toggles of the SPI handshake."
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_link_fifo.storage*"]
-reason = "FIFO entries, written a link cycle before the write pointer that covers them and read only behind its synchronized copy."
+reason = "FIFO entries, each loaded at the link_clk edge that loads the write pointer covering it. An entry is read into the head register only after that pointer's Gray copy has passed both synchronizer stages, at least two core periods later, and its path is bounded by one link period (11.429 ns)."
 
 [[crossing]]
 scheme = "qualified"
