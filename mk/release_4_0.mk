@@ -4,7 +4,7 @@
 
 RELEASE_4_0_BUILD   := $(BUILD)/release_4_0
 RELEASE_4_0_SRC     := $(RELEASE_4_0_BUILD)/src
-RELEASE_4_0_PATCHES := eco/revision_4_0.patch eco/dft_4_0.patch
+RELEASE_4_0_PATCHES := eco/revision_4_0.patch eco/dft_4_0.patch eco/scan_black_4_0.patch
 
 .PHONY: release-4-0-source
 
@@ -12,8 +12,8 @@ RELEASE_4_0_PATCHES := eco/revision_4_0.patch eco/dft_4_0.patch
 # Sources
 # ============================================================================
 
-# Release 3.0's patched copy with the revision patch and then the test
-# logic patch on top
+# Release 3.0's patched copy with the revision patch, the test logic patch
+# and the self-refresh scan's black path on top
 release-4-0-source: release-3-0-source
 	@hash=$$(cat $(RELEASE_3_0_SRC)/.sources $(RELEASE_4_0_PATCHES) | sha256sum | cut -c 1-64); \
 	if [ -f $(RELEASE_4_0_SRC)/.sources ] && [ "$$(cat $(RELEASE_4_0_SRC)/.sources)" = "$$hash" ]; then \
@@ -68,6 +68,49 @@ release-4-0-bench-verilator: release-4-0-source
 	  BENCH_RTL="$$($(RELEASE_4_0_BENCH_JSON) 'd["files"]')" \
 	  BENCH_TB="$$($(RELEASE_4_0_BENCH_JSON) 'd["bench"]["files"]')" \
 	  BENCH_RUNS="$(RELEASE_4_0_RUNS)"
+
+# ============================================================================
+# Extra testbench
+# ============================================================================
+
+# The extra testbench's runs on release 4.0's RTL, each failing also on an
+# assertion of the RTL. The unfixed target runs scan_black on the RTL with
+# the black path patch taken out again, where the black group after a
+# 1-line stored frame loads a cycle early: the run must fail on pixel
+# (399, 0) and on the scan's load assertion.
+RELEASE_4_0_EXTRA      := $(RELEASE_4_0_BUILD)/extra_bench
+RELEASE_4_0_EXTRA_RUNS ?= clock_stop bist_fault long_line scan_black
+RELEASE_4_0_EXTRA_TB    = tests/bench/tcon_extra_tb.sv $(RELEASE_4_0_SRC)/tb/tcon_spi_master.sv
+
+# $(1) RTL folder, $(2) bench folder, $(3) runs
+release_4_0_extra_bench = $(MAKE) --no-print-directory bench BENCH_BUILD=$(2) BENCH_TOP=tcon_extra_tb \
+  BENCH_RTL="$$($(RELEASE_4_0_BENCH_JSON) 'd["files"]' | sed "s|$(RELEASE_4_0_SRC)/rtl/|$(1)/|g")" \
+  BENCH_TB="$(RELEASE_4_0_EXTRA_TB)" BENCH_RUNS="$(3)"
+
+.PHONY: release-4-0-extra-bench release-4-0-extra-bench-unfixed
+
+release-4-0-extra-bench: release-4-0-source
+	@$(call release_4_0_extra_bench,$(RELEASE_4_0_SRC)/rtl,$(RELEASE_4_0_EXTRA),$(RELEASE_4_0_EXTRA_RUNS))
+	@status=0; for run in $(RELEASE_4_0_EXTRA_RUNS); do \
+	  if grep -q '^ERROR: ' $(RELEASE_4_0_EXTRA)/$$run.log; then \
+	    echo "$$run: FAIL $$(grep -c '^ERROR: ' $(RELEASE_4_0_EXTRA)/$$run.log) assertion errors, first:"; \
+	    grep -m 1 '^ERROR: ' $(RELEASE_4_0_EXTRA)/$$run.log; status=1; fi; \
+	done; exit $$status
+	@grep -h '^NOTE' $(RELEASE_4_0_EXTRA)/scan_black.log
+
+release-4-0-extra-bench-unfixed: release-4-0-source
+	@folder=$(RELEASE_4_0_EXTRA)/unfixed; \
+	rm -rf $$folder && mkdir -p $$folder && cp -r $(RELEASE_4_0_SRC)/rtl $$folder/ && \
+	patch -R -p1 -d $$folder --batch --fuzz=0 --no-backup-if-mismatch < eco/scan_black_4_0.patch \
+	  > $$folder/patch.log 2>&1 || \
+	  { cat $$folder/patch.log; echo "check: FAIL eco/scan_black_4_0.patch does not come out of the copy"; exit 1; }; \
+	if $(call release_4_0_extra_bench,$$folder/rtl,$$folder,scan_black) > $$folder/summary.txt 2>&1; then \
+	  cat $$folder/summary.txt; echo "check: FAIL scan_black passed without the black path patch"; exit 1; fi; \
+	grep -q 'ERROR [0-9]* store frame 0 pixel (399, 0) is 000000' $$folder/scan_black.log || \
+	  { grep -m 5 ERROR $$folder/scan_black.log; echo "check: FAIL scan_black failed, but not on pixel (399, 0)"; exit 1; }; \
+	grep -q '^ERROR: .*frame_control.sv:[0-9]*: .*assertion failed' $$folder/scan_black.log || \
+	  { echo "check: FAIL scan_black without the patch set off no assertion in frame control"; exit 1; }; \
+	echo "check: PASS scan_black fails without the black path patch: $$(grep -m 1 'BENCH FAIL' $$folder/scan_black.log)"
 
 # ============================================================================
 # Testbench lines
@@ -234,9 +277,9 @@ release-4-0-unit-sram-test-bad: release-4-0-source
 # Equivalence with release 3.0 in function
 # ============================================================================
 
-# Release 4.0's RTL against release 3.0's with the 4.0 revision patch, so
-# that REVISION aside every port, register map and macro pin is compared,
-# with test_mode and scan_en held at 0. Only a proof passes: a difference,
+# Release 4.0's RTL against release 3.0's with the 4.0 revision patch and
+# the self-refresh scan's black path, so that every port, register map and
+# macro pin is compared, with test_mode and scan_en held at 0. Only a proof passes: a difference,
 # an undecided run or a run out of time fails.
 RELEASE_4_0_EQUIV        := $(RELEASE_4_0_BUILD)/equiv
 RELEASE_4_0_EQUIV_GOLDEN := $(RELEASE_4_0_EQUIV)/golden
@@ -258,17 +301,21 @@ release_4_0_equiv = mkdir -p $(2) && \
 
 .PHONY: release-4-0-equiv-golden release-4-0-equiv release-4-0-equiv-bad
 
-# Release 3.0's copy with the revision patch alone, made again only when
-# either changes in content
+# Release 3.0's copy with the revision patch and the black path, made again
+# only when one of them changes in content
+RELEASE_4_0_EQUIV_PATCHES := eco/revision_4_0.patch eco/scan_black_4_0.patch
+
 release-4-0-equiv-golden: release-3-0-source
-	@hash=$$(cat $(RELEASE_3_0_SRC)/.sources eco/revision_4_0.patch | sha256sum | cut -c 1-64); \
+	@hash=$$(cat $(RELEASE_3_0_SRC)/.sources $(RELEASE_4_0_EQUIV_PATCHES) | sha256sum | cut -c 1-64); \
 	if [ -f $(RELEASE_4_0_EQUIV_GOLDEN)/.sources ] && [ "$$(cat $(RELEASE_4_0_EQUIV_GOLDEN)/.sources)" = "$$hash" ]; then \
 	  exit 0; fi; \
 	rm -rf $(RELEASE_4_0_EQUIV_GOLDEN).new && mkdir -p $(RELEASE_4_0_EQUIV_GOLDEN).new && \
 	cp -r $(RELEASE_3_0_SRC)/rtl $(RELEASE_3_0_SRC)/tb $(RELEASE_4_0_EQUIV_GOLDEN).new/ && \
-	patch -p1 -d $(RELEASE_4_0_EQUIV_GOLDEN).new --batch --forward --fuzz=0 --no-backup-if-mismatch \
-	  < eco/revision_4_0.patch > $(RELEASE_4_0_EQUIV_GOLDEN).new/patch.log 2>&1 || \
-	  { cat $(RELEASE_4_0_EQUIV_GOLDEN).new/patch.log; echo "release-4-0-equiv: FAIL eco/revision_4_0.patch"; exit 1; }; \
+	for patch in $(RELEASE_4_0_EQUIV_PATCHES); do \
+	  patch -p1 -d $(RELEASE_4_0_EQUIV_GOLDEN).new --batch --forward --fuzz=0 --no-backup-if-mismatch \
+	    < $$patch >> $(RELEASE_4_0_EQUIV_GOLDEN).new/patch.log 2>&1 || \
+	    { cat $(RELEASE_4_0_EQUIV_GOLDEN).new/patch.log; echo "release-4-0-equiv: FAIL $$patch"; exit 1; }; \
+	done; \
 	echo "$$hash" > $(RELEASE_4_0_EQUIV_GOLDEN).new/.sources; \
 	rm -rf $(RELEASE_4_0_EQUIV_GOLDEN) && mv $(RELEASE_4_0_EQUIV_GOLDEN).new $(RELEASE_4_0_EQUIV_GOLDEN)
 

@@ -17,7 +17,7 @@ extra_rules = false
 top       = "tcon_extra_tb"
 files     = ["tests/bench/tcon_extra_tb.sv", "build/release_4_0/src/tb/tcon_spi_master.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=clock_stop", "+test=bist_fault", "+test=long_line"]
+plusargs  = ["+test=clock_stop", "+test=bist_fault", "+test=long_line", "+test=scan_black"]
 
 # BIST is the heavier workload; the window lies inside the March
 [power]

@@ -408,11 +408,11 @@ module tcon_extra_tb;
   endtask
 
   // Small geometry through a core reset, which restarts the panel in blanking
-  task automatic start_small();
+  task automatic start_geometry(int vactive, int vtotal);
     int  stops;
     real deadline;
-    reg_write(REG_VACTIVE, 16'(VACTIVE));
-    reg_write(REG_VTOTAL, 16'(VTOTAL));
+    reg_write(REG_VACTIVE, 16'(vactive));
+    reg_write(REG_VTOTAL, 16'(vtotal));
     stops = rclk_stops;
     reg_write(REG_COMMAND, CMD_CORE_RESET);
     deadline = $realtime + 20000.0;
@@ -420,6 +420,10 @@ module tcon_extra_tb;
       @(posedge link_clk);
     if (rclk_stops != stops + 1 || rclk_stopped)
       error("link_rclk did not stop and run again for the core reset");
+  endtask
+
+  task automatic start_small();
+    start_geometry(VACTIVE, VTOTAL);
   endtask
 
   // ==========================================================================
@@ -532,6 +536,92 @@ module tcon_extra_tb;
              store_frames, black_frames);
   endtask
 
+  // Active lines from a rising edge of pnl_vs to the next
+  typedef logic [23:0] frame_line_t [$];
+
+  task automatic capture_frame(bit wait_start, output frame_line_t lines [$]);
+    frame_line_t line;
+    logic        de_before;
+    logic        vs_before;
+    lines = {};
+    line  = {};
+    if (wait_start)
+      @(posedge pnl_vs);
+    de_before = 1'b0;
+    vs_before = 1'b1;
+    forever begin
+      @(posedge pnl_clk);
+      if (pnl_vs === 1'b1 && vs_before !== 1'b1)
+        break;
+      if (pnl_de === 1'b1)
+        line.push_back(pnl_data);
+      else if (de_before === 1'b1) begin
+        lines.push_back(line);
+        line = {};
+      end
+      de_before = pnl_de;
+      vs_before = pnl_vs;
+    end
+  endtask
+
+  // A complete 1-line link frame, then VTOTAL 8 and VACTIVE 3 while it is
+  // shown. The self-refresh scan then reads line 0 from the store and writes
+  // lines 1 and 2 black straight after it. Each pixel of line 0 must be its
+  // decoded value, which repeats in every group of the flat line and lies
+  // within the codec's bound of the line's colour, and lines 1 and 2 black.
+  task automatic run_scan_black();
+    frame_line_t lines [$];
+    logic [23:0] group [8];
+    int          checked;
+
+    chip_reset();
+    start_geometry(1, 6);
+    queue_control(FRAME_START);
+    queue_line(0, WORDS_PER_LINE, 1'b1);
+    wait_status(ST_STORE_VALID, 1'b1, 1000.0, "complete 1-line frame");
+    if (send_queue.size() != 0)
+      error($sformatf("%0d link words never sent", send_queue.size()));
+    @(posedge pnl_de);
+    reg_write(REG_VTOTAL, 16'd8);
+    reg_write(REG_VACTIVE, 16'd3);
+    if (pnl_de !== 1'b1)
+      error("VTOTAL and VACTIVE written after the link frame's line");
+
+    checked = 0;
+    for (int frame = 0; frame < 2; frame++) begin
+      capture_frame(frame == 0, lines);
+      if (lines.size() != 3) begin
+        error($sformatf("store frame %0d: %0d active lines, expected 3", frame, lines.size()));
+        continue;
+      end
+      foreach (lines[y])
+        if (lines[y].size() != WIDTH)
+          error($sformatf("store frame %0d line %0d: %0d pixels, expected %0d", frame, y, lines[y].size(), WIDTH));
+      if (lines[0].size() != WIDTH)
+        continue;
+      for (int x = 0; x < 8; x++)
+        group[x] = lines[0][x];
+      for (int x = 0; x < WIDTH; x++) begin
+        if ($isunknown(lines[0][x]) || !near_color(lines[0][x], line_color(0)))
+          error($sformatf("store frame %0d pixel (%0d, 0) is %h, not near %h", frame, x, lines[0][x],
+                          line_color(0)));
+        else if (lines[0][x] !== group[x % 8])
+          error($sformatf("store frame %0d pixel (%0d, 0) is %h, and %h in the first group", frame, x,
+                          lines[0][x], group[x % 8]));
+      end
+      for (int y = 1; y < 3; y++)
+        for (int x = 0; x < lines[y].size(); x++)
+          if (lines[y][x] !== 24'h0)
+            error($sformatf("store frame %0d pixel (%0d, %0d) is %h, not black", frame, x, y, lines[y][x]));
+      checked++;
+    end
+    reg_expect(REG_VACTIVE, 16'd3, "VACTIVE");
+    reg_expect(REG_FRAME_COUNT, 16'd1, "accepted frames");
+    reg_expect(REG_ABORT_COUNT, 16'd0, "aborted frames");
+    $display("NOTE %0d store frames checked pixel by pixel, first group of line 0: %h %h %h %h %h %h %h %h", checked,
+             group[0], group[1], group[2], group[3], group[4], group[5], group[6], group[7]);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -543,6 +633,7 @@ module tcon_extra_tb;
       "clock_stop": run_clock_stop();
       "bist_fault": run_bist_fault();
       "long_line":  run_long_line();
+      "scan_black": run_scan_black();
       default:      error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
