@@ -123,10 +123,13 @@ with the CONTROL polarity bits at 0, which is their reset value (section 4.1).
    ``pnl_data``  the pixel when ``pnl_de`` is high, otherwise 0
    ============  ====================================================
 
-After reset, the first line shown is line VACTIVE (the first line of vertical blanking), pixel 0. The panel shows black (0 with
-``pnl_de`` as above) in a store frame while store-valid is clear, for the rest of a frame after an abort, and while BIST runs.
-VTOTAL and VACTIVE take effect at the next frame start (line 0). VACTIVE must be at least 1 and VTOTAL at least VACTIVE + 5.
-A store frame shows black on every line beyond the last link frame's VACTIVE, because the store holds nothing for them.
+After reset, the first line shown is line VACTIVE (the first line of vertical blanking), pixel 0. The first ``pnl_clk`` rising
+edge after a reset shows the inactive levels, and pixel 0 follows at the second. After a reset the panel takes VTOTAL and
+VACTIVE from the registers. The panel shows black (0 with ``pnl_de`` as above) in a store frame while store-valid is clear, for
+the rest of a frame after an abort, and while BIST runs. VTOTAL and VACTIVE take effect at the next frame start (line 0). A link
+frame accepted before the line 0 at which a new VACTIVE takes effect is received with that VACTIVE. VACTIVE must be at least 1
+and at most 240, because the store and the 16 zones hold 240 lines, and VTOTAL at least VACTIVE + 5. A store frame shows black
+on every line beyond the last link frame's VACTIVE, because the store holds nothing for them.
 
 4.1 Sync and enable polarity
 ----------------------------
@@ -207,11 +210,14 @@ functional test that writes and reads CONTROL and checks the pins.
 
 The SPI slave uses mode 0. A transfer starts when ``spi_cs_n`` falls and ends when it rises. ``spi_mosi`` is sampled on each
 rising edge of ``spi_sclk``, most significant bit first. A write is 32 clocks: a 0, a 15-bit address and 16 data bits. A read is
-40 clocks: a 1, a 15-bit address, 8 turnaround clocks and 16 clocks in which ``spi_miso`` carries the data.
+40 clocks: a 1, a 15-bit address, 8 turnaround clocks and 16 clocks in which ``spi_miso`` carries the data. A write whose
+``spi_cs_n`` rises before its 32nd rising edge is ignored. A read is issued at rising edge 16 and acts even if cut short after
+it.
 
 ``spi_miso`` changes after a rising edge and is sampled by the master on the next rising edge. A read is issued to the core at
 rising edge 16 and its data is loaded at rising edge 24, so a read that the core has not answered by then returns 0 (this happens
-only while the core clock is stopped). Clocks after the 32nd of a write or the 40th of a read are ignored. Data bit 15 is driven
+only while the core clock is stopped). A write made while ``core_clk`` is stopped may be lost. Clocks after the 32nd of a write
+or the 40th of a read are ignored. Data bit 15 is driven
 after rising edge 24 (counting from 1) and sampled by the master at rising edge 25, and data bit 0 is driven after rising edge 39
 and sampled at rising edge 40. ``spi_miso`` is 0 at all other times. ``spi_cs_n`` must stay high for at least 200 ns between
 transfers.
@@ -228,14 +234,16 @@ The SPI logic is reset directly by ``rst_n``. ``spi_sclk`` must be low and ``spi
 6.1 Map
 -------
 
-Registers are 16 bits wide. Unmapped addresses read 0, and writes to them are ignored. The register file is reset by ``rst_n``
-only, so the soft resets keep the configuration. The registers are listed below.
+Registers are 16 bits wide. Unmapped addresses, write-only registers and unused bits read 0, and writes to unmapped addresses
+are ignored. The register file is reset by ``rst_n`` only, so the soft resets keep the configuration. A core soft reset clears
+store_valid, hist_valid, hist_ready, bist_done, bist_pass, BIST_FAIL and PERCENTILE, makes table set 0 active and drops a
+pending od_swap. The registers are listed below.
 
 .. table:: Register map
 
-   ==============  ================  ======  ======  ==========================================================
+   ==============  ================  ======  ======  ==================================================================
    Address         Name              Access  Reset   Content
-   ==============  ================  ======  ======  ==========================================================
+   ==============  ================  ======  ======  ==================================================================
    0x0000          ID                RO      0x7C0D  identification
    0x0001          CONTROL           RW      0x0002  see the CONTROL table
    0x0002          COMMAND           WO      0       [0] od_swap, [1] link_reset, [2] core_reset, [3] bist_start
@@ -246,13 +254,13 @@ only, so the soft resets keep the configuration. The registers are listed below.
    0x0007          FRAMING_ERRORS    RO      0       framing errors
    0x0008          FRAME_COUNT       RO      0       accepted link frames
    0x0009          ABORT_COUNT       RO      0       aborted link frames
-   0x000A          BIST_FAIL         RO      0       [10:0] failing macros of the last run
+   0x000A          BIST_FAIL         RO      0       [10:0] failing macros, gathered during a run, cleared at its start
    0x000B          HIST_INDEX        RW      0       [8:0] histogram word 32 x zone + bin
    0x000C          HIST_DATA         RO      0       count of the finished half at HIST_INDEX
    0x000D          REVISION          RO      note    [7:4] base-layer revision, [3:0] metal revision, by release
    0x0010-0x001F   PERCENTILE        RO      0       [7:0] level of zone (address - 0x10)
    0x1000-0x15FF   OD_TABLE          WO              table half-words, see section 6.3
-   ==============  ================  ======  ======  ==========================================================
+   ==============  ================  ======  ======  ==================================================================
 
 The CONTROL bits are listed below. All of them are read and written together, and bits [15:5] read 0.
 
@@ -262,7 +270,7 @@ The CONTROL bits are listed below. All of them are read and written together, an
    Bit    Name              Reset  Function
    =====  ================  =====  ===========================================================================
    0      od_enable         0      overdrive enabled from the next frame acceptance (section 6.2)
-   1      od_bypass         1      every pixel passes overdrive unchanged (section 6.2)
+   1      od_bypass         1      a channel within its group's error bound passes unchanged (section 6.2)
    2      HS_INVERT         0      ``pnl_hs`` active low (section 4.1), from release 1.2
    3      VS_INVERT         0      ``pnl_vs`` active low (section 4.1), from release 1.2
    4      DE_INVERT         0      ``pnl_de`` active low (section 4.1), from release 1.2
@@ -276,20 +284,20 @@ The STATUS bits are listed below.
 
 .. table:: STATUS
 
-   =====  ================  =================================================================
+   =====  ================  ====================================================================================================
    Bit    Name              Meaning
-   =====  ================  =================================================================
-   0      store_valid       the frame store holds a complete link frame
-   1      link_frame        the current panel frame is a link frame
+   =====  ================  ====================================================================================================
+   0      store_valid       set when a link frame completes, and kept while the next one is written until it completes or aborts
+   1      link_frame        set at each acceptance, cleared at a start of vertical blanking without one
    2      bist_busy         BIST is running
    3      bist_done         the last BIST run has finished (cleared at each start)
-   4      bist_pass         the last BIST run found no fault
+   4      bist_pass         the last BIST run found no fault (cleared at each start)
    5      od_set            the active overdrive table set
    6      hist_valid        the finished histogram half holds a complete link frame
    7      hist_ready        HIST_DATA holds the count at HIST_INDEX
    8      link_in_reset     the link side or the FIFO is in reset
    9      core_in_reset     the core datapath is in reset
-   =====  ================  =================================================================
+   =====  ================  ====================================================================================================
 
 BIST_FAIL bits 0 to 5 are the frame store banks, 6 to 8 the red, green and blue tables, 9 the histogram and 10 the line buffer.
 
@@ -360,7 +368,8 @@ HIST_INDEX by one (512 wraps to 0) and starts the next fetch. A fetch waits only
 is free, so it completes within 2 us outside the percentile scan, which can hold it for up to 13 us at the end of a link frame.
 Reading HIST_DATA repeatedly therefore streams the histogram. A read of HIST_DATA before a fetch has completed returns the
 previous count and does not advance HIST_INDEX, and hist_ready shows that case. A write of HIST_INDEX during a fetch replaces it,
-and a fetch cut by a core reset is repeated after it. While BIST runs, a fetch returns 0 and hist_valid is cleared.
+and a fetch cut by a core reset is repeated after it. While BIST runs, a fetch returns 0 and hist_valid is cleared. After
+``rst_n`` nothing is fetched until HIST_INDEX is written, so HIST_DATA reads 0 and does not advance HIST_INDEX.
 
 7 Shared Resources
 ==================
@@ -412,8 +421,8 @@ access that is allowed once it ends.
                       SPI registers kept.                                   Store-valid is 0, and the panel starts on line
                                                                             VACTIVE with the polarity kept (section 4.2).
    link soft reset    ``link_rclk`` low, credits 0, link words dropped.     A FRAME_START sent once ``link_rclk`` runs is taken.
-                      The panel keeps its timing, and a link frame is       Store-valid is 0 after the aborted frame.
-                      aborted at once.
+                      The panel keeps its timing, and a link frame whose    Store-valid is 0 after the aborted frame.
+                      entries are still arriving is aborted at once.
    =================  ====================================================  ====================================================
 
 No port accepts a transfer while the logic behind it is in reset. Link words are dropped while the link side or the FIFO is in

@@ -101,8 +101,7 @@ is given as a test in section 2.5.
    C2    After any FIFO reset the link side holds ``link_rclk`` low for at least 16 link cycles. This covers the
          receiver's four-cycle detection and its eight-cycle latency, so the receiver has cleared its count and no
          word sent before the reset reaches ``link_rx`` after it.
-   C3    A FIFO reset also clears the half-filled entry and the line word count of ``link_rx``, although a core
-         reset leaves the rest of the link domain running.
+   C3    A FIFO reset also clears the half-filled entry and the line word count of ``link_rx``.
    C4    The receiver sends its FRAME_START after a reset only once ``link_rclk`` runs again. One sent while the
          clock is still held low is dropped, and with C1 no credit would then ever be returned.
    C5    A FIFO reset during a link frame aborts the frame at once, so a link soft reset is counted as one abort

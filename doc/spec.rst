@@ -42,8 +42,8 @@ puts the same units on a smaller die, and section 10 (Release 2.0) gives its syn
 2.1 Data flow
 -------------
 
-A link word passes through intake, the FIFO and unpacking. Each pixel then goes through overdrive to the line buffer, and to the
-histogram. Every group of eight pixels also goes to the encoder, whose 64-bit word is written to the frame store. While a group
+A link word passes through intake, the FIFO and unpacking. Each pixel then goes through overdrive to the line buffer, and as
+received to the histogram. Every group of eight pixels also goes to the encoder, whose 64-bit word is written to the frame store. While a group
 arrives, the previous frame's word of the next group is read and decoded, so that its pixels and their error bound are ready when
 that group's first pixel reaches overdrive.
 
@@ -127,9 +127,14 @@ store-valid flag is then set. A link frame is aborted when any of the following 
 - a line buffer underrun, which is the start of display of an active line whose half is not complete
 - a FRAME_START at the FIFO head before all VACTIVE x 300 entries of the frame were popped
 - a BIST start
-- a link or core reset during the frame
+- a link reset during the frame
 
 An abort clears store-valid, counts in ABORT_COUNT, shows the rest of the frame black and returns frame control to discarding.
+A core reset ends a link frame as a reset does (section 3.4). It clears store-valid and is not counted in ABORT_COUNT. A BIST
+start aborts the link frame on the panel even when it is complete, and counts it. While BIST runs, a FRAME_START waits at the
+head until the first start of vertical blanking after the run. A link reset aborts a link frame at once while entries of it
+remain in the FIFO. After its last entry has been popped, the frame completes and is shown to its end, unless the reset cut
+pixels still being unpacked. Its last line then underruns and aborts it.
 
 2.5 Pixel path
 --------------
@@ -219,8 +224,9 @@ and fy = p mod 16, the output is
 where c00 = T[i][j], c01 = T[i][j+1], c10 = T[i+1][j] and c11 = T[i+1][j+1].
 
 The previous pixel comes from the lossy codec, so a static pixel can differ from its decoded copy by up to the group's error
-bound. Each channel therefore bypasses the table when the current and previous values differ by no more than the bound E of the
-previous frame's group, which shows a static image unchanged while ordinary transitions above the bound are overdriven. Overdrive
+bound. With od_bypass set, each channel therefore bypasses the table when the current and previous values differ by no more than
+the bound E of the previous frame's group, which shows a static image unchanged while ordinary transitions above the bound are
+overdriven. With it clear, every channel is overdriven. Overdrive
 is applied only when it is enabled by register and the previous frame was a complete link frame (store-valid set at acceptance).
 
 Each macro holds two table sets, in words 0 to 255 and 256 to 511. SPI writes only the inactive set, and a swap command changes
@@ -364,7 +370,7 @@ states what each reset does.
    Reset               SPI    Regs   Link side   FIFO, grant  Core datapath, panel, BIST
    ==================  =====  =====  ==========  ===========  ==============================
    ``rst_n``           yes    yes    yes         yes          yes
-   core soft reset     no     no     no          yes          yes
+   core soft reset     no     no     yes         yes          yes
    link soft reset     no     no     yes         yes          no
    ==================  =====  =====  ==========  ===========  ==============================
 
@@ -372,7 +378,7 @@ While the FIFO is in reset, ``link_rclk`` is held low and ``link_credit`` is 0. 
 at least 16 link cycles, which covers the receiver's detection time of 4 cycles and its latency of 8, so that no word sent before
 the reset reaches ``link_rx`` after it. The receiver clears its credit count when ``link_rclk`` stops, and sends a FRAME_START
 once ``link_rclk`` runs again. A FIFO reset also clears the half-filled entry and the line word count of ``link_rx``. A link frame
-in progress is aborted at once by a FIFO reset.
+in progress ends as section 2.4 states for each reset.
 
 4 Memories
 ==========
