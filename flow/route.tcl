@@ -29,14 +29,24 @@ foreach {layer share} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
 }
 
-# The report is written only where an edge overflows, so an older one is
-# removed first and an empty one stands for none
-set congestion_report $::env(RESULTS_DIR)/congestion.rpt
-file delete -force $congestion_report
-global_route -congestion_report_file $congestion_report -verbose
-if {![file exists $congestion_report]} {
-  close [open $congestion_report w]
+# A report is written only where an edge overflows, so an older one is
+# removed first and an empty one stands for none. The clock tree stage's
+# route estimate leaves its markers in the database, where a report would
+# list them as this route's, so they are removed too.
+proc write_congestion_report {name args} {
+  set report $::env(RESULTS_DIR)/$name
+  file delete -force $report
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  global_route {*}$args -congestion_report_file $report -verbose
+  if {![file exists $report]} {
+    close [open $report w]
+  }
 }
+
+write_congestion_report congestion.rpt
 
 estimate_parasitics -global_routing
 constrain_link_inputs_for_shift
@@ -51,7 +61,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -start_incremental
-global_route -end_incremental
+write_congestion_report congestion_repaired.rpt -end_incremental
 
 estimate_parasitics -global_routing
 report_corner_slack repaired
@@ -63,7 +73,7 @@ report_corner_slack repaired
 repair_antennas $::env(ANTENNA_DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 detailed_placement
 global_route -start_incremental
-global_route -end_incremental
+write_congestion_report congestion_antennas.rpt -end_incremental
 check_antennas
 
 # ----------------------------------------------------------------------------
