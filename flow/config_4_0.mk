@@ -67,3 +67,17 @@ export ECO_BYPASS_DELAY = 1
 # The observe registers have no clock in func and bist, nor the bank capture
 # registers in capture, so a scan data pin behind either was timed in no mode
 export SCAN_OBSERVE_LAST = 1
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# In the window from (400, 400) to (1,200, 1,200) um, over the link logic,
+# Metal2 came to 24.06% and Metal3 to 24.73% against 25% (R66). The Metal2
+# gaps between wires were filled at 14% where 1.0 to 2.5 um wide, because a
+# footprint of shape and space needs the space once more. Metal2 and Metal3
+# bars and small squares take centred footprints, and Metal3 gets release
+# 2.0's square space and bars along its wires.
+export FILL_METAL_SPACE   = Metal2 0.42 Metal3 0.42
+export FILL_METAL_BARS    = Metal2 1.0 5.0 Metal3 5.0 1.0
+export FILL_METAL_CENTRED = Metal2 Metal3

@@ -109,16 +109,31 @@ def master_shapes(layout, top, layer, masters):
     return region
 
 
-def fill_squares(layout, top, region, layer, edge, space, name):
+def place_fill(layout, holder, region, shape, target, width, height, space, centred):
+    """Fills region with one shape of width by height, space apart, and
+    returns what is left of region. A centred footprint keeps space/2 round
+    the shape and fills region grown by space/2, so a gap takes a shape once
+    it is as wide as the shape itself."""
+    remaining = pya.Region()
+    if centred:
+        half = um(layout, space / 2)
+        footprint = pya.Box(-half, -half, um(layout, width) + half, um(layout, height) + half)
+        holder.fill_region(region.sized(half), shape.cell_index(), footprint, None, None, pya.Vector(0, 0), None)
+        placed = pya.Region(holder.begin_shapes_rec(target))
+        return region - placed.sized(um(layout, space))
+    footprint = pya.Box(0, 0, um(layout, width + space), um(layout, height + space))
+    margin = pya.Vector(um(layout, space), um(layout, space))
+    holder.fill_region(region, shape.cell_index(), footprint, None, remaining, margin, None)
+    return remaining
+
+
+def fill_squares(layout, top, region, layer, edge, space, name, centred=False):
     """Squares on a regular grid inside region, flattened into the top cell."""
     target = layout.layer(layer, FILLER_DATATYPE)
     holder = layout.create_cell(f"fill_{name}")
     square = layout.create_cell(f"fill_{name}_square")
     square.shapes(target).insert(pya.Box(0, 0, um(layout, edge), um(layout, edge)))
-    box = pya.Box(0, 0, um(layout, edge + space), um(layout, edge + space))
-    remaining = pya.Region()
-    margin = pya.Vector(um(layout, space), um(layout, space))
-    holder.fill_region(region, square.cell_index(), box, None, remaining, margin, None)
+    remaining = place_fill(layout, holder, region, square, target, edge, edge, space, centred)
     # Flattening prunes the square cell, which no other cell uses
     holder.flatten(True)
     count = holder.shapes(target).size()
@@ -147,17 +162,14 @@ def fill_rows(layout, top, region, layer, row_bottom, space):
     return count, remaining
 
 
-def fill_bars(layout, top, region, layer, space, name, size):
+def fill_bars(layout, top, region, layer, space, name, size, centred=False):
     """Bars of size (width, height) inside region, flattened into the top cell."""
     target = layout.layer(layer, FILLER_DATATYPE)
     holder = layout.create_cell(f"fill_{name}_bars")
     bar = layout.create_cell(f"fill_{name}_bar")
     width, height = size
     bar.shapes(target).insert(pya.Box(0, 0, um(layout, width), um(layout, height)))
-    footprint = pya.Box(0, 0, um(layout, width + space), um(layout, height + space))
-    remaining = pya.Region()
-    margin = pya.Vector(um(layout, space), um(layout, space))
-    holder.fill_region(region, bar.cell_index(), footprint, None, remaining, margin, None)
+    remaining = place_fill(layout, holder, region, bar, target, width, height, space, centred)
     holder.flatten(True)
     count = holder.shapes(target).size()
     top.shapes(target).insert(holder.shapes(target))
@@ -193,14 +205,17 @@ def fill_activ_gatpoly(layout, top, region):
     return count, remaining
 
 
-def fill_layout(layout, top, seal_ring, metal_keepout=None, metal_space=None, metal_bars=None, activ_gatpoly=False):
+def fill_layout(layout, top, seal_ring, metal_keepout=None, metal_space=None, metal_bars=None, activ_gatpoly=False,
+                metal_centred=None):
     """Fill of every layer. A metal keep-out replaces the table's space to
     drawn metal and the small squares' space, metal_space a layer's square
     space, and metal_bars puts bars of (width, height) on a layer ahead of
-    its small squares."""
+    its small squares. The layers in metal_centred take their bars and
+    small squares with centred footprints."""
     dbu = layout.dbu
     metal_space = metal_space or {}
     metal_bars = metal_bars or {}
+    metal_centred = metal_centred or set()
     small_space = SMALL_SPACE if metal_keepout is None else metal_keepout
 
     # Inside of the seal ring
@@ -238,9 +253,10 @@ def fill_layout(layout, top, seal_ring, metal_keepout=None, metal_space=None, me
             bars, remaining = fill_rows(layout, top, remaining, layer, row_bottom, small_space)
         small = 0
         if name.startswith("Metal"):
+            centred = name in metal_centred
             if name in metal_bars:
-                remaining = fill_bars(layout, top, remaining, layer, small_space, name, metal_bars[name])
-            small, _ = fill_squares(layout, top, remaining, layer, SMALL_EDGE, small_space, f"{name}_small")
+                remaining = fill_bars(layout, top, remaining, layer, small_space, name, metal_bars[name], centred)
+            small, _ = fill_squares(layout, top, remaining, layer, SMALL_EDGE, small_space, f"{name}_small", centred)
         print(f"fill: {name:<9} {count} squares of {edge} um, {bars} bars in rows, {small} squares of {SMALL_EDGE} um")
 
     # Activ goes only where no cell stands, clear of its wells and devices

@@ -85,7 +85,8 @@ metal_space = {words[index]: float(words[index + 1]) for index in range(0, len(w
 words = os.environ.get("FILL_METAL_BARS", "").split()
 metal_bars = {words[index]: (float(words[index + 1]), float(words[index + 2])) for index in range(0, len(words), 3)}
 fill.fill_layout(layout, top, seal, metal_keepout=float(keepout) if keepout else None, metal_space=metal_space,
-                 metal_bars=metal_bars, activ_gatpoly=os.environ.get("FILL_ACTIV_GATPOLY", "0") == "1")
+                 metal_bars=metal_bars, activ_gatpoly=os.environ.get("FILL_ACTIV_GATPOLY", "0") == "1",
+                 metal_centred=set(os.environ.get("FILL_METAL_CENTRED", "").split()))
 
 # ----------------------------------------------------------------------------
 # Output
