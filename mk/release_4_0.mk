@@ -112,6 +112,29 @@ release-4-0-extra-bench-unfixed: release-4-0-source
 	  { echo "check: FAIL scan_black without the patch set off no assertion in frame control"; exit 1; }; \
 	echo "check: PASS scan_black fails without the black path patch: $$(grep -m 1 'BENCH FAIL' $$folder/scan_black.log)"
 
+# Releases 1.1 to 3.0 keep their RTL as taped out, with the early black
+# group: scan_black must fail on pixel (399, 0) on each of their sources
+RELEASE_4_0_EXTRA_EARLIER := 1.1:.:design.json 1.2:$(ECO_SRC):$(ECO_SRC)/design.json \
+                             2.0:$(DERIVATIVE_SRC):$(DERIVATIVE_SRC)/design.json \
+                             3.0:$(RELEASE_3_0_SRC):$(RELEASE_3_0_SRC)/design.json
+
+.PHONY: release-4-0-extra-bench-earlier
+
+release-4-0-extra-bench-earlier: release-3-0-source
+	@for entry in $(RELEASE_4_0_EXTRA_EARLIER); do \
+	  release=$${entry%%:*}; json=$${entry##*:}; folder=$(RELEASE_4_0_EXTRA)/release_$$release; \
+	  files=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$json); \
+	  spi=$$(python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["bench"]["files"] \
+	    if f.endswith("tcon_spi_master.sv")))' $$json); \
+	  if $(MAKE) --no-print-directory bench BENCH_BUILD=$$folder BENCH_TOP=tcon_extra_tb BENCH_RTL="$$files" \
+	      BENCH_TB="tests/bench/tcon_extra_tb.sv $$spi" BENCH_RUNS=scan_black > $$folder.txt 2>&1; then \
+	    echo "check: FAIL scan_black passed on release $$release's RTL"; exit 1; fi; \
+	  grep -q 'ERROR [0-9]* store frame 0 pixel (399, 0) is 000000' $$folder/scan_black.log || \
+	    { grep -m 5 ERROR $$folder/scan_black.log; echo "check: FAIL release $$release failed scan_black, but not on pixel (399, 0)"; exit 1; }; \
+	  echo "release $$release: $$(grep -m 1 'BENCH FAIL' $$folder/scan_black.log)"; \
+	done
+	@echo "check: PASS releases 1.1 to 3.0 show the early black group"
+
 # ============================================================================
 # Testbench lines
 # ============================================================================

@@ -258,7 +258,7 @@ RELEASE_4_0_CI := $(CI_BUILD)/release_4_0
 .PHONY: release-4-0-ci release-4-0-check-flow release-4-0-equiv-placed release-4-0-early release-4-0-check-floorplan \
         release-4-0-ci-bench release-4-0-ci-patterns release-4-0-check-flow-bad
 
-release-4-0-ci: release-4-0-ci-bench release-4-0-extra-bench release-4-0-extra-bench-unfixed \
+release-4-0-ci: release-4-0-ci-bench release-4-0-extra-bench release-4-0-extra-bench-unfixed release-4-0-extra-bench-earlier \
                 release-4-0-bench-lines release-4-0-bench-lines-bad release-4-0-place \
                 release-4-0-check-flow release-4-0-check-flow-bad release-4-0-equiv-placed release-4-0-early release-4-0-check-floorplan \
                 dft-tests check-capture-patterns-bad release-4-0-ci-patterns
