@@ -611,8 +611,8 @@ check or run that covers it.
      - low
      - The path is timed by the project's own check against the shift clock, with ``scan_en`` driven at the STIL's 20 ns after
        the edge, 5 ns either side. Sign-off still holds ``scan_en`` in every mode.
-     - ``make release-4-0-scan-enable`` (verification, section 11.3): setup +8.145 ns and hold +12.511 ns at the slow corner
-       over 6,402 endpoints (R65), and its planted late ``scan_en``
+     - ``make release-4-0-scan-enable`` (verification, section 11.3): setup +6.188 ns and hold +12.701 ns at the slow corner
+       over 6,403 endpoints (R66), and its planted late ``scan_en``
    * - T7
      - The bank capture registers hold through both launch-on-capture pulses, so they launch no transition and the bank select
        and transport into the read word register get no at-speed test from scan or from BIST.

@@ -16,8 +16,8 @@ base layers of release 1.1 (section 10). Its figures are marked with their run: 
 its own checks, and R24 for the change's whole sign-off, which ended in SIGNOFF PASS. Release 2.0 is a compact derivative of
 release 1.2 on new base masks (section 11), whose figures are those of its sign-off run R39 and its hand-off run R41. Release 3.0
 adds clock gating to release 2.0 (section 12), with the figures of its sign-off run R50 and its hand-off run R53. Release 4.0
-adds production test logic and scan patterns to release 3.0 (section 13), with the figures of its sign-off run R60, its pattern
-run R61 and its release and hand-off run R64.
+adds production test logic and scan patterns to release 3.0 (section 13), with the figures of its sign-off, pattern, release
+and hand-off run R66.
 
 Each release is built as the table below gives. Every file is written under ``build/``, and no view is committed.
 
@@ -687,8 +687,8 @@ pattern files name the SHA-256 of the netlist that the final database gives.
    =================================  ================================================================================
    File                               Content
    =================================  ================================================================================
-   ``tcon_top_stuck.stil``            stuck-at set, 961 patterns, one capture pulse each
-   ``tcon_top_transition.stil``       launch-on-capture transition set, 1,917 patterns, pulses 11.765 ns apart
+   ``tcon_top_stuck.stil``            stuck-at set, 966 patterns, one capture pulse each
+   ``tcon_top_transition.stil``       launch-on-capture transition set, 1,848 patterns, pulses 11.765 ns apart
    ``tcon_top_coverage.txt``          fault counts and coverage by model, class, proof and unit, and the test time
    ``tcon_top_coverage_units.csv``    coverage by unit, in columns
    ``tcon_top_not_detected.csv``      every fault not detected, with its class
@@ -697,18 +697,18 @@ pattern files name the SHA-256 of the netlist that the final database gives.
    ``manifest.txt``                   the netlist's and each file's SHA-256
    =================================  ================================================================================
 
-The scan description ``tcon_top_scan_chains.txt`` holds eight chains of 783 to 791 flops with 11 lockup latches. The 96 observe
-flip-flops of the banks close the chains. The figures below are those of R61 and R64.
+The scan description ``tcon_top_scan_chains.txt`` holds eight chains of 783 to 791 flops with 12 lockup latches. The 96 observe
+flip-flops of the banks close the chains. The figures below are those of R66.
 
 .. table:: Production test of release 4.0
 
    ==================================  ======================
    Item                                Value
    ==================================  ======================
-   stuck-at test coverage              99.44% (fault 91.14%)
-   transition test coverage            99.82% (fault 75.54%)
-   stuck-at and transition patterns    961, 1,917
-   test time with BIST                 91.76 ms
+   stuck-at test coverage              99.43% (fault 91.08%)
+   transition test coverage            99.81% (fault 75.45%)
+   stuck-at and transition patterns    966, 1,848
+   test time with BIST                 89.73 ms
    ==================================  ======================
 
 13.3 Test Limits
@@ -716,10 +716,11 @@ flip-flops of the banks close the chains. The figures below are those of R61 and
 
 * The macros' functional enable, address, data and mask pins are held off in test mode, so neither scan nor BIST tests them.
   Counted as not detected, they give about 96.4% stuck-at test coverage.
-* The transition figure leaves out faults on sites fed only by inputs held through capture. With them it is 86.73%.
+* The transition figure leaves out faults on sites fed only by inputs held through capture. With them it is 86.71%.
 * ``test_mode`` must be static. The return from test mode to function is the test procedure's, section 4, with ``rst_n`` low.
 * ``scan_en`` is timed against the shift clock when it changes 15 to 25 ns after a rising edge of ``core_clk``, as the STIL
-  sets drive it (R65). Driven 1 ns after the edge, as the shift constraints allow for the scan inputs, it misses hold by
-  1.49 ns at the slow corner, so a tester must not move it within about 2.5 ns of the edge.
+  sets drive it (R66). Driven 1 ns after the edge, as the shift constraints allow for the scan inputs, it missed hold by
+  1.49 ns at the slow corner on the layout before the black path patch (R65), so a tester must not move it within about 2.5 ns
+  of the edge.
 * The STIL files read without error in a STIL parser, which checks syntax, block order and names but not waveform data. The
   lockup latches appear in them as annotations of the scan structures.

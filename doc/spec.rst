@@ -1736,10 +1736,10 @@ their only way that does not go round the tables. Each micrometre of corridor gi
 Without rows the added width draws no logic from placement and no followpin vias under the TopMetal1 strap at x = 1,125.76 um.
 It takes 80.64 by 776 um of rows from the logic column, and the placed utilization is 70.3%.
 
-The route stage's incremental global route after its timing repair leaves 2 tracks over on 2 gcell edges elsewhere, in the band
-south of bank 1's south-west corner, where bank 0's read bus enters the read multiplexer and the horizontal layers are full. The
-detailed router clears them with no violation. Removing them needs less horizontal demand in that band, which is not done in
-release 4.0.
+The route stage's three global routes, the first and the incremental ones after the timing repair and after the antenna
+repair, each end with no overflow, so detailed routing starts from none (R66). The clock tree stage's route estimate, which
+balances the trunk, leaves 2 gcell edges over their adjusted capacity by 2 tracks, all with free tracks, and the route stage
+removes its markers before each of its own reports.
 
 14.2 Clock trunk
 ----------------
@@ -1757,3 +1757,13 @@ the balance, and the ECO stage also repairs the at-speed scan capture mode.
 The core clock skew on sign-off's parasitics is 0.340 ns, with the tap middles within 0.215 ns and 87 delay buffers in the core
 trunk (release 3.0: 0.485 ns, 0.479 ns and 127). The skew is set by two macro clock pins, and the link clock insertion delay is
 2.873 ns (R59).
+
+14.3 Metal fill
+---------------
+
+Release 4.0 keeps release 2.0's fill rules and adds two for Metal2 and Metal3 (``flow/config_4_0.mk``). Over the link logic
+at the die's south-west, 0.42 um clear of the drawn wires, half of an 800 um window is free for Metal2, much of it in gaps of 1.0
+to 2.5 um between wires. A footprint of shape and space needs the space once more beyond that keep-out, so such a gap took no
+fill. On Metal2 and Metal3 the bars and the 1.0 um squares therefore take footprints that keep half the space round the shape
+and fill the free region grown by half the space, and Metal3 takes bars of 5.0 by 1.0 um along its wires and squares 0.42 um
+apart. The lowest 800 um windows then hold 27.1% Metal2 and 32.1% Metal3 against the kit's 25% (R66).

@@ -903,8 +903,10 @@ the encoder's gate open, which no function test can see and which the open-share
 -------------------------------
 
 Release 4.0 is release 3.0 with test logic around the SRAM macros (Bainbridge-TCON Timing Controller specification, section 12).
-``make release-4-0-source`` applies ``eco/revision_4_0.patch`` (REVISION 0x0040) and ``eco/dft_4_0.patch`` to a copy of release
-3.0's sources in ``build/release_4_0/src``, each with no fuzz. ``make release-4-0-bench-lines`` passes only when the REVISION
+``make release-4-0-source`` applies ``eco/revision_4_0.patch`` (REVISION 0x0040), ``eco/dft_4_0.patch`` and
+``eco/scan_black_4_0.patch`` to a copy of release 3.0's sources in ``build/release_4_0/src``, each with no fuzz. The last gives
+the self-refresh scan's black groups the delay of a read group, so that a black line straight after a stored line loads when
+the stored line's last group has been written. ``make release-4-0-bench-lines`` passes only when the REVISION
 constant is the one changed line of release 3.0's testbench, and ``make release-4-0-bench`` runs all nine tests of the locked
 testbench on the copy and fails a run on an error line of an RTL assertion. The register file and panel benches run on the copy
 with ``eco/unit_benches_4_0.patch``, which sets REVISION 0x0040 and ties the panel's new ``test_mode`` input low.
@@ -917,8 +919,15 @@ on every wrapper input and the BIST bus for 3,000 cycles. Each cycle it checks t
 register holds its word, and that the observe register and the other capture registers load the fold of the inputs before the
 edge, computed by the bench's own function. After a reset back to function, every word written before test mode reads back.
 
+The extra testbench ``tests/bench/tcon_extra_tb.sv`` runs on the copy with ``make release-4-0-extra-bench``, and a run fails
+also on an error line of an RTL assertion. Its run scan_black sends a complete 1-line link frame, writes VTOTAL 8 and VACTIVE 3
+while that frame is shown, and then checks two store frames pixel by pixel: every pixel of line 0 within the codec's bound of 2
+of the line's colour and equal to the pixel at its place in the first group, which the flat line repeats, and lines 1 and 2
+black. ``make release-4-0-extra-bench-earlier`` runs it on the RTL of releases 1.1 to 3.0, each of which must fail on pixel
+(399, 0).
+
 Function with ``test_mode`` and ``scan_en`` at 0 is proved equal to release 3.0's by ``make release-4-0-equiv``. The golden is
-release 3.0's RTL with the 4.0 revision patch, so REVISION is the same in both. Yosys reads both designs flat with the test pins
+release 3.0's RTL with the 4.0 revision patch and the black path patch, so REVISION and the black path are the same in both. Yosys reads both designs flat with the test pins
 tied low and the kit's clock, mux, tie and pad cells as logic (``tests/cases/equiv/cell_models.sv``). Each macro becomes ports
 named by its instance path, so its outputs are inputs shared by both designs and its inputs are compared. Every clock, gated
 clocks included, becomes a sampled signal (``clk2fflogic``), the registers of both start at 0, and ABC's ``dprove`` proves the
@@ -942,9 +951,12 @@ The planted faults below must each fail.
        ``test_mode``, one observe input inverted, a table without its bypass, the line buffer's port B fold rotated, and port A's
        bypass also taken on a write in function
      - each fails with its own message
+   * - ``release-4-0-extra-bench-unfixed``
+     - the copy with the black path patch taken out
+     - scan_black fails on pixel (399, 0) and on frame control's load assertion
    * - ``release-4-0-equiv-bad``
      - the BIST enable of every single-port macro also held off by a BIST write at ``test_mode`` 0
-     - NOT EQUIVALENT, output asserted in frame 106
+     - NOT EQUIVALENT, output asserted in frame 175
    * - ``release-4-0-equiv-synth-bad``
      - the reference RTL with the single-port BIST enable forced on in test mode
      - EQUIVALENT in function, NOT-EQUIVALENT with ``test_mode`` free
@@ -952,7 +964,7 @@ The planted faults below must each fail.
 11.2 Results
 ------------
 
-The RTL checks of release 4.0 were run on branch commits 4d60167 to 382a8a8. The table gives the results.
+The RTL checks of release 4.0 were run on commit f1bd242 (R66). The table gives the results.
 
 .. list-table:: Results of release 4.0's RTL checks
    :header-rows: 1
@@ -961,19 +973,20 @@ The RTL checks of release 4.0 were run on branch commits 4d60167 to 382a8a8. The
    * - Check
      - Result
    * - ``release-4-0-bench``
-     - all nine tests pass with no assertion error, test=workload in 43.7 s, and ``make release-4-0-bench-verilator`` passes
-       the same nine tests
-   * - ``release-4-0-bench-lines``
-     - only ``tcon_tb.sv`` line 37 changed, the REVISION constant
+     - all nine tests pass with no assertion error, test=workload in 42.6 s, and sign-off's bench check passes them in
+       Verilator
+   * - ``release-4-0-extra-bench``
+     - clock_stop, bist_fault, long_line and scan_black pass with no assertion error; scan_black's first group of line 0 reads
+       32ca5a 31c959 30c858 31c959 30c858 31c959 30c858 31c959
+   * - ``release-4-0-extra-bench-earlier``
+     - scan_black fails on the RTL of releases 1.1, 1.2, 2.0 and 3.0 with pixel (399, 0) at 000000
    * - ``release-4-0-unit-benches``
      - register file 300 transfers, panel 123,600 writes, SRAM test bench 7,064 pin, 2,999 hold, 2,999 observe, 14,995 bypass
        and 6,245 read checks, all pass
    * - ``release-4-0-equiv``
-     - Networks are equivalent, 4.7 s after the miter (21,881 latches, 183,642 AND nodes)
-   * - ``release-4-0-equiv-synth``
-     - EQUIVALENT (exit 0) in function and with ``test_mode`` free
+     - Networks are equivalent, 2.9 s after the miter (21,883 latches, 182,697 AND nodes)
    * - ``release-4-0-synth``
-     - 33,718 cells, 6,373 registers and 51 clock gates against release 3.0's 32,524, 6,277 and 45
+     - 33,538 cells, 6,374 registers and 51 clock gates against release 3.0's 32,524, 6,277 and 45
 
 11.3 Scan enable timing
 -----------------------
@@ -990,7 +1003,7 @@ and +0.05 ns at the slow, typical and fast corners. ``make release-4-0-scan-enab
 ------------
 
 The checks of this section ran on the RTL alone. The layout, the scan chains with the 96 observe flops, timing in every mode,
-sign-off and the production patterns are in R60 and R61. The planted fault of ``release-4-0-equiv-synth`` sits at the macro pins.
+sign-off and the production patterns are in R66. The planted fault of ``release-4-0-equiv-synth`` sits at the macro pins.
 With ``test_mode`` free the netlist check did not decide a fold rotated by one bit in the reference within its 1,200 s budget
 (INCONCLUSIVE, exit 2), so a fold fault away from the pins rests on the SRAM test bench and on the production patterns. The
 observe registers have no reader, so no equivalence check compares them.

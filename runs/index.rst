@@ -85,6 +85,8 @@ without macros, pads and fill. Runs marked with a commit and a tilde were made f
    R63     58729e4     rebuilds 1.1-3.0    -          -          -          -           -          -
    R64     1e2dff5     release bars 4.0    +0.436     0          +0.119     0, 2        0          813,425
    R65     5f67398     sign-off 4.0, PASS  +0.436     0          +0.119     0, 2        0          813,425
+   R66a    f1bd242     sign-off 4.0, FAIL  +0.403     0          +0.152     0, 0        0          820,151
+   R66b    5a839e7~    sign-off 4.0, PASS  +0.403     0          +0.152     0, 0        0          820,151
    ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
 
 R01 is the synthesis estimate with ideal clocks and wires by fan-out. R03a traced the core tree through the test clock muxes,
@@ -132,7 +134,10 @@ the shift and capture test power, R63 the rebuilds of releases 1.1 to 3.0 with r
 release bars, the kit's complete rule deck, the strict antenna rules and the hand-off on R60's layout, with the corrected
 untestable-fault check. R65 is ``make release-4-0-signoff`` from a clean clone of commit 5f67398, with the patterns, the
 extra testbench's mutants check, the scan enable timing, the pattern checks, the hand-off and the release bars on its layout
-after the clone moved to commit 4cdde8f. The DRC column
+after the clone moved to commit 4cdde8f. R66 is release 4.0 with the self-refresh scan's black path mended: R66a the first
+sign-off of the new layout, which failed the Metal2 and Metal3 density of one window, and R66b the sign-off with the fill
+changed, with the patterns, their checks, the test power, the hand-off, the release bars and both decks. R66 also found that
+the 2 tracks after repair of R60, R64 and R65 were the clock tree stage's markers, not the route stage's. The DRC column
 of R31 and R32 counts sign-off's markers; the overflow is global route's tracks.
 
 .. table:: Records
@@ -206,6 +211,7 @@ of R31 and R32 counts sign-off's markers; the overflow is global route's tracks.
    R63     ``r63_releases_rebuilt_4_0.rst``
    R64     ``r64_release_4_0_decks.rst``
    R65     ``r65_release_4_0_clean.rst``
+   R66     ``r66_release_4_0_scan_black.rst``
    drop    ``drop_per_rail.rst``
    bench   ``mutants.rst``
    ======  ============================================

@@ -54,16 +54,16 @@ tcon_top_4_0,bench_bist_window_end_ns,1.24202e+06
 tcon_top_4_0,bench_bist_window_start_ns,1.09202e+06
 tcon_top_4_0,bench_cycles,333842
 tcon_top_4_0,bench_frame_link_cycles,144000
-tcon_top_4_0,cell_area_um2,813425
+tcon_top_4_0,cell_area_um2,820151
 tcon_top_4_0,core_area_um2,5.93117e+06
 tcon_top_4_0,die_area_um2,9.9225e+06
 tcon_top_4_0,excepted_endpoints,1003
 tcon_top_4_0,exceptions,27
-tcon_top_4_0,hold_slack_ns,0.119425
+tcon_top_4_0,hold_slack_ns,0.152238
 tcon_top_4_0,max_delays_ns,103.194
 tcon_top_4_0,period_ns,11.765
-tcon_top_4_0,power_mw,87.436
-tcon_top_4_0,setup_slack_ns,0.436184
-tcon_top_4_0,synth_cells,33395
-tcon_top_4_0,timed_endpoints,60021
-tcon_top_4_0,wire_length_um,3.47018e+06
+tcon_top_4_0,power_mw,87.5886
+tcon_top_4_0,setup_slack_ns,0.403068
+tcon_top_4_0,synth_cells,33509
+tcon_top_4_0,timed_endpoints,60085
+tcon_top_4_0,wire_length_um,3.76836e+06
