@@ -1051,7 +1051,9 @@ latches add no shift: they are open while the clock is low, and the chain length
 
 ``make pattern-check-faults`` draws ``FAULT_COUNT`` faults (200) that the generator calls detected, with seed ``FAULT_SEED``, and
 simulates each alone with the parallel load, first on the pattern that the generator names and then on every pattern, until a
-pattern fails with a known value. A stuck-at fault is present from the load to the unload. A slow transition holds its site at the
+pattern fails with a known value. A stuck-at fault is present from the load to the unload. It goes on while the load clock is
+high, because a clock pin stuck at 1 forced after that clock has fallen would give its register one more edge. A slow transition
+holds its site at the
 old value until after the capture edge where the launch edge, or the clock's fall between the edges, moves it the slow way.
 A fault on a cell's input pin is placed on a net of its own, which ``scripts/pattern_faults.tcl`` inserts between the pin and its
 net, because the simulator applies a force on a pin to the whole net. ``make pattern-check-pin-force`` shows both on a net with

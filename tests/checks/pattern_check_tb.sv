@@ -557,7 +557,9 @@ module pattern_check_tb;
   // ==========================================================================
 
   // Each scan cell's value is forced on the data node inside its model and
-  // taken at one clock with scan_en high, so no net of the netlist is forced
+  // taken at one clock with scan_en high, so no net of the netlist is forced.
+  // A stuck-at fault goes on while that clock is high: a clock pin stuck at
+  // 1 then makes no edge of its own, which would load its register again.
   task automatic parallel_load(pattern_t pattern);
     scan_en = 1'b1;
     rst_n   = 1'b1;
@@ -570,11 +572,12 @@ module pattern_check_tb;
     cells_force();
     #(half_ns);
     core_clk = 1'b1;
-    #(half_ns);
+    #(half_ns / 2);
+    fault_on_load();
+    #(half_ns / 2);
     core_clk = 1'b0;
     cells_release();
     #0.001;
-    fault_on_load();
   endtask
 
   longint load_errors = 0;
