@@ -125,8 +125,7 @@ rules (2,791 s), with its planted Metal1 antenna caught.
 ==========
 
 ``make release-4-0-patterns`` on the final netlist at 8 threads: stuck-at 966 patterns, test coverage 99.43% (fault coverage
-91.08%); transition 1,848 patterns, 99.81% (75.45%); test time 89.73 ms with BIST. ``make release-4-0-pattern-checks`` ended with
-exit 1 on one check:
+91.08%); transition 1,848 patterns, 99.81% (75.45%); test time 89.73 ms with BIST. ``make release-4-0-pattern-checks`` first ended with exit 1 on one check:
 
 .. code-block:: text
 
@@ -136,15 +135,20 @@ exit 1 on one check:
    pattern_check: serial transition, 16 patterns, 101120 bits compared, 0 mismatches (0 unknown)
    pattern_fault: 141 u_core.u_frame_store.g_bank[0].u_bank.g_observe.observe_q[0]$_DFF_PN0_/CLK sa1 not detected in 967 patterns
    pattern_fault: 199 of 200 faults detected, 1 not
-   pattern_fault: 200 of 200 faults detected, 0 not                  (transition)
-   pattern_untestable: 20 of 20 faults proved untestable             (each set)
-   stil_read: PASS build/patterns_4_0/sets/stuck.stil
-   stil_read: PASS build/patterns_4_0/sets/transition.stil
 
-The generator calls the clock pin fault of bank 0's first observe register detected by capture pattern 4, and gate simulation
-with the fault applied after the parallel load sees no pattern fail. Other clock pin faults of the same sample were confirmed.
-Whether the generator's claim or the check's injection on a clock pin is wrong was not traced, so the miss stands in
-``signoff/pending`` and in the README.
+The generator calls the clock pin fault of bank 0's first observe register detected by capture pattern 4. The check forced a
+stuck-at fault after the load clock had fallen, so a clock pin stuck at 1 got a rising edge of its own and its register loaded
+again, from its scan input, before the capture. Run alone with the fault forced while the load clock is high, the same fault
+failed pattern 4 at that cell, as the generator claims:
+
+.. code-block:: text
+
+   pattern_fault: 141 ... observe_q[0]$_DFF_PN0_/CLK sa1 detected by pattern 4, as claimed at chain 2 cell 767 ... expected 1 got 0
+
+The test bench now forces stuck-at faults while the load clock is high, and the whole target then ended with exit 0 (15:30 to
+15:46): every pattern of both sets in parallel and 16 of each in serial with no mismatch, 200 of 200 sampled detected faults of
+each set failing a pattern, 20 of 20 untestable faults of each set proved again, the capture set's form checked, and both STIL
+files read. ``make pattern-check-faults-bad`` on the stuck-at set, with the injection off, detected none of its 8 faults.
 
 7 Test Power and Hand-off
 =========================
