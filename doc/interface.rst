@@ -421,8 +421,8 @@ access that is allowed once it ends.
                       SPI registers kept.                                   Store-valid is 0, and the panel starts on line
                                                                             VACTIVE with the polarity kept (section 4.2).
    link soft reset    ``link_rclk`` low, credits 0, link words dropped.     A FRAME_START sent once ``link_rclk`` runs is taken.
-                      The panel keeps its timing, and a link frame whose    Store-valid is 0 after the aborted frame.
-                      entries are still arriving is aborted at once.
+                      The panel keeps its timing, and a link frame with     Store-valid is 0 after the aborted frame.
+                      entries still in the FIFO is aborted at once.
    =================  ====================================================  ====================================================
 
 No port accepts a transfer while the logic behind it is in reset. Link words are dropped while the link side or the FIFO is in

@@ -104,8 +104,9 @@ is given as a test in section 2.5.
    C3    A FIFO reset also clears the half-filled entry and the line word count of ``link_rx``.
    C4    The receiver sends its FRAME_START after a reset only once ``link_rclk`` runs again. One sent while the
          clock is still held low is dropped, and with C1 no credit would then ever be returned.
-   C5    A FIFO reset during a link frame aborts the frame at once, so a link soft reset is counted as one abort
-         whether or not an underrun follows.
+   C5    A link soft reset while entries of a link frame remain in the FIFO aborts the frame at once, so it is
+         counted as one abort whether or not an underrun follows. The Bainbridge-TCON Timing Controller
+         specification, section 2.4, gives how each reset ends a link frame.
    C6    The write side's view of the read pointer is taken as exact. A credit's round trip through the receiver
          is longer than the pointer's synchronizer, so ``link_rx`` never sees a grant before the space behind it.
    ====  =========================================================================================================
