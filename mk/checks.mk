@@ -316,3 +316,43 @@ check-antenna-strict-bad:
 	@grep -q '^Ant.b_Metal1 [1-9]' $(ANTENNA_BUILD)/bad/summary.txt || \
 	  { cat $(ANTENNA_BUILD)/bad/run.log; echo "check: FAIL antenna-strict failed, but not on Ant.b_Metal1"; exit 1; }
 	@echo "check: PASS antenna-strict marks the planted Metal1 antenna"
+
+# ============================================================================
+# TopMetal2 space beside wide lines
+# ============================================================================
+
+TM2_BUILD := $(CHECKS_BUILD)/tm2_wide_space
+
+.PHONY: check-tm2-wide-space check-tm2-wide-space-bad
+
+# The kit's recommended TM2.bR on the final GDS, with transparent separation
+# where the kit's deck shields the space beside a wide line by the line's
+# own copy; sign-off runs the same deck as an own deck on release 4.0
+check-tm2-wide-space:
+	@[ -f $(RESULTS_DIR)/6_final.gds ] || { echo "tm2_wide_space: FAIL no GDS $(RESULTS_DIR)/6_final.gds"; exit 1; }
+	@mkdir -p $(TM2_BUILD)/final
+	@rm -f $(TM2_BUILD)/final/summary.txt $(TM2_BUILD)/final/tm2.lyrdb
+	klayout -b -r scripts/tm2_wide_space.drc -rd input=$(RESULTS_DIR)/6_final.gds -rd top_cell=$(DESIGN_NAME) \
+	  -rd report=$(TM2_BUILD)/final/tm2.lyrdb -rd summary=$(TM2_BUILD)/final/summary.txt \
+	  > $(TM2_BUILD)/final/klayout.log 2>&1 || \
+	  { tail -n 5 $(TM2_BUILD)/final/klayout.log; echo "tm2_wide_space: FAIL the deck did not end cleanly"; exit 1; }
+	@[ -s $(TM2_BUILD)/final/summary.txt ] || { echo "tm2_wide_space: FAIL no summary"; exit 1; }
+	@cat $(TM2_BUILD)/final/summary.txt
+	@$(call check_verdict,tm2_wide_space,$(TM2_BUILD)/final/summary.txt)
+
+# Two 10 um lines 3.0 um apart and a 2.2 um line 4.4 um beside a 10 um
+# line must each be marked once, and two 10 um lines 5.0 um apart not
+check-tm2-wide-space-bad:
+	@mkdir -p $(TM2_BUILD)/bad
+	@rm -f $(TM2_BUILD)/bad/summary.txt
+	klayout -b -r tests/cases/tm2_wide_space/plant.py -rd output=$(TM2_BUILD)/bad/tm2_case.gds
+	klayout -b -r scripts/tm2_wide_space.drc -rd input=$(TM2_BUILD)/bad/tm2_case.gds -rd top_cell=tm2_case \
+	  -rd report=$(TM2_BUILD)/bad/tm2.lyrdb -rd summary=$(TM2_BUILD)/bad/summary.txt > $(TM2_BUILD)/bad/klayout.log 2>&1
+	@cat $(TM2_BUILD)/bad/summary.txt
+	@if $(call check_verdict,tm2_wide_space,$(TM2_BUILD)/bad/summary.txt); then \
+	  echo "check: FAIL tm2-wide-space passed the planted lines"; exit 1; fi
+	@grep -qx 'marker TM2.bR at (100.00, 11.50), run 200.00 um, space 3.000 um' $(TM2_BUILD)/bad/summary.txt && \
+	 grep -qx 'marker TM2.bR at (100.00, 67.20), run 200.00 um, space 4.400 um' $(TM2_BUILD)/bad/summary.txt && \
+	 [ $$(grep -c '^marker ' $(TM2_BUILD)/bad/summary.txt) -eq 2 ] || \
+	  { echo "check: FAIL tm2-wide-space did not mark the two planted spaces alone"; exit 1; }
+	@echo "check: PASS tm2-wide-space marks the planted spaces of 3.0 and 4.4 um, and not that of 5.0 um"

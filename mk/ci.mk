@@ -9,7 +9,7 @@ SIGNOFF_TOP  := signoff/tcon_top.toml
         check-floorplan check-floorplan-bad
 
 ci: ci-bench eco-source ci-eco-bench unit-bist-faults unit-bist-faults-inert synth place check-flow check-flow-faults \
-    equiv early check-floorplan check-floorplan-bad check-pad-order check-pad-order-bad \
+    equiv early check-floorplan check-floorplan-bad check-pad-order check-pad-order-bad check-tm2-wide-space-bad \
     derivative-source derivative-bench-lines derivative-bench-lines-bad derivative-ci release-4-0-ci
 	@echo "ci: PASS"
 
