@@ -74,6 +74,12 @@ export TRACK_PITCH_Y      = 0.42
 # Offset of the TopMetal2 straps from the core's lower edge (um)
 export TM2_STRAP_OFFSET   = 13.60
 
+# Space between the core ring's two 10 um rails (um), on both layers or on
+# TopMetal1 and TopMetal2 in turn. At 3.0 um the TopMetal2 rails break the
+# kit's recommended 5.0 um beside a line wider than 5.0 um (TM2.bR), which
+# releases 1.0 to 3.0 keep.
+export PDN_RING_SPACINGS  = 3.0
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

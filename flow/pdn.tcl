@@ -21,10 +21,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # The ring lies between the core and the pads and takes every pad's vdd and
-# vss rail. TopMetal1 straps run north to south and TopMetal2 straps east to
-# west over the whole core, macros included.
+# vss rail, with the space between its two rails on each layer from
+# PDN_RING_SPACINGS (TopMetal1, then TopMetal2). TopMetal1 straps run north
+# to south and TopMetal2 straps east to west over the whole core, macros
+# included.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring    -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring    -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings $::env(PDN_RING_SPACINGS) \
   -core_offsets 4.0 -connect_to_pads
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe  -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60 -extend_to_core_ring

@@ -94,7 +94,8 @@ RELEASE_4_0_VARIABLES = RELEASE=4.0 RESULTS_DIR=$(RELEASE_4_0_DIR) CHECKS_BUILD=
                         BENCH_METAL_DESIGN=$(RELEASE_4_0_SOURCE_DIR)/design.json \
                         CHECK_RTL="$(RELEASE_4_0_RTL)" BENCH_FILES="$(RELEASE_4_0_TB)"
 
-RELEASE_4_0_CHECK_TARGETS = $(RELEASE_3_0_CHECK_TARGETS)
+# Release 3.0's checks, and TopMetal2's space beside wide lines on the GDS
+RELEASE_4_0_CHECK_TARGETS = $(RELEASE_3_0_CHECK_TARGETS) check-tm2-wide-space check-tm2-wide-space-bad
 
 release-4-0-checks: $(RELEASE_4_0_SOURCE) $(RELEASE_4_0_BUILT)
 	$(MAKE) --no-print-directory checks CHECK_TARGETS="$(RELEASE_4_0_CHECK_TARGETS)" $(RELEASE_4_0_VARIABLES)

@@ -16,6 +16,12 @@ synth = "build/release_4_0/synth/tcon_top.v"
 def   = "$release/6_final.def"
 gds   = "$release/6_final.gds"
 
+# The kit's recommended TM2.bR with transparent separation: the kit's deck
+# shields the space between two wide TopMetal2 lines by the wide line's own
+# copy and marks nothing there, as between the core ring's rails
+[decks]
+own = ["scripts/tm2_wide_space.drc"]
+
 # ------------------------------------------------------------------
 # At-speed scan capture
 # ------------------------------------------------------------------
