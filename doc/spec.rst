@@ -1711,7 +1711,8 @@ whole chip. The bank capture gate's assertion is off while ``test_mode`` is 1.
 
 Release 4.0 adds production test logic to release 3.0 on new base masks and keeps release 3.0's outline, pad ring, banks, grid
 and clock gating. Its layout is built by the same stage scripts with the settings of ``flow/config_4_0.mk``. It differs from
-release 3.0 in the corridor beside the overdrive tables and in how the core clock trunk is built and balanced.
+release 3.0 in the corridor beside the overdrive tables, in how the core clock trunk is built and balanced, and in the space
+between the core ring's TopMetal2 rails.
 
 14.1 Table corridor
 -------------------
@@ -1767,3 +1768,18 @@ to 2.5 um between wires. A footprint of shape and space needs the space once mor
 fill. On Metal2 and Metal3 the bars and the 1.0 um squares therefore take footprints that keep half the space round the shape
 and fill the free region grown by half the space, and Metal3 takes bars of 5.0 by 1.0 um along its wires and squares 0.42 um
 apart. The lowest 800 um windows then hold 27.1% Metal2 and 32.1% Metal3 against the kit's 25% (R66).
+
+14.4 Core ring
+--------------
+
+The core ring of section 10.5 has two rails 10 um wide on each of TopMetal1 and TopMetal2, 4 um off the core. The TopMetal2 rails
+run east to west along the ring's north and south sides, and in releases 1.0 to 3.0 they stand 3.0 um apart over the ring's whole
+width. The kit's recommended rule TM2.bR asks for 5.0 um between TopMetal2 lines where one of them is wider than 5.0 um and they
+run parallel for more than 50 um. Release 4.0's TopMetal2 rails therefore stand 5.0 um apart, the outer rail 2 um further from the
+core, and the TopMetal1 rails keep 3.0 um, since TopMetal1 has no such rule (``PDN_RING_SPACINGS``). The TopMetal1 rails and
+straps reach 2 um further to meet the outer TopMetal2 rail, whose outer edge lies 330.1 um inside the south die edge and 327.6 um
+inside the north one, clear of the pads. The cells, macros and signal wires are those of the layout with 3.0 um. In the GDS the
+supply shapes on TopMetal1 and TopMetal2 and the ring's and straps' TopVia2 cuts differ, and so does the fill near the moved via
+cells: the fill step keeps Activ fill off every cell's outline, via cells included, so 147 Activ fill squares (with their GatPoly
+bars) gave way to 72, and TopMetal2 took 3 more fill squares (R67).
+

@@ -999,7 +999,41 @@ a conservative bound. The check passes when the worst setup and hold slack from 
 and +0.05 ns at the slow, typical and fast corners. ``make release-4-0-scan-enable-bad`` moves ``scan_en`` to 39 ns after the edge
 (``tests/cases/scan_enable/tcon_scan_enable.sdc``), and the slow corner must miss. Both run in ``make release-4-0-signoff``.
 
-11.4 Not run
+11.4 TopMetal2 space beside wide lines
+--------------------------------------
+
+The kit's recommended rule TM2.bR holds TopMetal2 lines at least 5.0 um apart where one of them is wider than 5.0 um and they
+run parallel for more than 50 um. The kit's deck, which sign-off's drc check runs, states it as a separation check between
+TopMetal2 and the part of it wider than 5.0 um in KLayout's shielded mode, where a wide line's own copy shields the space beside
+it. On KLayout 0.30.8 the deck's TopMetal2 table, with its recommended rules on, marks a 2.2 um strap 4.4 um beside a 10 um line
+but not two 10 um lines 3.0 um apart, and it marked nothing on release 1.1's GDS, whose core ring has two such rails over
+2,834.88 um on its north and south sides (R67).
+
+``scripts/tm2_wide_space.drc`` takes the same layers, width, run and space with transparent separation, and leaves out inductor
+areas as the kit's rule does. ``make check-tm2-wide-space`` runs it on the final GDS of the layout folder in ``RESULTS_DIR`` and
+fails on any marker, and on a deck that does not end, a summary that is not written or a GDS with no TopMetal2. Its summary
+merges the edge pairs into places, each with its centre, run and least space. The deck is an own deck of release 4.0's sign-off
+configurations, so that each marker is an item of sign-off's drc check, and release 4.0's checks run it alone beside its planted
+case. ``make check-tm2-wide-space-bad`` draws the three pairs of ``tests/cases/tm2_wide_space/plant.py`` over a run of 200 um and
+must mark the space of 3.0 um between two 10 um lines and that of 4.4 um beside a 2.2 um strap, each once, and not that of
+5.0 um between two 10 um lines. CI runs it.
+
+.. list-table:: TopMetal2 space beside wide lines, R67
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layout
+     - Result
+   * - planted case
+     - 2 places, (100.00, 11.50) at 3.000 um and (100.00, 67.20) at 4.400 um; the kit's deck marks the second alone
+   * - releases 1.0, 1.1 and 1.2
+     - 2 places, (1,755.60, 343.60) and (1,755.60, 3,175.58), 3.000 um over 2,834.88 um
+   * - releases 2.0 and 3.0, and release 4.0 before the ring's change
+     - 2 places, (1,574.40, 343.60) and (1,574.40, 2,808.92), 3.000 um over 2,472.48 um
+   * - release 4.0
+     - no marker
+
+11.5 Not run
 ------------
 
 The checks of this section ran on the RTL alone. The layout, the scan chains with the 96 observe flops, timing in every mode,

@@ -87,6 +87,8 @@ without macros, pads and fill. Runs marked with a commit and a tilde were made f
    R65     5f67398     sign-off 4.0, PASS  +0.436     0          +0.119     0, 2        0          813,425
    R66a    f1bd242     sign-off 4.0, FAIL  +0.403     0          +0.152     0, 0        0          820,151
    R66b    5a839e7~    sign-off 4.0, PASS  +0.403     0          +0.152     0, 0        0          820,151
+   R67a    2973d6c~    drc 4.0, FAIL       -          -          -          -           2          -
+   R67b    2973d6c~    sign-off 4.0, PASS  +0.403     0          +0.152     0, 0        0          820,151
    ======  ==========  ==================  =========  =========  =========  ==========  =========  ===========
 
 R01 is the synthesis estimate with ideal clocks and wires by fan-out. R03a traced the core tree through the test clock muxes,
@@ -137,7 +139,11 @@ extra testbench's mutants check, the scan enable timing, the pattern checks, the
 after the clone moved to commit 4cdde8f. R66 is release 4.0 with the self-refresh scan's black path mended: R66a the first
 sign-off of the new layout, which failed the Metal2 and Metal3 density of one window, and R66b the sign-off with the fill
 changed, with the patterns, their checks, the test power, the hand-off, the release bars and both decks. R66 also found that
-the 2 tracks after repair of R60, R64 and R65 were the clock tree stage's markers, not the route stage's. The DRC column
+the 2 tracks after repair of R60, R64 and R65 were the clock tree stage's markers, not the route stage's. R67 is the TopMetal2
+space beside wide lines (TM2.bR) on every release's GDS: R67a sign-off's drc check with the project's TopMetal2 space deck on
+R66's layout, whose DRC column counts that deck's marked places, and R67b ``make release-4-0-signoff`` on release 4.0 with its
+core ring's TopMetal2 rails 5.0 um apart, with the release bars, the complete deck, the strict antennas, the patterns, their
+checks, the test power and the hand-off on its layout. The DRC column
 of R31 and R32 counts sign-off's markers; the overflow is global route's tracks.
 
 .. table:: Records
@@ -212,6 +218,7 @@ of R31 and R32 counts sign-off's markers; the overflow is global route's tracks.
    R64     ``r64_release_4_0_decks.rst``
    R65     ``r65_release_4_0_clean.rst``
    R66     ``r66_release_4_0_scan_black.rst``
+   R67     ``r67_tm2_ring_space.rst``
    drop    ``drop_per_rail.rst``
    bench   ``mutants.rst``
    ======  ============================================
