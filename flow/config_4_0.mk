@@ -30,11 +30,10 @@ export TABLE_CORRIDOR = 80.64
 # Power grid
 # ----------------------------------------------------------------------------
 
-# The core ring's TopMetal2 rails, 10 um wide, stood 3.0 um apart over the
-# ring's north and south sides, under the kit's recommended 5.0 um beside
-# a TopMetal2 line wider than 5.0 um over a run of more than 50 um
-# (TM2.bR). They stand 5.0 um apart; TopMetal1 has no such rule and keeps
-# 3.0 um.
+# The core ring's 10 um TopMetal2 rails run side by side along the ring's
+# north and south sides, so they stand the kit's recommended 5.0 um apart
+# beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um
+# (TM2.bR); TopMetal1 has no such rule and keeps 3.0 um
 export PDN_RING_SPACINGS = 3.0 5.0
 
 # ----------------------------------------------------------------------------
