@@ -171,6 +171,9 @@ The own figures are 41.570 mW (shift) and 111.891 mW (capture), as in R66. ``mak
 the views with the production test, test time 89.73 ms with BIST against 200 ms, and ``make release-4-0-pictures`` drew the
 pictures again: the placed and routed pictures are byte-identical to R66's, and the VDD drop map changed.
 
+``make ci`` through ``.ci/run``, in a clean clone of commit 85e84c4 with an emptied environment, ended in ``ci: PASS`` in 889 s,
+with the TopMetal2 space deck's planted case among its targets.
+
 7 Not Checked
 =============
 
